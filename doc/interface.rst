@@ -1,0 +1,408 @@
+Gannet-SF interface
+===================
+
+Gannet-SF is seen by the chip through five interfaces: the hit and seed streams from the station's receiver, the segment stream to the sector merger, the readout bus that crosses the block, and an AHB-Lite slave on the fabric clock. This document gives everything that can be observed at them, and is complete enough to verify the block from its ports.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - clk
+     - in
+     - 1
+     -
+     - compute clock, 120.24 MHz
+   * - rst_n
+     - in
+     - 1
+     - asynchronous
+     - compute reset, active low
+   * - hit_valid, hit_ready
+     - in, out
+     - 1
+     - clk
+     - hit stream handshake
+   * - hit_data
+     - in
+     - 32
+     - clk
+     - hit word
+   * - seed_valid, seed_ready
+     - in, out
+     - 1
+     - clk
+     - seed stream handshake
+   * - seed_data
+     - in
+     - 64
+     - clk
+     - seed word
+   * - seg_valid, seg_ready
+     - out, in
+     - 1
+     - clk
+     - segment stream handshake
+   * - seg_data
+     - out
+     - 64
+     - clk
+     - segment word
+   * - rdo_in
+     - in
+     - 96
+     - clk
+     - readout bus from the west
+   * - rdo_out
+     - out
+     - 96
+     - clk
+     - readout bus to the east, rdo_in delayed by two cycles
+   * - hclk
+     - in
+     - 1
+     -
+     - fabric clock, 40 MHz, asynchronous to clk
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - fabric reset, active low, released synchronously to hclk
+   * - hsel, htrans, hwrite, hsize, haddr, hwdata, hready
+     - in
+     - 1, 2, 1, 3, 12, 32, 1
+     - hclk
+     - AHB-Lite slave inputs
+   * - hreadyout, hresp, hrdata
+     - out
+     - 1, 1, 32
+     - hclk
+     - AHB-Lite slave outputs
+   * - test_mode
+     - in
+     - 1
+     - static
+     - scan test mode, held at 0 in operation
+   * - scan_en
+     - in
+     - 1
+     - static
+     - scan shift enable, held at 0 in operation
+   * - scan_in, scan_out
+     - in, out
+     - 8, 8
+     - clk, hclk
+     - scan chain data
+
+The streams use valid/ready handshakes. A word is transferred on a rising edge of clk at which both valid and ready are high. A source keeps valid and its data stable until the transfer. The block never takes back ready or valid once it has asserted it without a transfer, except through rst_n.
+
+Coordinates
+-----------
+
+A station has eight layers of tubes, numbered 0 to 7, in four layer pairs (layer / 2). Layer l lies at depth x_layer[l] across the station. Its tubes, numbered 0 to 127, lie along the layer, and the wire of tube t is at
+
+    y = y_offset[l] + t * pitch.
+
+A segment is the line y = b + s * x, where s is the slope along the layer per unit of depth and b is the intercept at depth 0. A track normal to the layers has s = 0.
+
+Lengths are 16-bit two's complement in units of 10 um. Slopes are 12-bit two's complement with 11 fraction bits, so a slope register value S stands for S / 2048. The drift distance r is 12-bit unsigned in units of 10 um. Every value in this document is an integer, and every division truncates toward minus infinity.
+
+Word formats
+------------
+
+Hit word (hit_data):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 6:0
+     - tube
+     - tube number t
+   * - 9:7
+     - layer
+     - layer number l
+   * - 21:10
+     - r
+     - drift distance, unsigned
+   * - 29:22
+     -
+     - ignored
+   * - 30
+     - empty
+     - the word carries no hit
+   * - 31
+     - last
+     - last word of the event
+
+Seed word (seed_data):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 15:0
+     - road_lo
+     - intercept of the road's low edge, two's complement
+   * - 19:16
+     - k
+     - coarse bin exponent, bin width 2^k
+   * - 26:20
+     - first0
+     - first tube of the window in layers 0 and 1
+   * - 33:27
+     - first1
+     - first tube of the window in layers 2 and 3
+   * - 40:34
+     - first2
+     - first tube of the window in layers 4 and 5
+   * - 47:41
+     - first3
+     - first tube of the window in layers 6 and 7
+   * - 55:48
+     - seed_id
+     - returned in the segment
+   * - 56
+     - last
+     - last seed of the event
+   * - 57
+     - no_road
+     - releases the event, gives no segment
+   * - 63:58
+     -
+     - ignored
+
+Segment word (seg_data):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 7:0
+     - seed_id
+     - from the seed
+   * - 15:8
+     - generation
+     - generation number of the configuration that voted the road
+   * - 20:16
+     - column
+     - best slope column c
+   * - 32:21
+     - slope
+     - s0 + c * ds of that configuration
+   * - 56:33
+     - intercept
+     - low edge of the best bin of pass 3, 24-bit two's complement
+   * - 60:57
+     - peak
+     - count of the best bin of pass 3
+   * - 61
+     - bad_k
+     - the seed had k < 2, and k = 2 was used
+   * - 62
+     - empty
+     - the road held no hit
+   * - 63
+     - overflow
+     - a wire or point of the road did not fit 16 bits and was not voted
+
+Events and seeds
+----------------
+
+The hits of an event arrive as a sequence of hit words that ends with a word whose last bit is set. A word with empty set carries no hit, so an event without hits is a single word with empty and last set. The hits of an event may arrive in any order. If a tube of a layer is hit twice in one event, the later word replaces the earlier one.
+
+The block holds two events: one open, receiving hits, and one closed, serving seeds. hit_ready is low while the block has no free bank for a new event, that is, from the word that closes an event until the closed event before it has been released, and while the hit memories are scrubbed.
+
+Seeds refer to the oldest closed event that has not been released. seed_ready is low while there is no such event, so a seed that arrives before its event is closed waits until the event's last hit word has been accepted. A seed with no_road set releases the event at once and gives no segment, whatever its other fields say. A seed with last set gives a segment and releases the event once its road has been copied. Any other seed gives a segment and leaves the event open for more seeds. Every road seed gives exactly one segment, and segments leave in the order of their seeds.
+
+Refinement
+----------
+
+For a seed, let f_p be its first tube and w_p the window of layer pair p (1 to 32). The road holds every hit of the event in layers 2p and 2p+1 whose tube lies in f_p to min(f_p + w_p - 1, 127). A window never wraps past tube 127. A hit whose wire y does not fit 16 bits is left out and counted. Each hit gives two points, at y - r and y + r, both at depth x_layer[l]. A point that does not fit 16 bits is not voted and is counted.
+
+The bin exponent of pass 1 is k1 = max(k, 2). Pass n (1 to 3) has exponent kn = k1 - n + 1, bin width wn = 2^kn, and a low edge Ln, a 24-bit two's complement value, with L1 = road_lo.
+
+In every pass each point (x, y) votes once in each slope column c, 0 <= c < NUM_COLUMNS, whose slope is s_c = s0 + c * ds. The vote goes to bin
+
+    j = floor(((y - Ln) * 2048 - s_c * x) / (wn * 2048)),
+
+and is dropped unless 0 <= j <= 63. Each column keeps 64 counts that saturate at 15. The peak of a column is its highest count and, among equal counts, the lowest bin. The best column is the one with the highest peak and, among equal peaks, the lowest column. A pass in which no vote lands has every count at 0, so its best column is 0 with peak 0 in bin 0.
+
+If pass n's best column has its peak in bin j, pass n + 1 has the low edge
+
+    L(n+1) = Ln + (2j - 31) * 2^(kn - 1),
+
+which centres the new road, 64 bins of half the width, on the centre of bin j. The segment takes the best column c and bin j of pass 3. Its intercept is L3 + j * w3 and its peak is the count of that bin.
+
+The arithmetic is exact. L3 lies between -794,624 and 2,367,487 and the intercept below 2,883,584, so the 24-bit fields never wrap.
+
+Configuration
+-------------
+
+Software writes the staging registers and then commits them with a write to COMMIT. A commit is checked, and refused with an ERROR response, if
+
+- a window is 0 or greater than 32,
+- s0 + (NUM_COLUMNS - 1) * ds lies outside -2048 to 2047, or
+- an earlier commit is still pending.
+
+An accepted commit copies the staging registers into a holding set, gives it the next generation number (8 bits, wrapping from 255 to 0) and sets STATUS.pending. The compute side adopts the holding set at the first clk cycle at which the road copy is idle, between two seeds, and pending falls a few cycles later. A commit therefore takes effect without waiting for a seed. Each road is copied and voted wholly with the set in force when its seed was accepted, and its segment carries that set's generation number.
+
+Staging registers may be written at any time. A write does nothing to the holding set or to the compute side until it is committed.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. hsize is ignored and every access is a word access. Bits not listed read 0. Unmapped addresses read 0 and ignore writes. Every access has zero wait states and an OKAY response, except a refused commit, which gets the two-cycle ERROR response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x000
+     - COMMIT
+     - write
+     - any write commits the staging registers
+     -
+   * - 0x004
+     - STATUS
+     - read
+     - [0] pending, [1] ready, [15:8] generation in force on the compute side, [23:16] generation of the last accepted commit
+     - 0
+   * - 0x008
+     - SLOPE
+     - read, write
+     - [11:0] s0, [27:16] ds, both two's complement
+     - s0 = -960 (0xC40), ds = 128
+   * - 0x00C
+     - PITCH
+     - read, write
+     - [11:0] pitch, unsigned
+     - 3000
+   * - 0x010
+     - WINDOW
+     - read, write
+     - [5:0] w0, [13:8] w1, [21:16] w2, [29:24] w3
+     - 8 each
+   * - 0x020 + 4 l
+     - Y_OFFSET[l]
+     - read, write
+     - [15:0] y_offset[l], two's complement
+     - 0
+   * - 0x040 + 4 l
+     - X_LAYER[l]
+     - read, write
+     - [15:0] x_layer[l], two's complement
+     - 2600 * l
+   * - 0x080
+     - SEEDS
+     - read
+     - [15:0] seeds accepted
+     - 0
+   * - 0x084
+     - SEGMENTS
+     - read
+     - [15:0] segments delivered
+     - 0
+   * - 0x088
+     - OVERFLOWS
+     - read
+     - [15:0] wires left out and points of pass 1 not voted because they did not fit 16 bits
+     - 0
+   * - 0x08C
+     - BAD_SEEDS
+     - read
+     - [15:0] seeds with k < 2
+     - 0
+   * - 0x090
+     - EVENTS
+     - read
+     - [15:0] events closed
+     - 0
+
+The staging registers read back what was written. STATUS.ready is high while the compute side is out of reset and the hit memories are scrubbed. The compute side starts, after rst_n, with the reset values of the staging registers and generation 0.
+
+The counters count in the compute domain, wrap at 2^16 and are cleared by rst_n. They and STATUS[15:8] and STATUS[1] reach the fabric side as one snapshot, taken at one clk edge and renewed every few hclk cycles. A counter read while it changes therefore returns a value at most ten hclk cycles old, and all counters read from one snapshot are consistent with each other. After hresetn these fields read 0 until the first snapshot arrives.
+
+AHB-Lite behaviour
+------------------
+
+A transfer is taken in its address phase when hsel, htrans[1] and hready are high. A write's data is taken in its data phase. hreadyout is high except in the first cycle of an ERROR response. A read in the data phase directly after a write to the same register returns the new value.
+
+When two requests meet on one resource the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two commits, the second before the first is adopted
+     - the second gets ERROR; the first stays pending and is adopted
+   * - a commit while roads run
+     - adopted at the next idle cycle of the road copy, between seeds; roads already accepted keep their set
+   * - a commit while no seed arrives
+     - adopted within a few cycles; the next seed uses it
+   * - a staging write during a pending commit
+     - taken; it does not change the pending set
+   * - a counter read while it changes
+     - a consistent snapshot, at most ten hclk cycles old
+   * - the generation number passes 255
+     - wraps to 0; it only names a set
+   * - a tube written twice in one event
+     - the later word replaces the earlier
+   * - a seed for an event still open
+     - waits with seed_ready low until the event closes
+   * - a window reaching past tube 127
+     - clipped at tube 127
+   * - the hit memories' generation number wraps
+     - the bank is scrubbed before it opens; hit_ready stays low for about 260 cycles once in 255 events of that bank
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves alone
+     - Minimum length
+   * - rst_n (asynchronous assertion, released inside through two clk flops)
+     - every compute register: events, seeds, roads and segments in flight, the configuration in force (back to the reset values and generation 0), counters; then both hit memory banks are scrubbed before hit_ready rises
+     - the readout stages, the fabric side, a pending commit (adopted after release)
+     - 2 clk cycles; the fabric side needs no hclk cycle of it
+   * - hresetn (released synchronously to hclk)
+     - the AHB slave, the staging registers, the generation counter, the commit request
+     - the compute side, the configuration in force, the holding set's contents
+     - 1 hclk cycle; the compute side needs no clk cycle of it
+
+While rst_n is low, hit_ready, seed_ready and seg_valid are low, and they stay low until the reset has been released through the synchronizer. hit_ready then rises after the scrub, about 260 clk cycles later. While hresetn is low, hreadyout is high and hresp low, and no transfer is taken. The first transfer after hresetn is released is served normally.
+
+A commit that is pending when hresetn is asserted either takes full effect on the compute side or none. The holding set is not reset, and it is not loaded again until the compute side has finished its handshake, so the compute side never adopts a mixture of old and new values. A commit refused with ERROR for a pending commit after hresetn can be repeated once STATUS.pending is low.
+
+A rst_n during a commit handshake makes the compute side adopt the pending set again, whole, after release. rdo_out follows rdo_in by exactly two clk cycles through either reset.
+
+Readout bus
+-----------
+
+rdo_out equals rdo_in of two clk cycles earlier, in every cycle, whatever rst_n, hresetn, test_mode and scan_en do outside shift.
+
+Test
+----
+
+In operation test_mode and scan_en are 0. With test_mode at 1 the reset synchronizer is bypassed and rst_n acts directly. With scan_en at 1 every flop shifts along eight chains from scan_in[i] to scan_out[i], and the memories are disabled. scan_out is 0 until the chains are stitched in the layout.

@@ -1,0 +1,225 @@
+Gannet-SF specification
+=======================
+
+Gannet-SF refines the seed roads of one drift-tube station into track segments for the second stage of a muon trigger. The hits of an event are stored by tube in four hit memories. For each seed, the tubes inside the road are copied to a road hit list, and every hit is voted at both ends of its drift distance into a Hough array of slope columns by intercept bins. Three passes are made over the list, each with bins half as wide as the last and centred on the previous peak, and the final peak leaves as a 64-bit segment. The block is hardened once, flat, as the level ``gannet_sf``, and the chip instantiates it four times, once for each station of a detector sector.
+
+What is seen at the ports and registers, including the arithmetic of a segment, is given in the Gannet-SF interface document. This document gives the structure, the schedule, the floorplan and the budgets.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock port
+     - SDC clock
+     - Period
+     - Domain
+   * - clk
+     - clk
+     - 8.316 ns in func, 40 ns in shift
+     - compute: every unit except the AHB slave and the fabric side of the crossings
+   * - hclk
+     - hclk
+     - 25 ns in func, 40 ns in shift
+     - fabric: AHB slave, staging registers, fabric side of the crossings
+
+The compute clock is three times the 40.079 MHz bunch-crossing clock. clk and hclk are asynchronous in func. Setup uncertainty is 250 ps and hold uncertainty 50 ps in both modes. In func, test_mode and scan_en are 0. In shift, both are 1, the tester drives both clocks at 25 MHz, and the resets are inactive.
+
+rst_n is asserted asynchronously and released through a two-flop synchronizer (reset_sync), which test_mode bypasses. hresetn resets the fabric domain directly, because an AHB-Lite slave must answer the first transfer after reset. The chip releases it synchronously to hclk, so it has an input delay on hclk and its recovery and removal are timed. The readout stages have no reset.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - hit_writer
+     - clk
+     - accepts hits, writes them by tube into the open bank of their layer pair's hit memory, closes the bank on last, scrubs banks after rst_n and when a generation number wraps
+   * - hit_mem (4)
+     - clk
+     - RM_IHPSG13_2P_512x32_c2_bm_bist; address {bank, layer[0], tube}; port A writes hits, port B reads and scrubs
+   * - coarse_scan
+     - clk
+     - for each seed, reads the window of each layer from all four hit memories in parallel, computes the wire positions, merges the four streams and writes the road list
+   * - road_list (2)
+     - clk
+     - RM_IHPSG13_2P_256x32_c2_bm_bist; port A written by coarse_scan, port B read by the vote head; the two alternate between roads
+   * - vote_head
+     - clk
+     - reads the road list, forms the two points of each hit, computes p = s0 * x and d = ds * x with two exact 12 x 16 multipliers, and b'_0
+   * - slope_column (NUM_COLUMNS)
+     - clk
+     - one stage of the subtract chain, the bin index and road check, the bank of 64 four-bit bins in flops with its running peak, and one stage of the best-column compare chain
+   * - pass_control
+     - clk
+     - orders roads and passes, holds each road's configuration, computes each pass's low edge, keeps the two segment credits
+   * - segment_out
+     - clk
+     - builds the segment and holds it in a two-entry output buffer
+   * - ahb_slave
+     - hclk
+     - AHB-Lite registers, staging set, commit checks and ERROR responses
+   * - config_cdc
+     - both
+     - holding set and commit handshake; the compute-side copy of the configuration
+   * - status_cdc
+     - both
+     - counters, and the snapshot handshake that brings them and the status fields to the fabric side
+   * - readout_pipe
+     - clk
+     - two flop stages from rdo_in to rdo_out
+   * - clock_gate, sync_2ff, reset_sync, hit_mem, road_list
+     -
+     - the only modules that instantiate kit cells or macros
+
+NUM_COLUMNS is the sizing parameter, 12 to 20. Its value and the reason for it are given under Size.
+
+Vote pipeline
+-------------
+
+A point is a pair (x, y): x is the depth of the hit's layer and y is the wire position minus or plus the drift distance. The vote head reads one road list word every two cycles and sends one point a cycle into the chain. Its stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Work
+   * - road list read
+     - 2
+     - address register, then the DOUT capture flop at the macro's pins
+   * - point
+     - 1
+     - y - r or y + r, x from x_layer, 16-bit range check
+   * - multiply
+     - 2
+     - p = s0 * x and d = ds * x, exact, 28-bit products
+   * - head
+     - 1
+     - b'_0 = (y - L) * 2048 - p, 35 bits
+   * - chain
+     - NUM_COLUMNS
+     - column c holds b'_c and d, and passes b'_c - d to column c + 1
+   * - vote
+     - 1
+     - the bin update in column c
+   * - peak read
+     - 1
+     - the end token passes the column's peak into the compare chain
+   * - road update
+     - 2
+     - the best column leaves the last column; pass_control computes the next low edge
+
+Each point moves one column a cycle, carrying b'_c, d, the pass exponent kn, a valid bit and the pass tokens (start on the first point of a pass, end on the last). In column c the bin index register is loaded from b'_c one cycle ahead of the vote. It holds the bin j = b'_c[kn + 16 : kn + 11], a flag that is set when the point is valid and 0 <= b'_c < 2^(kn + 17), and the tokens. The tokens therefore act in the vote stage, in step with the votes.
+
+The vote loop is one cycle, because successive votes land in the same bin. It runs from the bin index register through the 64-way read mux, the saturating increment, the write enable of the selected bin, and the peak compare and update. Nothing else enters it from outside. The 64 bins of a column share one increment result and are written through per-bin enables.
+
+The clear of a pass is part of its first vote. A slot with the start token reads 0, writes its bin to 1 (if its vote lands) and every other bin to 0, and sets the peak to that vote alone, or to count 0 in bin 0. The end token reads the peak in the cycle after the pass's last vote and passes it into the compare chain, which runs beside the subtract chain one stage behind. A new pass can therefore follow the last one through the chain with no empty slot and no lost vote. A pass with no points is a single slot that carries both tokens and no vote.
+
+The compare chain keeps the highest peak and, on equal peaks, the earlier column, so the best column leaves column NUM_COLUMNS - 1 with the end token. The columns are placed in chain order on a loop whose ends lie at the vote head, so the result returns to pass_control without a long wire.
+
+Each column's bank is clock-gated as a whole. Its clock runs in a cycle in which a vote lands or a start token arrives.
+
+Schedule and throughput
+-----------------------
+
+Votes are the bottleneck: one point a cycle, two points a hit, three passes. A road of 32 hits takes 192 vote cycles. Pass 2 and pass 3 need the best bin of the pass before, so each waits for the pipeline to drain, NUM_COLUMNS + 10 cycles (the stages of the table above, less the chain's NUM_COLUMNS). The next road's pass 1 needs nothing from the last road and follows its pass 3 at once. A road of 32 hits therefore takes
+
+    192 + 2 * (NUM_COLUMNS + 10) cycles,
+
+244 at 16 columns and 252 at 20, against 300 required. The testbench measures the figure over the sustained workload (road_cycles).
+
+The road is copied into the idle road list while the previous road is voted. coarse_scan reads one tube address a cycle from all four hit memories in parallel, so a 32-tube window takes 64 reads in each memory, and writes at most one road list word a cycle. A road of 32 hits is copied in under 110 cycles.
+
+Segments and credits
+--------------------
+
+The segment buffer has two entries, held as two credits by pass_control. A road takes a credit when its pass 1 starts and returns it when its segment is taken on seg_valid and seg_ready. A road starts only while it holds a credit, so a pass never stalls once started and no segment is lost while seg_ready is low. A no-road seed takes no credit.
+
+Hit memories
+------------
+
+Each hit memory holds two banks of 256 words, one for the open event and one for the closed event. A word holds r in bits 11:0 and its bank's generation number in bits 19:12. The generation number of a bank counts 1 to 255, and the bank takes the next one when it is released. A word whose generation differs from its bank's is empty, so no scrub is needed between events. Both banks are scrubbed to generation 0 after rst_n, before hit_ready rises, and a bank is scrubbed again only when its number wraps from 255 to 1. A scrub uses port B, which the closed bank does not need then. The seed marked last (or no road) releases the closed bank once its road has been copied.
+
+Configuration crossing
+----------------------
+
+Register writes go to staging registers in the fabric domain. A commit copies them into a holding set, raises a request, and then never loads the holding set again until the request and its acknowledge are both low. The request passes sync_2ff into clk. The compute side adopts the whole holding set at the first cycle in which coarse_scan is between seeds, raises the acknowledge, and drops it once the request has fallen. The acknowledge returns through sync_2ff to hclk. The holding set's data flops have no reset, so neither reset can change them while the other side may be copying them. hresetn clears only the request, and rst_n only the acknowledge and the compute-side copy.
+
+The compute side keeps two copies: the window, offsets and pitch at coarse_scan, and s0, ds, x_layer and the generation, which coarse_scan attaches to each road. pass_control holds one such set for each road list, so the vote head and segment_out use the set that copied the road.
+
+The status crossing works the same way in the other direction. The fabric side requests a snapshot, the compute side copies the counters and status fields into a held set that has no reset and acknowledges, and the fabric side loads its copy on the acknowledge.
+
+Every crossing is a sync_2ff on a request or acknowledge, or held data that is stable for at least two cycles of the receiving clock before it is sampled. The held-data paths are bounded by set_max_delay at one period of the faster clock.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - u_hit_mem0 to u_hit_mem3
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - layer pairs 0 to 3, two event banks of 256 words
+   * - u_road_list0, u_road_list1
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - road hit lists, alternating between roads
+
+Clock to DOUT at the slow corner is 6.56 ns (512 words) and 5.25 ns (256 words), so DOUT is captured by a flop beside the pins with no logic between. The BIST inputs are tied inactive, A_DLY and B_DLY are tied to 1, and MEN is forced low while scan_en is high. The macros take 0.795 mm2.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide, west to east, as it is high. Utilization is the standard-cell area of the netlist after scan replacement (no tie, tap, tree or repair cells) plus the macro area, over the core area, and starts at 53%.
+
+From north to south:
+
+1. North hit strip: u_hit_mem0 in the north-west corner and u_hit_mem1 in the north-east corner, pins facing south. The north edge between them carries the hit and seed pins.
+2. Hit channel, about 150 um high: the capture flops of all four hit memories, hit_writer and coarse_scan.
+3. South hit strip: u_hit_mem2 at the west edge and u_hit_mem3 at the east edge, mirrored so that their pins face north into the hit channel. The gap between them joins the hit channel to the logic below.
+4. Readout channel: rdo_in pins on the west edge and rdo_out pins on the east edge at this height, in bit order, with the two readout stages along the channel.
+5. Bank band: the slope columns in chain order on a loop whose ends meet the vote head in the middle of the band, with pass_control beside the head.
+6. Road list strip: u_road_list0 in the south-west corner and u_road_list1 in the south-east corner, pins facing north. The south edge between them carries the segment, AHB, clock, reset and test pins. segment_out, ahb_slave and the fabric side of the crossings sit in a region that rises from this gap into the bank band at 60 to 65% density, since the gap alone (569 um by 137 um) cannot hold them.
+
+Macros are unrotated (R0, or MX where the pins face north or south as above), on the manufacturing grid, with a placement halo of at least 20 um. The power grid has Metal1 followpins, Metal5 straps running east to west and TopMetal1 straps running north to south, which are the block's supply pins. Each macro gets Metal5 straps across its Metal4 supply pins. Signals route on Metal1 to Metal5 and TopMetal1, and TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail.
+
+The clock tree of clk starts at the south edge and is balanced to a skew of at most 0.6 ns over every compute register and the macros' clock pins. The clock of each DOUT capture flop arrives no earlier than its macro's. hclk has its own small tree.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner with 5% OCV and 250 ps uncertainty
+   * - hit memory DOUT to capture flop
+     - 6.62 ns clock to DOUT (0.2 ns clock slew), 0.33 ns derate, 0.25 ns uncertainty and 0.30 ns setup leave about 0.8 ns for wire and skew. This is the tightest path.
+   * - vote loop
+     - about 3.5 ns, reported on its own at every corner
+   * - north inputs to the first flop
+     - 8.316 - 3.3 - 0.25 = 4.77 ns
+   * - last flop to seg_data
+     - 8.316 - 4.2 - 0.25 = 3.87 ns
+   * - readout stages
+     - 4.37 ns at each end, a full period between the stages
+   * - AHB
+     - 25 - 10 - 0.25 = 14.75 ns
+
+There is no false path inside a clock.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop (sg13g2_sdfrbpq_1 or larger) in eight chains balanced to within one flop. A chain that changes clock has an sg13g2_dllrq_1 lockup latch at the change, and no chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind clock_gate, with the test enable on scan_en.
