@@ -1,0 +1,89 @@
+Gannet-SF design review
+=======================
+
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Pass 3 of road R is followed at once by pass 1 of road R+1. The last vote of R and the clear of R+1 meet on one edge in a column, so the vote is lost or R+1 starts with a stale count. The end token likewise reads the peak before the last vote is written.
+     - Tokens travel through the bin index register and act in the vote stage. The clear is the first vote of a pass. The end token reads the peak one cycle after the last vote.
+     - bench run back_to_back
+   * - R2
+     - high
+     - seg_ready is held low. A free buffer entry is seen but not reserved, so a later road starts and its segment has nowhere to go, since a started pass cannot stall.
+     - Two credits, taken at pass 1 and returned on the segment handshake. A road starts only with a credit. A no-road seed takes none.
+     - bench run stall
+   * - R3
+     - high
+     - road_lo = 32000, k = 6 and an intercept of 34600 give a pass 2 edge of 33568, which wraps in 16 bits and drops every vote of pass 2. At k = 15 the pass 3 edge reaches 2,367,487. k of 0 or 1 is undefined.
+     - Low edges and the final intercept are 24-bit, b' is 35-bit. A seed with k < 2 uses k = 2, is counted and is flagged.
+     - bench run edges
+   * - R4
+     - high
+     - rst_n alone in mid-traffic clears the readout stages, so the chip's readout bus loses words although its source and sink run on.
+     - The readout stages have no reset. rdo_out follows rdo_in by two cycles whatever rst_n does.
+     - every bench run checks rdo_out each cycle, the reset runs through rst_n
+   * - R5
+     - high
+     - hresetn released through a synchronizer: the first write after reset meets a slave still in reset, which answers OKAY and loses it.
+     - ahb_slave is reset directly by hresetn, which the chip releases synchronously to hclk. It has an input delay on hclk, and recovery and removal are timed.
+     - bench reset runs (access in the first hclk cycle after hresetn), sign-off recovery and removal checks
+   * - R6
+     - high
+     - One seed per event with 32-tube windows: port B makes 64 copy reads and 256 scrub writes an event, so one road per 300 cycles cannot be reached.
+     - Each hit memory word holds its bank's generation number. Banks are scrubbed only after rst_n and when the number wraps.
+     - bench runs workload and wrap
+   * - R7
+     - medium
+     - Register rewrites while roads run: a road is copied with one set and voted with another, and a handshake can catch half-written registers.
+     - Staging registers and a commit. The holding set stays fixed until acknowledged. Each road carries its own set to its segment, which gives the set's generation number. Commits with a window outside 1 to 32 or a slope range past 12 bits get ERROR.
+     - bench run commit
+   * - R8
+     - medium
+     - First tube 110 with a window of 24: tubes 128 to 133 wrap to tubes 0 to 5 of the same layer, or carry into the layer and bank bits.
+     - Windows are clipped at tube 127 in the model and the RTL.
+     - bench run edges
+   * - R9
+     - medium
+     - The south gap (569 by 137 um) was given the AHB slave, the crossings and segment_out, which need 107% of it.
+     - Compute-side copies sit beside their users. The south units get a region that rises from the gap into the bank band, about 0.13 mm2 at 60 to 65%.
+     - placement run and the floorplan check script
+   * - R10
+     - medium
+     - The size estimate's parts add to about 24,000 placed cells, not 30,000, so the outline computed at 16 columns cannot hold 20.
+     - NUM_COLUMNS is set from the first synthesis, and the outline is computed from the netlist at that size.
+     - first synthesis count and the outline in the specification
+   * - R11
+     - low
+     - The drain was listed as NUM_COLUMNS + 9 stages but the road time used + 10.
+     - Every stage is named, the peak read included: 244 cycles at 16 columns.
+     - bench run workload (road_cycles)
+   * - R12
+     - low
+     - s0 + (NUM_COLUMNS - 1) ds can leave the 12-bit range, a pass with no points carries both tokens in one slot, and the SRAM read path has 0.8 ns of slack, not 1.1.
+     - The slope range is refused at commit, empty passes are defined, and the read path is budgeted at 0.8 ns.
+     - bench runs commit and edges, the read path in the placed timing report
+   * - R13
+     - high
+     - With x along the layer and y the layer depth, s = dy/dx. Eight layers at depths 0 to 18200 hit by a track normal to them at x = 10000 give intercepts 2600 apart, so no two votes share a bin and the track never forms a peak. Every track within 45 degrees of the normal is lost, and a model with the same formula agrees bit for bit.
+     - x is the layer depth and y the wire position along the layer, so such a track has slope 0. Points are y - r and y + r. The geometry registers are X_LAYER and Y_OFFSET.
+     - model self-test (normal track), bench run edges
+   * - R14
+     - medium
+     - Set A is committed, then set B before any seed arrives. The compute side adopted a set only when a seed was accepted, so B was refused, dropped, stalled the bus, or overwrote a set in flight. The first road would be voted with A.
+     - The compute side adopts a set whenever the road copy is between seeds. A commit that finds another pending gets ERROR, and STATUS shows pending.
+     - bench run commit
+   * - R15
+     - medium
+     - A commit is pending and its request is inside the compute clock's synchronizer when hresetn clears the whole fabric domain, holding set included. The compute side may copy a mixture of new bits, zeros and metastable values.
+     - The holding set and the status snapshot have no reset. Only the request is reset, and the holding set is loaded again only once request and acknowledge are both low.
+     - bench reset runs over each cycle of a commit handshake
