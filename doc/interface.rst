@@ -213,7 +213,7 @@ Segment word (seg_data):
      - the seed had k < 2, and k = 2 was used
    * - 62
      - empty
-     - the road held no hit
+     - the road held no hit (none in its windows, or every wire left out)
    * - 63
      - overflow
      - a wire or point of the road did not fit 16 bits and was not voted
@@ -246,7 +246,7 @@ If pass n's best column has its peak in bin j, pass n + 1 has the low edge
 
 which centres the new road, 64 bins of half the width, on the centre of bin j. The segment takes the best column c and bin j of pass 3. Its intercept is L3 + j * w3 and its peak is the count of that bin.
 
-The arithmetic is exact. L3 lies between -794,624 and 2,367,487 and the intercept below 2,883,584, so the 24-bit fields never wrap.
+Counts are compared after saturation, so bins that received 16 and 20 votes tie at 15. An empty hit word is ignored whole, and overwrites nothing. The arithmetic is exact. L3 lies between -794,624 and 2,367,487 and the intercept below 2,883,584, so the 24-bit fields never wrap.
 
 Configuration
 -------------
@@ -322,17 +322,17 @@ Registers are 32 bits wide at word addresses. hsize is ignored and every access 
    * - 0x088
      - OVERFLOWS
      - read
-     - [15:0] wires left out and points of pass 1 not voted because they did not fit 16 bits
+     - [15:0] wires left out and points not voted because they did not fit 16 bits, counted once for each road that holds them (the points of a wire left out are not counted)
      - 0
    * - 0x08C
      - BAD_SEEDS
      - read
-     - [15:0] seeds with k < 2
+     - [15:0] road seeds with k < 2 (a no-road seed is not counted)
      - 0
    * - 0x090
      - EVENTS
      - read
-     - [15:0] events closed
+     - [15:0] events closed, counted at the word that closes each
      - 0
 
 The staging registers read back what was written. STATUS.ready is high while the compute side is out of reset and the hit memories are scrubbed. The compute side starts, after rst_n, with the reset values of the staging registers and generation 0.
