@@ -1,0 +1,143 @@
+# modes: func and shift for sign-off, layout for the layout flow
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+}
+if {$mode ni {func shift layout}} {
+  error "gannet_sf.sdc: unknown mode $mode"
+}
+
+# clocks
+if {$mode eq "shift"} {
+  set clk_period 40.0
+  set hclk_period 40.0
+} else {
+  set clk_period 8.316
+  set hclk_period 25.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test and reset pins
+if {$mode eq "func"} {
+  # functional operation: scan shift and the reset bypass are off
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+} elseif {$mode eq "shift"} {
+  # scan shift: the tester holds test mode and shift enable high
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  # scan shift: the tester holds both resets inactive
+  set_case_analysis 1 [get_ports {rst_n hresetn}]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+set compute [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+set hit_inputs [get_ports {hit_valid hit_data[*] seed_valid seed_data[*]}]
+set hit_outputs [get_ports {hit_ready seed_ready}]
+set segment_inputs [get_ports seg_ready]
+set segment_outputs [get_ports {seg_valid seg_data[*]}]
+set readout_inputs [get_ports {rdo_in[*]}]
+set readout_outputs [get_ports {rdo_out[*]}]
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
+set ahb_outputs [get_ports {hreadyout hresp hrdata[*]}]
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+
+if {$mode eq "shift"} {
+  # every port at 30% of the tester period
+  set budget [expr {0.3 * $clk_period}]
+  set_input_delay {*}$compute -max $budget [concat $hit_inputs $segment_inputs $readout_inputs $test_inputs [get_ports rst_n]]
+  set_input_delay {*}$compute -min 0.0 [concat $hit_inputs $segment_inputs $readout_inputs $test_inputs [get_ports rst_n]]
+  set_output_delay {*}$compute -max $budget [concat $hit_outputs $segment_outputs $readout_outputs $test_outputs]
+  set_output_delay {*}$compute -min 0.0 [concat $hit_outputs $segment_outputs $readout_outputs $test_outputs]
+  set_input_delay {*}$fabric -max $budget $ahb_inputs
+  set_input_delay {*}$fabric -min 0.0 $ahb_inputs
+  set_output_delay {*}$fabric -max $budget $ahb_outputs
+  set_output_delay {*}$fabric -min 0.0 $ahb_outputs
+} else {
+  # hits and seeds, north
+  set_input_delay {*}$compute -max 3.3 $hit_inputs
+  set_input_delay {*}$compute -min 0.0 $hit_inputs
+  set_output_delay {*}$compute -max 3.3 $hit_outputs
+  set_output_delay {*}$compute -min 0.0 $hit_outputs
+
+  # segments, south
+  set_input_delay {*}$compute -max 4.2 $segment_inputs
+  set_input_delay {*}$compute -min 0.0 $segment_inputs
+  set_output_delay {*}$compute -max 4.2 $segment_outputs
+  set_output_delay {*}$compute -min 0.0 $segment_outputs
+
+  # readout bus, west to east
+  set_input_delay {*}$compute -max 3.7 $readout_inputs
+  set_input_delay {*}$compute -min 0.0 $readout_inputs
+  set_output_delay {*}$compute -max 3.7 $readout_outputs
+  set_output_delay {*}$compute -min 0.0 $readout_outputs
+
+  # ahb-lite slave on hclk, hresetn included
+  set_input_delay {*}$fabric -max 10.0 $ahb_inputs
+  set_input_delay {*}$fabric -min 0.0 $ahb_inputs
+  set_output_delay {*}$fabric -max 10.0 $ahb_outputs
+  set_output_delay {*}$fabric -min 0.0 $ahb_outputs
+
+  # test pins at 30% of the compute period
+  set budget [expr {0.3 * $clk_period}]
+  set_input_delay {*}$compute -max $budget $test_inputs
+  set_input_delay {*}$compute -min 0.0 $test_inputs
+  set_output_delay {*}$compute -max $budget $test_outputs
+  set_output_delay {*}$compute -min 0.0 $test_outputs
+  if {$mode eq "layout"} {
+    set_input_delay {*}$fabric -max [expr {0.3 * $hclk_period}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_en]
+    # scan_en switches only in scan shift, where the tester drives both clocks in phase, so its paths are timed within each clock
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+    # as above, from the fabric side
+    set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+  }
+
+  # rst_n is asserted asynchronously and released through the reset synchronizer, so only its delay is bounded
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+  # rst_n has no clock, so it has no hold requirement
+  set_false_path -hold -from [get_ports rst_n]
+}
+
+# crossings between clk and hclk
+# The holding set is loaded on hclk and stays still until clk has adopted it two synchronizer stages after the request, so one compute period bounds the spread between its bits.
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells *u_config_cdc*.held*] -to [get_clocks clk]
+# The holding set changes only while clk ignores it, so it has no hold requirement in clk.
+set_false_path -hold -from [get_cells *u_config_cdc*.held*] -to [get_clocks clk]
+# The status snapshot is loaded on clk and stays still until hclk has copied it behind its own synchronizer, so one fabric period bounds it.
+set_max_delay $hclk_period -ignore_clock_latency -from [get_cells *u_status_cdc*.held*] -to [get_clocks hclk]
+# The status snapshot changes only while hclk ignores it, so it has no hold requirement in hclk.
+set_false_path -hold -from [get_cells *u_status_cdc*.held*] -to [get_clocks hclk]
+# Each request and acknowledge toggle enters its first synchronizer stage from the other clock; one compute period bounds its delay.
+set_max_delay $clk_period -ignore_clock_latency -to [get_pins *u_stage1/D]
+# A toggle is sampled asynchronously, so it has no hold requirement.
+set_false_path -hold -to [get_pins *u_stage1/D]
+
+# scan chains that change clock
+set lockups [get_cells -quiet *scan_lockup*]
+if {[llength $lockups] && $mode ne "shift"} {
+  # A lockup latch joins a chain across clk and hclk, which are asynchronous outside scan shift, so its onward path is only bounded.
+  set_max_delay $clk_period -ignore_clock_latency -from $lockups
+  # The lockup path carries data only in scan shift, so outside it the path has no hold requirement.
+  set_false_path -hold -from $lockups
+}

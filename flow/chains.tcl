@@ -1,0 +1,206 @@
+set stage_input pdn
+set with_constraints 0
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/trace.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# a first placement, by wire length, to order the chains; buffers from synthesis would only hold it back
+remove_buffers
+global_placement -density $place_density -random_seed $seed
+
+# scan flops and their clocks
+set scan_masters [dict values $scan_twins]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  set domain [clock_root $inst]
+  if {$domain eq ""} {
+    error "chains: [$inst getName] has no clock straight from a port"
+  }
+  set clock_of($inst) $domain
+  lappend flops $inst
+}
+set main_clock clk
+
+# A flop whose output feeds only the data pin of another flop (a synchronizer stage, say) keeps that
+# flop next in its chain, so that the chain adds no second load to the stage.
+foreach inst $flops {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  set follower [$load getInst]
+  if {[[$load getMTerm] getName] eq "D" && [info exists clock_of($follower)] && $follower ne $inst} {
+    set next($inst) $follower
+    set has_previous($follower) 1
+  }
+}
+set heads [lmap inst $flops { expr {[info exists has_previous($inst)] ? [continue] : $inst} }]
+set units {}
+foreach start [concat $heads $flops] {
+  if {[info exists used($start)]} continue
+  set unit {}
+  set inst $start
+  while {![info exists used($inst)]} {
+    set used($inst) 1
+    lappend unit $inst
+    if {![info exists next($inst)]} break
+    set inst $next($inst)
+  }
+  lappend units $unit
+}
+
+# order: snake through bands from south to north, the other clocks in the middle of the first chain
+proc snake_key {inst} {
+  global scan_band
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set band [expr {int($y / ($scan_band * $units))}]
+  set along [expr {$x / double($units)}]
+  expr {$band * 1e6 + ($band % 2 ? 1e6 - $along : $along)}
+}
+set main_units {}
+set other_units {}
+foreach unit $units {
+  set entry [list [snake_key [lindex $unit 0]] $unit]
+  if {$clock_of([lindex $unit 0]) eq $main_clock} { lappend main_units $entry } else { lappend other_units $entry }
+}
+set main_units [lmap entry [lsort -real -index 0 $main_units] { lindex $entry 1 }]
+set other_units [lmap entry [lsort -real -index 0 $other_units] { lindex $entry 1 }]
+
+set total [llength $flops]
+set sizes {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend sizes [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
+}
+set other_count [llength [concat {*}$other_units]]
+if {$other_count > [lindex $sizes 0] - 2} {
+  error "chains: $other_count flops off $main_clock do not fit inside one chain"
+}
+set offset [expr {([lindex $sizes 0] - $other_count) / 2}]
+set count 0
+set at 0
+while {$count < $offset} {
+  incr count [llength [lindex $main_units $at]]
+  incr at
+}
+set queue [concat [lrange $main_units 0 $at-1] $other_units [lrange $main_units $at end]]
+
+# cut into chains of the given sizes; a unit that would overrun a chain waits for the next
+set chains {}
+foreach size $sizes {
+  set chain {}
+  while {[llength $chain] < $size} {
+    set room [expr {$size - [llength $chain]}]
+    set index -1
+    for {set i 0} {$i < [llength $queue]} {incr i} {
+      if {[llength [lindex $queue $i]] <= $room} { set index $i; break }
+    }
+    if {$index < 0} {
+      error "chains: no unit fits the last $room places of chain [llength $chains]"
+    }
+    lappend chain {*}[lindex $queue $index]
+    set queue [lreplace $queue $index $index]
+  }
+  lappend chains $chain
+}
+
+# stitch: scan_in, flops in order with a lockup latch at each change of clock, a buffer to scan_out
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+proc output_net {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_q"]
+    [$inst findITerm Q] connect $net
+  }
+  return $net
+}
+proc place_beside {inst other} {
+  lassign [$other getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# scan outputs lose their tie cells
+set released {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set net [$port getNet]
+  $port disconnect
+  if {$net ne "NULL" && $net ni $released} { lappend released $net }
+}
+foreach net $released {
+  set iterms [$net getITerms]
+  if {[llength [$net getBTerms]] || [llength $iterms] != 1} continue
+  set driver [[lindex $iterms 0] getInst]
+  if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
+set lockups 0
+set report [open $flow_dir/scan_chains.txt w]
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set chain [lindex $chains $index]
+  foreach end [list [lindex $chain 0] [lindex $chain end]] {
+    if {$clock_of($end) ne $main_clock} {
+      error "chains: chain $index starts or ends on $clock_of($end)"
+    }
+  }
+  set previous ""
+  set feed [port_net "scan_in\[$index\]"]
+  foreach inst $chain {
+    if {$previous ne "" && $clock_of($inst) ne $clock_of($previous)} {
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_$lockups"]
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_tie_$lockups"]
+      set high [odb::dbNet_create $block "scan_lockup_high_$lockups"]
+      set held [odb::dbNet_create $block "scan_lockup_q_$lockups"]
+      [$tie findITerm L_HI] connect $high
+      [$latch findITerm RESET_B] connect $high
+      [$latch findITerm D] connect $feed
+      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm Q] connect $held
+      place_beside $latch $previous
+      place_beside $tie $previous
+      set feed $held
+      incr lockups
+    }
+    [$inst findITerm SCD] connect $feed
+    set feed [output_net $inst]
+    set previous $inst
+  }
+
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set taken [$block findNet "scan_out\[$index\]"]
+  if {$taken ne "NULL"} {
+    $taken rename "scan_out_released_$index"
+  }
+  set out [odb::dbNet_create $block "scan_out\[$index\]"]
+  $port connect $out
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $out
+  place_beside $buffer [lindex $chain end]
+
+  puts $report "chain $index [llength $chain] [lmap inst $chain { $inst getName }]"
+}
+close $report
+puts "chains: [lmap chain $chains { llength $chain }] flops, $lockups lockup latches"
+
+write_db $flow_dir/chains.odb
+write_def $flow_dir/chains.def

@@ -1,0 +1,205 @@
+set stage_input netlist
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/trace.tcl
+set block [ord::get_db_block]
+set db_units [$block getDbUnitsPerMicron]
+
+# cell and macro area, with every flop counted as its scan twin; ties and buffers come back in repair
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($db_units * $db_units)}]
+    continue
+  }
+  if {[string match sg13g2_tie* $name] || [string match sg13g2_buf_* $name]} continue
+  if {[dict exists $scan_twins $name]} {
+    set master [[ord::get_db] findMaster [dict get $scan_twins $name]]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($db_units * $db_units)}]
+}
+
+# outline at the target utilization, snapped to sites and rows
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} { set site_master $found }
+}
+set site_width [expr {[$site_master getWidth] / double($db_units)}]
+set row_height [expr {[$site_master getHeight] / double($db_units)}]
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($db_units)}]
+set core_y0 [expr {[$core yMin] / double($db_units)}]
+set core_x1 [expr {[$core xMax] / double($db_units)}]
+set core_y1 [expr {[$core yMax] / double($db_units)}]
+
+# tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_x_pitch -y_offset 0 -y_pitch $track_y_pitch
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# macros by name, turned so that their pins face the channel beside them
+proc snap {value} {
+  global manufacturing_grid
+  expr {round($value / $manufacturing_grid) * $manufacturing_grid}
+}
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros match $pattern"
+  }
+  return [lindex $found 0]
+}
+proc pins_at_bottom {master} {
+  set low 0
+  set high 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [$mterm getBBox]
+    if {[$box yMin] + [$box yMax] < [$master getHeight]} { incr low } else { incr high }
+  }
+  expr {$low > $high}
+}
+proc place_facing {pattern x y facing} {
+  set inst [find_macro $pattern]
+  set master [$inst getMaster]
+  set upright [expr {$facing eq "south"}]
+  set orientation [expr {[pins_at_bottom $master] == $upright ? "R0" : "MX"}]
+  place_macro -macro_name [$inst getName] -location [list [snap $x] [snap $y]] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+set hit_master [[ord::get_db] findMaster [lindex $macro_masters 0]]
+set hit_width [expr {[$hit_master getWidth] / double($db_units)}]
+set hit_height [expr {[$hit_master getHeight] / double($db_units)}]
+set list_master [[ord::get_db] findMaster [lindex $macro_masters 1]]
+set list_width [expr {[$list_master getWidth] / double($db_units)}]
+set list_height [expr {[$list_master getHeight] / double($db_units)}]
+
+# north hit strip, pins south into the hit channel
+set north_y [expr {$core_y1 - $hit_height}]
+place_facing *u_hit_mem0* $core_x0 $north_y south
+place_facing *u_hit_mem1* [expr {$core_x1 - $hit_width}] $north_y south
+
+# south hit strip, pins north into the hit channel
+set south_y [expr {$north_y - $hit_channel - $hit_height}]
+place_facing *u_hit_mem2* $core_x0 $south_y north
+place_facing *u_hit_mem3* [expr {$core_x1 - $hit_width}] $south_y north
+
+# road list strip, pins north into the bank band
+place_facing *u_road_list0* $core_x0 $core_y0 north
+place_facing *u_road_list1* [expr {$core_x1 - $list_width}] $core_y0 north
+
+# halos: no rows and no cells
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $db_units)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# pins, in bit order, on the edges that face their logic
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} { lappend bits "$name\[$bit\]" }
+  return $bits
+}
+set north_gap [format "top:%.2f-%.2f" [expr {$core_x0 + $hit_width + $macro_halo}] [expr {$core_x1 - $hit_width - $macro_halo}]]
+set south_gap [format "bottom:%.2f-%.2f" [expr {$core_x0 + $list_width + $macro_halo}] [expr {$core_x1 - $list_width - $macro_halo}]]
+set readout_top [expr {$south_y - $macro_halo}]
+set readout_bottom [expr {$readout_top - $readout_channel}]
+
+set hit_pins [concat hit_valid hit_ready [bus hit_data 32]]
+set seed_pins [concat seed_valid seed_ready [bus seed_data 64]]
+set segment_pins [concat seg_valid seg_ready [bus seg_data 64]]
+set ahb_pins [concat hsel [bus haddr 12] [bus htrans 2] hwrite [bus hsize 3] [bus hwdata 32] hready hreadyout hresp [bus hrdata 32] hresetn]
+set clock_pins {clk rst_n hclk}
+set test_pins [concat test_mode scan_en [bus scan_in 8] [bus scan_out 8]]
+
+set_io_pin_constraint -pin_names $hit_pins -region $north_gap -group -order
+set_io_pin_constraint -pin_names $seed_pins -region $north_gap -group -order
+set_io_pin_constraint -pin_names $segment_pins -region $south_gap -group -order
+set_io_pin_constraint -pin_names $ahb_pins -region $south_gap -group -order
+set_io_pin_constraint -pin_names $clock_pins -region $south_gap -group -order
+set_io_pin_constraint -pin_names $test_pins -region $south_gap -group -order
+set_io_pin_constraint -pin_names [bus rdo_in 96] -region [format "left:%.2f-%.2f" $readout_bottom $readout_top] -group -order
+set_io_pin_constraint -pin_names [bus rdo_out 96] -region [format "right:%.2f-%.2f" $readout_bottom $readout_top] -group -order
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# every port has a place: a pin outside the lists above would float
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "floorplan: port [$bterm getName] has no pin"
+  }
+}
+
+# readout stages along their channel
+proc make_region {name box members} {
+  global db_units
+  set block [ord::get_db_block]
+  lassign [lmap value $box { expr {round($value * $db_units)} }] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+}
+
+set readout_flops {}
+foreach inst [$block getInsts] {
+  if {[string match *u_readout_pipe* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend readout_flops $inst
+  }
+}
+if {![llength $readout_flops]} {
+  error "floorplan: no readout_pipe registers"
+}
+make_region readout [list $core_x0 $readout_bottom $core_x1 $readout_top] $readout_flops
+
+# south units: the fabric clock's registers and segment_out, in a region rising from the south gap
+set south_flops {}
+set south_area 0.0
+set flop_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $scan_twins [$master getName]]} continue
+  set twin [dict get $scan_twins [$master getName]]
+  set area [expr {[[[ord::get_db] findMaster $twin] getWidth] * [$master getHeight] / double($db_units * $db_units)}]
+  set flop_area [expr {$flop_area + $area}]
+  set clock [clock_root $inst]
+  if {$clock eq "hclk" || [string match *u_segment_out* [$inst getName]]} {
+    lappend south_flops $inst
+    set south_area [expr {$south_area + $area}]
+  }
+}
+set south_logic [expr {$south_area * $cell_area / $flop_area}]
+set south_x0 [expr {$core_x0 + $list_width + $macro_halo}]
+set south_x1 [expr {$core_x1 - $list_width - $macro_halo}]
+set south_height [expr {$south_logic / $south_region_density / ($south_x1 - $south_x0)}]
+set south_top [expr {$core_y0 + ceil($south_height / $row_height) * $row_height}]
+if {$south_top > $readout_bottom} {
+  error "floorplan: the south region reaches the readout channel"
+}
+puts [format "south region: %d registers, %.0f um2 of logic, %.1f um high" [llength $south_flops] $south_logic $south_height]
+make_region south_units [list $south_x0 $core_y0 $south_x1 $south_top] $south_flops
+
+write_db $flow_dir/floorplan.odb
+write_def $flow_dir/floorplan.def

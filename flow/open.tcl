@@ -1,0 +1,35 @@
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+file mkdir $flow_dir
+
+# libraries by corner
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+
+# design: the netlist for the first stage, else the stage before
+if {$stage_input eq "netlist"} {
+  read_verilog $::env(NETLIST)
+  link_design $top
+} else {
+  read_db $flow_dir/$stage_input.odb
+}
+
+# wires: routing layers between rows of signals, the upper pair for clocks
+set_wire_rc -signal -layers {Metal3 Metal2}
+set_wire_rc -clock -layers {Metal5 Metal4}
+
+# constraints, except where a stage renames or rebuilds the cells they name
+if {![info exists with_constraints] || $with_constraints} {
+  set ::env(SDC_MODE) layout
+  read_sdc $sdc_file
+}
+set_dont_use $dont_use

@@ -1,0 +1,43 @@
+set stage_input chains
+source [file dirname [info script]]/open.tcl
+set block [ord::get_db_block]
+
+# ties beside their loads, buffers at the ports
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+buffer_ports
+
+# timing-driven placement from the chain-ordering placement
+global_placement -incremental -timing_driven -density $place_density -random_seed $seed
+estimate_parasitics -placement
+
+# slew, capacitance and fanout, scan_en and the resets included
+repair_design
+detailed_placement
+check_placement
+global_connect
+
+# report
+set db_units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($db_units * $db_units)}]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($db_units * $db_units)}]
+  if {![$master isBlock]} { incr cells }
+}
+puts [format "placed: %d cells, %.0f um2 with macros, %.1f%% of the core" $cells $cell_area [expr {100 * $cell_area / $core_area}]]
+estimate_parasitics -placement
+foreach corner $corners {
+  puts [format "placed: setup slack %.3f ns, hold slack %.3f ns at %s" [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] $corner]
+}
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end > $flow_dir/place_setup.rpt
+report_checks -path_delay max -fields {slew cap fanout} > $flow_dir/place_worst.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/place_electrical.rpt
+
+write_db $flow_dir/place.odb
+write_def $flow_dir/place.def
+write_verilog $flow_dir/place.v

@@ -1,0 +1,70 @@
+# paths
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set sdc_file constraints/gannet_sf.sdc
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set top gannet_sf
+set threads 4
+
+# libraries: cells and technology as sign-off reads them, SRAMs from the kit
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set corners {slow fast}
+set corner_libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend corner_libs(slow) $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  lappend corner_libs(fast) $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# floorplan
+set target_utilization 0.53
+set aspect_ratio 1.5
+set core_margin 11.34
+set site CoreSite
+set hit_channel 150.0
+set macro_halo 20.0
+set readout_channel 100.0
+set south_region_density 0.62
+set manufacturing_grid 0.005
+
+# tracks on Metal1 to Metal5 follow the cells' grid, not the LEF pitches
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# routing layers
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+
+# power grid
+set rail_width 0.44
+set strap_m4_width 1.2
+set strap_m4_pitch 75.6
+set strap_m5_width 2.2
+set strap_m5_pitch 37.8
+set strap_tm1_width 4.0
+set strap_tm1_pitch 75.6
+set macro_strap_width 2.2
+set macro_strap_pitch 20.0
+
+# scan
+set scan_chains 8
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set lockup_master sg13g2_dllrq_1
+set scan_out_buffer sg13g2_buf_2
+set scan_band 40.0
+
+# placement
+set place_density 0.65
+set seed 1
