@@ -32,6 +32,8 @@ module status_cdc (
   logic        snapshot_acknowledge;
   logic        snapshot_acknowledge_synced;
   logic        take_snapshot;
+  logic [3:0]  holdoff;
+  logic        holdoff_done;
   logic        load_status;
 
   logic        snapshot_ready;
@@ -59,20 +61,43 @@ module status_cdc (
     end
   end
 
-  // The snapshot handshake runs on through rst_n. A reset acknowledge would
-  // reach the fabric side as a short pulse, and the fabric copy could then be
-  // loaded while the next snapshot is being taken.
+  // snapshot handshake, compute side
   sync_2ff u_sync_snapshot_request (
     .clk  (clk),
-    .rst_n(1'b1),
+    .rst_n(rst_n),
     .d    (snapshot_request),
     .q    (snapshot_request_synced)
   );
 
-  assign take_snapshot = snapshot_request_synced & ~snapshot_acknowledge;
+  // rst_n can cut an acknowledge short, and the fabric side may still load
+  // the snapshot for up to three hclk cycles after it. No snapshot is taken
+  // for 16 cycles after rst_n to keep the held set still meanwhile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff <= '0;
+    end else if (!holdoff_done) begin
+      holdoff <= holdoff + 4'd1;
+    end
+  end
 
-  always_ff @(posedge clk) begin
-    snapshot_acknowledge <= snapshot_request_synced;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff_done <= 1'b0;
+    end else if (holdoff == 4'd15) begin
+      holdoff_done <= 1'b1;
+    end
+  end
+
+  assign take_snapshot = snapshot_request_synced & ~snapshot_acknowledge & holdoff_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_acknowledge <= 1'b0;
+    end else if (take_snapshot) begin
+      snapshot_acknowledge <= 1'b1;
+    end else if (!snapshot_request_synced) begin
+      snapshot_acknowledge <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -87,10 +112,12 @@ module status_cdc (
     end
   end
 
-  // fabric side
+  // hresetn lasts at least one hclk cycle, so the compute side always sees the
+  // request fall and drops its acknowledge. The first copy after hresetn is
+  // then a fresh snapshot.
   sync_2ff u_sync_snapshot_acknowledge (
     .clk  (hclk),
-    .rst_n(1'b1),
+    .rst_n(hresetn),
     .d    (snapshot_acknowledge),
     .q    (snapshot_acknowledge_synced)
   );
