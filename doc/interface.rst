@@ -223,9 +223,9 @@ Events and seeds
 
 The hits of an event arrive as a sequence of hit words that ends with a word whose last bit is set. A word with empty set carries no hit, so an event without hits is a single word with empty and last set. The hits of an event may arrive in any order. If a tube of a layer is hit twice in one event, the later word replaces the earlier one.
 
-The block holds two events: one open, receiving hits, and one closed, serving seeds. hit_ready is low while the block has no free bank for a new event, that is, from the word that closes an event until the closed event before it has been released, and while the hit memories are scrubbed.
+The block holds two events: one open, receiving hits, and one closed, serving seeds. hit_ready is low while the block has no free bank for the next event: after the word that closes an event, until the closed event before it has been released and, when that bank's generation number wrapped, scrubbed. It is also low during the scrub after rst_n. hit_ready never falls without a transfer.
 
-Seeds refer to the oldest closed event that has not been released. seed_ready is low while there is no such event, so a seed that arrives before its event is closed waits until the event's last hit word has been accepted. A seed with no_road set releases the event at once and gives no segment, whatever its other fields say. A seed with last set gives a segment and releases the event once its road has been copied. Any other seed gives a segment and leaves the event open for more seeds. Every road seed gives exactly one segment, and segments leave in the order of their seeds.
+Seeds refer to the oldest closed event that has not been released. seed_ready is low while there is no such event, so a seed that arrives before its event is closed waits until the event's last hit word has been accepted. It is also low while the previous seed's road is copied, while both road lists hold roads, and while a bank is scrubbed. A seed with last releases its event in the cycle in which the last word of its road is written. A seed with no_road set releases the event at once and gives no segment, whatever its other fields say. A seed with last set gives a segment and releases the event once its road has been copied. Any other seed gives a segment and leaves the event open for more seeds. Every road seed gives exactly one segment, and segments leave in the order of their seeds.
 
 Refinement
 ----------
@@ -264,7 +264,7 @@ Staging registers may be written at any time. A write does nothing to the holdin
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. hsize is ignored and every access is a word access. Bits not listed read 0. Unmapped addresses read 0 and ignore writes. Every access has zero wait states and an OKAY response, except a refused commit, which gets the two-cycle ERROR response.
+Registers are 32 bits wide at word addresses. hsize and haddr[1:0] are ignored, and every access is a word access. hrdata outside a read data phase is not defined. Bits not listed read 0. Unmapped addresses read 0 and ignore writes. Every access has zero wait states and an OKAY response, except a refused commit, which gets the two-cycle ERROR response.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +337,7 @@ Registers are 32 bits wide at word addresses. hsize is ignored and every access 
 
 The staging registers read back what was written. STATUS.ready is high while the compute side is out of reset and the hit memories are scrubbed. The compute side starts, after rst_n, with the reset values of the staging registers and generation 0.
 
-The counters count in the compute domain, wrap at 2^16 and are cleared by rst_n. They and STATUS[15:8] and STATUS[1] reach the fabric side as one snapshot, taken at one clk edge and renewed every few hclk cycles. A counter read while it changes therefore returns a value at most ten hclk cycles old, and all counters read from one snapshot are consistent with each other. After hresetn these fields read 0 until the first snapshot arrives.
+The counters count in the compute domain, wrap at 2^16 and are cleared by rst_n. They and STATUS[15:8] and STATUS[1] reach the fabric side as one snapshot, taken at one clk edge and renewed every few hclk cycles. A counter read while it changes therefore returns a value at most ten hclk cycles old, and all counters read from one snapshot are consistent with each other. After hresetn these fields read 0 until the first snapshot taken after it arrives, and after rst_n no snapshot is taken for 16 clk cycles.
 
 AHB-Lite behaviour
 ------------------
@@ -370,7 +370,7 @@ When two requests meet on one resource the outcome is:
    * - a window reaching past tube 127
      - clipped at tube 127
    * - the hit memories' generation number wraps
-     - the bank is scrubbed before it opens; hit_ready stays low for about 260 cycles once in 255 events of that bank
+     - the bank is scrubbed before it opens again, in 256 cycles once in 255 events of that bank; hit_ready waits for it only if the next event needs that bank before the scrub ends
 
 Resets
 ------
@@ -395,7 +395,7 @@ While rst_n is low, hit_ready, seed_ready and seg_valid are low, and they stay l
 
 A commit that is pending when hresetn is asserted either takes full effect on the compute side or none. The holding set is not reset, and it is not loaded again until the compute side has finished its handshake, so the compute side never adopts a mixture of old and new values. A commit refused with ERROR for a pending commit after hresetn can be repeated once STATUS.pending is low.
 
-A rst_n during a commit handshake makes the compute side adopt the pending set again, whole, after release. rdo_out follows rdo_in by exactly two clk cycles through either reset.
+A rst_n during a commit handshake, while the request is still high, makes the compute side adopt the pending set again, whole, after release. Once the fabric side has seen the acknowledge, a rst_n leaves the compute side with the reset values, although STATUS.pending can read 1 for a few more hclk cycles. rdo_out follows rdo_in by exactly two clk cycles through either reset.
 
 Readout bus
 -----------

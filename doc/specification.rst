@@ -153,7 +153,7 @@ Register writes go to staging registers in the fabric domain. A commit copies th
 
 The compute side keeps two copies: the window, offsets and pitch at coarse_scan, and s0, ds, x_layer and the generation, which coarse_scan attaches to each road. pass_control holds one such set for each road list, so the vote head and segment_out use the set that copied the road.
 
-The status crossing works the same way in the other direction. The fabric side requests a snapshot, the compute side copies the counters and status fields into a held set that has no reset and acknowledges, and the fabric side loads its copy on the acknowledge.
+The status crossing works the same way in the other direction. The fabric side requests a snapshot, the compute side copies the counters and status fields into a held set that has no reset and acknowledges, and the fabric side loads its copy while the synchronized acknowledge is high. rst_n can cut an acknowledge short while the fabric side still loads, so the compute side takes no snapshot for 16 cycles after rst_n. The fabric-side acknowledge synchronizer of the configuration crossing is not reset by hresetn, because a cleared one would let a new commit meet an acknowledge of the last one and be dropped.
 
 Every crossing is a sync_2ff on a request or acknowledge, or held data that is stable for at least two cycles of the receiving clock before it is sampled. The held-data paths are bounded by set_max_delay at one period of the faster clock.
 
