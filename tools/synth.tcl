@@ -1,6 +1,10 @@
-# gatesyn tools/synth.tcl OUT_DIR TOP SOURCES..
+# gatesyn tools/synth.tcl OUT_DIR TOP [NAME=VALUE..] SOURCES..: words with = set parameters of the top
 lassign $argv out top
-set sources [lrange $argv 2 end]
+set parameters {}
+set sources {}
+foreach word [lrange $argv 2 end] {
+  if {[string match *=* $word]} { lappend parameters $word } else { lappend sources $word }
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 file mkdir $out
@@ -25,7 +29,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top {*}$sources
+read_rtl -top $top {*}[concat {*}[lmap parameter $parameters { list -parameter $parameter }]] {*}$sources
 read_sdc -read_dir /opt/signoff constraints/gannet_sf.sdc
 
 # instantiated clock gates stay, also where synthesis could prove them always on

@@ -3,21 +3,21 @@ SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# synthesis: $(call synthesize,OUT_DIR,TOP,SOURCES)
+# synthesis: $(call synthesize,OUT_DIR,TOP,SOURCES,PARAMETERS), parameters as NAME=VALUE
 SYNTH_SCRIPT := tools/synth.tcl
-synthesize = mkdir -p $(1) && gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(3) 2>&1 | tee $(1)/synth.log
+synthesize = mkdir -p $(1) && gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(4) $(3) 2>&1 | tee $(1)/synth.log
 
 # layout stages and checks: $(call layout,SCRIPT,LOG)
 layout = mkdir -p $(dir $(2)) && laypnr -exit $(1) 2>&1 | tee $(2)
 
-# equivalence of the placed netlist with the RTL, scan held off: $(call equivalence,WORK_DIR,TOP,SOURCES,NETLIST,SYNTH_DIR)
+# equivalence of the placed netlist with the RTL, scan held off: $(call equivalence,WORK_DIR,TOP,SOURCES,NETLIST,SYNTH_DIR,PARAMETERS)
 # The checker refuses inputs behind a symbolic link and in its working folder, so it runs in the
 # real folder with copies of its inputs one folder below.
 EQCHECK_JOB := tools/eqcheck.yaml
 equivalence = rm -rf $(1) && mkdir -p $(1)/in \
   && cp $(SLOW_LIBS) $(1)/in/ \
   && cp -r $(5)/stages $(1)/in/stages \
-  && gatesyn ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+  && gatesyn ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out $(foreach parameter,$(6),-G $(parameter)) \
        --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) 2>&1 | tee $(1)/ref.log \
   && tclsh tools/drop_port.tcl $(4) scan_out $(1)/in/net.v \
   && cd $$(realpath $(1)) && eqcheck --config $(CURDIR)/$(EQCHECK_JOB) 2>&1 | tee eqcheck.log
