@@ -120,18 +120,25 @@ if {$mode eq "shift"} {
 }
 
 # crossings between clk and hclk
+set config_held [get_cells {u_config_cdc.hold_*}]
+set config_copy [get_cells {u_config_cdc.cfg_*}]
 # The holding set is loaded on hclk and stays still until clk has adopted it two synchronizer stages after the request, so one compute period bounds the spread between its bits.
-set_max_delay $clk_period -ignore_clock_latency -from [get_cells *u_config_cdc*.held*] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $config_held -to $config_copy
 # The holding set changes only while clk ignores it, so it has no hold requirement in clk.
-set_false_path -hold -from [get_cells *u_config_cdc*.held*] -to [get_clocks clk]
-# The status snapshot is loaded on clk and stays still until hclk has copied it behind its own synchronizer, so one fabric period bounds it.
-set_max_delay $hclk_period -ignore_clock_latency -from [get_cells *u_status_cdc*.held*] -to [get_clocks hclk]
-# The status snapshot changes only while hclk ignores it, so it has no hold requirement in hclk.
-set_false_path -hold -from [get_cells *u_status_cdc*.held*] -to [get_clocks hclk]
-# Each request and acknowledge toggle enters its first synchronizer stage from the other clock; one compute period bounds its delay.
-set_max_delay $clk_period -ignore_clock_latency -to [get_pins *u_stage1/D]
-# A toggle is sampled asynchronously, so it has no hold requirement.
-set_false_path -hold -to [get_pins *u_stage1/D]
+set_false_path -hold -from $config_held -to $config_copy
+
+set status_held [get_cells {u_status_cdc.snapshot_*}]
+set status_copy [get_cells {u_status_cdc.status_*}]
+# The snapshot is loaded on clk and stays still until hclk has copied it behind its own synchronizer, so one compute period, that of the faster clock, bounds it.
+set_max_delay $clk_period -ignore_clock_latency -from $status_held -to $status_copy
+# The snapshot changes only while hclk ignores it, so it has no hold requirement in hclk.
+set_false_path -hold -from $status_held -to $status_copy
+
+set synchronizer_inputs [get_pins {*.u_sync_*.stage1*/D}]
+# Each request and acknowledge enters its first synchronizer stage from the other clock, and one compute period bounds its delay.
+set_max_delay $clk_period -ignore_clock_latency -to $synchronizer_inputs
+# A request or acknowledge is sampled asynchronously, so it has no hold requirement.
+set_false_path -hold -to $synchronizer_inputs
 
 # scan chains that change clock
 set lockups [get_cells -quiet *scan_lockup*]

@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($db_units * $db_units)}]
 }
 
-# outline at the target utilization, snapped to sites and rows
+# outline: the die aspect_ratio times as wide as high, the core a margin inside it at the target
+# utilization, snapped to sites and rows
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} { set site_master $found }
@@ -29,9 +30,12 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site_master getWidth] / double($db_units)}]
 set row_height [expr {[$site_master getHeight] / double($db_units)}]
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set margins [expr {2 * $core_margin}]
+set die_height [expr {(($aspect_ratio + 1) * $margins + sqrt(pow(($aspect_ratio - 1) * $margins, 2) + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
+set core_height [expr {ceil(($die_height - $margins) / $row_height) * $row_height}]
+set core_width [expr {ceil(($aspect_ratio * ($core_height + $margins) - $margins) / $site_width) * $site_width}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" $cell_area $macro_area \
+  $core_width $core_height [expr {$core_width + $margins}] [expr {$core_height + $margins}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
@@ -151,7 +155,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# readout stages along their channel
+# regions
 proc make_region {name box members} {
   global db_units
   set block [ord::get_db_block]
@@ -163,43 +167,142 @@ proc make_region {name box members} {
   foreach inst $members { $group addInst $inst }
 }
 
-set readout_flops {}
-foreach inst [$block getInsts] {
-  if {[string match *u_readout_pipe* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend readout_flops $inst
+# DOUT capture flops in whole rows before the pin edge of their macro, beyond the halo, because
+# clock to DOUT leaves the hit memories less than a nanosecond for the wire.
+proc dout_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[dout_loads [[$inst findITerm X] getNet]]
+    } else {
+      lappend found $iterm
+    }
   }
+  return $found
 }
-if {![llength $readout_flops]} {
-  error "floorplan: no readout_pipe registers"
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set flops {}
+  set area 0.0
+  set low 0
+  set high 0
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    if {[$pin yMin] + [$pin yMax] < [$box yMin] + [$box yMax]} { incr low } else { incr high }
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [dout_loads [$iterm getNet]] {
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[[$load getMTerm] getName] ne "D" || ![dict exists $scan_twins [$master getName]]} {
+        error "floorplan: [$macro getName]/[[$iterm getMTerm] getName] reaches [$inst getName]/[[$load getMTerm] getName], not a capture flop"
+      }
+      set twin [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+      lappend flops $inst
+      set area [expr {$area + [$twin getWidth] * [$twin getHeight] / double($db_units * $db_units)}]
+    }
+  }
+  if {![llength $flops]} {
+    error "floorplan: [$macro getName] has no capture flops"
+  }
+  set x0 [expr {[$box xMin] / double($db_units)}]
+  set x1 [expr {[$box xMax] / double($db_units)}]
+  set depth [expr {ceil($area / $capture_density / ($x1 - $x0) / $row_height) * $row_height}]
+  if {$low > $high} {
+    set edge [expr {$core_y0 + floor(([$box yMin] / double($db_units) - $macro_halo - $core_y0) / $row_height) * $row_height}]
+    set strip [list $x0 [expr {$edge - $depth}] $x1 $edge]
+  } else {
+    set edge [expr {$core_y0 + ceil(([$box yMax] / double($db_units) + $macro_halo - $core_y0) / $row_height) * $row_height}]
+    set strip [list $x0 $edge $x1 [expr {$edge + $depth}]]
+  }
+  set unit [lindex [split [$macro getName] .] 0]
+  puts [format "capture %s: %d registers in %.2f um before its pins" $unit [llength $flops] $depth]
+  make_region capture_$unit $strip $flops
 }
-make_region readout [list $core_x0 $readout_bottom $core_x1 $readout_top] $readout_flops
+
+# The first stage sits by the west pins and the second by the east pins, so that the long wire
+# across the block falls in the full period between the stages and not in a port budget.
+foreach stage {stage1 stage2} side {west east} {
+  set flops {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match u_readout_pipe.$stage* [$inst getName]] && [dict exists $scan_twins [[$inst getMaster] getName]]} {
+      set twin [[ord::get_db] findMaster [dict get $scan_twins [[$inst getMaster] getName]]]
+      lappend flops $inst
+      set area [expr {$area + [$twin getWidth] * [$twin getHeight] / double($db_units * $db_units)}]
+    }
+  }
+  if {[llength $flops] != 96} {
+    error "floorplan: [llength $flops] registers in readout $stage, not 96"
+  }
+  set width [expr {ceil($area / $readout_density / $readout_channel / $site_width) * $site_width}]
+  set box [expr {$side eq "west" ? [list $core_x0 $readout_bottom [expr {$core_x0 + $width}] $readout_top] \
+    : [list [expr {$core_x1 - $width}] $readout_bottom $core_x1 $readout_top]}]
+  puts [format "readout %s: %d registers, %.0f um wide at the %s edge" $stage [llength $flops] $width $side]
+  make_region readout_$side $box $flops
+}
 
 # south units: the fabric clock's registers and segment_out, in a region rising from the south gap
-set south_flops {}
+set south {}
 set south_area 0.0
-set flop_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![dict exists $scan_twins [$master getName]]} continue
-  set twin [dict get $scan_twins [$master getName]]
-  set area [expr {[[[ord::get_db] findMaster $twin] getWidth] * [$master getHeight] / double($db_units * $db_units)}]
-  set flop_area [expr {$flop_area + $area}]
-  set clock [clock_root $inst]
-  if {$clock eq "hclk" || [string match *u_segment_out* [$inst getName]]} {
-    lappend south_flops $inst
-    set south_area [expr {$south_area + $area}]
+  if {[clock_root $inst] eq "hclk" || [string match u_segment_out.* [$inst getName]]} {
+    set twin [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    lappend south $inst
+    set in_south($inst) 1
+    set south_area [expr {$south_area + [$twin getWidth] * [$twin getHeight] / double($db_units * $db_units)}]
   }
 }
-set south_logic [expr {$south_area * $cell_area / $flop_area}]
+set south_registers [llength $south]
+
+# Gates whose loads all lie in the south units or on their ports join them, pass by pass. Left
+# outside, the input muxes of these registers crowd the edge of the region.
+set south_ports [concat $segment_pins $ahb_pins]
+set added 1
+while {$added} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[info exists in_south($inst)]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match sg13g2_tie* [$master getName]]} continue
+    set loads 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach bterm [[$iterm getNet] getBTerms] {
+        incr loads
+        if {[$bterm getName] ni $south_ports} { incr outside }
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        incr loads
+        if {![info exists in_south([$load getInst])]} { incr outside }
+      }
+    }
+    if {$loads && !$outside} {
+      lappend south $inst
+      set in_south($inst) 1
+      set south_area [expr {$south_area + [$master getWidth] * [$master getHeight] / double($db_units * $db_units)}]
+      set added 1
+    }
+  }
+}
+
 set south_x0 [expr {$core_x0 + $list_width + $macro_halo}]
 set south_x1 [expr {$core_x1 - $list_width - $macro_halo}]
-set south_height [expr {$south_logic / $south_region_density / ($south_x1 - $south_x0)}]
+set south_height [expr {$south_area / $south_region_density / ($south_x1 - $south_x0)}]
 set south_top [expr {$core_y0 + ceil($south_height / $row_height) * $row_height}]
 if {$south_top > $readout_bottom} {
   error "floorplan: the south region reaches the readout channel"
 }
-puts [format "south region: %d registers, %.0f um2 of logic, %.1f um high" [llength $south_flops] $south_logic $south_height]
-make_region south_units [list $south_x0 $core_y0 $south_x1 $south_top] $south_flops
+puts [format "south region: %d registers and %d gates, %.0f um2, %.1f um high" $south_registers \
+  [expr {[llength $south] - $south_registers}] $south_area $south_height]
+make_region south_units [list $south_x0 $core_y0 $south_x1 $south_top] $south
 
 write_db $flow_dir/floorplan.odb
 write_def $flow_dir/floorplan.def

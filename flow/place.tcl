@@ -9,6 +9,37 @@ buffer_ports
 
 # timing-driven placement from the chain-ordering placement
 global_placement -incremental -timing_driven -density $place_density -random_seed $seed
+
+# Each DOUT capture flop moves along its strip to the x of its pin, since the placer draws it
+# toward its loads, and legalization then only shifts it off its neighbours. Buffers that the
+# placer put before it go, so that nothing lies between DOUT and the flop.
+proc capture_of {net} {
+  set buffers {}
+  while {1} {
+    set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    if {[llength $loads] != 1} { return {} }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return [list $inst $buffers] }
+    lappend buffers $inst
+    set net [[$inst findITerm X] getNet]
+  }
+}
+set dout_buffers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [capture_of [$iterm getNet]] flop buffers
+    if {$flop eq ""} continue
+    set pin [$iterm getBBox]
+    $flop setLocation [expr {([$pin xMin] + [$pin xMax] - [[$flop getMaster] getWidth]) / 2}] [lindex [$flop getLocation] 1]
+    lappend dout_buffers {*}[lmap buffer $buffers { $buffer getName }]
+  }
+}
+if {[llength $dout_buffers]} {
+  remove_buffers [get_cells $dout_buffers]
+}
+
 estimate_parasitics -placement
 
 # slew, capacitance and fanout, scan_en and the resets included
@@ -31,10 +62,12 @@ foreach inst [$block getInsts] {
 puts [format "placed: %d cells, %.0f um2 with macros, %.1f%% of the core" $cells $cell_area [expr {100 * $cell_area / $core_area}]]
 estimate_parasitics -placement
 foreach corner $corners {
-  puts [format "placed: setup slack %.3f ns, hold slack %.3f ns at %s" [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] $corner]
+  puts [format "placed: setup slack %.3f ns (total %.3f), hold slack %.3f ns (total %.3f) at %s" \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $corner]
 }
-report_tns
 report_checks -path_delay max -group_path_count 5 -format end > $flow_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $flow_dir/place_hold.rpt
 report_checks -path_delay max -fields {slew cap fanout} > $flow_dir/place_worst.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/place_electrical.rpt
 

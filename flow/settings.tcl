@@ -27,6 +27,9 @@ set site CoreSite
 set hit_channel 150.0
 set macro_halo 20.0
 set readout_channel 100.0
+set readout_density 0.5
+set capture_density 0.5
+set capture_reach 40.0
 set south_region_density 0.62
 set manufacturing_grid 0.005
 

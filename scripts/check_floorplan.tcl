@@ -33,9 +33,10 @@ puts [format "utilization %.1f%% (target %.1f%%)" [expr {100 * $utilization}] [e
 if {abs($utilization - $target_utilization) > 0.01} {
   fail [format "utilization %.1f%% is not within one point of %.1f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
-set ratio [expr {double([$core dx]) / [$core dy]}]
-if {abs($ratio - $aspect_ratio) > 0.01} {
-  fail [format "core is %.3f times as wide as high, not %.2f" $ratio $aspect_ratio]
+set die [$block getDieArea]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($ratio - $aspect_ratio) > 0.001} {
+  fail [format "die is %.4f times as wide as high, not %.2f" $ratio $aspect_ratio]
 }
 
 # macros: inside the core, on the grid, apart, firm, pins toward their channel
@@ -89,6 +90,28 @@ dict for {name place} $expected {
   }
 }
 
+# DOUT capture: each read data pin drives one flop's data pin, within reach of the pin
+set reach [expr {round($capture_reach * $units)}]
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name "[$macro getName]/[[$iterm getMTerm] getName]"
+    set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    if {![llength $loads] && ![llength [[$iterm getNet] getBTerms]]} continue
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D" || [[[[lindex $loads 0] getInst] getMaster] getName] ni [dict values $scan_twins]} {
+      fail "$name drives [join [lmap load $loads { string cat [[$load getInst] getName]/[[$load getMTerm] getName] }] {, }], not the data pin of one flop"
+      continue
+    }
+    set pin [$iterm getBBox]
+    set flop [[lindex $loads 0] getBBox]
+    set dx [expr {max(0, max([$pin xMin] - [$flop xMax], [$flop xMin] - [$pin xMax]))}]
+    set dy [expr {max(0, max([$pin yMin] - [$flop yMax], [$flop yMin] - [$pin yMax]))}]
+    if {$dx + $dy > $reach} {
+      fail [format "%s is captured %.1f um away, beyond %.1f um" $name [microns [expr {$dx + $dy}]] $capture_reach]
+    }
+  }
+}
+
 # keep-outs: no row and no cell within the halo of a macro
 set halo [expr {round($macro_halo * $units)}]
 foreach macro $macros {
@@ -115,7 +138,6 @@ foreach macro $macros {
 }
 
 # pins: edge, stretch and bit order
-set die [$block getDieArea]
 proc pin_place {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} { return {} }
@@ -267,24 +289,34 @@ proc scan_loads {net {inversions 0}} {
   return $found
 }
 
-# the flop that alone reads a flop's output on its data pin, as a synchronizer's next stage does
-proc single_data_follower {inst} {
-  set net [[$inst findITerm Q] getNet]
-  set followers {}
-  set others 0
+# the loads of a net through buffers, scan paths left out, as {pin instance}
+proc data_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [[$iterm getMTerm] getName]
     set load [$iterm getInst]
     set master [[$load getMaster] getName]
-    if {$pin eq "D" && $master in $::scan_masters} {
-      lappend followers $load
-    } elseif {$pin ne "SCD" && $master ne $::lockup_master && ![string match sg13g2_buf_* $master]} {
-      incr others
+    if {[string match sg13g2_buf_* $master]} {
+      lappend found {*}[data_loads [[$load findITerm X] getNet]]
+    } elseif {$pin ne "SCD" && $master ne $::lockup_master} {
+      lappend found [list $pin $load]
     }
   }
-  if {$others || [llength $followers] != 1 || [llength [$net getBTerms]]} { return "" }
-  return [lindex $followers 0]
+  return $found
+}
+
+# the flop that alone reads a flop's output on its data pin, as a synchronizer's next stage does,
+# through any buffers that placement put between them
+proc single_data_follower {inst} {
+  set loads [data_loads [[$inst findITerm Q] getNet]]
+  if {[llength $loads] != 1} { return "" }
+  lassign [lindex $loads 0] pin load
+  if {$pin ne "D" || [[$load getMaster] getName] ni $::scan_masters} { return "" }
+  return $load
 }
 
 set lengths {}

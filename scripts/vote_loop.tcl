@@ -3,21 +3,15 @@
 set stage_input [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 source flow/open.tcl
 
-set bin_pattern *column*.bin*
-set index_pattern *column*.bin_index*
-set peak_pattern *column*.peak*
-
-# The bin index register feeds the loop from outside it, so it starts no loop path;
-# the peak's bin field is no bin of the bank either.
-set bins {}
-foreach cell [get_cells $bin_pattern] {
-  set name [get_full_name $cell]
-  if {![string match $index_pattern $name] && ![string match $peak_pattern $name]} { lappend bins $cell }
+# The loop runs from the bin index register (vote_bin with vote_hit and vote_start) and from the
+# bins and the running peak, through the read mux, the increment and the write enables, back into
+# the bins and the peak.
+set loop_registers [get_cells {gen_column*.u_column.bin_count* gen_column*.u_column.peak_count* gen_column*.u_column.peak_bin*}]
+set index_registers [get_cells {gen_column*.u_column.vote_bin* gen_column*.u_column.vote_hit* gen_column*.u_column.vote_start*}]
+if {![llength $loop_registers] || ![llength $index_registers]} {
+  error "vote_loop: [llength $loop_registers] bin and peak registers, [llength $index_registers] bin index registers"
 }
-set peaks [get_cells $peak_pattern]
-if {![llength $bins] || ![llength $peaks]} {
-  error "vote_loop: [llength $bins] bin and [llength $peaks] peak registers match $bin_pattern and $peak_pattern"
-}
+set loop_starts [concat $index_registers $loop_registers]
 
 if {[info exists ::env(SPEF_SLOW)]} {
   foreach corner $corners {
@@ -28,22 +22,25 @@ if {[info exists ::env(SPEF_SLOW)]} {
 }
 
 # data pins only: the scan path into the same registers is not the loop
-set loop_ends [get_pins -of_objects [concat $bins $peaks] -filter "lib_pin_name == D"]
+set loop_ends [get_pins -of_objects $loop_registers -filter "lib_pin_name == D"]
 
 set results {}
 foreach corner $corners {
   foreach side {max min} {
     with_output_to_variable text {
-      report_checks -from $bins -to $loop_ends -corner $corner -path_delay $side -format end -group_path_count 1 -digits 3
+      report_checks -from $loop_starts -to $loop_ends -corner $corner -path_delay $side -group_path_count 1 -digits 3
     }
-    if {![regexp {\n(\S+)\s+(?:\([^)]*\)\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> endpoint required actual slack]} {
+    if {![regexp {Startpoint: (\S+)} $text -> startpoint] || ![regexp {Endpoint: (\S+)} $text -> endpoint]
+        || ![regexp {\n\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
       error "vote_loop: no $side path at $corner\n$text"
     }
     set check [expr {$side eq "max" ? "setup" : "hold"}]
-    puts [format "vote loop %s slack at %s: %.3f ns (to %s)" $check $corner $slack $endpoint]
+    puts [format "vote loop %s slack at %s: %.3f ns (%s to %s)" $check $corner $slack $startpoint $endpoint]
     lappend results $corner $check $slack
   }
 }
+report_checks -from $loop_starts -to $loop_ends -corner slow -path_delay max -fields {slew cap fanout} -digits 3 > $flow_dir/vote_loop_path.rpt
+
 set report [open $flow_dir/vote_loop.txt w]
 foreach {corner check slack} $results {
   puts $report "$corner $check $slack"

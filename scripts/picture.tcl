@@ -1,0 +1,14 @@
+# openroad -exit scripts/picture.tcl, from the project's root; FLOW_DIR names the build folder,
+# PICTURE_STAGE the stage whose DEF is drawn (place)
+source flow/settings.tcl
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+read_def $flow_dir/$stage.def
+
+# cells and macros over the supply straps, no signal wires yet
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $flow_dir/$stage.png
