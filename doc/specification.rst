@@ -132,7 +132,7 @@ Votes are the bottleneck: one point a cycle, two points a hit, three passes. A r
 
     192 + 2 * (NUM_COLUMNS + 10) cycles,
 
-244 at 16 columns and 252 at 20, against 300 required. The testbench measures the figure over the sustained workload (road_cycles).
+236 at the chosen 12 columns (244 at 16 and 252 at 20), against 300 required. The testbench measures the figure over the sustained workload (road_cycles).
 
 The road is copied into the idle road list while the previous road is voted. coarse_scan reads one tube address a cycle from all four hit memories in parallel, so a 32-tube window takes 64 reads in each memory, and writes at most one road list word a cycle. A road of 32 hits is copied in under 110 cycles.
 
@@ -192,7 +192,11 @@ From north to south:
 5. Bank band: the slope columns in chain order on a loop whose ends meet the vote head in the middle of the band, with pass_control beside the head.
 6. Road list strip: u_road_list0 in the south-west corner and u_road_list1 in the south-east corner, pins facing north. The south edge between them carries the segment, AHB, clock, reset and test pins. segment_out, ahb_slave and the fabric side of the crossings sit in a region that rises from this gap into the bank band at 60 to 65% density, since the gap alone (569 um by 137 um) cannot hold them.
 
-Macros are unrotated (R0, or MX where the pins face north or south as above), on the manufacturing grid, with a placement halo of at least 20 um. The power grid has Metal1 followpins, Metal5 straps running east to west and TopMetal1 straps running north to south, which are the block's supply pins. Each macro gets Metal5 straps across its Metal4 supply pins. Signals route on Metal1 to Metal5 and TopMetal1, and TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail.
+The outline follows from the netlist after scan replacement at 12 columns: 689,804 um2 of standard cells (without tie, tap, tree or repair cells) and 795,134 um2 of macros, 1,484,938 um2 in all, give a core of 2.809 mm2 at 53% (2058.24 um by 1364.58 um). With a 10.08 um margin the die is 2080.92 um by 1387.26 um (2.887 mm2), 1.5 times as wide as high. These figures come from the placement run recorded in runs/ as place_1.
+
+Every signal pin of the SRAMs lies on its south edge, so the north macros are placed R0 and the south hit strip and the road lists MX. Each macro has a strip of whole rows in front of its pins that takes its DOUT capture flops, each at the x of its pin. The first readout stage sits in a region at the west edge and the second at the east edge, so the long wire across the block falls in the full period between them. The south region takes the registers of the south units and every gate whose loads all lie in the region or on its ports, and is sized from their area (about 0.09 mm2 at 12 columns).
+
+Macros are unrotated (R0, or MX where the pins face north as above), on the manufacturing grid, with a placement halo of at least 20 um. The power grid has Metal1 followpins, Metal5 straps running east to west and TopMetal1 straps running north to south, which are the block's supply pins. Each macro gets Metal5 straps across its Metal4 supply pins. Signals route on Metal1 to Metal5 and TopMetal1, and TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail.
 
 The clock tree of clk starts at the south edge and is balanced to a skew of at most 0.6 ns over every compute register and the macros' clock pins. The clock of each DOUT capture flop arrives no earlier than its macro's. hclk has its own small tree.
 
@@ -223,3 +227,8 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop (sg13g2_sdfrbpq_1 or larger) in eight chains balanced to within one flop. A chain that changes clock has an sg13g2_dllrq_1 lockup latch at the change, and no chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind clock_gate, with the test enable on scan_en.
+
+Size
+----
+
+NUM_COLUMNS is 12. A column adds about 1,700 cells at synthesis and 1,950 placed, 361 registers and 30,400 um2. The first synthesis gave 41,865 cells at 16 columns (2,607 of them synthesis buffers) and 34,625 at 12, and placement gave 47,837 and 39,936 cells. Twelve columns, the least the requirements allow, come nearest the planned 32,000 placed cells and still lie 25% above them, so the planned size is corrected to about 40,000 placed cells. Of those, 7,335 are scan flops, about 2,500 are ties (954 on the reset pins of flops without a reset, since every flop of the kit has one), 3,353 are buffers and 26,733 are logic cells, of which the input muxes of the 3,072 bin bits take about 6,100. Nothing was added or removed to reach a size.
