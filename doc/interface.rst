@@ -246,7 +246,7 @@ If pass n's best column has its peak in bin j, pass n + 1 has the low edge
 
 which centres the new road, 64 bins of half the width, on the centre of bin j. The segment takes the best column c and bin j of pass 3. Its intercept is L3 + j * w3 and its peak is the count of that bin.
 
-Counts are compared after saturation, so bins that received 16 and 20 votes tie at 15. An empty hit word is ignored whole, and overwrites nothing. The arithmetic is exact. L3 lies between -794,624 and 2,367,487 and the intercept below 2,883,584, so the 24-bit fields never wrap.
+Counts are compared after saturation, so bins that received 16 and 20 votes tie at 15. An empty hit word is ignored whole, and overwrites nothing. The arithmetic is exact. L3 lies between -794,624 and 2,367,487 and the intercept below 2,883,584, so the 24-bit fields never wrap, and b' = (y - Ln) * 2048 - s_c * x fits 35 bits.
 
 Configuration
 -------------

@@ -128,7 +128,7 @@ Each column's bank is clock-gated as a whole. Its clock runs in a cycle in which
 Schedule and throughput
 -----------------------
 
-Votes are the bottleneck: one point a cycle, two points a hit, three passes. A road of 32 hits takes 192 vote cycles. Pass 2 and pass 3 need the best bin of the pass before, so each waits for the pipeline to drain, NUM_COLUMNS + 10 cycles (the stages of the table above, less the chain's NUM_COLUMNS). The next road's pass 1 needs nothing from the last road and follows its pass 3 at once. A road of 32 hits therefore takes
+A pass's first point is issued exactly NUM_COLUMNS + 10 cycles after the previous pass's last point, counting the cycle in which pass_control loads the first road list address. Votes are the bottleneck: one point a cycle, two points a hit, three passes. A road of 32 hits takes 192 vote cycles. Pass 2 and pass 3 need the best bin of the pass before, so each waits for the pipeline to drain, NUM_COLUMNS + 10 cycles (the stages of the table above, less the chain's NUM_COLUMNS). The next road's pass 1 needs nothing from the last road and follows its pass 3 at once. A road of 32 hits therefore takes
 
     192 + 2 * (NUM_COLUMNS + 10) cycles,
 
@@ -151,7 +151,7 @@ Configuration crossing
 
 Register writes go to staging registers in the fabric domain. A commit copies them into a holding set, raises a request, and then never loads the holding set again until the request and its acknowledge are both low. The request passes sync_2ff into clk. The compute side adopts the whole holding set at the first cycle in which coarse_scan is between seeds, raises the acknowledge, and drops it once the request has fallen. The acknowledge returns through sync_2ff to hclk. The holding set's data flops have no reset, so neither reset can change them while the other side may be copying them. hresetn clears only the request, and rst_n only the acknowledge and the compute-side copy.
 
-The compute side keeps two copies: the window, offsets and pitch at coarse_scan, and s0, ds, x_layer and the generation, which coarse_scan attaches to each road. pass_control holds one such set for each road list, so the vote head and segment_out use the set that copied the road.
+The compute side keeps the window, offsets and pitch at coarse_scan, and passes s0, ds, x_layer and the generation on with each road. coarse_scan holds a road's descriptor, set included, until pass_control accepts it as the road's first point enters the head stage. The vote head loads each road's s0, ds and x_layer as that first point reaches the stage that uses them, and segment_out keeps a copy of the segment's fields from the start of pass 3, because the next road's points may already follow in the pipeline.
 
 The status crossing works the same way in the other direction. The fabric side requests a snapshot, the compute side copies the counters and status fields into a held set that has no reset and acknowledges, and the fabric side loads its copy while the synchronized acknowledge is high. rst_n can cut an acknowledge short while the fabric side still loads, so the compute side takes no snapshot for 16 cycles after rst_n. The fabric-side acknowledge synchronizer of the configuration crossing is not reset by hresetn, because a cleared one would let a new commit meet an acknowledge of the last one and be dropped.
 
@@ -211,7 +211,7 @@ Timing budgets
    * - hit memory DOUT to capture flop
      - 6.62 ns clock to DOUT (0.2 ns clock slew), 0.33 ns derate, 0.25 ns uncertainty and 0.30 ns setup leave about 0.8 ns for wire and skew. This is the tightest path.
    * - vote loop
-     - about 3.5 ns, reported on its own at every corner
+     - estimated at 3.5 ns in the plan; at placement it left 1.78 ns of slack at the slow corner (run place_1), reported on its own at every corner
    * - north inputs to the first flop
      - 8.316 - 3.3 - 0.25 = 4.77 ns
    * - last flop to seg_data

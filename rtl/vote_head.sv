@@ -171,8 +171,8 @@ module vote_head (
     endcase
   endfunction
 
-  // The term of a negative digit is the one's complement of the multiple;
-  // the missing 1 is added with the partial sums.
+  // The term of a negative digit is the one's complement of the multiple,
+  // and the missing 1 is added with the partial sums.
   function automatic logic [18:0] booth_term(input logic [4:0] digit, input logic [18:0] single, input logic [18:0] double, input logic [18:0] triple, input logic [18:0] quadruple);
     booth_term = (({19{digit[0]}} & single) | ({19{digit[1]}} & double) | ({19{digit[2]}} & triple) | ({19{digit[3]}} & quadruple)) ^ {19{digit[4]}};
   endfunction

@@ -1,0 +1,26 @@
+Runs
+====
+
+One line for each run that reached a new stage or decided something. WNS, TNS and hold are in ns at the slow corner (fast in parentheses) with 5% OCV and 250 ps setup uncertainty. Area is the standard-cell area without the 795,134 um2 of macros. Each run's record is the .rst file of its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - place_1
+     - 4640259
+     - placement, ideal clocks, 12 columns
+     - +0.750 (+2.886)
+     - 0
+     - -0.308 (-0.129), before hold repair
+     - 0.099 (placement density overflow)
+     - not routed
+     - 741,717
