@@ -1,6 +1,6 @@
 import dataclasses
 
-NUM_COLUMNS = 16
+NUM_COLUMNS = 12
 LAYERS = 8
 PAIRS = 4
 TUBES = 128

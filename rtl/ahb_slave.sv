@@ -1,5 +1,5 @@
 module ahb_slave #(
-  parameter int NUM_COLUMNS = 16
+  parameter int NUM_COLUMNS = 12
 ) (
   input  logic           hclk,
   input  logic           hresetn,

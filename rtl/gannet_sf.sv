@@ -1,5 +1,5 @@
 module gannet_sf #(
-  parameter int NUM_COLUMNS = 16
+  parameter int NUM_COLUMNS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

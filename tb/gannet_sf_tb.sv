@@ -209,6 +209,7 @@ module gannet_sf_tb;
   int          road_count;
   int          config_b_count;
   int          expected_b_count;
+  int          num_columns;
   logic [15:0] counter_expected [NUM_COUNTERS];
   int          event_count;
   int          event_hit_end [MAX_EVENTS];
@@ -260,8 +261,8 @@ module gannet_sf_tb;
     for (int index = 0; index < 16; index++)
       count_words[index] = '1;
     $readmemh({folder, "counts.hex"}, count_words);
-    if (count_words[11] === '1 || count_words[12] !== '1)
-      give_up($sformatf("%scounts.hex is missing or does not hold 12 words", folder));
+    if (count_words[12] === '1 || count_words[13] !== '1)
+      give_up($sformatf("%scounts.hex is missing or does not hold 13 words", folder));
     config_count = count_words[0];
     hit_count = count_words[1];
     seed_count = count_words[2];
@@ -272,6 +273,11 @@ module gannet_sf_tb;
       counter_expected[index] = count_words[6 + index][15:0];
     if (count_words[11] != road_count)
       give_up($sformatf("case %s: %0d roads but %0d expected segments", name, count_words[11], road_count));
+    if (count_words[12] < 12 || count_words[12] > 20)
+      give_up($sformatf("case %s gives %0d slope columns, outside 12 to 20", name, count_words[12]));
+    if (num_columns != 0 && num_columns != count_words[12])
+      give_up($sformatf("case %s gives %0d slope columns, an earlier case %0d", name, count_words[12], num_columns));
+    num_columns = count_words[12];
     if (config_count > MAX_CONFIG || config_b_count > MAX_CONFIG || hit_count > MAX_HITS
         || seed_count > MAX_SEEDS || road_count > MAX_ROADS)
       give_up($sformatf("case %s is larger than the bench holds", name));
@@ -723,7 +729,6 @@ module gannet_sf_tb;
   logic [7:0]    compute_gen;
   bit            bus_checks_on = 0;
   bit            error_first;
-  int            num_columns;
   logic [15:0]   counter_value [NUM_COUNTERS];
   logic [15:0]   counter_start [NUM_COUNTERS];
 
@@ -1205,6 +1210,23 @@ module gannet_sf_tb;
     wait_streams_done(case_cycle_limit(0, event_count));
     clk_cycles(64);
     check_counters();
+    if (config_b_count == 0)
+      return;
+
+    // the same events with the slopes of set B
+    start_counters();
+    write_config_b();
+    commit(1, "of set B");
+    wait_adopted();
+    gen_a = compute_gen;
+    for (int index = 0; index < road_count; index++)
+      expected_words[index] = expected_b_words[index];
+    clk_control_point();
+    start_streams(0, event_count, 0);
+    poll_during_traffic();
+    wait_streams_done(case_cycle_limit(0, event_count));
+    clk_cycles(64);
+    check_counters();
   endtask
 
   task automatic check_registers();
@@ -1339,6 +1361,8 @@ module gannet_sf_tb;
     logic [31:0] status;
     int largest;
     int step;
+    int first;
+    int steps [12];
 
     // windows outside 1 to 32
     for (int pair = 0; pair < 4; pair++) begin
@@ -1350,32 +1374,23 @@ module gannet_sf_tb;
     expect_accepted(ADDR_WINDOW, 32'h0101_0101, "with windows of 1");
     expect_accepted(ADDR_WINDOW, 32'h2020_2020, "with windows of 32");
 
-    // the slope range gives away the number of columns
-    largest = 0;
-    for (int s0 = 2047; s0 >= 2047 - 24; s0--) begin
-      reg_write(ADDR_SLOPE, slope_word(s0, 1));
-      bus_count = 0;
-      bus_write(ADDR_COMMIT, 32'h1);
-      ahb_run(0);
-      if (!bus_error[0]) begin
-        fabric_gen++;
-        wait_adopted();
-        largest = s0;
-        break;
+    // the last column's slope at each end of the range, just inside and just outside, for several steps
+    largest = 4095 / (num_columns - 1);
+    steps = '{1, 2, 3, 37, 100, largest / 2, largest, -1, -2, -5, -64, -largest};
+    foreach (steps[index]) begin
+      step = steps[index];
+      if (step > 0) begin
+        first = 2047 - (num_columns - 1) * step;
+        expect_accepted(ADDR_SLOPE, slope_word(first, step), $sformatf("with s0 = %0d and ds = %0d, ending at 2047", first, step));
+        expect_refused(ADDR_SLOPE, slope_word(first + 1, step), $sformatf("with s0 = %0d and ds = %0d, ending at 2048", first + 1, step));
+      end else begin
+        first = -2048 - (num_columns - 1) * step;
+        expect_accepted(ADDR_SLOPE, slope_word(first, step), $sformatf("with s0 = %0d and ds = %0d, ending at -2048", first, step));
+        expect_refused(ADDR_SLOPE, slope_word(first - 1, step), $sformatf("with s0 = %0d and ds = %0d, ending at -2049", first - 1, step));
       end
     end
-    num_columns = 2048 - largest;
-    $display("commits with ds = 1 are accepted up to s0 = %0d, so the block has %0d slope columns", largest, num_columns);
-    if (num_columns < 12 || num_columns > 20)
-      give_up($sformatf("%0d slope columns is outside 12 to 20", num_columns));
-
-    expect_refused(ADDR_SLOPE, slope_word(-2048 + num_columns - 2, -1), "with s0 + (N - 1) ds = -2049");
-    expect_accepted(ADDR_SLOPE, slope_word(-2048 + num_columns - 1, -1), "with s0 + (N - 1) ds = -2048");
-    step = 4095 / (num_columns - 1);
-    expect_accepted(ADDR_SLOPE, slope_word(-2048, step), "with the largest ds from s0 = -2048");
-    expect_refused(ADDR_SLOPE, slope_word(-2048, step + 1), "with ds one above the largest from s0 = -2048");
-    expect_accepted(ADDR_SLOPE, slope_word(2047, -step), "with the most negative ds from s0 = 2047");
-    expect_refused(ADDR_SLOPE, slope_word(2047, -step - 1), "with ds one below the most negative from s0 = 2047");
+    expect_refused(ADDR_SLOPE, slope_word(-2048, largest + 1), "with ds one above the largest from s0 = -2048");
+    expect_refused(ADDR_SLOPE, slope_word(2047, -largest - 1), "with ds one below the most negative from s0 = 2047");
     expect_refused(ADDR_SLOPE, slope_word(0, 2047), "with ds = 2047");
     expect_refused(ADDR_SLOPE, slope_word(0, -2048), "with ds = -2048");
     expect_refused(ADDR_SLOPE, slope_word(-2048, 2047), "with s0 = -2048 and ds = 2047");
@@ -1522,7 +1537,8 @@ module gannet_sf_tb;
   task automatic test_reset_compute();
     logic [31:0] status;
     logic [31:0] data;
-    load_case("workload");
+    logic [31:0] earlier_set [NUM_STAGING];
+    load_case("before_reset");
     set_timing(0, 0, 10);
     initial_reset();
     start_counters();
@@ -1543,6 +1559,12 @@ module gannet_sf_tb;
     clk_control_point();
     $display("rst_n pulsed at cycle %0d after road %0d", cycle, road_pos);
     pulse_rst_n();
+
+    // different hits in the banks and tubes of the first events, so that a word left from before shows
+    earlier_set = set_a;
+    load_case("after_reset");
+    if (set_a != earlier_set)
+      give_up("cases before_reset and after_reset have different configurations");
     start_streams(0, event_count, 1);
     gen_a = fabric_gen;
     for (int index = 0; index < NUM_COUNTERS; index++)
@@ -1980,6 +2002,8 @@ module gannet_sf_tb;
     wait (started);
     if (test_name == "back_to_back") begin
       test_stream_case("back_to_back", 0);
+      load_case("columns");
+      run_case(0);
       finish_run();
     end
   end

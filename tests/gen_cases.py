@@ -14,6 +14,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import gannet_model as model
 
 CASES = ROOT / "tests" / "cases"
+NUM_COLUMNS = model.NUM_COLUMNS
 LAST = 1 << 31
 EMPTY = 1 << 30
 DEFAULT_DEPTHS = tuple(2600 * layer for layer in range(8))
@@ -146,7 +147,7 @@ WORKLOAD = geometry(
 
 
 def workload_event(configuration, rng, seed_id):
-    slope = configuration.slope(rng.randint(0, 15)) + rng.randint(-16, 16)
+    slope = configuration.slope(rng.randint(0, NUM_COLUMNS - 1)) + rng.randint(-16, 16)
     intercept = rng.randint(-24000, 20000)
     other_slope = max(-1000, min(1000, slope + rng.randint(-200, 200)))
     other_intercept = max(-24000, min(20000, intercept + rng.randint(-6000, 6000)))
@@ -494,11 +495,375 @@ def make_back_to_back():
     return case
 
 
+# slope columns
+
+# Points of layers 0 and 1, at depth 0, fall in the same bin of every column. At 12 units of depth a point moves
+# by 171 * 12 = 2052 units of b' from one column to the next, so a point on a bin edge in one column lies just
+# outside that bin in the next column on one side.
+COLUMNS = geometry(
+    s0=-1283,
+    ds=171,
+    pitch=512,
+    windows=(32, 32, 32, 32),
+    y_offset=(-32768,) * 8,
+    x_layer=(0, 0, 12, -12, 12, -12, 12, -12),
+)
+FLAT_LAYERS = (0, 1)
+DECOY_LAYERS = ((2, 3, 4, 5, 2), (3, 2, 5, 4, 3), (2, 4, 2, 4, 2), (3, 5, 3, 5, 3))
+TARGET_LAYERS = (6, 7, 6, 7)
+
+# widest spread of y over one road
+REACH = 64000
+
+
+# y over the pass 1 low edge, first at or last below a b' edge
+def edge_y(configuration, layer, column, edge, below):
+    x = configuration.x_layer[layer]
+    y = -(-(edge + configuration.slope(column) * x) // model.SLOPE_ONE)
+    return y - 1 if below else y
+
+
+@dataclasses.dataclass
+class Sketch:
+    configuration: model.Configuration
+    k: int
+    points: list = dataclasses.field(default_factory=list)
+
+    def group(self, rng, column, edge, layers, below=False, mirror_below=None):
+        for layer in layers:
+            side = rng.random() < 0.5 if mirror_below is None else mirror_below
+            self.points.append((layer, edge_y(self.configuration, layer, column, edge, below), side))
+
+    def flat_group(self, rng, low, high, count, mirror_below=None):
+        y = rng.randint(low, high)
+        for index in range(count):
+            side = rng.random() < 0.5 if mirror_below is None else mirror_below
+            self.points.append((FLAT_LAYERS[index % 2], y, side))
+
+
+def settle(low_edge, exponent, counts):
+    peaks = [(max(column_counts), column_counts.index(max(column_counts))) for column_counts in counts]
+    best = 0
+    for column in range(1, len(counts)):
+        if peaks[column][0] > peaks[best][0]:
+            best = column
+    return model.Pass(low_edge, exponent, counts, peaks, best)
+
+
+@dataclasses.dataclass
+class Built:
+    configuration: model.Configuration
+    hits: list
+    seed: model.Seed
+    road: model.Road
+    passes: list
+    segment: model.Segment
+
+    def winner(self, at_pass):
+        step = self.passes[at_pass]
+        return step.best_column, step.best_bin
+
+    # segment after a change of counts
+    def changed(self, at_pass, change):
+        passes = list(self.passes[:at_pass])
+        step = self.passes[at_pass]
+        counts = [list(column_counts) for column_counts in step.counts]
+        change(counts, step)
+        passes.append(settle(step.low_edge, step.exponent, counts))
+        while len(passes) < model.PASSES:
+            previous = passes[-1]
+            low_edge = model.next_low_edge(previous.low_edge, previous.best_bin, previous.exponent)
+            passes.append(model.vote_pass(self.road.points, self.configuration, low_edge, previous.exponent - 1))
+        return model.make_segment(self.seed, self.road, passes, self.configuration, 0) != self.segment
+
+
+def lose_vote(column, bin_):
+    def change(counts, step):
+        counts[column][bin_] -= 1
+    return change
+
+
+def cap_bin(column, bin_):
+    def change(counts, step):
+        counts[column][bin_] = min(counts[column][bin_], 1)
+    return change
+
+
+def add_vote(column, bin_):
+    def change(counts, step):
+        counts[column][bin_] = min(counts[column][bin_] + 1, model.MAX_COUNT)
+    return change
+
+
+def drop_column(column):
+    def change(counts, step):
+        counts[column] = [0] * model.BINS
+    return change
+
+
+# Points in bin -1 are counted in bin 63 and points in bin 64 in bin 0, where the bin index bits would put them.
+def admit_outside(built, column, below):
+    def change(counts, step):
+        slope = built.configuration.slope(column)
+        outside, inside = (-1, model.BINS - 1) if below else (model.BINS, 0)
+        for x, y in built.road.points:
+            if model.vote_bin(x, y, step.low_edge, step.exponent, slope) == outside:
+                counts[column][inside] = min(counts[column][inside] + 1, model.MAX_COUNT)
+    return change
+
+
+def build(rng, sketch):
+    configuration = sketch.configuration
+    low = max(-32768, max(-32767 - y for _, y, _ in sketch.points))
+    high = min(32767, min(32255 - y for _, y, _ in sketch.points))
+    if low > high:
+        return None
+    road_lo = rng.randint(low, high)
+
+    # the other end of each hit, on the side drawn and a pass 1 bin away where possible
+    used = set()
+    hits = []
+    for layer, y, mirror_below in sketch.points:
+        choices = {True: [], False: []}
+        for tube in range(model.TUBES):
+            r = road_lo + y - configuration.wire(layer, tube)
+            if (layer, tube) not in used and 1 <= abs(r) <= 4095:
+                choices[r > 0].append((tube, abs(r)))
+        choices = choices[mirror_below] or choices[not mirror_below]
+        far = [(tube, r) for tube, r in choices if 2 * r >= 2 ** sketch.k]
+        choices = far or choices
+        if not choices:
+            return None
+        tube, r = rng.choice(choices)
+        used.add((layer, tube))
+        hits.append((layer, tube, r))
+
+    first = []
+    for pair in range(model.PAIRS):
+        tubes = [tube for layer, tube, _ in hits if layer // 2 == pair]
+        if not tubes:
+            first.append(rng.randint(0, model.TUBES - 1))
+            continue
+        slack = configuration.windows[pair] - (max(tubes) - min(tubes) + 1)
+        if slack < 0:
+            return None
+        first.append(max(0, min(tubes) - rng.randint(0, slack)))
+
+    seed = model.Seed(road_lo, sketch.k, tuple(first), 0, True, False)
+    event = {(layer, tube): r for layer, tube, r in hits}
+    road = model.copy_road(event, seed, configuration)
+    passes = model.refine(road.points, configuration, road_lo, sketch.k)
+    return Built(configuration, hits, seed, road, passes, model.make_segment(seed, road, passes, configuration, 0))
+
+
+# y of a pass 3 bin over the pass 1 low edge
+def third_edge(first_bin, bin_, width):
+    return (4 * first_bin - 31 + bin_) * width // 4
+
+
+# A decoy of five points wins passes 1 and 2 and splits three and two over bins 31 and 32 of pass 3, where four
+# points of the column then win the bin. Bins 31 and 32 need no decoy.
+def third_pass_sketch(rng, column, bin_, k, below, mirror_below=None):
+    width = 2 ** k
+    span = width * model.SLOPE_ONE
+    sketch = Sketch(COLUMNS, k)
+    if bin_ in (31, 32):
+        first_bin = rng.randint(0, min(model.BINS, REACH // width) - 1)
+        layers = rng.choice((TARGET_LAYERS, DECOY_LAYERS[0][:4]))
+        if bin_ == 31:
+            sketch.group(rng, column, first_bin * span, layers)
+        else:
+            sketch.group(rng, column, (first_bin + 1) * span, layers, below=True)
+        return sketch, first_bin
+
+    usable = []
+    for first_bin in range(model.BINS):
+        low = min(first_bin * width, third_edge(first_bin, bin_, width))
+        high = max(first_bin * width + width // 2, third_edge(first_bin, bin_ + 1, width))
+        if -REACH <= low and high <= REACH and high - low <= REACH:
+            usable.append(first_bin)
+    if not usable:
+        return None, None
+    first_bin = rng.choice(usable)
+    decoy_column = rng.choice([other for other in range(NUM_COLUMNS) if other != column])
+    layers = rng.choice(DECOY_LAYERS)
+    sketch.group(rng, decoy_column, first_bin * span, layers[:3])
+    sketch.group(rng, decoy_column, first_bin * span + span // 4, layers[3:])
+    edge = third_edge(first_bin, bin_, width) * model.SLOPE_ONE
+    if below:
+        sketch.group(rng, column, edge + span // 4, TARGET_LAYERS, below=True, mirror_below=mirror_below)
+    else:
+        sketch.group(rng, column, edge, TARGET_LAYERS, mirror_below=mirror_below)
+    return sketch, first_bin
+
+
+def grid_road(rng, column, bin_, k, runner_up):
+    sketch, _ = third_pass_sketch(rng, column, bin_, k, rng.random() < 0.5)
+    built = sketch and build(rng, sketch)
+    if not built or built.winner(2) != (column, bin_) or built.passes[2].best_peak < 4:
+        return None
+    for change in (lose_vote(column, bin_), cap_bin(column, bin_), add_vote(column, bin_)):
+        if not built.changed(2, change):
+            return None
+    if runner_up and not votes_elsewhere_matter(built):
+        return None
+    return built
+
+
+# another column or bin of pass 3 that a single extra vote would make the winner
+def votes_elsewhere_matter(built):
+    step = built.passes[2]
+    winner = built.winner(2)
+    for column, column_counts in enumerate(step.counts):
+        for bin_, count in enumerate(column_counts):
+            if (column, bin_) != winner and count >= step.best_peak - 1 and built.changed(2, add_vote(column, bin_)):
+                return True
+    return False
+
+
+# The pass 3 winner lies on one edge of the road. Three depth 0 points at the other edge would pass it in a
+# neighbouring column that counted its points just outside the road. Coordinates of 16 bits span the 64 bins
+# between them, with room for the other ends of the hits, up to k = 11.
+def third_edge_road(rng, column, exponent, top):
+    k = exponent + 2
+    width = 2 ** k
+    bin_ = model.BINS - 1 if top else 0
+    sketch, first_bin = third_pass_sketch(rng, column, bin_, k, top, mirror_below=not top)
+    if sketch is None:
+        return None
+    if k <= 11:
+        low = third_edge(first_bin, model.BINS - 1 - bin_, width)
+        sketch.flat_group(rng, low, low + max(0, width // 16 - 1), 3, mirror_below=top)
+    built = build(rng, sketch)
+    if not built or built.winner(2) != (column, bin_) or not built.changed(2, lose_vote(column, bin_)):
+        return None
+    return built
+
+
+# The pass 1 winner lies on one edge of the road, and a depth 0 group far from it takes over after a lost vote,
+# so that the road of pass 2 leaves the winner out.
+def first_edge_road(rng, column, k, top):
+    width = 2 ** k
+    span = width * model.SLOPE_ONE
+    sketch = Sketch(COLUMNS, k)
+    layers = rng.choice(DECOY_LAYERS[:2])[:4]
+    if top:
+        bin_, other, count = model.BINS - 1, 0, 3
+        sketch.group(rng, column, model.BINS * span, layers, below=True)
+    else:
+        reach = min(model.BINS, REACH // width) - 1
+        if reach < 17:
+            return None
+        bin_, other = 0, (reach if reach == model.BINS - 1 else rng.randint(17, reach))
+        count = 4 if column == 0 else 3
+        sketch.group(rng, column, 0, layers)
+    sketch.flat_group(rng, other * width, other * width + max(0, width // 4 - 1), count)
+    built = build(rng, sketch)
+    if not built or built.winner(0) != (column, bin_) or not built.changed(0, lose_vote(column, bin_)):
+        return None
+    return built
+
+
+def keep_trying(make, rng, *arguments, attempts=400):
+    for _ in range(attempts):
+        built = make(rng, *arguments)
+        if built:
+            return built
+    return None
+
+
+# bin 31 at k = 15 and bin 32 at k = 14 give every column pass 3 exponents 12 and 13
+def grid_exponent(column, bin_):
+    if bin_ == 31:
+        return 15
+    if bin_ == 32:
+        return 14
+    return 2 + (bin_ + 5 * column) % 12
+
+
+# A count of pass 1 or 2 only moves the road of the next pass, which in most roads still holds the track, and at
+# k = 15 always does. So every column is made to win pass 3, where the count reaches the segment, in every bin.
+def make_columns():
+    rng = random.Random(1008)
+
+    # every column and bin
+    grid = []
+    for column in range(NUM_COLUMNS):
+        for bin_ in range(model.BINS):
+            built = keep_trying(grid_road, rng, column, bin_, grid_exponent(column, bin_), True, attempts=40)
+            for k in [grid_exponent(column, bin_)] + list(range(13, 1, -1)):
+                if built:
+                    break
+                built = keep_trying(grid_road, rng, column, bin_, k, False, attempts=60)
+            require(built, f"no road wins column {column} bin {bin_} in pass 3")
+            grid.append(built)
+
+    # road edges in pass 3 and pass 1
+    edges = []
+    for exponent in range(11):
+        for top in (False, True):
+            for index in range(3):
+                column = (5 * exponent + 7 * top + 6 * index + 1) % NUM_COLUMNS
+                built = keep_trying(third_edge_road, rng, column, exponent, top)
+                require(built, f"no pass 3 road edge at exponent {exponent}")
+                edges.append((2, column, top, built))
+    for k in range(2, 12):
+        for top in (False, True):
+            if top and k > 9:
+                continue
+            for index in range(2):
+                column = (3 * k + 5 * top + 8 * index) % NUM_COLUMNS
+                built = keep_trying(first_edge_road, rng, column, k, top)
+                require(built, f"no pass 1 road edge at k = {k}")
+                edges.append((0, column, top, built))
+    check_columns(grid, edges)
+
+    case = Case("columns", COLUMNS)
+    roads = grid + [built for *_, built in edges]
+    rng.shuffle(roads)
+    for index, built in enumerate(roads):
+        hits = list(built.hits)
+        rng.shuffle(hits)
+        case.hit_words += event_words(hits)
+        seed = built.seed
+        case.seed_words.append(seed_word(seed.road_lo, seed.k, seed.first, index))
+    return case
+
+
+def check_columns(grid, edges):
+    # losing columns and bins close behind
+    close = sum(votes_elsewhere_matter(built) for built in grid)
+    require(close >= 0.9 * len(grid), f"only {close} of {len(grid)} roads change with an extra vote off the winner")
+
+    # each column at each pass 3 exponent
+    dropped = set()
+    for built in grid:
+        step = built.passes[2]
+        if built.changed(2, drop_column(step.best_column)):
+            dropped.add((step.best_column, step.exponent))
+    missing = [(column, exponent) for column in range(NUM_COLUMNS) for exponent in range(14)
+               if (column, exponent) not in dropped]
+    require(not missing, f"pass 3 never depends on column and exponent {missing}")
+
+    # points just outside the road
+    admitted = set()
+    for at_pass, column, top, built in edges:
+        step = built.passes[at_pass]
+        for other in range(NUM_COLUMNS):
+            if other != column and built.changed(at_pass, admit_outside(built, other, not top)):
+                admitted.add((at_pass, step.exponent, top))
+                break
+    wanted = [(2, exponent, top) for exponent in range(10) for top in (False, True)]
+    wanted += [(0, k, top) for k in range(2, 10) for top in (False, True)]
+    missing = [item for item in wanted if item not in admitted]
+    require(not missing, f"no counted point outside the road changes a segment for {missing}")
+
+
 # random
 
 def random_configuration(rng, wild):
     s0 = rng.randint(-2048, 2047)
-    ds = rng.randint(-((2048 + s0) // 15), (2047 - s0) // 15)
+    ds = rng.randint(-((2048 + s0) // (NUM_COLUMNS - 1)), (2047 - s0) // (NUM_COLUMNS - 1))
     windows = tuple(rng.randint(1, 32) for _ in range(4))
     if wild:
         pitch = rng.randint(0, 4095)
@@ -559,10 +924,13 @@ def random_event(rng, configuration):
     return words, tracks
 
 
-def make_random(name, rng_seed, wild):
+def make_random(name, rng_seed, wild, slopes_b):
     rng = random.Random(rng_seed)
     configuration = random_configuration(rng, wild)
     case = Case(name, configuration)
+    s0, ds = slopes_b
+    case.configuration_b = geometry(s0, ds, configuration.pitch, configuration.windows, configuration.y_offset,
+                                    configuration.x_layer)
     target = rng.randint(24, 36)
     roads = 0
     seed_id = rng.randint(0, 255)
@@ -589,12 +957,64 @@ def make_random(name, rng_seed, wild):
     return case
 
 
+# Set B of each random case changes only the slopes. The radix-8 digits of -1365 and 171 are 3, -3, 3, -3 and
+# 3, -3, 3, 0, so that every digit that the slope range allows takes the multiple 3x with both signs.
 def make_random1():
-    return make_random("random1", 1005, wild=False)
+    return make_random("random1", 1005, wild=False, slopes_b=(-1365, 171))
 
 
 def make_random2():
-    return make_random("random2", 1006, wild=True)
+    return make_random("random2", 1006, wild=True, slopes_b=(1365, -171))
+
+
+# hit memory generations
+
+# words that each event would find from older events of its bank and generation if no scrub ran
+def unscrubbed(events, memory=None):
+    memory = memory if memory is not None else ({}, {})
+    stale = []
+    for index, event in enumerate(events):
+        bank = index % 2
+        generation = index // 2 % 255 + 1
+        stale.append({place: r for place, (owner, r) in memory[bank].items()
+                      if owner == generation and place not in event})
+        for place, r in event.items():
+            memory[bank][place] = (generation, r)
+    return stale, memory
+
+
+# bits of the address {layer[0], tube} and values whose stale words change a segment
+def stale_shown(configuration, event, seeds, stale):
+    shown = set()
+    clean = [road_result(configuration, event, seed) for seed in seeds]
+    for bit in range(8):
+        for value in (0, 1):
+            picked = {(layer, tube): r for (layer, tube), r in stale.items()
+                      if ((layer & 1) << 7 | tube) >> bit & 1 == value}
+            mixed = {**picked, **event}
+            if picked and any(road_result(configuration, mixed, seed) != segment for seed, segment in zip(seeds, clean)):
+                shown.add((bit, value))
+    return shown
+
+
+EVERY_ADDRESS_BIT = {(bit, value) for bit in range(8) for value in (0, 1)}
+
+
+# two words whose addresses differ in every bit, on tubes whose wires leave 16 bits
+def markers(pair):
+    return [(2 * pair, 64, 100), (2 * pair + 1, 63, 200)]
+
+
+def add_event(case, events, seeds, hits, roads):
+    events.append({(layer, tube): r for layer, tube, r in hits})
+    seeds.append(roads)
+    case.hit_words += event_words(hits)
+    for index, seed in enumerate(roads):
+        case.seed_words.append(dataclasses.replace(seed, last=index == len(roads) - 1).word())
+
+
+def road_seed(road_lo, k, first, seed_id):
+    return model.Seed(road_lo, k, tuple(first), seed_id & 0xFF, True, False)
 
 
 # generation wrap
@@ -603,44 +1023,110 @@ def make_wrap():
     rng = random.Random(1007)
     case = Case("wrap")
     configuration = model.Configuration.decode(model.reset_registers())
-    old_events = (0, 1, 10, 11, 12, 13, 506, 507, 508, 509)
-    new_events = (510, 511, 520, 521, 522, 523)
-    events = {}
 
+    # Each old event leaves a track in its own tubes and two markers, which the new event of its bank and
+    # generation after the wrap reads through its windows if the bank was not scrubbed.
+    slots = {0: 0, 1: 0, 10: 1, 11: 1, 12: 2, 13: 2, 506: 3, 507: 3, 508: 3, 509: 3}
+    partners = {510: 0, 511: 1, 520: 10, 521: 11, 522: 12, 523: 13}
+    events = []
+    seeds = []
     for index in range(524):
-        if index in old_events:
+        if index in slots:
             used = set()
-            intercept = 4500 + rng.randint(-500, 500)
-            hits = track_hits(configuration, 448, intercept, range(8), used)
-            case.hit_words += event_words(hits)
-            case.seed_words.append(seed_word(intercept - 20 * 256 - 128, 8, (0, 0, 0, 0), index))
-        elif index in new_events:
+            intercept = 1500 + 9000 * slots[index] + rng.randint(-300, 300)
+            track = track_hits(configuration, 448, intercept, range(8), used)
+            hits = track + (markers(slots[index]) if slots[index] < 3 else [])
+            first = window_starts(track, configuration.windows)
+            add_event(case, events, seeds, hits, [road_seed(intercept - 20 * 256 - 128, 8, first, index)])
+        elif index in partners:
             used = set()
             layers = sorted(rng.sample(range(8), 5))
-            hits = track_hits(configuration, -320 + rng.randint(-40, 40), 16000 + rng.randint(-500, 500), layers, used)
-            case.hit_words += event_words(hits)
-            case.seed_words.append(seed_word(2000, 8, (0, 0, 0, 0), index))
+            intercept = 28000 + rng.randint(-500, 500)
+            hits = track_hits(configuration, -320 + rng.randint(-40, 40), intercept, layers, used)
+            roads = [
+                road_seed(intercept - 20 * 256 - 128, 8, (3, 3, 3, 3), index),
+                road_seed(rng.randint(-2000, 2000), rng.randint(4, 9), (0, 0, 0, 0), index),
+                road_seed(rng.randint(-2000, 2000), rng.randint(4, 9), (60, 60, 60, 60), index),
+            ]
+            add_event(case, events, seeds, hits, roads)
         else:
-            hits = []
+            events.append({})
+            seeds.append([])
             case.hit_words += event_words([])
-            junk = rng.getrandbits(64)
-            case.seed_words.append(junk | 1 << 57 | 2 << 16)
-        events[index] = {(layer, tube): r for layer, tube, r in hits}
+            case.seed_words.append(rng.getrandbits(64) | 1 << 57 | 2 << 16)
 
-    # an unscrubbed bank would show the hits of an older event of the same bank
-    for index in new_events:
-        seed = model.Seed(2000, 8, (0, 0, 0, 0), index & 0xFF, True, False)
-        clean = road_result(configuration, events[index], seed)
-        for old in old_events:
-            if old % 2 != index % 2:
-                continue
-            require(not set(events[old]) & set(events[index]), "old and new hits share a tube")
-            stale = dict(events[old])
-            stale.update(events[index])
-            require(road_result(configuration, stale, seed) != clean, "stale hits would not show")
-
-    require(len(case.run().roads) == len(old_events) + len(new_events), "wrap road count")
+    stale, _ = unscrubbed(events)
+    for bank in (0, 1):
+        shown = set()
+        for index in partners:
+            if index % 2 == bank:
+                shown |= stale_shown(configuration, events[index], seeds[index], stale[index])
+        require(shown == EVERY_ADDRESS_BIT, f"stale words of bank {bank} leave out {EVERY_ADDRESS_BIT - shown}")
+    require(len(case.run().roads) == len(slots) + 3 * len(partners), "wrap road count")
     return case
+
+
+# rst_n in mid-traffic
+
+# Events 0 and 1 before rst_n leave tracks and markers in tubes that no later event before the reset writes.
+# Events 0 and 1 after it, in the same banks and generations, hold other hits and read those tubes through
+# their windows, so that a word left by an incomplete scrub would change a segment.
+def restart_events():
+    rng = random.Random(1009)
+    configuration = WORKLOAD
+    before = Case("before_reset", configuration)
+    after = Case("after_reset", configuration)
+    events = {"before": [], "after": []}
+    seeds = {"before": [], "after": []}
+
+    def track(intercept, used):
+        slope = configuration.slope(rng.randint(0, NUM_COLUMNS - 1)) + rng.randint(-16, 16)
+        return track_hits(configuration, slope, intercept, range(8), used)
+
+    def one_road(part, case, hits, intercept, seed_id, extra=()):
+        k = rng.randint(4, 8)
+        first = window_starts(hits, configuration.windows, rng)
+        hits = hits + list(extra)
+        road_lo = clamp_16(intercept - rng.randint(12, 52) * 2 ** k)
+        add_event(case, events[part], seeds[part], hits, [road_seed(road_lo, k, first, seed_id)])
+
+    # hits before rst_n: events 0 and 1 around -20000, the rest around 10000
+    for index in range(12):
+        used = set()
+        intercept = (-20000 if index < 2 else 10000) + rng.randint(-1500, 1500)
+        hits = track(intercept, used)
+        one_road("before", before, hits, intercept, 0x20 + index, markers(index) if index < 2 else ())
+
+    # hits after rst_n
+    for index in range(10):
+        used = set()
+        intercept = 10000 + rng.randint(-1500, 1500)
+        hits = track(intercept, used)
+        if index >= 2:
+            one_road("after", after, hits, intercept, 0x40 + index)
+            continue
+        k = rng.randint(4, 8)
+        roads = [
+            road_seed(clamp_16(intercept - 30 * 2 ** k), k, window_starts(hits, configuration.windows), 0x40 + index),
+            road_seed(-20000 - 30 * 2 ** k, k, (0, 0, 0, 0), 0x40 + index),
+            road_seed(0, 6, (48, 48, 48, 48), 0x40 + index),
+        ]
+        add_event(after, events["after"], seeds["after"], hits, roads)
+
+    _, memory = unscrubbed(events["before"])
+    stale, _ = unscrubbed(events["after"], memory)
+    for bank in (0, 1):
+        shown = stale_shown(configuration, events["after"][bank], seeds["after"][bank], stale[bank])
+        require(shown == EVERY_ADDRESS_BIT, f"stale words of bank {bank} leave out {EVERY_ADDRESS_BIT - shown}")
+    return before, after
+
+
+def make_before_reset():
+    return restart_events()[0]
+
+
+def make_after_reset():
+    return restart_events()[1]
 
 
 # files
@@ -679,10 +1165,12 @@ def write_case(folder, case):
               len(expected_b)]
     counts += result.counters.values()
     counts.append(len(result.roads))
+    counts.append(NUM_COLUMNS)
     write_lines(folder / "counts.hex", counts, 8)
 
 
-BUILDERS = [make_workload, make_edges, make_back_to_back, make_random1, make_random2, make_commit, make_wrap]
+BUILDERS = [make_workload, make_edges, make_back_to_back, make_random1, make_random2, make_commit, make_wrap, make_columns,
+            make_before_reset, make_after_reset]
 NOTE = "Written by tests/gen_cases.py from model/gannet_model.py. Regenerate with python3 tests/gen_cases.py.\n"
 
 
