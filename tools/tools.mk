@@ -21,3 +21,16 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in \
        --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) 2>&1 | tee $(1)/ref.log \
   && tclsh tools/drop_port.tcl $(4) scan_out $(1)/in/net.v \
   && cd $$(realpath $(1)) && eqcheck --config $(CURDIR)/$(EQCHECK_JOB) 2>&1 | tee eqcheck.log
+
+# simulation in four states, on the kit's cell models and the SRAMs' functional models
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+SIM_LIBRARY := +define+FUNCTIONAL $(foreach model,$(SIM_MODELS),-v $(model))
+
+# a netlist with the cells' timing paths off: $(call simulate_netlist,LOG,TOP,SOURCES,PLUSARGS)
+simulate_netlist = mkdir -p $(dir $(1)) && poppy sim --top $(2) -nospecify --timescale 1ns/1ps $(SIM_LIBRARY) $(3) $(4) 2>&1 | tee $(1)
+
+# RTL, parameters of the bench as NAME=VALUE: $(call simulate_rtl,LOG,TOP,SOURCES,PLUSARGS,PARAMETERS)
+simulate_rtl = mkdir -p $(dir $(1)) && poppy sim --top $(2) --timescale 1ns/1ps $(foreach parameter,$(5),-G $(parameter)) $(SIM_LIBRARY) $(3) $(4) 2>&1 | tee $(1)
