@@ -23,11 +23,16 @@ if {$stage_input eq "netlist"} {
   read_db $flow_dir/$stage_input.odb
 }
 
-# wires: routing layers between rows of signals, the upper pair for clocks
+# wires: routing layers between rows of signals, the upper pair for clocks, and estimates
+# that follow the extraction rules
 set_wire_rc -signal -layers {Metal3 Metal2}
 set_wire_rc -clock -layers {Metal5 Metal4}
+set_extraction_rules_file $rcx_rules
 
-# constraints, except where a stage renames or rebuilds the cells they name
+# constraints, except where a stage renames or rebuilds the cells they name; propagated clocks behind the tree
+if {$stage_input in $tree_stages} {
+  set ::clock_tree_built 1
+}
 if {![info exists with_constraints] || $with_constraints} {
   set ::env(SDC_MODE) layout
   read_sdc $sdc_file

@@ -7,6 +7,20 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 buffer_ports
 
+# Nets from the SRAMs' read data are kept as they are, since the capture flop must be the only
+# cell on them, and the timing-driven placer and later repairs would otherwise buffer a few.
+set dout_nets 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      incr dout_nets
+    }
+  }
+}
+puts "place: $dout_nets macro output nets kept from buffering"
+
 # timing-driven placement from the chain-ordering placement
 global_placement -incremental -timing_driven -density $place_density -random_seed $seed
 

@@ -4,7 +4,7 @@ set sdc_file constraints/gannet_sf.sdc
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set top gannet_sf
-set threads 4
+set threads 8
 
 # libraries: cells and technology as sign-off reads them, SRAMs from the kit
 set tech_lef $platform/lef/sg13g2_tech.lef
@@ -17,6 +17,7 @@ foreach master $macro_masters {
   lappend corner_libs(slow) $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
   lappend corner_libs(fast) $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
+set rcx_rules $platform/rcx_patterns.rules
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # floorplan
@@ -44,6 +45,8 @@ set pin_layer_vertical Metal2
 # routing layers
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
+set adjusted_layers Metal2-Metal5
+set layer_adjustment 0.3
 
 # power grid
 set rail_width 0.44
@@ -71,3 +74,25 @@ set scan_band 40.0
 # placement
 set place_density 0.65
 set seed 1
+
+# clock tree
+set cts_max_skew 0.3
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_small_clock 10
+set cts_small_buffer sg13g2_buf_2
+set tree_stages {cts grt route final eco}
+
+# timing repair after the tree
+set setup_margin 0.05
+set hold_margin 0.1
+
+# repair on routed estimates, which fall short of the extracted loads
+set slew_margin 20
+set cap_margin 20
+
+# antennas and fill
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

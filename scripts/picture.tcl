@@ -10,5 +10,6 @@ foreach master $macro_masters {
 }
 read_def $flow_dir/$stage.def
 
-# cells and macros over the supply straps, no signal wires yet
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $flow_dir/$stage.png
+# cells, macros and signal wires, without the supply straps
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $flow_dir/$stage.png

@@ -39,9 +39,10 @@ foreach corner $corners {
     lappend results $corner $check $slack
   }
 }
-report_checks -from $loop_starts -to $loop_ends -corner slow -path_delay max -fields {slew cap fanout} -digits 3 > $flow_dir/vote_loop_path.rpt
+set suffix [expr {$stage_input eq "place" ? "" : "_$stage_input"}]
+report_checks -from $loop_starts -to $loop_ends -corner slow -path_delay max -fields {slew cap fanout} -digits 3 > $flow_dir/vote_loop_path$suffix.rpt
 
-set report [open $flow_dir/vote_loop.txt w]
+set report [open $flow_dir/vote_loop$suffix.txt w]
 foreach {corner check slack} $results {
   puts $report "$corner $check $slack"
 }

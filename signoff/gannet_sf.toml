@@ -1,5 +1,7 @@
 include = "signoff/gannet_sf.limits.toml"
 design = "$design_file"
+# about 41,000 cells and 97,000 fillers on 2.9 mm2
+patience = 2
 
 [vars]
 design_file = "design.json"
@@ -12,6 +14,16 @@ def = "$flow_dir/final.def"
 gds = "$flow_dir/final.gds"
 
 # one constraints file; signoff names the mode in SIGNOFF_MODE
+# activity of the sustained workload, in the functional mode; the supplies are fed at their TopMetal1 pins
+[power]
+mode = "func"
+workload = "test=workload"
+
+# The extra rules run on one core and take over an hour on this die, so they are left to the release,
+# as for any block of over 10,000 cells.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gannet_sf.sdc"]

@@ -1,0 +1,54 @@
+set stage_input place
+source [file dirname [info script]]/open.tcl
+set block [ord::get_db_block]
+
+estimate_parasitics -placement
+
+# trees of clk and hclk
+# Leaves drive at most eight sinks, since the cells' fanout limit of 8 binds the tree as well.
+set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none
+report_cts -out_file $flow_dir/cts_tree.rpt
+
+# A gated branch of a few registers can be left without a buffer. One buffer after each such gate
+# gives it a tree of its own.
+set small 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set flops [lmap iterm $sinks { expr {[[[$iterm getInst] getMaster] isSequential] ? $iterm : [continue]} }]
+  if {[llength $flops] && [llength $flops] == [llength $sinks] && [llength $flops] <= $cts_small_clock} {
+    insert_buffer -buffer_cell $cts_small_buffer -net [$net getName] -buffer_name [$inst getName]_leaf -net_name [$net getName]_leaf
+    incr small
+  }
+}
+puts "cts: $small small gated branches buffered"
+
+# timing from here on with the tree's latencies, ports included
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# Hold is repaired with a margin because the SRAM address and data inputs ask up to 0.94 ns of
+# hold at the slow corner and the routed wires still move their clock.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# report
+estimate_parasitics -placement
+foreach corner $corners {
+  puts [format "cts: setup slack %.3f ns (total %.3f), hold slack %.3f ns (total %.3f) at %s" \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $corner]
+}
+report_clock_skew > $flow_dir/cts_skew.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $flow_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $flow_dir/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/cts_electrical.rpt
+
+write_db $flow_dir/cts.odb
+write_def $flow_dir/cts.def

@@ -1,0 +1,47 @@
+set stage_input cts
+source [file dirname [info script]]/open.tcl
+set block [ord::get_db_block]
+
+# layers: TopMetal2 is left to the chip
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Capacity on the lower layers is cut, because the cells' pins and the rails take more of it
+# than the router counts, and detailed routing then runs far longer.
+set_global_routing_layer_adjustment $adjusted_layers $layer_adjustment
+
+global_route -congestion_report_file $flow_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+foreach corner $corners {
+  puts [format "grt: before repair, setup slack %.3f ns, hold slack %.3f ns at %s" \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] $corner]
+}
+
+# repair on the routed estimate, then route the changed nets again
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion.rpt
+
+# antennas: diodes where the routes break the ratio, with some margin for the detailed route
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+global_connect
+check_placement
+set antennas [check_antennas -report_file $flow_dir/grt_antenna.rpt]
+puts "grt: $antennas antenna violations left"
+
+# report
+estimate_parasitics -global_routing
+foreach corner $corners {
+  puts [format "grt: setup slack %.3f ns (total %.3f), hold slack %.3f ns (total %.3f) at %s" \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $corner]
+}
+report_checks -path_delay max -group_path_count 5 -format end > $flow_dir/grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $flow_dir/grt_hold.rpt
+report_checks -path_delay max -fields {slew cap fanout} > $flow_dir/grt_worst.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/grt_electrical.rpt
+
+write_db $flow_dir/grt.odb
+write_def $flow_dir/grt.def

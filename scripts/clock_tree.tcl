@@ -1,0 +1,102 @@
+# run from the project's root; FLOW_DIR names the build folder, CHECK_STAGE the stage (final),
+# SPEF_SLOW and SPEF_FAST the extracted parasitics where there are any
+set stage_input [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
+source flow/open.tcl
+set block [ord::get_db_block]
+set max_skew 0.6
+
+if {[info exists ::env(SPEF_SLOW)]} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF_[string toupper $corner])
+  }
+} else {
+  estimate_parasitics -placement
+}
+
+set failures {}
+proc fail {text} {
+  global failures
+  lappend failures $text
+  puts "FAIL $text"
+}
+
+# Early and late arrivals differ only by the derates, so their mean is the arrival without them.
+proc arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "clock_tree: no rising clock at [get_full_name $pin] at $corner"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# sinks: clock pins of registers, latches and macros, clock gates left out
+proc sinks {clock} {
+  set pins [all_registers -clock $clock -clock_pins]
+  if {![llength $pins]} {
+    error "clock_tree: $clock reaches no register"
+  }
+  return $pins
+}
+
+set report [open $flow_dir/clock_tree_$stage_input.txt w]
+foreach corner $corners {
+  foreach clock {clk hclk} {
+    set low ""
+    set high ""
+    set total 0.0
+    set count 0
+    foreach pin [sinks $clock] {
+      set time [arrival $pin $corner]
+      if {$low eq "" || $time < $low} { set low $time; set first [get_full_name $pin] }
+      if {$high eq "" || $time > $high} { set high $time; set last [get_full_name $pin] }
+      set total [expr {$total + $time}]
+      incr count
+    }
+    set skew [expr {$high - $low}]
+    puts [format "clock %s at %s: %d sinks, insertion delay %.3f to %.3f ns (mean %.3f), skew %.3f ns (%s to %s)" \
+      $clock $corner $count $low $high [expr {$total / $count}] $skew $first $last]
+    puts $report [format "%s %s sinks %d latency_min %.4f latency_mean %.4f latency_max %.4f skew %.4f" \
+      $corner $clock $count $low [expr {$total / $count}] $high $skew]
+    if {$clock eq "clk" && $skew > $max_skew} {
+      fail [format "skew of clk at %s is %.3f ns, over %.3f ns" $corner $skew $max_skew]
+    }
+  }
+}
+
+# Each DOUT capture flop is clocked no earlier than its macro's read clock, which keeps the
+# skew on the side of the tightest path.
+set captures 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name [[$iterm getMTerm] getName]
+    if {![regexp {^([AB])_DOUT} $name -> port]} continue
+    set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    if {![llength $loads]} continue
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} {
+      fail "[$macro getName]/$name is not captured by one register"
+      continue
+    }
+    set flop [[lindex $loads 0] getInst]
+    set macro_clock [get_pins "[$macro getName]/${port}_CLK"]
+    set flop_clock [get_pins "[$flop getName]/CLK"]
+    foreach corner $corners {
+      set lead [expr {[arrival $macro_clock $corner] - [arrival $flop_clock $corner]}]
+      if {$lead > 0} {
+        fail [format "%s is clocked %.3f ns before %s/%s_CLK at %s" [$flop getName] $lead [$macro getName] $port $corner]
+      }
+    }
+    incr captures
+  }
+}
+if {!$captures} {
+  fail "no DOUT capture register found"
+}
+puts "clock_tree: $captures DOUT capture registers against their macros"
+close $report
+
+if {[llength $failures]} {
+  error "clock_tree: [llength $failures] failures"
+}
+puts "clock_tree: pass"
