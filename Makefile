@@ -20,7 +20,7 @@ export FLOW_DIR
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 export NETLIST
-FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/trace.tcl $(SDC)
+FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/trace.tcl tools/hooks.tcl $(SDC)
 
 .PHONY: synth floorplan place cts route final gds picture route-picture early equiv check-floorplan vote-loop ci-flow \
   cts-checks final-checks signoff
@@ -122,8 +122,8 @@ SPEF_SLOW ?= $(FLOW_DIR)/final.spef
 SPEF_FAST ?= $(FLOW_DIR)/final.spef
 
 cts-checks: $(FLOW_DIR)/cts.odb
-	export CHECK_STAGE=cts && $(call layout,scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree_cts.log)
-	export CHECK_STAGE=cts && $(call layout,scripts/vote_loop.tcl,$(FLOW_DIR)/vote_loop_cts.log)
+	unset SPEF_SLOW SPEF_FAST && export CHECK_STAGE=cts && $(call layout,scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree_cts.log)
+	unset SPEF_SLOW SPEF_FAST && export CHECK_STAGE=cts && $(call layout,scripts/vote_loop.tcl,$(FLOW_DIR)/vote_loop_cts.log)
 
 final-checks: $(FLOW_DIR)/final.odb
 	export CHECK_STAGE=final SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) && $(call layout,scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree_final.log)
@@ -131,15 +131,18 @@ final-checks: $(FLOW_DIR)/final.odb
 	export CHECK_STAGE=final && $(call layout,scripts/utilization.tcl,$(FLOW_DIR)/utilization_final.log)
 
 # sign-off: the whole flow from an empty build, the sign-off command, and the own checks on its
-# parasitics; every part runs, and any failure fails the target
+# parasitics; every part runs, and any failure fails the target. The checks take the databases as
+# they are (-o), so that a source changed during the run cannot rebuild what was signed off.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+# --record renews runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR)
 	$(MAKE) gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) || status=1; \
-	$(MAKE) -k cts-checks final-checks SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) \
-	  SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/cts.odb -o $(FLOW_DIR)/final.odb cts-checks final-checks \
+	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	exit $$status
 
 # what CI runs on every landing: the flow through placement and its checks

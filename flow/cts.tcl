@@ -7,7 +7,7 @@ estimate_parasitics -placement
 # trees of clk and hclk
 # Leaves drive at most eight sinks, since the cells' fanout limit of 8 binds the tree as well.
 set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
-clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none
+clock_tree_synthesis {*}[clock_tree_options $cts_max_skew] -apply_ndr none
 report_cts -out_file $flow_dir/cts_tree.rpt
 
 # A gated branch of a few registers can be left without a buffer. One buffer after each such gate

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 filler_placement $fill_cells
 global_connect
 check_placement
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults} {
   error "finish: $faults wiring faults"
 }

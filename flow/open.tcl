@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../tools/hooks.tcl
 set_thread_count $threads
 file mkdir $flow_dir
 
@@ -27,7 +28,7 @@ if {$stage_input eq "netlist"} {
 # that follow the extraction rules
 set_wire_rc -signal -layers {Metal3 Metal2}
 set_wire_rc -clock -layers {Metal5 Metal4}
-set_extraction_rules_file $rcx_rules
+estimates_follow_extraction $rcx_rules
 
 # constraints, except where a stage renames or rebuilds the cells they name; propagated clocks behind the tree
 if {$stage_input in $tree_stages} {

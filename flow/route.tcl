@@ -17,10 +17,9 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
 }
 
 # what the router left
-detailed_route -check_only -output_drc $flow_dir/route_check.rpt
-set markers [regexp -all -line {^\s*violation type} [read [open $flow_dir/route_check.rpt]]]
+set markers [route_markers $flow_dir/route_check.rpt]
 set antennas [check_antennas -report_file $flow_dir/route_antenna.rpt]
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "route: $markers router markers, $antennas antenna violations, $faults wiring faults"
 
 write_db $flow_dir/route.odb

@@ -24,3 +24,12 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 0.099 (placement density overflow)
      - not routed
      - 741,717
+   * - route_1
+     - 6fc0c68
+     - GDS and the whole sign-off (SIGNOFF FAIL: rtl, record)
+     - +0.823 (+2.810)
+     - 0
+     - +0.282 (+0.079)
+     - 0 (12 tracks over the adjusted capacity, all with free tracks)
+     - 0
+     - 767,497

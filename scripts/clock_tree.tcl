@@ -9,6 +9,11 @@ if {[info exists ::env(SPEF_SLOW)]} {
   foreach corner $corners {
     read_spef -corner $corner $::env(SPEF_[string toupper $corner])
   }
+  # parasitics of another layout leave nets in part unannotated
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial} {
+    error "[file tail [info script]]: the parasitics do not fit this layout\n$annotation"
+  }
 } else {
   estimate_parasitics -placement
 }

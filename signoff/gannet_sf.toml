@@ -104,3 +104,14 @@ reason = "rst_n is asserted asynchronously and released through the two-flop res
 
 # hresetn has no entry. It has an input delay on hclk and resets only registers on hclk, so the
 # search takes it as synchronous to hclk, and an entry would make it an asynchronous input.
+
+# outline fixed at RTL freeze: 1.5:1 at 53% utilization of the 12-column netlist
+[[goal]]
+figure = "die_width_um"
+min = 2080.9
+max = 2080.95
+
+[[goal]]
+figure = "die_height_um"
+min = 1387.25
+max = 1387.3
