@@ -143,6 +143,8 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/cts.odb -o $(FLOW_DIR)/final.odb cts-checks final-checks \
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/place.odb -o $(FLOW_DIR)/final.odb check-floorplan || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/final.odb scan-shift reset-x SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	exit $$status
 
 # what CI runs on every landing: the flow through placement and its checks
