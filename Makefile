@@ -22,7 +22,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 export NETLIST
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/trace.tcl tools/hooks.tcl $(SDC)
 
-.PHONY: synth floorplan place cts route final gds picture route-picture early equiv check-floorplan vote-loop ci-flow \
+.PHONY: synth floorplan place cts route final gds views picture route-picture early equiv check-floorplan vote-loop ci-flow \
   cts-checks final-checks signoff
 
 # synthesis
@@ -93,6 +93,27 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/gds.log
 
+# hand-off views in one folder: the abstract, netlist and pin order come with the slow timing view,
+# and each corner's timing view is written in a session of its own
+VIEWS_DIR ?= build/views
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),_slow.lib _fast.lib .gds .spef .sdc)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/views.tcl flow/settings.tcl $(SDC)
+	export VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) && $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pins: $(VIEWS_DIR)/$(TOP)_slow.lib
+
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).spef: $(FLOW_DIR)/final.spef
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).sdc: $(SDC)
+	mkdir -p $(VIEWS_DIR) && cp $< $@
+
 # picture of the placed design
 picture: $(FLOW_DIR)/place.png
 
@@ -137,8 +158,8 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR)
-	$(MAKE) gds
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(VIEWS_DIR)
+	$(MAKE) gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/cts.odb -o $(FLOW_DIR)/final.odb cts-checks final-checks \

@@ -1,11 +1,11 @@
-# modes: func and shift for sign-off, layout for the layout flow
+# modes: func and shift for sign-off, layout for the layout flow, views for the timing views
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(SDC_MODE)]} {
   set mode $::env(SDC_MODE)
 }
-if {$mode ni {func shift layout}} {
+if {$mode ni {func shift layout views}} {
   error "gannet_sf.sdc: unknown mode $mode"
 }
 
@@ -32,7 +32,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test and reset pins
-if {$mode eq "func"} {
+if {$mode in {func views}} {
   # functional operation: scan shift and the reset bypass are off
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 } elseif {$mode eq "shift"} {
@@ -43,7 +43,10 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views leave out the input driver, which a timing model would count into every arc.
+if {$mode ne "views"} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -10,26 +10,31 @@ Views
    :header-rows: 1
 
    * - View
-     - Made by
+     - File in build/views
      - Notes
    * - GDS
-     - ``make gds``
+     - gannet_sf.gds
      - the block's cells and the six SRAM macros, merged
    * - LEF
-     - ``make views``
-     - abstract with pins on their edges and the TopMetal1 supply straps
+     - gannet_sf.lef
+     - abstract with the signal pins on their edges, the TopMetal1 supply straps as pins, and every routing layer blocked over the die
    * - Liberty
-     - ``make views``
-     - one timing view for each corner, each written in a run of its own
+     - gannet_sf_slow.lib, gannet_sf_fast.lib
+     - one timing model for each corner, each written in a run of its own with only that corner loaded
    * - netlist
-     - ``make final``
+     - gannet_sf.v
      - Verilog of the routed block, scan included
    * - SPEF
-     - ``make final``
-     - parasitics for each corner
+     - gannet_sf.spef
+     - one extraction with the kit's nominal rules
    * - SDC
-     - constraints/gannet_sf.sdc
-     - func and shift modes, selected by SIGNOFF_MODE
+     - gannet_sf.sdc
+     - the block's constraints, with the modes func and shift selected by SIGNOFF_MODE
+   * - pin order
+     - gannet_sf.pins
+     - each signal pin with its edge, layer and position, in order along each edge
+
+``make views`` builds them all from the routed database. The timing models are written in the mode views, which is the functional mode without the input driver cells, so that the chip's own drivers are not counted twice. The models leave out exceptions that name -through or -to points, so the paths that the crossings' maximum delays bound are modeled tighter than the block is timed. The models come from the nominal extraction, whereas sign-off times the block with that extraction scaled to maximum RC at the slow corner and minimum RC at the fast one. The SDC sources the sign-off command's helper for mean clock arrival, so it is read on a machine where that command is installed.
 
 Outline, pins and supplies
 --------------------------
