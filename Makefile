@@ -22,7 +22,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 export NETLIST
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/trace.tcl tools/hooks.tcl $(SDC)
 
-.PHONY: synth floorplan place cts route final gds views picture route-picture early equiv check-floorplan vote-loop ci-flow \
+.PHONY: synth floorplan place cts route eco final gds views picture route-picture early equiv check-floorplan vote-loop ci-flow \
   cts-checks final-checks signoff
 
 # synthesis
@@ -66,9 +66,15 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb flow/grt.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb flow/route.tcl $(FLOW_COMMON)
 	$(call layout,flow/route.tcl,$(FLOW_DIR)/route.log)
 
+# ECO on the routed block: mends what its own extraction shows under the margins, else passes it on
+eco: $(FLOW_DIR)/eco.odb
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON)
+	$(call layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
+
 final: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb flow/finish.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON)
 	$(call layout,flow/finish.tcl,$(FLOW_DIR)/final.log)
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb

@@ -1,4 +1,4 @@
-set stage_input route
+set stage_input eco
 source [file dirname [info script]]/open.tcl
 set block [ord::get_db_block]
 

@@ -1,6 +1,6 @@
 # paths
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
-set sdc_file constraints/gannet_sf.sdc
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/gannet_sf.sdc"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set top gannet_sf
@@ -90,6 +90,11 @@ set hold_margin 0.1
 # repair on routed estimates, which fall short of the extracted loads
 set slew_margin 20
 set cap_margin 20
+
+# ECO on the routed block: the slack that its own extraction must show, with room for the
+# difference from sign-off's extraction at its corners
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
 
 # antennas and fill
 set antenna_diode sg13g2_antennanp
