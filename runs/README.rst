@@ -33,3 +33,21 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 0 (12 tracks over the adjusted capacity, all with free tracks)
      - 0
      - 767,497
+   * - route_2
+     - 81a3e25
+     - GDS, views and the whole sign-off (SIGNOFF PASS)
+     - +0.823 (+2.810)
+     - 0
+     - +0.282 (+0.079)
+     - 0 (12 tracks over the adjusted capacity, all with free tracks)
+     - 0
+     - 767,497
+   * - eco_1
+     - 9ee8620
+     - ECO stage on the routed block of route_2, and on two bad inputs
+     - +0.876 (+2.772), own extraction
+     - 0
+     - +0.242 (+0.095), own extraction
+     - 0
+     - 0
+     - 767,497
