@@ -34,7 +34,7 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 0
      - 767,497
    * - route_2
-     - 81a3e25
+     - b7e2ce2
      - GDS, views and the whole sign-off (SIGNOFF PASS)
      - +0.823 (+2.810)
      - 0
