@@ -19,11 +19,6 @@ gds = "$flow_dir/final.gds"
 mode = "func"
 workload = "test=workload"
 
-# The extra rules run on one core and take over an hour on this die, so they are left to the release,
-# as for any block of over 10,000 cells.
-[decks]
-extra_rules = false
-
 [[mode]]
 name = "func"
 sdc = ["constraints/gannet_sf.sdc"]
