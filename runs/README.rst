@@ -51,3 +51,12 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 0
      - 0
      - 767,497
+   * - route_3
+     - 5c429cf
+     - the whole sign-off with the extra DRC rules (SIGNOFF PASS)
+     - +0.823 (+2.810)
+     - 0
+     - +0.282 (+0.079)
+     - 0 (12 tracks over the adjusted capacity, all with free tracks)
+     - 0 (862 rules)
+     - 767,497
