@@ -84,3 +84,16 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_road_cycles"
 max = 300
+
+# outline fixed at RTL freeze: 1.5:1 west to east at 53% starting utilization of the
+# 12-column netlist, 2080.92 x 1387.26 um
+[[goal]]
+figure = "die_area_um2"
+min = 2886200
+max = 2887400
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.499
+max = 1.501
