@@ -8,6 +8,11 @@ proc clock_tree_options {max_skew} {
   list -max_skew $max_skew
 }
 
+# options of hold repair beyond OpenROAD's: pad only the ends that miss the margin
+proc hold_repair_options {} {
+  list -hold_missed_only
+}
+
 # markers that the router's own checker finds on the routed design, written to a file
 proc route_markers {file} {
   detailed_route -check_only -output_drc $file
