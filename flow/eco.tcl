@@ -37,6 +37,46 @@ proc eco_misses {} {
   return $misses
 }
 
+# cells on the worst paths into each endpoint under the margin, at either corner
+proc failing_path_cells {delay margin} {
+  global corners eco_endpoint_paths
+  set cells [dict create]
+  foreach corner $corners {
+    set endpoints [dict create]
+    foreach end [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
+        -group_path_count 1000000 -endpoint_path_count $eco_endpoint_paths] {
+      dict set endpoints [get_full_name [get_property $end endpoint]] 1
+      foreach point [get_property $end points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne ""} {
+          dict set cells [get_full_name $cell] 1
+        }
+      }
+    }
+    puts "eco: [dict size $endpoints] [dict get {max setup min hold} $delay] endpoints under $margin ns at $corner"
+  }
+  return $cells
+}
+
+# Every other cell is dont_touch while a repair runs, so that the repair changes only the
+# failing paths and leaves the clock tree and the rest of the routed block alone.
+proc fence {cells} {
+  set fenced {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend fenced $inst
+    }
+  }
+  return $fenced
+}
+
+proc lift_fence {fenced} {
+  foreach inst $fenced {
+    $inst setDoNotTouch 0
+  }
+}
+
 # each cell's place and master, and the net on each pin, to find what the repair touched
 proc cell_states {block} {
   set states [dict create]
@@ -65,8 +105,32 @@ if {![llength $misses]} {
   # repair on the extracted wires, with estimates for the nets that it makes or changes
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # setup: sizes first, buffers only if sizing falls short
+  if {[lsearch -glob $misses "setup *"] >= 0} {
+    set fenced [fence [failing_path_cells max $eco_setup_margin]]
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup
+    set setup [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -max -corner $corner}]]
+    if {$setup < $eco_setup_margin} {
+      repair_timing -setup -setup_margin $eco_setup_margin -sequence buffer
+    }
+    lift_fence $fenced
+  }
+
+  # hold, with the budget as the repair's own limit on buffers
+  if {[lsearch -glob $misses "hold *"] >= 0} {
+    set fenced [fence [failing_path_cells min $eco_hold_margin]]
+    set buffer_percent [expr {100.0 * $eco_cell_budget / [llength [$block getInsts]]}]
+    set failed [catch {repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options] \
+      -max_buffer_percent $buffer_percent} message]
+    lift_fence $fenced
+    if {$failed && [string match *RSZ-0060* $message]} {
+      error "eco: hold repair needs more than the budget of $eco_cell_budget cells"
+    } elseif {$failed} {
+      error $message
+    }
+  }
+
   detailed_placement
   check_placement
 
@@ -74,15 +138,18 @@ if {![llength $misses]} {
   # its wires and is routed again, since the router keeps the wires that it finds.
   set after [cell_states $block]
   set touched {}
+  set counts [dict create added 0 resized 0 moved 0 removed 0]
   dict for {name state} $after {
     lassign $state shape pins
     if {![dict exists $before $name]} {
       lappend touched {*}[dict values $pins]
+      dict incr counts added
       continue
     }
     lassign [dict get $before $name] old_shape old_pins
     if {$shape ne $old_shape} {
       lappend touched {*}[dict values $pins] {*}[dict values $old_pins]
+      dict incr counts [expr {[lindex $shape 2] ne [lindex $old_shape 2] ? "resized" : "moved"}]
       continue
     }
     dict for {pin net} $pins {
@@ -97,6 +164,7 @@ if {![llength $misses]} {
   dict for {name state} $before {
     if {![dict exists $after $name]} {
       lappend touched {*}[dict values [lindex $state 1]]
+      dict incr counts removed
     }
   }
   set rerouted 0
@@ -108,11 +176,16 @@ if {![llength $misses]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr rerouted
     }
+    incr rerouted
   }
-  set added [expr {[dict size $after] - [dict size $before]}]
-  puts "eco: $added cells added, wires of $rerouted nets removed for a new route"
+  dict with counts {
+    puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, $rerouted nets to route again"
+    set cost [expr {$added + $resized + $moved + $removed}]
+  }
+  if {$cost > $eco_cell_budget} {
+    error "eco: $cost cells added or changed, over the budget of $eco_cell_budget"
+  }
   global_route -end_incremental
 
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

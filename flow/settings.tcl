@@ -96,6 +96,13 @@ set cap_margin 20
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 
+# The ECO may change only the cells on the worst paths into each endpoint under a margin, and
+# stops with an error once it would add or change more cells than the budget, about half a percent
+# of the block. Every changed cell has its nets routed again, so a larger change goes back to the
+# route stage.
+set eco_endpoint_paths 10
+set eco_cell_budget 200
+
 # antennas and fill
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
