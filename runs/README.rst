@@ -60,3 +60,12 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 0 (12 tracks over the adjusted capacity, all with free tracks)
      - 0 (862 rules)
      - 767,497
+   * - eco_2
+     - 4b9c922
+     - ECO stage with a cell budget on the routed block of route_3, and on two bad inputs
+     - +0.876 (+2.772), own extraction
+     - 0
+     - +0.242 (+0.095), own extraction
+     - 0
+     - 0
+     - 767,497
