@@ -188,6 +188,8 @@ SCAN_HCLK_OFFSETS ?= 0 10 -10
 RESET_NETLIST ?= $(FLOW_DIR)/place.v
 RESET_DIR ?= build/dft/reset_x
 RESET_SEED ?= 1
+# both resets together and then each alone, or rst_n first with the fabric side left unknown
+RESET_ORDERS ?= together alone
 
 $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/chains.odb
 
@@ -203,12 +205,14 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv scripts/s
 
 reset-x: $(RESET_NETLIST) $(SCAN_CHAINS) $(RTL) tests/reset/reset_x_tb.sv scripts/scan_chains.tcl
 	mkdir -p $(RESET_DIR)
-	tclsh scripts/scan_chains.tcl $(RESET_NETLIST) $(SCAN_CHAINS) > $(RESET_DIR)/plusargs
+	tclsh scripts/scan_chains.tcl $(RESET_NETLIST) $(SCAN_CHAINS) > $(RESET_DIR)/chains.txt
 	status=0; \
-	$(call simulate_netlist,$(RESET_DIR)/netlist.log,reset_x_tb,$(RESET_NETLIST) tests/reset/reset_x_tb.sv,$$(cat $(RESET_DIR)/plusargs) +seed=$(RESET_SEED)) \
-	  && grep -qx 'RESET X PASS' $(RESET_DIR)/netlist.log || status=1; \
-	$(call simulate_rtl,$(RESET_DIR)/rtl.log,reset_x_tb,$(RTL) tests/reset/reset_x_tb.sv,+seed=$(RESET_SEED),$(PARAMETERS)) \
-	  && grep -qx 'RESET X PASS' $(RESET_DIR)/rtl.log || status=1; \
+	for order in $(RESET_ORDERS); do \
+	  $(call simulate_netlist,$(RESET_DIR)/netlist_$$order.log,reset_x_tb,$(RESET_NETLIST) tests/reset/reset_x_tb.sv,+order=$$order +seed=$(RESET_SEED)) \
+	    && grep -qx 'RESET X PASS' $(RESET_DIR)/netlist_$$order.log || status=1; \
+	  $(call simulate_rtl,$(RESET_DIR)/rtl_$$order.log,reset_x_tb,$(RTL) tests/reset/reset_x_tb.sv,+order=$$order +seed=$(RESET_SEED),$(PARAMETERS)) \
+	    && grep -qx 'RESET X PASS' $(RESET_DIR)/rtl_$$order.log || status=1; \
+	done; \
 	exit $$status
 
 # landing checks: the model, the generated cases, the bench with coverage and mutants, the flow through placement

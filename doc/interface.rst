@@ -97,7 +97,7 @@ Ports
    * - scan_in, scan_out
      - in, out
      - 8, 8
-     - clk, hclk
+     - clk
      - scan chain data
 
 The streams use valid/ready handshakes. A word is transferred on a rising edge of clk at which both valid and ready are high. A source keeps valid and its data stable until the transfer. The block never takes back ready or valid once it has asserted it without a transfer, except through rst_n.
@@ -405,4 +405,6 @@ rdo_out equals rdo_in of two clk cycles earlier, in every cycle, whatever rst_n,
 Test
 ----
 
-In operation test_mode and scan_en are 0. With test_mode at 1 the reset synchronizer is bypassed and rst_n acts directly. With scan_en at 1 every flop shifts along eight chains from scan_in[i] to scan_out[i], and the memories are disabled. scan_out is 0 until the chains are stitched in the layout.
+In operation test_mode and scan_en are 0. With test_mode at 1 the reset synchronizer is bypassed and rst_n acts directly. With scan_en at 1 every flop shifts along eight chains from scan_in[i] to scan_out[i], and the memories are disabled. The chains are balanced to within one flop, and each starts and ends on a clk flop. A chain that passes into the hclk domain and back has a lockup latch at each change of clock, so with both clocks in phase a bit taken from scan_in[i] at a rising edge of clk appears on scan_out[i] after as many rising edges as chain i holds flops.
+
+In operation scan_out[i] shows the last flop of chain i, a compute register that rst_n resets. Every scan_out is known (0 or 1) from the assertion of rst_n on. It stays known after hresetn alone and after rst_n alone, and it is known after rst_n even while the fabric side has had no reset. Its value carries no information and must not be used. The RTL ties scan_out to 0, because the chains are stitched in the layout.

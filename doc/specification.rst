@@ -226,7 +226,19 @@ There is no false path inside a clock.
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop (sg13g2_sdfrbpq_1 or larger) in eight chains balanced to within one flop. A chain that changes clock has an sg13g2_dllrq_1 lockup latch at the change, and no chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind clock_gate, with the test enable on scan_en.
+Every flop is a scan flop (sg13g2_sdfrbpq_1 or larger) in eight chains balanced to within one flop. The chains are stitched by location after a first global placement, and each starts and ends on a clk flop. A chain that changes clock has an sg13g2_dllrq_1 lockup latch at the change. A flop whose output feeds only the data pin of another flop, as a synchronizer stage does, is followed by that flop in its chain, so no chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind clock_gate, with the test enable on scan_en.
+
+scan_out[i] is driven by the last flop of chain i through a buffer, so in func it shows that flop. Every chain ends on a flop that meets these rules:
+
+* It is clocked by clk and reset by rst_n.
+* Its data input and the enables of the clock gates on its clock are driven, through logic, only by other flops that are clocked by clk and reset by rst_n, and by test_mode and scan_en.
+* Neither it nor any flop that drives it is a synchronizer stage, which is the flop that samples hclk and every stage after it.
+
+No SRAM output, flop without a reset, hclk flop or other input port can therefore reach the end flop's inputs. Of the flops in a chain that meet the rules, the one nearest to the chain's last flop is moved to its end, which leaves the lengths and the lockup latches as they were.
+
+The rules follow from what each reset defines. rst_n resets every compute register that has a reset, so the end flop is defined from the assertion of rst_n on, and after the release it takes its next value from compute control registers that rst_n defined as well. hresetn does not reach the compute domain, so after hresetn alone scan_out still shows flops that the last rst_n defined, and an unknown fabric side cannot enter them directly. A register that hresetn resets is clocked by hclk and cannot end a chain, because scan_out is timed against clk.
+
+The rules look back one register stage. Only a few flops are defined by rst_n alone whatever the inputs and the fabric side do (the reset synchronizer, the holdoff counter of status_cdc and scrub_reset of hit_writer), which is too few for eight chains without added logic. Beyond that stage an end flop follows the compute control state. The four-state reset simulation requires every scan_out to be known for 600 clk cycles after both resets together, after each reset alone, and after rst_n while the fabric side has had no reset, with the ports idle. Traffic between the resets is not part of that simulation.
 
 Size
 ----

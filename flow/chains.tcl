@@ -92,22 +92,163 @@ while {$count < $offset} {
 set queue [concat [lrange $main_units 0 $at-1] $other_units [lrange $main_units $at end]]
 
 # cut into chains of the given sizes; a unit that would overrun a chain waits for the next
-set chains {}
+set chain_units {}
 foreach size $sizes {
   set chain {}
-  while {[llength $chain] < $size} {
-    set room [expr {$size - [llength $chain]}]
+  set length 0
+  while {$length < $size} {
+    set room [expr {$size - $length}]
     set index -1
     for {set i 0} {$i < [llength $queue]} {incr i} {
       if {[llength [lindex $queue $i]] <= $room} { set index $i; break }
     }
     if {$index < 0} {
-      error "chains: no unit fits the last $room places of chain [llength $chains]"
+      error "chains: no unit fits the last $room places of chain [llength $chain_units]"
     }
-    lappend chain {*}[lindex $queue $index]
+    lappend chain [lindex $queue $index]
+    incr length [llength [lindex $queue $index]]
     set queue [lreplace $queue $index $index]
   }
-  lappend chains $chain
+  lappend chain_units $chain
+}
+
+# The sources of a pin through logic, as {kind object}: scan flops, input ports and macros. Tie
+# cells are constants and end the search.
+proc sources {iterm} {
+  set found {}
+  set visited {}
+  set pending [list [$iterm getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $visited [$net getId]]} continue
+    dict set visited [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { lappend found [list port [$bterm getName]] }
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[info exists ::clock_of($inst)]} {
+        lappend found [list flop $inst]
+      } elseif {[$master isBlock]} {
+        lappend found [list macro $inst]
+      } elseif {![string match sg13g2_tie* [$master getName]]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} { lappend pending [$input getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# the reset port of a flop, empty for a flop whose reset pin is tied off
+proc reset_port {inst} {
+  if {![info exists ::reset_of($inst)]} {
+    set ::reset_of($inst) ""
+    foreach source [sources [$inst findITerm RESET_B]] {
+      lassign $source kind object
+      if {$kind eq "port" && $object in {rst_n hresetn}} { set ::reset_of($inst) $object }
+    }
+  }
+  return $::reset_of($inst)
+}
+
+# the enable pins of the clock gates on a flop's clock
+proc clock_enables {inst} {
+  set enables {}
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} break
+    set gate [$driver getInst]
+    switch -glob [[$gate getMaster] getName] {
+      sg13g2_buf_* - sg13g2_inv_* { set iterm [$gate findITerm A] }
+      sg13g2_slgcp_1 { lappend enables [$gate findITerm GATE]; set iterm [$gate findITerm CLK] }
+      default { break }
+    }
+  }
+  return $enables
+}
+
+# synchronizer stages: in a unit, the flop that samples the other clock and every flop after it
+foreach unit $units {
+  if {[llength $unit] < 2} continue
+  set crossed 0
+  foreach inst $unit {
+    if {!$crossed} {
+      foreach source [sources [$inst findITerm D]] {
+        lassign $source kind object
+        if {$kind eq "flop" && $clock_of($object) ne $clock_of($inst)} { set crossed 1 }
+      }
+    }
+    if {$crossed} { set synchronizer($inst) 1 }
+  }
+}
+
+# A chain ends on a flop that rst_n resets and whose data and clock enables come, through logic,
+# only from other such flops, so that no data flop, memory, synchronizer stage or input port feeds
+# the flop behind scan_out. test_mode and scan_en are constant in operation.
+proc reset_defined {inst} {
+  global clock_of main_clock synchronizer
+  if {$clock_of($inst) ne $main_clock || [reset_port $inst] ne "rst_n" || [info exists synchronizer($inst)]} {
+    return 0
+  }
+  foreach pin [concat [list [$inst findITerm D]] [clock_enables $inst]] {
+    foreach source [sources $pin] {
+      lassign $source kind object
+      switch $kind {
+        port {
+          if {$object ni {test_mode scan_en}} { return 0 }
+        }
+        macro {
+          return 0
+        }
+        flop {
+          if {$clock_of($object) ne $main_clock || [reset_port $object] ne "rst_n" || [info exists synchronizer($object)]} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# the nearest such unit to the last flop of a chain becomes its end
+proc distance {inst other} {
+  lassign [$inst getLocation] x y
+  lassign [$other getLocation] other_x other_y
+  expr {(abs($x - $other_x) + abs($y - $other_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+set chains {}
+foreach chain $chain_units {
+  set last [lindex $chain end end]
+  set found -1
+  for {set at 0} {$at < [llength $chain]} {incr at} {
+    set unit [lindex $chain $at]
+    set usable 1
+    foreach inst $unit {
+      if {![reset_defined $inst]} { set usable 0 }
+    }
+    if {$usable && ($found < 0 || [distance [lindex $unit 0] $last] < $nearest)} {
+      set found $at
+      set nearest [distance [lindex $unit 0] $last]
+    }
+  }
+  if {$found < 0} {
+    error "chains: chain [llength $chains] holds no flop to end on"
+  }
+  set passed([llength $chains]) [llength [concat {*}[lrange $chain $found+1 end]]]
+  set jump([llength $chains]) $nearest
+  set chain [concat [lreplace $chain $found $found] [list [lindex $chain $found]]]
+  lappend chains [concat {*}$chain]
 }
 
 # stitch: scan_in, flops in order with a lockup latch at each change of clock, a buffer to scan_out
@@ -198,6 +339,8 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   place_beside $buffer [lindex $chain end]
 
   puts $report "chain $index [llength $chain] [lmap inst $chain { $inst getName }]"
+  puts [format "chains: chain %d ends on %s, moved past %d flops, %.1f um from the last flop before the move" \
+    $index [[lindex $chain end] getName] $passed($index) $jump($index)]
 }
 close $report
 puts "chains: [lmap chain $chains { llength $chain }] flops, $lockups lockup latches"

@@ -75,7 +75,6 @@ if {[llength $chains] != $scan_chains} {
 }
 
 set plusargs {}
-set mask 0
 set total 0
 set listed {}
 foreach chain $chains {
@@ -100,12 +99,7 @@ foreach chain $chains {
 
   set last [lindex $flops end]
   set reset [expr {[info exists reset_of($last)] ? $reset_of($last) : ""}]
-  if {$reset ne "" && ![dict exists $ties $reset] && $reset ne "1'b1"} {
-    set mask [expr {$mask | (1 << $index)}]
-    set kind "reset"
-  } else {
-    set kind "no reset"
-  }
+  set kind [expr {$reset ne "" && ![dict exists $ties $reset] && $reset ne "1'b1" ? "reset" : "no reset"}]
   puts stderr "chain $index: $length flops, last $last ($kind)"
   lappend plusargs "+length$index=$length"
 }
@@ -114,6 +108,5 @@ if {$total != [llength $scan_flops]} {
 }
 puts stderr "[llength $scan_flops] scan flops in $scan_chains chains, $lockups lockup latches"
 
-# lengths for the shift, and the chains whose scan_out is known after reset
-lappend plusargs [format "+scan_out_reset=%02x" $mask]
+# lengths for the shift
 puts [join $plusargs " "]
