@@ -138,6 +138,20 @@ check-floorplan: $(FLOW_DIR)/place.odb
 vote-loop: $(FLOW_DIR)/place.odb
 	$(call layout,scripts/vote_loop.tcl,$(FLOW_DIR)/vote_loop.log)
 
+# reports: the slope column links with a picture of the placed columns, and the congestion of the
+# first global route and of the last, with a picture of the first
+.PHONY: column-loop congestion
+DRAW_BOXES = klayout -zz -rd boxes=$(1) -rd image=$(2) -rd width=1200 -r scripts/draw_boxes.py
+
+column-loop: $(FLOW_DIR)/place.odb
+	$(call layout,scripts/column_loop.tcl,$(FLOW_DIR)/column_loop.log)
+	$(call DRAW_BOXES,$(FLOW_DIR)/columns.boxes,$(FLOW_DIR)/columns.png)
+
+congestion: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/grt.odb
+	export CHECK_STAGE=cts && $(call layout,scripts/congestion.tcl,$(FLOW_DIR)/congestion_cts.log)
+	export CHECK_STAGE=grt && $(call layout,scripts/congestion.tcl,$(FLOW_DIR)/congestion_grt.log)
+	$(call DRAW_BOXES,$(FLOW_DIR)/congestion_cts.boxes,$(FLOW_DIR)/congestion.png)
+
 early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(FLOW_DIR)/place.def
 

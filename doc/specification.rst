@@ -121,7 +121,7 @@ The vote loop is one cycle, because successive votes land in the same bin. It ru
 
 The clear of a pass is part of its first vote. A slot with the start token reads 0, writes its bin to 1 (if its vote lands) and every other bin to 0, and sets the peak to that vote alone, or to count 0 in bin 0. The end token reads the peak in the cycle after the pass's last vote and passes it into the compare chain, which runs beside the subtract chain one stage behind. A new pass can therefore follow the last one through the chain with no empty slot and no lost vote. A pass with no points is a single slot that carries both tokens and no vote.
 
-The compare chain keeps the highest peak and, on equal peaks, the earlier column, so the best column leaves column NUM_COLUMNS - 1 with the end token. The columns are placed in chain order on a loop whose ends lie at the vote head, so the result returns to pass_control without a long wire.
+The compare chain keeps the highest peak and, on equal peaks, the earlier column, so the best column leaves column NUM_COLUMNS - 1 with the end token. The columns are not placed in chain order. Every link of the chain is bound by its logic, chiefly the 35-bit subtract, rather than by its wire, so the placer is left to arrange the columns (see Floorplan). The result therefore returns to pass_control and segment_out over a wire of about 800 um, which keeps about 1 ns of setup slack once routed (run place_2).
 
 Each column's bank is clock-gated as a whole. Its clock runs in a cycle in which a vote lands or a start token arrives.
 
@@ -188,8 +188,8 @@ From north to south:
 1. North hit strip: u_hit_mem0 in the north-west corner and u_hit_mem1 in the north-east corner, pins facing south. The north edge between them carries the hit and seed pins.
 2. Hit channel, about 150 um high: the capture flops of all four hit memories, hit_writer and coarse_scan.
 3. South hit strip: u_hit_mem2 at the west edge and u_hit_mem3 at the east edge, mirrored so that their pins face north into the hit channel. The gap between them joins the hit channel to the logic below.
-4. Readout channel: rdo_in pins on the west edge and rdo_out pins on the east edge at this height, in bit order, with the two readout stages along the channel.
-5. Bank band: the slope columns in chain order on a loop whose ends meet the vote head in the middle of the band, with pass_control beside the head.
+4. Readout channel: rdo_in pins on the west edge and rdo_out pins on the east edge at this height, in bit order, with the two readout stages along the channel. The stages' regions are 250 um high, which spreads the bus wires between them over the channel's height. With regions 100 um high only 8% of the horizontal tracks across the channel stayed free after global routing at its narrowest point (run place_2), and at 250 um 20% stay free (run place_3).
+5. Bank band: the vote head and pass_control in the middle of the band, with the slope columns around them. The placer arranges the columns without regions. Each bank forms a compact group, the banks lie roughly in chain order around the head, a few of them in the gap between the south hit memories and in the hit channel, and the chain registers of every column gather toward the head (run place_2).
 6. Road list strip: u_road_list0 in the south-west corner and u_road_list1 in the south-east corner, pins facing north. The south edge between them carries the segment, AHB, clock, reset and test pins. segment_out, ahb_slave and the fabric side of the crossings sit in a region that rises from this gap into the bank band at 60 to 65% density, since the gap alone (569 um by 137 um) cannot hold them.
 
 The outline follows from the netlist after scan replacement at 12 columns: 689,804 um2 of standard cells (without tie, tap, tree or repair cells) and 795,134 um2 of macros, 1,484,938 um2 in all, give a core of 2.809 mm2 at 53% (2058.24 um by 1364.58 um). With a margin of 11.34 um (three rows) on each side the die is 2080.92 um by 1387.26 um (2.887 mm2), 1.5 times as wide as high. These figures come from the placement run recorded in runs/ as place_1. The RTL is frozen at this size and outline. The die width and height stand as goals in the sign-off configuration, and a change of the RTL now needs a reason from a report, a review or a failing test.
@@ -234,7 +234,7 @@ scan_out[i] is driven by the last flop of chain i through a buffer, so in func i
 * Its data input and the enables of the clock gates on its clock are driven, through logic, only by other flops that are clocked by clk and reset by rst_n, and by test_mode and scan_en.
 * Neither it nor any flop that drives it is a synchronizer stage, which is the flop that samples hclk and every stage after it.
 
-No SRAM output, flop without a reset, hclk flop or other input port can therefore reach the end flop's inputs. Of the flops in a chain that meet the rules, the one nearest to the chain's last flop is moved to its end, which leaves the lengths and the lockup latches as they were.
+No SRAM output, flop without a reset, hclk flop or other input port can therefore reach the end flop's inputs. Of the flops in a chain that meet the rules, the one nearest to the chain's last flop is moved to its end, which leaves the lengths and the lockup latches as they were. A chain that holds no such flop first takes the nearest one from a chain that holds two or more, in exchange for one of its own clk flops.
 
 The rules follow from what each reset defines. rst_n resets every compute register that has a reset, so the end flop is defined from the assertion of rst_n on, and after the release it takes its next value from compute control registers that rst_n defined as well. hresetn does not reach the compute domain, so after hresetn alone scan_out still shows flops that the last rst_n defined, and an unknown fabric side cannot enter them directly. A register that hresetn resets is clocked by hclk and cannot end a chain, because scan_out is timed against clk.
 

@@ -227,17 +227,63 @@ proc distance {inst other} {
   lassign [$other getLocation] other_x other_y
   expr {(abs($x - $other_x) + abs($y - $other_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+proc usable_unit {unit} {
+  foreach inst $unit {
+    if {![reset_defined $inst]} { return 0 }
+  }
+  return 1
+}
+
+# A chain with no unit to end on takes the nearest one from a chain that has two or more, and gives
+# back one of its own clk units of the same size, so that the lengths stay.
+for {set index 0} {$index < [llength $chain_units]} {incr index} {
+  set chain [lindex $chain_units $index]
+  if {[lsearch -exact [lmap unit $chain { usable_unit $unit }] 1] >= 0} continue
+  set last [lindex $chain end end]
+  set best {}
+  for {set donor 0} {$donor < [llength $chain_units]} {incr donor} {
+    set other [lindex $chain_units $donor]
+    set usable [lsearch -all -exact [lmap unit $other { usable_unit $unit }] 1]
+    if {$donor == $index || [llength $usable] < 2} continue
+    foreach at $usable {
+      set unit [lindex $other $at]
+      set length [distance [lindex $unit 0] $last]
+      if {![llength $best] || $length < [lindex $best 0]} { set best [list $length $donor $at] }
+    }
+  }
+  if {![llength $best]} {
+    error "chains: chain $index holds no flop to end on, and no other chain can spare one"
+  }
+  lassign $best length donor at
+  set other [lindex $chain_units $donor]
+  set given [lindex $other $at]
+  set back -1
+  for {set mine 0} {$mine < [llength $chain]} {incr mine} {
+    set unit [lindex $chain $mine]
+    if {[llength $unit] != [llength $given] || $clock_of([lindex $unit 0]) ne $main_clock} continue
+    set apart [distance [lindex $unit 0] [lindex $given 0]]
+    if {$back < 0 || $apart < $back_apart} {
+      set back $mine
+      set back_apart $apart
+    }
+  }
+  if {$back < 0} {
+    error "chains: chain $index has no unit of [llength $given] flops to give chain $donor"
+  }
+  lset chain_units $donor [lreplace $other $at $at [lindex $chain $back]]
+  lset chain_units $index [lreplace $chain $back $back $given]
+  puts [format "chains: chain %d takes %s from chain %d, %.1f um from its last flop" \
+    $index [[lindex $given 0] getName] $donor $length]
+}
+
 set chains {}
 foreach chain $chain_units {
   set last [lindex $chain end end]
   set found -1
   for {set at 0} {$at < [llength $chain]} {incr at} {
     set unit [lindex $chain $at]
-    set usable 1
-    foreach inst $unit {
-      if {![reset_defined $inst]} { set usable 0 }
-    }
-    if {$usable && ($found < 0 || [distance [lindex $unit 0] $last] < $nearest)} {
+    if {[usable_unit $unit] && ($found < 0 || [distance [lindex $unit 0] $last] < $nearest)} {
       set found $at
       set nearest [distance [lindex $unit 0] $last]
     }

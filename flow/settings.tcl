@@ -27,7 +27,9 @@ set core_margin 11.34
 set site CoreSite
 set hit_channel 150.0
 set macro_halo 20.0
-set readout_channel 100.0
+# The readout stages' regions reach 250 um down from the south hit strip, so that the 96 bus wires
+# between them spread over more tracks than a 100 um channel holds.
+set readout_channel 250.0
 set readout_density 0.5
 set capture_density 0.5
 set capture_reach 40.0
