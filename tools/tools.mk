@@ -10,6 +10,9 @@ synthesize = mkdir -p $(1) && gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(4) $(3) 2>&1 |
 # layout stages and checks: $(call layout,SCRIPT,LOG)
 layout = mkdir -p $(dir $(2)) && laypnr -exit $(1) 2>&1 | tee $(2)
 
+# the line that the layout tool puts at the head of a written view, which names its build: $(call drop_tool_line,FILES)
+drop_tool_line = sed -i '/generated-by: laypnr /d' $(1)
+
 # equivalence of the placed netlist with the RTL, scan held off: $(call equivalence,WORK_DIR,TOP,SOURCES,NETLIST,SYNTH_DIR,PARAMETERS)
 # The checker refuses inputs behind a symbolic link and in its working folder, so it runs in the
 # real folder with copies of its inputs one folder below.
