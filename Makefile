@@ -11,7 +11,7 @@ SDC := constraints/gannet_sf.sdc
 # parameters of the top for synthesis and the equivalence reference, as NAME=VALUE
 PARAMETERS ?= NUM_COLUMNS=12
 SIGNOFF_CONFIG ?= signoff/gannet_sf.toml
-SIGNOFF_VARS ?= -D design_file=$(DESIGN_JSON) -D synth_dir=$(SYNTH_DIR) -D flow_dir=$(FLOW_DIR)
+SIGNOFF_VARS ?= -D design_file=$(DESIGN_JSON) -D synth_dir=$(SYNTH_DIR) -D flow_dir=$(FLOW_DIR) -D views_dir=$(VIEWS_DIR)
 
 SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
@@ -22,7 +22,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 export NETLIST
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/trace.tcl tools/hooks.tcl $(SDC)
 
-.PHONY: synth floorplan place cts route eco final gds views picture route-picture early equiv check-floorplan vote-loop ci-flow \
+.PHONY: synth floorplan place cts route eco final gds extract views picture route-picture early equiv check-floorplan vote-loop ci-flow \
   cts-checks final-checks signoff
 
 # synthesis
@@ -102,23 +102,91 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt
 # hand-off views in one folder: the abstract, netlist and pin order come with the slow timing view,
 # and each corner's timing view is written in a session of its own
 VIEWS_DIR ?= build/views
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),_slow.lib _fast.lib .gds .spef .sdc)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),_slow.lib _fast.lib .gds _slow.spef _fast.spef _func.sdc _shift.sdc)
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/views.tcl flow/settings.tcl $(SDC)
-	export VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) && $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+# Each timing model is written from the parasitics that sign-off times its corner with, maximum RC at
+# slow and minimum RC at fast, taken from the sign-off command's own extraction.
+EXTRACT_OUT ?= build/signoff/extract
+EXTRACTED := $(EXTRACT_OUT)/parasitics/slow_1p08V_125C.spef $(EXTRACT_OUT)/parasitics/fast_1p32V_m40C.spef
+VIEW_SPEF_SLOW ?= $(word 1,$(EXTRACTED))
+VIEW_SPEF_FAST ?= $(word 2,$(EXTRACTED))
+
+extract: $(EXTRACTED)
+
+$(EXTRACTED) &: $(FLOW_DIR)/final.def
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only parasitics --out $(EXTRACT_OUT)
+
+$(VIEWS_DIR)/$(TOP)_slow.lib: $(VIEW_SPEF_SLOW)
+$(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEW_SPEF_FAST)
+
+# The released views name the target that made them in place of the writer's own first line, so that
+# a rebuild of the same database gives the same files.
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl flow/settings.tcl $(SDC)
+	export VIEW_CORNER=$* VIEW_SPEF=$(filter %.spef,$^) VIEWS_DIR=$(VIEWS_DIR) && $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+	$(call drop_tool_line,$@)
+	sed -i '1i /* made by make views */' $@
+	if [ $* = slow ]; then \
+	  $(call drop_tool_line,$(VIEWS_DIR)/$(TOP).lef) && sed -i '1i # made by make views' $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pins; \
+	fi
 
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pins: $(VIEWS_DIR)/$(TOP)_slow.lib
 
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).spef: $(FLOW_DIR)/final.spef
+$(VIEWS_DIR)/$(TOP)_slow.spef: $(VIEW_SPEF_SLOW)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).sdc: $(SDC)
-	mkdir -p $(VIEWS_DIR) && cp $< $@
+$(VIEWS_DIR)/$(TOP)_fast.spef: $(VIEW_SPEF_FAST)
+	cp $< $@
+
+# one SDC a mode, as the timer holds the constraints on the routed block, port delays included
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb $(VIEW_SPEF_SLOW) $(VIEW_SPEF_FAST) flow/write_sdc.tcl flow/settings.tcl $(SDC)
+	export VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) SPEF_SLOW=$(VIEW_SPEF_SLOW) SPEF_FAST=$(VIEW_SPEF_FAST) \
+	  && $(call layout,flow/write_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
+	sed -i '1i # made by make views' $@
+
+# released views: the abstract, both timing models and the pin order are committed in views/, and the
+# sign-off command holds them equal to the ones just built; make release-views renews them
+RELEASE_DIR := views
+RELEASED := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .pins)
+
+release-views: $(RELEASED)
+	mkdir -p $(RELEASE_DIR) && cp $^ $(RELEASE_DIR)/
+
+# each timing model against flat timing of the routed block at its corner, with the same port
+# constraints, driver and load on both sides
+MODEL_CHECK_DIR ?= $(VIEWS_DIR)/model_check
+MODEL_SLOW ?= $(VIEWS_DIR)/$(TOP)_slow.lib
+MODEL_FAST ?= $(VIEWS_DIR)/$(TOP)_fast.lib
+MODEL_SPEF_SLOW ?= $(VIEW_SPEF_SLOW)
+MODEL_SPEF_FAST ?= $(VIEW_SPEF_FAST)
+port_timing = export MODEL_SIDE=$(1) MODEL_CORNER=$(2) MODEL_SPEF=$(3) MODEL_LIB=$(4) MODEL_WORK=$(MODEL_CHECK_DIR) \
+  && $(call layout,scripts/port_timing.tcl,$(MODEL_CHECK_DIR)/$(1)_$(2).log)
+
+check-models: $(MODEL_SLOW) $(MODEL_FAST) $(MODEL_SPEF_SLOW) $(MODEL_SPEF_FAST) $(FLOW_DIR)/final.odb \
+  scripts/port_timing.tcl scripts/compare_models.tcl
+	rm -rf $(MODEL_CHECK_DIR)
+	$(call port_timing,flat,slow,$(MODEL_SPEF_SLOW),$(MODEL_SLOW))
+	$(call port_timing,model,slow,$(MODEL_SPEF_SLOW),$(MODEL_SLOW))
+	$(call port_timing,flat,fast,$(MODEL_SPEF_FAST),$(MODEL_FAST))
+	$(call port_timing,model,fast,$(MODEL_SPEF_FAST),$(MODEL_FAST))
+	tclsh scripts/compare_models.tcl $(MODEL_CHECK_DIR) slow fast | tee $(MODEL_CHECK_DIR)/compare.log
+
+# the abstract read back with the kit's technology LEF, and it and the pin order against the routed DEF
+ABSTRACT_CHECK_DIR ?= $(VIEWS_DIR)/abstract_check
+ABSTRACT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+PIN_ORDER ?= $(VIEWS_DIR)/$(TOP).pins
+
+check-abstract: $(ABSTRACT_LEF) $(PIN_ORDER) $(FLOW_DIR)/final.def scripts/read_abstract.tcl scripts/check_abstract.tcl
+	rm -rf $(ABSTRACT_CHECK_DIR)
+	export ABSTRACT_WORK=$(ABSTRACT_CHECK_DIR) ABSTRACT_LEF=$(ABSTRACT_LEF) PIN_ORDER=$(PIN_ORDER) \
+	  && $(call layout,scripts/read_abstract.tcl,$(ABSTRACT_CHECK_DIR)/read.log) \
+	  && $(call layout,scripts/check_abstract.tcl,$(ABSTRACT_CHECK_DIR)/check.log)
+
+.PHONY: release-views check-models check-abstract
 
 # picture of the placed design
 picture: $(FLOW_DIR)/place.png
@@ -171,6 +239,47 @@ final-checks: $(FLOW_DIR)/final.odb
 	export CHECK_STAGE=final SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) && $(call layout,scripts/vote_loop.tcl,$(FLOW_DIR)/vote_loop_final.log)
 	export CHECK_STAGE=final && $(call layout,scripts/utilization.tcl,$(FLOW_DIR)/utilization_final.log)
 
+# the hand-off SDCs read back, one corner a session, on the sign-off run's parasitics, against its
+# report and the vote loop slacks on the same parasitics
+SDC_CHECK_DIR ?= build/sdc_check
+SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+VOTE_LOOP_SLACKS ?= $(FLOW_DIR)/vote_loop_final.txt
+
+.PHONY: sdc-check
+
+sdc-check: $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc scripts/sdc_read_back.tcl scripts/sdc_compare.tcl
+	rm -rf $(SDC_CHECK_DIR) && mkdir -p $(SDC_CHECK_DIR)
+	for mode in func shift; do for corner in slow fast; do \
+	  export SDC_FILE=$(VIEWS_DIR)/$(TOP)_$$mode.sdc CHECK_CORNER=$$corner CHECK_OUT=$(SDC_CHECK_DIR)/$${mode}_$$corner.txt \
+	    CHECK_SPEF=$$(ls $(SIGNOFF_PARASITICS)/$$corner*.spef); \
+	  openroad -no_splash -exit scripts/sdc_read_back.tcl > $(SDC_CHECK_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || echo "sdc-check: the $$mode read-back at $$corner failed, see $(SDC_CHECK_DIR)/$${mode}_$$corner.log"; \
+	done; done
+	tclsh scripts/sdc_compare.tcl $(SIGNOFF_REPORT) $(VOTE_LOOP_SLACKS) $(SDC_CHECK_DIR) | tee $(SDC_CHECK_DIR)/compare.txt
+
+# figures for the integration notes: pins, supply straps and edge clearance from the final
+# database, metal density from the GDS, and the static drop fed where a TopMetal2 grid of the
+# given pitch would cross the supply straps
+.PHONY: boundary density ir-landing
+
+boundary: $(FLOW_DIR)/boundary.txt
+
+$(FLOW_DIR)/boundary.txt: $(FLOW_DIR)/final.odb scripts/boundary.tcl
+	$(call layout,scripts/boundary.tcl,$(FLOW_DIR)/boundary.log)
+
+density: $(FLOW_DIR)/density.txt
+
+$(FLOW_DIR)/density.txt: $(FLOW_DIR)/final.gds scripts/density.py
+	$(PYTHON_EXE) scripts/density.py $< $@
+
+LANDING_PITCH ?= 200
+LANDING_OUT ?= build/signoff/landing
+
+ir-landing: $(FLOW_DIR)/boundary.txt scripts/landing_sources.py
+	mkdir -p $(dir $(LANDING_OUT)) && python3 scripts/landing_sources.py $< $(LANDING_PITCH) > $(LANDING_OUT).toml
+	signoff run $(LANDING_OUT).toml $(SIGNOFF_VARS) --only power,ir --out $(LANDING_OUT)
+
 # sign-off: the whole flow from an empty build, the sign-off command, and the own checks on its
 # parasitics; every part runs, and any failure fails the target. The checks take the databases as
 # they are (-o), so that a source changed during the run cannot rebuild what was signed off.
@@ -178,15 +287,28 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(VIEWS_DIR)
-	$(MAKE) gds views
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(VIEWS_DIR) $(EXTRACT_OUT)
+	$(MAKE) gds extract views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/cts.odb -o $(FLOW_DIR)/final.odb cts-checks final-checks \
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/place.odb -o $(FLOW_DIR)/final.odb check-floorplan || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb scan-shift reset-x SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) sdc-check || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.def $(addprefix -o ,$(RELEASED)) check-models check-abstract \
+	  MODEL_SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) MODEL_SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/place.odb column-loop CHECK_STAGE=final \
+	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing || status=1; \
 	exit $$status
+
+# the release bars on the database that make signoff built: nothing may be open
+RELEASE_OUT ?= build/signoff/release
+
+.PHONY: release
+release:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out $(RELEASE_OUT)
 
 # what CI runs on every landing: the flow through placement and its checks
 ci-flow: check-floorplan vote-loop early equiv

@@ -20,51 +20,366 @@ Views
      - abstract with the signal pins on their edges, the TopMetal1 supply straps as pins, and every routing layer blocked over the die
    * - Liberty
      - gannet_sf_slow.lib, gannet_sf_fast.lib
-     - one timing model for each corner, each written in a run of its own with only that corner loaded
+     - one timing model for each corner, each written from sign-off's extraction of that corner in a run of its own with only that corner loaded
    * - netlist
      - gannet_sf.v
      - Verilog of the routed block, scan included
    * - SPEF
-     - gannet_sf.spef
-     - one extraction with the kit's nominal rules
+     - gannet_sf_slow.spef, gannet_sf_fast.spef
+     - sign-off's extraction at maximum RC for the slow corner and at minimum RC for the fast one
    * - SDC
-     - gannet_sf.sdc
-     - the block's constraints, with the modes func and shift selected by SIGNOFF_MODE
+     - gannet_sf_func.sdc, gannet_sf_shift.sdc
+     - the constraints of each mode as the timer holds them on the routed block, in plain SDC
    * - pin order
      - gannet_sf.pins
      - each signal pin with its edge, layer and position, in order along each edge
 
-``make views`` builds them all from the routed database. The timing models are written in the mode views, which is the functional mode without the input driver cells, so that the chip's own drivers are not counted twice. The models leave out exceptions that name -through or -to points, so the paths that the crossings' maximum delays bound are modeled tighter than the block is timed. The models come from the nominal extraction, whereas sign-off times the block with that extraction scaled to maximum RC at the slow corner and minimum RC at the fast one. The SDC sources the sign-off command's helper for mean clock arrival, so it is read on a machine where that command is installed.
+``make views`` builds them all from the routed database. The timing models are written in the mode views, which is the functional mode without the input driver cells, so that the chip's own drivers are not counted twice. Each model is written from the parasitics that sign-off times its corner with, the sign-off command's own extraction at maximum RC for the slow corner and at minimum RC for the fast one (``make extract``). The SPEF views are the same two extractions, one for each corner. The model writer leaves out exceptions that name -through or -to points. None of them lies on a path from or to a port. The SDCs are written from the project's constraints read on the routed block with propagated clocks and the parasitics of sign-off's extraction at both corners, and source no file.
 
-Outline, pins and supplies
---------------------------
+Each port delay in the SDCs counts from the clock pin of one register (-reference_pin) whose arrival lies nearest the mean arrival of its clock at both corners, so it stands for the mean clock arrival of the port budgets. That pin belongs to the delivered netlist, and the SDCs must be written again after any change to it. Read back one corner at a time on the sign-off parasitics, the SDCs reproduce sign-off's worst setup and hold slack, the worst output slacks and the vote loop's slacks in both modes to within 3 ps (``make sdc-check``). Note that timers differ in how they apply the OCV derates to a reference pin. OpenSTA, which sign-off uses, takes the pin's late arrival for a setup check and its early arrival for a hold check. A timer that takes the opposite edges reads the block's output paths up to 95 ps tighter. The exceptions are written out as lists of cells and pins, without their reasons, which stand in the project's constraints. The SDCs keep the sg13g2_buf_4 input driver that sign-off assumes.
 
-The die is 2080.92 um wide (west to east) and 1387.26 um high. Pins are placed by edge, each bus in bit order:
+The abstract, both timing models and the pin order are released in the folder views/ of the repository. Each of these files begins with a comment line that names the make target that built it. The whole sign-off holds each released file equal to the one just built from the database that it signs off, with Liberty figures within 1% or 0.5 ps. After a change of the layout the released copies are renewed from the signed-off build with ``make release-views``. The GDS, netlist, SPEF and SDCs are not released in the repository.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models' clock-to-output arcs carry no OCV derate, whereas their setup and hold arcs already hold the block's 5% derates on cells and nets. The chip must apply its own 5% cell delay derates to each copy, as to its own cells, and no derate to the copy's timing checks. Without the derate a model gives outputs up to 0.34 ns too early at the slow corner (hrdata[7]).
+
+``make check-models`` compares each model with flat timing of the routed block at its corner. The flat side reads the routed netlist, the sign-off parasitics of that corner and the constraints of the mode views. The model side places the model in a wrapper with the same ports and applies the 5% derates. Both sides drive every input with an sg13g2_buf_4, load every output with 15 fF, set port delays of 0 against each port's clock at its pin and leave out clock uncertainty, which the chip adds. The check compares the setup and hold time of every input and the latest and earliest clock-to-output delay of every output. It fails where model and flat timing differ by more than 2% of the clock period (0.166 ns for clk, 0.5 ns for hclk), or where only one side has a path, unless the port is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Check
+     - Model less flat, slow and fast (ns)
+     - Cause
+   * - rst_n
+     - setup against clk
+     - -1.347, -0.531
+     - The model counts the clock's insertion delay into the arc, whereas the block bounds rst_n by one compute period from the pin with clock latency ignored. The chip must bound rst_n into each copy by its own maximum delay, not by this arc.
+
+The unread inputs, hrdata[31:30], test_mode and scan_en (held at 0 in the functional mode) have no arc and no path, and rst_n has no hold arc.
+
+Abstract
+~~~~~~~~
+
+``make check-abstract`` reads the abstract with the kit's technology LEF and compares it with the routed DEF. Size and origin, every pin with its direction, use, layer and rectangles, and every row of the pin order must agree. Exactly the routing layers that the DEF uses must be blocked, each over the whole extent of the DEF's shapes on it, and no shape of the abstract may lie on TopMetal2.
+
+Outline and placement
+---------------------
+
+The block is a rectangle 2080.92 um wide (west to east) and 1387.26 um high. Its cells and macros stand at least 11.34 um inside every edge, and its abstract blocks Metal1 to TopMetal1 over the whole outline, so the chip can cross it only on TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Allowed
+     - Reason
+   * - R0
+     - yes
+     - the orientation of the design, with hits and seeds on the north edge
+   * - MX
+     - yes
+     - hits and seeds then enter on the south edge and segments leave on the north edge, while the readout bus still runs west to east
+   * - MY, R180
+     - no
+     - the readout bus would run east to west, and the pins would leave the 0.48 um track grid, because the width is not a multiple of 0.48 um
+   * - R90, R270
+     - no
+     - the TopMetal1 supply straps would run east to west, parallel to the chip's TopMetal2
+
+The chip keeps its own cells at least 20 um from the block's edges, the halo that the block keeps around its SRAMs, so that the wires to the pins can leave the edge. Copies must not abut. At a gap of zero, rdo_out[i + 1] of one copy would touch rdo_in[i] of the next, because the west pins lie one pitch above the east pins. The origin of each copy is placed on a multiple of 0.48 um in x and 0.42 um in y. Every pin then lies on a track of a chip that keeps the block's track grid (offset 0, pitch 0.48 um in x and 0.42 um in y on Metal1 to Metal5). The height is a multiple of 0.42 um, so this holds in MX too.
+
+Pins
+----
+
+Pins are placed by edge, each bus in bit order from the west or south end, and the pin order view gives every position. Each pin is a rectangle 0.20 um wide that reaches 0.72 um in from the edge. The groups on the north and south edges, in the order listed, are separated by gaps of 14 to 40 um. The figures come from ``make boundary`` on route_3.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Layer
+     - Pins, from west or south
+     - Pitch (um)
+     - Extent (um)
    * - north
-     - hit and seed streams, between the two north hit memories
-   * - west
-     - rdo_in, at the height of the readout channel
-   * - east
-     - rdo_out, at the same height
+     - Metal2
+     - seed stream, hit stream (100)
+     - 0.96
+     - x 763.68 to 876.00
    * - south
-     - segment stream, AHB-Lite slave, clk, hclk, rst_n, hresetn, test_mode, scan_en, scan_in, scan_out, between the two road lists
+     - Metal2
+     - AHB-Lite slave with hresetn, then clk, rst_n, hclk, then test_mode, scan_en, scan_in, scan_out, then the segment stream (174)
+     - 0.96
+     - x 734.88 to 985.44
+   * - west
+     - Metal3
+     - rdo_in (96)
+     - 0.84
+     - y 676.62 to 756.42
+   * - east
+     - Metal3
+     - rdo_out (96)
+     - 0.84
+     - y 675.78 to 755.58
 
-Signals route on Metal1 to Metal5 and TopMetal1 inside the block. TopMetal2 is free for the chip. The supply pins VDD and VSS are the TopMetal1 straps running north to south, which the chip's grid joins from TopMetal2. The block's static IR drop is budgeted at the specification's 3% for each rail, and the chip's own drop adds to it.
+Supplies and power
+------------------
 
-Clocks, resets and timing
--------------------------
+The supply pins VDD and VSS are the TopMetal1 straps of the block's grid. They run north to south from y = 11.12 um to y = 1376.14 um, and VDD and VSS alternate 37.8 um apart (route_3, ``make boundary``).
 
-clk (120.24 MHz) and hclk (40 MHz) are asynchronous. The port budgets count from the mean clock arrival at the block's port registers: 3.3 ns outside for hits and seeds, 4.2 ns for segments, 3.7 ns on each side of the readout bus, and 10 ns of the fabric period for the AHB-Lite slave. Every input is characterized with an sg13g2_buf_4 driver and every output with a 15 fF load. rst_n may be asserted at any time and is released inside through two clk flops. The chip must release hresetn synchronously to hclk, because the AHB-Lite slave answers the first transfer after it.
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres (um)
+   * - VDD
+     - 27
+     - 4.00
+     - 75.60
+     - x = 87.12 + 75.6 k for k = 0 to 26, the last at 2052.72
+   * - VSS
+     - 27
+     - 4.00
+     - 75.60
+     - x = 49.32 + 75.6 k for k = 0 to 26, the last at 2014.92
+
+The chip's TopMetal2 straps run east to west across the block and join every strap of their own net with TopVia2 where they cross it, at any height between the strap ends. A crossing holds two cuts across the strap's width (0.9 um cuts, 1.06 um apart, 0.5 um enclosure). The block's Metal5 grid joins the straps of a net below, but every strap must be landed on, because the block's drop was measured with every strap fed.
+
+The specification allows a static drop of 3% on each rail, and the drops of block and chip add. The block takes 1%, from its TopMetal1 straps to its cells, and leaves 2% to the chip, from its supply pads to the straps. The block's drop in route_3 at 48.2 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Straps fed
+     - VDD
+     - VSS
+   * - over their whole length, as sign-off feeds them
+     - 0.310% (3.72 mV)
+     - 0.295% (3.54 mV)
+   * - at seven points each, 200 um apart (``make ir-landing``)
+     - 0.313% (3.75 mV)
+     - 0.297% (3.57 mV)
+
+The second row stands for a TopMetal2 grid of 200 um pitch with ideal vias, and the TopVia2 cuts at each crossing come on top. A strap carries 1.49 mA (40.2 mA over 27 straps), so each crossing passes 0.22 mA and drops 0.24 mV in two cuts of 2.2 ohm. The block's share is then about 0.33%, an estimate, because no run has included the cuts.
+
+Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C) in route_3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - clock network
+     - 9.62
+   * - registers
+     - 24.32
+   * - logic
+     - 4.87
+   * - SRAM macros
+     - 9.38
+   * - total
+     - 48.19
+
+Of the total, 37.31 mW is internal power, 10.87 mW switching power and 0.011 mW leakage. A copy draws 40.2 mA from each rail on average, and four copies take 193 mW. The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was computed, and leakage at the slow corner (125 C) was not measured.
+
+Fill and density
+----------------
+
+The block has no metal fill, and the kit's density rules are left to the chip. The chip fills the merged layout, the block's outline included. A fill step that works from the abstract alone leaves the outline empty, because the abstract blocks every layer up to TopMetal1 there, and the windows over the block then stay under the minimums below. The fill keeps the kit's spacing to the block's shapes (0.42 um on Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2). The SRAM layouts carry no marker that keeps fill out.
+
+The density of each layer is its drawn area over the die area, and the windows are 800 um squares stepped by 400 um, with a last one flush with the upper and right edges, clipped to the block (route_3, ``make density`` on the GDS). The limits are those of the SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Whole block (%)
+     - Lowest window (%)
+     - Highest window (%)
+     - Global limits (%)
+     - Window limits (%)
+   * - Activ
+     - 33.2
+     - 31.9
+     - 35.2
+     - 35 to 55
+     - 25 to 65
+   * - GatPoly
+     - 22.8
+     - 20.4
+     - 24.5
+     - at least 15
+     -
+   * - Metal1
+     - 25.9
+     - 23.1
+     - 28.1
+     - 35 to 60
+     - 25 to 75
+   * - Metal2
+     - 15.8
+     - 10.7
+     - 22.2
+     - 35 to 60
+     - 25 to 75
+   * - Metal3
+     - 18.9
+     - 14.1
+     - 26.7
+     - 35 to 60
+     - 25 to 75
+   * - Metal4
+     - 18.2
+     - 11.1
+     - 25.7
+     - 35 to 60
+     - 25 to 75
+   * - Metal5
+     - 17.2
+     - 16.5
+     - 19.5
+     - 35 to 60
+     - 25 to 75
+   * - TopMetal1
+     - 10.9
+     - 10.4
+     - 11.7
+     - 25 to 70
+     -
+   * - TopMetal2
+     - 0
+     - 0
+     - 0
+     - 25 to 70
+     -
+
+Some window over the block falls short on each of Metal1 to Metal5, and every window does on Metal2 and Metal5. The block as a whole is under every global minimum but that of GatPoly. The block's timing was signed off without fill, so the coupling that fill adds inside the outline is in none of the timing views.
+
+Clocks and timing
+-----------------
+
+clk (120.24 MHz) and hclk (40 MHz) are asynchronous. The port budgets count from the mean clock arrival at the block's port registers: 3.3 ns outside for hits and seeds, 4.2 ns for segments, 3.7 ns on each side of the readout bus, and 10 ns of the fabric period for the AHB-Lite slave. Every input is characterized with an sg13g2_buf_4 driver and every output with a 15 fF load. The budgets do not cover a wire from rdo_out of one copy straight to rdo_in of another, which the chip times with the timing models.
 
 rdo_out follows rdo_in by exactly two clk cycles in every mode but shift, whatever the resets do, so the chip's readout bus can pass through the block without regard to the block's state.
+
+Each clock has its own tree from its pin on the south edge. To balance the four copies against each other and against its own registers, the chip takes the clk and hclk pins of each copy as sinks with the insertion delay below. The timing models carry the tree as minimum and maximum clock tree paths of the clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean at the port registers (ns)
+     - Earliest and latest sink (ns)
+   * - clk
+     - slow
+     - 1.475
+     - 1.160, 1.541
+   * - clk
+     - typical
+     - 0.911
+     - not measured
+   * - clk
+     - fast
+     - 0.590
+     - 0.459, 0.617
+   * - hclk
+     - slow
+     - 0.905
+     - 0.870, 0.935
+   * - hclk
+     - typical
+     - 0.561
+     - not measured
+   * - hclk
+     - fast
+     - 0.360
+     - 0.345, 0.371
+
+The figures come from route_3 with the sign-off parasitics and are the same in both modes. The mean is the sign-off command's, and the earliest and latest sinks come from the block's own clock tree check, over every register, latch and SRAM clock pin. The earliest clk sinks are the SRAMs' clock pins, which are clocked ahead of their DOUT capture flops on purpose. Inside a copy the clock of every clk port register lies within 0.066 ns of the mean at the slow corner.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted
+     - Released
+     - Minimum length
+   * - rst_n
+     - at any time, asynchronously
+     - at any time, through a two-flop synchronizer in each copy
+     - 2 clk cycles
+   * - hresetn
+     - at any time
+     - synchronously to hclk, within the AHB-Lite budget of 10 ns
+     - 1 hclk cycle
+
+Copies that share one rst_n can leave reset one clk cycle apart, because each synchronizes it alone. hresetn must be released synchronously, because the AHB-Lite slave answers the first transfer after it, and the block times its recovery and removal. After rst_n is released, hit_ready rises once both banks of the hit memories have been scrubbed, about 260 clk cycles later. The readout stages have no reset. What each reset clears is given in the Gannet-SF interface document, section Resets.
 
 Test
 ----
 
-In scan shift, test_mode and scan_en are held at 1, both clocks run at 25 MHz from the tester and the resets are held inactive. The eight chains run from scan_in[i] to scan_out[i], balanced to within one flop, with a lockup latch where a chain passes between clk and hclk. scan_out carries the last flop of its chain and is not defined in operation. The SRAMs are disabled while scan_en is high and have no built-in self test.
+In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and drives clk and hclk at 25 MHz. Sign-off times shift with both clocks in phase and 30% of the 40 ns period outside every port. The shift simulation of the routed netlist also passes with hclk 10 ns early or late against clk. With test_mode at 1, rst_n bypasses its synchronizer and acts at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - chains
+     - eight, from scan_in[i] to scan_out[i]
+   * - length
+     - 917 flops in chains 0 to 6 and 916 in chain 7, 7,335 in all (route_3)
+   * - order
+     - by location, in bands 40 um high from south to north, alternately west to east and east to west
+   * - clocks
+     - every chain starts and ends on a clk flop, and the hclk flops stand together in the middle of chain 0
+   * - lockup latches
+     - an sg13g2_dllrq_1 at each change of clock, open while the clock of the flop before it is low, four in route_3, all in chain 0
+   * - synchronizers
+     - a flop that feeds only the data pin of a synchronizer stage is followed by that stage, and no chain ends on a first stage
+   * - end of a chain
+     - the clk flop nearest the chain's last flop that rst_n resets, that is no synchronizer stage, and whose data and clock enables come only from other such flops, test_mode and scan_en, moved to the end. A chain that has no such flop exchanges one of its own for the nearest one of another chain.
+   * - scan_out
+     - the end flop of the chain through a buffer
+
+In operation scan_out[i] shows the end flop of chain i. It is known (0 or 1) from the assertion of rst_n on, after hresetn alone, and after rst_n while the fabric side has had no reset, but its value carries no information and must not be used. In route_3, which was stitched before this rule, scan_out[0] stays unknown after reset in the four-state reset simulation. Two of the four lockup latches sit at the ends of the hclk group, and two around the clk synchronizer stages that follow the hclk flop feeding them.
+
+The built-in self test of the SRAM macros is not used. Its inputs are tied inactive inside the block and have no port, so the chip cannot run it. The macros are disabled while scan_en is high, so shift leaves their contents alone, and the chains reach only the registers around them. The memory arrays can be tested only through the functional ports, by writing hits and reading segments, and no such production test has been written. No scan test patterns have been generated, so the fault coverage of the chains is not known.
+
+Modes and views
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+     - Views for timing
+   * - func
+     - test_mode and scan_en at 0, clk at 8.316 ns, hclk at 25 ns
+     - the timing models gannet_sf_slow.lib and gannet_sf_fast.lib, or the netlist and SPEF with gannet_sf_func.sdc
+   * - shift
+     - test_mode, scan_en, rst_n and hresetn at 1, both clocks at 40 ns
+     - the netlist and SPEF with gannet_sf_shift.sdc, since the timing models hold only the functional mode
+
+The abstract, the GDS and the pin order serve every mode.
+
+Not covered
+-----------
+
+- The kit's density rules were not run on the block, and its timing was not measured with fill.
+- The drop in the TopVia2 cuts where the chip lands on the straps is an estimate.
+- Power was computed at the typical corner only, without glitches.
+- The SRAM arrays have no test, and no scan test patterns exist.
+- The insertion delay at the typical corner is known only as the mean at the port registers.

@@ -19,7 +19,12 @@ foreach master $macro_masters {
   read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 read_db $flow_dir/final.odb
-read_spef $flow_dir/final.spef
+
+# sign-off's own extraction of this corner: maximum RC at slow, minimum RC at fast
+if {![info exists ::env(VIEW_SPEF)] || ![file exists $::env(VIEW_SPEF)]} {
+  error "views: no parasitics for $corner (VIEW_SPEF)"
+}
+read_spef $::env(VIEW_SPEF)
 
 # functional mode with propagated clocks, the input drivers left to the chip
 set ::clock_tree_built 1

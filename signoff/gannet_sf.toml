@@ -7,6 +7,7 @@ patience = 2
 design_file = "design.json"
 synth_dir = "build/synth"
 flow_dir = "build/flow"
+views_dir = "build/views"
 
 [files]
 synth = "$synth_dir/gannet_sf.v"
@@ -110,3 +111,20 @@ max = 2080.95
 figure = "die_height_um"
 min = 1387.25
 max = 1387.3
+
+# released views: each committed copy equals the one that make views built from this database
+[[rebuilt]]
+committed = "views/gannet_sf.lef"
+built = "$views_dir/gannet_sf.lef"
+
+[[rebuilt]]
+committed = "views/gannet_sf_slow.lib"
+built = "$views_dir/gannet_sf_slow.lib"
+
+[[rebuilt]]
+committed = "views/gannet_sf_fast.lib"
+built = "$views_dir/gannet_sf_fast.lib"
+
+[[rebuilt]]
+committed = "views/gannet_sf.pins"
+built = "$views_dir/gannet_sf.pins"
