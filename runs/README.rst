@@ -69,3 +69,39 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 0
      - 0
      - 767,497
+   * - place_2
+     - 3720690
+     - final stage with own extraction, new chain order; column regions and readout heights tried to global route
+     - +0.852 (+2.831), own extraction
+     - 0
+     - +0.155 (+0.083), own extraction
+     - 0 (first routes 3,955 tracks over)
+     - 0 router markers, no sign-off DRC
+     - 768,300
+   * - place_3
+     - b4c8315
+     - final stage with readout regions 250 um high; sign-off slack and electrical checks
+     - +0.839 (+2.775)
+     - 0
+     - +0.221 (+0.035)
+     - 0 (first routes 2,787 tracks over)
+     - 0 router markers, no sign-off DRC
+     - 773,481
+   * - views_1
+     - 57dcc78
+     - timing models from sign-off's extraction against flat timing, abstract read back, on route_3
+     - +0.823 (+2.854), models
+     - 0
+     - +0.268 (+0.079), models
+     - not routed again
+     - not run
+     - 767,497
+   * - views_sdc
+     - 57dcc78
+     - standalone SDC per mode read back on route_3's sign-off parasitics
+     - +0.823 (+2.810)
+     - 0
+     - +0.282 (+0.079)
+     - not routed again
+     - not run
+     - 767,497
