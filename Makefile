@@ -211,9 +211,12 @@ vote-loop: $(FLOW_DIR)/place.odb
 .PHONY: column-loop congestion
 DRAW_BOXES = klayout -zz -rd boxes=$(1) -rd image=$(2) -rd width=1200 -r scripts/draw_boxes.py
 
+# CHECK_STAGE=final reports the routed block, with the parasitics that SPEF_SLOW and SPEF_FAST name
+COLUMN_SUFFIX = $(if $(filter-out place,$(or $(CHECK_STAGE),place)),_$(CHECK_STAGE))
+
 column-loop: $(FLOW_DIR)/place.odb
-	$(call layout,scripts/column_loop.tcl,$(FLOW_DIR)/column_loop.log)
-	$(call DRAW_BOXES,$(FLOW_DIR)/columns.boxes,$(FLOW_DIR)/columns.png)
+	$(call layout,scripts/column_loop.tcl,$(FLOW_DIR)/column_loop$(COLUMN_SUFFIX).log)
+	$(call DRAW_BOXES,$(FLOW_DIR)/columns$(COLUMN_SUFFIX).boxes,$(FLOW_DIR)/columns$(COLUMN_SUFFIX).png)
 
 congestion: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/grt.odb
 	export CHECK_STAGE=cts && $(call layout,scripts/congestion.tcl,$(FLOW_DIR)/congestion_cts.log)
