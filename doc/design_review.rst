@@ -1,7 +1,7 @@
 Gannet-SF design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,18 @@ The plan was reviewed before design work by readers who had only the requirement
      - A commit is pending and its request is inside the compute clock's synchronizer when hresetn clears the whole fabric domain, holding set included. The compute side may copy a mixture of new bits, zeros and metastable values.
      - The holding set and the status snapshot have no reset. Only the request is reset, and the holding set is loaded again only once request and acknowledge are both low.
      - bench reset runs over each cycle of a commit handshake
+   * - R16
+     - medium
+     - After either reset in operation, every scan_out pin showed the last flop of its chain, a data flop without a reset, so a chip's four-state simulation saw X on eight outputs of each copy.
+     - Every chain ends on a clk register that rst_n resets and whose inputs come only from such registers, moved to the end of its chain with no added logic and the lengths kept.
+     - four-state reset simulation in both orders, which fails on the route_3 netlist
+   * - R17
+     - low
+     - The plan placed the slope columns in chain order on a loop, but nothing placed them so. Regions that hold them on a loop cost 0.58 ns of placed slack or more.
+     - The placer arranges the columns. Every link is bound by its logic, and the return to pass_control keeps about 0.9 ns of slack once routed.
+     - runs place_2 and route_4 (column link report)
+   * - R18
+     - low
+     - The 96 readout wires between the two stages ran along a 100 um channel that kept only 8.6% of its tracks free after global routing, too little for an ECO wire along it.
+     - The readout stages sit in regions 250 um high, which keep 20% free.
+     - runs place_2 and place_3 (congestion report)

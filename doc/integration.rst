@@ -36,14 +36,14 @@ Views
 
 ``make views`` builds them all from the routed database. The timing models are written in the mode views, which is the functional mode without the input driver cells, so that the chip's own drivers are not counted twice. Each model is written from the parasitics that sign-off times its corner with, the sign-off command's own extraction at maximum RC for the slow corner and at minimum RC for the fast one (``make extract``). The SPEF views are the same two extractions, one for each corner. The model writer leaves out exceptions that name -through or -to points. None of them lies on a path from or to a port. The SDCs are written from the project's constraints read on the routed block with propagated clocks and the parasitics of sign-off's extraction at both corners, and source no file.
 
-Each port delay in the SDCs counts from the clock pin of one register (-reference_pin) whose arrival lies nearest the mean arrival of its clock at both corners, so it stands for the mean clock arrival of the port budgets. That pin belongs to the delivered netlist, and the SDCs must be written again after any change to it. Read back one corner at a time on the sign-off parasitics, the SDCs reproduce sign-off's worst setup and hold slack, the worst output slacks and the vote loop's slacks in both modes to within 3 ps (``make sdc-check``). Note that timers differ in how they apply the OCV derates to a reference pin. OpenSTA, which sign-off uses, takes the pin's late arrival for a setup check and its early arrival for a hold check. A timer that takes the opposite edges reads the block's output paths up to 95 ps tighter. The exceptions are written out as lists of cells and pins, without their reasons, which stand in the project's constraints. The SDCs keep the sg13g2_buf_4 input driver that sign-off assumes.
+Each port delay in the SDCs counts from the clock pin of one register (-reference_pin) whose arrival lies nearest the mean arrival of its clock at both corners, so it stands for the mean clock arrival of the port budgets. That pin belongs to the delivered netlist, and the SDCs must be written again after any change to it. Read back one corner at a time on the sign-off parasitics, the SDCs reproduce sign-off's worst setup and hold slack, the worst output slacks and the vote loop's slacks in both modes to within 1 ps in route_4 (``make sdc-check``). Note that timers differ in how they apply the OCV derates to a reference pin. OpenSTA, which sign-off uses, takes the pin's late arrival for a setup check and its early arrival for a hold check. A timer that takes the opposite edges reads the block's output paths up to 95 ps tighter. The exceptions are written out as lists of cells and pins, without their reasons, which stand in the project's constraints. The SDCs keep the sg13g2_buf_4 input driver that sign-off assumes.
 
 The abstract, both timing models and the pin order are released in the folder views/ of the repository. Each of these files begins with a comment line that names the make target that built it. The whole sign-off holds each released file equal to the one just built from the database that it signs off, with Liberty figures within 1% or 0.5 ps. After a change of the layout the released copies are renewed from the signed-off build with ``make release-views``. The GDS, netlist, SPEF and SDCs are not released in the repository.
 
 Timing models
 ~~~~~~~~~~~~~
 
-The models' clock-to-output arcs carry no OCV derate, whereas their setup and hold arcs already hold the block's 5% derates on cells and nets. The chip must apply its own 5% cell delay derates to each copy, as to its own cells, and no derate to the copy's timing checks. Without the derate a model gives outputs up to 0.34 ns too early at the slow corner (hrdata[7]).
+The models' clock-to-output arcs carry no OCV derate, whereas their setup and hold arcs already hold the block's 5% derates on cells and nets. The chip must apply its own 5% cell delay derates to each copy, as to its own cells, and no derate to the copy's timing checks. Without the derate a route_3 model gave outputs up to 0.34 ns too early at the slow corner (hrdata[7]).
 
 ``make check-models`` compares each model with flat timing of the routed block at its corner. The flat side reads the routed netlist, the sign-off parasitics of that corner and the constraints of the mode views. The model side places the model in a wrapper with the same ports and applies the 5% derates. Both sides drive every input with an sg13g2_buf_4, load every output with 15 fF, set port delays of 0 against each port's clock at its pin and leave out clock uncertainty, which the chip adds. The check compares the setup and hold time of every input and the latest and earliest clock-to-output delay of every output. It fails where model and flat timing differ by more than 2% of the clock period (0.166 ns for clk, 0.5 ns for hclk), or where only one side has a path, unless the port is listed below.
 
@@ -56,7 +56,7 @@ The models' clock-to-output arcs carry no OCV derate, whereas their setup and ho
      - Cause
    * - rst_n
      - setup against clk
-     - -1.347, -0.531
+     - -1.438, -0.637 (route_4)
      - The model counts the clock's insertion delay into the arc, whereas the block bounds rst_n by one compute period from the pin with clock latency ignored. The chip must bound rst_n into each copy by its own maximum delay, not by this arc.
 
 The unread inputs, hrdata[31:30], test_mode and scan_en (held at 0 in the functional mode) have no arc and no path, and rst_n has no hold arc.
@@ -90,12 +90,12 @@ The block is a rectangle 2080.92 um wide (west to east) and 1387.26 um high. Its
      - no
      - the TopMetal1 supply straps would run east to west, parallel to the chip's TopMetal2
 
-The chip keeps its own cells at least 20 um from the block's edges, the halo that the block keeps around its SRAMs, so that the wires to the pins can leave the edge. Copies must not abut. At a gap of zero, rdo_out[i + 1] of one copy would touch rdo_in[i] of the next, because the west pins lie one pitch above the east pins. The origin of each copy is placed on a multiple of 0.48 um in x and 0.42 um in y. Every pin then lies on a track of a chip that keeps the block's track grid (offset 0, pitch 0.48 um in x and 0.42 um in y on Metal1 to Metal5). The height is a multiple of 0.42 um, so this holds in MX too.
+The chip keeps its own cells at least 20 um from the block's edges, the halo that the block keeps around its SRAMs, so that the wires to the pins can leave the edge. Copies must not abut, so that the 20 um halo holds on both sides of a gap. rdo_in[i] and rdo_out[i] lie at the same height on the west and east edges, so a bus from one copy to the next runs straight. The origin of each copy is placed on a multiple of 0.48 um in x and 0.42 um in y. Every pin then lies on a track of a chip that keeps the block's track grid (offset 0, pitch 0.48 um in x and 0.42 um in y on Metal1 to Metal5). The height is a multiple of 0.42 um, so this holds in MX too.
 
 Pins
 ----
 
-Pins are placed by edge, each bus in bit order from the west or south end, and the pin order view gives every position. Each pin is a rectangle 0.20 um wide that reaches 0.72 um in from the edge. The groups on the north and south edges, in the order listed, are separated by gaps of 14 to 40 um. The figures come from ``make boundary`` on route_3.
+Pins are placed by edge, each bus in bit order from the west or south end, and the pin order view gives every position. Each pin is a rectangle 0.20 um wide that reaches 0.72 um in from the edge. The groups on the north and south edges, in the order listed, are separated by gaps of 14 to 40 um. The figures come from ``make boundary`` on route_4.
 
 .. list-table::
    :header-rows: 1
@@ -109,27 +109,27 @@ Pins are placed by edge, each bus in bit order from the west or south end, and t
      - Metal2
      - seed stream, hit stream (100)
      - 0.96
-     - x 763.68 to 876.00
+     - x 774.24 to 900.96
    * - south
      - Metal2
      - AHB-Lite slave with hresetn, then clk, rst_n, hclk, then test_mode, scan_en, scan_in, scan_out, then the segment stream (174)
      - 0.96
-     - x 734.88 to 985.44
+     - x 734.88 to 989.28
    * - west
      - Metal3
      - rdo_in (96)
      - 0.84
-     - y 676.62 to 756.42
+     - y 679.14 to 758.94
    * - east
      - Metal3
      - rdo_out (96)
      - 0.84
-     - y 675.78 to 755.58
+     - y 679.14 to 758.94
 
 Supplies and power
 ------------------
 
-The supply pins VDD and VSS are the TopMetal1 straps of the block's grid. They run north to south from y = 11.12 um to y = 1376.14 um, and VDD and VSS alternate 37.8 um apart (route_3, ``make boundary``).
+The supply pins VDD and VSS are the TopMetal1 straps of the block's grid. They run north to south from y = 11.12 um to y = 1376.14 um, and VDD and VSS alternate 37.8 um apart (route_4, ``make boundary``).
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ The supply pins VDD and VSS are the TopMetal1 straps of the block's grid. They r
 
 The chip's TopMetal2 straps run east to west across the block and join every strap of their own net with TopVia2 where they cross it, at any height between the strap ends. A crossing holds two cuts across the strap's width (0.9 um cuts, 1.06 um apart, 0.5 um enclosure). The block's Metal5 grid joins the straps of a net below, but every strap must be landed on, because the block's drop was measured with every strap fed.
 
-The specification allows a static drop of 3% on each rail, and the drops of block and chip add. The block takes 1%, from its TopMetal1 straps to its cells, and leaves 2% to the chip, from its supply pads to the straps. The block's drop in route_3 at 48.2 mW:
+The specification allows a static drop of 3% on each rail, and the drops of block and chip add. The block takes 1%, from its TopMetal1 straps to its cells, and leaves 2% to the chip, from its supply pads to the straps. The block's drop in route_4 at 47.8 mW:
 
 .. list-table::
    :header-rows: 1
@@ -161,15 +161,15 @@ The specification allows a static drop of 3% on each rail, and the drops of bloc
      - VDD
      - VSS
    * - over their whole length, as sign-off feeds them
-     - 0.310% (3.72 mV)
-     - 0.295% (3.54 mV)
+     - 0.227% (2.73 mV)
+     - 0.152% (1.82 mV)
    * - at seven points each, 200 um apart (``make ir-landing``)
-     - 0.313% (3.75 mV)
-     - 0.297% (3.57 mV)
+     - 0.230% (2.76 mV)
+     - 0.154% (1.84 mV)
 
-The second row stands for a TopMetal2 grid of 200 um pitch with ideal vias, and the TopVia2 cuts at each crossing come on top. A strap carries 1.49 mA (40.2 mA over 27 straps), so each crossing passes 0.22 mA and drops 0.24 mV in two cuts of 2.2 ohm. The block's share is then about 0.33%, an estimate, because no run has included the cuts.
+The second row stands for a TopMetal2 grid of 200 um pitch with ideal vias, and the TopVia2 cuts at each crossing come on top. A strap carries 1.48 mA (39.8 mA over 27 straps), so each crossing passes 0.21 mA and drops 0.23 mV in two cuts of 2.2 ohm. The block's share is then about 0.25% on VDD, an estimate, because no run has included the cuts.
 
-Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C) in route_3:
+Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C) in route_4:
 
 .. list-table::
    :header-rows: 1
@@ -177,24 +177,24 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
    * - Part
      - Power (mW)
    * - clock network
-     - 9.62
+     - 9.77
    * - registers
-     - 24.32
+     - 24.47
    * - logic
-     - 4.87
+     - 4.19
    * - SRAM macros
      - 9.38
    * - total
-     - 48.19
+     - 47.80
 
-Of the total, 37.31 mW is internal power, 10.87 mW switching power and 0.011 mW leakage. A copy draws 40.2 mA from each rail on average, and four copies take 193 mW. The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was computed, and leakage at the slow corner (125 C) was not measured.
+Of the total, 37.40 mW is internal power, 10.39 mW switching power and 0.011 mW leakage. A copy draws 39.8 mA from each rail on average, and four copies take 191 mW. The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was computed, and leakage at the slow corner (125 C) was not measured.
 
 Fill and density
 ----------------
 
 The block has no metal fill, and the kit's density rules are left to the chip. The chip fills the merged layout, the block's outline included. A fill step that works from the abstract alone leaves the outline empty, because the abstract blocks every layer up to TopMetal1 there, and the windows over the block then stay under the minimums below. The fill keeps the kit's spacing to the block's shapes (0.42 um on Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2). The SRAM layouts carry no marker that keeps fill out.
 
-The density of each layer is its drawn area over the die area, and the windows are 800 um squares stepped by 400 um, with a last one flush with the upper and right edges, clipped to the block (route_3, ``make density`` on the GDS). The limits are those of the SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
+The density of each layer is its drawn area over the die area, and the windows are 800 um squares stepped by 400 um, with a last one flush with the upper and right edges, clipped to the block (route_4, ``make density`` on the GDS). The limits are those of the SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +212,9 @@ The density of each layer is its drawn area over the die area, and the windows a
      - 35 to 55
      - 25 to 65
    * - GatPoly
-     - 22.8
-     - 20.4
-     - 24.5
+     - 22.7
+     - 20.5
+     - 24.4
      - at least 15
      -
    * - Metal1
@@ -226,30 +226,30 @@ The density of each layer is its drawn area over the die area, and the windows a
    * - Metal2
      - 15.8
      - 10.7
-     - 22.2
+     - 22.0
      - 35 to 60
      - 25 to 75
    * - Metal3
-     - 18.9
-     - 14.1
-     - 26.7
+     - 18.6
+     - 13.4
+     - 26.0
      - 35 to 60
      - 25 to 75
    * - Metal4
      - 18.2
-     - 11.1
-     - 25.7
+     - 11.2
+     - 25.6
      - 35 to 60
      - 25 to 75
    * - Metal5
-     - 17.2
-     - 16.5
-     - 19.5
+     - 17.6
+     - 17.3
+     - 19.9
      - 35 to 60
      - 25 to 75
    * - TopMetal1
-     - 10.9
-     - 10.4
+     - 10.8
+     - 10.3
      - 11.7
      - 25 to 70
      -
@@ -280,30 +280,30 @@ Each clock has its own tree from its pin on the south edge. To balance the four 
      - Earliest and latest sink (ns)
    * - clk
      - slow
-     - 1.475
-     - 1.160, 1.541
+     - 1.469
+     - 1.150, 1.543
    * - clk
      - typical
-     - 0.911
+     - 0.940
      - not measured
    * - clk
      - fast
-     - 0.590
-     - 0.459, 0.617
+     - 0.635
+     - 0.512, 0.681
    * - hclk
      - slow
-     - 0.905
-     - 0.870, 0.935
+     - 0.756
+     - 0.718, 0.798
    * - hclk
      - typical
-     - 0.561
+     - 0.473
      - not measured
    * - hclk
      - fast
-     - 0.360
-     - 0.345, 0.371
+     - 0.310
+     - 0.294, 0.330
 
-The figures come from route_3 with the sign-off parasitics and are the same in both modes. The mean is the sign-off command's, and the earliest and latest sinks come from the block's own clock tree check, over every register, latch and SRAM clock pin. The earliest clk sinks are the SRAMs' clock pins, which are clocked ahead of their DOUT capture flops on purpose. Inside a copy the clock of every clk port register lies within 0.066 ns of the mean at the slow corner.
+The figures come from route_4 with the sign-off parasitics and are the same in both modes. The mean is the sign-off command's, and the earliest and latest sinks come from the block's own clock tree check, over every register, latch and SRAM clock pin. The earliest clk sinks are the SRAMs' clock pins, which are clocked ahead of their DOUT capture flops on purpose. Inside a copy the clock of every clk port register lies within 0.070 ns of the mean at the slow corner.
 
 Resets
 ------
@@ -339,13 +339,13 @@ In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and d
    * - chains
      - eight, from scan_in[i] to scan_out[i]
    * - length
-     - 917 flops in chains 0 to 6 and 916 in chain 7, 7,335 in all (route_3)
+     - 917 flops in chains 0 to 6 and 916 in chain 7, 7,335 in all (route_4)
    * - order
      - by location, in bands 40 um high from south to north, alternately west to east and east to west
    * - clocks
      - every chain starts and ends on a clk flop, and the hclk flops stand together in the middle of chain 0
    * - lockup latches
-     - an sg13g2_dllrq_1 at each change of clock, open while the clock of the flop before it is low, four in route_3, all in chain 0
+     - an sg13g2_dllrq_1 at each change of clock, open while the clock of the flop before it is low, four in route_4, all in chain 0
    * - synchronizers
      - a flop that feeds only the data pin of a synchronizer stage is followed by that stage, and no chain ends on a first stage
    * - end of a chain
@@ -353,7 +353,7 @@ In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and d
    * - scan_out
      - the end flop of the chain through a buffer
 
-In operation scan_out[i] shows the end flop of chain i. It is known (0 or 1) from the assertion of rst_n on, after hresetn alone, and after rst_n while the fabric side has had no reset, but its value carries no information and must not be used. In route_3, which was stitched before this rule, scan_out[0] stays unknown after reset in the four-state reset simulation. Two of the four lockup latches sit at the ends of the hclk group, and two around the clk synchronizer stages that follow the hclk flop feeding them.
+In operation scan_out[i] shows the end flop of chain i. It is known (0 or 1) from the assertion of rst_n on, after hresetn alone, and after rst_n while the fabric side has had no reset, but its value carries no information and must not be used. Two of the four lockup latches sit at the ends of the hclk group, and two around the clk synchronizer stages that follow the hclk flop feeding them.
 
 The built-in self test of the SRAM macros is not used. Its inputs are tied inactive inside the block and have no port, so the chip cannot run it. The macros are disabled while scan_en is high, so shift leaves their contents alone, and the chains reach only the registers around them. The memory arrays can be tested only through the functional ports, by writing hits and reading segments, and no such production test has been written. No scan test patterns have been generated, so the fault coverage of the chains is not known.
 
