@@ -105,3 +105,12 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - not routed again
      - not run
      - 767,497
+   * - route_4
+     - a025d35
+     - release 1.0: GDS, views and the whole sign-off (SIGNOFF PASS), release bars
+     - +0.839 (+2.775)
+     - 0
+     - +0.221 (+0.035)
+     - 0 (first routes 2,787 tracks over)
+     - 0 (862 rules)
+     - 773,481
