@@ -99,6 +99,30 @@ model comparison printed, at the slow corner::
 
 and at the fast corner every difference was 10 ps or less but rst_n (-0.637 ns).
 
+The links of the slope columns on the final layout were timed with the sign-off parasitics (``make
+column-loop CHECK_STAGE=final``, picture in runs/columns_4.png). The columns lie much as in place_2, where
+every link was found bound by its logic rather than by its wire:
+
+===============  ===========  ==========  ===========  ==========  ==========
+Link             Centres      Worst path  Longest net  Setup,      Setup,
+                 apart (um)   (um)        (um)         slow (ns)   fast (ns)
+===============  ===========  ==========  ===========  ==========  ==========
+head to 0        865          194         65           1.849       5.507
+0 to 1           152          496         323          1.056       5.162
+1 to 2           169          471         532          0.843       5.055
+2 to 3           256          505         246          1.068       5.156
+3 to 4           531          484         521          1.009       5.117
+4 to 5           196          405         585          0.958       5.129
+5 to 6           461          391         221          0.889       5.087
+6 to 7           312          336         212          1.000       5.146
+7 to 8           459          261         288          1.070       5.184
+8 to 9           218          274         642          0.969       5.144
+9 to 10          707          263         556          1.053       5.191
+10 to 11         760          304         490          1.455       5.369
+11 to pass       858          562         844          0.872       5.183
+11 to segment    854          764         844          0.907       5.195
+===============  ===========  ==========  ===========  ==========  ==========
+
 Views built
 -----------
 
