@@ -1,6 +1,7 @@
 module coarse_scan (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         seed_valid,
     output logic         seed_ready,
     input  logic [63:0]  seed_data,
@@ -71,7 +72,8 @@ module coarse_scan (
     logic [3:0]  hit;
     logic [3:0]  miss;
 
-    logic [19:0] merge_entry [4][4];
+    logic [3:0][3:0][19:0] merge_entry;
+    logic [3:0][3:0]       merge_clk;
     logic [2:0]  merge_write_pointer [4];
     logic [2:0]  merge_read_pointer [4];
     logic [2:0]  reserved [4];
@@ -249,10 +251,17 @@ module coarse_scan (
         pop[selected] = any_filled;
     end
 
-    always_ff @(posedge clk) begin
-        for (int memory = 0; memory < 4; memory++) begin
-            if (hit[memory]) begin
-                merge_entry[memory][merge_write_pointer[memory][1:0]] <= {return_tag_2[memory], read_data[32 * memory +: 12]};
+    for (genvar memory = 0; memory < 4; memory++) begin : gen_merge
+        for (genvar entry = 0; entry < 4; entry++) begin : gen_entry
+            clock_gate u_clock_gate (
+                .clk        (clk),
+                .enable     (hit[memory] & (merge_write_pointer[memory][1:0] == 2'(entry))),
+                .test_enable(scan_en),
+                .gated_clk  (merge_clk[memory][entry])
+            );
+
+            always_ff @(posedge merge_clk[memory][entry]) begin
+                merge_entry[memory][entry] <= {return_tag_2[memory], read_data[32 * memory +: 12]};
             end
         end
     end

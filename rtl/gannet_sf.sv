@@ -214,6 +214,7 @@ module gannet_sf #(
   coarse_scan u_coarse_scan (
     .clk                (clk),
     .rst_n              (rst_n_sync),
+    .scan_en            (scan_en),
     .seed_valid         (seed_valid),
     .seed_ready         (seed_ready),
     .seed_data          (seed_data),
@@ -325,6 +326,7 @@ module gannet_sf #(
   vote_head u_vote_head (
     .clk                 (clk),
     .rst_n               (rst_n_sync),
+    .scan_en             (scan_en),
     .road_read_enable    (road_read_enable),
     .issue_side          (issue_side),
     .issue_start         (issue_start),
@@ -386,6 +388,7 @@ module gannet_sf #(
   segment_out u_segment_out (
     .clk           (clk),
     .rst_n         (rst_n_sync),
+    .scan_en       (scan_en),
     .final_load    (final_load),
     .seed_id       (seed_id),
     .generation    (generation),

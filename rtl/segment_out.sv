@@ -1,6 +1,7 @@
 module segment_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        final_load,
   input  logic [7:0]  seed_id,
@@ -43,20 +44,28 @@ module segment_out (
   logic        taken;
   logic        load_head;
   logic        load_spare;
+  logic        final_clk;
+  logic        head_clk;
+  logic        spare_clk;
 
   // road of the last pass
-  always_ff @(posedge clk) begin
-    if (final_load) begin
-      final_seed_id <= seed_id;
-      final_generation <= generation;
-      final_bad_k <= bad_k;
-      final_empty <= empty;
-      final_overflow <= overflow;
-      final_edge <= pass_edge;
-      final_exponent <= pass_exponent;
-      final_origin <= slope_origin;
-      final_step <= slope_step;
-    end
+  clock_gate u_final_gate (
+    .clk        (clk),
+    .enable     (final_load),
+    .test_enable(scan_en),
+    .gated_clk  (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    final_seed_id <= seed_id;
+    final_generation <= generation;
+    final_bad_k <= bad_k;
+    final_empty <= empty;
+    final_overflow <= overflow;
+    final_edge <= pass_edge;
+    final_exponent <= pass_exponent;
+    final_origin <= slope_origin;
+    final_step <= slope_step;
   end
 
   // segment word
@@ -81,15 +90,26 @@ module segment_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_head) begin
-      seg_data <= segment;
-    end else if (taken && spare_valid) begin
-      seg_data <= spare_data;
-    end
-    if (load_spare) begin
-      spare_data <= segment;
-    end
+  clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (load_head | (taken & spare_valid)),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk        (clk),
+    .enable     (load_spare),
+    .test_enable(scan_en),
+    .gated_clk  (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    seg_data <= load_head ? segment : spare_data;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= segment;
   end
 
 endmodule

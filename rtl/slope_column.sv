@@ -45,12 +45,14 @@ module slope_column #(
   logic        vote_end;
   logic [5:0]  vote_bin;
 
-  logic        gated_clk;
-  logic [3:0]  bin_count [64];
+  logic        column_clk;
+  logic        best_clk;
+  logic [63:0] bin_clk;
+  logic [63:0][3:0] bin_count;
   logic [3:0]  peak_count;
   logic [5:0]  peak_bin;
   logic [63:0] bin_select;
-  logic [63:0] bin_write;
+  logic [63:0] bin_enable;
   logic [3:0]  read_count;
   logic [3:0]  next_count;
   logic [3:0]  peak_threshold;
@@ -123,31 +125,37 @@ module slope_column #(
   assign peak_threshold = peak_count - {3'd0, vote_bin < peak_bin};
   assign peak_update = vote_hit & (vote_start | ((read_count != 4'd15) & (read_count >= peak_threshold)));
 
+  // bin banks
+  // The column gate opens when a vote lands in the column or a start token arrives, and each bin
+  // has a gate of its own below it with no hold mux, so a bin is clocked only when it is written.
+  // A gate shared by two bins would write the voted count into the other one as well.
   clock_gate u_clock_gate (
     .clk        (clk),
     .enable     (vote_hit | vote_start),
     .test_enable(scan_en),
-    .gated_clk  (gated_clk)
+    .gated_clk  (column_clk)
   );
 
-  // bin write enables
-  for (genvar bin = 0; bin < 64; bin++) begin : gen_bin_select
+  for (genvar bin = 0; bin < 64; bin++) begin : gen_bin
     assign bin_select[bin] = vote_hit & (vote_bin == 6'(bin));
-    assign bin_write[bin] = bin_select[bin] | vote_start;
-  end
+    assign bin_enable[bin] = bin_select[bin] | vote_start;
 
-  // A start token writes every bin, which folds the clear of a pass into its
-  // first vote. The count to write is then 1, so only its low bit needs the
-  // bin select to leave the other bins at 0.
-  always_ff @(posedge gated_clk) begin
-    for (int bin = 0; bin < 64; bin++) begin
-      if (bin_write[bin]) begin
-        bin_count[bin] <= {next_count[3:1], next_count[0] & bin_select[bin]};
-      end
+    clock_gate u_clock_gate (
+      .clk        (column_clk),
+      .enable     (bin_enable[bin]),
+      .test_enable(scan_en),
+      .gated_clk  (bin_clk[bin])
+    );
+
+    // A start token clocks every bin, which folds the clear of a pass into its first vote. The
+    // count is then 1, so only its low bit needs the bin select to leave the other bins at 0.
+    always_ff @(posedge bin_clk[bin]) begin
+      bin_count[bin] <= {next_count[3:1], next_count[0] & bin_select[bin]};
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // peak
+  always_ff @(posedge column_clk) begin
     if (peak_update) begin
       peak_count <= next_count;
       peak_bin <= vote_bin;
@@ -166,19 +174,24 @@ module slope_column #(
     end
   end
 
+  clock_gate u_best_gate (
+    .clk        (clk),
+    .enable     (best_valid),
+    .test_enable(scan_en),
+    .gated_clk  (best_clk)
+  );
+
   // The end token reads the peak one cycle after its own vote, so a start
   // token voting in this cycle cannot disturb it.
-  always_ff @(posedge clk) begin
-    if (best_valid) begin
-      if (peak_count > best_in_peak) begin
-        best_column <= COLUMN;
-        best_peak <= peak_count;
-        best_bin <= peak_bin;
-      end else begin
-        best_column <= best_in_column;
-        best_peak <= best_in_peak;
-        best_bin <= best_in_bin;
-      end
+  always_ff @(posedge best_clk) begin
+    if (peak_count > best_in_peak) begin
+      best_column <= COLUMN;
+      best_peak <= peak_count;
+      best_bin <= peak_bin;
+    end else begin
+      best_column <= best_in_column;
+      best_peak <= best_in_peak;
+      best_bin <= best_in_bin;
     end
   end
 

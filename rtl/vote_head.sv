@@ -1,6 +1,7 @@
 module vote_head (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [1:0]   road_read_enable,
   input  logic         issue_side,
@@ -44,6 +45,8 @@ module vote_head (
   logic               word_first;
 
   logic [127:0]       layer_depth;
+  logic               layer_clk;
+  logic               slope_clk;
   logic [31:0]        word;
   logic [16:0]        point_sum;
   logic               point_fits;
@@ -118,14 +121,27 @@ module vote_head (
   // Road settings are taken from the road interface while its valid holds,
   // each one as the first slot of the road reaches the stage that uses it.
   // The last slots of the road before may still be in the stages behind.
-  always_ff @(posedge clk) begin
-    if (fetch_start && fetch_first) begin
-      layer_depth <= road_x_layer;
-    end
-    if (word_start && word_first) begin
-      slope_origin <= road_s0;
-      slope_step <= road_ds;
-    end
+  clock_gate u_layer_gate (
+    .clk        (clk),
+    .enable     (fetch_start & fetch_first),
+    .test_enable(scan_en),
+    .gated_clk  (layer_clk)
+  );
+
+  clock_gate u_slope_gate (
+    .clk        (clk),
+    .enable     (word_start & word_first),
+    .test_enable(scan_en),
+    .gated_clk  (slope_clk)
+  );
+
+  always_ff @(posedge layer_clk) begin
+    layer_depth <= road_x_layer;
+  end
+
+  always_ff @(posedge slope_clk) begin
+    slope_origin <= road_s0;
+    slope_step <= road_ds;
   end
 
   // point
