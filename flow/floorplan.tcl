@@ -21,21 +21,25 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($db_units * $db_units)}]
 }
 
-# outline: the die aspect_ratio times as wide as high, the core a margin inside it at the target
-# utilization, snapped to sites and rows
+# outline
+# The outline was derived at RTL freeze from the 12-column netlist at the target utilization and
+# is frozen since, so the die and core are fixed figures here. The starting utilization of this
+# netlist is reported against the same core.
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} { set site_master $found }
 }
 set site_width [expr {[$site_master getWidth] / double($db_units)}]
 set row_height [expr {[$site_master getHeight] / double($db_units)}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set margins [expr {2 * $core_margin}]
-set die_height [expr {(($aspect_ratio + 1) * $margins + sqrt(pow(($aspect_ratio - 1) * $margins, 2) + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
-set core_height [expr {ceil(($die_height - $margins) / $row_height) * $row_height}]
-set core_width [expr {ceil(($aspect_ratio * ($core_height + $margins) - $margins) / $site_width) * $site_width}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" $cell_area $macro_area \
-  $core_width $core_height [expr {$core_width + $margins}] [expr {$core_height + $margins}]]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: the core $core_width x $core_height um is off the site grid"
+}
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.2f%% (derived at %.0f%%)" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height $start_utilization [expr {100 * $target_utilization}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \

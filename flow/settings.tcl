@@ -21,8 +21,12 @@ set rcx_rules $platform/rcx_patterns.rules
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # floorplan
+# The outline was derived at RTL freeze: 1.5 to 1 at 53% starting utilization of the 12-column
+# netlist then, with the core 11.34 um inside the die and snapped to sites and rows.
 set target_utilization 0.53
 set aspect_ratio 1.5
+set die_width 2080.92
+set die_height 1387.26
 set core_margin 11.34
 set site CoreSite
 set hit_channel 150.0

@@ -29,11 +29,14 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {$area / $core_area}]
-puts [format "utilization %.1f%% (target %.1f%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
-if {abs($utilization - $target_utilization) > 0.01} {
-  fail [format "utilization %.1f%% is not within one point of %.1f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+puts [format "utilization %.1f%% (outline derived at %.1f%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+if {$utilization > $target_utilization + 0.01} {
+  fail [format "utilization %.1f%% is more than a point over %.1f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
 set die [$block getDieArea]
+if {abs([microns [$die dx]] - $die_width) > 0.001 || abs([microns [$die dy]] - $die_height) > 0.001} {
+  fail [format "die is %.2f x %.2f um, not the frozen %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]] $die_width $die_height]
+}
 set ratio [expr {double([$die dx]) / [$die dy]}]
 if {abs($ratio - $aspect_ratio) > 0.001} {
   fail [format "die is %.4f times as wide as high, not %.2f" $ratio $aspect_ratio]

@@ -69,17 +69,18 @@ foreach kind {macro netlist tree hold repair tie diode fill} {
   puts [format "%-8s %6d cells %10.0f um2" $kind $count($kind) $area($kind)]
   puts $report [format "%s %d %.1f" $kind $count($kind) $area($kind)]
 }
-puts [format "utilization: %.1f%% from the netlist and macros (target %.1f%%), %.1f%% with tree, repair, ties and diodes, core %.0f um2" \
+puts [format "utilization: %.1f%% from the netlist and macros (outline derived at %.1f%%), %.1f%% with tree, repair, ties and diodes, core %.0f um2" \
   [expr {100 * $starting}] [expr {100 * $target_utilization}] [expr {100 * $placed}] $core_area]
 puts $report [format "starting %.4f placed %.4f core %.1f" $starting $placed $core_area]
 close $report
 
-# The outline was sized for the netlist's cells and the macros at the target, so the same
-# count on the layout must stay within a point of it.
+# The outline is frozen at the size derived for the 12-column netlist at the target, so the
+# netlist must still fit it at no more than a point over the target.
 if {$netlist_left < 0.9 * $synthesized} {
   error "utilization: only $netlist_left of $synthesized cells of synthesis are in the layout"
 }
-if {abs($starting - $target_utilization) > 0.01} {
-  error [format "utilization: %.1f%% is not within one point of %.1f%%" [expr {100 * $starting}] [expr {100 * $target_utilization}]]
+if {$starting > $target_utilization + 0.01} {
+  error [format "utilization: %.1f%% is over %.1f%%, a point above the outline's %.1f%%" [expr {100 * $starting}] \
+    [expr {100 * ($target_utilization + 0.01)}] [expr {100 * $target_utilization}]]
 }
 puts "utilization: pass"
