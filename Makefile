@@ -283,6 +283,23 @@ ir-landing: $(FLOW_DIR)/boundary.txt scripts/landing_sources.py
 	mkdir -p $(dir $(LANDING_OUT)) && python3 scripts/landing_sources.py $< $(LANDING_PITCH) > $(LANDING_OUT).toml
 	signoff run $(LANDING_OUT).toml $(SIGNOFF_VARS) --only power,ir --out $(LANDING_OUT)
 
+# power of a sign-off run by group of cells, from its per-instance table, and the tie cells of a
+# netlist by what they drive
+.PHONY: power-groups ties
+
+POWER_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_REPORT ?= $(SIGNOFF_OUT)/report.json
+TIE_NETLIST ?= $(FLOW_DIR)/final.v
+
+power-groups: scripts/power_groups.py
+	mkdir -p $(FLOW_DIR)
+	python3 scripts/power_groups.py $(POWER_NETLIST) $(POWER_TABLE) --report $(POWER_REPORT) --out $(FLOW_DIR)/power_groups.txt
+
+ties: scripts/ties.py scripts/power_groups.py
+	mkdir -p $(FLOW_DIR)
+	python3 scripts/ties.py $(TIE_NETLIST) | tee $(FLOW_DIR)/ties.txt
+
 # sign-off: the whole flow from an empty build, the sign-off command, and the own checks on its
 # parasitics; every part runs, and any failure fails the target. The checks take the databases as
 # they are (-o), so that a source changed during the run cannot rebuild what was signed off.
@@ -304,6 +321,7 @@ signoff:
 	$(MAKE) -k -o $(FLOW_DIR)/place.odb column-loop CHECK_STAGE=final \
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing || status=1; \
+	$(MAKE) -k power-groups ties || status=1; \
 	exit $$status
 
 # the release bars on the database that make signoff built: nothing may be open

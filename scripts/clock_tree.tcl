@@ -68,6 +68,38 @@ foreach corner $corners {
   }
 }
 
+# clock gating checks: the enable of every gate is timed against its clock at both corners
+proc gating_slack {pin corner delay} {
+  set name [get_full_name $pin]
+  with_output_to_variable text { report_checks -to $pin -path_delay $delay -scene $corner -format end -digits 4 }
+  foreach line [split $text \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq $name && [llength $fields] == 6 && [string is double -strict [lindex $fields 4]]} {
+      return [lindex $fields 4]
+    }
+  }
+  error "clock_tree: no $delay gating check at $name at $corner"
+}
+set gates [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? [get_pins "[$inst getName]/GATE"] : [continue]} }]
+if {![llength $gates]} {
+  fail "no clock gate found"
+}
+foreach corner $corners {
+  foreach delay {max min} {
+    set worst ""
+    foreach pin $gates {
+      set slack [gating_slack $pin $corner $delay]
+      if {$worst eq "" || $slack < $worst} { set worst $slack; set worst_pin [get_full_name $pin] }
+    }
+    set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+    puts [format "clock gating %s at %s: %d gates, worst slack %.3f ns (%s)" $kind $corner [llength $gates] $worst $worst_pin]
+    puts $report [format "%s gating_%s gates %d worst %.4f" $corner $kind [llength $gates] $worst]
+    if {$worst < 0} {
+      fail [format "gating %s slack %.3f ns at %s (%s)" $kind $worst $corner $worst_pin]
+    }
+  }
+}
+
 # Each DOUT capture flop is clocked no earlier than its macro's read clock, which keeps the
 # skew on the side of the tightest path.
 set captures 0

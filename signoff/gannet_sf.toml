@@ -112,6 +112,11 @@ figure = "die_height_um"
 min = 1387.25
 max = 1387.3
 
+# release 1.1: at most 42.0 mW on the sustained workload at the typical corner, 12% under route_4
+[[goal]]
+figure = "power_mw"
+max = 42.0
+
 # released views: each committed copy equals the one that make views built from this database
 [[rebuilt]]
 committed = "views/gannet_sf.lef"
