@@ -142,15 +142,22 @@ set ahb_pins [concat hsel [bus haddr 12] [bus htrans 2] hwrite [bus hsize 3] [bu
 set clock_pins {clk rst_n hclk}
 set test_pins [concat test_mode scan_en [bus scan_in 8] [bus scan_out 8]]
 
-set_io_pin_constraint -pin_names $hit_pins -region $north_gap -group -order
-set_io_pin_constraint -pin_names $seed_pins -region $north_gap -group -order
-set_io_pin_constraint -pin_names $segment_pins -region $south_gap -group -order
-set_io_pin_constraint -pin_names $ahb_pins -region $south_gap -group -order
-set_io_pin_constraint -pin_names $clock_pins -region $south_gap -group -order
-set_io_pin_constraint -pin_names $test_pins -region $south_gap -group -order
-set_io_pin_constraint -pin_names [bus rdo_in 96] -region [format "left:%.2f-%.2f" $readout_bottom $readout_top] -group -order
-set_io_pin_constraint -pin_names [bus rdo_out 96] -region [format "right:%.2f-%.2f" $readout_bottom $readout_top] -group -order
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Release 1.0's pin places stay, since the chip's top level is routed to them.
+set pin_places [open [file dirname [info script]]/pins.csv]
+set placed 0
+foreach line [split [read $pin_places] \n] {
+  if {$line eq "" || [string index $line 0] eq "#" || $line eq "edge,pin,layer,x_um,y_um"} continue
+  lassign [split $line ,] edge pin layer x y
+  if {$edge in {north south}} {
+    set size [list $pin_width $pin_length]
+  } else {
+    set size [list $pin_length $pin_width]
+  }
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size $size
+  incr placed
+}
+close $pin_places
+puts "floorplan: $placed pins at the places of release 1.0"
 
 # every port has a place: a pin outside the lists above would float
 foreach bterm [$block getBTerms] {

@@ -45,8 +45,8 @@ set track_x_pitch 0.48
 set track_y_pitch 0.42
 
 # pins
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
+set pin_width 0.2
+set pin_length 0.72
 
 # routing layers
 set signal_layers Metal2-TopMetal1
