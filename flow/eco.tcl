@@ -15,7 +15,7 @@ proc read_extraction {file} {
 
 # what the ECO must mend: slack under its margins at either corner, and limit violations
 proc eco_misses {} {
-  global corners eco_setup_margin eco_hold_margin
+  global corners eco_setup_margin eco_hold_margin eco_limit_margin
   set misses {}
   foreach corner $corners {
     set setup [worst_slack -max -corner $corner]
@@ -32,6 +32,12 @@ proc eco_misses {} {
       fanout [sta::max_fanout_violation_count]] {
     if {$count} {
       lappend misses "$count $limit"
+    }
+  }
+  foreach {limit share} [list capacitance [sta::max_capacitance_check_slack_limit] slew [sta::max_slew_check_slack_limit]] {
+    puts [format "eco: the nearest %s limit is %.1f%% away" $limit [expr {100 * $share}]]
+    if {$share < $eco_limit_margin} {
+      lappend misses [format "%s within %.0f%% of a limit" $limit [expr {100 * $eco_limit_margin}]]
     }
   }
   return $misses
@@ -104,7 +110,7 @@ if {![llength $misses]} {
 
   # repair on the extracted wires, with estimates for the nets that it makes or changes
   global_route -start_incremental
-  repair_design
+  repair_design -cap_margin $eco_limit_repair_margin -slew_margin $eco_limit_repair_margin
 
   # setup: sizes first, buffers only if sizing falls short
   if {[lsearch -glob $misses "setup *"] >= 0} {

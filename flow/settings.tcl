@@ -102,6 +102,12 @@ set cap_margin 20
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 
+# Sign-off's maximum-RC extraction at the slow corner loads long nets about 11% more than the
+# flow's nominal one, so a driver within 15% of its capacitance or slew limit counts as a miss, and
+# the ECO repairs such nets to 25% under the limit.
+set eco_limit_margin 0.15
+set eco_limit_repair_margin 25
+
 # The ECO may change only the cells on the worst paths into each endpoint under a margin, and
 # stops with an error once it would add or change more cells than the budget, about half a percent
 # of the block. Every changed cell has its nets routed again, so a larger change goes back to the
