@@ -1,7 +1,7 @@
 Gannet-SF design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,13 @@ The plan was reviewed before design work by readers who had only the requirement
      - The 96 readout wires between the two stages ran along a 100 um channel that kept only 8.6% of its tracks free after global routing, too little for an ECO wire along it.
      - The readout stages sit in regions 250 um high, which keep 20% free.
      - runs place_2 and place_3 (congestion report)
+   * - B1
+     - high
+     - Bins 10 and 11 share a clock gate and have no hold mux. With bin 10 at 5 and bin 11 at 2, a vote in bin 10 writes 6 into both. The next vote in bin 11 reads 6, writes 7 and moves the peak to bin 11, where the model has 6 in bin 10. A hold mux to mend it keeps the 6,100 mux cells of the bins.
+     - One gate for each bin and no shared gate. Synthesis keeps 768 bin gates and no bin hold mux.
+     - the locked bench, whose runs vote into neighbouring bins, and the gate count of run route_5
+   * - B2
+     - medium
+     - The floorplan stage derives the die from the netlist at 53%. With some 14,000 um2 less cell area it builds 359 rows, a die of 2069.88 um by 1379.70 um, under the frozen die area and off the die width and height goals.
+     - The floorplan stage takes route_4's die and core as fixed figures and reports the starting utilization beside the 53% of the outline's derivation.
+     - floorplan check and the die goals in the whole sign-off of run route_5

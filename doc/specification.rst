@@ -117,13 +117,13 @@ A point is a pair (x, y): x is the depth of the hit's layer and y is the wire po
 
 Each point moves one column a cycle, carrying b'_c, d, the pass exponent kn, a valid bit and the pass tokens (start on the first point of a pass, end on the last). In column c the bin index register is loaded from b'_c one cycle ahead of the vote. It holds the bin j = b'_c[kn + 16 : kn + 11], a flag that is set when the point is valid and 0 <= b'_c < 2^(kn + 17), and the tokens. The tokens therefore act in the vote stage, in step with the votes.
 
-The vote loop is one cycle, because successive votes land in the same bin. It runs from the bin index register through the 64-way read mux, the saturating increment, the write enable of the selected bin, and the peak compare and update. Nothing else enters it from outside. The 64 bins of a column share one increment result and are written through per-bin enables.
+The vote loop is one cycle, because successive votes land in the same bin. It runs from the bin index register through the 64-way read mux and the saturating increment into the bin registers, and through the peak compare and update. Nothing else enters it from outside. The 64 bins of a column share one increment result, and each bin is written through a clock gate of its own.
 
 The clear of a pass is part of its first vote. A slot with the start token reads 0, writes its bin to 1 (if its vote lands) and every other bin to 0, and sets the peak to that vote alone, or to count 0 in bin 0. The end token reads the peak in the cycle after the pass's last vote and passes it into the compare chain, which runs beside the subtract chain one stage behind. A new pass can therefore follow the last one through the chain with no empty slot and no lost vote. A pass with no points is a single slot that carries both tokens and no vote.
 
 The compare chain keeps the highest peak and, on equal peaks, the earlier column, so the best column leaves column NUM_COLUMNS - 1 with the end token. The columns are not placed in chain order. Every link of the chain is bound by its logic, chiefly the 35-bit subtract, rather than by its wire, so the placer is left to arrange the columns (see Floorplan). The result therefore returns to pass_control and segment_out over a wire of about 800 um, which keeps about 1 ns of setup slack once routed (run place_2).
 
-Each column's bank is clock-gated as a whole. Its clock runs in a cycle in which a vote lands or a start token arrives.
+Each column has a clock gate that opens in a cycle in which a vote lands in the column or a start token arrives. Below it each of the 64 bins has a gate of its own, which opens when the vote lands in that bin or a start token arrives. The bin registers have no hold mux. Every bin takes the column's shared next count on its own clock, and a start token writes 1 to the voted bin and 0 to every other. A gate is never shared by two bins, because a shared gate would write the voted count into the other bin as well. The enables are decoded from the bin index register, the hit flag and the start token, so the loop gains no path through a gate. The peak registers stay on the column clock with an enable of their own, and the compare chain registers of each column are clocked through a gate that opens with the end token.
 
 Schedule and throughput
 -----------------------
@@ -192,7 +192,9 @@ From north to south:
 5. Bank band: the vote head and pass_control in the middle of the band, with the slope columns around them. The placer arranges the columns without regions. Each bank forms a compact group, the banks lie roughly in chain order around the head, a few of them in the gap between the south hit memories and in the hit channel, and the chain registers of every column gather toward the head (run place_2).
 6. Road list strip: u_road_list0 in the south-west corner and u_road_list1 in the south-east corner, pins facing north. The south edge between them carries the segment, AHB, clock, reset and test pins. segment_out, ahb_slave and the fabric side of the crossings sit in a region that rises from this gap into the bank band at 60 to 65% density, since the gap alone (569 um by 137 um) cannot hold them.
 
-The outline follows from the netlist after scan replacement at 12 columns: 689,804 um2 of standard cells (without tie, tap, tree or repair cells) and 795,134 um2 of macros, 1,484,938 um2 in all, give a core of 2.809 mm2 at 53% (2058.24 um by 1364.58 um). With a margin of 11.34 um (three rows) on each side the die is 2080.92 um by 1387.26 um (2.887 mm2), 1.5 times as wide as high. These figures come from the placement run recorded in runs/ as place_1. The RTL is frozen at this size and outline. The die width and height stand as goals in the sign-off configuration, and a change of the RTL now needs a reason from a report, a review or a failing test.
+The outline follows from the netlist after scan replacement at 12 columns: 689,804 um2 of standard cells (without tie, tap, tree or repair cells) and 795,134 um2 of macros, 1,484,938 um2 in all, give a core of 2.809 mm2 at 53% (2058.24 um by 1364.58 um). With a margin of 11.34 um (three rows) on each side the die is 2080.92 um by 1387.26 um (2.887 mm2), 1.5 times as wide as high. These figures come from the placement run recorded in runs/ as place_1. The RTL is frozen at this size and outline. Since release 1.1 the floorplan stage takes this die and core as fixed figures instead of deriving them from the netlist, because the clock-gated netlist has about 42,000 um2 less cell area and would give a smaller die (design review, B2). Its starting utilization is 51.4% of the same core (648,042 um2 of standard cells, run route_6), beside the 53% of the derivation, which still stands. The die width and height stand as goals in the sign-off configuration, and a change of the RTL now needs a reason from a report, a review or a failing test.
+
+The pins stay where release 1.0 placed them, since the chip's top level is routed to them, and the floorplan stage reads their places from a copy of that release's pin order view.
 
 Every signal pin of the SRAMs lies on its south edge, so the north macros are placed R0 and the south hit strip and the road lists MX. Each macro has a strip of whole rows in front of its pins that takes its DOUT capture flops, each at the x of its pin. The first readout stage sits in a region at the west edge and the second at the east edge, so the long wire across the block falls in the full period between them. The south region takes the registers of the south units and every gate whose loads all lie in the region or on its ports, and is sized from their area (about 0.09 mm2 at 12 columns).
 
@@ -226,7 +228,34 @@ There is no false path inside a clock.
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop (sg13g2_sdfrbpq_1 or larger) in eight chains balanced to within one flop. The chains are stitched by location after a first global placement, and each starts and ends on a clk flop. A chain that changes clock has an sg13g2_dllrq_1 lockup latch at the change. A flop whose output feeds only the data pin of another flop, as a synchronizer stage does, is followed by that flop in its chain, so no chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind clock_gate, with the test enable on scan_en.
+Every flop is a scan flop (sg13g2_sdfrbpq_1 or larger) in eight chains balanced to within one flop. The chains are stitched by location after a first global placement, and each starts and ends on a clk flop. A chain that changes clock has an sg13g2_dllrq_1 lockup latch at the change. A flop whose output feeds only the data pin of another flop, as a synchronizer stage does, is followed by that flop in its chain, so no chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind clock_gate, with the test enable on scan_en, so every gate is open in scan shift. Each replaces the hold mux of a word that loads in few cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Opens when
+   * - slope column, each of 12
+     - 1 column gate
+     - a vote lands in the column or a start token arrives
+   * -
+     - 64 bin gates, below the column gate
+     - the vote lands in the bin or a start token arrives
+   * -
+     - 1 compare chain gate
+     - the end token reads the peak
+   * - coarse_scan
+     - 16, one for each merge buffer entry
+     - a hit of the entry's memory is written at that entry
+   * - vote_head
+     - 2
+     - the first word of a road reaches the fetch stage (layer depths) or the word stage (slope origin and step)
+   * - segment_out
+     - 3
+     - final_load (road of the last pass), a segment or the spare moves into seg_data, a segment moves into the spare
+
+There are 813 gates in all. The bin gates hang below the column gate rather than on the root clock. The root tree then drives 12 column gates in place of 768 bin gates, and the bin gates and their subtrees switch only in the cycles in which their column votes, about a quarter of the cycles on the workload. With the bin gates on the root clock the root clock tree drew 10.1 mW, and below the column gates 7.5 mW (runs gates_1 and gates_2). The second gate adds about 0.5 ns of insertion delay (mean clk latency at the slow corner 1.08 ns and 1.56 ns in the same runs), and the tree still balances every sink within 0.34 ns, inside the 0.6 ns limit. Every gate's enable is timed against its clock at both corners by the clock tree report.
 
 scan_out[i] is driven by the last flop of chain i through a buffer, so in func it shows that flop. Every chain ends on a flop that meets these rules:
 
