@@ -114,3 +114,66 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 0 (first routes 2,787 tracks over)
      - 0 (862 rules)
      - 773,481
+   * - power_4
+     - a025d35
+     - route_4's power split by group of cells, and its tie cells counted (no new layout)
+     - +0.839 (+2.775)
+     - 0
+     - +0.221 (+0.035)
+     - not routed again
+     - not run
+     - 773,481
+   * - gates_1
+     - ahead of 87a7453
+     - trial: a clock gate on each bin on the root clock, to the final database and sign-off's power step (46.94 mW)
+     - +0.892 (+2.843), own extraction
+     - 0
+     - +0.206 (+0.059), own extraction
+     - not recorded
+     - not run
+     - not recorded
+   * - gates_2
+     - ahead of 87a7453
+     - trial: the bin gates below the column gate (43.99 mW)
+     - +0.749 (+2.735), own extraction
+     - 0
+     - +0.231 (+0.093), own extraction
+     - not recorded
+     - not run
+     - not recorded
+   * - gates_3
+     - 87a7453
+     - trial: gates_2 and gates on the other load-once words (38.63 mW)
+     - +0.838 (+2.720), own extraction
+     - 0
+     - +0.093 (+0.081), own extraction
+     - not recorded
+     - not run
+     - not recorded
+   * - gates_4
+     - ahead of 87a7453
+     - trial: gates_2 with gates inferred by synthesis (43.43 mW), not adopted
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+   * - route_5
+     - 7663a0d
+     - the whole sign-off of the clock-gated block (SIGNOFF FAIL: electrical, two capacitance limits)
+     - +0.825 (+2.710)
+     - 0
+     - +0.233 (+0.065)
+     - 0 (first routes 2,728 tracks over)
+     - 0 (862 rules)
+     - 732,825
+   * - route_6
+     - 6eca17e
+     - release 1.1: GDS, views and the whole sign-off (SIGNOFF PASS), release bars
+     - +0.823 (+2.710)
+     - 0
+     - +0.233 (+0.065)
+     - 0 (first routes 2,728 tracks over)
+     - 0 (862 rules)
+     - 732,912

@@ -30,17 +30,17 @@ With the bin gates on the root clock (gates_1) the flops lose two thirds of thei
 
 Layout figures (slow corner, fast in parentheses):
 
-==============================  ==============  ==============  ==============
-Figure                          gates_1         gates_2         gates_3
-==============================  ==============  ==============  ==============
-synthesized cells               28,428          28,428          26,683
-placed cells                    37,322          36,534          35,750
-clock tree cells                2,823           2,086           2,944
-clk insertion delay, mean       1.084 (0.508)   1.564 (0.699)   1.431 (0.643)
-clk skew over all sinks         0.328 (0.141)   0.336 (0.133)   0.399 (0.184)
-setup slack                     +0.892 (+2.843) +0.749 (+2.735) +0.838 (+2.720)
-hold slack                      +0.206 (+0.059) +0.231 (+0.093) +0.093 (+0.081)
-==============================  ==============  ==============  ==============
+==============================  =================  =================  =================
+Figure                          gates_1            gates_2            gates_3
+==============================  =================  =================  =================
+synthesized cells               28,428             28,428             26,683
+placed cells                    37,322             36,534             35,750
+clock tree cells                2,823              2,086              2,944
+clk insertion delay, mean       1.084 (0.508)      1.564 (0.699)      1.431 (0.643)
+clk skew over all sinks         0.328 (0.141)      0.336 (0.133)      0.399 (0.184)
+setup slack                     +0.892 (+2.843)    +0.749 (+2.735)    +0.838 (+2.720)
+hold slack                      +0.206 (+0.059)    +0.231 (+0.093)    +0.093 (+0.081)
+==============================  =================  =================  =================
 
 The bin gates hang below the column gate (specification, Scan and clock gating). The second gate adds about 0.5 ns to the bins' insertion delay, and the tree still balances every sink well inside the 0.6 ns limit. The locked bench passed on the RTL of gates_2 and of gates_3, with coverage at 100% and the same four surviving mutants as release 1.0. gates_1's RTL was run with the bins as an unpacked array, which synthesis read as a memory and the mutant prover could not model, so the bins are a packed array in every later run.
 
