@@ -273,3 +273,5 @@ Size
 ----
 
 NUM_COLUMNS is 12. A column adds about 1,700 cells at synthesis and 1,950 placed, 361 registers and 30,400 um2. The first synthesis gave 41,865 cells at 16 columns (2,607 of them synthesis buffers) and 34,625 at 12, and placement gave 47,837 and 39,936 cells (run place_1). Twelve columns, the least the requirements allow, come nearest the planned 32,000 placed cells and still lie 25% above them at placement. The clock tree and the timing repair after it add about 2,000 buffers, which bring the count to 41,849 (run route_3), 31% above the plan. The new scan chain order and the taller readout regions of route_4 moved the placement, and about 900 more cells came with it, most of them repair buffers, for 42,745 placed cells (run route_4), 34% above the plan, so the planned size is corrected to about 43,000 placed cells. Of the 39,936 cells at placement, 7,335 are scan flops, about 2,500 are ties (954 on the reset pins of flops without a reset, since every flop of the kit has one), 3,353 are buffers and 26,733 are logic cells, of which the input muxes of the 3,072 bin bits take about 6,100. Nothing was added or removed to reach a size.
+
+Release 1.1 replaces the input muxes of the bins, and those of the other words that load in few cycles, by the 813 clock gates of Scan and clock gating. Synthesis then gives 26,677 cells against 34,625, and the routed block has 35,146 placed cells (run route_6), 18% fewer than route_4 and 10% above the planned 32,000. Of these, 24,484 come from the netlist after scan replacement, 2,270 are clock tree cells, 5,877 repair and hold buffers, 2,511 ties and 4 antenna diodes. The standard-cell area falls from 773,481 um2 to 732,912 um2.
