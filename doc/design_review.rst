@@ -105,10 +105,10 @@ The plan was reviewed before design work by readers who had only the requirement
    * - B1
      - high
      - Bins 10 and 11 share a clock gate and have no hold mux. With bin 10 at 5 and bin 11 at 2, a vote in bin 10 writes 6 into both. The next vote in bin 11 reads 6, writes 7 and moves the peak to bin 11, where the model has 6 in bin 10. A hold mux to mend it keeps the 6,100 mux cells of the bins.
-     - One gate for each bin and no shared gate. Synthesis keeps 768 bin gates and no bin hold mux.
-     - the locked bench, whose runs vote into neighbouring bins, and the gate count of run route_5
+     - One gate for each bin and no shared gate. Synthesis keeps 768 bin gates and no bin hold mux: the upper three count bits of all 64 bins of a column load from three shared nets.
+     - the locked bench, whose runs vote into neighbouring bins, and the gate count of run route_6
    * - B2
      - medium
      - The floorplan stage derives the die from the netlist at 53%. With some 14,000 um2 less cell area it builds 359 rows, a die of 2069.88 um by 1379.70 um, under the frozen die area and off the die width and height goals.
      - The floorplan stage takes route_4's die and core as fixed figures and reports the starting utilization beside the 53% of the outline's derivation.
-     - floorplan check and the die goals in the whole sign-off of run route_5
+     - floorplan check and the die goals in the whole sign-off of run route_6
