@@ -185,13 +185,25 @@ module slope_column #(
   // token voting in this cycle cannot disturb it.
   always_ff @(posedge best_clk) begin
     if (peak_count > best_in_peak) begin
-      best_column <= COLUMN;
       best_peak <= peak_count;
       best_bin <= peak_bin;
     end else begin
-      best_column <= best_in_column;
       best_peak <= best_in_peak;
       best_bin <= best_in_bin;
+    end
+  end
+
+  // Column 0 compares against an empty result that names column 0, so its column number is
+  // always 0 and needs no register.
+  if (COLUMN == 5'd0) begin : gen_first_column
+    assign best_column = 5'd0;
+  end else begin : gen_column_number
+    always_ff @(posedge best_clk) begin
+      if (peak_count > best_in_peak) begin
+        best_column <= COLUMN;
+      end else begin
+        best_column <= best_in_column;
+      end
     end
   end
 
