@@ -48,10 +48,11 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/chains.odb: $(FLOW_DIR)/pdn.odb flow/chains.tcl $(FLOW_COMMON)
 	$(call layout,flow/chains.tcl,$(FLOW_DIR)/chains.log)
 
-$(FLOW_DIR)/place.odb: $(FLOW_DIR)/chains.odb flow/place.tcl $(FLOW_COMMON)
+# Each stage writes its database, DEF and netlist in one run, so they are one grouped target: a
+# file that names no recipe of its own would keep its old date for make, and the rules behind it
+# would not run again.
+$(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/chains.odb flow/place.tcl $(FLOW_COMMON)
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/place.log)
-
-$(FLOW_DIR)/place.def $(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb
 
 cts: $(FLOW_DIR)/cts.odb
 
@@ -74,10 +75,8 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON)
 
 final: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON)
 	$(call layout,flow/finish.tcl,$(FLOW_DIR)/final.log)
-
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
 
 # GDS: the final DEF with the cells' and SRAMs' own layouts, merged by KLayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
