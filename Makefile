@@ -36,10 +36,14 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 
 place: $(FLOW_DIR)/place.odb
 
-$(FLOW_DIR)/floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/spare_cluster.tcl $(FLOW_COMMON)
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
 
-$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb flow/scan.tcl $(FLOW_COMMON)
+# spare clusters on their grid, fixed before any placement
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/floorplan.odb flow/spares.tcl flow/spare_cluster.tcl $(FLOW_COMMON)
+	$(call layout,flow/spares.tcl,$(FLOW_DIR)/spares.log)
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/spares.odb flow/scan.tcl $(FLOW_COMMON)
 	$(call layout,flow/scan.tcl,$(FLOW_DIR)/scan.log)
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb flow/pdn.tcl $(FLOW_COMMON)
@@ -51,7 +55,8 @@ $(FLOW_DIR)/chains.odb: $(FLOW_DIR)/pdn.odb flow/chains.tcl $(FLOW_COMMON)
 # Each stage writes its database, DEF and netlist in one run, so they are one grouped target: a
 # file that names no recipe of its own would keep its old date for make, and the rules behind it
 # would not run again.
-$(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/chains.odb flow/place.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/chains.odb flow/place.tcl flow/spare_ties.tcl \
+  flow/spare_cluster.tcl $(FLOW_COMMON)
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/place.log)
 
 cts: $(FLOW_DIR)/cts.odb
@@ -282,6 +287,16 @@ ir-landing: $(FLOW_DIR)/boundary.txt scripts/landing_sources.py
 	mkdir -p $(dir $(LANDING_OUT)) && python3 scripts/landing_sources.py $< $(LANDING_PITCH) > $(LANDING_OUT).toml
 	signoff run $(LANDING_OUT).toml $(SIGNOFF_VARS) --only power,ir --out $(LANDING_OUT)
 
+# the spare cells: count and area by kind, reach from the registers, and their connections; and the
+# cell kinds of the synthesized control logic that the clusters are chosen from
+.PHONY: spare-report spare-mix
+
+spare-report: $(FLOW_DIR)/final.odb scripts/spare_report.tcl
+	export CHECK_STAGE=final && $(call layout,scripts/spare_report.tcl,$(FLOW_DIR)/spare_report.log)
+
+spare-mix: $(NETLIST) scripts/spare_mix.py
+	python3 scripts/spare_mix.py $(NETLIST) | tee $(SYNTH_DIR)/spare_mix.txt
+
 # power of a sign-off run by group of cells, from its per-instance table, and the tie cells of a
 # netlist by what they drive
 .PHONY: power-groups ties
@@ -312,7 +327,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/cts.odb -o $(FLOW_DIR)/final.odb cts-checks final-checks \
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
-	$(MAKE) -k -o $(FLOW_DIR)/place.odb -o $(FLOW_DIR)/final.odb check-floorplan || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/place.odb -o $(FLOW_DIR)/final.odb check-floorplan spare-report || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb scan-shift reset-x SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) sdc-check || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.def $(addprefix -o ,$(RELEASED)) check-models check-abstract \
@@ -320,7 +335,7 @@ signoff:
 	$(MAKE) -k -o $(FLOW_DIR)/place.odb column-loop CHECK_STAGE=final \
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing || status=1; \
-	$(MAKE) -k power-groups ties || status=1; \
+	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix || status=1; \
 	exit $$status
 
 # the release bars on the database that make signoff built: nothing may be open

@@ -230,7 +230,7 @@ proc distance {inst other} {
 
 proc usable_unit {unit} {
   foreach inst $unit {
-    if {![reset_defined $inst]} { return 0 }
+    if {[string match eco_spare_* [$inst getName]] || ![reset_defined $inst]} { return 0 }
   }
   return 1
 }

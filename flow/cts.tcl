@@ -12,18 +12,30 @@ report_cts -out_file $flow_dir/cts_tree.rpt
 
 # A gated branch of a few registers can be left without a buffer. One buffer after each such gate
 # gives it a tree of its own.
+# A spare gate clocks only its cluster's flop and gets the same buffer, so that a later change
+# finds a leaf in place. It is counted apart, and its buffer's name leaves the spares' prefix.
 set small 0
+set spare_leaves 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    error "cts: clock gate [$inst getName] drives nothing"
+  }
   set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   set flops [lmap iterm $sinks { expr {[[[$iterm getInst] getMaster] isSequential] ? $iterm : [continue]} }]
   if {[llength $flops] && [llength $flops] == [llength $sinks] && [llength $flops] <= $cts_small_clock} {
-    insert_buffer -buffer_cell $cts_small_buffer -net [$net getName] -buffer_name [$inst getName]_leaf -net_name [$net getName]_leaf
-    incr small
+    if {[string match eco_spare_* [$inst getName]]} {
+      set leaf [regsub {^eco_spare_} [$inst getName] clock_leaf_spare_]
+      incr spare_leaves
+    } else {
+      set leaf [$inst getName]
+      incr small
+    }
+    insert_buffer -buffer_cell $cts_small_buffer -net [$net getName] -buffer_name ${leaf}_leaf -net_name [$net getName]_leaf
   }
 }
-puts "cts: $small small gated branches buffered"
+puts "cts: $small small gated branches buffered, and $spare_leaves spare gates"
 
 # timing from here on with the tree's latencies, ports included
 set ::clock_tree_built 1

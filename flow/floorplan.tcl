@@ -1,6 +1,7 @@
 set stage_input netlist
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/trace.tcl
+source [file dirname [info script]]/spare_cluster.tcl
 set block [ord::get_db_block]
 set db_units [$block getDbUnitsPerMicron]
 
@@ -304,15 +305,31 @@ while {$added} {
   }
 }
 
+# The spare clusters on the grid inside the region, each with a second flop on hclk, take room
+# in it too. Their count follows the height, so the two are found in turn.
 set south_x0 [expr {$core_x0 + $list_width + $macro_halo}]
 set south_x1 [expr {$core_x1 - $list_width - $macro_halo}]
-set south_height [expr {$south_area / $south_region_density / ($south_x1 - $south_x0)}]
-set south_top [expr {$core_y0 + ceil($south_height / $row_height) * $row_height}]
+set south_top $core_y0
+set south_spares 0
+set spare_area 0.0
+for {set round 0} {$round < 10} {incr round} {
+  set south_height [expr {($south_area + $spare_area) / $south_region_density / ($south_x1 - $south_x0)}]
+  set top [expr {$core_y0 + ceil($south_height / $row_height) * $row_height}]
+  if {$top == $south_top} break
+  set south_top $top
+  set south_spares 0
+  set spare_area 0.0
+  foreach point [spare_grid $south_x0 $core_y0 $south_x1 $south_top] {
+    lassign $point column row
+    incr south_spares
+    set spare_area [expr {$spare_area + [spare_area [spare_gated $column $row] 1]}]
+  }
+}
 if {$south_top > $readout_bottom} {
   error "floorplan: the south region reaches the readout channel"
 }
-puts [format "south region: %d registers and %d gates, %.0f um2, %.1f um high" $south_registers \
-  [expr {[llength $south] - $south_registers}] $south_area $south_height]
+puts [format "south region: %d registers, %d gates and %d spare clusters, %.0f um2, %.1f um high" $south_registers \
+  [expr {[llength $south] - $south_registers}] $south_spares [expr {$south_area + $spare_area}] $south_height]
 make_region south_units [list $south_x0 $core_y0 $south_x1 $south_top] $south
 
 write_db $flow_dir/floorplan.odb

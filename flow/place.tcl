@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 # ties beside their loads, buffers at the ports
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
+source [file dirname [info script]]/spare_ties.tcl
 buffer_ports
 
 # Nets from the SRAMs' read data are kept as they are, since the capture flop must be the only

@@ -1,4 +1,4 @@
-set stage_input floorplan
+set stage_input spares
 set with_constraints 0
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/trace.tcl

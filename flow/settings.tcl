@@ -120,3 +120,25 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# spare cells
+# Clusters lie on a grid about 150 um apart, so that a later change in the metal layers finds each
+# kind within 200 um of any register. One cluster in four, on even grid rows and columns, holds a
+# clock gate, and a cluster inside the south region holds a second flop on hclk.
+set spare_pitch 155.0
+set spare_logic {
+  nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1
+  inv0 sg13g2_inv_1
+  inv1 sg13g2_inv_1
+  mux2 sg13g2_mux2_1
+  xor2 sg13g2_xor2_1
+  aoi22 sg13g2_a22oi_1
+  buf sg13g2_buf_2
+  diode sg13g2_antennanp
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_gate sg13g2_slgcp_1
+set spare_rows 2
+set spare_tie_fanout 8
+set spare_slot sg13g2_fill_4

@@ -19,17 +19,27 @@ proc microns {value} {
 # utilization: cells without ties, buffers and lockups, plus macros, over the core
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+# spares and their ties are counted apart, since the outline was derived without them
 set area 0.0
+set spare_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} { lappend macros $inst }
+  if {[string match eco_spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    continue
+  }
   if {[string match sg13g2_tie* [$master getName]] || [string match sg13g2_buf_* [$master getName]]} continue
   if {[$master getName] eq $lockup_master} continue
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {$area / $core_area}]
-puts [format "utilization %.1f%% (outline derived at %.1f%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+puts [format "utilization %.1f%% (outline derived at %.1f%%), %.1f%% with the spares' %.0f um2" [expr {100 * $utilization}] \
+  [expr {100 * $target_utilization}] [expr {100 * ($area + $spare_area) / $core_area}] $spare_area]
+if {$spare_area == 0} {
+  fail "the design holds no spare cells"
+}
 if {$utilization > $target_utilization + 0.01} {
   fail [format "utilization %.1f%% is more than a point over %.1f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
@@ -323,6 +333,7 @@ proc single_data_follower {inst} {
 }
 
 set lengths {}
+set spares_chained 0
 set lockups_seen 0
 set chained 0
 for {set index 0} {$index < $scan_chains} {incr index} {
@@ -340,6 +351,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     lassign [lindex $next 0] kind object
     if {$kind eq "port"} {
       if {$object ne "scan_out\[$index\]"} { fail "chain $index ends on $object" }
+      if {$previous ne "" && [string match eco_spare_* [$previous getName]]} {
+        fail "chain $index ends on the spare flop [$previous getName]"
+      }
       if {$previous ne "" && [single_data_follower $previous] ne ""} {
         fail "chain $index ends on [$previous getName], a stage that feeds only [[single_data_follower $previous] getName]"
       }
@@ -368,6 +382,12 @@ for {set index 0} {$index < $scan_chains} {incr index} {
       break
     }
     set in_chain($object) $index
+    if {[string match eco_spare_* [$object getName]]} {
+      incr spares_chained
+      if {[clock_root $object] ne "clk" && $index != 0} {
+        fail "spare flop [$object getName] on [clock_root $object] lies in chain $index, not in chain 0"
+      }
+    }
     set crossing 0
     set previous $object
     incr length
@@ -377,7 +397,15 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   lappend lengths $length
   incr chained $length
 }
-puts "scan chains: $lengths, $lockups_seen lockup latches"
+set spare_flops [llength [lsearch -all -glob [lmap inst $flops { $inst getName }] eco_spare_*]]
+set spare_gates 0
+foreach inst [$block getInsts] {
+  if {[string match eco_spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { incr spare_gates }
+}
+puts "scan chains: $lengths, $lockups_seen lockup latches, $spares_chained of $spare_flops spare flops chained, $spare_gates spare clock gates"
+if {!$spare_flops || $spares_chained != $spare_flops} {
+  fail "$spares_chained of $spare_flops spare flops lie in the chains"
+}
 if {$chained != [llength $flops]} {
   fail "chains hold $chained of [llength $flops] scan flops"
 }

@@ -80,10 +80,22 @@ proc gating_slack {pin corner delay} {
   }
   error "clock_tree: no $delay gating check at $name at $corner"
 }
-set gates [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? [get_pins "[$inst getName]/GATE"] : [continue]} }]
+# The spare gates have their enables tied high, so they have no path to time and are counted apart.
+set gates {}
+set spare_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[string match eco_spare_* [$inst getName]]} {
+    incr spare_gates
+  } else {
+    lappend gates [get_pins "[$inst getName]/GATE"]
+  }
+}
 if {![llength $gates]} {
   fail "no clock gate found"
 }
+puts "clock gating: [llength $gates] gates of the function, $spare_gates spare gates left out"
+puts $report "spare_gates $spare_gates"
 foreach corner $corners {
   foreach delay {max min} {
     set worst ""

@@ -17,6 +17,7 @@ BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+$")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap)_\d+$")
 COLUMN = re.compile(r"gen_column\[\d+\]\.u_column\.")
 BIN_FLOP = re.compile(r"gen_column\[\d+\]\.u_column\.bin_count\[")
+SPARE = re.compile(r"eco_spare_\d+_")
 
 GROUPS = [
     ("bins", "bin flops"),
@@ -25,6 +26,7 @@ GROUPS = [
     ("clock_tree", "clock trees of clk and hclk"),
     ("logic", "logic, ties, buffers, antennas, fillers"),
     ("sram", "SRAM macros"),
+    ("spares", "spare cells and their ties"),
 ]
 
 TOKEN = re.compile(
@@ -332,6 +334,8 @@ def read_table(path):
 def group_of(name, cell, column_tree, clock_tree):
     if SRAM.match(cell):
         return "sram"
+    if SPARE.match(name):
+        return "spares"
     if CLOCK_GATE.match(cell):
         return "column_gates" if COLUMN.match(name) else "registers"
     if SEQUENTIAL.match(cell):
@@ -431,7 +435,7 @@ def report(arguments):
         # the groups above that make up each of sign-off's
         matching = {
             "clock": ("column_gates", "clock_tree"),
-            "sequential": ("bins", "registers"),
+            "sequential": ("bins", "registers", "spares"),
             "combinational": ("logic",),
             "macro": ("sram",),
         }

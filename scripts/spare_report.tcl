@@ -1,0 +1,318 @@
+# run from the project's root; FLOW_DIR names the build folder, CHECK_STAGE the stage (final)
+set stage_input [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
+set with_constraints 0
+source flow/open.tcl
+source flow/trace.tcl
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set max_reach 200.0
+set share_low 1.5
+set share_high 2.5
+
+set failures {}
+proc fail {text} {
+  global failures
+  lappend failures $text
+  puts "FAIL $text"
+}
+proc area_of {inst} {
+  global units
+  set master [$inst getMaster]
+  expr {[$master getWidth] * double([$master getHeight]) / ($units * $units)}
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc driver_of {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc input_loads {net} {
+  if {$net eq "NULL"} { return {} }
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+# loads behind buffers, such as hold repair puts on a scan path
+proc final_loads {net} {
+  set found {}
+  foreach load [input_loads $net] {
+    set master [[[$load getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      lappend found {*}[final_loads [[[$load getInst] findITerm X] getNet]]
+    } else {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
+# spares by cluster and role; the function's cells are every other standard cell but fill
+set clusters [dict create]
+set function_area 0.0
+set netlist_area 0.0
+set function_cells 0
+set registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[regexp {^eco_spare_(\d+)_(.+)$} [$inst getName] -> index role]} {
+    dict set clusters $index $role $inst
+    continue
+  }
+  if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} continue
+  set function_area [expr {$function_area + [area_of $inst]}]
+  incr function_cells
+  if {![regexp {^sg13g2_(tie|buf_|antennanp|dllrq)} [$master getName]]} {
+    set netlist_area [expr {$netlist_area + [area_of $inst]}]
+  }
+  if {[dict exists $scan_twins [$master getName]] || [$master getName] in [dict values $scan_twins]} {
+    lappend registers $inst
+  }
+}
+if {![dict size $clusters]} {
+  error "spare_report: the design holds no spare cluster"
+}
+if {![llength $registers]} {
+  error "spare_report: the design holds no register"
+}
+
+# kinds: logic by role, flops by their clock, ties by value
+proc kind_of {role inst} {
+  switch -glob $role {
+    inv* { return inv }
+    flop* { return "flop [clock_root $inst]" }
+    tie_* { return [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "tie high" : "tie low"}] }
+    default { return $role }
+  }
+}
+set count [dict create]
+set area [dict create]
+set places [dict create]
+set in_cluster [dict create]
+dict for {index cells} $clusters {
+  dict for {role inst} $cells {
+    set kind [kind_of $role $inst]
+    dict incr count $kind
+    dict set area $kind [expr {([dict exists $area $kind] ? [dict get $area $kind] : 0.0) + [area_of $inst]}]
+    dict lappend places $kind [center $inst]
+    dict set in_cluster $index $kind 1
+  }
+}
+set spare_area 0.0
+set spare_cells 0
+set report [open $flow_dir/spares.txt w]
+proc say {text} {
+  global report
+  puts $text
+  puts $report $text
+}
+say [format "%-12s %6s %10s %8s" kind cells "area um2" "share %"]
+foreach kind [lsort [dict keys $count]] {
+  set spare_area [expr {$spare_area + [dict get $area $kind]}]
+  incr spare_cells [dict get $count $kind]
+  say [format "%-12s %6d %10.1f %8.3f" $kind [dict get $count $kind] [dict get $area $kind] [expr {100 * [dict get $area $kind] / $function_area}]]
+}
+set share [expr {100 * $spare_area / $function_area}]
+say [format "%-12s %6d %10.1f %8.3f" total $spare_cells $spare_area $share]
+say [format "clusters %d; function %d cells, %.0f um2 of standard cells, %.0f um2 without ties, buffers, diodes and lockup latches" \
+  [dict size $clusters] $function_cells $function_area $netlist_area]
+set netlist_share [expr {100 * $spare_area / $netlist_area}]
+say [format "spares %.2f%% of the function's standard-cell area, %.2f%% of it without ties, buffers, diodes and lockups" $share $netlist_share]
+foreach figure [list $share $netlist_share] {
+  if {$figure < $share_low || $figure > $share_high} {
+    fail [format "spares take %.2f%% of a figure of the function's standard-cell area, outside %.1f to %.1f%%" $figure $share_low $share_high]
+  }
+}
+
+# reach: from each register to the nearest spare of every kind that each cluster holds, a flop on
+# the register's own clock
+set common {}
+foreach kind [dict keys $count] {
+  if {[string match tie* $kind] || [string match flop* $kind]} continue
+  set everywhere 1
+  dict for {index kinds} $in_cluster {
+    if {![dict exists $kinds $kind]} { set everywhere 0 }
+  }
+  if {$everywhere} { lappend common $kind }
+}
+lappend common "flop clk" "flop hclk"
+# a register's clock port, looked up once
+proc clock_of {inst} {
+  if {![info exists ::register_clock($inst)]} {
+    set ::register_clock($inst) "flop [clock_root $inst]"
+  }
+  return $::register_clock($inst)
+}
+
+say ""
+say [format "reach from %d registers, um (Manhattan, centre to centre)" [llength $registers]]
+say [format "%-12s %8s %8s %9s  %s" kind maximum "99th" registers "worst register"]
+foreach kind [lsort $common] {
+  set distances {}
+  set worst -1
+  foreach register $registers {
+    set wanted $kind
+    if {[string match flop* $kind]} {
+      if {[clock_of $register] ne $kind} continue
+    }
+    lassign [center $register] x y
+    if {![dict exists $places $wanted]} {
+      fail "no spare $wanted for [$register getName]"
+      continue
+    }
+    set nearest ""
+    foreach place [dict get $places $wanted] {
+      lassign $place spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    set nearest [expr {$nearest / double($units)}]
+    lappend distances $nearest
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_register [$register getName]
+    }
+  }
+  if {![llength $distances]} {
+    fail "no register for the reach to a spare $kind"
+    continue
+  }
+  set sorted [lsort -real $distances]
+  set p99 [lindex $sorted [expr {int(ceil(0.99 * [llength $sorted])) - 1}]]
+  say [format "%-12s %8.1f %8.1f %9d  %s" $kind $worst $p99 [llength $distances] $worst_register]
+  if {$worst > $max_reach} {
+    fail [format "a register lies %.1f um from the nearest spare %s (%s), beyond %.0f um" $worst $kind $worst_register $max_reach]
+  }
+}
+
+# connections: inputs tied, outputs open, flops on the tree and in the chains
+set tie_loads [dict create]
+set tied_pins 0
+dict for {index cells} $clusters {
+  dict for {role inst} $cells {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        set loads [input_loads $net]
+        if {[string match tie_* $role]} {
+          foreach load $loads {
+            if {![string match eco_spare_${index}_* [[$load getInst] getName]]} {
+              fail "$name drives [[$load getInst] getName] outside its cluster"
+            }
+          }
+          if {[llength $loads] > $spare_tie_fanout} {
+            fail "$name drives [llength $loads] pins, over $spare_tie_fanout"
+          }
+          continue
+        }
+        if {[string match flop* $role]} {
+          foreach load [final_loads $net] {
+            set other [$load getInst]
+            set load_pin [[$load getMTerm] getName]
+            if {!($load_pin eq "SCD" || ([[$other getMaster] getName] eq $lockup_master && $load_pin eq "D"))} {
+              fail "$name/$pin drives [$other getName]/$load_pin, not the next scan input"
+            }
+          }
+          if {$net ne "NULL" && [llength [$net getBTerms]]} {
+            fail "$name/$pin drives a port"
+          }
+          continue
+        }
+        if {$role eq "gate"} {
+          continue
+        }
+        if {[llength $loads] || ($net ne "NULL" && [llength [$net getBTerms]])} {
+          fail "$name/$pin drives a load"
+        }
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
+      set wanted ""
+      switch -glob $role {
+        flop* {
+          switch $pin {
+            D { set wanted tie }
+            RESET_B { set wanted sg13g2_tiehi }
+            SCE { set wanted scan_en }
+            CLK { set wanted clock }
+            SCD { set wanted chain }
+          }
+        }
+        gate {
+          switch $pin {
+            GATE { set wanted sg13g2_tiehi }
+            SCE { set wanted scan_en }
+            CLK { set wanted clock }
+          }
+        }
+        diode {
+          if {$net ne "NULL"} { fail "$name/$pin is connected" }
+          continue
+        }
+        default { set wanted tie }
+      }
+      switch $wanted {
+        tie - sg13g2_tiehi {
+          set source [driver_of $net]
+          if {$source eq "" || ![string match sg13g2_tie* [[$source getMaster] getName]]
+              || ($wanted eq "sg13g2_tiehi" && [[$source getMaster] getName] ne "sg13g2_tiehi")} {
+            fail "$name/$pin is not tied[expr {$wanted eq "sg13g2_tiehi" ? " high" : ""}]"
+          } else {
+            incr tied_pins
+          }
+        }
+        scan_en {
+          lassign [trace_back $iterm] port inversions
+          if {$port ne "scan_en" || $inversions % 2} { fail "$name/$pin does not come from scan_en" }
+        }
+        clock {
+          set root [clock_root $inst]
+          set expected [expr {$role eq "flop_hclk" ? "hclk" : "clk"}]
+          if {$root ne $expected} { fail "$name is clocked from '$root', not $expected" }
+        }
+        chain {
+          if {$net eq "NULL"} { fail "$name/$pin is open, not in a chain" }
+        }
+        default {
+          fail "$name/$pin of $master has no rule"
+        }
+      }
+    }
+  }
+}
+say ""
+say "tied spare pins $tied_pins"
+
+# no chain ends on a spare
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set last ""
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set source [driver_of $net]
+    if {$source eq ""} break
+    if {[string match sg13g2_buf_* [[$source getMaster] getName]]} {
+      set net [[$source findITerm A] getNet]
+      continue
+    }
+    set last $source
+    break
+  }
+  if {$last eq ""} {
+    fail "scan_out\[$index\] has no flop behind it"
+  } elseif {[string match eco_spare_* [$last getName]]} {
+    fail "chain $index ends on the spare flop [$last getName]"
+  }
+}
+close $report
+
+if {[llength $failures]} {
+  error "spare_report: [llength $failures] failures"
+}
+puts "spare_report: pass"
