@@ -23,7 +23,7 @@ proc area_of {master} {
   global units
   expr {[$master getWidth] * double([$master getHeight]) / ($units * $units)}
 }
-foreach kind {macro netlist tree hold repair tie diode fill} {
+foreach kind {macro netlist tree hold repair tie diode spare fill} {
   set area($kind) 0.0
   set count($kind) 0
 }
@@ -33,6 +33,8 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[string match eco_spare_* [$inst getName]]} {
+    set kind spare
   } elseif {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
     set kind fill
   } elseif {$name eq $antenna_diode} {
@@ -62,14 +64,14 @@ set netlist_left $count(netlist)
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($units * $units)}]
 set starting [expr {($area(netlist) + $area(macro)) / $core_area}]
-set placed [expr {($area(netlist) + $area(macro) + $area(tree) + $area(hold) + $area(repair) + $area(tie) + $area(diode)) / $core_area}]
+set placed [expr {($area(netlist) + $area(macro) + $area(tree) + $area(hold) + $area(repair) + $area(tie) + $area(diode) + $area(spare)) / $core_area}]
 
 set report [open $flow_dir/utilization_$stage_input.txt w]
-foreach kind {macro netlist tree hold repair tie diode fill} {
+foreach kind {macro netlist tree hold repair tie diode spare fill} {
   puts [format "%-8s %6d cells %10.0f um2" $kind $count($kind) $area($kind)]
   puts $report [format "%s %d %.1f" $kind $count($kind) $area($kind)]
 }
-puts [format "utilization: %.1f%% from the netlist and macros (outline derived at %.1f%%), %.1f%% with tree, repair, ties and diodes, core %.0f um2" \
+puts [format "utilization: %.1f%% from the netlist and macros (outline derived at %.1f%%), %.1f%% with tree, repair, ties, diodes and spares, core %.0f um2" \
   [expr {100 * $starting}] [expr {100 * $target_utilization}] [expr {100 * $placed}] $core_area]
 puts $report [format "starting %.4f placed %.4f core %.1f" $starting $placed $core_area]
 close $report
