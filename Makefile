@@ -293,6 +293,7 @@ ir-landing: $(FLOW_DIR)/boundary.txt scripts/landing_sources.py
 
 spare-report: $(FLOW_DIR)/final.odb scripts/spare_report.tcl
 	export CHECK_STAGE=final && $(call layout,scripts/spare_report.tcl,$(FLOW_DIR)/spare_report.log)
+	$(call DRAW_BOXES,$(FLOW_DIR)/spares.boxes,$(FLOW_DIR)/spares.png)
 
 spare-mix: $(NETLIST) scripts/spare_mix.py
 	python3 scripts/spare_mix.py $(NETLIST) | tee $(SYNTH_DIR)/spare_mix.txt

@@ -312,6 +312,37 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 close $report
 
+# picture: macros, regions and the clusters, those with a flop on hclk in blue and those with a
+# clock gate outlined, each drawn 16 um square so that it shows at the block's scale
+set boxes [open $flow_dir/spares.boxes w]
+proc um {value} {
+  global units
+  format %.2f [expr {$value / double($units)}]
+}
+set die [$block getDieArea]
+puts $boxes "frame #000000 [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  puts $boxes "box #c0c0c0 [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $boxes "frame #808080 [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+  }
+}
+set half [expr {8 * $units}]
+dict for {index cells} $clusters {
+  lassign [center [dict get $cells nand2]] x y
+  set colour [expr {[dict exists $cells flop_hclk] ? "#2060e0" : "#e03020"}]
+  set corners "[um [expr {$x - $half}]] [um [expr {$y - $half}]] [um [expr {$x + $half}]] [um [expr {$y + $half}]]"
+  puts $boxes "box $colour $corners"
+  if {[dict exists $cells gate]} {
+    puts $boxes "frame #000000 $corners"
+  }
+}
+close $boxes
+
 if {[llength $failures]} {
   error "spare_report: [llength $failures] failures"
 }
