@@ -1,7 +1,7 @@
 Gannet-SF design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, and the plan of release 1.2, which adds spare cells, added C1 to C5.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,28 @@ The plan was reviewed before design work by readers who had only the requirement
      - The floorplan stage derives the die from the netlist at 53%. With some 14,000 um2 less cell area it builds 359 rows, a die of 2069.88 um by 1379.70 um, under the frozen die area and off the die width and height goals.
      - The floorplan stage takes route_4's die and core as fixed figures and reports the starting utilization beside the 53% of the outline's derivation.
      - floorplan check and the die goals in the whole sign-off of run route_6
+   * - C1
+     - high
+     - A later change adds a register field to the AHB-Lite slave, which needs hclk flops, but every spare flop is on clk. A clk spare moved to an hclk leaf in metal sits between clk flops of its chain with no lockup latch, and in shift the hclk tree arrives 0.6 to 1.1 ns before clk's at slow, so the path misses hold, and the floorplan check fails the change of clock.
+     - Each cluster in the south region holds a second spare flop on hclk, in the hclk part of chain 0. The spare report gives the reach of each clock's registers to spare flops on the same clock.
+     - spare report (reach of the hclk registers), floorplan check (spare flops on hclk in chain 0) and scan shift simulation of run route_7
+   * - C2
+     - medium
+     - A grid that leaves out the readout channel and the gaps between the hit memories, with clusters fixed in the rows before the SRAM pins, pushes the DOUT capture flops off their pins on the tightest path of the block, and a readout stage flop at the top of the west region lies at least 245 um from the nearest cluster, beyond the 200 um reach.
+     - The grid covers every standard-cell row outside the macros and their halos, and only the DOUT capture strips hold no cluster.
+     - spare report (reach maximum and 99th percentile) and clock tree check (DOUT capture) of run route_7
+   * - C3
+     - medium
+     - A spare clock gate with every input tied fails the CI floorplan check, whose gates need their test enable from scan_en, stops the clock tree report on a gate with no gating check, and leaves the tree step an open GCLK. Joined to a leaf later, the flop behind it arrives about 0.5 ns late with no buffer to mend it, against 0.44 ns of the 0.6 ns skew already spent.
+     - A spare gate takes its clock from the tree, its test enable from scan_en and a tied-high enable, and clocks its cluster's flop through a leaf buffer. The gating check and the tree step find the spare gates by name and count them apart.
+     - CI floorplan check, clock tree report (skew over every sink, spares included) in the whole sign-off of run route_7
+   * - C4
+     - medium
+     - A later change routes a new wire of up to 200 um onto a small spare input and breaks the antenna ratio. The flow's only remedy adds a diode, which the frozen base layers forbid, so the later sign-off fails.
+     - Each cluster holds an unconnected antenna diode for the change to wire up.
+     - spare report (diodes by cluster, reach to a diode) of run route_7; the later change's antenna check
+   * - C5
+     - low
+     - The flow's tie repair gives each constant pin of a cluster a tie of its own, about 1,700 ties and 12,300 um2, as large as the reserve, and one tie for a whole cluster drives about ten pins, over the cells' fanout limit of eight.
+     - The spare script ties the clusters after the tie repair, at most eight pins to a tie, and the spare area and cell counts include the ties.
+     - spare report (ties by value, fanout of each tie) and sign-off electrical check of run route_7

@@ -36,7 +36,7 @@ Views
 
 ``make views`` builds them all from the routed database. The timing models are written in the mode views, which is the functional mode without the input driver cells, so that the chip's own drivers are not counted twice. Each model is written from the parasitics that sign-off times its corner with, the sign-off command's own extraction at maximum RC for the slow corner and at minimum RC for the fast one (``make extract``). The SPEF views are the same two extractions, one for each corner. The model writer leaves out exceptions that name -through or -to points. None of them lies on a path from or to a port. The SDCs are written from the project's constraints read on the routed block with propagated clocks and the parasitics of sign-off's extraction at both corners, and source no file.
 
-Each port delay in the SDCs counts from the clock pin of one register (-reference_pin) whose arrival lies nearest the mean arrival of its clock at both corners, so it stands for the mean clock arrival of the port budgets. That pin belongs to the delivered netlist, and the SDCs must be written again after any change to it. Read back one corner at a time on the sign-off parasitics, the SDCs reproduce sign-off's worst setup and hold slack, the worst output slacks and the vote loop's slacks in both modes to within 2 ps in route_6 (``make sdc-check``). Note that timers differ in how they apply the OCV derates to a reference pin. OpenSTA, which sign-off uses, takes the pin's late arrival for a setup check and its early arrival for a hold check. A timer that takes the opposite edges reads the block's output paths up to 95 ps tighter. The exceptions are written out as lists of cells and pins, without their reasons, which stand in the project's constraints. The SDCs keep the sg13g2_buf_4 input driver that sign-off assumes.
+Each port delay in the SDCs counts from the clock pin of one register (-reference_pin) whose arrival lies nearest the mean arrival of its clock at both corners, so it stands for the mean clock arrival of the port budgets. That pin belongs to the delivered netlist, and the SDCs must be written again after any change to it. Read back one corner at a time on the sign-off parasitics, the SDCs reproduce sign-off's worst setup and hold slack, the worst output slacks and the vote loop's slacks in both modes to within 2 ps in route_7 (``make sdc-check``). Note that timers differ in how they apply the OCV derates to a reference pin. OpenSTA, which sign-off uses, takes the pin's late arrival for a setup check and its early arrival for a hold check. A timer that takes the opposite edges reads the block's output paths up to 95 ps tighter. The exceptions are written out as lists of cells and pins, without their reasons, which stand in the project's constraints. The SDCs keep the sg13g2_buf_4 input driver that sign-off assumes.
 
 The abstract, both timing models and the pin order are released in the folder views/ of the repository. Each of these files begins with a comment line that names the make target that built it. The whole sign-off holds each released file equal to the one just built from the database that it signs off, with Liberty figures within 1% or 0.5 ps. After a change of the layout the released copies are renewed from the signed-off build with ``make release-views``. The GDS, netlist, SPEF and SDCs are not released in the repository.
 
@@ -56,7 +56,7 @@ The models' clock-to-output arcs carry no OCV derate, whereas their setup and ho
      - Cause
    * - rst_n
      - setup against clk
-     - -1.616, -0.648 (route_6)
+     - -1.648, -0.680 (route_7)
      - The model counts the clock's insertion delay into the arc, whereas the block bounds rst_n by one compute period from the pin with clock latency ignored. The chip must bound rst_n into each copy by its own maximum delay, not by this arc.
 
 The unread inputs, hrdata[31:30], test_mode and scan_en (held at 0 in the functional mode) have no arc and no path, and rst_n has no hold arc.
@@ -95,7 +95,7 @@ The chip keeps its own cells at least 20 um from the block's edges, the halo tha
 Pins
 ----
 
-Pins are placed by edge, each bus in bit order from the west or south end, and the pin order view gives every position. Each pin is a rectangle 0.20 um wide that reaches 0.72 um in from the edge. The groups on the north and south edges, in the order listed, are separated by gaps of 14 to 40 um. Release 1.1 keeps every pin of release 1.0 in place, and its pin order view is the same file. The figures come from ``make boundary`` on route_6.
+Pins are placed by edge, each bus in bit order from the west or south end, and the pin order view gives every position. Each pin is a rectangle 0.20 um wide that reaches 0.72 um in from the edge. The groups on the north and south edges, in the order listed, are separated by gaps of 14 to 40 um. Release 1.1 keeps every pin of release 1.0 in place, and its pin order view is the same file. The figures come from ``make boundary`` on route_6 and route_7, which agree.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ Pins are placed by edge, each bus in bit order from the west or south end, and t
 Supplies and power
 ------------------
 
-The supply pins VDD and VSS are the TopMetal1 straps of the block's grid. They run north to south from y = 11.12 um to y = 1376.14 um, and VDD and VSS alternate 37.8 um apart (route_6, ``make boundary``). They are the same as in release 1.0.
+The supply pins VDD and VSS are the TopMetal1 straps of the block's grid. They run north to south from y = 11.12 um to y = 1376.14 um, and VDD and VSS alternate 37.8 um apart (route_6 and route_7, ``make boundary``). They are the same as in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ The supply pins VDD and VSS are the TopMetal1 straps of the block's grid. They r
 
 The chip's TopMetal2 straps run east to west across the block and join every strap of their own net with TopVia2 where they cross it, at any height between the strap ends. A crossing holds two cuts across the strap's width (0.9 um cuts, 1.06 um apart, 0.5 um enclosure). The block's Metal5 grid joins the straps of a net below, but every strap must be landed on, because the block's drop was measured with every strap fed.
 
-The specification allows a static drop of 3% on each rail, and the drops of block and chip add. The block takes 1%, from its TopMetal1 straps to its cells, and leaves 2% to the chip, from its supply pads to the straps. The block's drop in route_6 at 38.9 mW:
+The specification allows a static drop of 3% on each rail, and the drops of block and chip add. The block takes 1%, from its TopMetal1 straps to its cells, and leaves 2% to the chip, from its supply pads to the straps. The block's drop in route_7 at 40.0 mW:
 
 .. list-table::
    :header-rows: 1
@@ -161,15 +161,15 @@ The specification allows a static drop of 3% on each rail, and the drops of bloc
      - VDD
      - VSS
    * - over their whole length, as sign-off feeds them
-     - 0.122% (1.47 mV)
-     - 0.135% (1.62 mV)
+     - 0.128% (1.53 mV)
+     - 0.159% (1.91 mV)
    * - at seven points each, 200 um apart (``make ir-landing``)
-     - 0.124% (1.48 mV)
-     - 0.137% (1.65 mV)
+     - 0.130% (1.55 mV)
+     - 0.160% (1.93 mV)
 
-The second row stands for a TopMetal2 grid of 200 um pitch with ideal vias, and the TopVia2 cuts at each crossing come on top. A strap carries 1.20 mA (32.5 mA over 27 straps), so each crossing passes 0.17 mA and drops 0.19 mV in two cuts of 2.2 ohm. The block's share is then about 0.15% on the worse rail, an estimate, because no run has included the cuts.
+The second row stands for a TopMetal2 grid of 200 um pitch with ideal vias, and the TopVia2 cuts at each crossing come on top. A strap carries 1.24 mA (33.3 mA over 27 straps), so each crossing passes 0.18 mA and drops 0.19 mV in two cuts of 2.2 ohm. The block's share is then about 0.18% on the worse rail, an estimate, because no run has included the cuts.
 
-Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C), in release 1.0 (route_4) and release 1.1 (route_6):
+Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C), in release 1.0 (route_4), release 1.1 (route_6) and release 1.2 (route_7):
 
 .. list-table::
    :header-rows: 1
@@ -177,30 +177,36 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
    * - Part
      - Release 1.0 (mW)
      - Release 1.1 (mW)
+     - Release 1.2 (mW)
    * - clock network
      - 9.77
      - 7.51
+     - 7.88
    * - registers
      - 24.47
      - 17.80
+     - 17.68
    * - logic
      - 4.19
      - 4.26
+     - 5.07
    * - SRAM macros
+     - 9.38
      - 9.38
      - 9.38
    * - total
      - 47.80
      - 38.94
+     - 40.01
 
-In release 1.1, 30.13 mW is internal power, 8.80 mW switching power and 0.010 mW leakage. A copy draws 32.5 mA from each rail on average, and four copies take 156 mW. The gain comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both releases by group. The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was computed, and leakage at the slow corner (125 C) was not measured.
+In release 1.2, 30.45 mW is internal power, 9.55 mW switching power and 0.010 mW leakage. A copy draws 33.3 mA from each rail on average, and four copies take 160 mW. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was computed, and leakage at the slow corner (125 C) was not measured.
 
 Fill and density
 ----------------
 
 The block has no metal fill, and the kit's density rules are left to the chip. The chip fills the merged layout, the block's outline included. A fill step that works from the abstract alone leaves the outline empty, because the abstract blocks every layer up to TopMetal1 there, and the windows over the block then stay under the minimums below. The fill keeps the kit's spacing to the block's shapes (0.42 um on Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2). The SRAM layouts carry no marker that keeps fill out.
 
-The density of each layer is its drawn area over the die area, and the windows are 800 um squares stepped by 400 um, with a last one flush with the upper and right edges, clipped to the block (route_6, ``make density`` on the GDS). The limits are those of the SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
+The density of each layer is its drawn area over the die area, and the windows are 800 um squares stepped by 400 um, with a last one flush with the upper and right edges, clipped to the block (route_7, ``make density`` on the GDS). The limits are those of the SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
 
 .. list-table::
    :header-rows: 1
@@ -213,56 +219,56 @@ The density of each layer is its drawn area over the die area, and the windows a
      - Window limits (%)
    * - Activ
      - 33.0
-     - 31.5
-     - 35.1
+     - 31.7
+     - 34.9
      - 35 to 55
      - 25 to 65
    * - GatPoly
-     - 23.1
-     - 21.0
-     - 25.2
+     - 22.9
+     - 20.8
+     - 24.8
      - at least 15
      -
    * - Metal1
-     - 25.5
-     - 22.2
-     - 28.0
+     - 25.6
+     - 22.7
+     - 27.9
      - 35 to 60
      - 25 to 75
    * - Metal2
-     - 15.5
+     - 15.6
      - 10.6
      - 21.7
      - 35 to 60
      - 25 to 75
    * - Metal3
-     - 18.4
-     - 13.3
-     - 25.7
+     - 18.5
+     - 13.4
+     - 25.8
      - 35 to 60
      - 25 to 75
    * - Metal4
      - 18.2
-     - 11.5
+     - 11.1
      - 25.2
      - 35 to 60
      - 25 to 75
    * - Metal5
-     - 17.4
-     - 16.8
-     - 19.7
+     - 17.7
+     - 17.1
+     - 20.2
      - 35 to 60
      - 25 to 75
    * - TopMetal1
      - 10.7
-     - 10.3
-     - 11.4
+     - 10.5
+     - 11.3
      - 25 to 70
      -
    * - TopMetal2
-     - 0
-     - 0
-     - 0
+     - 0.0
+     - 0.0
+     - 0.0
      - 25 to 70
      -
 
@@ -286,30 +292,30 @@ Each clock has its own tree from its pin on the south edge. To balance the four 
      - Earliest and latest sink (ns)
    * - clk
      - slow
-     - 1.713
-     - 1.401, 1.842
+     - 1.743
+     - 1.442, 1.911
    * - clk
      - typical
-     - 1.068
+     - 1.084
      - not measured
    * - clk
      - fast
-     - 0.700
-     - 0.572, 0.770
+     - 0.705
+     - 0.566, 0.793
    * - hclk
      - slow
-     - 0.760
-     - 0.739, 0.794
+     - 0.679
+     - 0.645, 0.732
    * - hclk
      - typical
-     - 0.474
+     - 0.430
      - not measured
    * - hclk
      - fast
-     - 0.310
-     - 0.299, 0.325
+     - 0.285
+     - 0.272, 0.307
 
-The figures come from route_6 with the sign-off parasitics and are the same in both modes. The clk insertion delay is 0.24 ns longer at the slow corner than in release 1.0 (mean 1.469 ns), because the bins now sit behind two clock gates, so a chip balanced to release 1.0 must move each copy's clk sink. The mean is the sign-off command's, and the earliest and latest sinks come from the block's own clock tree check, over every register, latch and SRAM clock pin. The earliest clk sinks are the SRAMs' clock pins, which are clocked ahead of their DOUT capture flops on purpose. Inside a copy the clock of every clk port register lies within 0.057 ns of the mean at the slow corner.
+The figures come from route_7 with the sign-off parasitics and are the same in both modes. The clk insertion delay is 0.27 ns longer at the slow corner than in release 1.0 (mean 1.469 ns), because the bins sit behind two clock gates since release 1.1 (mean 1.713 ns), so a chip balanced to release 1.0 must move each copy's clk sink. The sinks include the spare flops and the spare gates' leaf buffers. The mean is the sign-off command's, and the earliest and latest sinks come from the block's own clock tree check, over every register, latch and SRAM clock pin. The earliest clk sinks are the SRAMs' clock pins, which are clocked ahead of their DOUT capture flops on purpose. Inside a copy the clocks of the clk port registers spread over 0.127 ns at the slow corner (sign-off's port skew, route_7).
 
 Resets
 ------
@@ -345,15 +351,15 @@ In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and d
    * - chains
      - eight, from scan_in[i] to scan_out[i]
    * - length
-     - 917 flops in chains 0 to 6 and 916 in chain 7, 7,335 in all (route_6)
+     - 928 flops in chains 0 to 4 and 927 in chains 5 to 7, 7,421 in all with 91 spare flops (route_7)
    * - order
      - by location, in bands 40 um high from south to north, alternately west to east and east to west
    * - clocks
      - every chain starts and ends on a clk flop, and the hclk flops stand together in the middle of chain 0
    * - lockup latches
-     - an sg13g2_dllrq_1 at each change of clock, open while the clock of the flop before it is low, four in route_6, all in chain 0
+     - an sg13g2_dllrq_1 at each change of clock, open while the clock of the flop before it is low, four in route_7, all in chain 0
    * - clock gates
-     - 813 sg13g2_slgcp_1 (route_6), each with its test enable on scan_en, so every gate is open while scan_en is high and each flop behind one shifts on every clock edge
+     - 813 sg13g2_slgcp_1 of the function and 22 spare gates (route_7), each with its test enable on scan_en, so every gate is open while scan_en is high and each flop behind one shifts on every clock edge
    * - synchronizers
      - a flop that feeds only the data pin of a synchronizer stage is followed by that stage, and no chain ends on a first stage
    * - end of a chain
@@ -364,6 +370,15 @@ In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and d
 In operation scan_out[i] shows the end flop of chain i. It is known (0 or 1) from the assertion of rst_n on, after hresetn alone, and after rst_n while the fabric side has had no reset, but its value carries no information and must not be used. Two of the four lockup latches sit at the ends of the hclk group, and two around the clk synchronizer stages that follow the hclk flop feeding them.
 
 The built-in self test of the SRAM macros is not used. Its inputs are tied inactive inside the block and have no port, so the chip cannot run it. The macros are disabled while scan_en is high, so shift leaves their contents alone, and the chains reach only the registers around them. The memory arrays can be tested only through the functional ports, by writing hits and reading segments, and no such production test has been written. No scan test patterns have been generated, so the fault coverage of the chains is not known.
+
+Spare cells
+-----------
+
+Release 1.2 carries 83 clusters of unconnected spare cells for a later change of function in the metal and via layers, 1,109 cells and 15,192 um2 with their 249 ties (route_7). The specification, section Spare cells, gives the mix, the grid and the connections. For the chip:
+
+* Every spare cell's name starts with ``eco_spare_``. The cells are fixed, and the logic cells, diodes and ties are marked dont_touch, so tools that size or buffer the chip must leave them as they are.
+* The spare flops (83 on clk, 8 on hclk) and the 22 spare clock gates are on the clock trees and in the scan chains, so they count as sinks in the insertion delays and as flops in the chain lengths of the section Test. A spare flop's output feeds only the next scan input, and no chain ends on one.
+* The released netlist and abstract contain the spares. A spare has no path to a port, so the timing models hold no arc of one. A later change that uses spares comes with views of its own.
 
 Modes and views
 ---------------

@@ -196,7 +196,7 @@ The outline follows from the netlist after scan replacement at 12 columns: 689,8
 
 The pins stay where release 1.0 placed them, since the chip's top level is routed to them, and the floorplan stage reads their places from a copy of that release's pin order view.
 
-Every signal pin of the SRAMs lies on its south edge, so the north macros are placed R0 and the south hit strip and the road lists MX. Each macro has a strip of whole rows in front of its pins that takes its DOUT capture flops, each at the x of its pin. The first readout stage sits in a region at the west edge and the second at the east edge, so the long wire across the block falls in the full period between them. The south region takes the registers of the south units and every gate whose loads all lie in the region or on its ports, and is sized from their area (about 0.09 mm2 at 12 columns).
+Every signal pin of the SRAMs lies on its south edge, so the north macros are placed R0 and the south hit strip and the road lists MX. Each macro has a strip of whole rows in front of its pins that takes its DOUT capture flops, each at the x of its pin. The first readout stage sits in a region at the west edge and the second at the east edge, so the long wire across the block falls in the full period between them. The south region takes the registers of the south units and every gate whose loads all lie in the region or on its ports, and is sized from their area and that of its spare clusters (about 0.09 mm2 at 12 columns).
 
 Macros are unrotated (R0, or MX where the pins face north as above), on the manufacturing grid, with a placement halo of at least 20 um. The power grid has Metal1 followpins, Metal5 straps running east to west and TopMetal1 straps running north to south, which are the block's supply pins. Each macro gets Metal5 straps across its Metal4 supply pins. Signals route on Metal1 to Metal5 and TopMetal1, and TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail.
 
@@ -255,7 +255,7 @@ Every flop is a scan flop (sg13g2_sdfrbpq_1 or larger) in eight chains balanced 
      - 3
      - final_load (road of the last pass), a segment or the spare moves into seg_data, a segment moves into the spare
 
-There are 813 gates in all. The bin gates hang below the column gate rather than on the root clock. The root tree then drives 12 column gates in place of 768 bin gates, and the bin gates and their subtrees switch only in the cycles in which their column votes, about a quarter of the cycles on the workload. With the bin gates on the root clock the root clock tree drew 10.1 mW, and below the column gates 7.5 mW (runs gates_1 and gates_2). The second gate adds about 0.5 ns of insertion delay (mean clk latency at the slow corner 1.08 ns and 1.56 ns in the same runs), and the tree still balances every sink within 0.34 ns, inside the 0.6 ns limit. Every gate's enable is timed against its clock at both corners by the clock tree report.
+There are 813 gates in the function, and 22 spare gates (Spare cells). The bin gates hang below the column gate rather than on the root clock. The root tree then drives 12 column gates in place of 768 bin gates, and the bin gates and their subtrees switch only in the cycles in which their column votes, about a quarter of the cycles on the workload. With the bin gates on the root clock the root clock tree drew 10.1 mW, and below the column gates 7.5 mW (runs gates_1 and gates_2). The second gate adds about 0.5 ns of insertion delay (mean clk latency at the slow corner 1.08 ns and 1.56 ns in the same runs), and the tree still balances every sink within 0.34 ns, inside the 0.6 ns limit. Every gate's enable is timed against its clock at both corners by the clock tree report.
 
 scan_out[i] is driven by the last flop of chain i through a buffer, so in func it shows that flop. Every chain ends on a flop that meets these rules:
 
@@ -269,9 +269,65 @@ The rules follow from what each reset defines. rst_n resets every compute regist
 
 The rules look back one register stage. Only a few flops are defined by rst_n alone whatever the inputs and the fabric side do (the reset synchronizer, the holdoff counter of status_cdc and scrub_reset of hit_writer), which is too few for eight chains without added logic. Beyond that stage an end flop follows the compute control state. The four-state reset simulation requires every scan_out to be known for 600 clk cycles after both resets together, after each reset alone, and after rst_n while the fabric side has had no reset, with the ports idle. Traffic between the resets is not part of that simulation.
 
+Spare cells
+-----------
+
+Release 1.2 adds a reserve of unconnected cells, so that a change of function can later be made in the metal and via layers alone, with the base layers as made. The cells stand in clusters on a grid over every standard-cell row outside the macros and their halos. Their instance names start with ``eco_spare_`` followed by the cluster's number and the cell's role, because segment_out already has registers named spare.
+
+The mix follows the cell kinds of the synthesized control logic (pass_control, vote_head, coarse_scan, segment_out, ahb_slave, config_cdc, status_cdc, reset_sync and the counters of hit_writer). Synthesis keeps only the registers' names there, so each logic cell is counted in the input cone of the registers it feeds (``make spare-mix``). Of its 8,054 logic cells in release 1.2 (run route_7), 22.8% are a22oi, 20.5% inverters, 10.1% exclusive OR or NOR, 9.6% two-input NAND, 8.2% two-input NOR, 8.1% buffers and 12.3% a21oi or o21ai, and four are multiplexers, because synthesis builds its selects from a22oi.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Reason
+   * - sg13g2_a22oi_1
+     - 1
+     - the commonest logic cell, an and-or select, and with tied inputs an a21oi or a NAND
+   * - sg13g2_inv_1
+     - 2
+     - the second commonest, and a polarity fix often needs one at each end of a change
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 1 each
+     - the commonest two-input gates, and an inverter where one input is tied
+   * - sg13g2_xor2_1
+     - 1
+     - compares and parity, a tenth of the logic
+   * - sg13g2_mux2_1
+     - 1
+     - a new select or hold of a register field in one cell, for which synthesis would use an a22oi and an inverter
+   * - sg13g2_buf_2
+     - 1
+     - drives a new wire of up to 200 um, or restores a slope
+   * - sg13g2_sdfrbpq_1
+     - 1 on clk, and a second on hclk in the south region
+     - a new register bit with its reset, the scan flop of every register here
+   * - sg13g2_slgcp_1
+     - 1 in one cluster of four
+     - a new gated register field, as the 21 gates of the control logic serve
+   * - sg13g2_antennanp
+     - 1
+     - a change may route a long wire onto a small spare input and may not add a diode (design review, C4)
+
+A cluster without a clock gate takes 147.0 um2 and three ties, 168.7 um2 in all. The grid is fitted to the core, a whole number of pitches each way, 13 columns by 9 rows (158.3 um by 151.6 um). The south region holds the registers of hclk and takes a grid of its own fitted to its edges, 4 columns by 2 rows, in place of the core's points inside it. Each grid point's cluster goes to the nearest place where its two rows fit in whole rows, outside the DOUT capture strips and wholly inside or wholly outside each region. A point whose place lies more than a pitch away, as inside a macro, or within three quarters of a pitch of a cluster already placed, as where two rows of points meet in the hit channel, is dropped. Clusters are placed after the floorplan and fixed before the first placement, so the placer works around them, and a cluster inside a region joins its group. The south region's height counts the area of its clusters.
+
+Connections:
+
+* Every input of a spare logic cell is tied, and every output is open. The ties are made after the flow's tie repair, which would give each pin its own tie, at most eight pins to a tie and in slots that the cluster holds for them (design review, C5). Logic cells, diodes and ties are dont_touch.
+* A spare flop takes its clock from the tree like any register, its data input tied low and its reset pin tied high, and its shift enable from scan_en. Spare flops are stitched into the chains by location like every flop and never end one. The spare flops on hclk sit in the hclk part of chain 0 (design review, C1).
+* A spare clock gate takes its clock from the tree, its test enable from scan_en and its enable tied high, and clocks its cluster's flop through a leaf buffer, so the tree is balanced with the gate and the buffer in place (design review, C3). The clock gating check leaves the spare gates out by name and counts them apart, since a tied enable has no path to time.
+* The antenna diode is left unconnected.
+
+Each kind that every cluster holds lies within 200 um of every register of the function, a flop within 200 um on the register's own clock, measured from cell centre to cell centre along x and y by the spare report (``make spare-report``), which also fails on an untied spare input, a spare output with a load other than the next scan input, and a chain that ends on a spare.
+
+A change in the metal layers uses the reserve as follows. The new logic is synthesized and mapped by hand onto the nearest spares of each kind. The change removes the tie connections of the spare inputs that it uses (the tie stays and keeps its other pins), wires the inputs and outputs in metal and vias, and, for a new register, moves the spare flop's data pin from its tie to the new logic and its reset pin to the unit's reset where it needs one. A spare flop keeps its clock and its place in its chain. A new gated field rewires a spare gate's enable and moves the flops behind it. A new wire that breaks the antenna ratio takes the cluster's diode. Timing, the chains and the tree are checked again by the same sign-off with a [frozen] table that keeps the base layers, the pins and the outline.
+
 Size
 ----
 
 NUM_COLUMNS is 12. A column adds about 1,700 cells at synthesis and 1,950 placed, 361 registers and 30,400 um2. The first synthesis gave 41,865 cells at 16 columns (2,607 of them synthesis buffers) and 34,625 at 12, and placement gave 47,837 and 39,936 cells (run place_1). Twelve columns, the least the requirements allow, come nearest the planned 32,000 placed cells and still lie 25% above them at placement. The clock tree and the timing repair after it add about 2,000 buffers, which bring the count to 41,849 (run route_3), 31% above the plan. The new scan chain order and the taller readout regions of route_4 moved the placement, and about 900 more cells came with it, most of them repair buffers, for 42,745 placed cells (run route_4), 34% above the plan, so the planned size is corrected to about 43,000 placed cells. Of the 39,936 cells at placement, 7,335 are scan flops, about 2,500 are ties (954 on the reset pins of flops without a reset, since every flop of the kit has one), 3,353 are buffers and 26,733 are logic cells, of which the input muxes of the 3,072 bin bits take about 6,100. Nothing was added or removed to reach a size.
 
 Release 1.1 replaces the input muxes of the bins, and those of the other words that load in few cycles, by the 813 clock gates of Scan and clock gating. Synthesis then gives 26,677 cells against 34,625, and the routed block has 35,146 placed cells (run route_6), 18% fewer than route_4 and 10% above the planned 32,000. Of these, 24,484 come from the netlist after scan replacement, 2,270 are clock tree cells, 5,877 repair and hold buffers, 2,511 ties and 4 antenna diodes. The standard-cell area falls from 773,481 um2 to 732,912 um2.
+
+Release 1.2 drops column 0's five constant best_column bits (26,649 synthesized cells) and adds the spare cells. The routed block has 37,494 placed cells (run route_7): 36,385 of the function, 14% above the planned 32,000, and 1,109 spare cells with their ties. Of the function's cells, 24,525 come from the netlist after scan replacement, 3,131 are clock tree cells, 6,226 repair and hold buffers, 2,500 ties and 3 antenna diodes. The function's standard-cell area is 735,556 um2 and the spares' 15,192 um2, 750,748 um2 in all.

@@ -58,7 +58,7 @@ The sign-off command runs the same twelve runs, measures line and branch coverag
 Known weaknesses
 ----------------
 
-The testbench and its cases are held fixed from release 1.0 to release 1.1, so the clock gates of release 1.1 are judged by the bench that signed off release 1.0. The mutant run at the commit that set 12 columns caught 27 of 30 mutants over all modules and 19 of 20 in control logic (default draw). The run of release 1.1 (route_6) caught the same numbers, and its four survivors are the same four faults, drawn again from the changed RTL. No bench item fails, so tb/pending holds no row. The four survivors cannot be seen at any port:
+The testbench and its cases are held fixed from release 1.0 to release 1.2, so the clock gates of release 1.1 are judged by the bench that signed off release 1.0. The mutant run at the commit that set 12 columns caught 27 of 30 mutants over all modules and 19 of 20 in control logic (default draw). The runs of release 1.1 (route_6) and release 1.2 (route_7) caught the same numbers, and their four survivors are the same four faults, drawn again from the changed RTL. The spare cells of release 1.2 are not in the RTL. The netlist runs of the bench, the scan shift simulation, which shifts through every spare flop in its chain, and the four-state reset simulation cover them, and the spare report checks their connections. No bench item fails, so tb/pending holds no row. The four survivors cannot be seen at any port:
 
 - issue_end in pass_control, word_end in vote_head and slot_start in a slope column lose their reset. Each takes its normal value at the first clock edge after release, and no road can start for about 256 cycles after rst_n, while the hit memories are scrubbed.
 - The sign bit of a column's road check at exponent 15 inverted drops only that column's votes in pass 1 of a k = 15 road. Pass 2's road is then 2^20 units wide and covers every 16-bit point, and its low edge is the same modulo 2^14 whatever pass 1 chose, so no segment can change.
