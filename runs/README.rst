@@ -177,3 +177,21 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 0 (first routes 2,728 tracks over)
      - 0 (862 rules)
      - 732,912
+   * - route_7
+     - e2733f7
+     - release 1.2 with spare cells: GDS, views and the whole sign-off with the record renewed (SIGNOFF PASS)
+     - +0.743 (+2.737)
+     - 0
+     - +0.223 (+0.071)
+     - 0 (first routes 2,686 tracks over)
+     - 0 (862 rules)
+     - 750,748 (15,192 of spares)
+   * - route_8
+     - 6d8a58e
+     - release 1.2: the whole sign-off repeated with the record compared (SIGNOFF PASS), release bars
+     - +0.743 (+2.737)
+     - 0
+     - +0.223 (+0.071)
+     - 0 (first routes 2,686 tracks over)
+     - 0 (862 rules)
+     - 750,748 (15,192 of spares)
