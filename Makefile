@@ -25,10 +25,18 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/trace.tcl tools/hooks.tcl $(
 .PHONY: synth floorplan place cts route eco final gds extract views picture route-picture early equiv check-floorplan vote-loop ci-flow \
   cts-checks final-checks signoff
 
+# Each stage hangs on a stamp of its inputs' content, which is rewritten only when that content
+# changes. A file rewritten with the same content, such as a netlist synthesized again, then
+# rebuilds nothing behind it, and an ECO that starts from the routed block never rebuilds it.
+content_stamp = mkdir -p $(@D) && sha256sum $^ > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) $(SDC) $(SYNTH_SCRIPT)
+$(SYNTH_DIR)/inputs.sum: $(RTL) $(SDC) $(SYNTH_SCRIPT)
+	$(content_stamp)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sum
 	$(call synthesize,$(SYNTH_DIR),$(TOP),$(RTL),$(PARAMETERS))
 
 # layout stages, each from the one before
@@ -36,51 +44,83 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 
 place: $(FLOW_DIR)/place.odb
 
-$(FLOW_DIR)/floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/spare_cluster.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/floorplan.sum: $(NETLIST) flow/floorplan.tcl flow/spare_cluster.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
 
 # spare clusters on their grid, fixed before any placement
-$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/floorplan.odb flow/spares.tcl flow/spare_cluster.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/spares.sum: $(FLOW_DIR)/floorplan.odb flow/spares.tcl flow/spare_cluster.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/spares.sum
 	$(call layout,flow/spares.tcl,$(FLOW_DIR)/spares.log)
 
-$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/spares.odb flow/scan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/scan.sum: $(FLOW_DIR)/spares.odb flow/scan.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.sum
 	$(call layout,flow/scan.tcl,$(FLOW_DIR)/scan.log)
 
-$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/scan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sum
 	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/pdn.log)
 
-$(FLOW_DIR)/chains.odb: $(FLOW_DIR)/pdn.odb flow/chains.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/chains.sum: $(FLOW_DIR)/pdn.odb flow/chains.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/chains.odb: $(FLOW_DIR)/chains.sum
 	$(call layout,flow/chains.tcl,$(FLOW_DIR)/chains.log)
 
 # Each stage writes its database, DEF and netlist in one run, so they are one grouped target: a
 # file that names no recipe of its own would keep its old date for make, and the rules behind it
 # would not run again.
-$(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/chains.odb flow/place.tcl flow/spare_ties.tcl \
-  flow/spare_cluster.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/chains.odb flow/place.tcl flow/spare_ties.tcl flow/spare_cluster.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/place.sum
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/place.log)
 
 cts: $(FLOW_DIR)/cts.odb
 
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/place.odb flow/cts.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sum
 	$(call layout,flow/cts.tcl,$(FLOW_DIR)/cts.log)
 
 route: $(FLOW_DIR)/route.odb
 
-$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb flow/grt.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/grt.sum: $(FLOW_DIR)/cts.odb flow/grt.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.sum
 	$(call layout,flow/grt.tcl,$(FLOW_DIR)/grt.log)
 
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb flow/route.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/grt.odb flow/route.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sum
 	$(call layout,flow/route.tcl,$(FLOW_DIR)/route.log)
 
 # ECO on the routed block: mends what its own extraction shows under the margins, else passes it on
 eco: $(FLOW_DIR)/eco.odb
 
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum
 	$(call layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
 
 final: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/final.sum
 	$(call layout,flow/finish.tcl,$(FLOW_DIR)/final.log)
 
 # GDS: the final DEF with the cells' and SRAMs' own layouts, merged by KLayout
@@ -98,7 +138,10 @@ $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LAYOUT_LEFS) --reference-dir $(FLOW_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt
+$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt
+	$(content_stamp)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sum
 	klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(LAYOUT_GDS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/gds.log
@@ -280,6 +323,20 @@ density: $(FLOW_DIR)/density.txt
 $(FLOW_DIR)/density.txt: $(FLOW_DIR)/final.gds scripts/density.py
 	$(PYTHON_EXE) scripts/density.py $< $@
 
+# the GDS layers that differ between two layouts of the block, release 1.2's and ECO 1's by default:
+# the masks that a change in the metal layers remakes. The GDS files are not prerequisites, so that
+# the report never rebuilds a layout, and a missing one fails the script.
+.PHONY: mask-layers
+
+MASK_BEFORE ?= $(FLOW_DIR)/final.gds
+MASK_AFTER ?= $(ECO1_FLOW)/final.gds
+MASK_OUT ?= $(ECO1_FLOW)/mask_layers.txt
+MASK_NAMES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+mask-layers: scripts/mask_layers.py
+	rm -f $(MASK_OUT) && mkdir -p $(dir $(MASK_OUT))
+	$(PYTHON_EXE) scripts/mask_layers.py $(MASK_BEFORE) $(MASK_AFTER) $(MASK_OUT) --names $(MASK_NAMES)
+
 LANDING_PITCH ?= 200
 LANDING_OUT ?= build/signoff/landing
 
@@ -322,7 +379,7 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(VIEWS_DIR) $(EXTRACT_OUT)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(VIEWS_DIR) $(EXTRACT_OUT) $(ECO1_DIR)
 	$(MAKE) gds extract views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) || status=1; \
@@ -337,14 +394,127 @@ signoff:
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing || status=1; \
 	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix || status=1; \
+	$(MAKE) eco1-views || exit 1; \
+	signoff run $(ECO1_CONFIG) $(ECO1_VARS) $(ECO1_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
-# the release bars on the database that make signoff built: nothing may be open
+# the release bars on the databases that make signoff built: nothing may be open
 RELEASE_OUT ?= build/signoff/release
 
 .PHONY: release
 release:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out $(RELEASE_OUT)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out $(RELEASE_OUT) || status=1; \
+	signoff run $(ECO1_CONFIG) $(ECO1_VARS) --release --out $(RELEASE_OUT)_eco1 || status=1; \
+	exit $$status
+
+# ECO 1, release 1.3: k < 3 in place of k < 2, made through release 1.2's spare cells in the metal
+# layers. The patched source, its synthesis and the changed block have folders of their own, and
+# release 1.2's routed block is only read.
+ECO1_DIR ?= build/eco1
+ECO1_PATCH := eco/eco1.patch
+ECO1_SOURCE := $(ECO1_DIR)/src
+ECO1_DESIGN := $(ECO1_SOURCE)/design.json
+ECO1_RTL := $(addprefix $(ECO1_SOURCE)/,$(RTL))
+ECO1_SYNTH := $(ECO1_DIR)/synth
+ECO1_NETLIST := $(ECO1_SYNTH)/$(TOP).v
+ECO1_FLOW := $(ECO1_DIR)/flow
+ECO1_VIEWS := $(ECO1_DIR)/views
+ECO1_EXTRACT := $(ECO1_DIR)/extract
+ECO1_EQUIVALENCE := $(ECO1_DIR)/equivalence
+ECO1_CONFIG := signoff/gannet_sf_eco1.toml
+ECO1_OUT ?= build/signoff/gannet_sf_eco1
+ECO1_VARS = -D design_file=$(ECO1_DESIGN) -D synth_dir=$(ECO1_SYNTH) -D flow_dir=$(ECO1_FLOW) -D views_dir=$(ECO1_VIEWS) \
+  -D release_dir=$(FLOW_DIR)
+ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+ECO1_FINAL := $(addprefix $(ECO1_FLOW)/final,.odb .def .v .spef)
+
+.PHONY: eco1-source eco1-synth eco1-rewire eco1-equiv eco1-wrong-cut eco1 eco1-views eco1-checks eco1-release-views eco1-function
+
+# the copy: release 1.2's sources with the patch, its cases made again by the patched generator
+# and held to it, and a design description that names the copy's files
+eco1-source: $(ECO1_DESIGN)
+
+$(ECO1_DESIGN): $(ECO1_PATCH) $(RTL) $(wildcard model/*.py tests/*.py tb/*.sv) design.json scripts/eco_design.py
+	rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE)
+	cp -r rtl model tests tb $(ECO1_SOURCE)/
+	rm -rf $(ECO1_SOURCE)/tests/cases
+	patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO1_SOURCE) < $(ECO1_PATCH)
+	python3 $(ECO1_SOURCE)/tests/test_model.py
+	python3 $(ECO1_SOURCE)/tests/gen_cases.py
+	python3 $(ECO1_SOURCE)/tests/gen_cases.py --check
+	python3 scripts/eco_design.py design.json $(ECO1_SOURCE)
+
+# the patched RTL through the release's synthesis script: the reference of the equivalence checks
+eco1-synth: $(ECO1_NETLIST)
+
+$(ECO1_NETLIST): $(ECO1_DESIGN) $(SDC) $(SYNTH_SCRIPT)
+	$(call synthesize,$(ECO1_SYNTH),$(TOP),$(ECO1_RTL),$(PARAMETERS))
+
+# spare cells joined at the cut points, on a copy of the routed block
+eco1-rewire: $(ECO1_FLOW)/rewire.odb
+
+$(ECO1_FLOW)/rewire.odb $(ECO1_FLOW)/rewire.v $(ECO1_FLOW)/rewired_nets.txt &: $(FLOW_DIR)/final.odb flow/eco1_rewire.tcl \
+  $(FLOW_COMMON)
+	export ECO_DIR=$(ECO1_FLOW) && $(call layout,flow/eco1_rewire.tcl,$(ECO1_FLOW)/rewire.log)
+
+# the rewired netlist proved equal to the patched RTL before anything is routed
+eco1-equiv: $(ECO1_FLOW)/rewire.proved
+
+$(ECO1_FLOW)/rewire.proved: $(ECO1_FLOW)/rewire.v $(ECO1_NETLIST) $(EQCHECK_JOB)
+	$(call equivalence,$(ECO1_EQUIVALENCE),$(TOP),$(ECO1_RTL),$(ECO1_FLOW)/rewire.v,$(ECO1_SYNTH),$(PARAMETERS))
+	cp $(ECO1_EQUIVALENCE)/eqcheck.log $@
+
+# the same proof seen to fail: the multiplexer of k >= 3 with its data inputs swapped, so that
+# k = 2 is flagged; the target passes only when the checker finds the difference
+eco1-wrong-cut: $(ECO1_FLOW)/rewire.v $(ECO1_NETLIST) scripts/wrong_cut.py
+	mkdir -p $(ECO1_DIR)/wrong_cut
+	python3 scripts/wrong_cut.py $(ECO1_FLOW)/rewire.v eco1_k_at_least_3 $(ECO1_DIR)/wrong_cut/rewire.v
+	if ( $(call equivalence,$(ECO1_DIR)/wrong_cut/equivalence,$(TOP),$(ECO1_RTL),$(ECO1_DIR)/wrong_cut/rewire.v,$(ECO1_SYNTH),$(PARAMETERS)) ); then \
+	  echo "eco1-wrong-cut: the proof passed a wrong cut"; exit 1; \
+	fi
+	$(call equivalence_refuted,$(ECO1_DIR)/wrong_cut/equivalence)
+	echo "eco1-wrong-cut: the proof found the wrong cut"
+
+$(ECO1_FINAL) &: $(ECO1_FLOW)/rewire.proved $(ECO1_FLOW)/rewire.odb flow/eco1_route.tcl $(FLOW_COMMON)
+	export FLOW_DIR=$(ECO1_FLOW) && $(call layout,flow/eco1_route.tcl,$(ECO1_FLOW)/route.log)
+
+eco1: $(ECO1_FINAL)
+
+# the rules of the release's GDS, extraction, views and own checks, on ECO 1's folders
+ECO1_MAKE = $(MAKE) FLOW_DIR=$(ECO1_FLOW) SYNTH_DIR=$(ECO1_SYNTH) VIEWS_DIR=$(ECO1_VIEWS) EXTRACT_OUT=$(ECO1_EXTRACT) \
+  EQUIVALENCE_DIR=$(ECO1_EQUIVALENCE) DESIGN_JSON=$(ECO1_DESIGN) SIGNOFF_CONFIG=$(ECO1_CONFIG) SIGNOFF_OUT=$(ECO1_OUT) \
+  SIGNOFF_VARS="$(ECO1_VARS)" $(addprefix -o ,$(ECO1_FINAL) $(ECO1_NETLIST))
+
+eco1-views: $(ECO1_FINAL)
+	$(ECO1_MAKE) gds extract views
+
+# The own checks of ECO 1 on its netlist and the parasitics of its sign-off run, with the patched
+# RTL. The scan chains and the tree are release 1.2's, which the frozen check holds.
+eco1-checks:
+	status=0; \
+	$(ECO1_MAKE) -k final-checks SPEF_SLOW=$$(ls $(ECO1_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(ECO1_OUT)/parasitics/fast*.spef) \
+	  || status=1; \
+	$(ECO1_MAKE) -k spare-report || status=1; \
+	$(ECO1_MAKE) -k -o $(FLOW_DIR)/scan_chains.txt scan-shift reset-x SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
+	  SCAN_NETLIST=$(ECO1_FLOW)/final.v RESET_NETLIST=$(ECO1_FLOW)/final.v SCAN_DIR=$(ECO1_DIR)/dft/scan_shift \
+	  RESET_DIR=$(ECO1_DIR)/dft/reset_x || status=1; \
+	$(ECO1_MAKE) -k $(addprefix -o $(ECO1_VIEWS)/$(TOP),_slow.lib _fast.lib .gds _slow.spef _fast.spef _func.sdc _shift.sdc) \
+	  sdc-check SDC_CHECK_DIR=$(ECO1_DIR)/sdc_check || status=1; \
+	$(ECO1_MAKE) -k $(addprefix -o $(ECO1_VIEWS)/$(TOP),.lef _slow.lib _fast.lib .pins) check-models check-abstract \
+	  MODEL_SPEF_SLOW=$$(ls $(ECO1_OUT)/parasitics/slow*.spef) MODEL_SPEF_FAST=$$(ls $(ECO1_OUT)/parasitics/fast*.spef) || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/final.gds -o $(ECO1_FLOW)/final.gds mask-layers MASK_BEFORE=$(FLOW_DIR)/final.gds \
+	  MASK_AFTER=$(ECO1_FLOW)/final.gds MASK_OUT=$(ECO1_FLOW)/mask_layers.txt || status=1; \
+	exit $$status
+
+# ECO 1's timing models, committed apart from release 1.2's
+eco1-release-views:
+	mkdir -p $(RELEASE_DIR)/eco1 && cp $(ECO1_VIEWS)/$(TOP)_slow.lib $(ECO1_VIEWS)/$(TOP)_fast.lib $(RELEASE_DIR)/eco1/
+
+# the bench, coverage and mutants on the patched copy, as CI runs them
+eco1-function: $(ECO1_DESIGN)
+	signoff run $(ECO1_CONFIG) $(ECO1_VARS) --only lock,design,bench,coverage,mutants --out build/signoff/function_eco1
 
 # what CI runs on every landing: the flow through placement and its checks
 ci-flow: check-floorplan vote-loop early equiv
@@ -397,4 +567,4 @@ check-model:
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: check-model check-function ci-flow
+ci: check-model check-function ci-flow eco1-function

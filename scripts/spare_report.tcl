@@ -48,6 +48,21 @@ proc final_loads {net} {
   }
   return $found
 }
+proc driven {net} {
+  if {$net eq "NULL"} { return 0 }
+  if {[driver_of $net] ne ""} { return 1 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return 1 }
+  }
+  return 0
+}
+proc has_load {net} {
+  expr {[llength [input_loads $net]] || ($net ne "NULL" && [llength [$net getBTerms]])}
+}
+proc tied {iterm} {
+  set source [driver_of [$iterm getNet]]
+  expr {$source ne "" && [string match sg13g2_tie* [[$source getMaster] getName]]}
+}
 
 # spares by cluster and role; the function's cells are every other standard cell but fill
 set clusters [dict create]
@@ -88,17 +103,41 @@ proc kind_of {role inst} {
     default { return $role }
   }
 }
+
+# A change uses a spare by freeing an input from its tie or loading its output: a logic cell at any
+# pin, a flop at its data or reset pin, a gate at its enable, and a diode once its pin is joined.
+proc is_used {role inst} {
+  switch -glob $role {
+    tie_* { return 0 }
+    flop* { return [expr {![tied [$inst findITerm D]] || ![tied [$inst findITerm RESET_B]]}] }
+    gate { return [expr {![tied [$inst findITerm GATE]]}] }
+    diode { return [expr {[[$inst findITerm A] getNet] ne "NULL"}] }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal] && [has_load [$iterm getNet]]} { return 1 }
+    if {[$iterm isInputSignal] && ![tied $iterm]} { return 1 }
+  }
+  return 0
+}
 set count [dict create]
 set area [dict create]
 set places [dict create]
 set in_cluster [dict create]
+set used [dict create]
+set used_count [dict create]
 dict for {index cells} $clusters {
   dict for {role inst} $cells {
     set kind [kind_of $role $inst]
     dict incr count $kind
     dict set area $kind [expr {([dict exists $area $kind] ? [dict get $area $kind] : 0.0) + [area_of $inst]}]
-    dict lappend places $kind [center $inst]
     dict set in_cluster $index $kind 1
+    if {[is_used $role $inst]} {
+      dict set used [$inst getName] [list $kind $index $role]
+      dict incr used_count $kind
+    } else {
+      dict lappend places $kind [center $inst]
+    }
   }
 }
 set spare_area 0.0
@@ -127,8 +166,49 @@ foreach figure [list $share $netlist_share] {
   }
 }
 
-# reach: from each register to the nearest spare of every kind that each cluster holds, a flop on
-# the register's own clock
+# used spares by kind and cluster, with the pins that each drives
+if {![dict size $used]} {
+  say "no spare is used"
+} else {
+  say ""
+  say [format "%-12s %6s %6s" kind used free]
+  foreach kind [lsort [dict keys $count]] {
+    if {[string match tie* $kind]} continue
+    set taken [expr {[dict exists $used_count $kind] ? [dict get $used_count $kind] : 0}]
+    say [format "%-12s %6d %6d" $kind $taken [expr {[dict get $count $kind] - $taken}]]
+  }
+  say ""
+  say [format "%-12s %7s %8s %8s  %s" kind cluster "x um" "y um" drives]
+  set rows {}
+  dict for {name entry} $used {
+    lappend rows [list {*}$entry $name]
+  }
+  foreach row [lsort -index 0 [lsort -integer -index 1 $rows]] {
+    lassign $row kind index role name
+    set inst [$block findInst $name]
+    set driven {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isOutputSignal] || $net eq "NULL"} continue
+      foreach load [input_loads $net] {
+        lappend driven [[$load getInst] getName]/[[$load getMTerm] getName]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend driven [$bterm getName]
+      }
+    }
+    if {$role eq "diode"} {
+      set driven [list "on [[[$inst findITerm A] getNet] getName]"]
+    }
+    lassign [center $inst] x y
+    say [format "%-12s %7d %8.1f %8.1f  %s" $kind $index [expr {$x / double($units)}] [expr {$y / double($units)}] \
+      [expr {[llength $driven] ? [join $driven ", "] : "nothing"}]]
+  }
+}
+
+# reach: from each register to the nearest free spare of every kind that each cluster held, a flop on
+# the register's own clock. The kinds are taken from every spare, used ones included, so that a kind
+# that a change used up in some clusters is still measured.
 set common {}
 foreach kind [dict keys $count] {
   if {[string match tie* $kind] || [string match flop* $kind]} continue
@@ -151,20 +231,19 @@ say ""
 say [format "reach from %d registers, um (Manhattan, centre to centre)" [llength $registers]]
 say [format "%-12s %8s %8s %9s  %s" kind maximum "99th" registers "worst register"]
 foreach kind [lsort $common] {
+  if {![dict exists $places $kind]} {
+    fail "no free spare $kind is left"
+    continue
+  }
   set distances {}
   set worst -1
   foreach register $registers {
-    set wanted $kind
     if {[string match flop* $kind]} {
       if {[clock_of $register] ne $kind} continue
     }
     lassign [center $register] x y
-    if {![dict exists $places $wanted]} {
-      fail "no spare $wanted for [$register getName]"
-      continue
-    }
     set nearest ""
-    foreach place [dict get $places $wanted] {
+    foreach place [dict get $places $kind] {
       lassign $place spare_x spare_y
       set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
       if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
@@ -188,13 +267,44 @@ foreach kind [lsort $common] {
   }
 }
 
-# connections: inputs tied, outputs open, flops on the tree and in the chains
+# connections of free spares: inputs tied, outputs open, flops on the tree and in the chains
 set tie_loads [dict create]
 set tied_pins 0
 dict for {index cells} $clusters {
   dict for {role inst} $cells {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
+
+    # A used logic cell must drive a load, and each input must stay on its tie or move to a driven
+    # net, so that a spare left half freed fails. A used diode must sit on a driven net. A used flop
+    # or gate fails, because no change has needed one and its rules for the tree and chains are unset.
+    if {[dict exists $used $name]} {
+      switch -glob $role {
+        flop* - gate {
+          fail "$name is a used spare [kind_of $role $inst], for which the report holds no rule"
+        }
+        diode {
+          set net [[$inst findITerm A] getNet]
+          if {![driven $net]} { fail "$name/A is on [$net getName], which nothing drives" }
+        }
+        default {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+              if {![has_load $net]} { fail "$name is used, but $pin drives nothing" }
+            } elseif {$net eq "NULL"} {
+              fail "$name/$pin is open on a used spare"
+            } elseif {![driven $net]} {
+              fail "$name/$pin is on [$net getName], which nothing drives"
+            }
+          }
+        }
+      }
+      continue
+    }
+
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ne "SIGNAL"} continue
       set pin [[$iterm getMTerm] getName]
