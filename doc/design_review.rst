@@ -1,7 +1,7 @@
 Gannet-SF design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, and the plan of release 1.2, which adds spare cells, added C1 to C5.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, and the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ The plan was reviewed before design work by readers who had only the requirement
    * - R3
      - high
      - road_lo = 32000, k = 6 and an intercept of 34600 give a pass 2 edge of 33568, which wraps in 16 bits and drops every vote of pass 2. At k = 15 the pass 3 edge reaches 2,367,487. k of 0 or 1 is undefined.
-     - Low edges and the final intercept are 24-bit, b' is 35-bit. A seed with k < 2 uses k = 2, is counted and is flagged.
+     - Low edges and the final intercept are 24-bit, b' is 35-bit. A seed with k < 3 uses k = 3, is counted and is flagged (k < 2 and k = 2 up to release 1.2).
      - bench run edges
    * - R4
      - high
@@ -137,3 +137,28 @@ The plan was reviewed before design work by readers who had only the requirement
      - The flow's tie repair gives each constant pin of a cluster a tie of its own, about 1,700 ties and 12,300 um2, as large as the reserve, and one tie for a whole cluster drives about ten pins, over the cells' fanout limit of eight.
      - The spare script ties the clusters after the tie repair, at most eight pins to a tie, and the spare area and cell counts include the ties.
      - spare report (ties by value, fanout of each tie) and sign-off electrical check of run route_7
+   * - D1
+     - high
+     - With the model patched to max(k, 3), the case generator's own checks fail before any bench run. Its edge check wants the roads at k = 0 and 1 equal to the road at k = 2 with bad_k clear, and its column check wants pass 3 exponents from 0, which needed k = 2. make stops, so neither the bench nor the coverage of the edge bins runs.
+     - The patch moves the generator's edge roads to k = 3 and its exponent ranges to start at 1. R3 names k = 3.
+     - patched case generation in CI (make eco1-source), the patched bench on the patched RTL, its synthesis and the ECO's routed netlist
+   * - D2
+     - medium
+     - Rebuilding the two low bits of the loaded exponent is needless. Bit 1 is k[1] or k < 2 before and k[1] or k < 3 after, which differ only at k = 2, where k[1] is 1, and bits 3:2 are k[3:2] in both. Rebuilding bit 1 with its count-down leg would take an exclusive OR and a multiplexer, the only ones of their clusters.
+     - Only bit 0 of the loaded exponent, bad_k and the count change.
+     - equivalence of the rewired netlist with the patched RTL (make eco1-equiv) and the sign-off equiv and rtl checks of ECO 1
+   * - D3
+     - medium
+     - About twenty cells taken from two or three neighbouring clusters use up their single NAND, NOR, exclusive OR, multiplexer and AOI cells. A register midway between two clusters that both lost their NAND lies 79 + 151 = 230 um from the next free one, over the 200 um reach, and a report that drops used kinds from its set leaves that kind unchecked.
+     - No two neighbouring clusters give up the same kind, and an AOI cell or a multiplexer stands in for an AND or an OR. The reach to free spares is measured for every kind that every cluster held at the start.
+     - spare report on the ECO 1 layout (four spares from clusters 61, 50 and 47, reach of every kind within 200 um)
+   * - D4
+     - high
+     - make signoff starts by deleting the synthesis and flow folders and runs its own checks on release 1.2's folders and RTL. Reused for the change, it deletes the frozen check's start database, or its clock, vote loop and reset checks judge release 1.2 in place of the change.
+     - One run from an empty build: release 1.2 stays in its folders, and the change has its own patched source, synthesis, ECO, extraction, views and sign-off folders, with scan shift, reset and the other own checks on its netlist and parasitics.
+     - make signoff (both configurations) and the frozen check of ECO 1
+   * - D5
+     - medium
+     - A pass or fail of the GDS layers below Metal1 against release 1.2 repeats the frozen check's base_layers item, which already fails on any changed cell, place or fill, and the requirements exclude copies of sign-off checks.
+     - The own report only lists the layers that differ, as the masks that the chip must remake. The base layers are judged by the frozen check.
+     - mask list (make mask-layers) in the run record and the integration notes

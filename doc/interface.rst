@@ -210,7 +210,7 @@ Segment word (seg_data):
      - count of the best bin of pass 3
    * - 61
      - bad_k
-     - the seed had k < 2, and k = 2 was used
+     - the seed had k < 3, and k = 3 was used
    * - 62
      - empty
      - the road held no hit (none in its windows, or every wire left out)
@@ -232,7 +232,9 @@ Refinement
 
 For a seed, let f_p be its first tube and w_p the window of layer pair p (1 to 32). The road holds every hit of the event in layers 2p and 2p+1 whose tube lies in f_p to min(f_p + w_p - 1, 127). A window never wraps past tube 127. A hit whose wire y does not fit 16 bits is left out and counted. Each hit gives two points, at y - r and y + r, both at depth x_layer[l]. A point that does not fit 16 bits is not voted and is counted.
 
-The bin exponent of pass 1 is k1 = max(k, 2). Pass n (1 to 3) has exponent kn = k1 - n + 1, bin width wn = 2^kn, and a low edge Ln, a 24-bit two's complement value, with L1 = road_lo.
+The bin exponent of pass 1 is k1 = max(k, 3), so the bins of pass 3 are at least 2 units wide. Pass n (1 to 3) has exponent kn = k1 - n + 1, bin width wn = 2^kn, and a low edge Ln, a 24-bit two's complement value, with L1 = road_lo.
+
+This is the rule of release 1.3. Releases 1.0 to 1.2 take k1 = max(k, 2), flag and count seeds with k < 2, and use k = 2 for them. A seed with k of 3 or more gives the same segment in every release.
 
 In every pass each point (x, y) votes once in each slope column c, 0 <= c < NUM_COLUMNS, whose slope is s_c = s0 + c * ds. The vote goes to bin
 
@@ -327,7 +329,7 @@ Registers are 32 bits wide at word addresses. hsize and haddr[1:0] are ignored, 
    * - 0x08C
      - BAD_SEEDS
      - read
-     - [15:0] road seeds with k < 2 (a no-road seed is not counted)
+     - [15:0] road seeds with k < 3 (a no-road seed is not counted)
      - 0
    * - 0x090
      - EVENTS

@@ -319,9 +319,50 @@ Connections:
 * A spare clock gate takes its clock from the tree, its test enable from scan_en and its enable tied high, and clocks its cluster's flop through a leaf buffer, so the tree is balanced with the gate and the buffer in place (design review, C3). The clock gating check leaves the spare gates out by name and counts them apart, since a tied enable has no path to time.
 * The antenna diode is left unconnected.
 
-Each kind that every cluster holds lies within 200 um of every register of the function, a flop within 200 um on the register's own clock, measured from cell centre to cell centre along x and y by the spare report (``make spare-report``), which also fails on an untied spare input, a spare output with a load other than the next scan input, and a chain that ends on a spare.
+Each kind that every cluster holds lies within 200 um of every register of the function, a flop within 200 um on the register's own clock, measured from cell centre to cell centre along x and y by the spare report (``make spare-report``), which also fails on an untied input of a free spare, a free spare's output with a load other than the next scan input, and a chain that ends on a spare. A spare is used once its output has a load or an input has left its tie. The report lists the used spares, fails on one that drives nothing or has an open input, and measures the reach to free spares only, for every kind that every cluster held in release 1.2, so that a kind that some clusters have given up is still checked.
 
 A change in the metal layers uses the reserve as follows. The new logic is synthesized and mapped by hand onto the nearest spares of each kind. The change removes the tie connections of the spare inputs that it uses (the tie stays and keeps its other pins), wires the inputs and outputs in metal and vias, and, for a new register, moves the spare flop's data pin from its tie to the new logic and its reset pin to the unit's reset where it needs one. A spare flop keeps its clock and its place in its chain. A new gated field rewires a spare gate's enable and moves the flops behind it. A new wire that breaks the antenna ratio takes the cluster's diode. Timing, the chains and the tree are checked again by the same sign-off with a [frozen] table that keeps the base layers, the pins and the outline.
+
+ECO 1
+-----
+
+Release 1.3 is the first change of function made through the spare cells. The least coarse bin exponent rises from 2 to 3 (pass 1 takes k1 = max(k, 3)), so the bins of pass 3 are at least 2 units (20 um) wide. A seed with k < 3 sets bad_k and is counted in BAD_SEEDS. A seed with k of 3 or more gives release 1.2's segment. Every cell of release 1.2, its master and its place, fill included, stays as it is, and only the metal and via layers change.
+
+Three points take the new rule, all fed by road_k, bits 19:16 of coarse_scan's seed_word: the load value of pass_control's bad_k, the load value of bit 0 of pass_exponent and coarse_scan's count_bad_seed pulse into the BAD_SEEDS counter. The clamp gives 0011 for k of 0 to 2 in place of 0010, and k itself above, so bits 3:1 of the loaded exponent are those of release 1.2 for every k and only bit 0 changes, to k[0] or k < 3 (design review, D2).
+
+In release 1.2's netlist synthesis built k >= 2 once, as an OR3 of seed_word[19:17], and used it in four places: the NAND3 of road_ready, k[0] and k >= 2 that forms bit 0's load value, the NOR2B of bit 1's load value, the O21AI before bad_k and the NOR2 with the inverted start pulse that forms count_bad_seed. The ECO stage (flow/eco1_rewire.tcl) finds that OR3 from the seed_word nets and tells its loads apart by the registers that they reach. It then joins four spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Spare
+     - Drives
+   * - eco1_high_zero
+     - NOR(k[3], k[2])
+     - NOR2 of cluster 61
+     - the inverter and the AOI22
+   * - eco1_high_any
+     - NOT eco1_high_zero
+     - inverter of cluster 61
+     - the multiplexer's 0 input
+   * - eco1_k_at_least_3
+     - k[0] ? k >= 2 : eco1_high_any
+     - MUX2 of cluster 50
+     - the O21AI before bad_k and the NOR2 of count_bad_seed, in place of k >= 2
+   * - eco1_load_bit_0_n
+     - NOT(road_ready AND (k[0] OR eco1_high_zero))
+     - AOI22 of cluster 47
+     - the O21AI of bit 0, in place of the NAND3
+
+k[0] OR eco1_high_zero equals k[0] OR k < 3, because an even k below 3 has bits 3:2 clear. The multiplexer takes k >= 2 from the OR3 where k is odd, and bits 3:2 where k is even. The NAND3 stays in place and drives nothing. The cut leaves bit 1's load value, the count-down leg of bit 0 and the counter itself as they are.
+
+Each new cell takes the nearest free spare of its kind to the pins it joins on existing cells, and no cluster gives up a kind that a neighbouring cluster (one grid step away, diagonals included) has already given up, so that the reach of every kind stays within 200 um (design review, D3). The multiplexer and the AOI22 stand in for an AND-OR, so the change needs one cell of each of four kinds, and clusters 61, 50 and 47 each keep their other kinds. Clusters 50 and 47 are neighbours and give up different kinds.
+
+The rewired netlist is proved equal to the patched RTL before any net is routed (``make eco1-equiv``, about a minute), so that a wrong cut stops the build early. The route stage removes the wires of the 14 nets that changed (the new nets, the seed_word bits 16, 18 and 19, road_ready, the old k >= 2 and the NAND3's output, and the four ties that lost pins) and routes them again on release 1.2's wires. It may not add, remove, move or resize a cell. A timing, slew or antenna repair may use only spares (buffers, inverter pairs, the antenna diodes) and new routes, and none was needed.
+
+The source of the change is one patch, eco/eco1.patch, against the RTL, the reference model, the case generator and the testbench. rtl/, model/, tests/ and tb/ stay as release 1.2 has them, so make still rebuilds release 1.2's database exactly. make applies the patch to a copy in build/eco1/src, regenerates the cases there and holds them to the patched generator, and synthesizes the patched RTL with the release's synthesis script. That netlist is the reference of the equivalence checks.
 
 Size
 ----
