@@ -23,9 +23,10 @@ gds = "$flow_dir/final.gds"
 
 # one constraints file; signoff names the mode in SIGNOFF_MODE
 # activity of the sustained workload, in the functional mode; the supplies are fed at their TopMetal1 pins
+# the copy's runs carry +cases=, which names them
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 [[mode]]
 name = "func"
