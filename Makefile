@@ -430,7 +430,7 @@ ECO1_VARS = -D design_file=$(ECO1_DESIGN) -D synth_dir=$(ECO1_SYNTH) -D flow_dir
 ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO1_FINAL := $(addprefix $(ECO1_FLOW)/final,.odb .def .v .spef)
 
-.PHONY: eco1-source eco1-synth eco1-rewire eco1-equiv eco1-wrong-cut eco1 eco1-views eco1-checks eco1-release-views eco1-function
+.PHONY: eco1-source eco1-synth eco1-rewire eco1-equiv eco1-wrong-cut eco1 eco1-views eco1-checks eco1-paths eco1-release-views eco1-function
 
 # the copy: release 1.2's sources with the patch, its cases made again by the patched generator
 # and held to it, and a design description that names the copy's files
@@ -497,6 +497,8 @@ eco1-checks:
 	$(ECO1_MAKE) -k final-checks SPEF_SLOW=$$(ls $(ECO1_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(ECO1_OUT)/parasitics/fast*.spef) \
 	  || status=1; \
 	$(ECO1_MAKE) -k spare-report || status=1; \
+	$(MAKE) -k -o $(ECO1_FLOW)/final.odb eco1-paths SPEF_SLOW=$$(ls $(ECO1_OUT)/parasitics/slow*.spef) \
+	  SPEF_FAST=$$(ls $(ECO1_OUT)/parasitics/fast*.spef) || status=1; \
 	$(ECO1_MAKE) -k -o $(FLOW_DIR)/scan_chains.txt scan-shift reset-x SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
 	  SCAN_NETLIST=$(ECO1_FLOW)/final.v RESET_NETLIST=$(ECO1_FLOW)/final.v SCAN_DIR=$(ECO1_DIR)/dft/scan_shift \
 	  RESET_DIR=$(ECO1_DIR)/dft/reset_x || status=1; \
@@ -507,6 +509,12 @@ eco1-checks:
 	$(MAKE) -k -o $(FLOW_DIR)/final.gds -o $(ECO1_FLOW)/final.gds mask-layers MASK_BEFORE=$(FLOW_DIR)/final.gds \
 	  MASK_AFTER=$(ECO1_FLOW)/final.gds MASK_OUT=$(ECO1_FLOW)/mask_layers.txt || status=1; \
 	exit $$status
+
+# the worst setup and hold path through each net that ECO 1 made, at both corners, on the
+# parasitics that SPEF_SLOW and SPEF_FAST name
+eco1-paths: $(ECO1_FLOW)/final.odb scripts/eco1_paths.tcl
+	export FLOW_DIR=$(ECO1_FLOW) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+	  && $(call layout,scripts/eco1_paths.tcl,$(ECO1_FLOW)/eco1_paths.log)
 
 # ECO 1's timing models, committed apart from release 1.2's
 eco1-release-views:
