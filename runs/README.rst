@@ -195,3 +195,21 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 0 (first routes 2,686 tracks over)
      - 0 (862 rules)
      - 750,748 (15,192 of spares)
+   * - route_9
+     - 8864e6d
+     - release 1.2 (SIGNOFF PASS) and ECO 1 from one empty build; ECO 1 failed power, ir and goals on its workload's name (runs/eco1.rst)
+     - +0.743 (+2.737)
+     - 0
+     - +0.223 (+0.071)
+     - 0 (14 nets rerouted by ECO 1)
+     - 0 (862 rules)
+     - 750,748 (15,192 of spares)
+   * - route_10
+     - 599e9b4
+     - release 1.2 and ECO 1 (release 1.3) from one empty build, ECO 1's record renewed (runs/eco1.rst)
+     - +0.743 (+2.737)
+     - 0
+     - +0.223 (+0.071)
+     - 0 (14 nets rerouted by ECO 1)
+     - 0 (862 rules)
+     - 750,748 (15,192 of spares)
