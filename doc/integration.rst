@@ -385,7 +385,7 @@ Release 1.3 (ECO 1)
 
 Release 1.3 is release 1.2 with one change of function made through its spare cells (specification, ECO 1). The bins of pass 3 are at least 2 units wide: pass 1 takes k1 = max(k, 3), and a road seed with k < 3 sets the segment's bad_k bit and counts in BAD_SEEDS (interface, Refinement and Registers). Nothing else changes at the ports. The pins, the pin order, the outline, the abstract and the supply straps are release 1.2's, and a seed with k of 3 or more gives the same segment in both releases.
 
-Every cell, its master and its place, fill included, is release 1.2's, and the sign-off's frozen check holds the base layers, the clock tree, the ports, the pins, the pin order and the outline to release 1.2's routed block. Four spare cells (a NOR2 and an inverter of cluster 61, a MUX2 of cluster 50 and an AOI22 of cluster 47) carry the new logic, and 14 nets were routed again. The masks that the chip must remake are those of the layers that differ between the two GDS files (``make mask-layers``): Metal1 to Metal5 and Via1 to Via4. Metal1 and Via1 change only where the new wires reach the spare cells' pins. TopVia1, TopMetal1 and every layer below Metal1 are unchanged. These figures come from the ECO 1 run recorded in runs/eco1.rst.
+Every cell, its master and its place, fill included, is release 1.2's, and the sign-off's frozen check holds the base layers, the clock tree, the ports, the pins, the pin order and the outline to release 1.2's routed block. Four spare cells (a NOR2 and an inverter of cluster 61, a MUX2 of cluster 50 and an AOI22 of cluster 47) carry the new logic, and 14 nets were routed again. The masks that the chip must remake are those of the layers that differ between the two GDS files (``make mask-layers``): Metal1 to Metal5 and Via1 to Via4. Metal1 and Via1 change only where the new wires reach the spare cells' pins. TopVia1, TopMetal1 and every layer below Metal1 are unchanged. These figures come from route_10 (runs/eco1.rst).
 
 The abstract and the pin order of release 1.2 serve release 1.3 unchanged. The timing models of release 1.3 are released in views/eco1, because the rerouted seed_word nets move hold constraints at seed_data by up to 2 ps. The GDS, netlist, SPEF and SDCs are built into build/eco1/views by ``make signoff``.
 
