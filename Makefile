@@ -323,20 +323,6 @@ density: $(FLOW_DIR)/density.txt
 $(FLOW_DIR)/density.txt: $(FLOW_DIR)/final.gds scripts/density.py
 	$(PYTHON_EXE) scripts/density.py $< $@
 
-# the GDS layers that differ between two layouts of the block, release 1.2's and ECO 1's by default:
-# the masks that a change in the metal layers remakes. The GDS files are not prerequisites, so that
-# the report never rebuilds a layout, and a missing one fails the script.
-.PHONY: mask-layers
-
-MASK_BEFORE ?= $(FLOW_DIR)/final.gds
-MASK_AFTER ?= $(ECO1_FLOW)/final.gds
-MASK_OUT ?= $(ECO1_FLOW)/mask_layers.txt
-MASK_NAMES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-
-mask-layers: scripts/mask_layers.py
-	rm -f $(MASK_OUT) && mkdir -p $(dir $(MASK_OUT))
-	$(PYTHON_EXE) scripts/mask_layers.py $(MASK_BEFORE) $(MASK_AFTER) $(MASK_OUT) --names $(MASK_NAMES)
-
 LANDING_PITCH ?= 200
 LANDING_OUT ?= build/signoff/landing
 
@@ -379,7 +365,7 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(VIEWS_DIR) $(EXTRACT_OUT) $(ECO1_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(VIEWS_DIR) $(EXTRACT_OUT)
 	$(MAKE) gds extract views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) || status=1; \
@@ -394,9 +380,6 @@ signoff:
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing || status=1; \
 	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix || status=1; \
-	$(MAKE) eco1-views || exit 1; \
-	signoff run $(ECO1_CONFIG) $(ECO1_VARS) $(ECO1_SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 # the release bars on the databases that make signoff built: nothing may be open
@@ -406,123 +389,7 @@ RELEASE_OUT ?= build/signoff/release
 release:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out $(RELEASE_OUT) || status=1; \
-	signoff run $(ECO1_CONFIG) $(ECO1_VARS) --release --out $(RELEASE_OUT)_eco1 || status=1; \
 	exit $$status
-
-# ECO 1, release 1.3: k < 3 in place of k < 2, made through release 1.2's spare cells in the metal
-# layers. The patched source, its synthesis and the changed block have folders of their own, and
-# release 1.2's routed block is only read.
-ECO1_DIR ?= build/eco1
-ECO1_PATCH := eco/eco1.patch
-ECO1_SOURCE := $(ECO1_DIR)/src
-ECO1_DESIGN := $(ECO1_SOURCE)/design.json
-ECO1_RTL := $(addprefix $(ECO1_SOURCE)/,$(RTL))
-ECO1_SYNTH := $(ECO1_DIR)/synth
-ECO1_NETLIST := $(ECO1_SYNTH)/$(TOP).v
-ECO1_FLOW := $(ECO1_DIR)/flow
-ECO1_VIEWS := $(ECO1_DIR)/views
-ECO1_EXTRACT := $(ECO1_DIR)/extract
-ECO1_EQUIVALENCE := $(ECO1_DIR)/equivalence
-ECO1_CONFIG := signoff/gannet_sf_eco1.toml
-ECO1_OUT ?= build/signoff/gannet_sf_eco1
-ECO1_VARS = -D design_file=$(ECO1_DESIGN) -D synth_dir=$(ECO1_SYNTH) -D flow_dir=$(ECO1_FLOW) -D views_dir=$(ECO1_VIEWS) \
-  -D release_dir=$(FLOW_DIR)
-ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-ECO1_FINAL := $(addprefix $(ECO1_FLOW)/final,.odb .def .v .spef)
-
-.PHONY: eco1-source eco1-synth eco1-rewire eco1-equiv eco1-wrong-cut eco1 eco1-views eco1-checks eco1-paths eco1-release-views eco1-function
-
-# the copy: release 1.2's sources with the patch, its cases made again by the patched generator
-# and held to it, and a design description that names the copy's files
-eco1-source: $(ECO1_DESIGN)
-
-$(ECO1_DESIGN): $(ECO1_PATCH) $(RTL) $(wildcard model/*.py tests/*.py tb/*.sv) design.json scripts/eco_design.py
-	rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE)
-	cp -r rtl model tests tb $(ECO1_SOURCE)/
-	rm -rf $(ECO1_SOURCE)/tests/cases
-	patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO1_SOURCE) < $(ECO1_PATCH)
-	python3 $(ECO1_SOURCE)/tests/test_model.py
-	python3 $(ECO1_SOURCE)/tests/gen_cases.py
-	python3 $(ECO1_SOURCE)/tests/gen_cases.py --check
-	python3 scripts/eco_design.py design.json $(ECO1_SOURCE)
-
-# the patched RTL through the release's synthesis script: the reference of the equivalence checks
-eco1-synth: $(ECO1_NETLIST)
-
-$(ECO1_NETLIST): $(ECO1_DESIGN) $(SDC) $(SYNTH_SCRIPT)
-	$(call synthesize,$(ECO1_SYNTH),$(TOP),$(ECO1_RTL),$(PARAMETERS))
-
-# spare cells joined at the cut points, on a copy of the routed block
-eco1-rewire: $(ECO1_FLOW)/rewire.odb
-
-$(ECO1_FLOW)/rewire.odb $(ECO1_FLOW)/rewire.v $(ECO1_FLOW)/rewired_nets.txt &: $(FLOW_DIR)/final.odb flow/eco1_rewire.tcl \
-  $(FLOW_COMMON)
-	export ECO_DIR=$(ECO1_FLOW) && $(call layout,flow/eco1_rewire.tcl,$(ECO1_FLOW)/rewire.log)
-
-# the rewired netlist proved equal to the patched RTL before anything is routed
-eco1-equiv: $(ECO1_FLOW)/rewire.proved
-
-$(ECO1_FLOW)/rewire.proved: $(ECO1_FLOW)/rewire.v $(ECO1_NETLIST) $(EQCHECK_JOB)
-	$(call equivalence,$(ECO1_EQUIVALENCE),$(TOP),$(ECO1_RTL),$(ECO1_FLOW)/rewire.v,$(ECO1_SYNTH),$(PARAMETERS))
-	cp $(ECO1_EQUIVALENCE)/eqcheck.log $@
-
-# the same proof seen to fail: the multiplexer of k >= 3 with its data inputs swapped, so that
-# k = 2 is flagged; the target passes only when the checker finds the difference
-eco1-wrong-cut: $(ECO1_FLOW)/rewire.v $(ECO1_NETLIST) scripts/wrong_cut.py
-	mkdir -p $(ECO1_DIR)/wrong_cut
-	python3 scripts/wrong_cut.py $(ECO1_FLOW)/rewire.v eco1_k_at_least_3 $(ECO1_DIR)/wrong_cut/rewire.v
-	if ( $(call equivalence,$(ECO1_DIR)/wrong_cut/equivalence,$(TOP),$(ECO1_RTL),$(ECO1_DIR)/wrong_cut/rewire.v,$(ECO1_SYNTH),$(PARAMETERS)) ); then \
-	  echo "eco1-wrong-cut: the proof passed a wrong cut"; exit 1; \
-	fi
-	$(call equivalence_refuted,$(ECO1_DIR)/wrong_cut/equivalence)
-	echo "eco1-wrong-cut: the proof found the wrong cut"
-
-$(ECO1_FINAL) &: $(ECO1_FLOW)/rewire.proved $(ECO1_FLOW)/rewire.odb flow/eco1_route.tcl $(FLOW_COMMON)
-	export FLOW_DIR=$(ECO1_FLOW) && $(call layout,flow/eco1_route.tcl,$(ECO1_FLOW)/route.log)
-
-eco1: $(ECO1_FINAL)
-
-# the rules of the release's GDS, extraction, views and own checks, on ECO 1's folders
-ECO1_MAKE = $(MAKE) FLOW_DIR=$(ECO1_FLOW) SYNTH_DIR=$(ECO1_SYNTH) VIEWS_DIR=$(ECO1_VIEWS) EXTRACT_OUT=$(ECO1_EXTRACT) \
-  EQUIVALENCE_DIR=$(ECO1_EQUIVALENCE) DESIGN_JSON=$(ECO1_DESIGN) SIGNOFF_CONFIG=$(ECO1_CONFIG) SIGNOFF_OUT=$(ECO1_OUT) \
-  SIGNOFF_VARS="$(ECO1_VARS)" $(addprefix -o ,$(ECO1_FINAL) $(ECO1_NETLIST))
-
-eco1-views: $(ECO1_FINAL)
-	$(ECO1_MAKE) gds extract views
-
-# The own checks of ECO 1 on its netlist and the parasitics of its sign-off run, with the patched
-# RTL. The scan chains and the tree are release 1.2's, which the frozen check holds.
-eco1-checks:
-	status=0; \
-	$(ECO1_MAKE) -k final-checks SPEF_SLOW=$$(ls $(ECO1_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(ECO1_OUT)/parasitics/fast*.spef) \
-	  || status=1; \
-	$(ECO1_MAKE) -k spare-report || status=1; \
-	$(MAKE) -k -o $(ECO1_FLOW)/final.odb eco1-paths SPEF_SLOW=$$(ls $(ECO1_OUT)/parasitics/slow*.spef) \
-	  SPEF_FAST=$$(ls $(ECO1_OUT)/parasitics/fast*.spef) || status=1; \
-	$(ECO1_MAKE) -k -o $(FLOW_DIR)/scan_chains.txt scan-shift reset-x SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
-	  SCAN_NETLIST=$(ECO1_FLOW)/final.v RESET_NETLIST=$(ECO1_FLOW)/final.v SCAN_DIR=$(ECO1_DIR)/dft/scan_shift \
-	  RESET_DIR=$(ECO1_DIR)/dft/reset_x || status=1; \
-	$(ECO1_MAKE) -k $(addprefix -o $(ECO1_VIEWS)/$(TOP),_slow.lib _fast.lib .gds _slow.spef _fast.spef _func.sdc _shift.sdc) \
-	  sdc-check SDC_CHECK_DIR=$(ECO1_DIR)/sdc_check || status=1; \
-	$(ECO1_MAKE) -k $(addprefix -o $(ECO1_VIEWS)/$(TOP),.lef _slow.lib _fast.lib .pins) check-models check-abstract \
-	  MODEL_SPEF_SLOW=$$(ls $(ECO1_OUT)/parasitics/slow*.spef) MODEL_SPEF_FAST=$$(ls $(ECO1_OUT)/parasitics/fast*.spef) || status=1; \
-	$(MAKE) -k -o $(FLOW_DIR)/final.gds -o $(ECO1_FLOW)/final.gds mask-layers MASK_BEFORE=$(FLOW_DIR)/final.gds \
-	  MASK_AFTER=$(ECO1_FLOW)/final.gds MASK_OUT=$(ECO1_FLOW)/mask_layers.txt || status=1; \
-	exit $$status
-
-# the worst setup and hold path through each net that ECO 1 made, at both corners, on the
-# parasitics that SPEF_SLOW and SPEF_FAST name
-eco1-paths: $(ECO1_FLOW)/final.odb scripts/eco1_paths.tcl
-	export FLOW_DIR=$(ECO1_FLOW) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
-	  && $(call layout,scripts/eco1_paths.tcl,$(ECO1_FLOW)/eco1_paths.log)
-
-# ECO 1's timing models, committed apart from release 1.2's
-eco1-release-views:
-	mkdir -p $(RELEASE_DIR)/eco1 && cp $(ECO1_VIEWS)/$(TOP)_slow.lib $(ECO1_VIEWS)/$(TOP)_fast.lib $(RELEASE_DIR)/eco1/
-
-# the bench, coverage and mutants on the patched copy, as CI runs them
-eco1-function: $(ECO1_DESIGN)
-	signoff run $(ECO1_CONFIG) $(ECO1_VARS) --only lock,design,bench,coverage,mutants --out build/signoff/function_eco1
 
 # what CI runs on every landing: the flow through placement and its checks
 ci-flow: check-floorplan vote-loop early equiv
@@ -575,4 +442,4 @@ check-model:
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: check-model check-function ci-flow eco1-function
+ci: check-model check-function ci-flow

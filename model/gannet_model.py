@@ -8,6 +8,7 @@ BINS = 64
 MAX_COUNT = 15
 SLOPE_ONE = 2048
 PASSES = 3
+LEAST_K = 3
 
 SLOPE = 0x008
 PITCH = 0x00C
@@ -285,7 +286,7 @@ def next_low_edge(low_edge, best_bin, exponent):
 
 
 def refine(points, configuration, road_lo, k):
-    passes = [vote_pass(points, configuration, road_lo, max(k, 2))]
+    passes = [vote_pass(points, configuration, road_lo, max(k, LEAST_K))]
     while len(passes) < PASSES:
         previous = passes[-1]
         low_edge = next_low_edge(previous.low_edge, previous.best_bin, previous.exponent)
@@ -302,7 +303,7 @@ def make_segment(seed, road, passes, configuration, generation):
         slope=configuration.slope(final.best_column),
         intercept=final.low_edge + final.best_bin * 2 ** final.exponent,
         peak=final.best_peak,
-        bad_k=seed.k < 2,
+        bad_k=seed.k < LEAST_K,
         empty=not road.hits,
         overflow=road.overflow,
     )
@@ -370,7 +371,7 @@ def run(hit_words, seed_words, registers=None, num_columns=NUM_COLUMNS, generati
 
         counters.segments += 1
         counters.overflows += road.wires_out + road.points_out
-        counters.bad_seeds += seed.k < 2
+        counters.bad_seeds += seed.k < LEAST_K
         if seed.last:
             released += 1
 

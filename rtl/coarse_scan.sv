@@ -160,7 +160,7 @@ module coarse_scan (
     assign scan_idle = state == STATE_IDLE;
     assign count_seed = state == STATE_ACCEPTED;
     assign event_release = ((state == STATE_ACCEPTED) & no_road) | ((state == STATE_COPY) & copy_done & seed_last);
-    assign count_bad_seed = start & (seed_word[19:17] == 3'd0);
+    assign count_bad_seed = start & (seed_word[19:16] < 4'd3);
 
     // read sequencers, one per hit memory
     always_comb begin

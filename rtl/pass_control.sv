@@ -151,7 +151,7 @@ module pass_control (
       buffer <= road_buffer;
       seed_id <= road_seed_id;
       generation <= road_generation;
-      bad_k <= road_k < 4'd2;
+      bad_k <= road_k < 4'd3;
       empty <= road_count == 9'd0;
     end
 
@@ -169,7 +169,7 @@ module pass_control (
   always_ff @(posedge clk) begin
     if (road_ready) begin
       pass_edge <= {{8{road_lo[15]}}, road_lo};
-      pass_exponent <= (road_k < 4'd2) ? 4'd2 : road_k;
+      pass_exponent <= (road_k < 4'd3) ? 4'd3 : road_k;
     end else if (phase == UPDATE) begin
       pass_edge <= pass_edge + edge_offset;
       pass_exponent <= pass_exponent - 4'd1;

@@ -26,6 +26,7 @@ module gannet_sf_tb;
   // run settings
   string test_name;
   string case_name;
+  string case_folder;
   int    seed;
   real   clk_period;
   real   hclk_period;
@@ -257,7 +258,7 @@ module gannet_sf_tb;
     string folder;
     int roads;
     case_name = name;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_folder, "/", name, "/"};
     for (int index = 0; index < 16; index++)
       count_words[index] = '1;
     $readmemh({folder, "counts.hex"}, count_words);
@@ -1859,6 +1860,8 @@ module gannet_sf_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
     clk_period = 8.316;
     if ($value$plusargs("period_ns=%f", clk_period))
       $display("clk period %0.3f ns", clk_period);
@@ -1994,6 +1997,8 @@ module gannet_sf_tb;
     if (test_name == "edges") begin
       set_timing(10, 10, 10);
       test_stream_case("edges", 0);
+      load_case("exponents");
+      run_case(0);
       finish_run();
     end
   end

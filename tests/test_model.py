@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import dataclasses
 import pathlib
 import sys
 import unittest
@@ -44,6 +45,28 @@ class HandCases(unittest.TestCase):
 
         expected = 0x21 | 8 << 16 | 0 << 21 | 9700 << 33 | 8 << 57
         self.assertEqual(result.segments, [expected])
+
+    def test_least_exponent(self):
+        # a track at 10301 on every layer: k = 0 to 2 vote as k = 3, with exponents 3, 2 and 1
+        config = registers(s0=-1024, y_offset=(10000,) * 8)
+        hits = event([(layer, 0, 301) for layer in range(8)])
+        seeds = [seed(9800, k, seed_id=k, last=False) for k in (3, 0, 1, 2)]
+        seeds.append(seed(0, 1, no_road=True))
+        result = model.run(hits, seeds, config)
+        first, second, third = result.roads[0].passes
+
+        self.assertEqual([step.exponent for step in (first, second, third)], [3, 2, 1])
+        self.assertEqual((first.low_edge, second.low_edge, third.low_edge), (9800, 10172, 10238))
+        self.assertEqual([(step.best_column, step.best_bin, step.best_peak) for step in (first, second, third)],
+                         [(8, 62, 8), (8, 32, 8), (8, 31, 8)])
+
+        expected = model.Segment(3, 0, 8, 0, 10300, 8, False, False, False)
+        self.assertEqual(result.roads[0].segment, expected)
+        for road, k in zip(result.roads[1:], (0, 1, 2)):
+            self.assertEqual(road.segment, dataclasses.replace(expected, seed_id=k, bad_k=True))
+
+        # the no-road seed at k = 1 is not counted
+        self.assertEqual(result.counters.values(), [5, 4, 0, 3, 1])
 
     def test_saturation(self):
         # 15 votes at 10000 and 16 at 12000 both read 15, so the lower bin wins
@@ -96,7 +119,7 @@ class HandCases(unittest.TestCase):
     def test_floor_below_edge(self):
         # one unit below the edge is bin -1 and is dropped, not bin 0
         config = registers(y_offset=(9999,) * 8)
-        result = model.run(event([(0, 0, 0)]), [seed(10000, 2)], config)
+        result = model.run(event([(0, 0, 0)]), [seed(10000, 3)], config)
         first = result.roads[0].passes[0]
 
         self.assertEqual(first.counts[0][0], 0)
