@@ -336,6 +336,21 @@ Registers are 32 bits wide at word addresses. hsize and haddr[1:0] are ignored, 
      - read
      - [15:0] events closed, counted at the word that closes each
      - 0
+   * - 0x094
+     - TEST_CONTROL
+     - read, write
+     - write: [0] start a memory self-test; read: [7:0] run number given to the last accepted start
+     - 0
+   * - 0x098
+     - TEST_STATUS
+     - read
+     - [5:0] fail, one bit per memory; [9:8] state; [12] busy; [23:16] run number that the state describes
+     - 0
+   * - 0x09C
+     - TEST_FAIL
+     - read
+     - first fail: [8:0] address, [12:10] March element, [13] background, [14] port, [18:16] memory, [20] valid
+     - 0
 
 The staging registers read back what was written. STATUS.ready is high while the compute side is out of reset and the hit memories are scrubbed. The compute side starts, after rst_n, with the reset values of the staging registers and generation 0.
 
@@ -361,6 +376,12 @@ When two requests meet on one resource the outcome is:
      - adopted within a few cycles; the next seed uses it
    * - a staging write during a pending commit
      - taken; it does not change the pending set
+   * - a test start while TEST_STATUS.busy is 1
+     - ERROR; the running or pending run is not changed
+   * - a test start while hits, seeds or roads are in the block
+     - refused on the compute side (state 3), and the ports reopen
+   * - a commit during a memory self-test
+     - taken and adopted as usual; the test does not use the configuration
    * - a counter read while it changes
      - a consistent snapshot, at most ten hclk cycles old
    * - the generation number passes 255
@@ -385,12 +406,12 @@ Resets
      - Leaves alone
      - Minimum length
    * - rst_n (asynchronous assertion, released inside through two clk flops)
-     - every compute register: events, seeds, roads and segments in flight, the configuration in force (back to the reset values and generation 0), counters; then both hit memory banks are scrubbed before hit_ready rises
+     - every compute register: events, seeds, roads and segments in flight, the configuration in force (back to the reset values and generation 0), counters, a memory self-test and its result; then both hit memory banks are scrubbed before hit_ready rises
      - the readout stages, the fabric side, a pending commit (adopted after release)
      - 2 clk cycles; the fabric side needs no hclk cycle of it
    * - hresetn (released synchronously to hclk)
-     - the AHB slave, the staging registers, the generation counter, the commit request
-     - the compute side, the configuration in force, the holding set's contents
+     - the AHB slave, the staging registers, the generation counter, the commit request, the test start request and the fabric side's copy of the test result
+     - the compute side, the configuration in force, the holding set's contents, a running memory self-test
      - 1 hclk cycle; the compute side needs no clk cycle of it
 
 While rst_n is low, hit_ready, seed_ready and seg_valid are low, and they stay low until the reset has been released through the synchronizer. hit_ready then rises after the scrub, about 260 clk cycles later. While hresetn is low, hreadyout is high and hresp low, and no transfer is taken. The first transfer after hresetn is released is served normally.
@@ -398,6 +419,67 @@ While rst_n is low, hit_ready, seed_ready and seg_valid are low, and they stay l
 A commit that is pending when hresetn is asserted either takes full effect on the compute side or none. The holding set is not reset, and it is not loaded again until the compute side has finished its handshake, so the compute side never adopts a mixture of old and new values. A commit refused with ERROR for a pending commit after hresetn can be repeated once STATUS.pending is low.
 
 A rst_n during a commit handshake, while the request is still high, makes the compute side adopt the pending set again, whole, after release. Once the fabric side has seen the acknowledge, a rst_n leaves the compute side with the reset values, although STATUS.pending can read 1 for a few more hclk cycles. rdo_out follows rdo_in by exactly two clk cycles through either reset.
+
+Memory self-test
+----------------
+
+The block tests its six SRAMs on request from the fabric side. A test writes and reads every word of every memory through the same macro pins that the function uses, reports a fail bit for each memory and the first failing access, and leaves every word of every memory at 0. While it runs, the compute side takes no hit and no seed. A test takes 16,906 clk cycles (0.141 ms) from the clk edge at which the start is taken to the edge at which its state becomes done; the algorithm and its schedule are in the specification, Memory self-test.
+
+Memories are numbered as in TEST_STATUS.fail and TEST_FAIL.memory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Memory
+   * - 0 to 3
+     - hit memory of layer pair 0 to 3 (512 words)
+   * - 4, 5
+     - road list 0 and 1 (256 words)
+
+TEST_STATUS.state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - State
+     - Meaning
+   * - 0
+     - not run
+     - no test since rst_n, or the start of the run named was cut short by rst_n
+   * - 1
+     - running
+     - the run named is testing the memories
+   * - 2
+     - done
+     - the run named has ended; fail and TEST_FAIL give its result
+   * - 3
+     - refused
+     - the run named found the compute side busy and did not start
+
+A write to TEST_CONTROL with bit 0 set starts a run, unless TEST_STATUS.busy is 1, in which case it gets the two-cycle ERROR response and changes nothing. A write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number, and TEST_STATUS.busy is 1 until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS. Software therefore waits for busy to fall and then reads the state of the run that it started. busy is also 1 while the snapshot shows state running, and from hresetn until the first snapshot after it.
+
+The compute side takes a start between events. It first holds hit_ready and seed_ready low, and once both have been low for a full clk cycle it checks that it is idle:
+
+- no hit has been accepted since the last word that closed an event,
+- no closed event is waiting or being served,
+- no seed is held and no road is being copied,
+- neither road list holds a road, and no vote pass runs,
+- no bank is being scrubbed.
+
+A segment waiting at seg_data does not count, and stays there through the test. If the compute side is busy, the run is refused (state 3) and hit_ready and seed_ready follow the usual rules again in the next cycle. Otherwise the test starts. fail and TEST_FAIL are cleared when a run is decided, so a refused run reads no fail. When the test ends the state is done and the ports reopen. No reset is needed before the next event: the memories hold 0, which the function reads as empty, as after the scrub that follows rst_n.
+
+TEST_FAIL gives the first failing read of the run. address is the word address (below 256 for a road list), element the March element (1 to 5) and background 0 for solid and 1 for checkerboard. port is 0 when the word was written through port A and 1 when it was written through port B; every test read uses port B. If several memories fail in the same cycle, the lowest memory number is given. valid is 1 once a fail has been found. A test that finds a fail still runs to the end, so every memory's fail bit is set that fails anywhere in the run.
+
+TEST_STATUS and TEST_FAIL reach the fabric side in the status snapshot, with the counters, so a read returns a state at most ten hclk cycles old. The start crosses to the compute side by a request and acknowledge, as a commit does.
+
+Resets and the self-test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+rst_n during a test ends it at once. The memories are released to the function, both hit memory banks are scrubbed after release as after any rst_n, and the compute side's state reads not run with run number 0. A start whose request is still high when the compute side leaves reset, at the end of that scrub, is acknowledged as not run with its own run number and never starts a test, so a rst_n in any cycle of the start handshake or of the test ends with TEST_STATUS showing that run as not run, or run 0 as not run once the fabric side had already seen its result. The compute side takes starts again from the next request.
+
+hresetn alone leaves a running test running. It clears TEST_CONTROL, the request and the fabric side's copy of TEST_STATUS and TEST_FAIL. The first snapshot after hresetn shows the test, running or ended, with its run number, and busy stays 1 until that snapshot arrives. A start accepted afterwards is taken once the running test has ended.
 
 Readout bus
 -----------

@@ -70,6 +70,9 @@ Units
    * - status_cdc
      - both
      - counters, and the snapshot handshake that brings them and the status fields to the fabric side
+   * - mem_test
+     - clk
+     - memory self-test: start handshake and idle check, address sequencer, data and expected-data generator, fail bits and first fail, behind its own clock gate
    * - readout_pipe
      - clk
      - two flop stages from rdo_in to rdo_out
@@ -176,7 +179,69 @@ Memories
      - 702.83 x 136.97
      - road hit lists, alternating between roads
 
-Clock to DOUT at the slow corner is 6.56 ns (512 words) and 5.25 ns (256 words), so DOUT is captured by a flop beside the pins with no logic between. The BIST inputs are tied inactive, A_DLY and B_DLY are tied to 1, and MEN is forced low while scan_en is high. The macros take 0.795 mm2.
+Clock to DOUT at the slow corner is 6.56 ns (512 words) and 5.25 ns (256 words), so DOUT is captured by a flop beside the pins with no logic between. The BIST inputs are tied inactive, A_DLY and B_DLY are tied to 1, and MEN is forced low while scan_en is high. Each wrapper has a test multiplexer in front of the macro's enables, addresses and data of both ports, which mem_test selects while a test runs, and the scan_en gating of the enables follows the multiplexer. The macros take 0.795 mm2.
+
+Memory self-test
+----------------
+
+mem_test tests the six SRAMs through their functional pins, all six in parallel, on a start from the fabric side (interface, Memory self-test). The macros' own BIST inputs stay tied to 0. Inside the macro BIST_EN chooses BIST_CLK or CLK as the array's clock, and the Liberty model gives BIST_EN no timing check, so static timing could not hold a test that used them (design review, E4). Through the functional pins the test also covers each macro's input path as the function drives it, including a stuck address pin, which scan cannot observe in front of a macro that it treats as a black box (E5).
+
+The algorithm is March C- with six elements and ten operations per word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations
+   * - M0
+     - up
+     - write 0
+   * - M1
+     - up
+     - read 0, write 1
+   * - M2
+     - up
+     - read 1, write 0
+   * - M3
+     - down
+     - read 0, write 1
+   * - M4
+     - down
+     - read 1, write 0
+   * - M5
+     - up
+     - read 0
+
+It runs four times, on a solid and a checkerboard background with writes through port A, then on both backgrounds with writes through port B. Every read uses port B, the port that the function reads with. On the solid background value 0 is a word of zeros and value 1 a word of ones. On the checkerboard, value 0 at address a has bit j equal to (a + j) mod 2 (0xAAAA_AAAA at even addresses, 0x5555_5555 at odd ones) and value 1 is its inverse. After the fourth run a clear writes 0 to every word of every memory through port A, which leaves the hit memories as the scrub after rst_n does. Every cell is thus written 0 and 1 through each port that the function writes with and read through the port that it reads with. Port A's read path and the byte mask are not used by the function and are not tested. The logic in front of the test multiplexers is left to scan, and its observability in front of the macros is not measured (E5).
+
+One address sequencer counts 512 words for all six memories. The road lists take part while the address is below 256 and take its low eight bits. In the runs through port A a read and its write are pipelined: in cycle k of M1 to M4 port B reads word a(k) and port A writes word a(k - 1), so each of these elements takes 513 cycles and both ports of every macro are active in most cycles. In the runs through port B each word is read in one cycle and written in the next, so M1 to M4 take 1,024 cycles. M0, M5 and the clear take 512 cycles. The elements follow one another without a gap. Two ports never address one word in one cycle: the pipelined write trails the read by one word, and a read of the word written in the cycle before is a read after a completed write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - run 1, port A, solid
+     - 512 + 4 x 513 + 512 = 3,076
+   * - run 2, port A, checkerboard
+     - 3,076
+   * - run 3, port B, solid
+     - 512 + 4 x 1,024 + 512 = 5,120
+   * - run 4, port B, checkerboard
+     - 5,120
+   * - clear
+     - 512
+   * - memory access in all
+     - 16,904
+
+The start is taken at a clk edge E0, hit_ready and seed_ready are low from E1, and the idle check decides at E2. The first access is made in the cycle after E2 and the last at E2 + 16,904, at which the state becomes done: 16,906 cycles (0.141 ms) from E0, against a limit of 50,000. The ports reopen one cycle later.
+
+mem_test drives the addresses, enables and data of every macro from registers, and the wrappers' multiplexers choose them while its test-select register is high. Because all bits of a test word follow two values (even and odd bits), mem_test sends two data bits for each port and two expected bits, and each wrapper spreads them over 32 bits. A read's data is compared at the wrapper's existing DOUT capture register: the read is made in cycle c, DOUT is captured at the end of c + 1, and the comparison of the captured word with the expected bits, which mem_test delays by two cycles to match, is registered in mem_test at the end of c + 2. The DOUT nets gain no load. mem_test keeps a fail bit for each memory and the first fail (memory, port of the write, element, background and address, delayed with the read).
+
+mem_test sits behind its own clock gate, which is open only while a start is being handled or a test runs, so its registers cost no clock power in operation. The start request and its synchronizer, and the acknowledge, use the request and acknowledge scheme of the configuration crossing, and the result reaches the fabric side in the status snapshot. Every test path is timed at clk in the functional mode, with no exception. Every new register is a scan register.
+
+During a test both ports of the six macros can be active in every cycle, against about one access in a few cycles in operation. The power of a running test is measured over cycles 1 to 255 of M1 in the checkerboard run through port A, where every port of every macro is enabled in each cycle and the data inputs toggle in each cycle, and the static IR drop at that power is held to 3% on each rail, as in operation.
 
 Floorplan
 ---------
