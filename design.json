@@ -16,6 +16,7 @@
     "rtl/ahb_slave.sv",
     "rtl/config_cdc.sv",
     "rtl/status_cdc.sv",
+    "rtl/mem_test.sv",
     "rtl/gannet_sf.sv"
   ],
   "inc": [],

@@ -100,7 +100,7 @@ Ports
      - clk
      - scan chain data
 
-The streams use valid/ready handshakes. A word is transferred on a rising edge of clk at which both valid and ready are high. A source keeps valid and its data stable until the transfer. The block never takes back ready or valid once it has asserted it without a transfer, except through rst_n.
+The streams use valid/ready handshakes. A word is transferred on a rising edge of clk at which both valid and ready are high. A source keeps valid and its data stable until the transfer. The block never takes back ready or valid once it has asserted it without a transfer, except through rst_n and when the compute side takes a memory self-test start, which takes back hit_ready and seed_ready (section Memory self-test).
 
 Coordinates
 -----------
@@ -223,7 +223,7 @@ Events and seeds
 
 The hits of an event arrive as a sequence of hit words that ends with a word whose last bit is set. A word with empty set carries no hit, so an event without hits is a single word with empty and last set. The hits of an event may arrive in any order. If a tube of a layer is hit twice in one event, the later word replaces the earlier one.
 
-The block holds two events: one open, receiving hits, and one closed, serving seeds. hit_ready is low while the block has no free bank for the next event: after the word that closes an event, until the closed event before it has been released and, when that bank's generation number wrapped, scrubbed. It is also low during the scrub after rst_n. hit_ready never falls without a transfer.
+The block holds two events: one open, receiving hits, and one closed, serving seeds. hit_ready is low while the block has no free bank for the next event: after the word that closes an event, until the closed event before it has been released and, when that bank's generation number wrapped, scrubbed. It is also low during the scrub after rst_n. hit_ready never falls without a transfer, except when a memory self-test start is taken.
 
 Seeds refer to the oldest closed event that has not been released. seed_ready is low while there is no such event, so a seed that arrives before its event is closed waits until the event's last hit word has been accepted. It is also low while the previous seed's road is copied, while both road lists hold roads, and while a bank is scrubbed. A seed with last releases its event in the cycle in which the last word of its road is written. A seed with no_road set releases the event at once and gives no segment, whatever its other fields say. A seed with last set gives a segment and releases the event once its road has been copied. Any other seed gives a segment and leaves the event open for more seeds. Every road seed gives exactly one segment, and segments leave in the order of their seeds.
 
@@ -266,7 +266,7 @@ Staging registers may be written at any time. A write does nothing to the holdin
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. hsize and haddr[1:0] are ignored, and every access is a word access. hrdata outside a read data phase is not defined. Bits not listed read 0. Unmapped addresses read 0 and ignore writes. Every access has zero wait states and an OKAY response, except a refused commit, which gets the two-cycle ERROR response.
+Registers are 32 bits wide at word addresses. hsize and haddr[1:0] are ignored, and every access is a word access. hrdata outside a read data phase is not defined. Bits not listed read 0. Unmapped addresses read 0 and ignore writes. Every access has zero wait states and an OKAY response, except a refused commit and a write to TEST_CONTROL while TEST_STATUS.busy is 1, which get the two-cycle ERROR response.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +458,7 @@ TEST_STATUS.state:
      - refused
      - the run named found the compute side busy and did not start
 
-A write to TEST_CONTROL with bit 0 set starts a run, unless TEST_STATUS.busy is 1, in which case it gets the two-cycle ERROR response and changes nothing. A write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number, and TEST_STATUS.busy is 1 until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS. Software therefore waits for busy to fall and then reads the state of the run that it started. busy is also 1 while the snapshot shows state running, and from hresetn until the first snapshot after it.
+Any write to TEST_CONTROL while TEST_STATUS.busy is 1 gets the two-cycle ERROR response and changes nothing. Otherwise a write with bit 0 set starts a run, and a write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number. TEST_STATUS.busy is 1 from the start until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS and the compute side's acknowledge has fallen again, a few hclk cycles later. Software therefore waits for busy to fall and then reads the state of the run that it started. busy is also 1 while the snapshot shows state running, and from hresetn until the first snapshot after it.
 
 The compute side takes a start between events. It first holds hit_ready and seed_ready low, and once both have been low for a full clk cycle it checks that it is idle:
 
@@ -472,7 +472,7 @@ A segment waiting at seg_data does not count, and stays there through the test. 
 
 TEST_FAIL gives the first failing read of the run. address is the word address (below 256 for a road list), element the March element (1 to 5) and background 0 for solid and 1 for checkerboard. port is 0 when the word was written through port A and 1 when it was written through port B; every test read uses port B. If several memories fail in the same cycle, the lowest memory number is given. valid is 1 once a fail has been found. A test that finds a fail still runs to the end, so every memory's fail bit is set that fails anywhere in the run.
 
-TEST_STATUS and TEST_FAIL reach the fabric side in the status snapshot, with the counters, so a read returns a state at most ten hclk cycles old. The start crosses to the compute side by a request and acknowledge, as a commit does.
+TEST_STATUS and TEST_FAIL reach the fabric side in the status snapshot, with the counters, so a read returns a state at most ten hclk cycles old. The start crosses to the compute side by a request and acknowledge, as a commit does, with two differences. The compute side acknowledges a run only once its state is final (refused, done or not run), and the fabric side holds the request high until a snapshot shows that final state. A rst_n at any point of a run therefore finds the request still high or the result already seen.
 
 Resets and the self-test
 ~~~~~~~~~~~~~~~~~~~~~~~~

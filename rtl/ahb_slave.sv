@@ -22,6 +22,10 @@ module ahb_slave #(
   output logic [23:0]    staging_window,
   output logic [127:0]   staging_y_offset,
   output logic [127:0]   staging_x_layer,
+  output logic           test_start,
+  output logic [7:0]     test_run_number,
+  output logic           test_seen,
+  input  logic           test_pending,
 
   input  logic           status_ready,
   input  logic [7:0]     status_generation,
@@ -29,7 +33,12 @@ module ahb_slave #(
   input  logic [15:0]    status_segments,
   input  logic [15:0]    status_overflows,
   input  logic [15:0]    status_bad_seeds,
-  input  logic [15:0]    status_events
+  input  logic [15:0]    status_events,
+  input  logic [1:0]     status_test_state,
+  input  logic [7:0]     status_test_run,
+  input  logic [5:0]     status_test_fail,
+  input  logic [17:0]    status_first_fail,
+  input  logic           status_load
 );
 
   localparam logic [11:0] ADDRESS_COMMIT = 12'h000;
@@ -44,6 +53,11 @@ module ahb_slave #(
   localparam logic [11:0] ADDRESS_OVERFLOWS = 12'h088;
   localparam logic [11:0] ADDRESS_BAD_SEEDS = 12'h08c;
   localparam logic [11:0] ADDRESS_EVENTS = 12'h090;
+  localparam logic [11:0] ADDRESS_TEST_CONTROL = 12'h094;
+  localparam logic [11:0] ADDRESS_TEST_STATUS = 12'h098;
+  localparam logic [11:0] ADDRESS_TEST_FAIL = 12'h09c;
+
+  localparam logic [1:0] TEST_RUNNING = 2'd1;
 
   localparam logic [11:0] RESET_S0 = 12'hc40;
   localparam logic [11:0] RESET_DS = 12'd128;
@@ -70,6 +84,11 @@ module ahb_slave #(
   logic                 refuse;
   logic                 error_first;
   logic                 error_second;
+
+  logic                 control_phase;
+  logic [7:0]           test_control;
+  logic                 test_status_seen;
+  logic                 test_busy;
 
   // address phase
   assign transfer = hsel & htrans[1] & hready;
@@ -144,7 +163,6 @@ module ahb_slave #(
   // The check reads only flops, since the staging registers already hold a
   // write made in the transfer just before the commit.
   assign refuse = commit_pending | window_invalid | slope_invalid;
-  assign error_first = commit_phase & refuse;
   assign commit = commit_phase & ~refuse;
   assign commit_generation = generation + 8'd1;
 
@@ -156,7 +174,36 @@ module ahb_slave #(
     end
   end
 
+  // memory self-test start
+  // A run is pending until a snapshot shows its number in a final state and the acknowledge has
+  // fallen. Until the first snapshot after hresetn the slave cannot know whether a test runs, so
+  // it reads busy as well. Any write to TEST_CONTROL while busy is refused, whatever its data,
+  // to keep hwdata out of the response path.
+  assign control_phase = phase_write & (address == ADDRESS_TEST_CONTROL[11:2]);
+  assign test_busy = test_pending | ~test_status_seen | (status_test_state == TEST_RUNNING);
+  assign test_start = control_phase & hwdata[0] & ~test_busy;
+  assign test_run_number = (status_test_run == 8'd255) ? 8'd1 : status_test_run + 8'd1;
+  assign test_seen = (status_test_run == test_control) & (status_test_state != TEST_RUNNING);
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      test_control <= 8'd0;
+    end else if (test_start) begin
+      test_control <= test_run_number;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      test_status_seen <= 1'b0;
+    end else if (status_load) begin
+      test_status_seen <= 1'b1;
+    end
+  end
+
   // response
+  assign error_first = (commit_phase & refuse) | (control_phase & test_busy);
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       error_second <= 1'b0;
@@ -186,6 +233,9 @@ module ahb_slave #(
         ADDRESS_OVERFLOWS[11:2]: hrdata = {16'd0, status_overflows};
         ADDRESS_BAD_SEEDS[11:2]: hrdata = {16'd0, status_bad_seeds};
         ADDRESS_EVENTS[11:2]: hrdata = {16'd0, status_events};
+        ADDRESS_TEST_CONTROL[11:2]: hrdata = {24'd0, test_control};
+        ADDRESS_TEST_STATUS[11:2]: hrdata = {8'd0, status_test_run, 3'd0, test_busy, 2'd0, status_test_state, 2'd0, status_test_fail};
+        ADDRESS_TEST_FAIL[11:2]: hrdata = {11'd0, status_first_fail[17], 1'd0, status_first_fail[16:14], 1'd0, status_first_fail[13:12], status_first_fail[11:9], 1'd0, status_first_fail[8:0]};
         default: hrdata = '0;
       endcase
     end

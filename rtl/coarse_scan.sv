@@ -37,6 +37,8 @@ module coarse_scan (
     input  logic [127:0] cfg_x_layer,
     input  logic [7:0]   cfg_generation,
     output logic         scan_idle,
+    input  logic         test_hold,
+    output logic         road_idle,
     output logic         count_seed,
     output logic         count_bad_seed,
     output logic [2:0]   count_overflow_wire
@@ -141,9 +143,10 @@ module coarse_scan (
                 end
             endcase
 
-            // ready comes one cycle late from the present state. none of its terms
-            // can fall while it is high except through a transfer
-            seed_ready <= ~accept & (state == STATE_IDLE) & event_ready & road_free[road_buffer];
+            // ready comes one cycle late from the present state. apart from the
+            // self-test hold, none of its terms can fall while it is high except
+            // through a transfer
+            seed_ready <= ~accept & (state == STATE_IDLE) & event_ready & road_free[road_buffer] & ~test_hold;
 
             if (road_valid & road_ready) begin
                 road_buffer <= ~road_buffer;
@@ -158,6 +161,7 @@ module coarse_scan (
     end
 
     assign scan_idle = state == STATE_IDLE;
+    assign road_idle = (state == STATE_IDLE) & (road_free == 2'b11);
     assign count_seed = state == STATE_ACCEPTED;
     assign event_release = ((state == STATE_ACCEPTED) & no_road) | ((state == STATE_COPY) & copy_done & seed_last);
     assign count_bad_seed = start & (seed_word[19:16] < 4'd3);

@@ -10,6 +10,11 @@ module config_cdc (
   input  logic [127:0]   staging_y_offset,
   input  logic [127:0]   staging_x_layer,
   output logic           commit_pending,
+  input  logic           test_start,
+  input  logic [7:0]     test_run_number,
+  input  logic           test_seen,
+  output logic           test_request,
+  output logic           test_pending,
 
   input  logic           clk,
   input  logic           rst_n,
@@ -20,7 +25,10 @@ module config_cdc (
   output logic [23:0]    cfg_window,
   output logic [127:0]   cfg_y_offset,
   output logic [127:0]   cfg_x_layer,
-  output logic [7:0]     cfg_generation
+  output logic [7:0]     cfg_generation,
+  input  logic           test_acknowledge,
+  input  logic           test_run_load,
+  output logic [7:0]     cfg_test_run
 );
 
   localparam logic [11:0] RESET_S0 = 12'hc40;
@@ -41,6 +49,9 @@ module config_cdc (
   logic [127:0]   hold_y_offset;
   logic [127:0]   hold_x_layer;
   logic [7:0]     hold_generation;
+
+  logic           test_acknowledge_synced;
+  logic [7:0]     hold_test_run;
 
   // fabric side
   assign commit_pending = request | acknowledge_synced;
@@ -79,6 +90,35 @@ module config_cdc (
     .rst_n(1'b1),
     .d    (acknowledge),
     .q    (acknowledge_synced)
+  );
+
+  // self-test start, the same handshake with the run number as its held word
+  // The request stays high until the fabric side has seen the run's final state, not only its
+  // acknowledge, so a rst_n at any point of a run finds it high and reports the run as not run.
+  assign test_pending = test_request | test_acknowledge_synced;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      test_request <= 1'b0;
+    end else if (test_start) begin
+      test_request <= 1'b1;
+    end else if (test_seen) begin
+      test_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (test_start) begin
+      hold_test_run <= test_run_number;
+    end
+  end
+
+  // left out of hresetn, as the commit acknowledge is
+  sync_2ff u_sync_test_acknowledge (
+    .clk  (hclk),
+    .rst_n(1'b1),
+    .d    (test_acknowledge),
+    .q    (test_acknowledge_synced)
   );
 
   // compute side
@@ -120,6 +160,16 @@ module config_cdc (
       cfg_y_offset <= hold_y_offset;
       cfg_x_layer <= hold_x_layer;
       cfg_generation <= hold_generation;
+    end
+  end
+
+  // The request is synchronized in mem_test, whose load pulse is qualified by it. The run number
+  // of the self-test state is kept here, beside the other copies of held words.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_test_run <= 8'd0;
+    end else if (test_run_load) begin
+      cfg_test_run <= hold_test_run;
     end
   end
 

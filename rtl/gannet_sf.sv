@@ -62,57 +62,111 @@ module gannet_sf #(
   logic [35:0]  mem_b_address;
   logic [127:0] read_data;
 
+  // memory self-test pins, shared by the six wrappers
+  logic         test_select;
+  logic         test_a_enable;
+  logic         test_a_road_enable;
+  logic [8:0]   test_a_address;
+  logic [1:0]   test_a_data;
+  logic         test_b_enable;
+  logic         test_b_road_enable;
+  logic         test_b_write;
+  logic [8:0]   test_b_address;
+  logic [1:0]   test_b_data;
+  logic [1:0]   test_expected;
+  logic [5:0]   test_mismatch;
+
   // port B writes only the scrub, whose data is zero
   hit_mem u_hit_mem0 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .a_enable   (mem_a_enable[0]),
-    .a_address  (mem_a_address),
-    .a_data     (mem_a_data),
-    .b_enable   (mem_b_enable[0]),
-    .b_write    (mem_b_write),
-    .b_address  (mem_b_address[8:0]),
-    .b_data     (32'd0),
-    .b_read_data(read_data[31:0])
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .a_enable      (mem_a_enable[0]),
+    .a_address     (mem_a_address),
+    .a_data        (mem_a_data),
+    .b_enable      (mem_b_enable[0]),
+    .b_write       (mem_b_write),
+    .b_address     (mem_b_address[8:0]),
+    .b_data        (32'd0),
+    .b_read_data   (read_data[31:0]),
+    .test_select   (test_select),
+    .test_a_enable (test_a_enable),
+    .test_a_address(test_a_address),
+    .test_a_data   (test_a_data),
+    .test_b_enable (test_b_enable),
+    .test_b_write  (test_b_write),
+    .test_b_address(test_b_address),
+    .test_b_data   (test_b_data),
+    .test_expected (test_expected),
+    .test_mismatch (test_mismatch[0])
   );
 
   hit_mem u_hit_mem1 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .a_enable   (mem_a_enable[1]),
-    .a_address  (mem_a_address),
-    .a_data     (mem_a_data),
-    .b_enable   (mem_b_enable[1]),
-    .b_write    (mem_b_write),
-    .b_address  (mem_b_address[17:9]),
-    .b_data     (32'd0),
-    .b_read_data(read_data[63:32])
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .a_enable      (mem_a_enable[1]),
+    .a_address     (mem_a_address),
+    .a_data        (mem_a_data),
+    .b_enable      (mem_b_enable[1]),
+    .b_write       (mem_b_write),
+    .b_address     (mem_b_address[17:9]),
+    .b_data        (32'd0),
+    .b_read_data   (read_data[63:32]),
+    .test_select   (test_select),
+    .test_a_enable (test_a_enable),
+    .test_a_address(test_a_address),
+    .test_a_data   (test_a_data),
+    .test_b_enable (test_b_enable),
+    .test_b_write  (test_b_write),
+    .test_b_address(test_b_address),
+    .test_b_data   (test_b_data),
+    .test_expected (test_expected),
+    .test_mismatch (test_mismatch[1])
   );
 
   hit_mem u_hit_mem2 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .a_enable   (mem_a_enable[2]),
-    .a_address  (mem_a_address),
-    .a_data     (mem_a_data),
-    .b_enable   (mem_b_enable[2]),
-    .b_write    (mem_b_write),
-    .b_address  (mem_b_address[26:18]),
-    .b_data     (32'd0),
-    .b_read_data(read_data[95:64])
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .a_enable      (mem_a_enable[2]),
+    .a_address     (mem_a_address),
+    .a_data        (mem_a_data),
+    .b_enable      (mem_b_enable[2]),
+    .b_write       (mem_b_write),
+    .b_address     (mem_b_address[26:18]),
+    .b_data        (32'd0),
+    .b_read_data   (read_data[95:64]),
+    .test_select   (test_select),
+    .test_a_enable (test_a_enable),
+    .test_a_address(test_a_address),
+    .test_a_data   (test_a_data),
+    .test_b_enable (test_b_enable),
+    .test_b_write  (test_b_write),
+    .test_b_address(test_b_address),
+    .test_b_data   (test_b_data),
+    .test_expected (test_expected),
+    .test_mismatch (test_mismatch[2])
   );
 
   hit_mem u_hit_mem3 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .a_enable   (mem_a_enable[3]),
-    .a_address  (mem_a_address),
-    .a_data     (mem_a_data),
-    .b_enable   (mem_b_enable[3]),
-    .b_write    (mem_b_write),
-    .b_address  (mem_b_address[35:27]),
-    .b_data     (32'd0),
-    .b_read_data(read_data[127:96])
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .a_enable      (mem_a_enable[3]),
+    .a_address     (mem_a_address),
+    .a_data        (mem_a_data),
+    .b_enable      (mem_b_enable[3]),
+    .b_write       (mem_b_write),
+    .b_address     (mem_b_address[35:27]),
+    .b_data        (32'd0),
+    .b_read_data   (read_data[127:96]),
+    .test_select   (test_select),
+    .test_a_enable (test_a_enable),
+    .test_a_address(test_a_address),
+    .test_a_data   (test_a_data),
+    .test_b_enable (test_b_enable),
+    .test_b_write  (test_b_write),
+    .test_b_address(test_b_address),
+    .test_b_data   (test_b_data),
+    .test_expected (test_expected),
+    .test_mismatch (test_mismatch[3])
   );
 
   // closed events and copy reads between hit writer and coarse scan
@@ -131,6 +185,12 @@ module gannet_sf #(
   logic         count_overflow_point;
   logic         count_segment;
   logic         ready;
+
+  // idle check and port hold of the self-test
+  logic         test_hold;
+  logic         writer_idle;
+  logic         road_idle;
+  logic         pass_idle;
 
   hit_writer u_hit_writer (
     .clk             (clk),
@@ -151,7 +211,9 @@ module gannet_sf #(
     .event_generation(event_generation),
     .event_release   (event_release),
     .count_event     (count_event),
-    .ready           (ready)
+    .ready           (ready),
+    .test_hold       (test_hold),
+    .writer_idle     (writer_idle)
   );
 
   // configuration in force
@@ -174,25 +236,45 @@ module gannet_sf #(
   logic [31:0]  road_read_data1;
 
   road_list u_road_list0 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .a_enable   (road_write_enable[0]),
-    .a_address  (road_write_address),
-    .a_data     (road_write_data),
-    .b_enable   (road_read_enable[0]),
-    .b_address  (road_read_address),
-    .b_read_data(road_read_data0)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .a_enable      (road_write_enable[0]),
+    .a_address     (road_write_address),
+    .a_data        (road_write_data),
+    .b_enable      (road_read_enable[0]),
+    .b_address     (road_read_address),
+    .b_read_data   (road_read_data0),
+    .test_select   (test_select),
+    .test_a_enable (test_a_road_enable),
+    .test_a_address(test_a_address[7:0]),
+    .test_a_data   (test_a_data),
+    .test_b_enable (test_b_road_enable),
+    .test_b_write  (test_b_write),
+    .test_b_address(test_b_address[7:0]),
+    .test_b_data   (test_b_data),
+    .test_expected (test_expected),
+    .test_mismatch (test_mismatch[4])
   );
 
   road_list u_road_list1 (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .a_enable   (road_write_enable[1]),
-    .a_address  (road_write_address),
-    .a_data     (road_write_data),
-    .b_enable   (road_read_enable[1]),
-    .b_address  (road_read_address),
-    .b_read_data(road_read_data1)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .a_enable      (road_write_enable[1]),
+    .a_address     (road_write_address),
+    .a_data        (road_write_data),
+    .b_enable      (road_read_enable[1]),
+    .b_address     (road_read_address),
+    .b_read_data   (road_read_data1),
+    .test_select   (test_select),
+    .test_a_enable (test_a_road_enable),
+    .test_a_address(test_a_address[7:0]),
+    .test_a_data   (test_a_data),
+    .test_b_enable (test_b_road_enable),
+    .test_b_write  (test_b_write),
+    .test_b_address(test_b_address[7:0]),
+    .test_b_data   (test_b_data),
+    .test_expected (test_expected),
+    .test_mismatch (test_mismatch[5])
   );
 
   // roads from coarse scan to pass control
@@ -250,6 +332,8 @@ module gannet_sf #(
     .cfg_x_layer        (cfg_x_layer),
     .cfg_generation     (cfg_generation),
     .scan_idle          (scan_idle),
+    .test_hold          (test_hold),
+    .road_idle          (road_idle),
     .count_seed         (count_seed),
     .count_bad_seed     (count_bad_seed),
     .count_overflow_wire(count_overflow_wire)
@@ -320,7 +404,8 @@ module gannet_sf #(
     .bad_k               (bad_k),
     .empty               (empty),
     .overflow            (overflow),
-    .count_segment       (count_segment)
+    .count_segment       (count_segment),
+    .pass_idle           (pass_idle)
   );
 
   vote_head u_vote_head (
@@ -426,6 +511,15 @@ module gannet_sf #(
   logic [15:0]  status_overflows;
   logic [15:0]  status_bad_seeds;
   logic [15:0]  status_events;
+  logic         test_start;
+  logic [7:0]   test_run_number;
+  logic         test_seen;
+  logic         test_pending;
+  logic [1:0]   status_test_state;
+  logic [7:0]   status_test_run;
+  logic [5:0]   status_test_fail;
+  logic [17:0]  status_first_fail;
+  logic         status_load;
 
   // hsize and haddr[1:0] are not decoded, since every access is a word access
   ahb_slave #(
@@ -451,16 +545,30 @@ module gannet_sf #(
     .staging_window   (staging_window),
     .staging_y_offset (staging_y_offset),
     .staging_x_layer  (staging_x_layer),
+    .test_start       (test_start),
+    .test_run_number  (test_run_number),
+    .test_seen        (test_seen),
+    .test_pending     (test_pending),
     .status_ready     (status_ready),
     .status_generation(status_generation),
     .status_seeds     (status_seeds),
     .status_segments  (status_segments),
     .status_overflows (status_overflows),
     .status_bad_seeds (status_bad_seeds),
-    .status_events    (status_events)
+    .status_events    (status_events),
+    .status_test_state(status_test_state),
+    .status_test_run  (status_test_run),
+    .status_test_fail (status_test_fail),
+    .status_first_fail(status_first_fail),
+    .status_load      (status_load)
   );
 
-  // configuration crossing
+  // configuration crossing, with the self-test start
+  logic         test_request;
+  logic         test_acknowledge;
+  logic         test_run_load;
+  logic [7:0]   test_run;
+
   config_cdc u_config_cdc (
     .hclk             (hclk),
     .hresetn          (hresetn),
@@ -473,6 +581,11 @@ module gannet_sf #(
     .staging_y_offset (staging_y_offset),
     .staging_x_layer  (staging_x_layer),
     .commit_pending   (commit_pending),
+    .test_start       (test_start),
+    .test_run_number  (test_run_number),
+    .test_seen        (test_seen),
+    .test_request     (test_request),
+    .test_pending     (test_pending),
     .clk              (clk),
     .rst_n            (rst_n_sync),
     .scan_idle        (scan_idle),
@@ -482,7 +595,44 @@ module gannet_sf #(
     .cfg_window       (cfg_window),
     .cfg_y_offset     (cfg_y_offset),
     .cfg_x_layer      (cfg_x_layer),
-    .cfg_generation   (cfg_generation)
+    .cfg_generation   (cfg_generation),
+    .test_acknowledge (test_acknowledge),
+    .test_run_load    (test_run_load),
+    .cfg_test_run     (test_run)
+  );
+
+  // memory self-test
+  logic [1:0]   test_state;
+  logic [5:0]   test_fail;
+  logic [17:0]  first_fail;
+
+  mem_test u_mem_test (
+    .clk             (clk),
+    .rst_n           (rst_n_sync),
+    .scan_en         (scan_en),
+    .test_request    (test_request),
+    .test_acknowledge(test_acknowledge),
+    .run_load        (test_run_load),
+    .ready           (ready),
+    .writer_idle     (writer_idle),
+    .road_idle       (road_idle),
+    .pass_idle       (pass_idle),
+    .test_hold       (test_hold),
+    .test_select     (test_select),
+    .a_enable        (test_a_enable),
+    .a_road_enable   (test_a_road_enable),
+    .a_address       (test_a_address),
+    .a_data          (test_a_data),
+    .b_enable        (test_b_enable),
+    .b_road_enable   (test_b_road_enable),
+    .b_write         (test_b_write),
+    .b_address       (test_b_address),
+    .b_data          (test_b_data),
+    .expected        (test_expected),
+    .mismatch        (test_mismatch),
+    .state           (test_state),
+    .fail            (test_fail),
+    .first_fail      (first_fail)
   );
 
   // status crossing
@@ -497,6 +647,10 @@ module gannet_sf #(
     .count_segment       (count_segment),
     .ready               (ready),
     .generation_in_force (cfg_generation),
+    .test_state          (test_state),
+    .test_run            (test_run),
+    .test_fail           (test_fail),
+    .first_fail          (first_fail),
     .hclk                (hclk),
     .hresetn             (hresetn),
     .status_ready        (status_ready),
@@ -505,7 +659,12 @@ module gannet_sf #(
     .status_segments     (status_segments),
     .status_overflows    (status_overflows),
     .status_bad_seeds    (status_bad_seeds),
-    .status_events       (status_events)
+    .status_events       (status_events),
+    .status_test_state   (status_test_state),
+    .status_test_run     (status_test_run),
+    .status_test_fail    (status_test_fail),
+    .status_first_fail   (status_first_fail),
+    .status_load         (status_load)
   );
 
 endmodule

@@ -8,24 +8,46 @@ module hit_mem (
     input  logic        b_write,
     input  logic [8:0]  b_address,
     input  logic [31:0] b_data,
-    output logic [31:0] b_read_data
+    output logic [31:0] b_read_data,
+    input  logic        test_select,
+    input  logic        test_a_enable,
+    input  logic [8:0]  test_a_address,
+    input  logic [1:0]  test_a_data,
+    input  logic        test_b_enable,
+    input  logic        test_b_write,
+    input  logic [8:0]  test_b_address,
+    input  logic [1:0]  test_b_data,
+    input  logic [1:0]  test_expected,
+    output logic        test_mismatch
 );
 
     logic        a_select;
+    logic [8:0]  a_pin_address;
+    logic [31:0] a_pin_data;
     logic        b_select;
+    logic        b_pin_write;
+    logic [8:0]  b_pin_address;
+    logic [31:0] b_pin_data;
     logic [31:0] b_dout;
     logic [31:0] read_data;
 
-    assign a_select = a_enable & ~scan_en;
-    assign b_select = b_enable & ~scan_en;
+    // self-test multiplexer, then the scan_en gating of the enables
+    // test data bit 0 goes to the even bits of the word and bit 1 to the odd bits
+    assign a_select = (test_select ? test_a_enable : a_enable) & ~scan_en;
+    assign a_pin_address = test_select ? test_a_address : a_address;
+    assign a_pin_data = test_select ? {16{test_a_data}} : a_data;
+    assign b_select = (test_select ? test_b_enable : b_enable) & ~scan_en;
+    assign b_pin_write = test_select ? test_b_write : b_write;
+    assign b_pin_address = test_select ? test_b_address : b_address;
+    assign b_pin_data = test_select ? {16{test_b_data}} : b_data;
 
     RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
         .A_CLK       (clk),
         .A_MEN       (a_select),
         .A_WEN       (1'b1),
         .A_REN       (1'b0),
-        .A_ADDR      (a_address),
-        .A_DIN       (a_data),
+        .A_ADDR      (a_pin_address),
+        .A_DIN       (a_pin_data),
         .A_DLY       (1'b1),
         .A_DOUT      (),
         .A_BM        ({32{1'b1}}),
@@ -39,10 +61,10 @@ module hit_mem (
         .A_BIST_BM   (32'd0),
         .B_CLK       (clk),
         .B_MEN       (b_select),
-        .B_WEN       (b_write),
-        .B_REN       (~b_write),
-        .B_ADDR      (b_address),
-        .B_DIN       (b_data),
+        .B_WEN       (b_pin_write),
+        .B_REN       (~b_pin_write),
+        .B_ADDR      (b_pin_address),
+        .B_DIN       (b_pin_data),
         .B_DLY       (1'b1),
         .B_DOUT      (b_dout),
         .B_BM        ({32{1'b1}}),
@@ -62,5 +84,8 @@ module hit_mem (
     end
 
     assign b_read_data = read_data;
+
+    // self-test compare on the captured word, against the expected even and odd bits
+    assign test_mismatch = read_data != {16{test_expected}};
 
 endmodule

@@ -17,7 +17,9 @@ module hit_writer (
     output logic [7:0]  event_generation,
     input  logic        event_release,
     output logic        count_event,
-    output logic        ready
+    output logic        ready,
+    input  logic        test_hold,
+    output logic        writer_idle
 );
 
     logic       scrub_reset;
@@ -30,6 +32,7 @@ module hit_writer (
     logic       scrub_reset_next;
 
     logic       write_bank;
+    logic       event_open;
     logic       serve_bank;
     logic [1:0] closed_count;
     logic [7:0] generation [2];
@@ -65,12 +68,16 @@ module hit_writer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_bank <= 1'b0;
+            event_open <= 1'b0;
             serve_bank <= 1'b0;
             closed_count <= 2'd0;
             generation[0] <= 8'd1;
             generation[1] <= 8'd1;
         end else begin
             write_bank <= write_bank_next;
+            if (accept) begin
+                event_open <= ~hit_data[31];
+            end
             serve_bank <= serve_bank ^ event_release;
             closed_count <= closed_count_next;
             if (event_release) begin
@@ -105,7 +112,7 @@ module hit_writer (
             count_event <= 1'b0;
             stage_valid <= 1'b0;
         end else begin
-            hit_ready <= ~scrub_reset_next & (closed_count_next != 2'd2) & ~(scrub_wrap_next & (scrub_bank_next == write_bank_next));
+            hit_ready <= ~test_hold & ~scrub_reset_next & (closed_count_next != 2'd2) & ~(scrub_wrap_next & (scrub_bank_next == write_bank_next));
             count_event <= close;
             stage_valid <= accept & ~hit_data[30];
         end
@@ -115,6 +122,9 @@ module hit_writer (
     assign event_ready = (closed_count != 2'd0) & ~scrub_reset & ~scrub_wrap;
     assign event_bank = serve_bank;
     assign event_generation = serve_generation;
+
+    // nothing in the hit memories that a self-test would overwrite
+    assign writer_idle = ~event_open & (closed_count == 2'd0) & ~scrub_reset & ~scrub_wrap;
 
     // input stage
     always_ff @(posedge clk) begin

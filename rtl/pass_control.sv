@@ -37,7 +37,8 @@ module pass_control (
   output logic        empty,
   output logic        overflow,
 
-  input  logic        count_segment
+  input  logic        count_segment,
+  output logic        pass_idle
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -194,6 +195,7 @@ module pass_control (
   end
 
   assign final_result = result_ready & final_pending;
+  assign pass_idle = (phase == IDLE) & ~final_pending;
   assign final_load = slot_final & ~slot_side & (slot_word == 8'd0);
 
   // release of the road list after the last read of pass 3

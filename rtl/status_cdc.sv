@@ -9,6 +9,10 @@ module status_cdc (
   input  logic        count_segment,
   input  logic        ready,
   input  logic [7:0]  generation_in_force,
+  input  logic [1:0]  test_state,
+  input  logic [7:0]  test_run,
+  input  logic [5:0]  test_fail,
+  input  logic [17:0] first_fail,
 
   input  logic        hclk,
   input  logic        hresetn,
@@ -18,7 +22,12 @@ module status_cdc (
   output logic [15:0] status_segments,
   output logic [15:0] status_overflows,
   output logic [15:0] status_bad_seeds,
-  output logic [15:0] status_events
+  output logic [15:0] status_events,
+  output logic [1:0]  status_test_state,
+  output logic [7:0]  status_test_run,
+  output logic [5:0]  status_test_fail,
+  output logic [17:0] status_first_fail,
+  output logic        status_load
 );
 
   logic [15:0] seed_count;
@@ -43,6 +52,10 @@ module status_cdc (
   logic [15:0] snapshot_overflows;
   logic [15:0] snapshot_bad_seeds;
   logic [15:0] snapshot_events;
+  logic [1:0]  snapshot_test_state;
+  logic [7:0]  snapshot_test_run;
+  logic [5:0]  snapshot_test_fail;
+  logic [17:0] snapshot_first_fail;
 
   // counters
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,6 +122,10 @@ module status_cdc (
       snapshot_overflows <= overflow_count;
       snapshot_bad_seeds <= bad_seed_count;
       snapshot_events <= event_count;
+      snapshot_test_state <= test_state;
+      snapshot_test_run <= test_run;
+      snapshot_test_fail <= test_fail;
+      snapshot_first_fail <= first_fail;
     end
   end
 
@@ -124,6 +141,7 @@ module status_cdc (
 
   // the snapshot stays still from the acknowledge until the next request
   assign load_status = snapshot_acknowledge_synced;
+  assign status_load = load_status;
 
   // a new request follows as soon as the last acknowledge has fallen
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -143,6 +161,10 @@ module status_cdc (
       status_overflows <= '0;
       status_bad_seeds <= '0;
       status_events <= '0;
+      status_test_state <= '0;
+      status_test_run <= '0;
+      status_test_fail <= '0;
+      status_first_fail <= '0;
     end else if (load_status) begin
       status_ready <= snapshot_ready;
       status_generation <= snapshot_generation;
@@ -151,6 +173,10 @@ module status_cdc (
       status_overflows <= snapshot_overflows;
       status_bad_seeds <= snapshot_bad_seeds;
       status_events <= snapshot_events;
+      status_test_state <= snapshot_test_state;
+      status_test_run <= snapshot_test_run;
+      status_test_fail <= snapshot_test_fail;
+      status_first_fail <= snapshot_first_fail;
     end
   end
 

@@ -73,13 +73,19 @@ reason = "lockup latches where a scan chain passes between clk and hclk"
 # crossings between clk and hclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_cdc.request", "u_status_cdc.snapshot_request"]
-reason = "the commit and snapshot requests are level signals from hclk, each taken into clk by a two-flop sync_2ff"
+from = ["u_config_cdc.request", "u_config_cdc.test_request", "u_status_cdc.snapshot_request"]
+reason = "the commit, self-test start and snapshot requests are level signals from hclk, each taken into clk by a two-flop sync_2ff"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_cdc.acknowledge", "u_status_cdc.snapshot_acknowledge"]
+from = ["u_config_cdc.acknowledge", "u_mem_test.test_acknowledge", "u_status_cdc.snapshot_acknowledge"]
 reason = "the acknowledges are level signals from clk, each taken into hclk by a two-flop sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.hold_test_run"]
+gated_by = ["u_mem_test.u_sync_request.stage2"]
+reason = "the run number is loaded with a self-test start, which the fabric side refuses while a run is pending, so it stays still until the request and acknowledge have both fallen; clk copies it only while the start request synchronized in mem_test is high"
 
 [[crossing]]
 scheme = "qualified"
@@ -89,7 +95,7 @@ reason = "the holding set is loaded on a commit and held until the acknowledge r
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_status_cdc.snapshot_ready", "u_status_cdc.snapshot_generation", "u_status_cdc.snapshot_seeds", "u_status_cdc.snapshot_segments", "u_status_cdc.snapshot_overflows", "u_status_cdc.snapshot_bad_seeds", "u_status_cdc.snapshot_events"]
+from = ["u_status_cdc.snapshot_ready", "u_status_cdc.snapshot_generation", "u_status_cdc.snapshot_seeds", "u_status_cdc.snapshot_segments", "u_status_cdc.snapshot_overflows", "u_status_cdc.snapshot_bad_seeds", "u_status_cdc.snapshot_events", "u_status_cdc.snapshot_test_state", "u_status_cdc.snapshot_test_run", "u_status_cdc.snapshot_test_fail", "u_status_cdc.snapshot_first_fail"]
 gated_by = ["u_status_cdc.u_sync_snapshot_acknowledge.stage2"]
 reason = "the snapshot is taken on a request and held until the next one, which hclk raises only after it has stopped copying, and hclk copies it only while the synchronized acknowledge is high"
 
