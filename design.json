@@ -47,6 +47,7 @@
   "bench": {
     "top": "gannet_sf_tb",
     "files": [
+      "tb/memory_faults.sv",
       "tb/gannet_sf_tb.sv"
     ],
     "inc": [],
@@ -60,13 +61,13 @@
       "+test=commit",
       "+test=edges",
       "+test=back_to_back",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random",
       "+test=wrap",
       "+test=reset_compute",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=reset_commit"
+      "+test=reset_commit",
+      "+test=mem_test"
     ],
     "defines": [
       "FUNCTIONAL"

@@ -378,3 +378,285 @@ def run(hit_words, seed_words, registers=None, num_columns=NUM_COLUMNS, generati
     # event e can close only after event e - 2 has been released
     counters.events = min(len(events), released + 2)
     return Result([road.segment.word() for road in roads], counters, roads)
+
+
+# memory self-test
+
+TEST_MEMORIES = 6
+TEST_WORDS = 512
+ROAD_WORDS = 256
+WORD_MASK = 0xFFFFFFFF
+PORT_A = 0
+PORT_B = 1
+
+NOT_RUN = 0
+RUNNING = 1
+DONE = 2
+REFUSED = 3
+
+# start taken at E0, ports low from E1, idle check at E2, first access at E2 + 1
+TEST_ACCESS_CYCLES = 16904
+TEST_CYCLES = TEST_ACCESS_CYCLES + 2
+
+# March C-: order (+1 up, -1 down) and operations (read or write, value)
+MARCH = (
+    (+1, (("w", 0),)),
+    (+1, (("r", 0), ("w", 1))),
+    (+1, (("r", 1), ("w", 0))),
+    (-1, (("r", 0), ("w", 1))),
+    (-1, (("r", 1), ("w", 0))),
+    (+1, (("r", 0),)),
+)
+
+# port that writes, background
+TEST_RUNS = ((PORT_A, 0), (PORT_A, 1), (PORT_B, 0), (PORT_B, 1))
+
+
+def memory_words(memory):
+    return TEST_WORDS if memory < 4 else ROAD_WORDS
+
+
+def test_pattern(value, address, background):
+    if background == 0:
+        word = 0
+    else:
+        word = 0xAAAAAAAA if address % 2 == 0 else 0x55555555
+    return word ^ (WORD_MASK if value else 0)
+
+
+@dataclasses.dataclass(frozen=True)
+class Access:
+    write: bool
+    address: int
+    data: int
+    element: int = 0
+    background: int = 0
+    write_port: int = 0
+
+
+def element_cycles(element, write_port, background):
+    direction, operations = MARCH[element]
+    addresses = range(TEST_WORDS) if direction > 0 else range(TEST_WORDS - 1, -1, -1)
+
+    def access(operation, address):
+        kind, value = operation
+        return Access(kind == "w", address, test_pattern(value, address, background), element, background, write_port)
+
+    if len(operations) == 1:
+        port = write_port if operations[0][0] == "w" else PORT_B
+        for address in addresses:
+            pair = [None, None]
+            pair[port] = access(operations[0], address)
+            yield tuple(pair)
+        return
+
+    read, write = operations
+    if write_port == PORT_A:
+        # port B reads a(k) while port A writes a(k - 1)
+        previous = None
+        for address in list(addresses) + [None]:
+            pair = [None, None]
+            if previous is not None:
+                pair[PORT_A] = access(write, previous)
+            if address is not None:
+                pair[PORT_B] = access(read, address)
+            yield tuple(pair)
+            previous = address
+    else:
+        for address in addresses:
+            yield (None, access(read, address))
+            yield (None, access(write, address))
+
+
+def test_schedule():
+    cycles = []
+    for write_port, background in TEST_RUNS:
+        for element in range(len(MARCH)):
+            cycles.extend(element_cycles(element, write_port, background))
+    for address in range(TEST_WORDS):
+        cycles.append((Access(True, address, 0), None))
+    return cycles
+
+
+_SCHEDULE = []
+
+
+def schedule():
+    if not _SCHEDULE:
+        _SCHEDULE.extend(test_schedule())
+        if len(_SCHEDULE) != TEST_ACCESS_CYCLES:
+            raise AssertionError(f"the schedule has {len(_SCHEDULE)} cycles")
+    return _SCHEDULE
+
+
+# Fault kinds, as the testbench's SRAM models take them. A pin fault acts on one port's pins, a cell
+# or coupling fault on the array, whichever port writes it.
+NO_FAULT = 0
+STUCK_CELL = 1
+COUPLING = 2
+ADDRESS_PIN = 3
+DATA_PIN = 4
+DATA_BRIDGE = 5
+
+
+@dataclasses.dataclass(frozen=True)
+class Fault:
+    kind: int
+    memory: int
+    value: int = 0
+    rising: bool = False
+    port: int = PORT_A
+    bit: int = 0
+    address: int = 0
+    victim_bit: int = 0
+    victim_address: int = 0
+
+    def word(self):
+        return (self.kind
+                | self.value << 4
+                | int(self.rising) << 5
+                | self.port << 6
+                | self.bit << 8
+                | self.address << 16
+                | self.victim_bit << 32
+                | self.victim_address << 40)
+
+    def check(self):
+        words = memory_words(self.memory)
+        bits = (words - 1).bit_length()
+        if not 0 <= self.memory < TEST_MEMORIES or self.kind not in range(1, 6) or self.value not in (0, 1):
+            raise ValueError(f"bad fault {self}")
+        if self.kind == ADDRESS_PIN and self.bit >= bits:
+            raise ValueError(f"memory {self.memory} has no address pin {self.bit}")
+        if self.kind == DATA_BRIDGE and self.bit >= 31:
+            raise ValueError("a bridge joins data pins bit and bit + 1")
+        if self.kind in (STUCK_CELL, COUPLING) and not self.address < words:
+            raise ValueError(f"memory {self.memory} has no word {self.address}")
+        if self.kind == COUPLING and (self.victim_address == self.address or not self.victim_address < words):
+            raise ValueError("a coupling fault joins two different words")
+
+
+class FaultyMemory:
+
+    def __init__(self, memory, contents, faults):
+        self.memory = memory
+        self.words = memory_words(memory)
+        self.contents = list(contents)
+        self.faults = [fault for fault in faults if fault.memory == memory]
+
+    def pins(self, port, access):
+        address = access.address % self.words
+        data = access.data
+        for fault in self.faults:
+            if fault.port != port:
+                continue
+            if fault.kind == ADDRESS_PIN:
+                address = address & ~(1 << fault.bit) | fault.value << fault.bit
+            elif fault.kind == DATA_PIN and access.write:
+                data = data & ~(1 << fault.bit) | fault.value << fault.bit
+            elif fault.kind == DATA_BRIDGE and access.write:
+                pair = data >> fault.bit & 3
+                joined = (pair == 3) if fault.value == 0 else (pair != 0)
+                data = data & ~(3 << fault.bit) | (3 if joined else 0) << fault.bit
+        for fault in self.faults:
+            if fault.kind == STUCK_CELL and access.write and address == fault.address:
+                data = data & ~(1 << fault.bit) | fault.value << fault.bit
+        return address, data
+
+    def cycle(self, accesses):
+        # reads see the words before this cycle's writes, as in the kit's model
+        reads = {}
+        writes = []
+        for port, access in enumerate(accesses):
+            if access is None or access.address >= self.words:
+                continue
+            address, data = self.pins(port, access)
+            if access.write:
+                writes.append((address, data))
+            else:
+                reads[port] = self.contents[address]
+
+        couplings = []
+        for address, data in writes:
+            for fault in self.faults:
+                if fault.kind != COUPLING or address != fault.address:
+                    continue
+                before = self.contents[address] >> fault.bit & 1
+                after = data >> fault.bit & 1
+                if before != after and after == int(fault.rising):
+                    couplings.append(fault)
+
+        if len({address for address, _ in writes}) != len(writes):
+            raise ValueError(f"memory {self.memory}: two ports write one word in a cycle")
+        for address, data in writes:
+            self.contents[address] = data
+        for fault in couplings:
+            if fault.victim_address in (address for address, _ in writes):
+                raise ValueError(f"memory {self.memory}: a coupling fault meets a write of its victim")
+            victim = self.contents[fault.victim_address]
+            self.contents[fault.victim_address] = victim & ~(1 << fault.victim_bit) | fault.value << fault.victim_bit
+        return reads
+
+
+@dataclasses.dataclass(frozen=True)
+class FirstFail:
+    memory: int
+    port: int
+    element: int
+    background: int
+    address: int
+
+    def word(self):
+        return (self.address
+                | self.element << 10
+                | self.background << 13
+                | self.port << 14
+                | self.memory << 16
+                | 1 << 20)
+
+
+@dataclasses.dataclass
+class TestOutcome:
+    fail: int
+    first: FirstFail
+    fail_cycles: dict
+    contents: list
+    state: int = DONE
+    cycles: int = TEST_CYCLES
+
+    def status(self, run, busy=False):
+        return self.fail | self.state << 8 | int(busy) << 12 | run << 16
+
+    def fail_word(self):
+        return self.first.word() if self.first else 0
+
+
+def empty_contents():
+    return [[0] * memory_words(memory) for memory in range(TEST_MEMORIES)]
+
+
+def memory_test(faults=(), contents=None):
+    for fault in faults:
+        fault.check()
+    if contents is None:
+        contents = empty_contents()
+    memories = [FaultyMemory(memory, contents[memory], faults) for memory in range(TEST_MEMORIES)]
+    fail_cycles = {}
+    first = None
+
+    for cycle, accesses in enumerate(schedule()):
+        read = accesses[PORT_B]
+        for memory in memories:
+            reads = memory.cycle(accesses)
+            if PORT_B not in reads or reads[PORT_B] == read.data:
+                continue
+            fail_cycles.setdefault(memory.memory, cycle)
+            if first is None:
+                first = (cycle, FirstFail(memory.memory, read.write_port, read.element, read.background, read.address))
+
+    fail = sum(1 << memory for memory in fail_cycles)
+    return TestOutcome(fail, first[1] if first else None, fail_cycles, [memory.contents for memory in memories])
+
+
+def next_run_number(run):
+    return run % 255 + 1

@@ -28,11 +28,14 @@ sdc = ["constraints/gannet_sf.sdc"]
 name = "shift"
 sdc = ["constraints/gannet_sf.sdc"]
 
+# the kit's functional core behind the testbench's own wrappers, which plant the memory test's faults
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/sram_models.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

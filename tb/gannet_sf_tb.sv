@@ -10,6 +10,9 @@ module gannet_sf_tb;
   localparam logic [11:0] ADDR_Y_OFFSET = 12'h020;
   localparam logic [11:0] ADDR_X_LAYER = 12'h040;
   localparam logic [11:0] ADDR_SEEDS = 12'h080;
+  localparam logic [11:0] ADDR_TEST_CONTROL = 12'h094;
+  localparam logic [11:0] ADDR_TEST_STATUS = 12'h098;
+  localparam logic [11:0] ADDR_TEST_FAIL = 12'h09c;
   localparam int NUM_STAGING = 19;
   localparam int NUM_COUNTERS = 5;
   localparam int SNAPSHOT_WAIT = 12;
@@ -22,6 +25,21 @@ module gannet_sf_tb;
   localparam int MAX_EVENTS = 8192;
   localparam int HISTORY = 512;
   localparam int MAX_BUS = 64;
+
+  // memory self-test
+  localparam logic [1:0] RUNNING = 2'd1;
+  localparam logic [1:0] REFUSED = 2'd3;
+  localparam int MAX_SCENARIOS = 16;
+  localparam int SCENARIO_WORDS = 5;
+  localparam int SCENARIO_GOOD = 0;
+  localparam int SCENARIO_TWO_RUNS = 1;
+  localparam int SCENARIO_FIRST_CUT = 2;
+  localparam int SCENARIO_LAST_CUT = 6;
+  localparam int SCENARIO_PORT_B_PIN = 7;
+  localparam int FULL = 0;
+  localparam int CUT = 1;
+  localparam int SCRUB_LIMIT = 600;
+  localparam int BUSY_AFTER_FINAL = 20;
 
   // run settings
   string test_name;
@@ -372,6 +390,7 @@ module gannet_sf_tb;
   event clk_sample;
   event hclk_sample;
   event bus_address_taken;
+  event start_address_taken;
 
   task automatic run_clock();
     clk = 1'b0;
@@ -464,6 +483,18 @@ module gannet_sf_tb;
   int          history_segments [HISTORY];
   int          history_events [HISTORY];
 
+  // a memory test start closes hit_ready and seed_ready once without a transfer
+  bit          start_window;
+  bit          hit_excused;
+  bit          seed_excused;
+  longint      hit_closed_at;
+  longint      seed_closed_at;
+  int          hit_closed_for;
+  bit          hit_reopened;
+  bit          hold_segments;
+  int          watched_word;
+  longint      watched_taken_at;
+
   // segment checks
   logic [7:0]  gen_a;
   logic [7:0]  gen_b;
@@ -543,10 +574,26 @@ module gannet_sf_tb;
 
     // handshake rules
     if (previous_valid) begin
-      if (previous_hit_ready === 1'b1 && !previous_hit_took && hit_ready !== 1'b1)
-        mismatch("hit_ready taken back without a transfer");
-      if (previous_seed_ready === 1'b1 && !previous_seed_took && seed_ready !== 1'b1)
-        mismatch("seed_ready taken back without a transfer");
+      if (previous_hit_ready === 1'b1 && hit_ready !== 1'b1) begin
+        if (start_window && hit_closed_at < 0)
+          hit_closed_at = cycle;
+        if (!previous_hit_took) begin
+          if (start_window && !hit_excused)
+            hit_excused = 1;
+          else
+            mismatch("hit_ready taken back without a transfer");
+        end
+      end
+      if (previous_seed_ready === 1'b1 && seed_ready !== 1'b1) begin
+        if (start_window && seed_closed_at < 0)
+          seed_closed_at = cycle;
+        if (!previous_seed_took) begin
+          if (start_window && !seed_excused)
+            seed_excused = 1;
+          else
+            mismatch("seed_ready taken back without a transfer");
+        end
+      end
       if (previous_seg_valid === 1'b1 && !previous_seg_took
           && (seg_valid !== 1'b1 || seg_data !== previous_seg_data))
         mismatch("seg_valid or seg_data changed before the transfer");
@@ -559,6 +606,14 @@ module gannet_sf_tb;
     hit_took = hit_valid && hit_ready === 1'b1;
     seed_took = seed_valid && seed_ready === 1'b1;
     seg_took = seg_valid === 1'b1 && seg_ready;
+    if (hit_closed_at >= 0 && !hit_reopened) begin
+      if (hit_ready === 1'b1)
+        hit_reopened = 1;
+      else
+        hit_closed_for++;
+    end
+    if (hit_took && hit_pos == watched_word)
+      watched_taken_at = cycle + 1;
 
     // two banks: a hit needs a free bank, a seed needs a closed event that is not released
     if (hit_took && port_events - port_released > 1)
@@ -652,6 +707,8 @@ module gannet_sf_tb;
     end else begin
       seg_ready = !random_percent(1, seg_idle_percent);
     end
+    if (hold_segments)
+      seg_ready = 1'b0;
   endtask
 
   always @(clk_sample)
@@ -856,6 +913,8 @@ module gannet_sf_tb;
       if (next < bus_count && hready === 1'b1) begin
         if (bus_select[next] && bus_trans[next][1])
           -> bus_address_taken;
+        if (bus_select[next] && bus_trans[next][1] && bus_is_write[next] && bus_addr[next] == ADDR_TEST_CONTROL)
+          -> start_address_taken;
         in_data = next;
         next++;
         hold_left = next < bus_count ? bus_hold[next] : 0;
@@ -877,12 +936,18 @@ module gannet_sf_tb;
   localparam int OP_COUNTERS = 6;
   localparam int OP_NOT_PENDING = 7;
   localparam int OP_ADOPTED = 8;
+  localparam int OP_TEST_START = 9;
+  localparam int OP_TEST_WAIT = 10;
+  localparam int OP_TEST_FAIL_WAIT = 11;
+  localparam int OP_TEST_RUNNING = 12;
 
   bit          op_pending = 0;
   int          op_kind;
   logic [11:0] op_addr;
   logic [31:0] op_data;
   logic [31:0] op_result;
+  logic [31:0] op_status;
+  bit          op_seen_running;
   string       op_text;
   logic [31:0] op_set [NUM_STAGING];
 
@@ -947,6 +1012,171 @@ module gannet_sf_tb;
       mismatch($sformatf("STATUS %h has unknown or unlisted bits set", status));
     if (status[23:16] !== fabric_gen)
       mismatch($sformatf("STATUS %h gives %0d as the last accepted commit, expected %0d", status, status[23:16], fabric_gen));
+  endtask
+
+  // memory test registers
+  task automatic test_start(input bit expect_ok, output logic [7:0] run);
+    operate(OP_TEST_START, ADDR_TEST_CONTROL, 32'(expect_ok));
+    run = op_result[7:0];
+  endtask
+
+  // a start that a reset may cut short: no reads after its write
+  task automatic test_start_quietly(output logic [7:0] run);
+    operate(OP_TEST_START, ADDR_TEST_CONTROL, 32'h3);
+    run = op_result[7:0];
+  endtask
+
+  task automatic read_test_status(output logic [31:0] status);
+    operate(OP_READ, ADDR_TEST_STATUS, 32'h0);
+    status = op_result;
+    check_test_status_word(status);
+  endtask
+
+  // polls TEST_STATUS until busy falls, with gap hclk cycles between reads
+  task automatic test_wait(input logic [7:0] run, input int limit, input int gap, output logic [31:0] status);
+    operate(OP_TEST_WAIT, 12'(run), 32'(limit) | 32'(gap) << 24);
+    status = op_status;
+  endtask
+
+  task automatic test_wait_running(input logic [7:0] run, input int limit);
+    operate(OP_TEST_RUNNING, 12'(run), 32'(limit));
+  endtask
+
+  // TEST_FAIL of an earlier run reads until TEST_STATUS shows this one
+  task automatic test_wait_fail(input logic [7:0] run, input int limit, output logic [31:0] fail, output logic [31:0] status);
+    test_wait_running(run, 400);
+    operate(OP_TEST_FAIL_WAIT, ADDR_TEST_FAIL, 32'(limit));
+    fail = op_result;
+    status = op_status;
+  endtask
+
+  function automatic logic [7:0] next_run(input logic [7:0] run);
+    return run == 8'd255 ? 8'd1 : run + 8'd1;
+  endfunction
+
+  task automatic check_test_status_word(input logic [31:0] status);
+    if ($isunknown(status) || status[7:6] != 0 || status[11:10] != 0 || status[15:13] != 0 || status[31:24] != 0)
+      mismatch($sformatf("TEST_STATUS %h has unknown or unlisted bits set", status));
+    if (status[9:8] == RUNNING && !status[12])
+      mismatch($sformatf("TEST_STATUS %h shows a running test without busy", status));
+  endtask
+
+  task automatic check_test_fail_word(input logic [31:0] fail);
+    if ($isunknown(fail) || fail[9] || fail[15] || fail[19] || fail[31:21] != 0)
+      mismatch($sformatf("TEST_FAIL %h has unknown or unlisted bits set", fail));
+  endtask
+
+  task automatic serve_test_start();
+    logic [7:0] expected;
+    bus_count = 0;
+    bus_read(ADDR_TEST_CONTROL);
+    bus_read(ADDR_TEST_STATUS);
+    bus_write(ADDR_TEST_CONTROL, random_word(3) | 32'h1);
+    if (op_data[1]) begin
+      bus_select[0] = 0;
+    end else begin
+      bus_read(ADDR_TEST_CONTROL);
+      bus_read(ADDR_TEST_STATUS);
+    end
+    if (op_data[0]) begin
+      start_window = 1;
+      hit_excused = 0;
+      seed_excused = 0;
+      hit_closed_at = -1;
+      seed_closed_at = -1;
+      hit_closed_for = 0;
+      hit_reopened = 0;
+    end
+    ahb_run(0);
+    check_test_status_word(bus_rdata[1]);
+    if (op_data[1]) begin
+      expected = next_run(bus_rdata[1][23:16]);
+      if (bus_error[1] || bus_error[2] || bus_rdata[1][12])
+        mismatch($sformatf("start got ERROR or TEST_STATUS %h showed busy before it", bus_rdata[1]));
+      op_result = 32'(expected);
+      return;
+    end
+    check_test_status_word(bus_rdata[4]);
+    if (bus_error[0] || bus_error[1] || bus_error[3] || bus_error[4])
+      mismatch("a read of the memory test registers got ERROR");
+    if (op_data[0]) begin
+      expected = next_run(bus_rdata[1][23:16]);
+      if (bus_rdata[1][12])
+        mismatch($sformatf("TEST_STATUS %h before a start that should be taken", bus_rdata[1]));
+      if (bus_error[2])
+        mismatch($sformatf("start got ERROR with TEST_STATUS %h", bus_rdata[1]));
+      if (bus_rdata[3] !== 32'(expected))
+        mismatch($sformatf("TEST_CONTROL reads %h directly after a start, expected run %0d", bus_rdata[3], expected));
+      if (bus_rdata[4][12] !== 1'b1)
+        mismatch($sformatf("TEST_STATUS %h directly after a start, expected busy", bus_rdata[4]));
+      op_result = 32'(expected);
+    end else begin
+      if (!bus_rdata[1][12])
+        mismatch($sformatf("TEST_STATUS %h before a start that should get ERROR", bus_rdata[1]));
+      if (!bus_error[2])
+        mismatch($sformatf("start accepted while TEST_STATUS %h shows busy", bus_rdata[1]));
+      if (bus_rdata[3] !== bus_rdata[0])
+        mismatch($sformatf("TEST_CONTROL went from %h to %h on a start that got ERROR", bus_rdata[0], bus_rdata[3]));
+      if (bus_rdata[4][12] !== 1'b1)
+        mismatch($sformatf("TEST_STATUS %h after a start that got ERROR, expected busy", bus_rdata[4]));
+      op_result = bus_rdata[0];
+    end
+  endtask
+
+  task automatic serve_test_poll();
+    logic [7:0] run;
+    int limit;
+    int gap;
+    int reads;
+    real final_seen;
+    run = op_addr[7:0];
+    limit = int'(op_data[23:0]);
+    gap = int'(op_data[31:24]);
+    reads = 0;
+    op_seen_running = 0;
+    final_seen = -1;
+    forever begin
+      single_transfer(0, ADDR_TEST_STATUS, 32'h0);
+      op_status = op_result;
+      check_test_status_word(op_status);
+      if (op_status[23:16] == run && op_status[9:8] == RUNNING)
+        op_seen_running = 1;
+      if (op_status[12] && op_status[23:16] == run && op_status[9:8] != RUNNING && run != 0 && final_seen < 0)
+        final_seen = $realtime;
+      if (final_seen >= 0 && $realtime - final_seen > BUSY_AFTER_FINAL * hclk_period)
+        give_up($sformatf("TEST_STATUS %h still busy %0d hclk cycles after it showed run %0d ended", op_status,
+                          BUSY_AFTER_FINAL, run));
+      if (op_kind == OP_TEST_WAIT && !op_status[12])
+        break;
+      if (op_kind == OP_TEST_RUNNING && op_seen_running)
+        break;
+      if (op_kind == OP_TEST_RUNNING && !op_status[12])
+        give_up($sformatf("TEST_STATUS %h before run %0d was seen running", op_status, run));
+      reads++;
+      if (reads > limit)
+        give_up($sformatf("TEST_STATUS %h after %0d reads waiting for run %0d", op_status, reads, run));
+      hclk_cycles(gap);
+    end
+  endtask
+
+  task automatic serve_test_fail_wait();
+    int reads;
+    reads = 0;
+    do begin
+      single_transfer(0, ADDR_TEST_FAIL, 32'h0);
+      check_test_fail_word(op_result);
+      reads++;
+      if (reads > int'(op_data))
+        give_up($sformatf("TEST_FAIL %h: no fail found after %0d reads", op_result, reads));
+    end while (!op_result[20]);
+    bus_count = 0;
+    bus_read(ADDR_TEST_STATUS);
+    bus_read(ADDR_TEST_FAIL);
+    ahb_run(0);
+    op_status = bus_rdata[0];
+    check_test_status_word(op_status);
+    if (bus_rdata[1] !== op_result)
+      mismatch($sformatf("TEST_FAIL changed from %h to %h after its first fail", op_result, bus_rdata[1]));
   endtask
 
   task automatic single_transfer(input bit write, input logic [11:0] addr, input logic [31:0] data);
@@ -1015,6 +1245,12 @@ module gannet_sf_tb;
           compute_gen = fabric_gen;
         end
       end
+      OP_TEST_START:
+        serve_test_start();
+      OP_TEST_WAIT, OP_TEST_RUNNING:
+        serve_test_poll();
+      OP_TEST_FAIL_WAIT:
+        serve_test_fail_wait();
       default:
         give_up("unknown register operation");
     endcase
@@ -1196,6 +1432,19 @@ module gannet_sf_tb;
       mismatch("the long seg_ready stall never started");
   endtask
 
+  task automatic test_random_cases();
+    if ($test$plusargs("seed=")) begin
+      test_random();
+      return;
+    end
+    for (int which = 1; which <= 2; which++) begin
+      seed = which;
+      seed_random_streams();
+      $display("random case %0d", which);
+      test_random();
+    end
+  endtask
+
   task automatic test_random();
     string name;
     if (!$value$plusargs("case=%s", name))
@@ -1236,10 +1485,11 @@ module gannet_sf_tb;
     logic [31:0] unique_values [NUM_STAGING];
     logic [11:0] unmapped [12];
 
-    // reset values
+    // reset values; the memory test registers are busy until the first snapshot
     read_status(data);
     if (data[15:0] !== 16'h0000)
       mismatch($sformatf("STATUS %h in the first access after reset", data));
+    check_test_registers_cleared(0, 0);
     for (int index = 0; index < NUM_STAGING; index++)
       reg_check(staging_address[index], staging_initial[index]);
     reg_check(ADDR_COMMIT, 32'h0);
@@ -1267,19 +1517,25 @@ module gannet_sf_tb;
     ahb_run(0);
 
     // unmapped addresses read 0 and ignore writes
-    unmapped = '{12'h014, 12'h018, 12'h01c, 12'h060, 12'h07c, 12'h094, 12'h098, 12'h0fc, 12'h100, 12'h400, 12'h800, 12'hffc};
+    unmapped = '{12'h014, 12'h018, 12'h01c, 12'h060, 12'h07c, 12'h0a0, 12'h0a4, 12'h0fc, 12'h100, 12'h400, 12'h800, 12'hffc};
     foreach (unmapped[index]) begin
       reg_write(unmapped[index], 32'hffff_ffff);
       reg_check(unmapped[index], 32'h0);
     end
 
-    // read-only registers ignore writes
+    // read-only registers ignore writes, and a write to TEST_CONTROL without bit 0 starts nothing
     reg_write(ADDR_STATUS, 32'hffff_ffff);
     for (int index = 0; index < NUM_COUNTERS; index++)
       reg_write(ADDR_SEEDS + 12'(4 * index), 32'hffff_ffff);
+    reg_write(ADDR_TEST_STATUS, 32'hffff_ffff);
+    reg_write(ADDR_TEST_FAIL, 32'hffff_ffff);
+    reg_write(ADDR_TEST_CONTROL, 32'hffff_fffe);
     read_status(data);
     if (data[0])
       mismatch("a write to STATUS set pending");
+    reg_check(ADDR_TEST_CONTROL, 32'h0);
+    reg_check(ADDR_TEST_STATUS, 32'h0);
+    reg_check(ADDR_TEST_FAIL, 32'h0);
     for (int index = 0; index < NUM_COUNTERS; index++)
       reg_check(ADDR_SEEDS + 12'(4 * index), 32'h0);
     for (int index = 0; index < NUM_STAGING; index++)
@@ -1596,10 +1852,74 @@ module gannet_sf_tb;
     wait_streams_done(case_cycle_limit(0, event_count));
     clk_cycles(64);
     check_counters();
+    start_reset_sweep();
+  endtask
+
+  // E3: rst_n in each clk cycle of a start's handshake, over the 16 hclk cycles after the start's data
+  // phase, then in a running test and just before a start. The request stays high until the run's final
+  // state has been seen, so each of these runs reads not run with its own number.
+  task automatic start_reset_sweep();
+    logic [31:0] status;
+    logic [7:0]  run;
+    for (int offset = 0; offset < 48; offset++) begin
+      clk_cycles(4);
+      fork
+        test_start(1, run);
+        begin
+          @(start_address_taken);
+          @(posedge hclk);
+          repeat (offset)
+            @(posedge clk);
+          #2.0;
+          pulse_rst_n();
+        end
+      join
+      test_wait(run, 400, 0, status);
+      check_not_run(run, status, 1, $sformatf("rst_n %0d clk cycles into start %0d", offset, run));
+      $display("rst_n %0d cycles into start %0d: TEST_STATUS %h", offset, run, status);
+      wait_scrub($sformatf("rst_n %0d cycles into start %0d", offset, run));
+      start_window = 0;
+    end
+
+    // rst_n in a running test
+    test_start(1, run);
+    test_wait_running(run, 400);
+    clk_cycles(2000);
+    pulse_rst_n();
+    test_wait(run, 400, 0, status);
+    check_not_run(run, status, 1, $sformatf("rst_n during run %0d", run));
+    wait_scrub($sformatf("rst_n cut run %0d", run));
+    start_window = 0;
+
+    // a start in the first cycle after rst_n is still pending when the scrub ends: not run, and no test
+    clk_control_point();
+    pulse_rst_n();
+    test_start(1, run);
+    test_wait(run, 400, 0, status);
+    check_not_run(run, status, 1, $sformatf("start %0d during the scrub", run));
+    wait_scrub("a start during the scrub");
+    clk_cycles(200);
+    if (hit_closed_at >= 0)
+      mismatch($sformatf("the ports closed after start %0d, which came during the scrub", run));
+    start_window = 0;
+
+    // the next start runs
+    test_start(1, run);
+    test_wait_running(run, 400);
+    if (hit_closed_at < 0)
+      mismatch($sformatf("TEST_STATUS shows run %0d running, but the ports stayed open", run));
+    clk_cycles(200);
+    pulse_rst_n();
+    test_wait(run, 400, 0, status);
+    check_not_run(run, status, 1, $sformatf("rst_n during run %0d", run));
+    wait_scrub($sformatf("rst_n cut run %0d", run));
+    start_window = 0;
   endtask
 
   task automatic test_reset_fabric();
     logic [31:0] status;
+    logic [31:0] previous;
+    logic [7:0]  run;
     load_case("workload");
     set_timing(0, 0, 10);
     initial_reset();
@@ -1629,13 +1949,15 @@ module gannet_sf_tb;
     hresetn = 1'b1;
     $display("hresetn pulsed at cycle %0d after road %0d", cycle, road_pos);
 
-    // first cycle after hresetn: a write and, in its data phase, a read
+    // first cycle after hresetn: a start, which gets ERROR while busy, and the cleared test registers,
+    // then a write and, in its data phase, a read
+    check_test_registers_cleared(1, 1);
     bus_count = 0;
     bus_write(ADDR_WINDOW, set_a[2]);
     bus_read(ADDR_WINDOW);
     bus_read(ADDR_PITCH);
     bus_read(ADDR_STATUS);
-    ahb_run(1);
+    ahb_run(0);
     if (bus_rdata[1] !== (set_a[2] & staging_bits[2]))
       mismatch($sformatf("WINDOW reads %h in the first cycles after hresetn", bus_rdata[1]));
     if (bus_rdata[2] !== staging_initial[1])
@@ -1651,11 +1973,59 @@ module gannet_sf_tb;
     clk_cycles(64);
     check_counters();
 
-    // the case again from its start, after a fresh commit
+    // hresetn during a test with a fault: the test runs on, and its result arrives with a snapshot
+    load_mem_test();
+    check_memory_models();
+    plant_faults(SCENARIO_PORT_B_PIN);
+    test_start(1, run);
+    test_wait_running(run, 400);
+    clk_cycles(3000);
+    @(posedge hclk);
+    #0.5;
+    hresetn = 1'b0;
+    fabric_gen = 0;
+    @(posedge hclk);
+    #0.5;
+    hresetn = 1'b1;
+    $display("hresetn pulsed at cycle %0d during run %0d", cycle, run);
+    check_test_registers_cleared(1, 1);
+    test_wait(run, 3000, 4, status);
+    plant_faults(-1);
+    check_test_done(SCENARIO_PORT_B_PIN, run, status, 1);
+    start_window = 0;
+
+    // the case again from its start, after a fresh commit, with starts that the traffic refuses and
+    // hresetn in each hclk cycle of their handshakes
     start_counters();
     configure_set_a();
     clk_control_point();
     start_streams(0, event_count, 0);
+    while (road_pos < 2)
+      clk_control_point();
+    for (int offset = 0; offset < 20 && road_pos < road_end - 12; offset++) begin
+      read_test_status(previous);
+      fork
+        test_start_quietly(run);
+        begin
+          @(start_address_taken);
+          @(posedge hclk);
+          repeat (offset)
+            @(posedge hclk);
+          #0.5;
+          hresetn = 1'b0;
+          fabric_gen = 0;
+          @(posedge hclk);
+          #0.5;
+          hresetn = 1'b1;
+        end
+      join
+      test_wait(run, 200, 0, status);
+      $display("hresetn %0d hclk cycles into start %0d: TEST_STATUS %h", offset, run, status);
+      if (status !== previous && status !== (32'(run) << 16 | 32'(REFUSED) << 8))
+        mismatch($sformatf("TEST_STATUS %h after hresetn %0d cycles into start %0d during traffic, expected %h or run %0d refused",
+                           status, offset, run, previous, run));
+      start_window = 0;
+    end
     wait_streams_done(case_cycle_limit(0, event_count));
     clk_cycles(64);
     check_counters();
@@ -1663,6 +2033,7 @@ module gannet_sf_tb;
 
   task automatic test_reset_both();
     logic [31:0] status;
+    logic [7:0]  run;
     load_case("workload");
     set_timing(0, 0, 10);
     initial_reset();
@@ -1703,6 +2074,35 @@ module gannet_sf_tb;
     wait_streams_done(case_cycle_limit(0, event_count));
     clk_cycles(64);
     check_counters();
+
+    // both resets during a test
+    test_start(1, run);
+    test_wait_running(run, 400);
+    clk_cycles(500);
+    pulse_both_resets(0);
+    check_test_registers_cleared(0, 1);
+    test_wait(run, 400, 0, status);
+    check_not_run(run, status, 0, $sformatf("both resets during run %0d", run));
+    wait_scrub($sformatf("both resets during run %0d", run));
+    start_window = 0;
+
+    // and in each hclk cycle of a start's handshake
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        test_start_quietly(run);
+        begin
+          @(start_address_taken);
+          @(posedge hclk);
+          repeat (offset)
+            @(posedge hclk);
+          pulse_both_resets(0);
+        end
+      join
+      test_wait(run, 400, 0, status);
+      check_not_run(run, status, 0, $sformatf("both resets %0d hclk cycles into start %0d", offset, run));
+      wait_scrub($sformatf("both resets %0d hclk cycles into start %0d", offset, run));
+      start_window = 0;
+    end
   endtask
 
   // reset asserted at a chosen cycle of a commit handshake
@@ -1854,6 +2254,326 @@ module gannet_sf_tb;
       sweep_point(0, offset);
   endtask
 
+  // memory self-test scenarios
+  logic [63:0] scenario_faults [MAX_SCENARIOS * memory_faults::MEMORIES];
+  logic [31:0] scenario_expected [MAX_SCENARIOS * SCENARIO_WORDS];
+  int          scenario_count;
+  int          test_cycles;
+
+  task automatic load_mem_test();
+    string folder;
+    logic [31:0] counts [4];
+    int words;
+    folder = {case_folder, "/mem_test/"};
+    foreach (counts[index])
+      counts[index] = '1;
+    $readmemh({folder, "counts.hex"}, counts);
+    if (counts[2] === '1 || counts[3] !== '1)
+      give_up($sformatf("%scounts.hex is missing or does not hold 3 words", folder));
+    scenario_count = counts[0];
+    test_cycles = counts[1];
+    if (scenario_count > MAX_SCENARIOS || scenario_count <= SCENARIO_PORT_B_PIN)
+      give_up($sformatf("%s holds %0d scenarios", folder, scenario_count));
+    words = scenario_count * memory_faults::MEMORIES;
+    read_hex({folder, "faults.hex"}, words);
+    for (int index = 0; index < words; index++)
+      scenario_faults[index] = file_words[index];
+    words = scenario_count * SCENARIO_WORDS;
+    read_hex({folder, "expected.hex"}, words);
+    for (int index = 0; index < words; index++)
+      scenario_expected[index] = file_words[index][31:0];
+    for (int scenario = 0; scenario < scenario_count; scenario++)
+      if (scenario_mode(scenario) != ((scenario >= SCENARIO_FIRST_CUT && scenario <= SCENARIO_LAST_CUT) ? CUT : FULL))
+        give_up($sformatf("scenario %0d of %s is not of the kind the bench runs it as", scenario, folder));
+    $display("memory test: %0d scenarios, a test takes %0d cycles", scenario_count, test_cycles);
+  endtask
+
+  function automatic int scenario_mode(input int scenario);
+    return int'(scenario_expected[scenario * SCENARIO_WORDS + 4]);
+  endfunction
+
+  function automatic logic [31:0] scenario_status(input int scenario, input logic [7:0] run);
+    return scenario_expected[scenario * SCENARIO_WORDS] | 32'(run) << 16;
+  endfunction
+
+  function automatic logic [31:0] scenario_fail(input int scenario);
+    return scenario_expected[scenario * SCENARIO_WORDS + 1];
+  endfunction
+
+  task automatic check_memory_models();
+    for (int memory = 0; memory < memory_faults::MEMORIES; memory++)
+      if (memory_faults::model_path[memory] == "")
+        give_up($sformatf("no SRAM model with faults stands for memory %0d, so no fault can be planted", memory));
+  endtask
+
+  task automatic plant_faults(input int scenario);
+    for (int memory = 0; memory < memory_faults::MEMORIES; memory++)
+      memory_faults::plan[memory] = scenario < 0 ? 64'h0 : scenario_faults[scenario * memory_faults::MEMORIES + memory];
+    if (scenario > 0)
+      $display("faults of scenario %0d planted at cycle %0d", scenario, cycle);
+  endtask
+
+  task automatic check_test_fail(input logic [31:0] expected, input string what);
+    logic [31:0] fail;
+    reg_read(ADDR_TEST_FAIL, fail);
+    check_test_fail_word(fail);
+    if (fail !== expected)
+      mismatch($sformatf("TEST_FAIL %h %s, expected %h", fail, what, expected));
+  endtask
+
+  // ports_open: hit_ready was high when the start was taken
+  task automatic check_test_done(input int scenario, input logic [7:0] run, input logic [31:0] status, input bit ports_open);
+    if (status !== scenario_status(scenario, run))
+      mismatch($sformatf("TEST_STATUS %h after run %0d, expected %h", status, run, scenario_status(scenario, run)));
+    if (!op_seen_running)
+      mismatch($sformatf("TEST_STATUS never showed run %0d running", run));
+    check_test_fail(scenario_fail(scenario), $sformatf("after run %0d", run));
+    if (ports_open && hit_closed_for != test_cycles)
+      mismatch($sformatf("hit_ready was low for %0d cycles of run %0d, expected %0d", hit_closed_for, run, test_cycles));
+    $display("run %0d done: TEST_STATUS %h, ports closed for %0d cycles", run, status, hit_closed_for);
+  endtask
+
+  task automatic check_refused(input logic [7:0] run, input logic [31:0] status, input bit ports_open, input bit read_fail);
+    if (status !== (32'(run) << 16 | 32'(REFUSED) << 8))
+      mismatch($sformatf("TEST_STATUS %h after a start with the compute side busy, expected run %0d refused", status, run));
+    if (read_fail)
+      check_test_fail(32'h0, $sformatf("after refused run %0d", run));
+    if (ports_open && hit_closed_for != 2)
+      mismatch($sformatf("hit_ready was low for %0d cycles after refused run %0d, expected 2", hit_closed_for, run));
+  endtask
+
+  // own: the run named is reported not run; else no run since rst_n
+  task automatic check_not_run(input logic [7:0] run, input logic [31:0] status, input bit own, input string what);
+    logic [7:0] named;
+    named = own ? run : 8'd0;
+    if (status !== 32'(named) << 16)
+      mismatch($sformatf("TEST_STATUS %h after %s, expected run %0d not run", status, what, named));
+    check_test_fail(32'h0, $sformatf("after %s", what));
+  endtask
+
+  // first access after hresetn: the copy is cleared and busy until the first snapshot
+  task automatic check_test_registers_cleared(input bit start_first, input bit at_drive_point);
+    int base;
+    bus_count = 0;
+    if (start_first)
+      bus_write(ADDR_TEST_CONTROL, 32'h1);
+    base = bus_count;
+    bus_read(ADDR_TEST_STATUS);
+    bus_read(ADDR_TEST_CONTROL);
+    bus_read(ADDR_TEST_FAIL);
+    ahb_run(at_drive_point);
+    if (start_first && !bus_error[0])
+      mismatch("start accepted in the first cycle after hresetn");
+    if (bus_rdata[base] !== 32'h0000_1000)
+      mismatch($sformatf("TEST_STATUS %h right after hresetn, expected only busy", bus_rdata[base]));
+    if (bus_rdata[base + 1] !== 32'h0 || bus_rdata[base + 2] !== 32'h0)
+      mismatch($sformatf("TEST_CONTROL %h and TEST_FAIL %h right after hresetn", bus_rdata[base + 1], bus_rdata[base + 2]));
+  endtask
+
+  task automatic wait_scrub(input string what);
+    int low;
+    low = 0;
+    while (hit_ready !== 1'b1) begin
+      clk_control_point();
+      low++;
+      if (low > SCRUB_LIMIT)
+        give_up($sformatf("hit_ready still low %0d cycles after %s", low, what));
+    end
+  endtask
+
+  // the first word of an event alone, offered at a chosen clk edge after a start
+  task automatic offer_first_word(input int index);
+    hit_pos = event_hit_start(index);
+    hit_end = hit_pos;
+    seed_pos = event_seed_start(index);
+    seed_end = seed_pos;
+    watched_word = hit_pos;
+    watched_taken_at = -1;
+  endtask
+
+  // the rest of an event and its seed, until its segment waits at seg_data
+  task automatic finish_event(input int index);
+    int waited;
+    hit_end = event_hit_end[index];
+    seed_end = event_seed_end[index];
+    road_end = event_road_end[index];
+    hold_segments = 1;
+    waited = 0;
+    while (hit_pos < hit_end || seed_pos < seed_end || hit_valid || seed_valid || seg_valid !== 1'b1) begin
+      clk_control_point();
+      waited++;
+      if (waited > 3000)
+        give_up($sformatf("event %0d of case %s stalled", index, case_name));
+    end
+  endtask
+
+  task automatic deliver_segments();
+    int waited;
+    hold_segments = 0;
+    waited = 0;
+    while (road_pos < road_end) begin
+      clk_control_point();
+      waited++;
+      if (waited > 3000)
+        give_up($sformatf("segment %0d of case %s was not delivered", road_pos, case_name));
+    end
+  endtask
+
+  // E1: a hit taken in the cycles in which the start is taken must refuse it. The offset of the hit
+  // grows by one clk cycle from point to point until the hit arrives after the ports closed, and that
+  // start runs the first test. The segment of the point before waits at seg_data through each start.
+  task automatic start_sweep(output logic [7:0] run);
+    logic [31:0] status;
+    logic [7:0]  other;
+    longint      distance;
+    bit          ran;
+    bit          saw_last;
+    bit          saw_before;
+    int          index;
+    ran = 0;
+    saw_last = 0;
+    saw_before = 0;
+    index = 0;
+    start_streams(0, event_count, 0);
+    road_end = 0;
+    while (!ran) begin
+      if (index >= event_count)
+        give_up("the start sweep ran out of events");
+      offer_first_word(index);
+      clk_cycles(16);
+      fork
+        test_start(1, run);
+        begin
+          @(start_address_taken);
+          @(posedge hclk);
+          repeat (index)
+            @(posedge clk);
+          hit_end = hit_pos + 1;
+        end
+      join
+      clk_cycles(40);
+      if (hit_closed_at >= 0 && !hit_reopened) begin
+        // the test runs: a second start gets ERROR, and so does a write without bit 0
+        test_start(0, other);
+        if (other !== run)
+          mismatch($sformatf("TEST_CONTROL reads %0d during run %0d", other, run));
+        bus_count = 0;
+        bus_write(ADDR_TEST_CONTROL, 32'hffff_fffe);
+        bus_read(ADDR_TEST_CONTROL);
+        ahb_run(0);
+        if (!bus_error[0] || bus_rdata[1] !== 32'(run))
+          mismatch($sformatf("write without bit 0 during run %0d: %s, TEST_CONTROL then %h", run,
+                             bus_error[0] ? "ERROR" : "OKAY", bus_rdata[1]));
+      end
+      test_wait(run, 3000, 4, status);
+      if (watched_taken_at >= 0 && hit_closed_at >= 0 && watched_taken_at <= hit_closed_at) begin
+        distance = hit_closed_at - watched_taken_at;
+        $display("start %0d: hit taken %0d cycles before the ports closed, TEST_STATUS %h", run, distance, status);
+        check_refused(run, status, 1, 1);
+        saw_last |= distance == 0;
+        saw_before |= distance == 1;
+      end else begin
+        $display("start %0d: hit offered %0d cycles after the start was written waited for the test", run, index);
+        check_test_done(SCENARIO_GOOD, run, status, 1);
+        ran = 1;
+      end
+      start_window = 0;
+      if (watched_taken_at < 0 && !ran)
+        mismatch($sformatf("start %0d was refused, but the hit offered with it was not taken", run));
+      deliver_segments();
+      finish_event(index);
+      index++;
+    end
+    deliver_segments();
+    if (!saw_last || !saw_before)
+      mismatch("no hit of the sweep was taken in the last or the second last cycle in which hit_ready was high");
+  endtask
+
+  task automatic test_mem_test();
+    logic [31:0] status;
+    logic [31:0] fail;
+    logic [7:0]  run;
+    logic [7:0]  previous;
+    int          index;
+    int          starts;
+    load_mem_test();
+    load_case("mem_events");
+    set_timing(0, 0, 0);
+    initial_reset();
+    check_memory_models();
+    check_test_registers_cleared(0, 1);
+    configure_set_a();
+    wait_hit_ready_after_rst_n();
+    clk_cycles(8);
+    start_sweep(run);
+
+    // E2: a second run in a row, with faults on the memories' pins and a commit while it runs
+    plant_faults(SCENARIO_TWO_RUNS);
+    test_start(1, run);
+    clk_cycles(40);
+    commit(1, "during a memory test");
+    wait_adopted();
+    gen_a = compute_gen;
+    test_wait(run, 3000, 4, status);
+    plant_faults(-1);
+    check_test_done(SCENARIO_TWO_RUNS, run, status, 1);
+    start_window = 0;
+
+    // rst_n once the fabric side has seen the result: no test since rst_n
+    clk_control_point();
+    pulse_rst_n();
+    hclk_cycles(2 * SNAPSHOT_WAIT);
+    test_wait(0, 400, 0, status);
+    check_not_run(run, status, 0, $sformatf("rst_n after run %0d had ended", run));
+    wait_scrub($sformatf("rst_n after run %0d", run));
+    gen_a = 0;
+
+    // each fault found where the March finds it, then the test cut short by rst_n
+    for (int scenario = SCENARIO_FIRST_CUT; scenario <= SCENARIO_LAST_CUT; scenario++) begin
+      plant_faults(scenario);
+      test_start(1, run);
+      test_wait_fail(run, 2000, fail, status);
+      if (fail !== scenario_fail(scenario))
+        mismatch($sformatf("TEST_FAIL %h in run %0d, expected %h", fail, run, scenario_fail(scenario)));
+      if (status !== (32'(run) << 16 | 32'(RUNNING) << 8 | 32'h1000 | scenario_expected[scenario * SCENARIO_WORDS + 2]))
+        mismatch($sformatf("TEST_STATUS %h at the first fail of run %0d, expected fail bits %h", status, run,
+                           scenario_expected[scenario * SCENARIO_WORDS + 2]));
+      clk_control_point();
+      plant_faults(-1);
+      $display("run %0d: TEST_FAIL %h; rst_n at cycle %0d", run, fail, cycle);
+      pulse_rst_n();
+      test_wait(run, 400, 0, status);
+      check_not_run(run, status, 1, $sformatf("rst_n during run %0d", run));
+      wait_scrub($sformatf("rst_n cut run %0d", run));
+      start_window = 0;
+    end
+    gen_a = 0;
+
+    // run numbers wrap from 255 to 1 over refused starts, while one hit holds its event open
+    index = event_count - 1;
+    start_streams(index, index + 1, 0);
+    offer_first_word(index);
+    hit_end = hit_pos + 1;
+    while (watched_taken_at < 0)
+      clk_control_point();
+    starts = 0;
+    run = 0;
+    do begin
+      previous = run;
+      test_start(1, run);
+      test_wait(run, 200, 0, status);
+      check_refused(run, status, 1, run == 8'd255 || run == 8'd1);
+      start_window = 0;
+      starts++;
+      if (starts > 300)
+        give_up("run numbers did not wrap from 255 to 1");
+    end while (!(previous == 8'd255 && run == 8'd1));
+    $display("run numbers wrapped to 1 after %0d refused starts", starts);
+    finish_event(index);
+    deliver_segments();
+    wait_streams_done(3000);
+  endtask
+
   // start-up
   task automatic read_settings();
     if (!$value$plusargs("test=%s", test_name))
@@ -1868,9 +2588,13 @@ module gannet_sf_tb;
     hclk_period = 25.0;
     if ($value$plusargs("hclk_period_ns=%f", hclk_period))
       $display("hclk period %0.3f ns", hclk_period);
+    seed_random_streams();
+    watchdog_ns = 4_000_000;
+  endtask
+
+  task automatic seed_random_streams();
     for (int stream = 0; stream < 4; stream++)
       random_state[stream] = 32'h9e37_79b9 ^ (32'(seed) * 32'h0101_0101) ^ (32'(stream + 1) << 20);
-    watchdog_ns = 4_000_000;
   endtask
 
   task automatic initialise();
@@ -1925,6 +2649,20 @@ module gannet_sf_tb;
     finished = 0;
     bus_pending = 0;
     load_pending = 0;
+    start_window = 0;
+    hit_excused = 0;
+    seed_excused = 0;
+    hit_closed_at = -1;
+    seed_closed_at = -1;
+    hit_closed_for = 0;
+    hit_reopened = 0;
+    hold_segments = 0;
+    watched_word = -1;
+    watched_taken_at = -1;
+    scenario_count = 0;
+    test_cycles = 0;
+    for (int memory = 0; memory < memory_faults::MEMORIES; memory++)
+      memory_faults::plan[memory] = 64'h0;
     build_register_map();
     set_timing(0, 0, 0);
 
@@ -1962,7 +2700,7 @@ module gannet_sf_tb;
     join_none
 
     if (!(test_name inside {"workload", "stall", "commit", "edges", "back_to_back", "random", "wrap",
-                            "reset_compute", "reset_fabric", "reset_both", "reset_commit"}))
+                            "reset_compute", "reset_fabric", "reset_both", "reset_commit", "mem_test"}))
       give_up($sformatf("unknown test %s", test_name));
     started = 1;
   end
@@ -2016,7 +2754,7 @@ module gannet_sf_tb;
   initial begin
     wait (started);
     if (test_name == "random") begin
-      test_random();
+      test_random_cases();
       finish_run();
     end
   end
@@ -2058,6 +2796,14 @@ module gannet_sf_tb;
     wait (started);
     if (test_name == "reset_commit") begin
       test_reset_commit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "mem_test") begin
+      test_mem_test();
       finish_run();
     end
   end

@@ -6,46 +6,37 @@ cd "$(dirname "$0")/.."
 
 sim="${SIM:-verilator}"
 period_ns=8.316
-build="build/bench/$(echo "$sim" | tr -c 'A-Za-z0-9_\n' '_')"
-runs=(
-  "+test=workload"
-  "+test=stall"
-  "+test=commit"
-  "+test=edges"
-  "+test=back_to_back"
-  "+test=random +seed=1"
-  "+test=random +seed=2"
-  "+test=wrap"
-  "+test=reset_compute"
-  "+test=reset_fabric"
-  "+test=reset_both"
-  "+test=reset_commit"
-)
+build="${BENCH_DIR:-build/bench}/$(echo "$sim" | tr -c 'A-Za-z0-9_\n' '_')"
 
 if [ -z "${PDK_ROOT:-}" ]; then
   echo "PDK_ROOT is not set"
-  echo "0 passed, ${#runs[@]} failed"
+  echo "0 passed, 1 failed"
   exit 1
 fi
-sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 
 mkdir -p "$build"
 files="$build/files.f"
-if ! python3 -c 'import json; json.load(open("design.json"))' > /dev/null 2>&1; then
+# the runs from design.json, and the SRAM models that sign-off takes from its configuration
+if ! plusargs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); then
   echo "design.json is missing or unreadable"
-  echo "0 passed, ${#runs[@]} failed"
+  echo "0 passed, 1 failed"
   exit 1
 fi
+mapfile -t runs <<< "$plusargs"
+models=$(python3 -c '
+import os, tomllib
+macros = tomllib.load(open("signoff/gannet_sf.toml", "rb"))["macro"]
+paths = dict.fromkeys(os.path.expandvars(path) for macro in macros for path in macro["model"])
+print("\n".join(paths))') || { echo "no SRAM models in signoff/gannet_sf.toml"; echo "0 passed, ${#runs[@]} failed"; exit 1; }
 {
   echo "+define+FUNCTIONAL"
   echo "--timescale 1ns/1ps"
-  echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  echo "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-  echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   echo "$cells/sg13g2_udp.v"
   echo "$cells/sg13g2_stdcell.v"
-  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["bench"]["files"][:-1] + d["files"]))'
+  echo "$models"
+  python3 -c 'import json; print(json.load(open("design.json"))["bench"]["files"][-1])'
 } > "$files"
 
 # build

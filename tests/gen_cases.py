@@ -1238,6 +1238,157 @@ def make_after_reset():
     return restart_events()[1]
 
 
+# memory self-test
+
+# Events offered around a test start. The testbench sends the first word of each alone, at a chosen cycle
+# after the start, so that it is accepted just before the ports close or waits through the test. The tracks
+# keep out of layer pair 1, whose memory must still hold the zeros of the last test when the address pin
+# fault is planted there.
+MEM_EVENTS = 48
+MEM_EVENT_LAYERS = (0, 1, 4, 5, 6, 7)
+
+
+def make_mem_events():
+    rng = random.Random(1011)
+    case = Case("mem_events")
+    configuration = model.Configuration.decode(model.reset_registers())
+
+    for index in range(MEM_EVENTS):
+        for _ in range(500):
+            used = set()
+            slope = configuration.slope(rng.randint(0, NUM_COLUMNS - 1)) + rng.randint(-16, 16)
+            intercept = rng.randint(2000, 20000)
+            hits = track_hits(configuration, slope, intercept, MEM_EVENT_LAYERS, used)
+            rng.shuffle(hits)
+            first = window_starts(hits, configuration.windows, rng)
+            seed = model.Seed(intercept - rng.randint(40, 480), rng.randint(4, 7), first, index, True, False)
+            whole = road_result(configuration, {(layer, tube): r for layer, tube, r in hits}, seed)
+            rest = road_result(configuration, {(layer, tube): r for layer, tube, r in hits[1:]}, seed)
+            if len(hits) == len(MEM_EVENT_LAYERS) and whole.peak >= 4 and rest != whole:
+                break
+        else:
+            raise RuntimeError(f"no track for event {index} depends on its first hit")
+        case.hit_words += event_words(hits)
+        case.seed_words.append(seed.word())
+
+    for road in case.run().roads:
+        require(all(layer // 2 != 1 for layer, _, _ in road.road.hits), "an event wrote layer pair 1")
+    return case
+
+
+# Scenarios of the memory self-test, in the order of the testbench's tables. known lists the memories that
+# hold zeros when the scenario starts; every other memory may hold anything. A scenario that is cut short
+# by rst_n once its first fail is read must fail nowhere else within CUT_MARGIN cycles of it.
+CUT_MARGIN = 300
+FULL = 0
+CUT = 1
+
+
+def faults_good():
+    return []
+
+
+def faults_two_runs():
+    # port A address pin 7 (the layer bit) of hit memory 1, and two faults on port B's data pins
+    return [
+        model.Fault(model.ADDRESS_PIN, 1, value=0, port=model.PORT_A, bit=7),
+        model.Fault(model.DATA_PIN, 4, value=1, port=model.PORT_B, bit=20),
+        model.Fault(model.DATA_BRIDGE, 0, value=0, port=model.PORT_B, bit=22),
+    ]
+
+
+def faults_stuck_same_cycle():
+    return [
+        model.Fault(model.STUCK_CELL, 3, value=1, bit=9, address=165),
+        model.Fault(model.STUCK_CELL, 5, value=1, bit=9, address=165),
+    ]
+
+
+def faults_coupling_hit():
+    return [model.Fault(model.COUPLING, 2, value=0, rising=True, bit=3, address=0x0C3, victim_bit=20, victim_address=346)]
+
+
+def faults_coupling_road():
+    return [model.Fault(model.COUPLING, 4, value=1, rising=False, bit=7, address=0x010, victim_bit=2, victim_address=182)]
+
+
+def faults_bridge_port_a():
+    return [model.Fault(model.DATA_BRIDGE, 0, value=0, port=model.PORT_A, bit=14)]
+
+
+def faults_stuck_road():
+    return [model.Fault(model.STUCK_CELL, 5, value=0, bit=31, address=90)]
+
+
+def faults_port_b_pin():
+    return [model.Fault(model.DATA_PIN, 2, value=1, port=model.PORT_B, bit=5)]
+
+
+MEM_SCENARIOS = [
+    ("good", faults_good, FULL, ()),
+    ("two_runs", faults_two_runs, FULL, (1,)),
+    ("stuck_same_cycle", faults_stuck_same_cycle, CUT, ()),
+    ("coupling_hit", faults_coupling_hit, CUT, ()),
+    ("coupling_road", faults_coupling_road, CUT, ()),
+    ("bridge_port_a", faults_bridge_port_a, CUT, ()),
+    ("stuck_road", faults_stuck_road, CUT, ()),
+    ("port_b_pin", faults_port_b_pin, FULL, ()),
+]
+
+
+def start_contents(rng, known, fill):
+    contents = model.empty_contents()
+    for memory, words in enumerate(contents):
+        if memory in known:
+            continue
+        for address in range(len(words)):
+            words[address] = {"zeros": 0, "ones": model.WORD_MASK}.get(fill, rng.getrandbits(32))
+    return contents
+
+
+def mem_scenario(name, faults, mode, known):
+    rng = random.Random(1012)
+    outcomes = [model.memory_test(faults, start_contents(rng, known, fill)) for fill in ("zeros", "ones", "random", "random")]
+    first = outcomes[0]
+    for other in outcomes[1:]:
+        require((other.fail, other.first, other.fail_cycles) == (first.fail, first.first, first.fail_cycles),
+                f"scenario {name} depends on what the memories held before it")
+
+    if not faults:
+        require(first.fail == 0 and first.first is None, "good memories fail")
+    else:
+        require(first.first is not None, f"scenario {name} finds no fail")
+        require(first.fail == sum(1 << fault.memory for fault in faults), f"scenario {name} misses a planted fault")
+    if mode == FULL and name != "two_runs":
+        require(all(word == 0 for words in first.contents for word in words), f"scenario {name} leaves words set")
+
+    first_cycle = min(first.fail_cycles.values(), default=0)
+    same_cycle = sum(1 << memory for memory, cycle in first.fail_cycles.items() if cycle == first_cycle)
+    if mode == CUT:
+        later = [cycle for cycle in first.fail_cycles.values() if cycle != first_cycle]
+        require(all(cycle > first_cycle + CUT_MARGIN for cycle in later), f"scenario {name} fails again too soon")
+
+    descriptors = [0] * model.TEST_MEMORIES
+    for fault in faults:
+        require(descriptors[fault.memory] == 0, f"scenario {name} plants two faults in memory {fault.memory}")
+        descriptors[fault.memory] = fault.word()
+    expected = [first.status(0), first.fail_word(), same_cycle, first_cycle, mode]
+    return descriptors, expected
+
+
+def write_mem_test(folder):
+    folder.mkdir(parents=True)
+    descriptors = []
+    expected = []
+    for name, faults, mode, known in MEM_SCENARIOS:
+        words, values = mem_scenario(name, faults(), mode, known)
+        descriptors += words
+        expected += values
+    write_lines(folder / "faults.hex", descriptors, 16)
+    write_lines(folder / "expected.hex", expected, 8)
+    write_lines(folder / "counts.hex", [len(MEM_SCENARIOS), model.TEST_CYCLES, model.TEST_ACCESS_CYCLES], 8)
+
+
 # files
 
 def write_lines(path, values, digits):
@@ -1279,7 +1430,7 @@ def write_case(folder, case):
 
 
 BUILDERS = [make_workload, make_edges, make_exponents, make_back_to_back, make_random1, make_random2, make_commit, make_wrap,
-            make_columns, make_before_reset, make_after_reset]
+            make_columns, make_before_reset, make_after_reset, make_mem_events]
 NOTE = "Written by tests/gen_cases.py from model/gannet_model.py. Regenerate with python3 tests/gen_cases.py.\n"
 
 
@@ -1288,6 +1439,7 @@ def generate(output):
     for builder in BUILDERS:
         case = builder()
         write_case(output / case.name, case)
+    write_mem_test(output / "mem_test")
     (output / "GENERATED").write_text(NOTE)
 
 

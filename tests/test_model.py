@@ -157,5 +157,133 @@ class HandCases(unittest.TestCase):
         self.assertEqual(model.run(more, seeds[:1]).counters.events, 2)
 
 
+def fault(kind, memory, **fields):
+    return model.Fault(kind, memory, **fields)
+
+
+def first_fail(faults, contents=None):
+    outcome = model.memory_test(faults, contents)
+    first = outcome.first
+    return (first.memory, first.port, first.element, first.background, first.address), outcome
+
+
+# element starts in run 1, from the first access
+M1 = 512
+M2 = M1 + 513
+M3 = M2 + 513
+M4 = M3 + 513
+M5 = M4 + 513
+
+
+class MemoryTest(unittest.TestCase):
+
+    def test_schedule(self):
+        cycles = model.schedule()
+        self.assertEqual(len(cycles), 16904)
+        self.assertEqual(model.TEST_CYCLES, 16906)
+
+        # run 1: M1 reads word 0 alone, then reads a(k) while port A writes a(k - 1)
+        self.assertIsNone(cycles[M1][0])
+        self.assertEqual((cycles[M1][1].write, cycles[M1][1].address), (False, 0))
+        self.assertEqual((cycles[M1 + 1][0].address, cycles[M1 + 1][1].address), (0, 1))
+        self.assertEqual((cycles[M2 - 1][0].address, cycles[M2 - 1][1]), (511, None))
+        self.assertEqual((cycles[M3 + 1][0].address, cycles[M3 + 1][1].address), (511, 510))
+
+        # run 3 starts after two runs of 3,076 cycles, reads and writes each word through port B
+        run3 = 2 * 3076
+        self.assertEqual((cycles[run3][1].write, cycles[run3][1].write_port), (True, 1))
+        self.assertEqual([cycles[run3 + 512 + step][1].write for step in range(4)], [False, True, False, True])
+        self.assertEqual(cycles[run3 + 512 + 3][1].address, 1)
+
+        # the clear writes zeros through port A
+        clear = cycles[-512:]
+        self.assertTrue(all(a.write and a.data == 0 and b is None for a, b in clear))
+
+    def test_patterns(self):
+        self.assertEqual(model.test_pattern(0, 6, 1), 0xAAAAAAAA)
+        self.assertEqual(model.test_pattern(0, 7, 1), 0x55555555)
+        self.assertEqual(model.test_pattern(1, 7, 1), 0xAAAAAAAA)
+        self.assertEqual(model.test_pattern(1, 3, 0), 0xFFFFFFFF)
+
+    def test_good_memories(self):
+        dirty = model.empty_contents()
+        for words in dirty:
+            words[:] = [0x12345678 ^ address for address in range(len(words))]
+        outcome = model.memory_test(contents=dirty)
+        self.assertEqual((outcome.fail, outcome.first, outcome.fail_word()), (0, None, 0))
+        self.assertTrue(all(word == 0 for words in outcome.contents for word in words))
+        self.assertEqual(outcome.status(9), 0x0009_0200)
+
+    def test_stuck_cells(self):
+        found, outcome = first_fail([fault(model.STUCK_CELL, 3, value=1, bit=9, address=165)])
+        self.assertEqual(found, (3, 0, 1, 0, 165))
+        self.assertEqual(outcome.fail_cycles, {3: M1 + 165})
+        self.assertEqual(outcome.fail_word(), 0x0013_04A5)
+        found, _ = first_fail([fault(model.STUCK_CELL, 5, value=0, bit=31, address=90)])
+        self.assertEqual(found, (5, 0, 2, 0, 90))
+
+        # the road lists read while the address is below 256, together with the hit memories
+        found, outcome = first_fail([fault(model.STUCK_CELL, 4, value=1, bit=0, address=44),
+                                     fault(model.STUCK_CELL, 1, value=1, bit=0, address=300)])
+        self.assertEqual(found, (4, 0, 1, 0, 44))
+        self.assertEqual(outcome.fail, 0b10010)
+
+    def test_same_cycle(self):
+        found, outcome = first_fail([fault(model.STUCK_CELL, 5, value=1, bit=9, address=165),
+                                     fault(model.STUCK_CELL, 3, value=1, bit=9, address=165)])
+        self.assertEqual(found, (3, 0, 1, 0, 165))
+        self.assertEqual(outcome.fail_cycles, {3: M1 + 165, 5: M1 + 165})
+
+    def test_coupling(self):
+        # rising aggressor below the victim forces 0: seen when M4 reads the 1 of M3 at the victim
+        found, outcome = first_fail([fault(model.COUPLING, 2, value=0, rising=True, bit=3, address=0xC3,
+                                           victim_bit=20, victim_address=346)])
+        self.assertEqual(found, (2, 0, 4, 0, 346))
+        self.assertEqual(outcome.fail_cycles, {2: M4 + 511 - 346})
+
+        # falling aggressor below the victim forces 1: only M5 reads the victim after M4's fall
+        found, _ = first_fail([fault(model.COUPLING, 4, value=1, rising=False, bit=7, address=0x10,
+                                     victim_bit=2, victim_address=182)])
+        self.assertEqual(found, (4, 0, 5, 0, 182))
+
+        # rising aggressor above the victim forces 1: M3 writes the aggressor before it reads the victim
+        found, _ = first_fail([fault(model.COUPLING, 0, value=1, rising=True, bit=0, address=400,
+                                     victim_bit=0, victim_address=100)])
+        self.assertEqual(found, (0, 0, 3, 0, 100))
+
+    def test_address_pin(self):
+        # layer bit of port A stuck at 0: words 128 to 255 keep their zeros, and M2 reads 0 for 1 at 128
+        found, outcome = first_fail([fault(model.ADDRESS_PIN, 1, value=0, port=0, bit=7)])
+        self.assertEqual(found, (1, 0, 2, 0, 128))
+        self.assertEqual(outcome.contents[1][128], 0xAAAAAAAA)
+        self.assertEqual(outcome.contents[1][127], 0)
+
+        # stuck at 1, M1 reads at 128 the 1 written for word 0
+        found, _ = first_fail([fault(model.ADDRESS_PIN, 1, value=1, port=0, bit=7)])
+        self.assertEqual(found, (1, 0, 1, 0, 128))
+
+        # with other words held, the result changes, so the test must follow a clear
+        held = model.empty_contents()
+        held[1][200] = 1
+        found, _ = first_fail([fault(model.ADDRESS_PIN, 1, value=0, port=0, bit=7)], held)
+        self.assertEqual(found, (1, 0, 1, 0, 200))
+
+    def test_data_pins(self):
+        # solid words cannot show a bridge, the checkerboard of run 2 can
+        found, _ = first_fail([fault(model.DATA_BRIDGE, 0, value=0, port=0, bit=14)])
+        self.assertEqual(found, (0, 0, 1, 1, 0))
+
+        # port B's pins are written only in runs 3 and 4
+        found, outcome = first_fail([fault(model.DATA_PIN, 2, value=1, port=1, bit=5)])
+        self.assertEqual(found, (2, 1, 1, 0, 0))
+        self.assertEqual(outcome.fail_word(), 0x0012_4400)
+        self.assertTrue(all(word == 0 for words in outcome.contents for word in words))
+        found, _ = first_fail([fault(model.DATA_BRIDGE, 5, value=0, port=1, bit=22)])
+        self.assertEqual(found, (5, 1, 1, 1, 0))
+
+    def test_run_numbers(self):
+        self.assertEqual([model.next_run_number(run) for run in (0, 1, 254, 255)], [1, 2, 255, 1])
+
+
 if __name__ == "__main__":
     unittest.main()
