@@ -345,7 +345,7 @@ Registers are 32 bits wide at word addresses. hsize and haddr[1:0] are ignored, 
      - TEST_STATUS
      - read
      - [5:0] fail, one bit per memory; [9:8] state; [12] busy; [23:16] run number that the state describes
-     - 0
+     - 0, but busy, which reads 1 until the first snapshot
    * - 0x09C
      - TEST_FAIL
      - read
@@ -458,7 +458,7 @@ TEST_STATUS.state:
      - refused
      - the run named found the compute side busy and did not start
 
-Any write to TEST_CONTROL while TEST_STATUS.busy is 1 gets the two-cycle ERROR response and changes nothing. Otherwise a write with bit 0 set starts a run, and a write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number. TEST_STATUS.busy is 1 from the start until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS and the compute side's acknowledge has fallen again, a few hclk cycles later. Software therefore waits for busy to fall and then reads the state of the run that it started. busy is also 1 while the snapshot shows state running, and from hresetn until the first snapshot after it.
+Any write to TEST_CONTROL while TEST_STATUS.busy is 1 gets the two-cycle ERROR response and changes nothing. Otherwise a write with bit 0 set starts a run, and a write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number. TEST_STATUS.busy is 1 from the start until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS and the compute side's acknowledge has fallen again, within six hclk cycles. Software therefore waits for busy to fall and then reads the state of the run that it started. busy is also 1 while the snapshot shows state running, and from hresetn until the first snapshot after it.
 
 The compute side takes a start between events. It first holds hit_ready and seed_ready low, and once both have been low for a full clk cycle it checks that it is idle:
 
@@ -468,7 +468,7 @@ The compute side takes a start between events. It first holds hit_ready and seed
 - neither road list holds a road, and no vote pass runs,
 - no bank is being scrubbed.
 
-A segment waiting at seg_data does not count, and stays there through the test. If the compute side is busy, the run is refused (state 3) and hit_ready and seed_ready follow the usual rules again in the next cycle. Otherwise the test starts. fail and TEST_FAIL are cleared when a run is decided, so a refused run reads no fail. When the test ends the state is done and the ports reopen. No reset is needed before the next event: the memories hold 0, which the function reads as empty, as after the scrub that follows rst_n.
+Segments waiting in the two-entry output buffer do not count, and stay there through the test. If the compute side is busy, the run is refused (state 3) and hit_ready and seed_ready follow the usual rules again in the next cycle. Otherwise the test starts. fail and TEST_FAIL are cleared when a run is decided, so a refused run reads no fail. When the test ends the state is done and the ports reopen. No reset is needed before the next event: the memories hold 0, which the function reads as empty, as after the scrub that follows rst_n.
 
 TEST_FAIL gives the first failing read of the run. address is the word address (below 256 for a road list), element the March element (1 to 5) and background 0 for solid and 1 for checkerboard. port is 0 when the word was written through port A and 1 when it was written through port B; every test read uses port B. If several memories fail in the same cycle, the lowest memory number is given. valid is 1 once a fail has been found. A test that finds a fail still runs to the end, so every memory's fail bit is set that fails anywhere in the run.
 

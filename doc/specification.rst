@@ -213,9 +213,9 @@ The algorithm is March C- with six elements and ten operations per word:
      - up
      - read 0
 
-It runs four times, on a solid and a checkerboard background with writes through port A, then on both backgrounds with writes through port B. Every read uses port B, the port that the function reads with. On the solid background value 0 is a word of zeros and value 1 a word of ones. On the checkerboard, value 0 at address a has bit j equal to (a + j) mod 2 (0xAAAA_AAAA at even addresses, 0x5555_5555 at odd ones) and value 1 is its inverse. After the fourth run a clear writes 0 to every word of every memory through port A, which leaves the hit memories as the scrub after rst_n does. Every cell is thus written 0 and 1 through each port that the function writes with and read through the port that it reads with. Port A's read path and the byte mask are not used by the function and are not tested. The logic in front of the test multiplexers is left to scan, and its observability in front of the macros is not measured (E5).
+It runs four times, on a solid and a checkerboard background with writes through port A, then on both backgrounds with writes through port B. Every read uses port B, the port that the function reads with. On the solid background value 0 is a word of zeros and value 1 a word of ones. On the checkerboard, value 0 at address a has bit j equal to (a + j) mod 2 (0xAAAA_AAAA at even addresses, 0x5555_5555 at odd ones) and value 1 is its inverse. After the fourth run a clear writes 0 to every word of every memory through port A in rising address order, which leaves the hit memories as the scrub after rst_n does. Every cell is thus written 0 and 1 through each port that the function writes with and read through the port that it reads with. Port A's read path and the byte mask are not used by the function and are not tested. The logic in front of the test multiplexers is left to scan, and its observability in front of the macros is not measured (E5).
 
-One address sequencer counts 512 words for all six memories. The road lists take part while the address is below 256 and take its low eight bits. In the runs through port A a read and its write are pipelined: in cycle k of M1 to M4 port B reads word a(k) and port A writes word a(k - 1), so each of these elements takes 513 cycles and both ports of every macro are active in most cycles. In the runs through port B each word is read in one cycle and written in the next, so M1 to M4 take 1,024 cycles. M0, M5 and the clear take 512 cycles. The elements follow one another without a gap. Two ports never address one word in one cycle: the pipelined write trails the read by one word, and a read of the word written in the cycle before is a read after a completed write.
+One address sequencer counts 512 words for all six memories. The road lists take part in each access whose address is below 256 and take its low eight bits, so in the pipelined elements port A of a road list still writes word 255 in the cycle after the sequencer has passed 256. In the runs through port A a read and its write are pipelined: in cycle k of M1 to M4 port B reads word a(k) and port A writes word a(k - 1), so each of these elements takes 513 cycles and both ports of every macro are active in most cycles. In the runs through port B each word is read in one cycle and written in the next, so M1 to M4 take 1,024 cycles. M0, M5 and the clear take 512 cycles. The elements follow one another without a gap. Two ports never address one word in one cycle: the pipelined write trails the read by one word, and a read of the word written in the cycle before is a read after a completed write.
 
 .. list-table::
    :header-rows: 1
