@@ -23,7 +23,7 @@ export NETLIST
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/trace.tcl tools/hooks.tcl $(SDC)
 
 .PHONY: synth floorplan place cts route eco final gds extract views picture route-picture early equiv check-floorplan vote-loop ci-flow \
-  cts-checks final-checks signoff
+  cts-checks final-checks signoff memory-paths
 
 # Each stage hangs on a stamp of its inputs' content, which is rewritten only when that content
 # changes. A file rewritten with the same content, such as a netlist synthesized again, then
@@ -44,14 +44,14 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 
 place: $(FLOW_DIR)/place.odb
 
-$(FLOW_DIR)/floorplan.sum: $(NETLIST) flow/floorplan.tcl flow/spare_cluster.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/floorplan.sum: $(NETLIST) flow/floorplan.tcl flow/spare_cluster.tcl flow/spares.csv $(FLOW_COMMON)
 	$(content_stamp)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
 
 # spare clusters on their grid, fixed before any placement
-$(FLOW_DIR)/spares.sum: $(FLOW_DIR)/floorplan.odb flow/spares.tcl flow/spare_cluster.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/spares.sum: $(FLOW_DIR)/floorplan.odb flow/spares.tcl flow/spare_cluster.tcl flow/spares.csv $(FLOW_COMMON)
 	$(content_stamp)
 
 $(FLOW_DIR)/spares.odb: $(FLOW_DIR)/spares.sum
@@ -253,6 +253,11 @@ check-floorplan: $(FLOW_DIR)/place.odb
 vote-loop: $(FLOW_DIR)/place.odb
 	$(call layout,scripts/vote_loop.tcl,$(FLOW_DIR)/vote_loop.log)
 
+# memory inputs through the test multiplexers, from the self-test's registers and from the function
+memory-paths: $(FLOW_DIR)/place.odb
+	$(call layout,scripts/memory_paths.tcl,$(FLOW_DIR)/memory_paths.log)
+	$(call DRAW_BOXES,$(FLOW_DIR)/memory_paths.boxes,$(FLOW_DIR)/memory_paths.png)
+
 # reports: the slope column links with a picture of the placed columns, and the congestion of the
 # first global route and of the last, with a picture of the first
 .PHONY: column-loop congestion
@@ -287,7 +292,10 @@ cts-checks: $(FLOW_DIR)/cts.odb
 final-checks: $(FLOW_DIR)/final.odb
 	export CHECK_STAGE=final SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) && $(call layout,scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree_final.log)
 	export CHECK_STAGE=final SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) && $(call layout,scripts/vote_loop.tcl,$(FLOW_DIR)/vote_loop_final.log)
+	export CHECK_STAGE=final SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) && $(call layout,scripts/memory_paths.tcl,$(FLOW_DIR)/memory_paths_final.log)
+	$(call DRAW_BOXES,$(FLOW_DIR)/memory_paths_final.boxes,$(FLOW_DIR)/memory_paths_final.png)
 	export CHECK_STAGE=final && $(call layout,scripts/utilization.tcl,$(FLOW_DIR)/utilization_final.log)
+	export CHECK_STAGE=final && $(call layout,scripts/macro_ties.tcl,$(FLOW_DIR)/macro_ties_final.log)
 
 # the hand-off SDCs read back, one corner a session, on the sign-off run's parasitics, against its
 # report and the vote loop slacks on the same parasitics
@@ -329,6 +337,27 @@ LANDING_OUT ?= build/signoff/landing
 ir-landing: $(FLOW_DIR)/boundary.txt scripts/landing_sources.py
 	mkdir -p $(dir $(LANDING_OUT)) && python3 scripts/landing_sources.py $< $(LANDING_PITCH) > $(LANDING_OUT).toml
 	signoff run $(LANDING_OUT).toml $(SIGNOFF_VARS) --only power,ir --out $(LANDING_OUT)
+
+# power and static drop while the memory self-test runs: the bench run and the window's edges (in ns,
+# or figures that the run prints), and the window's length in clk cycles
+.PHONY: test-power
+TEST_POWER_RUN ?= +test=mem_test
+TEST_POWER_FROM ?= mbist_window_start_ns
+TEST_POWER_TO ?= mbist_window_end_ns
+TEST_POWER_CYCLES ?= 255
+TEST_POWER_OUT ?= build/signoff/test_power
+CLK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+IR_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/gannet_sf.limits.toml)
+
+test-power: scripts/test_power.py
+	mkdir -p $(dir $(TEST_POWER_OUT))
+	python3 scripts/test_power.py config $(SIGNOFF_CONFIG) $(DESIGN_JSON) "$(TEST_POWER_RUN)" $(TEST_POWER_FROM) $(TEST_POWER_TO) \
+	  > $(TEST_POWER_OUT).toml
+	status=0; \
+	signoff run $(TEST_POWER_OUT).toml $(SIGNOFF_VARS) --only power,ir --out $(TEST_POWER_OUT) || status=1; \
+	python3 scripts/test_power.py report $(TEST_POWER_OUT)/report.json --period $(CLK_PERIOD) --cycles $(TEST_POWER_CYCLES) \
+	  --limit $(IR_LIMIT) | tee $(TEST_POWER_OUT).txt || status=1; \
+	exit $$status
 
 # the spare cells: count and area by kind, reach from the registers, and their connections; and the
 # cell kinds of the synthesized control logic that the clusters are chosen from
@@ -378,7 +407,7 @@ signoff:
 	  MODEL_SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) MODEL_SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/place.odb column-loop CHECK_STAGE=final \
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
-	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing test-power || status=1; \
 	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix || status=1; \
 	exit $$status
 
@@ -392,7 +421,7 @@ release:
 	exit $$status
 
 # what CI runs on every landing: the flow through placement and its checks
-ci-flow: check-floorplan vote-loop early equiv
+ci-flow: check-floorplan vote-loop memory-paths early equiv
 
 # scan shift and reset simulations of the placed netlist, or of the one named by SCAN_NETLIST and RESET_NETLIST
 .PHONY: scan-shift reset-x

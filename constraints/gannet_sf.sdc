@@ -25,6 +25,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The vote loop sets the clock. In layout its bin and peak registers take 1.1 ns more setup
+# uncertainty, so that timing repair builds the next count's fan-out to the 64 bins as a tree
+# rather than a chain of buffers, and the loop keeps its margin at sign-off.
+if {$mode eq "layout"} {
+  set vote_loop_ends [get_pins {gen_column*.u_column.bin_count*/CLK gen_column*.u_column.peak_count*/CLK gen_column*.u_column.peak_bin*/CLK}]
+  set_clock_uncertainty -setup [expr {0.25 + 1.1}] $vote_loop_ends
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

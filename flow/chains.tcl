@@ -241,6 +241,10 @@ for {set index 0} {$index < [llength $chain_units]} {incr index} {
   set chain [lindex $chain_units $index]
   if {[lsearch -exact [lmap unit $chain { usable_unit $unit }] 1] >= 0} continue
   set last [lindex $chain end end]
+  set sizes {}
+  foreach unit $chain {
+    if {$clock_of([lindex $unit 0]) eq $main_clock} { lappend sizes [llength $unit] }
+  }
   set best {}
   for {set donor 0} {$donor < [llength $chain_units]} {incr donor} {
     set other [lindex $chain_units $donor]
@@ -248,6 +252,7 @@ for {set index 0} {$index < [llength $chain_units]} {incr index} {
     if {$donor == $index || [llength $usable] < 2} continue
     foreach at $usable {
       set unit [lindex $other $at]
+      if {[llength $unit] ni $sizes} continue
       set length [distance [lindex $unit 0] $last]
       if {![llength $best] || $length < [lindex $best 0]} { set best [list $length $donor $at] }
     }

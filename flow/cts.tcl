@@ -37,6 +37,32 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $small small gated branches buffered, and $spare_leaves spare gates"
 
+# The tree builder can leave a weak buffer inside a gated branch, and the branch's registers then
+# lag the rest of the tree by enough to break the skew limit. A tree buffer whose output slew is
+# over the limit is made one size larger, in a few rounds at most.
+set family {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set weak {}
+  foreach inst [$block getInsts] {
+    set size [lsearch -exact $family [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $family] - 1} continue
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    if {[get_property [get_pins [$inst getName]/X] slew_max] > $cts_buffer_slew} {
+      lappend weak [list $inst [lindex $family $size+1]]
+    }
+  }
+  if {![llength $weak]} break
+  foreach entry $weak {
+    lassign $entry inst stronger
+    replace_cell [get_cells [$inst getName]] $stronger
+    incr upsized
+  }
+}
+puts "cts: $upsized tree buffers made one size larger for their slew"
+
 # timing from here on with the tree's latencies, ports included
 set ::clock_tree_built 1
 read_sdc $sdc_file

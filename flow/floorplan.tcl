@@ -168,15 +168,57 @@ foreach bterm [$block getBTerms] {
 }
 
 # regions
-proc make_region {name box members} {
+proc make_region {name boxes members} {
   global db_units
   set block [ord::get_db_block]
-  lassign [lmap value $box { expr {round($value * $db_units)} }] x0 y0 x1 y1
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $db_units)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $members { $group addInst $inst }
+}
+
+# Gates whose loads all lie in a group or on the given ports join it, pass by pass, and are returned.
+# With a third argument, only the gates in that array are taken.
+proc gather_gates {members_name ports {candidates_name ""}} {
+  upvar 1 $members_name members
+  if {$candidates_name ne ""} {
+    upvar 1 $candidates_name candidates
+  }
+  set gathered {}
+  set added 1
+  while {$added} {
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[info exists members($inst)]} continue
+      if {$candidates_name ne "" && ![info exists candidates($inst)]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match sg13g2_tie* [$master getName]]} continue
+      set loads 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach bterm [[$iterm getNet] getBTerms] {
+          incr loads
+          if {[$bterm getName] ni $ports} { incr outside }
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} continue
+          incr loads
+          if {![info exists members([$load getInst])]} { incr outside }
+        }
+      }
+      if {$loads && !$outside} {
+        lappend gathered $inst
+        set members($inst) 1
+        set added 1
+      }
+    }
+  }
+  return $gathered
 }
 
 # DOUT capture flops in whole rows before the pin edge of their macro, beyond the halo, because
@@ -194,6 +236,45 @@ proc dout_loads {net} {
   }
   return $found
 }
+
+# whether a box in um meets a spare cluster of release 1.2
+set spare_boxes [spare_boxes]
+proc overlaps_spare {box} {
+  global spare_boxes
+  lassign $box x0 y0 x1 y1
+  foreach spare $spare_boxes {
+    lassign $spare spare_x0 spare_y0 spare_x1 spare_y1
+    if {$x0 < $spare_x1 && $spare_x0 < $x1 && $y0 < $spare_y1 && $spare_y0 < $y1} { return 1 }
+  }
+  return 0
+}
+
+# The gates behind the self-test's registers, up to the next register or macro. Those among them
+# that load only one macro form its test multiplexers. Synthesis shares a multiplexer between
+# wrappers where both its inputs are alike, and those are left to the placer.
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[string match u_mem_test.* [$inst getName]] && [dict exists $scan_twins [[$inst getMaster] getName]]} {
+    lappend frontier $inst
+  }
+}
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || [info exists test_reach($cell)]} continue
+        if {[[$cell getMaster] isBlock] || [[$cell getMaster] isSequential]} continue
+        set test_reach($cell) 1
+        lappend next $cell
+      }
+    }
+  }
+  set frontier $next
+}
+
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set flops {}
@@ -223,17 +304,130 @@ foreach macro [$block getInsts] {
   set x0 [expr {[$box xMin] / double($db_units)}]
   set x1 [expr {[$box xMax] / double($db_units)}]
   set depth [expr {ceil($area / $capture_density / ($x1 - $x0) / $row_height) * $row_height}]
+
+  # The outermost DOUT pins lie within half a flop of the macro's ends, so the strip reaches one
+  # flop beyond each end that does not meet the core's edge.
+  set flop_width [expr {[[[ord::get_db] findMaster [dict get $scan_twins [[[lindex $flops 0] getMaster] getName]]] getWidth] / double($db_units)}]
+  set strip_x0 [expr {max($core_x0, $core_x0 + floor(($x0 - $flop_width - $core_x0) / $site_width) * $site_width)}]
+  set strip_x1 [expr {min($core_x1, $core_x0 + ceil(($x1 + $flop_width - $core_x0) / $site_width) * $site_width)}]
+
+  # the test multiplexers of this macro alone, and the stretch of its address and enable pins
+  array unset own
+  set own($macro) 1
+  set multiplexers [gather_gates own {} test_reach]
+  set mux_area 0.0
+  foreach inst $multiplexers {
+    set mux_area [expr {$mux_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($db_units * $db_units)}]
+  }
+  set pin_x0 $x1
+  set pin_x1 $x0
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^[AB]_(ADDR|MEN|WEN|REN)} [[$iterm getMTerm] getName]]} continue
+    set pin [$iterm getBBox]
+    set pin_x0 [expr {min($pin_x0, [$pin xMin] / double($db_units))}]
+    set pin_x1 [expr {max($pin_x1, [$pin xMax] / double($db_units))}]
+  }
+  set wide [expr {max(0.0, $mux_area / $capture_density / $row_height - ($pin_x1 - $pin_x0))}]
+  set pin_x0 [expr {$core_x0 + floor(($pin_x0 - $wide / 2 - $core_x0) / $site_width) * $site_width}]
+  set pin_x1 [expr {$core_x0 + ceil(($pin_x1 + $wide / 2 - $core_x0) / $site_width) * $site_width}]
+
+  # The strip stops short of the spare clusters of release 1.2, so that they keep their places, but
+  # has at least the row at the pins. The multiplexers take a region of their own in the next row,
+  # in front of the address and enable pins, which lie between the two halves of the DOUT pins.
   if {$low > $high} {
     set edge [expr {$core_y0 + floor(([$box yMin] / double($db_units) - $macro_halo - $core_y0) / $row_height) * $row_height}]
-    set strip [list $x0 [expr {$edge - $depth}] $x1 $edge]
+    set away -1
   } else {
     set edge [expr {$core_y0 + ceil(([$box yMax] / double($db_units) + $macro_halo - $core_y0) / $row_height) * $row_height}]
-    set strip [list $x0 $edge $x1 [expr {$edge + $depth}]]
+    set away 1
   }
+  while {1} {
+    set far [expr {$edge + $away * $depth}]
+    set strip [list $strip_x0 [expr {min($edge, $far)}] $strip_x1 [expr {max($edge, $far)}]]
+    if {$depth <= $row_height || ![overlaps_spare $strip]} break
+    set depth [expr {$depth - $row_height}]
+  }
+  set front_far [expr {$far + $away * $row_height}]
+  set front [list $pin_x0 [expr {min($far, $front_far)}] $pin_x1 [expr {max($far, $front_far)}]]
   set unit [lindex [split [$macro getName] .] 0]
-  puts [format "capture %s: %d registers in %.2f um before its pins" $unit [llength $flops] $depth]
-  make_region capture_$unit $strip $flops
+  puts [format "capture %s: %d registers in %.2f um before its pins, %d test multiplexer gates (%.0f um2) within %.0f um of x %.0f" \
+    $unit [llength $flops] $depth [llength $multiplexers] $mux_area [expr {($pin_x1 - $pin_x0) / 2}] [expr {($pin_x0 + $pin_x1) / 2}]]
+  make_region capture_$unit [list $strip] $flops
+  if {[llength $multiplexers]} {
+    make_region test_$unit [list $front] $multiplexers
+  }
 }
+
+# The memory self-test sits in the middle of the hit channel, over the rows between the halos of the
+# two hit strips. Its nets run west and east along the channel to the hit memories, and south
+# through the gap between the south hit memories and across the bank band to the road lists.
+set test_cells {}
+set test_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match u_mem_test.* [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+  }
+  lappend test_cells $inst
+  set in_test($inst) 1
+  set test_area [expr {$test_area + [$master getWidth] * [$master getHeight] / double($db_units * $db_units)}]
+}
+set test_registers [llength $test_cells]
+if {!$test_registers} {
+  error "floorplan: no cell of u_mem_test"
+}
+
+# Gates whose loads all lie in the self-test and whose inputs all come from it, through any
+# buffers, join it. The comparators of the wrappers load it too, but they belong by their capture
+# flops.
+proc source_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return "" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+array set loading [array get in_test]
+array set fed [array get in_test]
+gather_gates loading {}
+set added 1
+while {$added} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![info exists loading($inst)] || [info exists fed($inst)]} continue
+    set inside 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set source [source_of [$iterm getNet]]
+      if {$source eq "" || !([info exists fed($source)] || [string match sg13g2_tie* [[$source getMaster] getName]])} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      set fed($inst) 1
+      set master [$inst getMaster]
+      lappend test_cells $inst
+      set test_area [expr {$test_area + [$master getWidth] * [$master getHeight] / double($db_units * $db_units)}]
+      set added 1
+    }
+  }
+}
+set test_bottom [expr {$core_y0 + ceil(($south_y + $hit_height + $macro_halo - $core_y0) / $row_height) * $row_height}]
+set test_top [expr {$core_y0 + floor(($north_y - $macro_halo - $core_y0) / $row_height) * $row_height}]
+set test_width [expr {ceil($test_area / $test_density / ($test_top - $test_bottom) / $site_width) * $site_width}]
+set test_x0 [expr {$core_x0 + round(($core_x1 - $core_x0 - $test_width) / 2 / $site_width) * $site_width}]
+if {$test_width > $core_x1 - $core_x0 - 2 * ($hit_width + $macro_halo)} {
+  error [format "floorplan: the self-test needs %.0f um of the hit channel, wider than the gap between the hit memories" $test_width]
+}
+puts [format "self-test: %d cells of u_mem_test and %d gates, %.0f um2, %.0f um wide in the hit channel" $test_registers \
+  [expr {[llength $test_cells] - $test_registers}] $test_area $test_width]
+make_region mem_test [list [list $test_x0 $test_bottom [expr {$test_x0 + $test_width}] $test_top]] $test_cells
 
 # The first stage sits by the west pins and the second by the east pins, so that the long wire
 # across the block falls in the full period between the stages and not in a port budget.
@@ -254,7 +448,7 @@ foreach stage {stage1 stage2} side {west east} {
   set box [expr {$side eq "west" ? [list $core_x0 $readout_bottom [expr {$core_x0 + $width}] $readout_top] \
     : [list [expr {$core_x1 - $width}] $readout_bottom $core_x1 $readout_top]}]
   puts [format "readout %s: %d registers, %.0f um wide at the %s edge" $stage [llength $flops] $width $side]
-  make_region readout_$side $box $flops
+  make_region readout_$side [list $box] $flops
 }
 
 # south units: the fabric clock's registers and segment_out, in a region rising from the south gap
@@ -272,65 +466,33 @@ foreach inst [$block getInsts] {
 }
 set south_registers [llength $south]
 
-# Gates whose loads all lie in the south units or on their ports join them, pass by pass. Left
-# outside, the input muxes of these registers crowd the edge of the region.
-set south_ports [concat $segment_pins $ahb_pins]
-set added 1
-while {$added} {
-  set added 0
-  foreach inst [$block getInsts] {
-    if {[info exists in_south($inst)]} continue
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [string match sg13g2_tie* [$master getName]]} continue
-    set loads 0
-    set outside 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach bterm [[$iterm getNet] getBTerms] {
-        incr loads
-        if {[$bterm getName] ni $south_ports} { incr outside }
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if {![$load isInputSignal]} continue
-        incr loads
-        if {![info exists in_south([$load getInst])]} { incr outside }
-      }
-    }
-    if {$loads && !$outside} {
-      lappend south $inst
-      set in_south($inst) 1
-      set south_area [expr {$south_area + [$master getWidth] * [$master getHeight] / double($db_units * $db_units)}]
-      set added 1
-    }
-  }
+# Gates whose loads all lie in the south units or on their ports join them. Left outside, the
+# input muxes of these registers crowd the edge of the region.
+foreach inst [gather_gates in_south [concat $segment_pins $ahb_pins]] {
+  set master [$inst getMaster]
+  lappend south $inst
+  set south_area [expr {$south_area + [$master getWidth] * [$master getHeight] / double($db_units * $db_units)}]
 }
 
-# The spare clusters on the grid inside the region, each with a second flop on hclk, take room
-# in it too. Their count follows the height, so the two are found in turn.
+# The spare clusters that hold a second flop on hclk lie inside the region and take room in it too.
 set south_x0 [expr {$core_x0 + $list_width + $macro_halo}]
 set south_x1 [expr {$core_x1 - $list_width - $macro_halo}]
-set south_top $core_y0
 set south_spares 0
 set spare_area 0.0
-for {set round 0} {$round < 10} {incr round} {
-  set south_height [expr {($south_area + $spare_area) / $south_region_density / ($south_x1 - $south_x0)}]
-  set top [expr {$core_y0 + ceil($south_height / $row_height) * $row_height}]
-  if {$top == $south_top} break
-  set south_top $top
-  set south_spares 0
-  set spare_area 0.0
-  foreach point [spare_grid $south_x0 $core_y0 $south_x1 $south_top] {
-    lassign $point column row
-    incr south_spares
-    set spare_area [expr {$spare_area + [spare_area [spare_gated $column $row] 1]}]
-  }
+foreach place [spare_places] {
+  lassign $place index x y gated hclk
+  if {!$hclk} continue
+  incr south_spares
+  set spare_area [expr {$spare_area + [spare_area $gated 1]}]
 }
+set south_height [expr {($south_area + $spare_area) / $south_region_density / ($south_x1 - $south_x0)}]
+set south_top [expr {$core_y0 + ceil($south_height / $row_height) * $row_height}]
 if {$south_top > $readout_bottom} {
   error "floorplan: the south region reaches the readout channel"
 }
 puts [format "south region: %d registers, %d gates and %d spare clusters, %.0f um2, %.1f um high" $south_registers \
   [expr {[llength $south] - $south_registers}] $south_spares [expr {$south_area + $spare_area}] $south_height]
-make_region south_units [list $south_x0 $core_y0 $south_x1 $south_top] $south
+make_region south_units [list [list $south_x0 $core_y0 $south_x1 $south_top]] $south
 
 write_db $flow_dir/floorplan.odb
 write_def $flow_dir/floorplan.def

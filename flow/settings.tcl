@@ -38,6 +38,7 @@ set readout_density 0.5
 set capture_density 0.5
 set capture_reach 40.0
 set south_region_density 0.62
+set test_density 0.6
 set manufacturing_grid 0.005
 
 # tracks on Metal1 to Metal5 follow the cells' grid, not the LEF pitches
@@ -87,6 +88,7 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_small_clock 10
 set cts_small_buffer sg13g2_buf_2
+set cts_buffer_slew 0.2
 set tree_stages {cts grt route final eco}
 
 # timing repair after the tree
@@ -122,10 +124,9 @@ set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # spare cells
-# Clusters lie on a grid about 150 um apart, so that a later change in the metal layers finds each
-# kind within 200 um of any register. One cluster in four, on even grid rows and columns, holds a
-# clock gate, and a cluster inside the south region holds a second flop on hclk.
-set spare_pitch 155.0
+# Clusters keep the places of release 1.2 (spares.csv), on a grid about 150 um apart, so that a
+# later change in the metal layers finds each kind within 200 um of any register. One cluster in
+# four holds a clock gate, and a cluster inside the south region holds a second flop on hclk.
 set spare_logic {
   nand2 sg13g2_nand2_1
   nor2 sg13g2_nor2_1

@@ -1,4 +1,4 @@
-# spare clusters: contents, constant pins and ties, and the grid they lie on
+# spare clusters: contents, constant pins, ties, packing and places
 
 # cells of a cluster as {role master}
 proc spare_members {gated hclk} {
@@ -96,40 +96,65 @@ proc spare_area {gated hclk} {
   return $area
 }
 
-# grid points over the core in um, as {column row x y}, a whole number of pitches each way
-proc spare_grid {x0 y0 x1 y1} {
-  global spare_pitch
-  set columns [expr {max(1, round(($x1 - $x0) / $spare_pitch))}]
-  set rows [expr {max(1, round(($y1 - $y0) / $spare_pitch))}]
-  set step_x [expr {($x1 - $x0) / $columns}]
-  set step_y [expr {($y1 - $y0) / $rows}]
-  set points {}
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      lappend points [list $column $row [expr {$x0 + ($column + 0.5) * $step_x}] [expr {$y0 + ($row + 0.5) * $step_y}]]
+# cells and tie slots over the cluster's rows, widest first, each into the row with the least in it
+proc spare_pack {members ties} {
+  global spare_rows spare_slot
+  set items {}
+  foreach member $members {
+    lassign $member role master
+    lappend items [list $role $master [[[ord::get_db] findMaster $master] getWidth]]
+  }
+  set index 0
+  foreach tie $ties {
+    lappend items [list slot_$index $spare_slot [[[ord::get_db] findMaster $spare_slot] getWidth]]
+    incr index
+  }
+  set items [lsort -integer -decreasing -index 2 $items]
+  set used [lrepeat $spare_rows 0]
+  set rows [lrepeat $spare_rows {}]
+  foreach item $items {
+    set row 0
+    for {set other 1} {$other < $spare_rows} {incr other} {
+      if {[lindex $used $other] < [lindex $used $row]} { set row $other }
     }
+    lset rows $row [concat [lindex $rows $row] [list $item]]
+    lset used $row [expr {[lindex $used $row] + [lindex $item 2]}]
   }
-  return $points
+  list [tcl::mathfunc::max {*}$used] $rows
 }
 
-# The south region holds the fabric clock's registers, which need a spare flop on hclk within reach,
-# so it takes a grid of its own fitted to its edges in place of the core's points inside it. Points
-# come as {column row x y region}, region 1 for the south region's own.
-proc spare_points {core south} {
-  lassign $south x0 y0 x1 y1
-  set points {}
-  foreach point [spare_grid {*}$core] {
-    lassign $point column row x y
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} continue
-    lappend points [list {*}$point 0]
+# cluster places of release 1.2, as {cluster x y gate hclk} with the lower left corner in um
+set ::spare_places_file [file join [file dirname [info script]] spares.csv]
+proc spare_places {} {
+  set file $::spare_places_file
+  set channel [open $file]
+  set places {}
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || $line eq "cluster,x_um,y_um,gate,hclk"} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 5 || [lindex $fields 0] != [llength $places]} {
+      error "spare_places: $file: unparsed line: $line"
+    }
+    lappend places $fields
   }
-  foreach point [spare_grid {*}$south] {
-    lappend points [list {*}$point 1]
+  close $channel
+  if {![llength $places]} {
+    error "spare_places: $file holds no cluster"
   }
-  return $points
+  return $places
 }
 
-# a clock gate in one cluster of four
-proc spare_gated {column row} {
-  expr {$column % 2 == 0 && $row % 2 == 0}
+# the box of each cluster of release 1.2 in um, as {x0 y0 x1 y1}
+proc spare_boxes {} {
+  global spare_rows
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] / double($units)}]
+  set boxes {}
+  foreach place [spare_places] {
+    lassign $place index x y gated hclk
+    set members [spare_members $gated $hclk]
+    lassign [spare_pack $members [spare_ties [spare_constants $members]]] width
+    lappend boxes [list $x $y [expr {$x + $width / double($units)}] [expr {$y + $spare_rows * $row_height}]]
+  }
+  return $boxes
 }

@@ -123,64 +123,12 @@ proc spare_place {target_x target_y rows width} {
   return $best
 }
 
-# cells and tie slots over the cluster's rows, widest first, each into the row with the least in it
-proc spare_pack {members ties} {
-  global spare_rows spare_slot
-  set items {}
-  foreach member $members {
-    lassign $member role master
-    lappend items [list $role $master [[[ord::get_db] findMaster $master] getWidth]]
-  }
-  set index 0
-  foreach tie $ties {
-    lappend items [list slot_$index $spare_slot [[[ord::get_db] findMaster $spare_slot] getWidth]]
-    incr index
-  }
-  set items [lsort -integer -decreasing -index 2 $items]
-  set used [lrepeat $spare_rows 0]
-  set rows [lrepeat $spare_rows {}]
-  foreach item $items {
-    set row 0
-    for {set other 1} {$other < $spare_rows} {incr other} {
-      if {[lindex $used $other] < [lindex $used $row]} { set row $other }
-    }
-    lset rows $row [concat [lindex $rows $row] [list $item]]
-    lset used $row [expr {[lindex $used $row] + [lindex $item 2]}]
-  }
-  list [tcl::mathfunc::max {*}$used] $rows
-}
-
-set core [$block getCoreArea]
 set south [lindex $region_boxes [lsearch -index 0 $region_boxes south_units]]
 proc spare_inside {entry x y} {
   lassign $entry name x0 y0 x1 y1
   expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}
 }
 
-# each grid point's place alone, then the points nearest to their place first
-set wanted {}
-set grid {}
-set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($units)} }]
-set south_box [lmap value [lrange $south 1 4] { expr {$value / double($units)} }]
-foreach point [spare_points $core_box $south_box] {
-  lassign $point column row x y
-  lappend grid [list $column $row [expr {round($x * $units)}] [expr {round($y * $units)}]]
-}
-foreach point $grid {
-  lassign $point column row x y
-  set gated [spare_gated $column $row]
-  set members [spare_members $gated 0]
-  lassign [spare_pack $members [spare_ties [spare_constants $members]]] width
-  set place [spare_place $x $y $spare_rows $width]
-  if {![llength $place]} continue
-  lappend wanted [list [lindex $place 0] $column $row $x $y]
-}
-set wanted [lsort -real -index 0 $wanted]
-puts "spares: [llength $wanted] points"
-
-# A point moved further than a pitch, or to within three quarters of a pitch of a cluster already
-# placed, adds little reach and is dropped.
-set pitch [expr {round($spare_pitch * $units)}]
 set clock_net(clk) [[$block findBTerm clk] getNet]
 set clock_net(hclk) [[$block findBTerm hclk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -189,40 +137,28 @@ foreach name {clk hclk} {
 }
 if {$scan_enable eq "NULL"} { error "spares: port scan_en has no net" }
 
+# Clusters keep their places of release 1.2, where their reach and mix were measured, so each place
+# must still be free in this floorplan: the nearest free place to it must be the place itself.
 set clusters {}
-set dropped 0
 set area 0.0
-foreach entry $wanted {
-  lassign $entry first_cost column row x y
-  set gated [spare_gated $column $row]
-  set hclk [spare_inside $south $x $y]
+foreach entry [spare_places] {
+  lassign $entry index x y gated hclk
   set members [spare_members $gated $hclk]
   set ties [spare_ties [spare_constants $members]]
   lassign [spare_pack $members $ties] width rows
-  set place [spare_place $x $y $spare_rows $width]
-  if {![llength $place]} {
-    incr dropped
-    continue
-  }
-  lassign $place cost cluster_x cluster_y
+  set cluster_x [expr {round($x * $units)}]
+  set cluster_y [expr {round($y * $units)}]
   set center_x [expr {$cluster_x + $width / 2}]
   set center_y [expr {$cluster_y + $spare_rows * $row_height / 2}]
-  set near 0
-  foreach other $clusters {
-    lassign $other other_x other_y
-    if {max(abs($other_x - $center_x), abs($other_y - $center_y)) < 0.75 * $pitch} { set near 1 }
+  set place [spare_place $center_x $center_y $spare_rows $width]
+  if {[lrange $place 1 2] ne [list $cluster_x $cluster_y]} {
+    error "spares: cluster $index no longer fits at its place of release 1.2 ($x, $y um)"
   }
-  if {$cost > $pitch || $near} {
-    incr dropped
-    continue
-  }
-  # a cluster in the south region must have kept its place inside it, and one outside stays out
+  # the clusters with a flop on hclk are those inside the south region
   if {[spare_inside $south $center_x $center_y] != $hclk} {
-    incr dropped
-    continue
+    error "spares: cluster $index at ($x, $y um) is [expr {$hclk ? "outside" : "inside"}] the south region"
   }
 
-  set index [llength $clusters]
   set prefix eco_spare_$index
   lappend clusters [list $center_x $center_y $gated $hclk]
   set cells {}
@@ -280,8 +216,8 @@ foreach inst [$block getInsts] {
 set area [expr {$area - $slots * $slot_area}]
 set gates [llength [lsearch -all -index 2 $clusters 1]]
 set south_clusters [llength [lsearch -all -index 3 $clusters 1]]
-puts [format "spares: %d clusters (%d with a clock gate, %d in the south region with a flop on hclk), %d grid points dropped, %.0f um2 before ties, %d tie slots" \
-  [llength $clusters] $gates $south_clusters $dropped $area $slots]
+puts [format "spares: %d clusters (%d with a clock gate, %d in the south region with a flop on hclk), %.0f um2 before ties, %d tie slots" \
+  [llength $clusters] $gates $south_clusters $area $slots]
 
 write_db $flow_dir/spares.odb
 write_def $flow_dir/spares.def

@@ -94,16 +94,57 @@ foreach inst [$block getInsts] {
 if {![llength $gates]} {
   fail "no clock gate found"
 }
-puts "clock gating: [llength $gates] gates of the function, $spare_gates spare gates left out"
-puts $report "spare_gates $spare_gates"
+
+# every gate of the netlist is in the layout, and the memory self-test has its own
+set channel [open $::env(NETLIST)]
+set netlist_gates [regexp -all -line {^\s*sg13g2_slgcp_1\s} [read $channel]]
+close $channel
+if {$netlist_gates != [llength $gates]} {
+  fail "[llength $gates] clock gates of the function in the layout, $netlist_gates in the netlist"
+}
+proc gated_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { incr count [gated_sinks [$output getNet]] }
+      }
+    } elseif {[$master isSequential] || [$master isBlock]} {
+      incr count
+    }
+  }
+  return $count
+}
+set test_gates [lsearch -all -inline -glob [lmap pin $gates { get_full_name $pin }] u_mem_test.*/GATE]
+if {![llength $test_gates]} {
+  fail "no clock gate of u_mem_test"
+}
+foreach pin $test_gates {
+  set name [regsub {/GATE$} $pin {}]
+  set net [[[$block findInst $name] findITerm GCLK] getNet]
+  set count [expr {$net eq "NULL" ? 0 : [gated_sinks $net]}]
+  puts "clock gating: $name of u_mem_test clocks $count registers"
+  if {!$count} {
+    fail "the clock gate $name of u_mem_test clocks no register"
+  }
+}
+puts "clock gating: [llength $gates] gates of the function ([llength $test_gates] of u_mem_test), $spare_gates spare gates left out"
+puts $report "gates [llength $gates] test_gates [llength $test_gates] spare_gates $spare_gates"
 foreach corner $corners {
   foreach delay {max min} {
     set worst ""
+    set kind [expr {$delay eq "max" ? "setup" : "hold"}]
     foreach pin $gates {
       set slack [gating_slack $pin $corner $delay]
       if {$worst eq "" || $slack < $worst} { set worst $slack; set worst_pin [get_full_name $pin] }
+      if {[get_full_name $pin] in $test_gates} {
+        puts [format "clock gating %s at %s of u_mem_test: slack %.3f ns (%s)" $kind $corner $slack [get_full_name $pin]]
+        puts $report [format "%s gating_%s test_gate %.4f" $corner $kind $slack]
+      }
     }
-    set kind [expr {$delay eq "max" ? "setup" : "hold"}]
     puts [format "clock gating %s at %s: %d gates, worst slack %.3f ns (%s)" $kind $corner [llength $gates] $worst $worst_pin]
     puts $report [format "%s gating_%s gates %d worst %.4f" $corner $kind [llength $gates] $worst]
     if {$worst < 0} {
