@@ -41,6 +41,10 @@ module gannet_sf_tb;
   localparam int SCRUB_LIMIT = 600;
   localparam int BUSY_AFTER_FINAL = 20;
 
+  // power window: cycles 1 to 255 of M1 in run 2, counted in access cycles from the first access
+  localparam int WINDOW_FIRST_ACCESS = 3076 + 512 + 1;
+  localparam int WINDOW_LAST_ACCESS = 3076 + 512 + 255;
+
   // run settings
   string test_name;
   string case_name;
@@ -494,6 +498,9 @@ module gannet_sf_tb;
   bit          hold_segments;
   int          watched_word;
   longint      watched_taken_at;
+  bit          window_wanted;
+  real         clk_edge_ns;
+  real         window_start_ns;
 
   // segment checks
   logic [7:0]  gen_a;
@@ -615,6 +622,17 @@ module gannet_sf_tb;
     if (hit_took && hit_pos == watched_word)
       watched_taken_at = cycle + 1;
 
+    // hit_ready fell at E1, and access cycle k runs from edge E1 + 1 + k to the next edge
+    if (window_wanted && hit_closed_at >= 0 && !hit_reopened) begin
+      if (hit_closed_for == WINDOW_FIRST_ACCESS + 2)
+        window_start_ns = clk_edge_ns;
+      if (hit_closed_for == WINDOW_LAST_ACCESS + 3) begin
+        $display("FIGURE mbist_window_start_ns %0.3f", window_start_ns);
+        $display("FIGURE mbist_window_end_ns %0.3f", clk_edge_ns);
+        window_wanted = 0;
+      end
+    end
+
     // two banks: a hit needs a free bank, a seed needs a closed event that is not released
     if (hit_took && port_events - port_released > 1)
       mismatch($sformatf("hit taken while events %0d and %0d are both closed and not released", port_released, port_released + 1));
@@ -710,6 +728,9 @@ module gannet_sf_tb;
     if (hold_segments)
       seg_ready = 1'b0;
   endtask
+
+  always @(posedge clk)
+    clk_edge_ns = $realtime;
 
   always @(clk_sample)
     sample_clock_domain();
@@ -2436,6 +2457,7 @@ module gannet_sf_tb;
     index = 0;
     start_streams(0, event_count, 0);
     road_end = 0;
+    window_wanted = 1;
     while (!ran) begin
       if (index >= event_count)
         give_up("the start sweep ran out of events");
@@ -2475,6 +2497,9 @@ module gannet_sf_tb;
       end else begin
         $display("start %0d: hit offered %0d cycles after the start was written waited for the test", run, index);
         check_test_done(SCENARIO_GOOD, run, status, 1);
+        if (window_wanted)
+          mismatch($sformatf("run %0d ended without marking its power window", run));
+        window_wanted = 0;
         ran = 1;
       end
       start_window = 0;
@@ -2659,6 +2684,7 @@ module gannet_sf_tb;
     hold_segments = 0;
     watched_word = -1;
     watched_taken_at = -1;
+    window_wanted = 0;
     scenario_count = 0;
     test_cycles = 0;
     for (int memory = 0; memory < memory_faults::MEMORIES; memory++)
