@@ -1,7 +1,7 @@
 Gannet-SF design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, and the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5, whose make targets are kept at commit 599e9b4, and the plan of release 2.0, a memory self-test, added E1 to E5.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,28 @@ The plan was reviewed before design work by readers who had only the requirement
      - A pass or fail of the GDS layers below Metal1 against release 1.2 repeats the frozen check's base_layers item, which already fails on any changed cell, place or fill, and the requirements exclude copies of sign-off checks.
      - The own report only lists the layers that differ, as the masks that the chip must remake. The base layers are judged by the frozen check.
      - mask list (make mask-layers) in the run record and the integration notes
+   * - E1
+     - high
+     - Ten hits of an event are in the open bank and its last word has not come. No event is closed, no road is held and no pass runs, so a start is taken at cycle t. hit_ready is a register and is still 1 at t, so an eleventh hit is written at t + 1 while the test owns the memory. The March overwrites all eleven, and the event's segments differ from the model with no flag.
+     - A start first drops hit_ready and seed_ready and checks idle one full cycle later, where a hit accepted since the last close makes the side busy. A busy side refuses the start and reopens the ports (interface, Memory self-test).
+     - bench run mem_test: a hit offered one cycle later at each start, every start after a hit refused with the ports low for two cycles, segments matching the model
+   * - E2
+     - medium
+     - The status reaches hclk as a snapshot up to ten hclk cycles old. After a second start, the first poll shows the first run's "done, no fail", and a refused start also reads as done.
+     - Each start takes a run number, returned with the status that it describes, and busy holds until a snapshot with that number and a final state has arrived.
+     - bench run mem_test: two runs in a row read by their numbers, the second with planted faults; run numbers wrapping over 251 refused starts; bench run reset_fabric
+   * - E3
+     - medium
+     - The request and acknowledge scheme takes a request again if it is still high after rst_n. A rst_n within a few clk cycles of the compute side taking a start, before the acknowledge reaches hclk, starts the test again after the reset, and hit_ready stays low for up to 50,000 cycles in place of about 260.
+     - A start request that is high when the compute side leaves reset is acknowledged as not run and starts nothing.
+     - bench runs reset_compute (rst_n in each of 48 cycles after a start and during a test) and reset_both
+   * - E4
+     - medium
+     - Inside the macro BIST_EN selects BIST_CLK or CLK as the array's clock (simulation model), and the Liberty model gives BIST_EN no timing check or arc. A BIST_EN change near a clock edge, or BIST_CLK arriving apart from CLK, gives an extra or lost access that static timing cannot see.
+     - The macros' BIST inputs stay tied to 0. The test reaches the memories through multiplexers in the wrappers in front of the functional pins, timed like any other path.
+     - memory input paths through the multiplexers at both corners (make memory-paths) and the tie-offs read in the routed netlist (scripts/macro_ties.tcl), in make signoff
+   * - E5
+     - medium
+     - With the test on the BIST inputs, a stuck-at 0 on a functional address pin of a hit memory (layer 3 hits overwriting layer 2 words) passes the March, and scan cannot observe pins of a macro that it treats as a black box.
+     - The test goes through the functional pins, so the March covers the macro's input path as the function uses it. The logic in front of the multiplexers is left to scan, and its observability in front of the black-box macros is listed open, since no pattern generator on this machine can measure it.
+     - bench run mem_test: port A address pin 7 of hit memory 1 stuck at 0, found in M2 at word 128; scan observability listed open

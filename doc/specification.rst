@@ -179,7 +179,7 @@ Memories
      - 702.83 x 136.97
      - road hit lists, alternating between roads
 
-Clock to DOUT at the slow corner is 6.56 ns (512 words) and 5.25 ns (256 words), so DOUT is captured by a flop beside the pins with no logic between. The BIST inputs are tied inactive, A_DLY and B_DLY are tied to 1, and MEN is forced low while scan_en is high. Each wrapper has a test multiplexer in front of the macro's enables, addresses and data of both ports, which mem_test selects while a test runs, and the scan_en gating of the enables follows the multiplexer. The macros take 0.795 mm2.
+Clock to DOUT at the slow corner is 6.56 ns (512 words) and 5.25 ns (256 words), so DOUT is captured by a flop beside the pins with no logic between. The BIST inputs are tied inactive, A_DLY and B_DLY are tied to 1, and MEN is forced low while scan_en is high. Each wrapper has a test multiplexer in front of the macro's enables, addresses and data of both ports, which mem_test selects while a test runs, and the scan_en gating of the enables follows the multiplexer. Synthesis shares the multiplexer cells of inputs that are common to several macros in operation. The macros take 0.795 mm2.
 
 Memory self-test
 ----------------
@@ -237,7 +237,7 @@ One address sequencer counts 512 words for all six memories. The road lists take
 
 The start is taken at a clk edge E0, hit_ready and seed_ready are low from E1, and the idle check decides at E2. The first access is made in the cycle after E2 and the last at E2 + 16,904, at which the state becomes done: 16,906 cycles (0.141 ms) from E0, against a limit of 50,000. The ports reopen one cycle later.
 
-mem_test drives the addresses, enables and data of every macro from registers, and the wrappers' multiplexers choose them while its test-select register is high. Because all bits of a test word follow two values (even and odd bits), mem_test sends two data bits for each port and two expected bits, and each wrapper spreads them over 32 bits. A read's data is compared at the wrapper's existing DOUT capture register: the read is made in cycle c, DOUT is captured at the end of c + 1, and the comparison of the captured word with the expected bits, which mem_test delays by two cycles to match, is registered in mem_test at the end of c + 2. The DOUT nets gain no load. mem_test keeps a fail bit for each memory and the first fail (memory, port of the write, element, background and address, delayed with the read).
+mem_test drives the addresses, enables and data of every macro from registers, and the wrappers' multiplexers choose them while its test-select register is high. Because all bits of a test word follow two values (even and odd bits), mem_test sends two data bits for each port and two expected bits, and each wrapper spreads them over 32 bits. A read's data is compared at the wrapper's existing DOUT capture register: the read is made in cycle c, DOUT is captured at the end of c + 1, and the comparison of the captured word with the expected bits, which mem_test delays by two cycles to match, is registered in mem_test at the end of c + 2. The DOUT nets gain no load except where the function leaves a bit unread (bits 31:20 of a hit memory word and bit 31 of a road list word), whose capture flops synthesis dropped before and which the comparison now keeps. mem_test keeps a fail bit for each memory and the first fail (memory, port of the write, element, background and address, delayed with the read).
 
 mem_test sits behind its own clock gate, which is open only while a start is being handled or a test runs, so its registers cost no clock power in operation. The start request and its synchronizer, and the acknowledge, use the request and acknowledge scheme of the configuration crossing, and the result reaches the fabric side in the status snapshot. Every test path is timed at clk in the functional mode, with no exception. Every new register is a scan register.
 
@@ -251,17 +251,17 @@ The outline is a rectangle 1.5 times as wide, west to east, as it is high. Utili
 From north to south:
 
 1. North hit strip: u_hit_mem0 in the north-west corner and u_hit_mem1 in the north-east corner, pins facing south. The north edge between them carries the hit and seed pins.
-2. Hit channel, about 150 um high: the capture flops of all four hit memories, hit_writer and coarse_scan.
+2. Hit channel, about 150 um high: the capture flops of all four hit memories, hit_writer and coarse_scan, and from release 2.0 mem_test in a region 125 um wide in the middle of the channel, between the macros' halos. Its nets to the road lists run south through the gap between the south hit memories and the bank band.
 3. South hit strip: u_hit_mem2 at the west edge and u_hit_mem3 at the east edge, mirrored so that their pins face north into the hit channel. The gap between them joins the hit channel to the logic below.
 4. Readout channel: rdo_in pins on the west edge and rdo_out pins on the east edge at this height, in bit order, with the two readout stages along the channel. The stages' regions are 250 um high, which spreads the bus wires between them over the channel's height. With regions 100 um high only 8% of the horizontal tracks across the channel stayed free after global routing at its narrowest point (run place_2), and at 250 um 20% stay free (run place_3).
 5. Bank band: the vote head and pass_control in the middle of the band, with the slope columns around them. The placer arranges the columns without regions. Each bank forms a compact group, the banks lie roughly in chain order around the head, a few of them in the gap between the south hit memories and in the hit channel, and the chain registers of every column gather toward the head (run place_2).
 6. Road list strip: u_road_list0 in the south-west corner and u_road_list1 in the south-east corner, pins facing north. The south edge between them carries the segment, AHB, clock, reset and test pins. segment_out, ahb_slave and the fabric side of the crossings sit in a region that rises from this gap into the bank band at 60 to 65% density, since the gap alone (569 um by 137 um) cannot hold them.
 
-The outline follows from the netlist after scan replacement at 12 columns: 689,804 um2 of standard cells (without tie, tap, tree or repair cells) and 795,134 um2 of macros, 1,484,938 um2 in all, give a core of 2.809 mm2 at 53% (2058.24 um by 1364.58 um). With a margin of 11.34 um (three rows) on each side the die is 2080.92 um by 1387.26 um (2.887 mm2), 1.5 times as wide as high. These figures come from the placement run recorded in runs/ as place_1. The RTL is frozen at this size and outline. Since release 1.1 the floorplan stage takes this die and core as fixed figures instead of deriving them from the netlist, because the clock-gated netlist has about 42,000 um2 less cell area and would give a smaller die (design review, B2). Its starting utilization is 51.4% of the same core (648,042 um2 of standard cells, run route_6), beside the 53% of the derivation, which still stands. The die width and height stand as goals in the sign-off configuration, and a change of the RTL now needs a reason from a report, a review or a failing test.
+The outline follows from the netlist after scan replacement at 12 columns: 689,804 um2 of standard cells (without tie, tap, tree or repair cells) and 795,134 um2 of macros, 1,484,938 um2 in all, give a core of 2.809 mm2 at 53% (2058.24 um by 1364.58 um). With a margin of 11.34 um (three rows) on each side the die is 2080.92 um by 1387.26 um (2.887 mm2), 1.5 times as wide as high. These figures come from the placement run recorded in runs/ as place_1. The RTL is frozen at this size and outline. Since release 1.1 the floorplan stage takes this die and core as fixed figures instead of deriving them from the netlist, because the clock-gated netlist has about 42,000 um2 less cell area and would give a smaller die (design review, B2). Its starting utilization is 51.4% of the same core (648,042 um2 of standard cells, run route_6), beside the 53% of the derivation, which still stands. The memory self-test of release 2.0 raises it to 52.3%. The die width and height stand as goals in the sign-off configuration, and a change of the RTL now needs a reason from a report, a review or a failing test.
 
 The pins stay where release 1.0 placed them, since the chip's top level is routed to them, and the floorplan stage reads their places from a copy of that release's pin order view.
 
-Every signal pin of the SRAMs lies on its south edge, so the north macros are placed R0 and the south hit strip and the road lists MX. Each macro has a strip of whole rows in front of its pins that takes its DOUT capture flops, each at the x of its pin. The first readout stage sits in a region at the west edge and the second at the east edge, so the long wire across the block falls in the full period between them. The south region takes the registers of the south units and every gate whose loads all lie in the region or on its ports, and is sized from their area and that of its spare clusters (about 0.09 mm2 at 12 columns).
+Every signal pin of the SRAMs lies on its south edge, so the north macros are placed R0 and the south hit strip and the road lists MX. Each macro has a strip of whole rows in front of its pins that takes its DOUT capture flops, each at the x of its pin, and reaches one flop beyond the macro's ends. A second region one row further out, in front of the macro's address and enable pins, takes the test multiplexer cells that load only that macro. Synthesis merges the multiplexers of inputs that several macros share in operation (the hit memories' port A address and data, their port B data, and the road lists' port A), and those cells are left to the placer. The comparison gates of each wrapper stay with its capture flops, and mem_test's region takes its registers and the gates whose inputs and loads all lie in it. The first readout stage sits in a region at the west edge and the second at the east edge, so the long wire across the block falls in the full period between them. The south region takes the registers of the south units and every gate whose loads all lie in the region or on its ports, and is sized from their area and that of its spare clusters (about 0.09 mm2 at 12 columns).
 
 Macros are unrotated (R0, or MX where the pins face north as above), on the manufacturing grid, with a placement halo of at least 20 um. The power grid has Metal1 followpins, Metal5 straps running east to west and TopMetal1 straps running north to south, which are the block's supply pins. Each macro gets Metal5 straps across its Metal4 supply pins. Signals route on Metal1 to Metal5 and TopMetal1, and TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail.
 
@@ -375,7 +375,7 @@ The mix follows the cell kinds of the synthesized control logic (pass_control, v
      - 1
      - a change may route a long wire onto a small spare input and may not add a diode (design review, C4)
 
-A cluster without a clock gate takes 147.0 um2 and three ties, 168.7 um2 in all. The grid is fitted to the core, a whole number of pitches each way, 13 columns by 9 rows (158.3 um by 151.6 um). The south region holds the registers of hclk and takes a grid of its own fitted to its edges, 4 columns by 2 rows, in place of the core's points inside it. Each grid point's cluster goes to the nearest place where its two rows fit in whole rows, outside the DOUT capture strips and wholly inside or wholly outside each region. A point whose place lies more than a pitch away, as inside a macro, or within three quarters of a pitch of a cluster already placed, as where two rows of points meet in the hit channel, is dropped. Clusters are placed after the floorplan and fixed before the first placement, so the placer works around them, and a cluster inside a region joins its group. The south region's height counts the area of its clusters.
+A cluster without a clock gate takes 147.0 um2 and three ties, 168.7 um2 in all. The grid is fitted to the core, a whole number of pitches each way, 13 columns by 9 rows (158.3 um by 151.6 um). The south region holds the registers of hclk and takes a grid of its own fitted to its edges, 4 columns by 2 rows, in place of the core's points inside it. Each grid point's cluster goes to the nearest place where its two rows fit in whole rows, outside the DOUT capture strips and wholly inside or wholly outside each region. A point whose place lies more than a pitch away, as inside a macro, or within three quarters of a pitch of a cluster already placed, as where two rows of points meet in the hit channel, is dropped. Clusters are placed after the floorplan and fixed before the first placement, so the placer works around them, and a cluster inside a region joins its group. The south region's height counts the area of its clusters. From release 2.0 the spare stage takes every cluster's place from release 1.2's layout (flow/spares.csv), because the self-test's registers make the south region 14 um taller, which would move and renumber clusters on the grid, and stops if a place is no longer free.
 
 Connections:
 

@@ -6,14 +6,12 @@ The block is verified against a bit-exact reference model written from the inter
 Model self-test
 ---------------
 
-``python3 tests/test_model.py`` checks the model against cases worked by hand (nine in release 1.3, whose patch adds the least exponent: one track at k = 3 and again at k = 0, 1 and 2, which must equal it with bad_k set, and a no-road seed at k = 1 that is not counted): a track normal to the layers (peak 8 at slope 0), saturation, a tie between columns, the extreme low edges 2,367,487 and -794,624, an empty road at k = 15, a window clipped at tube 127, a point one unit below the road, and event grouping with its counters. It fails on a model that truncates toward zero, drops saturation or breaks ties the other way.
+``python3 tests/test_model.py`` checks the model against cases worked by hand, among them the least exponent (one track at k = 3 and again at k = 0, 1 and 2, which must equal it with bad_k set, and a no-road seed at k = 1 that is not counted), a track normal to the layers (peak 8 at slope 0), saturation, a tie between columns, the extreme low edges 2,367,487 and -794,624, an empty road at k = 15, a window clipped at tube 127, a point one unit below the road, and event grouping with its counters. It fails on a model that truncates toward zero, drops saturation or breaks ties the other way.
 
 Testbench runs
 --------------
 
-Every run checks rdo_out against rdo_in of two cycles earlier in every clk cycle, checks the handshake rules at every port, and ends with BENCH PASS or BENCH FAIL under a watchdog. ``bash tb/run.sh`` runs all twelve, and ``SIM`` selects the four-state simulator. The figures below are from the run at the commit that set 12 columns.
-
-Release 1.3 (ECO 1) changes the model, the generator and the bench through its patch (specification, ECO 1), and make runs the patched copy from build/eco1/src with ``+cases=`` naming the copy's cases. The table gives release 1.3's runs, and the release 1.2 bench stays as it was in the repository.
+Every run checks rdo_out against rdo_in of two cycles earlier in every clk cycle, checks the handshake rules at every port, and ends with BENCH PASS or BENCH FAIL under a watchdog. ``bash tb/run.sh`` runs all twelve, taking them from design.json and the SRAM models from the sign-off configuration, and ``SIM`` selects the four-state simulator. Release 2.0 holds ECO 1's rule in the model, the generator and the bench, which release 1.3 applied as a patch.
 
 .. list-table::
    :header-rows: 1
@@ -31,17 +29,14 @@ Release 1.3 (ECO 1) changes the model, the generator and the bench through its p
      - commit
      - every register, refused commits with the two-cycle ERROR, the slope range at both ends, a commit while roads run, generation wrap (R7, R12, R14)
    * - edges
-     - edges
-     - k = 3 and 15, bins 0 and 63, range ends, window clipped at 127, empty roads, no-road seeds, events without hits, k < 3, a tube written twice, wires outside 16 bits, a track normal to the layers (R3, R8, R12, R13)
-   * - edges (release 1.3)
      - edges, then exponents
-     - road seeds at k = 0, 1, 2, 3, 4 and 15 in one event and again in others, no-road seeds at k < 3, and BAD_SEEDS read over AHB: 16 seeds, 13 segments, a count of 6 (D1)
+     - k = 3 and 15, bins 0 and 63, range ends, window clipped at 127, empty roads, no-road seeds, events without hits, k < 3, a tube written twice, wires outside 16 bits, a track normal to the layers (R3, R8, R12, R13); road seeds at k = 0, 1, 2, 3, 4 and 15 in one event and again in others, no-road seeds at k < 3, and BAD_SEEDS read over AHB: 16 seeds, 13 segments, a count of 6 (D1)
    * - back_to_back
      - back_to_back, then columns
      - roads back to back, ties between bins and columns (R1); every column and bin deciding a segment, points on both road edges at every exponent
-   * - random, seed 1 and 2
-     - random1, random2
-     - random configurations and traffic with gaps on every stream, each replayed under a second slope set that uses every radix-8 digit
+   * - random
+     - random1, then random2
+     - random configurations and traffic with gaps on every stream, each replayed under a second slope set that uses every radix-8 digit; the two seeds shared one run from release 2.0 on, to free a run for the memory self-test
    * - wrap
      - wrap
      - hit memory generation numbers wrapping and scrubbed, stale words that would change a segment
@@ -57,13 +52,127 @@ Release 1.3 (ECO 1) changes the model, the generator and the bench through its p
    * - reset_commit
      - commit, wrap
      - each reset over every cycle of a commit handshake: the compute side ends with one whole set (R15)
+   * - mem_test
+     - mem_test, mem_events
+     - the memory self-test: good memories, E1, E2, planted faults, run number wrap (section Memory self-test)
 
-The sign-off command runs the same twelve runs, measures line and branch coverage (100% of lines and branches at the last run) and draws mutants. The separate scan shift bench (tests/scan/) and the four-state reset bench (tests/reset/) run on netlists through ``make scan-shift`` and ``make reset-x``.
+The sign-off command runs the same twelve runs, measures line and branch coverage and draws mutants. The separate scan shift bench (tests/scan/) and the four-state reset bench (tests/reset/) run on netlists through ``make scan-shift`` and ``make reset-x``.
+
+Memory self-test
+----------------
+
+The model gives the outcome of a memory self-test (``memory_test``) by running March C- on the six memories cycle by cycle, in the schedule of the specification, section Memory self-test: the four runs, the port A runs with the read of a(k) beside the write of a(k - 1), both backgrounds and the clear. Each cycle reads the words as they were before that cycle's writes, as the kit's functional model does. From the contents before the test and the planted faults it gives the fail bits, the first fail (memory, port of the write, element, background and address), the cycle of each memory's first fail, the state and length of the test (16,906 cycles) and the contents after the clear. The clear is in rising address order, as the specification gives it, which matters only for what a coupling fault leaves in the memory after the test.
+
+``python3 tests/test_model.py`` also checks the schedule (16,904 accesses, the pipelined write of run 1, the read and write pairs of run 3, the clear through port A), both backgrounds, that good memories pass whatever they held and end at 0, and that each kind of fault is found where the March finds it. It fails on a model that drops the pipelining, swaps the checkerboard or lets a road list take part above word 255.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+The faults are planted in the testbench's own models of the two SRAM kinds (tb/sram_models.sv), which the sign-off configuration names as the macros' models, so that the RTL and both netlists run on them. Each model wraps the kit's functional core, and with no fault planted passes every pin to it unchanged. A model finds its memory from its instance path (u_hit_mem0 to u_road_list1, in the RTL and in a flat netlist) and reads its fault from a package of the testbench (tb/memory_faults.sv), which the testbench changes only while no memory is accessed. A run that plants faults fails at once if any of the six memories has no such model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Behaviour
+   * - stuck cell
+     - every write to the word leaves the bit at its stuck value
+   * - coupling
+     - a write that moves the aggressor bit in the given direction sets a bit of another word, after the write
+   * - address pin
+     - one address input of one port held at 0 or 1
+   * - data pin
+     - one data input of one port held at 0 or 1
+   * - data bridge
+     - two neighbouring data inputs of one port joined as an AND or an OR
+
+The scenarios in tests/cases/mem_test hold at most one fault for each memory, with the model's TEST_STATUS and TEST_FAIL. The generator runs each on memories filled with zeros, ones and two random fills and requires the same result from all, except for the memories that the testbench has cleared by a test beforehand. Memories are numbered as in TEST_STATUS.fail, elements as in TEST_FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Faults
+     - First fail (memory, port, element, background, address)
+     - Fail bits
+     - Run
+   * - good
+     - none
+     - none
+     - none
+     - mem_test, reset_compute, reset_both
+   * - two_runs
+     - address pin 7 of port A of hit memory 1 at 0 (its words hold 0), data pin 20 of port B of memory 4 at 1, data pins 22 and 23 of port B of memory 0 bridged (AND)
+     - 1, A, 2, solid, 128
+     - 0, 1, 4
+     - mem_test, to the end
+   * - stuck_same_cycle
+     - bit 9 of word 165 stuck at 1 in memories 3 and 5
+     - 3, A, 1, solid, 165
+     - 3, 5
+     - mem_test, cut by rst_n
+   * - coupling_hit
+     - a rise of bit 3 of word 0x0C3 clears bit 20 of word 346, memory 2
+     - 2, A, 4, solid, 346
+     - 2
+     - mem_test, cut by rst_n
+   * - coupling_road
+     - a fall of bit 7 of word 0x010 sets bit 2 of word 182, memory 4
+     - 4, A, 5, solid, 182
+     - 4
+     - mem_test, cut by rst_n
+   * - bridge_port_a
+     - data pins 14 and 15 of port A of memory 0 bridged (AND)
+     - 0, A, 1, checkerboard, 0
+     - 0
+     - mem_test, cut by rst_n
+   * - stuck_road
+     - bit 31 of word 90 stuck at 0, memory 5
+     - 5, A, 2, solid, 90
+     - 5
+     - mem_test, cut by rst_n
+   * - port_b_pin
+     - data pin 5 of port B of memory 2 at 1
+     - 2, B, 1, solid, 0
+     - 2
+     - reset_fabric, to the end
+
+Words 165 and 346 together set and clear every address bit of TEST_FAIL. A run cut by rst_n reads TEST_FAIL and the fail bits once the first fail is shown, while the test still runs, and the generator requires that no other memory fails within 300 cycles of it.
+
+Runs
+~~~~
+
+The two random cases now share the run random, which frees one of the twelve runs for mem_test. Every earlier check stays. Every run that starts a test allows hit_ready and seed_ready to fall once without a transfer for each start, and counts the cycles for which hit_ready stays low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Memory self-test checks
+   * - mem_test
+     - TEST registers in the first access after reset (busy only). Starts with one hit offered alone, one clk cycle later at each start, until the hit waits through a test: every start after a hit was taken is refused (state 3, no fail, ports low for exactly 2 cycles), including hits taken in the last and second last cycle in which hit_ready was high, and every event's segment matches the model with the segment before it held at seg_data through the start. The good test: done with no fail, ports low for 16,906 cycles, a second start and a write without bit 0 get ERROR and change nothing, TEST_CONTROL reads the run number in the data phase after the start. A second run in a row (two_runs) read by its run number, with a commit taken and adopted during it. rst_n after a run has ended reads run 0 not run. The five scenarios cut by rst_n, each read as not run with its own number, hit_ready back after the scrub. Run numbers from 6 past 255 to 1 over 251 refused starts with one event held open, whose segment then matches.
+   * - reset_compute
+     - After the existing traffic, rst_n in each of the 48 clk cycles after a start's data phase, in a running test, and just before a start (which ends not run with its own number and closes no port). Each reads not run with its own number, and hit_ready returns within 600 cycles. The start after them runs.
+   * - reset_fabric
+     - In the first cycle after hresetn in mid-traffic, a start gets ERROR and TEST_STATUS reads busy alone. hresetn during a test with port_b_pin planted: the test runs on, TEST_CONTROL reads 0, and after the snapshot the run ends with the model's result. The workload again after that test, its segments matching, with 20 starts that the traffic refuses and hresetn in each hclk cycle of their handshakes. Each ends as the start refused or, for the two earliest cycles, as the run before it, and the next start gets the number after TEST_STATUS.run.
+   * - reset_both
+     - Both resets during a test, and in each of 16 hclk cycles of a start's handshake: TEST_STATUS busy alone in the first access, then run 0 not run, hit_ready back after the scrub.
+   * - commit
+     - TEST_CONTROL, TEST_STATUS and TEST_FAIL in the register check: reset values, writes to the read-only ones ignored, a write without bit 0 starts nothing. 0x094 and 0x098 leave the list of unmapped addresses.
+
+The mem_test run marks the power window of its first test on good memories with the figures mbist_window_start_ns and mbist_window_end_ns, the clk edges E1 + 3,590 and E1 + 3,845, where E1 is the edge after which hit_ready is first seen low after the start. They start access cycle 3,589 and end access cycle 3,843, cycles 1 to 255 of M1 in the checkerboard run through port A. The run fails if that test ends without both figures.
+
+Figures of the function run at commit 98cd6d4: every run passes, and the twelve runs take 21.9 s together. Coverage is 100% of 791 lines and of 313 branches. The mutants catch 27 of 30 over all modules (two more set aside as RAM pins while idle) and 19 of 20 in control logic. Three survivors are the earlier ones (issue_end and slot_start without their reset, the sign bit of the road check at exponent 15). The fourth holds mem_test's clock gate open. It changes an output only from a start state that no reset leaves, and no run can show it.
+
+Weaknesses of the self-test runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface bounds busy to six hclk cycles after the final state has reached TEST_STATUS, and the testbench allows 20, so it does not hold that bound. hresetn is swept over the handshakes of refused starts only, since a start that runs takes 16,906 cycles, and a hresetn in a running test is tested once. No run leaves a segment in the second entry of the output buffer at a start, although the interface says that it does not count. TEST_FAIL never gives a first fail through port B on the checkerboard, although two_runs fails there in memory 0. Port A's read path and the byte masks are not tested, as the specification says.
 
 Known weaknesses
 ----------------
 
-The testbench and its cases are held fixed from release 1.0 to release 1.2, so the clock gates of release 1.1 are judged by the bench that signed off release 1.0. Release 1.3's patch changes the edges, columns and random cases to the least exponent of 3 and adds the exponents case. On the patched RTL its runs give 100% line and branch coverage and catch 27 of 30 and 19 of 20 mutants, with the same four survivors. No drawn mutant fell on the three changed RTL lines, so eight mutants of those lines were run by hand through the edges run: seven fail it, and the eighth turns the clamp test k < 3 into k < 4, which still computes max(k, 3) and changes nothing. Release 1.2's RTL fails the patched bench in the edges, back_to_back and both random runs. The mutant run at the commit that set 12 columns caught 27 of 30 mutants over all modules and 19 of 20 in control logic (default draw). The runs of release 1.1 (route_6) and release 1.2 (route_7) caught the same numbers, and their four survivors are the same four faults, drawn again from the changed RTL. The spare cells of release 1.2 are not in the RTL. The netlist runs of the bench, the scan shift simulation, which shifts through every spare flop in its chain, and the four-state reset simulation cover them, and the spare report checks their connections. No bench item fails, so tb/pending holds no row. The four survivors cannot be seen at any port:
+The testbench and its cases are held fixed from release 1.0 to release 1.2, so the clock gates of release 1.1 are judged by the bench that signed off release 1.0. Release 1.3's patch changed the edges, columns and random cases to the least exponent of 3 and added the exponents case, and release 2.0 holds those changes in the repository. On release 1.3's patched RTL its runs gave 100% line and branch coverage and caught 27 of 30 and 19 of 20 mutants, with the same four survivors. No drawn mutant fell on the three changed RTL lines, so eight mutants of those lines were run by hand through the edges run: seven fail it, and the eighth turns the clamp test k < 3 into k < 4, which still computes max(k, 3) and changes nothing. Release 1.2's RTL fails the patched bench in the edges, back_to_back and both random runs. The mutant run at the commit that set 12 columns caught 27 of 30 mutants over all modules and 19 of 20 in control logic (default draw). The runs of release 1.1 (route_6) and release 1.2 (route_7) caught the same numbers, and their four survivors are the same four faults, drawn again from the changed RTL. The spare cells of release 1.2 are not in the RTL. The netlist runs of the bench, the scan shift simulation, which shifts through every spare flop in its chain, and the four-state reset simulation cover them, and the spare report checks their connections. No bench item fails, so tb/pending holds no row. The four survivors cannot be seen at any port:
 
 - issue_end in pass_control, word_end in vote_head and slot_start in a slope column lose their reset. Each takes its normal value at the first clock edge after release, and no road can start for about 256 cycles after rst_n, while the hit memories are scrubbed.
 - The sign bit of a column's road check at exponent 15 inverted drops only that column's votes in pass 1 of a k = 15 road. Pass 2's road is then 2^20 units wide and covers every 16-bit point, and its low edge is the same modulo 2^14 whatever pass 1 chose, so no segment can change.
