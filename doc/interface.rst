@@ -458,7 +458,7 @@ TEST_STATUS.state:
      - refused
      - the run named found the compute side busy and did not start
 
-Any write to TEST_CONTROL while TEST_STATUS.busy is 1 gets the two-cycle ERROR response and changes nothing. Otherwise a write with bit 0 set starts a run, and a write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number. TEST_STATUS.busy is 1 from the start until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS and the compute side's acknowledge has fallen again, within six hclk cycles. Software therefore waits for busy to fall and then reads the state of the run that it started. busy is also 1 while the snapshot shows state running, and from hresetn until the first snapshot after it.
+Any write to TEST_CONTROL while TEST_STATUS.busy is 1 gets the two-cycle ERROR response and changes nothing. Otherwise a write with bit 0 set starts a run, and a write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number. TEST_STATUS.busy is 1 from the start until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS and the compute side's acknowledge has fallen again, within six hclk cycles. Software therefore waits for busy to fall and then reads the state of the run that it started. busy is also 1 while the snapshot shows state running, and while STATUS.ready reads 0: from hresetn until the first snapshot after it, and while the compute side is in reset or in the scrub that follows rst_n.
 
 The compute side takes a start between events. It first holds hit_ready and seed_ready low, and once both have been low for a full clk cycle it checks that it is idle:
 
@@ -472,12 +472,12 @@ Segments waiting in the two-entry output buffer do not count, and stay there thr
 
 TEST_FAIL gives the first failing read of the run. address is the word address (below 256 for a road list), element the March element (1 to 5) and background 0 for solid and 1 for checkerboard. port is 0 when the word was written through port A and 1 when it was written through port B; every test read uses port B. If several memories fail in the same cycle, the lowest memory number is given. valid is 1 once a fail has been found. A test that finds a fail still runs to the end, so every memory's fail bit is set that fails anywhere in the run.
 
-TEST_STATUS and TEST_FAIL reach the fabric side in the status snapshot, with the counters, so a read returns a state at most ten hclk cycles old. The start crosses to the compute side by a request and acknowledge, as a commit does, with two differences. The compute side acknowledges a run only once its state is final (refused, done or not run), and the fabric side holds the request high until a snapshot shows that final state. A rst_n at any point of a run therefore finds the request still high or the result already seen.
+TEST_STATUS and TEST_FAIL reach the fabric side in the status snapshot, with the counters, so a read returns a state at most ten hclk cycles old. The start crosses to the compute side by a request and acknowledge, as a commit does, with two differences. The compute side acknowledges a run only once its state is final (refused, done or not run), and the fabric side holds the request high until a snapshot shows that final state or shows the compute side in reset. A start therefore never outlives a rst_n, and the request settles to 0 from the compute side's reset alone, even while the fabric side has had no reset.
 
 Resets and the self-test
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-rst_n during a test ends it at once. The memories are released to the function, both hit memory banks are scrubbed after release as after any rst_n, and the compute side's state reads not run with run number 0. A start whose request is still high when the compute side leaves reset, at the end of that scrub, is acknowledged as not run with its own run number and never starts a test, so a rst_n in any cycle of the start handshake or of the test ends with TEST_STATUS showing that run as not run, or run 0 as not run once the fabric side had already seen its result. The compute side takes starts again from the next request.
+rst_n during a test ends it at once. The memories are released to the function, both hit memory banks are scrubbed after release as after any rst_n, and the compute side's state reads not run with run number 0. The fabric side drops a pending start as soon as a snapshot shows the compute side in reset (STATUS.ready 0), so a rst_n in any cycle of the start handshake or of the test ends with TEST_STATUS showing run 0 as not run once busy has fallen, which is when STATUS.ready is 1 again. A start request that is nevertheless still high when the compute side leaves reset, at the end of the scrub, which can happen only if hclk stopped meanwhile, is acknowledged as not run with its own run number and never starts a test. The compute side takes starts again from the next request.
 
 hresetn alone leaves a running test running. It clears TEST_CONTROL, the request and the fabric side's copy of TEST_STATUS and TEST_FAIL. The first snapshot after hresetn shows the test, running or ended, with its run number, and busy stays 1 until that snapshot arrives. A start accepted afterwards is taken once the running test has ended.
 

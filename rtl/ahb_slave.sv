@@ -37,8 +37,7 @@ module ahb_slave #(
   input  logic [1:0]     status_test_state,
   input  logic [7:0]     status_test_run,
   input  logic [5:0]     status_test_fail,
-  input  logic [17:0]    status_first_fail,
-  input  logic           status_load
+  input  logic [17:0]    status_first_fail
 );
 
   localparam logic [11:0] ADDRESS_COMMIT = 12'h000;
@@ -87,7 +86,6 @@ module ahb_slave #(
 
   logic                 control_phase;
   logic [7:0]           test_control;
-  logic                 test_status_seen;
   logic                 test_busy;
 
   // address phase
@@ -175,29 +173,23 @@ module ahb_slave #(
   end
 
   // memory self-test start
-  // A run is pending until a snapshot shows its number in a final state and the acknowledge has
-  // fallen. Until the first snapshot after hresetn the slave cannot know whether a test runs, so
-  // it reads busy as well. Any write to TEST_CONTROL while busy is refused, whatever its data,
-  // to keep hwdata out of the response path.
+  // A run is pending until a snapshot shows its number in a final state, or shows the compute
+  // side in reset, and the acknowledge has fallen. Dropping the request on a compute reset keeps
+  // a start from outliving rst_n, and lets the request settle without hresetn. STATUS.ready reads
+  // 0 from hresetn until the first snapshot, so busy also covers a test that hresetn cannot see.
+  // Any write to TEST_CONTROL while busy is refused, whatever its data, to keep hwdata out of the
+  // response path.
   assign control_phase = phase_write & (address == ADDRESS_TEST_CONTROL[11:2]);
-  assign test_busy = test_pending | ~test_status_seen | (status_test_state == TEST_RUNNING);
+  assign test_busy = test_pending | ~status_ready | (status_test_state == TEST_RUNNING);
   assign test_start = control_phase & hwdata[0] & ~test_busy;
   assign test_run_number = (status_test_run == 8'd255) ? 8'd1 : status_test_run + 8'd1;
-  assign test_seen = (status_test_run == test_control) & (status_test_state != TEST_RUNNING);
+  assign test_seen = ~status_ready | ((status_test_run == test_control) & (status_test_state != TEST_RUNNING));
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       test_control <= 8'd0;
     end else if (test_start) begin
       test_control <= test_run_number;
-    end
-  end
-
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      test_status_seen <= 1'b0;
-    end else if (status_load) begin
-      test_status_seen <= 1'b1;
     end
   end
 

@@ -519,7 +519,6 @@ module gannet_sf #(
   logic [7:0]   status_test_run;
   logic [5:0]   status_test_fail;
   logic [17:0]  status_first_fail;
-  logic         status_load;
 
   // hsize and haddr[1:0] are not decoded, since every access is a word access
   ahb_slave #(
@@ -559,8 +558,7 @@ module gannet_sf #(
     .status_test_state(status_test_state),
     .status_test_run  (status_test_run),
     .status_test_fail (status_test_fail),
-    .status_first_fail(status_first_fail),
-    .status_load      (status_load)
+    .status_first_fail(status_first_fail)
   );
 
   // configuration crossing, with the self-test start
@@ -663,8 +661,7 @@ module gannet_sf #(
     .status_test_state   (status_test_state),
     .status_test_run     (status_test_run),
     .status_test_fail    (status_test_fail),
-    .status_first_fail   (status_first_fail),
-    .status_load         (status_load)
+    .status_first_fail   (status_first_fail)
   );
 
 endmodule

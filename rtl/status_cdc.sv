@@ -26,8 +26,7 @@ module status_cdc (
   output logic [1:0]  status_test_state,
   output logic [7:0]  status_test_run,
   output logic [5:0]  status_test_fail,
-  output logic [17:0] status_first_fail,
-  output logic        status_load
+  output logic [17:0] status_first_fail
 );
 
   logic [15:0] seed_count;
@@ -141,7 +140,6 @@ module status_cdc (
 
   // the snapshot stays still from the acknowledge until the next request
   assign load_status = snapshot_acknowledge_synced;
-  assign status_load = load_status;
 
   // a new request follows as soon as the last acknowledge has fallen
   always_ff @(posedge hclk or negedge hresetn) begin
