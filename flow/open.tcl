@@ -34,8 +34,10 @@ estimates_follow_extraction $rcx_rules
 if {$stage_input in $tree_stages} {
   set ::clock_tree_built 1
 }
+# A report that must agree with sign-off reads the constraints in a sign-off mode (sdc_mode), without
+# the margins that the layout mode adds for repair.
 if {![info exists with_constraints] || $with_constraints} {
-  set ::env(SDC_MODE) layout
+  set ::env(SDC_MODE) [expr {[info exists sdc_mode] ? $sdc_mode : "layout"}]
   read_sdc $sdc_file
 }
 set_dont_use $dont_use

@@ -1,6 +1,7 @@
 # run from the project's root; FLOW_DIR names the build folder, CHECK_STAGE the stage (place),
 # SPEF_SLOW and SPEF_FAST the extracted parasitics where there are any
 set stage_input [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+set sdc_mode func
 source flow/open.tcl
 
 # The loop runs from the bin index register (vote_bin with vote_hit and vote_start) and from the
