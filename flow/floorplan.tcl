@@ -349,6 +349,20 @@ foreach macro [$block getInsts] {
   }
   set front_far [expr {$far + $away * $row_height}]
   set front [list $pin_x0 [expr {min($far, $front_far)}] $pin_x1 [expr {max($far, $front_far)}]]
+
+  # the multiplexer row moves along by whole sites, the least that clears every spare cluster
+  for {set step 0} {$step <= 400} {incr step} {
+    set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_width}]
+    lassign $front front_x0 front_y0 front_x1 front_y1
+    set moved [list [expr {$front_x0 + $shift}] $front_y0 [expr {$front_x1 + $shift}] $front_y1]
+    if {![overlaps_spare $moved]} break
+  }
+  if {[overlaps_spare $moved]} {
+    error "floorplan: no place clear of the spare clusters for the test multiplexers of [$macro getName]"
+  }
+  set front $moved
+  set pin_x0 [lindex $front 0]
+  set pin_x1 [lindex $front 2]
   set unit [lindex [split [$macro getName] .] 0]
   puts [format "capture %s: %d registers in %.2f um before its pins, %d test multiplexer gates (%.0f um2) within %.0f um of x %.0f" \
     $unit [llength $flops] $depth [llength $multiplexers] $mux_area [expr {($pin_x1 - $pin_x0) / 2}] [expr {($pin_x0 + $pin_x1) / 2}]]
