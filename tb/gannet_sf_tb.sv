@@ -961,6 +961,7 @@ module gannet_sf_tb;
   localparam int OP_TEST_WAIT = 10;
   localparam int OP_TEST_FAIL_WAIT = 11;
   localparam int OP_TEST_RUNNING = 12;
+  localparam int OP_TEST_RESET_WAIT = 13;
 
   bit          op_pending = 0;
   int          op_kind;
@@ -1061,6 +1062,12 @@ module gannet_sf_tb;
 
   task automatic test_wait_running(input logic [7:0] run, input int limit);
     operate(OP_TEST_RUNNING, 12'(run), 32'(limit));
+  endtask
+
+  // after rst_n, until busy falls; control is what TEST_CONTROL must read meanwhile
+  task automatic test_wait_reset(input logic [7:0] control, output logic [31:0] status);
+    operate(OP_TEST_RESET_WAIT, 12'(control), 32'h0);
+    status = op_status;
   endtask
 
   // TEST_FAIL of an earlier run reads until TEST_STATUS shows this one
@@ -1180,6 +1187,78 @@ module gannet_sf_tb;
     end
   endtask
 
+  // Once STATUS.ready has read 0 after rst_n, every snapshot is later than the reset and ready rises
+  // only once, so each TEST_STATUS read is judged against the STATUS reads on either side of it.
+  task automatic serve_test_reset_wait();
+    int reads;
+    bit tried;
+    reads = 0;
+    do begin
+      single_transfer(0, ADDR_STATUS, 32'h0);
+      if (bus_error[0])
+        mismatch("a read of STATUS got ERROR");
+      check_status_word(op_result);
+      reads++;
+      if (reads > 100)
+        give_up($sformatf("STATUS %h: the compute side was never seen in reset after rst_n", op_result));
+    end while (op_result[1]);
+
+    tried = 0;
+    reads = 0;
+    forever begin
+      bus_count = 0;
+      bus_read(ADDR_STATUS);
+      bus_read(ADDR_TEST_STATUS);
+      bus_read(ADDR_STATUS);
+      if (!tried) begin
+        bus_write(ADDR_TEST_CONTROL, random_word(3) | 32'h1);
+        bus_read(ADDR_STATUS);
+        bus_read(ADDR_TEST_CONTROL);
+        bus_read(ADDR_TEST_STATUS);
+      end
+      ahb_run(0);
+      for (int index = 0; index < bus_count; index++)
+        if (bus_error[index] && !(bus_is_write[index] && bus_addr[index] == ADDR_TEST_CONTROL))
+          mismatch($sformatf("read of %h got ERROR after rst_n", bus_addr[index]));
+      check_status_word(bus_rdata[0]);
+      check_status_word(bus_rdata[2]);
+      op_status = bus_rdata[1];
+      check_test_status_word(op_status);
+      if ((op_status & ~32'h1000) !== 32'h0)
+        mismatch($sformatf("TEST_STATUS %h after a snapshot showed the compute side in reset, expected run 0 not run",
+                           op_status));
+      if (!op_status[12] && !bus_rdata[2][1])
+        mismatch($sformatf("TEST_STATUS %h not busy while STATUS %h reads not ready", op_status, bus_rdata[2]));
+      if (op_status[12] && bus_rdata[0][1])
+        mismatch($sformatf("TEST_STATUS %h still busy after STATUS %h read ready", op_status, bus_rdata[0]));
+
+      // a start while ready reads 0
+      if (!tried) begin
+        check_status_word(bus_rdata[4]);
+        if (bus_rdata[4][1])
+          give_up($sformatf("STATUS %h: the scrub ended before a start could be written during it", bus_rdata[4]));
+        if (!bus_error[3])
+          mismatch($sformatf("start accepted while STATUS %h shows the compute side in reset", bus_rdata[4]));
+        if (bus_rdata[5] !== 32'(op_addr[7:0]))
+          mismatch($sformatf("TEST_CONTROL reads %h after a start during the scrub, expected %h", bus_rdata[5],
+                             op_addr[7:0]));
+        check_test_status_word(bus_rdata[6]);
+        if (bus_rdata[6] !== 32'h1000)
+          mismatch($sformatf("TEST_STATUS %h after a start during the scrub, expected only busy", bus_rdata[6]));
+        tried = 1;
+      end
+
+      if (!op_status[12])
+        break;
+      reads++;
+      if (reads > 400)
+        give_up($sformatf("TEST_STATUS %h still busy after %0d reads since rst_n", op_status, reads));
+    end
+    single_transfer(0, ADDR_TEST_CONTROL, 32'h0);
+    if (bus_error[0] || op_result !== 32'(op_addr[7:0]))
+      mismatch($sformatf("TEST_CONTROL reads %h once busy fell after rst_n, expected %h", op_result, op_addr[7:0]));
+  endtask
+
   task automatic serve_test_fail_wait();
     int reads;
     reads = 0;
@@ -1272,6 +1351,8 @@ module gannet_sf_tb;
         serve_test_poll();
       OP_TEST_FAIL_WAIT:
         serve_test_fail_wait();
+      OP_TEST_RESET_WAIT:
+        serve_test_reset_wait();
       default:
         give_up("unknown register operation");
     endcase
@@ -1877,8 +1958,8 @@ module gannet_sf_tb;
   endtask
 
   // E3: rst_n in each clk cycle of a start's handshake, over the 16 hclk cycles after the start's data
-  // phase, then in a running test and just before a start. The request stays high until the run's final
-  // state has been seen, so each of these runs reads not run with its own number.
+  // phase, then in a running test and just after rst_n. The fabric side drops the start once a snapshot
+  // shows the compute side in reset, so each ends as run 0 not run, and the next start is run 1.
   task automatic start_reset_sweep();
     logic [31:0] status;
     logic [7:0]  run;
@@ -1895,46 +1976,47 @@ module gannet_sf_tb;
           pulse_rst_n();
         end
       join
-      test_wait(run, 400, 0, status);
-      check_not_run(run, status, 1, $sformatf("rst_n %0d clk cycles into start %0d", offset, run));
+      check_first_run(run, $sformatf("%0d of the sweep", offset));
+      test_wait_reset(run, status);
+      check_not_run(status, $sformatf("rst_n %0d clk cycles into start %0d", offset, run));
       $display("rst_n %0d cycles into start %0d: TEST_STATUS %h", offset, run, status);
-      wait_scrub($sformatf("rst_n %0d cycles into start %0d", offset, run));
-      start_window = 0;
+      wait_scrub_no_test($sformatf("rst_n %0d cycles into start %0d", offset, run));
     end
 
     // rst_n in a running test
     test_start(1, run);
+    check_first_run(run, "after the sweep");
     test_wait_running(run, 400);
     clk_cycles(2000);
     pulse_rst_n();
-    test_wait(run, 400, 0, status);
-    check_not_run(run, status, 1, $sformatf("rst_n during run %0d", run));
-    wait_scrub($sformatf("rst_n cut run %0d", run));
-    start_window = 0;
+    test_wait_reset(run, status);
+    check_not_run(status, $sformatf("rst_n during run %0d", run));
+    wait_scrub_no_test($sformatf("rst_n cut run %0d", run));
 
-    // a start in the first cycle after rst_n is still pending when the scrub ends: not run, and no test
+    // a start taken before any snapshot shows the reset is dropped once one does, and no test runs
     clk_control_point();
     pulse_rst_n();
     test_start(1, run);
-    test_wait(run, 400, 0, status);
-    check_not_run(run, status, 1, $sformatf("start %0d during the scrub", run));
-    wait_scrub("a start during the scrub");
+    check_first_run(run, "in the first cycles after rst_n");
+    test_wait_reset(run, status);
+    check_not_run(status, $sformatf("start %0d just after rst_n", run));
+    wait_scrub("a start just after rst_n");
     clk_cycles(200);
     if (hit_closed_at >= 0)
-      mismatch($sformatf("the ports closed after start %0d, which came during the scrub", run));
+      mismatch($sformatf("the ports closed after start %0d, which came just after rst_n", run));
     start_window = 0;
 
     // the next start runs
     test_start(1, run);
+    check_first_run(run, "after a dropped start");
     test_wait_running(run, 400);
     if (hit_closed_at < 0)
       mismatch($sformatf("TEST_STATUS shows run %0d running, but the ports stayed open", run));
     clk_cycles(200);
     pulse_rst_n();
-    test_wait(run, 400, 0, status);
-    check_not_run(run, status, 1, $sformatf("rst_n during run %0d", run));
-    wait_scrub($sformatf("rst_n cut run %0d", run));
-    start_window = 0;
+    test_wait_reset(run, status);
+    check_not_run(status, $sformatf("rst_n during run %0d", run));
+    wait_scrub_no_test($sformatf("rst_n cut run %0d", run));
   endtask
 
   task automatic test_reset_fabric();
@@ -2096,18 +2178,7 @@ module gannet_sf_tb;
     clk_cycles(64);
     check_counters();
 
-    // both resets during a test
-    test_start(1, run);
-    test_wait_running(run, 400);
-    clk_cycles(500);
-    pulse_both_resets(0);
-    check_test_registers_cleared(0, 1);
-    test_wait(run, 400, 0, status);
-    check_not_run(run, status, 0, $sformatf("both resets during run %0d", run));
-    wait_scrub($sformatf("both resets during run %0d", run));
-    start_window = 0;
-
-    // and in each hclk cycle of a start's handshake
+    // both resets in each hclk cycle of a start's handshake
     for (int offset = 0; offset < 16; offset++) begin
       fork
         test_start_quietly(run);
@@ -2119,11 +2190,22 @@ module gannet_sf_tb;
           pulse_both_resets(0);
         end
       join
-      test_wait(run, 400, 0, status);
-      check_not_run(run, status, 0, $sformatf("both resets %0d hclk cycles into start %0d", offset, run));
-      wait_scrub($sformatf("both resets %0d hclk cycles into start %0d", offset, run));
-      start_window = 0;
+      check_first_run(run, $sformatf("%0d of the sweep", offset));
+      test_wait_reset(8'd0, status);
+      check_not_run(status, $sformatf("both resets %0d hclk cycles into start %0d", offset, run));
+      wait_scrub_no_test($sformatf("both resets %0d hclk cycles into start %0d", offset, run));
     end
+
+    // the next start runs, and both resets cut it
+    test_start(1, run);
+    check_first_run(run, "after the sweep");
+    test_wait_running(run, 400);
+    clk_cycles(500);
+    pulse_both_resets(0);
+    check_test_registers_cleared(1, 1);
+    test_wait_reset(8'd0, status);
+    check_not_run(status, $sformatf("both resets during run %0d", run));
+    wait_scrub_no_test($sformatf("both resets during run %0d", run));
   endtask
 
   // reset asserted at a chosen cycle of a commit handshake
@@ -2363,12 +2445,9 @@ module gannet_sf_tb;
       mismatch($sformatf("hit_ready was low for %0d cycles after refused run %0d, expected 2", hit_closed_for, run));
   endtask
 
-  // own: the run named is reported not run; else no run since rst_n
-  task automatic check_not_run(input logic [7:0] run, input logic [31:0] status, input bit own, input string what);
-    logic [7:0] named;
-    named = own ? run : 8'd0;
-    if (status !== 32'(named) << 16)
-      mismatch($sformatf("TEST_STATUS %h after %s, expected run %0d not run", status, what, named));
+  task automatic check_not_run(input logic [31:0] status, input string what);
+    if (status !== 32'h0)
+      mismatch($sformatf("TEST_STATUS %h after %s, expected run 0 not run", status, what));
     check_test_fail(32'h0, $sformatf("after %s", what));
   endtask
 
@@ -2400,6 +2479,19 @@ module gannet_sf_tb;
       if (low > SCRUB_LIMIT)
         give_up($sformatf("hit_ready still low %0d cycles after %s", low, what));
     end
+  endtask
+
+  // no start outlives rst_n: with no start window open, a test taken now would close hit_ready
+  // without a transfer
+  task automatic wait_scrub_no_test(input string what);
+    wait_scrub(what);
+    start_window = 0;
+    clk_cycles(64);
+  endtask
+
+  task automatic check_first_run(input logic [7:0] run, input string what);
+    if (run !== 8'd1)
+      mismatch($sformatf("start %s numbered %0d, expected 1 after run 0", what, run));
   endtask
 
   // the first word of an event alone, offered at a chosen clk edge after a start
@@ -2547,16 +2639,16 @@ module gannet_sf_tb;
     // rst_n once the fabric side has seen the result: no test since rst_n
     clk_control_point();
     pulse_rst_n();
-    hclk_cycles(2 * SNAPSHOT_WAIT);
-    test_wait(0, 400, 0, status);
-    check_not_run(run, status, 0, $sformatf("rst_n after run %0d had ended", run));
-    wait_scrub($sformatf("rst_n after run %0d", run));
+    test_wait_reset(run, status);
+    check_not_run(status, $sformatf("rst_n after run %0d had ended", run));
+    wait_scrub_no_test($sformatf("rst_n after run %0d", run));
     gen_a = 0;
 
     // each fault found where the March finds it, then the test cut short by rst_n
     for (int scenario = SCENARIO_FIRST_CUT; scenario <= SCENARIO_LAST_CUT; scenario++) begin
       plant_faults(scenario);
       test_start(1, run);
+      check_first_run(run, $sformatf("of scenario %0d", scenario));
       test_wait_fail(run, 2000, fail, status);
       if (fail !== scenario_fail(scenario))
         mismatch($sformatf("TEST_FAIL %h in run %0d, expected %h", fail, run, scenario_fail(scenario)));
@@ -2567,10 +2659,9 @@ module gannet_sf_tb;
       plant_faults(-1);
       $display("run %0d: TEST_FAIL %h; rst_n at cycle %0d", run, fail, cycle);
       pulse_rst_n();
-      test_wait(run, 400, 0, status);
-      check_not_run(run, status, 1, $sformatf("rst_n during run %0d", run));
-      wait_scrub($sformatf("rst_n cut run %0d", run));
-      start_window = 0;
+      test_wait_reset(run, status);
+      check_not_run(status, $sformatf("rst_n during run %0d of scenario %0d", run, scenario));
+      wait_scrub_no_test($sformatf("rst_n cut run %0d", run));
     end
     gen_a = 0;
 
