@@ -144,37 +144,42 @@ Runs
 
 The two random cases now share the run random, which frees one of the twelve runs for mem_test. Every earlier check stays. Every run that starts a test allows hit_ready and seed_ready to fall once without a transfer for each start, and counts the cycles for which hit_ready stays low.
 
+A case that ends with rst_n, alone or with hresetn, is judged in one way. STATUS is read until ready is 0, and from then on STATUS, TEST_STATUS and STATUS are read in turn until busy falls. TEST_STATUS must read busy with run 0, not run and no fail. busy must not read 0 where the following read of STATUS.ready is 0, and must read 0 where the read of STATUS.ready before it is 1. A start written in the first of these reads must get ERROR and leave TEST_CONTROL and TEST_STATUS as they were. Once busy has fallen, TEST_STATUS and TEST_FAIL read 0 and TEST_CONTROL still reads the last accepted run. hit_ready must rise within 600 cycles and stay high for 64 more with no start pending, so no start outlives the reset. The next start must be numbered 1.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Memory self-test checks
    * - mem_test
-     - TEST registers in the first access after reset (busy only). Starts with one hit offered alone, one clk cycle later at each start, until the hit waits through a test: every start after a hit was taken is refused (state 3, no fail, ports low for exactly 2 cycles), including hits taken in the last and second last cycle in which hit_ready was high, and every event's segment matches the model with the segment before it held at seg_data through the start. The good test: done with no fail, ports low for 16,906 cycles, a second start and a write without bit 0 get ERROR and change nothing, TEST_CONTROL reads the run number in the data phase after the start. A second run in a row (two_runs) read by its run number, with a commit taken and adopted during it. rst_n after a run has ended reads run 0 not run. The five scenarios cut by rst_n, each read as not run with its own number, hit_ready back after the scrub. Run numbers from 6 past 255 to 1 over 251 refused starts with one event held open, whose segment then matches.
+     - TEST registers in the first access after reset (busy only). Starts with one hit offered alone, one clk cycle later at each start, until the hit waits through a test: every start after a hit was taken is refused (state 3, no fail, ports low for exactly 2 cycles), including hits taken in the last and second last cycle in which hit_ready was high, and every event's segment matches the model with the segment before it held at seg_data through the start. The good test: done with no fail, ports low for 16,906 cycles, a second start and a write without bit 0 get ERROR and change nothing, TEST_CONTROL reads the run number in the data phase after the start. A second run in a row (two_runs) read by its run number, with a commit taken and adopted during it. rst_n after a run has ended, and the five scenarios cut by rst_n once their first fail is read, each started as run 1, all judged as rst_n cases. Run numbers from 1 past 255 to 1 over 256 refused starts with one event held open, whose segment then matches.
    * - reset_compute
-     - After the existing traffic, rst_n in each of the 48 clk cycles after a start's data phase, in a running test, and just before a start (which ends not run with its own number and closes no port). Each reads not run with its own number, and hit_ready returns within 600 cycles. The start after them runs.
+     - After the existing traffic, rst_n in each of the 48 clk cycles after a start's data phase and in a running test. A start is also written in the first hclk cycles after rst_n, before a snapshot shows the reset. It is accepted as run 1, dropped, and closes no port. Each ends as an rst_n case. The start after them runs as run 1, and rst_n cuts it.
    * - reset_fabric
      - In the first cycle after hresetn in mid-traffic, a start gets ERROR and TEST_STATUS reads busy alone. hresetn during a test with port_b_pin planted: the test runs on, TEST_CONTROL reads 0, and after the snapshot the run ends with the model's result. The workload again after that test, its segments matching, with 20 starts that the traffic refuses and hresetn in each hclk cycle of their handshakes. Each ends as the start refused or, for the two earliest cycles, as the run before it, and the next start gets the number after TEST_STATUS.run.
    * - reset_both
-     - Both resets during a test, and in each of 16 hclk cycles of a start's handshake: TEST_STATUS busy alone in the first access, then run 0 not run, hit_ready back after the scrub.
+     - Both resets in each of 16 hclk cycles of a start's handshake, then during a test that the next start runs as run 1. In the first access after hresetn a start gets ERROR and TEST_STATUS reads busy alone. Each ends as an rst_n case with TEST_CONTROL at 0.
    * - commit
      - TEST_CONTROL, TEST_STATUS and TEST_FAIL in the register check: reset values, writes to the read-only ones ignored, a write without bit 0 starts nothing. 0x094 and 0x098 leave the list of unmapped addresses.
 
 The mem_test run marks the power window of its first test on good memories with the figures mbist_window_start_ns and mbist_window_end_ns, the clk edges E1 + 3,590 and E1 + 3,845, where E1 is the edge after which hit_ready is first seen low after the start. They start access cycle 3,589 and end access cycle 3,843, cycles 1 to 255 of M1 in the checkerboard run through port A. The run fails if that test ends without both figures.
 
-Figures of the function run at commit 98cd6d4: every run passes, and the twelve runs take 21.9 s together. Coverage is 100% of 791 lines and of 313 branches. The mutants catch 27 of 30 over all modules (two more set aside as RAM pins while idle) and 19 of 20 in control logic. Three survivors are the earlier ones (issue_end and slot_start without their reset, the sign bit of the road check at exponent 15). The fourth holds mem_test's clock gate open. It changes an output only from a start state that no reset leaves, and no run can show it.
+Figures of the function run on commit f078ae3 with the bench of the revised reset rules (ffbfb56): every run passes, and the twelve runs take 24.3 s together. Coverage is 100% of 786 lines and of 310 branches. The mutants catch 27 of 30 over all modules (two more set aside, as a clock gate's scan pin and a RAM read address) and 19 of 20 in control logic. Three survivors are the earlier ones (issue_end and slot_start without their reset, the sign bit of the road check at exponent 15). The fourth holds mem_test's clock gate open. It changes an output only from a start state that no reset leaves, and no run can show it. No drawn mutant fell on the fabric side's rule that drops a start on a compute reset, so four mutants of those lines were run by hand, and the bench caught all four.
 
 Weaknesses of the self-test runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The interface bounds busy to six hclk cycles after the final state has reached TEST_STATUS, and the testbench allows 20, so it does not hold that bound. hresetn is swept over the handshakes of refused starts only, since a start that runs takes 16,906 cycles, and a hresetn in a running test is tested once. No run leaves a segment in the second entry of the output buffer at a start, although the interface says that it does not count. TEST_FAIL never gives a first fail through port B on the checkerboard, although two_runs fails there in memory 0. Port A's read path and the byte masks are not tested, as the specification says.
 
+A start request still high at the end of the scrub after rst_n is acknowledged as not run with its own number only if hclk stopped during the compute reset. No run stops hclk, so that outcome is not simulated. rst_n is swept over the handshakes of starts that an idle compute side takes, and no run cuts a refused start with rst_n. After hresetn alone only the first access is checked. The start accepted just after rst_n depends on no snapshot being taken for 16 clk cycles after the release, because the testbench writes it within four hclk cycles of the release.
+
 Known weaknesses
 ----------------
 
-The testbench and its cases are held fixed from release 1.0 to release 1.2, so the clock gates of release 1.1 are judged by the bench that signed off release 1.0. Release 1.3's patch changed the edges, columns and random cases to the least exponent of 3 and added the exponents case, and release 2.0 holds those changes in the repository. On release 1.3's patched RTL its runs gave 100% line and branch coverage and caught 27 of 30 and 19 of 20 mutants, with the same four survivors. No drawn mutant fell on the three changed RTL lines, so eight mutants of those lines were run by hand through the edges run: seven fail it, and the eighth turns the clamp test k < 3 into k < 4, which still computes max(k, 3) and changes nothing. Release 1.2's RTL fails the patched bench in the edges, back_to_back and both random runs. The mutant run at the commit that set 12 columns caught 27 of 30 mutants over all modules and 19 of 20 in control logic (default draw). The runs of release 1.1 (route_6) and release 1.2 (route_7) caught the same numbers, and their four survivors are the same four faults, drawn again from the changed RTL. The spare cells of release 1.2 are not in the RTL. The netlist runs of the bench, the scan shift simulation, which shifts through every spare flop in its chain, and the four-state reset simulation cover them, and the spare report checks their connections. No bench item fails, so tb/pending holds no row. The four survivors cannot be seen at any port:
+The testbench and its cases are held fixed from release 1.0 to release 1.2, so the clock gates of release 1.1 are judged by the bench that signed off release 1.0. Release 1.3's patch changed the edges, columns and random cases to the least exponent of 3 and added the exponents case, and release 2.0 holds those changes in the repository. On release 1.3's patched RTL its runs gave 100% line and branch coverage and caught 27 of 30 and 19 of 20 mutants, with the same four survivors. No drawn mutant fell on the three changed RTL lines, so eight mutants of those lines were run by hand through the edges run: seven fail it, and the eighth turns the clamp test k < 3 into k < 4, which still computes max(k, 3) and changes nothing. Release 1.2's RTL fails the patched bench in the edges, back_to_back and both random runs. The mutant run at the commit that set 12 columns caught 27 of 30 mutants over all modules and 19 of 20 in control logic (default draw). The runs of release 1.1 (route_6) and release 1.2 (route_7) caught the same numbers, and their four survivors are the same four faults, drawn again from the changed RTL. The spare cells of release 1.2 are not in the RTL. The netlist runs of the bench, the scan shift simulation, which shifts through every spare flop in its chain, and the four-state reset simulation cover them, and the spare report checks their connections. No bench item fails, so tb/pending holds no row. The four survivors of releases 1.0 to 1.3 cannot be seen at any port:
 
 - issue_end in pass_control, word_end in vote_head and slot_start in a slope column lose their reset. Each takes its normal value at the first clock edge after release, and no road can start for about 256 cycles after rst_n, while the hit memories are scrubbed.
 - The sign bit of a column's road check at exponent 15 inverted drops only that column's votes in pass 1 of a k = 15 road. Pass 2's road is then 2^20 units wide and covers every 16-bit point, and its low edge is the same modulo 2^14 whatever pass 1 chose, so no segment can change.
+- In release 2.0 the draw takes issue_end, slot_start and the sign bit, and in place of word_end a fault that holds mem_test's clock gate open. The gate's registers then take their next values in every cycle, which are the values they hold, so no output changes after a reset.
 
 Road edges at exponents of 12 and above cannot affect a segment with 16-bit coordinates, so a fault confined to them is seen only if it moves a bin. Under the slope range rule the top radix-8 digit of ds is never 2, 3 or 4 in magnitude. The order of points inside a road is not part of the interface, so a fault that shows only in vote order is left to the mutant runs. Scan capture mode and the SRAMs under test are not simulated. A clock gate that opened in a wrong cycle would write the shared next count into a bin that no vote chose. The bench shows this only where that bin is read later in the pass, which its runs of neighbouring bins and random roads do, but no run was written to aim at a single gate.
