@@ -253,6 +253,11 @@ check-floorplan: $(FLOW_DIR)/place.odb
 vote-loop: $(FLOW_DIR)/place.odb
 	$(call layout,scripts/vote_loop.tcl,$(FLOW_DIR)/vote_loop.log)
 
+# placed cells of the memory self-test, on the routed database
+.PHONY: test-cells
+test-cells: $(FLOW_DIR)/final.odb scripts/test_cells.tcl
+	export CHECK_STAGE=final && $(call layout,scripts/test_cells.tcl,$(FLOW_DIR)/test_cells.log)
+
 # memory inputs through the test multiplexers, from the self-test's registers and from the function
 memory-paths: $(FLOW_DIR)/place.odb
 	$(call layout,scripts/memory_paths.tcl,$(FLOW_DIR)/memory_paths.log)
