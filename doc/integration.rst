@@ -36,7 +36,7 @@ Views
 
 ``make views`` builds them all from the routed database. The timing models are written in the mode views, which is the functional mode without the input driver cells, so that the chip's own drivers are not counted twice. Each model is written from the parasitics that sign-off times its corner with, the sign-off command's own extraction at maximum RC for the slow corner and at minimum RC for the fast one (``make extract``). The SPEF views are the same two extractions, one for each corner. The model writer leaves out exceptions that name -through or -to points. None of them lies on a path from or to a port. The SDCs are written from the project's constraints read on the routed block with propagated clocks and the parasitics of sign-off's extraction at both corners, and source no file.
 
-Each port delay in the SDCs counts from the clock pin of one register (-reference_pin) whose arrival lies nearest the mean arrival of its clock at both corners, so it stands for the mean clock arrival of the port budgets. That pin belongs to the delivered netlist, and the SDCs must be written again after any change to it. Read back one corner at a time on the sign-off parasitics, the SDCs reproduce sign-off's worst setup and hold slack, the worst output slacks and the vote loop's slacks in both modes to within 2 ps in route_7 (``make sdc-check``). Note that timers differ in how they apply the OCV derates to a reference pin. OpenSTA, which sign-off uses, takes the pin's late arrival for a setup check and its early arrival for a hold check. A timer that takes the opposite edges reads the block's output paths up to 95 ps tighter. The exceptions are written out as lists of cells and pins, without their reasons, which stand in the project's constraints. The SDCs keep the sg13g2_buf_4 input driver that sign-off assumes.
+Each port delay in the SDCs counts from the clock pin of one register (-reference_pin) whose arrival lies nearest the mean arrival of its clock at both corners, so it stands for the mean clock arrival of the port budgets. That pin belongs to the delivered netlist, and the SDCs must be written again after any change to it. Read back one corner at a time on the sign-off parasitics, the SDCs reproduce sign-off's worst setup and hold slack, the worst output slacks and the vote loop's slacks in both modes to within 2 ps in route_7 and route_12 (``make sdc-check``). Note that timers differ in how they apply the OCV derates to a reference pin. OpenSTA, which sign-off uses, takes the pin's late arrival for a setup check and its early arrival for a hold check. A timer that takes the opposite edges reads the block's output paths up to 95 ps tighter. The exceptions are written out as lists of cells and pins, without their reasons, which stand in the project's constraints. The SDCs keep the sg13g2_buf_4 input driver that sign-off assumes.
 
 The abstract, both timing models and the pin order are released in the folder views/ of the repository. Each of these files begins with a comment line that names the make target that built it. The whole sign-off holds each released file equal to the one just built from the database that it signs off, with Liberty figures within 1% or 0.5 ps. After a change of the layout the released copies are renewed from the signed-off build with ``make release-views``. The GDS, netlist, SPEF and SDCs are not released in the repository.
 
@@ -56,7 +56,7 @@ The models' clock-to-output arcs carry no OCV derate, whereas their setup and ho
      - Cause
    * - rst_n
      - setup against clk
-     - -1.648, -0.680 (route_7)
+     - -1.665, -0.691 (route_12)
      - The model counts the clock's insertion delay into the arc, whereas the block bounds rst_n by one compute period from the pin with clock latency ignored. The chip must bound rst_n into each copy by its own maximum delay, not by this arc.
 
 The unread inputs, hrdata[31:30], test_mode and scan_en (held at 0 in the functional mode) have no arc and no path, and rst_n has no hold arc.
@@ -152,7 +152,7 @@ The supply pins VDD and VSS are the TopMetal1 straps of the block's grid. They r
 
 The chip's TopMetal2 straps run east to west across the block and join every strap of their own net with TopVia2 where they cross it, at any height between the strap ends. A crossing holds two cuts across the strap's width (0.9 um cuts, 1.06 um apart, 0.5 um enclosure). The block's Metal5 grid joins the straps of a net below, but every strap must be landed on, because the block's drop was measured with every strap fed.
 
-The specification allows a static drop of 3% on each rail, and the drops of block and chip add. The block takes 1%, from its TopMetal1 straps to its cells, and leaves 2% to the chip, from its supply pads to the straps. The block's drop in route_7 at 40.0 mW:
+The specification allows a static drop of 3% on each rail, and the drops of block and chip add. The block takes 1%, from its TopMetal1 straps to its cells, and leaves 2% to the chip, from its supply pads to the straps. The block's drop in route_12 at 41.3 mW on the workload:
 
 .. list-table::
    :header-rows: 1
@@ -161,15 +161,15 @@ The specification allows a static drop of 3% on each rail, and the drops of bloc
      - VDD
      - VSS
    * - over their whole length, as sign-off feeds them
-     - 0.128% (1.53 mV)
-     - 0.159% (1.91 mV)
+     - 0.180% (2.16 mV)
+     - 0.138% (1.66 mV)
    * - at seven points each, 200 um apart (``make ir-landing``)
-     - 0.130% (1.55 mV)
-     - 0.160% (1.93 mV)
+     - 0.182% (2.18 mV)
+     - 0.140% (1.68 mV)
 
-The second row stands for a TopMetal2 grid of 200 um pitch with ideal vias, and the TopVia2 cuts at each crossing come on top. A strap carries 1.24 mA (33.3 mA over 27 straps), so each crossing passes 0.18 mA and drops 0.19 mV in two cuts of 2.2 ohm. The block's share is then about 0.18% on the worse rail, an estimate, because no run has included the cuts.
+The second row stands for a TopMetal2 grid of 200 um pitch with ideal vias, and the TopVia2 cuts at each crossing come on top. A strap carries 1.27 mA (34.4 mA over 27 straps), so each crossing passes 0.18 mA and drops 0.20 mV in two cuts of 2.2 ohm. The block's share is then about 0.20% on the worse rail, an estimate, because no run has included the cuts.
 
-Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C), in release 1.0 (route_4), release 1.1 (route_6) and release 1.2 (route_7):
+Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C), in release 1.0 (route_4), release 1.1 (route_6), release 1.2 (route_7) and release 2.0 (route_12), with the memory self-test idle:
 
 .. list-table::
    :header-rows: 1
@@ -178,19 +178,24 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - Release 1.0 (mW)
      - Release 1.1 (mW)
      - Release 1.2 (mW)
+     - Release 2.0 (mW)
    * - clock network
      - 9.77
      - 7.51
      - 7.88
+     - 8.46
    * - registers
      - 24.47
      - 17.80
      - 17.68
+     - 18.87
    * - logic
      - 4.19
      - 4.26
      - 5.07
+     - 4.58
    * - SRAM macros
+     - 9.38
      - 9.38
      - 9.38
      - 9.38
@@ -198,15 +203,16 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 47.80
      - 38.94
      - 40.01
+     - 41.28
 
-In release 1.2, 30.45 mW is internal power, 9.55 mW switching power and 0.010 mW leakage. A copy draws 33.3 mA from each rail on average, and four copies take 160 mW. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was computed, and leakage at the slow corner (125 C) was not measured.
+In release 2.0, 31.66 mW is internal power, 9.61 mW switching power and 0.011 mW leakage. A copy draws 34.4 mA from each rail on average, and four copies take 165 mW. Release 2.0 draws 1.27 mW more than release 1.2, 0.58 mW of it in the clock network and 1.19 mW in the registers, for the self-test's crossing registers and the DOUT capture flops that the comparison keeps, against 0.49 mW less in the logic (runs/route_12.rst). mem_test's own registers are gated off. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was computed, and leakage at the slow corner (125 C) was not measured.
 
 Fill and density
 ----------------
 
 The block has no metal fill, and the kit's density rules are left to the chip. The chip fills the merged layout, the block's outline included. A fill step that works from the abstract alone leaves the outline empty, because the abstract blocks every layer up to TopMetal1 there, and the windows over the block then stay under the minimums below. The fill keeps the kit's spacing to the block's shapes (0.42 um on Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2). The SRAM layouts carry no marker that keeps fill out.
 
-The density of each layer is its drawn area over the die area, and the windows are 800 um squares stepped by 400 um, with a last one flush with the upper and right edges, clipped to the block (route_7, ``make density`` on the GDS). The limits are those of the SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
+The density of each layer is its drawn area over the die area, and the windows are 800 um squares stepped by 400 um, with a last one flush with the upper and right edges, clipped to the block (route_12, ``make density`` on the GDS). The limits are those of the SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
 
 .. list-table::
    :header-rows: 1
@@ -218,51 +224,51 @@ The density of each layer is its drawn area over the die area, and the windows a
      - Global limits (%)
      - Window limits (%)
    * - Activ
-     - 33.0
-     - 31.7
+     - 33.2
+     - 31.8
      - 34.9
      - 35 to 55
      - 25 to 65
    * - GatPoly
-     - 22.9
-     - 20.8
+     - 22.7
+     - 20.3
      - 24.8
      - at least 15
      -
    * - Metal1
-     - 25.6
-     - 22.7
-     - 27.9
+     - 26.0
+     - 22.8
+     - 27.8
      - 35 to 60
      - 25 to 75
    * - Metal2
-     - 15.6
-     - 10.6
-     - 21.7
+     - 16.0
+     - 10.8
+     - 22.1
      - 35 to 60
      - 25 to 75
    * - Metal3
      - 18.5
-     - 13.4
-     - 25.8
+     - 13.2
+     - 25.6
      - 35 to 60
      - 25 to 75
    * - Metal4
-     - 18.2
-     - 11.1
-     - 25.2
+     - 18.7
+     - 11.9
+     - 25.4
      - 35 to 60
      - 25 to 75
    * - Metal5
-     - 17.7
-     - 17.1
-     - 20.2
+     - 18.2
+     - 17.5
+     - 20.5
      - 35 to 60
      - 25 to 75
    * - TopMetal1
-     - 10.7
-     - 10.5
-     - 11.3
+     - 10.8
+     - 10.4
+     - 11.4
      - 25 to 70
      -
    * - TopMetal2
@@ -292,30 +298,30 @@ Each clock has its own tree from its pin on the south edge. To balance the four 
      - Earliest and latest sink (ns)
    * - clk
      - slow
-     - 1.743
-     - 1.442, 1.911
+     - 1.748
+     - 1.394, 1.950
    * - clk
      - typical
-     - 1.084
+     - 1.097
      - not measured
    * - clk
      - fast
-     - 0.705
-     - 0.566, 0.793
+     - 0.722
+     - 0.579, 0.792
    * - hclk
      - slow
-     - 0.679
-     - 0.645, 0.732
+     - 0.884
+     - 0.814, 0.966
    * - hclk
      - typical
-     - 0.430
+     - 0.546
      - not measured
    * - hclk
      - fast
-     - 0.285
-     - 0.272, 0.307
+     - 0.350
+     - 0.319, 0.384
 
-The figures come from route_7 with the sign-off parasitics and are the same in both modes. The clk insertion delay is 0.27 ns longer at the slow corner than in release 1.0 (mean 1.469 ns), because the bins sit behind two clock gates since release 1.1 (mean 1.713 ns), so a chip balanced to release 1.0 must move each copy's clk sink. The sinks include the spare flops and the spare gates' leaf buffers. The mean is the sign-off command's, and the earliest and latest sinks come from the block's own clock tree check, over every register, latch and SRAM clock pin. The earliest clk sinks are the SRAMs' clock pins, which are clocked ahead of their DOUT capture flops on purpose. Inside a copy the clocks of the clk port registers spread over 0.127 ns at the slow corner (sign-off's port skew, route_7).
+The figures come from route_12 with the sign-off parasitics and are the same in both modes. The clk insertion delay is 0.28 ns longer at the slow corner than in release 1.0 (mean 1.469 ns), because the bins sit behind two clock gates since release 1.1 (mean 1.713 ns, and 1.743 ns in release 1.2), so a chip balanced to release 1.0 must move each copy's clk sink. hclk's mean at slow is 0.21 ns later than release 1.2's (0.678 ns). The sinks include the spare flops and the spare gates' leaf buffers. The mean is the sign-off command's, and the earliest and latest sinks come from the block's own clock tree check, over every register, latch and SRAM clock pin. The earliest clk sinks are the SRAMs' clock pins, which are clocked ahead of their DOUT capture flops on purpose. Inside a copy the clocks of the clk port registers spread over 0.148 ns at the slow corner (sign-off's port skew, route_12).
 
 Resets
 ------
@@ -351,15 +357,15 @@ In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and d
    * - chains
      - eight, from scan_in[i] to scan_out[i]
    * - length
-     - 928 flops in chains 0 to 4 and 927 in chains 5 to 7, 7,421 in all with 91 spare flops (route_7)
+     - 960 flops in chains 0 to 6 and 959 in chain 7, 7,679 in all with 91 spare flops (route_12)
    * - order
      - by location, in bands 40 um high from south to north, alternately west to east and east to west
    * - clocks
      - every chain starts and ends on a clk flop, and the hclk flops stand together in the middle of chain 0
    * - lockup latches
-     - an sg13g2_dllrq_1 at each change of clock, open while the clock of the flop before it is low, four in route_7, all in chain 0
+     - an sg13g2_dllrq_1 at each change of clock, open while the clock of the flop before it is low, four in route_12, all in chain 0
    * - clock gates
-     - 813 sg13g2_slgcp_1 of the function and 22 spare gates (route_7), each with its test enable on scan_en, so every gate is open while scan_en is high and each flop behind one shifts on every clock edge
+     - 814 sg13g2_slgcp_1 of the function, mem_test's among them, and 22 spare gates (route_12), each with its test enable on scan_en, so every gate is open while scan_en is high and each flop behind one shifts on every clock edge
    * - synchronizers
      - a flop that feeds only the data pin of a synchronizer stage is followed by that stage, and no chain ends on a first stage
    * - end of a chain
@@ -369,7 +375,7 @@ In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and d
 
 In operation scan_out[i] shows the end flop of chain i. It is known (0 or 1) from the assertion of rst_n on, after hresetn alone, and after rst_n while the fabric side has had no reset, but its value carries no information and must not be used. Two of the four lockup latches sit at the ends of the hclk group, and two around the clk synchronizer stages that follow the hclk flop feeding them.
 
-The built-in self test of the SRAM macros is not used. Its inputs are tied inactive inside the block and have no port, so the chip cannot run it. The macros are disabled while scan_en is high, so shift leaves their contents alone, and the chains reach only the registers around them. The memory arrays can be tested only through the functional ports, by writing hits and reading segments, and no such production test has been written. No scan test patterns have been generated, so the fault coverage of the chains is not known.
+The macros' own BIST inputs are tied inactive inside the block and have no port. From release 2.0 the block tests its memories itself, through the functional pins, on a start over AHB (section Memory self-test below). The macros are disabled while scan_en is high, so shift leaves their contents alone, and the chains reach only the registers around them. No scan test patterns have been generated, so the fault coverage of the chains, and of the logic in front of the memories' test multiplexers, is not known.
 
 Spare cells
 -----------
@@ -379,6 +385,45 @@ Release 1.2 carries 83 clusters of unconnected spare cells for a later change of
 * Every spare cell's name starts with ``eco_spare_``. The cells are fixed, and the logic cells, diodes and ties are marked dont_touch, so tools that size or buffer the chip must leave them as they are.
 * The spare flops (83 on clk, 8 on hclk) and the 22 spare clock gates are on the clock trees and in the scan chains, so they count as sinks in the insertion delays and as flops in the chain lengths of the section Test. A spare flop's output feeds only the next scan input, and no chain ends on one.
 * The released netlist and abstract contain the spares. A spare has no path to a port, so the timing models hold no arc of one. A later change that uses spares comes with views of its own.
+
+Memory self-test
+----------------
+
+A tester or the chip's controller runs the memory self-test over AHB, on the fabric clock, while clk runs at its functional frequency (interface, Memory self-test). The block must first be idle: the hit and seed streams stopped after an event has been served, and the last segment taken or left in the output buffer. A start on a busy block is refused and does no harm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Expect
+   * - 1
+     - read TEST_STATUS until busy (bit 12) is 0
+     - after hresetn, busy is 1 until the first snapshot, a few hclk cycles
+   * - 2
+     - write 0x1 to TEST_CONTROL (0x094)
+     - OKAY; ERROR means a run is still pending
+   * - 3
+     - read TEST_CONTROL
+     - the run number N of this start
+   * - 4
+     - read TEST_STATUS until busy is 0
+     - 16,906 clk cycles (0.141 ms at 120.24 MHz) and a few hclk cycles
+   * - 5
+     - check TEST_STATUS.run (bits 23:16) and state (bits 9:8)
+     - run N with state 2, done, or 3, refused (the block was busy: retry when idle); run 0 with state 0 means that rst_n ended the run
+   * - 6
+     - if TEST_STATUS.fail (bits 5:0) is not 0, read TEST_FAIL (0x09C)
+     - the first failing memory, port, March element, background and word
+
+While the test runs, hit_ready and seed_ready are low. After it every memory word holds 0, which the function reads as empty, so traffic can resume at once and no reset is needed. rst_n during a test ends it and is followed by the usual scrub. hresetn alone leaves it running.
+
+During a test both ports of every macro can be active in each cycle. Over the 255 cycles in which every port is enabled, the block draws 97.2 mW at the typical corner, 55.9 mW of it in the macros, against 41.3 mW on the workload, and the static drop is 0.19% on VDD and 0.15% on VSS with the straps fed over their whole length (route_12, ``make test-power``). A chip that tests the four copies at once must supply about 390 mW for 0.14 ms.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new revision of the base layers: every mask changes. It adds the memory self-test and holds ECO 1's rule (k1 = max(k, 3)) in the RTL, so a seed gives the same segment in release 1.3 and release 2.0. The ports, the pins and their order, the outline, the supply straps and the clocks are release 1.3's. New at the ports are the three registers TEST_CONTROL, TEST_STATUS and TEST_FAIL at 0x094 to 0x09C, which read 0 in earlier releases, and the fall of hit_ready and seed_ready without a transfer when a test start is taken. The abstract and both timing models are renewed in views/, and the pin order view is unchanged. The spare clusters stand at their places of release 1.2, and none of them is used.
 
 Release 1.3 (ECO 1)
 -------------------
@@ -413,5 +458,5 @@ Not covered
 - The kit's density rules were not run on the block, and its timing was not measured with fill.
 - The drop in the TopVia2 cuts where the chip lands on the straps is an estimate.
 - Power was computed at the typical corner only, without glitches.
-- The SRAM arrays have no test, and no scan test patterns exist.
+- No scan test patterns exist, and the logic in front of the memories' test multiplexers is covered only by scan.
 - The insertion delay at the typical corner is known only as the mean at the port registers.

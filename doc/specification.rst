@@ -391,7 +391,7 @@ A change in the metal layers uses the reserve as follows. The new logic is synth
 ECO 1
 -----
 
-Release 1.3 is the first change of function made through the spare cells. The least coarse bin exponent rises from 2 to 3 (pass 1 takes k1 = max(k, 3)), so the bins of pass 3 are at least 2 units (20 um) wide. A seed with k < 3 sets bad_k and is counted in BAD_SEEDS. A seed with k of 3 or more gives release 1.2's segment. Every cell of release 1.2, its master and its place, fill included, stays as it is, and only the metal and via layers change.
+Release 1.3 is the first change of function made through the spare cells. The least coarse bin exponent rises from 2 to 3 (pass 1 takes k1 = max(k, 3)), so the bins of pass 3 are at least 2 units (20 um) wide. A seed with k < 3 sets bad_k and is counted in BAD_SEEDS. A seed with k of 3 or more gives release 1.2's segment. Every cell of release 1.2, its master and its place, fill included, stays as it is, and only the metal and via layers change. Release 2.0 holds the rule in the RTL, the model, the generator and the bench, and the patch, its configuration and the rewire and route stages that this section describes are kept at commit 599e9b4, which rebuilds release 1.3.
 
 Three points take the new rule, all fed by road_k, bits 19:16 of coarse_scan's seed_word: the load value of pass_control's bad_k, the load value of bit 0 of pass_exponent and coarse_scan's count_bad_seed pulse into the BAD_SEEDS counter. The clamp gives 0011 for k of 0 to 2 in place of 0010, and k itself above, so bits 3:1 of the loaded exponent are those of release 1.2 for every k and only bit 0 changes, to k[0] or k < 3 (design review, D2).
 
@@ -437,3 +437,5 @@ NUM_COLUMNS is 12. A column adds about 1,700 cells at synthesis and 1,950 placed
 Release 1.1 replaces the input muxes of the bins, and those of the other words that load in few cycles, by the 813 clock gates of Scan and clock gating. Synthesis then gives 26,677 cells against 34,625, and the routed block has 35,146 placed cells (run route_6), 18% fewer than route_4 and 10% above the planned 32,000. Of these, 24,484 come from the netlist after scan replacement, 2,270 are clock tree cells, 5,877 repair and hold buffers, 2,511 ties and 4 antenna diodes. The standard-cell area falls from 773,481 um2 to 732,912 um2.
 
 Release 1.2 drops column 0's five constant best_column bits (26,649 synthesized cells) and adds the spare cells. The routed block has 37,494 placed cells (run route_7): 36,385 of the function, 14% above the planned 32,000, and 1,109 spare cells with their ties. Of the function's cells, 24,525 come from the netlist after scan replacement, 3,131 are clock tree cells, 6,226 repair and hold buffers, 2,500 ties and 3 antenna diodes. The function's standard-cell area is 735,556 um2 and the spares' 15,192 um2, 750,748 um2 in all.
+
+Release 2.0 adds the memory self-test and holds ECO 1's rule in the RTL. Synthesis gives 27,985 cells, and the routed block has 38,087 placed cells (run route_12): 25,772 from the netlist after scan replacement, 2,511 clock tree cells, 6,410 repair and hold buffers, 2,279 ties, 6 antenna diodes and the 1,109 spare cells of release 1.2. The self-test takes 1,824 of them, against a plan of about 1,800 and a limit of 3,600 (scripts/test_cells.tcl): mem_test's registers and gate, the new registers of the slave and the crossings, and the gates that they drive and that feed them, which hold the sequencer, the six comparators and the test multiplexers. The standard-cell area is 778,385 um2, and the starting utilization of the frozen outline rises from 51.4% to 52.3%.

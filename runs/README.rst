@@ -213,3 +213,21 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 0 (14 nets rerouted by ECO 1)
      - 0 (862 rules)
      - 750,748 (15,192 of spares)
+   * - route_11
+     - 4c6f3cb
+     - release 2.0, the memory self-test: the whole sign-off (SIGNOFF FAIL: rebuilt, views not yet renewed); own reset simulation, SDC read-back and test power failed (runs/route_11.rst)
+     - +0.723 (+2.659)
+     - 0
+     - +0.257 (+0.032)
+     - 0 (first routes 2,856 tracks over)
+     - 0 (862 rules)
+     - 779,954 (15,192 of spares)
+   * - route_12
+     - 4771866
+     - release 2.0: the whole sign-off with the record renewed (SIGNOFF PASS), every own check passing (runs/route_12.rst)
+     - +0.747 (+2.906)
+     - 0
+     - +0.291 (+0.077)
+     - 0 (first routes 3,673 tracks over)
+     - 0 (862 rules)
+     - 778,385 (15,192 of spares)
