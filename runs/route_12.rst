@@ -28,7 +28,13 @@ utilization, the floorplan and scan targets, the spare report, the macro tie-off
 offsets, the four-state reset simulation in both orders on the routed netlist and the RTL, the SDC read-back
 (every figure within 10 ps), the models against flat timing, the abstract, the column links, the boundary,
 density, the IR landing, the power of a running test, the power groups, the ties and the spare mix.
-``make release`` on route_12's database is recorded in the README.
+``make release`` then ran the release bars on route_12's database::
+
+  PASS  drc          3 of 3 items passed, 646 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS gannet_sf: 31 passed; not applicable: frozen, levels, faults
+
+The release ran the main DRC rules, and the whole run all 862. Nothing was open, and no pending row exists.
 
 Before and after
 ----------------
