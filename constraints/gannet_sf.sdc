@@ -58,6 +58,11 @@ if {$mode ne "views"} {
 set_load 0.015 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Data nets are held to 1.0 ns at every corner, in place of the cells' 2.5074 ns. Past 1.263 ns the
+# standard-cell tables have one step to their end, and 1.0 ns keeps about 20% below that point for
+# the load of the metal fill. The SRAM inputs keep their own, tighter limits from their models.
+set_max_transition -data_path 1.0 [all_clocks]
+
 source /opt/signoff/sdc.tcl
 set compute [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]

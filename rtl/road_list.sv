@@ -19,12 +19,14 @@ module road_list (
     output logic        test_mismatch
 );
 
+    // both road lists see the same multiplexer inputs, and synthesis would share one set between the
+    // macros with long nets to both, so dont_touch keeps a set of its own at each macro's pins
     logic        a_select;
-    logic [7:0]  a_pin_address;
-    logic [31:0] a_pin_data;
+    (* dont_touch *) logic [7:0]  a_pin_address;
+    (* dont_touch *) logic [31:0] a_pin_data;
     logic        b_select;
     logic        b_pin_write;
-    logic [7:0]  b_pin_address;
+    (* dont_touch *) logic [7:0]  b_pin_address;
     logic [31:0] b_dout;
     logic [31:0] read_data;
 
