@@ -22,7 +22,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 export NETLIST
 FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/trace.tcl tools/hooks.tcl $(SDC)
 
-.PHONY: synth floorplan place cts route eco final gds extract views picture route-picture early equiv check-floorplan vote-loop ci-flow \
+.PHONY: synth floorplan place cts route eco fill final gds extract views picture route-picture early equiv check-floorplan vote-loop ci-flow \
   cts-checks final-checks signoff memory-paths
 
 # Each stage hangs on a stamp of its inputs' content, which is rewritten only when that content
@@ -115,9 +115,18 @@ $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum
 	$(call layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
 
+# filler cells and metal fill on the repaired block, by the project's own fill rules
+fill: $(FLOW_DIR)/fill.odb
+
+$(FLOW_DIR)/fill.sum: $(FLOW_DIR)/eco.odb flow/fill.tcl flow/fill_rules.json $(FLOW_COMMON)
+	$(content_stamp)
+
+$(FLOW_DIR)/fill.odb: $(FLOW_DIR)/fill.sum
+	$(call layout,flow/fill.tcl,$(FLOW_DIR)/fill.log)
+
 final: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/final.sum: $(FLOW_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/fill.odb flow/finish.tcl $(FLOW_COMMON)
 	$(content_stamp)
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/final.sum
@@ -138,13 +147,16 @@ $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LAYOUT_LEFS) --reference-dir $(FLOW_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
 
-$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt
+# The block's own fill is kept from a fill of the merged chip by the kit's no-fill marking on Metal1
+# to TopMetal1 over the outline, added after the merge.
+$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt scripts/fill_marking.py
 	$(content_stamp)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sum
 	klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(LAYOUT_GDS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/gds.log
+	$(PYTHON_EXE) scripts/fill_marking.py $@ $@
 
 # hand-off views in one folder: the abstract, netlist and pin order come with the slow timing view,
 # and each corner's timing view is written in a session of its own
@@ -153,17 +165,34 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),_slow.lib _fast.lib .gds _slow.spe
 
 views: $(VIEW_FILES)
 
-# Each timing model is written from the parasitics that sign-off times its corner with, maximum RC at
-# slow and minimum RC at fast, taken from the sign-off command's own extraction.
+# Each timing model is written from the sign-off command's own extraction at its corner, maximum RC
+# at slow and minimum RC at fast. The slow view counts the fill as grounded metal, its upper bound.
+# The fast view leaves the fill out, so that its minimum arcs are not made late by it. The SDCs'
+# port delays follow the clock arrivals that sign-off reads on the block without fill.
 EXTRACT_OUT ?= build/signoff/extract
+EXTRACT_FILL_OUT ?= build/signoff/extract_fill
 EXTRACTED := $(EXTRACT_OUT)/parasitics/slow_1p08V_125C.spef $(EXTRACT_OUT)/parasitics/fast_1p32V_m40C.spef
-VIEW_SPEF_SLOW ?= $(word 1,$(EXTRACTED))
+VIEW_SPEF_SLOW ?= $(EXTRACT_FILL_OUT)/parasitics/slow_1p08V_125C.spef
 VIEW_SPEF_FAST ?= $(word 2,$(EXTRACTED))
+SDC_SPEF_SLOW ?= $(word 1,$(EXTRACTED))
+SDC_SPEF_FAST ?= $(word 2,$(EXTRACTED))
 
 extract: $(EXTRACTED)
 
 $(EXTRACTED) &: $(FLOW_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only parasitics --out $(EXTRACT_OUT)
+
+# The extraction reads wires but not the metal fill. A copy of the routed block in which every fill
+# shape is a ground stripe gives each net its largest capacitance with the fill, which bounds setup,
+# slew and power, and is extracted in the same way.
+GROUNDED_DEF := $(FLOW_DIR)/final_grounded.def
+EXTRACTED_FILL := $(EXTRACT_FILL_OUT)/parasitics/slow_1p08V_125C.spef $(EXTRACT_FILL_OUT)/parasitics/fast_1p32V_m40C.spef
+
+$(GROUNDED_DEF): $(FLOW_DIR)/final.odb scripts/fill_grounded.tcl
+	export GROUNDED_DEF=$@ && $(call layout,scripts/fill_grounded.tcl,$(FLOW_DIR)/fill_grounded.log)
+
+$(EXTRACTED_FILL) &: $(GROUNDED_DEF)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -D layout_def=final_grounded --only parasitics --out $(EXTRACT_FILL_OUT)
 
 $(VIEWS_DIR)/$(TOP)_slow.lib: $(VIEW_SPEF_SLOW)
 $(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEW_SPEF_FAST)
@@ -190,8 +219,8 @@ $(VIEWS_DIR)/$(TOP)_fast.spef: $(VIEW_SPEF_FAST)
 	cp $< $@
 
 # one SDC a mode, as the timer holds the constraints on the routed block, port delays included
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb $(VIEW_SPEF_SLOW) $(VIEW_SPEF_FAST) flow/write_sdc.tcl flow/settings.tcl $(SDC)
-	export VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) SPEF_SLOW=$(VIEW_SPEF_SLOW) SPEF_FAST=$(VIEW_SPEF_FAST) \
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb $(SDC_SPEF_SLOW) $(SDC_SPEF_FAST) flow/write_sdc.tcl flow/settings.tcl $(SDC)
+	export VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) SPEF_SLOW=$(SDC_SPEF_SLOW) SPEF_FAST=$(SDC_SPEF_FAST) \
 	  && $(call layout,flow/write_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
 	sed -i '1i # made by make views' $@
 
@@ -288,7 +317,13 @@ equiv: $(FLOW_DIR)/place.v $(NETLIST)
 
 # checks behind the tree, and on the final layout with extracted parasitics
 SPEF_SLOW ?= $(FLOW_DIR)/final.spef
+SPEF_TYPICAL ?= $(FLOW_DIR)/final.spef
 SPEF_FAST ?= $(FLOW_DIR)/final.spef
+# the transition at every macro input pin against its own limit, one corner a session
+macro_pins = status=0; for corner in slow typical fast; do \
+	  export CHECK_STAGE=final CHECK_CORNER=$$corner SPEF_SLOW=$(1) SPEF_TYPICAL=$(2) SPEF_FAST=$(3) \
+	    && $(call layout,scripts/macro_pins.tcl,$$FLOW_DIR/macro_pins_$$corner.log) || status=1; \
+	done; exit $$status
 
 cts-checks: $(FLOW_DIR)/cts.odb
 	unset SPEF_SLOW SPEF_FAST && export CHECK_STAGE=cts && $(call layout,scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree_cts.log)
@@ -301,6 +336,7 @@ final-checks: $(FLOW_DIR)/final.odb
 	$(call DRAW_BOXES,$(FLOW_DIR)/memory_paths_final.boxes,$(FLOW_DIR)/memory_paths_final.png)
 	export CHECK_STAGE=final && $(call layout,scripts/utilization.tcl,$(FLOW_DIR)/utilization_final.log)
 	export CHECK_STAGE=final && $(call layout,scripts/macro_ties.tcl,$(FLOW_DIR)/macro_ties_final.log)
+	$(call macro_pins,$(SPEF_SLOW),$(SPEF_TYPICAL),$(SPEF_FAST))
 
 # the hand-off SDCs read back, one corner a session, on the sign-off run's parasitics, against its
 # report and the vote loop slacks on the same parasitics
@@ -331,10 +367,11 @@ boundary: $(FLOW_DIR)/boundary.txt
 $(FLOW_DIR)/boundary.txt: $(FLOW_DIR)/final.odb scripts/boundary.tcl
 	$(call layout,scripts/boundary.tcl,$(FLOW_DIR)/boundary.log)
 
-density: $(FLOW_DIR)/density.txt
-
-$(FLOW_DIR)/density.txt: $(FLOW_DIR)/final.gds scripts/density.py
-	$(PYTHON_EXE) scripts/density.py $< $@
+# density of each layer and window on the GDS, which fails on a window outside the kit's range on
+# Metal1 to Metal5, on any shape on TopMetal2 and on missing no-fill marking; it runs every time,
+# so that a failing report stays in place
+density: $(FLOW_DIR)/final.gds scripts/density.py
+	$(PYTHON_EXE) scripts/density.py $< $(FLOW_DIR)/density.txt
 
 LANDING_PITCH ?= 200
 LANDING_OUT ?= build/signoff/landing
@@ -363,6 +400,37 @@ test-power: scripts/test_power.py
 	python3 scripts/test_power.py report $(TEST_POWER_OUT)/report.json --period $(CLK_PERIOD) --cycles $(TEST_POWER_CYCLES) \
 	  --limit $(IR_LIMIT) | tee $(TEST_POWER_OUT).txt || status=1; \
 	exit $$status
+
+# timing, clock slew and power with the fill counted: sign-off's timing and power checks on the copy
+# with grounded fill, against the run on the block as routed, where hold takes the worse of the two;
+# and the vote loop, clock tree and memory input reports on the copy's parasitics
+.PHONY: fill-timing fill-checks
+FILL_TIMING_OUT ?= build/signoff/fill_grounded
+FILL_CHECK_DIR ?= $(FLOW_DIR)/with_fill
+POWER_GOAL := $(shell sed -n '/figure = "power_mw"/{n;s/^max = //p}' $(SIGNOFF_CONFIG))
+CLOCK_SLEW_LIMIT_PS := 150
+
+fill-timing: $(GROUNDED_DEF) scripts/fill_timing.py
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -D layout_def=final_grounded --only parasitics,slack,clocks,electrical,power \
+	  --out $(FILL_TIMING_OUT) || status=1; \
+	python3 scripts/fill_timing.py $(SIGNOFF_REPORT) $(FILL_TIMING_OUT)/report.json --power-max $(POWER_GOAL) \
+	  --slew-max $(CLOCK_SLEW_LIMIT_PS) | tee $(FILL_TIMING_OUT).txt || status=1; \
+	exit $$status
+
+fill-checks: $(FLOW_DIR)/final.odb
+	mkdir -p $(FILL_CHECK_DIR) && ln -sfn $(abspath $(FLOW_DIR)/final.odb) $(FILL_CHECK_DIR)/final.odb
+	export FLOW_DIR=$(FILL_CHECK_DIR) CHECK_STAGE=final SPEF_SLOW=$(FILL_SPEF_SLOW) SPEF_FAST=$(FILL_SPEF_FAST) \
+	  && $(call layout,scripts/clock_tree.tcl,$(FILL_CHECK_DIR)/clock_tree_final.log)
+	export FLOW_DIR=$(FILL_CHECK_DIR) CHECK_STAGE=final SPEF_SLOW=$(FILL_SPEF_SLOW) SPEF_FAST=$(FILL_SPEF_FAST) \
+	  && $(call layout,scripts/vote_loop.tcl,$(FILL_CHECK_DIR)/vote_loop_final.log)
+	export FLOW_DIR=$(FILL_CHECK_DIR) CHECK_STAGE=final SPEF_SLOW=$(FILL_SPEF_SLOW) SPEF_FAST=$(FILL_SPEF_FAST) \
+	  && $(call layout,scripts/memory_paths.tcl,$(FILL_CHECK_DIR)/memory_paths_final.log)
+	export FLOW_DIR=$(FILL_CHECK_DIR) && $(call macro_pins,$(FILL_SPEF_SLOW),$(FILL_SPEF_TYPICAL),$(FILL_SPEF_FAST))
+
+FILL_SPEF_SLOW ?= $(FILL_TIMING_OUT)/parasitics/slow_1p08V_125C.spef
+FILL_SPEF_TYPICAL ?= $(FILL_TIMING_OUT)/parasitics/typ_1p20V_25C.spef
+FILL_SPEF_FAST ?= $(FILL_TIMING_OUT)/parasitics/fast_1p32V_m40C.spef
 
 # the spare cells: count and area by kind, reach from the registers, and their connections; and the
 # cell kinds of the synthesized control logic that the clusters are chosen from
@@ -399,17 +467,18 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(VIEWS_DIR) $(EXTRACT_OUT)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(VIEWS_DIR) $(EXTRACT_OUT) $(EXTRACT_FILL_OUT)
 	$(MAKE) gds extract views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/final.odb fill-timing fill-checks || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/cts.odb -o $(FLOW_DIR)/final.odb cts-checks final-checks \
-	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
+	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_TYPICAL=$$(ls $(SIGNOFF_OUT)/parasitics/typ*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/place.odb -o $(FLOW_DIR)/final.odb check-floorplan spare-report || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb scan-shift reset-x SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) sdc-check || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.def $(addprefix -o ,$(RELEASED)) check-models check-abstract \
-	  MODEL_SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) MODEL_SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
+	  MODEL_SPEF_SLOW=$$(ls $(FILL_TIMING_OUT)/parasitics/slow*.spef) MODEL_SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/place.odb column-loop CHECK_STAGE=final \
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing test-power || status=1; \

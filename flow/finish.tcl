@@ -1,10 +1,7 @@
-set stage_input eco
+set stage_input fill
 source [file dirname [info script]]/open.tcl
 set block [ord::get_db_block]
 
-# fill: plain filler cells only, since the decap cells break rule M1.b of the kit
-filler_placement $fill_cells
-global_connect
 check_placement
 set faults [wiring_faults]
 if {$faults} {

@@ -89,7 +89,7 @@ set cts_cluster_diameter 60.0
 set cts_small_clock 10
 set cts_small_buffer sg13g2_buf_2
 set cts_buffer_slew 0.2
-set tree_stages {cts grt route final eco}
+set tree_stages {cts grt route eco fill final}
 
 # timing repair after the tree
 set setup_margin 0.05
@@ -122,6 +122,13 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# metal fill: the project's own rules from the kit's layout rules, on the layers that the block
+# routes on, and a wider space than their minimum from the clock and vote loop nets
+set fill_rules flow/fill_rules.json
+set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set fill_space_to_metal 0.42
+set fill_keep_space 1.0
 
 # spare cells
 # Clusters keep the places of release 1.2 (spares.csv), on a grid about 150 um apart, so that a

@@ -8,10 +8,12 @@ design_file = "design.json"
 synth_dir = "build/synth"
 flow_dir = "build/flow"
 views_dir = "build/views"
+# final_grounded: a copy with the metal fill as ground stripes, which the extraction reads
+layout_def = "final"
 
 [files]
 synth = "$synth_dir/gannet_sf.v"
-def = "$flow_dir/final.def"
+def = "$flow_dir/$layout_def.def"
 gds = "$flow_dir/final.gds"
 
 # one constraints file; signoff names the mode in SIGNOFF_MODE
