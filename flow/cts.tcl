@@ -7,8 +7,40 @@ estimate_parasitics -placement
 # trees of clk and hclk
 # Leaves drive at most eight sinks, since the cells' fanout limit of 8 binds the tree as well.
 set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
-clock_tree_synthesis {*}[clock_tree_options $cts_max_skew] -apply_ndr none
+clock_tree_synthesis {*}[clock_tree_options $cts_max_skew] -apply_ndr none \
+  -root_buf $cts_root_buffer -buf_list $cts_tree_cells -sink_clustering_buffer $cts_leaf_cells
 report_cts -out_file $flow_dir/cts_tree.rpt
+
+# leaves into the regions of their registers
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  if {$output eq "" || [$output getNet] eq "NULL"} continue
+  set group ""
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set load [$iterm getInst]
+    if {[$load getGroup] eq "NULL" || ($group ne "" && [$load getGroup] ne $group)} {
+      set group ""
+      break
+    }
+    set group [$load getGroup]
+    lassign [$load getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    incr loads
+  }
+  if {$group eq "" || [[$group getRegion] getName] ni $cts_leaf_regions} continue
+  $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+  $group addInst $inst
+  incr joined
+}
+detailed_placement
+puts "cts: $joined leaves placed among their registers inside their regions"
 
 # A gated branch of a few registers can be left without a buffer. One buffer after each such gate
 # gives it a tree of its own.
@@ -38,20 +70,25 @@ foreach inst [$block getInsts] {
 puts "cts: $small small gated branches buffered, and $spare_leaves spare gates"
 
 # The tree builder can leave a weak buffer inside a gated branch, and the branch's registers then
-# lag the rest of the tree by enough to break the skew limit. A tree buffer whose output slew is
-# over the limit is made one size larger, in a few rounds at most.
-set family {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# lag the rest of the tree by enough to break the skew limit. A tree buffer or inverter whose output
+# slew is over the limit is made one size larger, in a few rounds at most.
+set families {
+  X {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  Y {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+}
 set upsized 0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set weak {}
   foreach inst [$block getInsts] {
-    set size [lsearch -exact $family [[$inst getMaster] getName]]
-    if {$size < 0 || $size == [llength $family] - 1} continue
-    set output [$inst findITerm X]
-    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
-    if {[get_property [get_pins [$inst getName]/X] slew_max] > $cts_buffer_slew} {
-      lappend weak [list $inst [lindex $family $size+1]]
+    foreach {pin family} $families {
+      set size [lsearch -exact $family [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $family] - 1} continue
+      set output [$inst findITerm $pin]
+      if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+      if {[get_property [get_pins [$inst getName]/$pin] slew_max] > $cts_buffer_slew} {
+        lappend weak [list $inst [lindex $family $size+1]]
+      }
     }
   }
   if {![llength $weak]} break
@@ -61,7 +98,7 @@ for {set round 0} {$round < 3} {incr round} {
     incr upsized
   }
 }
-puts "cts: $upsized tree buffers made one size larger for their slew"
+puts "cts: $upsized tree cells made one size larger for their slew"
 
 # timing from here on with the tree's latencies, ports included
 set ::clock_tree_built 1

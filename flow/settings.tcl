@@ -86,6 +86,17 @@ set seed 1
 set cts_max_skew 0.3
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
+# The tree's cells are named, because the builder's own choice flipped from a mixed tree to
+# buffers alone when the memory self-test's clock gate came in, with no setting changed.
+# root: the strongest buffer, for the long wire from the port
+set cts_root_buffer sg13g2_buf_16
+# tree: buffers and inverters, since an inverter stage is about half a buffer's delay
+set cts_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+# leaves: size 1 is too weak for a leaf wire, and size 16 is left to the upper levels
+set cts_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+# Regions keep tree cells out, so a leaf of their registers lands at the edge, up to 300 um away.
+# Leaves whose registers all lie in one of these regions are placed among them and join it.
+set cts_leaf_regions {south_units mem_test readout_west readout_east}
 set cts_small_clock 10
 set cts_small_buffer sg13g2_buf_2
 set cts_buffer_slew 0.2
