@@ -458,7 +458,7 @@ TEST_STATUS.state:
      - refused
      - the run named found the compute side busy and did not start
 
-Any write to TEST_CONTROL while TEST_STATUS.busy is 1 gets the two-cycle ERROR response and changes nothing. Otherwise a write with bit 0 set starts a run, and a write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number. TEST_STATUS.busy is 1 from the start until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS and the compute side's acknowledge has fallen again, within six hclk cycles. Software therefore waits for busy to fall and then reads the state of the run that it started. busy is also 1 while the snapshot shows state running, and while STATUS.ready reads 0: from hresetn until the first snapshot after it, and while the compute side is in reset or in the scrub that follows rst_n.
+Any write to TEST_CONTROL while TEST_STATUS.busy is 1 gets the two-cycle ERROR response and changes nothing. Otherwise a write with bit 0 set starts a run, and a write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number. TEST_STATUS.busy is 1 from the start until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS and the compute side's acknowledge has fallen again. Software therefore waits for busy to fall and then reads the state of the run that it started. busy reads 0 at most four hclk cycles after the first read that shows that state. The request falls at the end of the hclk cycle in which the snapshot arrives, the compute side drops its acknowledge within three clk cycles (two synchronizer stages and the acknowledge register, 24.95 ns, just under one hclk period), and the fall then passes the two synchronizer stages on hclk. That takes three hclk cycles, or four when the fall reaches the first stage too close to an hclk edge to be taken at it. Later snapshots show the same state, so the snapshot period adds nothing. busy is also 1 while the snapshot shows state running, and while STATUS.ready reads 0: from hresetn until the first snapshot after it, and while the compute side is in reset or in the scrub that follows rst_n.
 
 The compute side takes a start between events. It first holds hit_ready and seed_ready low, and once both have been low for a full clk cycle it checks that it is idle:
 

@@ -146,6 +146,8 @@ The two random cases now share the run random, which frees one of the twelve run
 
 A case that ends with rst_n, alone or with hresetn, is judged in one way. STATUS is read until ready is 0, and from then on STATUS, TEST_STATUS and STATUS are read in turn until busy falls. TEST_STATUS must read busy with run 0, not run and no fail. busy must not read 0 where the following read of STATUS.ready is 0, and must read 0 where the read of STATUS.ready before it is 1. A start written in the first of these reads must get ERROR and leave TEST_CONTROL and TEST_STATUS as they were. Once busy has fallen, TEST_STATUS and TEST_FAIL read 0 and TEST_CONTROL still reads the last accepted run. hit_ready must rise within 600 cycles and stay high for 64 more with no start pending, so no start outlives the reset. The next start must be numbered 1.
 
+A wait for the end of a run reads TEST_STATUS in lists of 32 reads, one in every hclk cycle, and keeps reading in every cycle once a read shows the run's number with a final state and busy still 1. busy must then read 0 three hclk cycles after that read, so a design that holds busy one cycle longer fails the run. The interface allows four, but the testbench's clocks are ideal, and the compute side's acknowledge always falls at least 52 ps before the hclk edge that takes it, so simulation gives three. When that read is not the first of its list and three more reads follow it in the list, it was made in the cycle in which the snapshot arrived, and the count is the exact figure. The mem_test run fails unless one such count reaches three, so the worst phase is seen. Two bad copies of the RTL were run through mem_test and failed it, one with a third synchronizer stage on the acknowledge into hclk ("TEST_STATUS 00081200 still busy 3 hclk cycles after it showed run 8 ended") and one with a third stage on the request into clk. The bench of release 2.0, which allowed 20 cycles, passed the first of them.
+
 .. list-table::
    :header-rows: 1
 
@@ -164,12 +166,12 @@ A case that ends with rst_n, alone or with hresetn, is judged in one way. STATUS
 
 The mem_test run marks the power window of its first test on good memories with the figures mbist_window_start_ns and mbist_window_end_ns, the clk edges E1 + 3,590 and E1 + 3,845, where E1 is the edge after which hit_ready is first seen low after the start. They start access cycle 3,589 and end access cycle 3,843, cycles 1 to 255 of M1 in the checkerboard run through port A. The run fails if that test ends without both figures.
 
-Figures of the function run on commit f078ae3 with the bench of the revised reset rules (ffbfb56): every run passes, and the twelve runs take 24.3 s together. Coverage is 100% of 786 lines and of 310 branches. The mutants catch 27 of 30 over all modules (two more set aside, as a clock gate's scan pin and a RAM read address) and 19 of 20 in control logic. Three survivors are the earlier ones (issue_end and slot_start without their reset, the sign bit of the road check at exponent 15). The fourth holds mem_test's clock gate open. It changes an output only from a start state that no reset leaves, and no run can show it. No drawn mutant fell on the fabric side's rule that drops a start on a compute reset, so four mutants of those lines were run by hand, and the bench caught all four.
+Figures of the sign-off command's bench, coverage and mutant checks with the bench of release 2.1 on the RTL of release 2.0 (4771866): every run passes, and the twelve runs take 24.9 s together. Coverage is 100% of 786 lines and of 310 branches. The mutants catch 27 of 30 over all modules (two more set aside, as a clock gate's scan pin and a RAM read address) and 19 of 20 in control logic, the same as release 2.0's bench (ffbfb56, 24.3 s on f078ae3). Three survivors are the earlier ones (issue_end and slot_start without their reset, the sign bit of the road check at exponent 15). The fourth holds mem_test's clock gate open, which no port or register can show (Known weaknesses). No drawn mutant fell on the fabric side's rule that drops a start on a compute reset, so four mutants of those lines were run by hand, and the bench caught all four.
 
 Weaknesses of the self-test runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface bounds busy to six hclk cycles after the final state has reached TEST_STATUS, and the testbench allows 20, so it does not hold that bound. hresetn is swept over the handshakes of refused starts only, since a start that runs takes 16,906 cycles, and a hresetn in a running test is tested once. No run leaves a segment in the second entry of the output buffer at a start, although the interface says that it does not count. TEST_FAIL never gives a first fail through port B on the checkerboard, although two_runs fails there in memory 0. Port A's read path and the byte masks are not tested, as the specification says.
+The fourth hclk cycle that the interface allows before busy falls needs a late acknowledge, which the testbench's ideal clocks never give, so it is not simulated. hresetn is swept over the handshakes of refused starts only, since a start that runs takes 16,906 cycles, and a hresetn in a running test is tested once. No run leaves a segment in the second entry of the output buffer at a start, although the interface says that it does not count. TEST_FAIL never gives a first fail through port B on the checkerboard, although two_runs fails there in memory 0. Port A's read path and the byte masks are not tested, as the specification says.
 
 A start request still high at the end of the scrub after rst_n is acknowledged as not run with its own number only if hclk stopped during the compute reset. No run stops hclk, so that outcome is not simulated. rst_n is swept over the handshakes of starts that an idle compute side takes, and no run cuts a refused start with rst_n. After hresetn alone only the first access is checked. The start accepted just after rst_n depends on no snapshot being taken for 16 clk cycles after the release, because the testbench writes it within four hclk cycles of the release.
 
@@ -180,6 +182,6 @@ The testbench and its cases are held fixed from release 1.0 to release 1.2, so t
 
 - issue_end in pass_control, word_end in vote_head and slot_start in a slope column lose their reset. Each takes its normal value at the first clock edge after release, and no road can start for about 256 cycles after rst_n, while the hit memories are scrubbed.
 - The sign bit of a column's road check at exponent 15 inverted drops only that column's votes in pass 1 of a k = 15 road. Pass 2's road is then 2^20 units wide and covers every 16-bit point, and its low edge is the same modulo 2^14 whatever pass 1 chose, so no segment can change.
-- In release 2.0 the draw takes issue_end, slot_start and the sign bit, and in place of word_end a fault that holds mem_test's clock gate open. The gate's registers then take their next values in every cycle, which are the values they hold, so no output changes after a reset.
+- In release 2.0 the draw takes issue_end, slot_start and the sign bit, and in place of word_end a fault that holds mem_test's clock gate open. The registers with a reset behind that gate (armed, the acknowledge, the hold, the check stages, the state, the enables, fail and first fail) then take their next values in every idle cycle, which are the values they hold. Only the sequencer's registers without reset (part, element, count, the test addresses and data, the expected values and the fields of the read pipeline) run on while idle, and a start sets the sequencer to its first access before any of them can reach a macro enable or TEST_FAIL. Outside a test they reach only the data pins of the road lists' port B, which take the test data directly and are read there, not written. The outputs of all twelve runs were sampled at every clk and hclk sample point on the RTL and on a copy with the gate held open, and they were equal in every run. A property check of mem_test against that copy (SymbiYosys, abc pdr), with the gate written as a clock enable, rst_n in the first cycle and every register without reset free at the start, proved the control outputs equal in every cycle, the test addresses and data equal whenever the test owns the memories, and the expected values equal whenever a read is compared. It fails on a copy whose enable lacks the term that arms the start after the scrub. Neither comparison is kept in the repository. No port or register can show the fault, so it stays a survivor.
 
 Road edges at exponents of 12 and above cannot affect a segment with 16-bit coordinates, so a fault confined to them is seen only if it moves a bin. Under the slope range rule the top radix-8 digit of ds is never 2, 3 or 4 in magnitude. The order of points inside a road is not part of the interface, so a fault that shows only in vote order is left to the mutant runs. Scan capture mode and the SRAMs under test are not simulated. A clock gate that opened in a wrong cycle would write the shared next count into a bin that no vote chose. The bench shows this only where that bin is read later in the pass, which its runs of neighbouring bins and random roads do, but no run was written to aim at a single gate.

@@ -39,7 +39,11 @@ module gannet_sf_tb;
   localparam int FULL = 0;
   localparam int CUT = 1;
   localparam int SCRUB_LIMIT = 600;
-  localparam int BUSY_AFTER_FINAL = 20;
+  // The interface allows four hclk cycles, the fourth only where the acknowledge's fall reaches the
+  // hclk synchronizer too close to an edge. Three clk cycles are 24.948 ns, 52 ps under one hclk
+  // period, so with ideal clocks that never happens and three is the exact figure.
+  localparam int BUSY_AFTER_FINAL = 3;
+  localparam int POLL_READS = 32;
 
   // power window: cycles 1 to 255 of M1 in run 2, counted in access cycles from the first access
   localparam int WINDOW_FIRST_ACCESS = 3076 + 512 + 1;
@@ -804,6 +808,7 @@ module gannet_sf_tb;
   int          bus_hold [MAX_BUS];
   logic [31:0] bus_rdata [MAX_BUS];
   bit          bus_error [MAX_BUS];
+  real         bus_time [MAX_BUS];
   logic [7:0]    fabric_gen;
   logic [7:0]    compute_gen;
   bit            bus_checks_on = 0;
@@ -927,6 +932,7 @@ module gannet_sf_tb;
         end else begin
           bus_error[in_data] = hresp === 1'b1;
           bus_rdata[in_data] = hrdata;
+          bus_time[in_data] = $realtime;
           first_cycle_of_error = 0;
           in_data = -1;
         end
@@ -1054,7 +1060,7 @@ module gannet_sf_tb;
     check_test_status_word(status);
   endtask
 
-  // polls TEST_STATUS until busy falls, with gap hclk cycles between reads
+  // polls TEST_STATUS until busy falls, with gap hclk cycles between lists of reads
   task automatic test_wait(input logic [7:0] run, input int limit, input int gap, output logic [31:0] status);
     operate(OP_TEST_WAIT, 12'(run), 32'(limit) | 32'(gap) << 24);
     status = op_status;
@@ -1151,39 +1157,83 @@ module gannet_sf_tb;
     end
   endtask
 
+  // busy after a run's final state
+  // A wait reads TEST_STATUS in every hclk cycle of a list. A first sight of the final state inside a
+  // list, with the list going on for BUSY_AFTER_FINAL more reads, is the cycle in which that state
+  // reached TEST_STATUS, so the cycles counted from it are the exact figure.
+  real         shown_at;
+  logic [31:0] shown;
+  bit          shown_exact;
+  bit          busy_fallen;
+  int          busy_longest = -1;
+
+  task automatic judge_busy(input logic [7:0] run, input int index, input int count);
+    int cycles;
+    if (shown_at < 0) begin
+      if (op_status[12] && op_status[23:16] == run && op_status[9:8] != RUNNING && run != 0) begin
+        shown_at = bus_time[index];
+        shown = op_status;
+        shown_exact = index > 0 && index + BUSY_AFTER_FINAL < count;
+        busy_fallen = 0;
+      end
+      return;
+    end
+    cycles = int'((bus_time[index] - shown_at) / hclk_period);
+    if ((op_status & ~32'h1000) !== (shown & ~32'h1000))
+      mismatch($sformatf("TEST_STATUS went from %h to %h after it showed run %0d ended", shown, op_status, run));
+    if (busy_fallen) begin
+      if (op_status[12])
+        mismatch($sformatf("TEST_STATUS %h busy again %0d hclk cycles after it showed run %0d ended", op_status,
+                           cycles, run));
+      return;
+    end
+    if (op_status[12]) begin
+      if (cycles >= BUSY_AFTER_FINAL)
+        give_up($sformatf("TEST_STATUS %h still busy %0d hclk cycles after it showed run %0d ended", op_status,
+                          cycles, run));
+      return;
+    end
+    busy_fallen = 1;
+    if (shown_exact && cycles > busy_longest)
+      busy_longest = cycles;
+  endtask
+
   task automatic serve_test_poll();
     logic [7:0] run;
     int limit;
     int gap;
-    int reads;
-    real final_seen;
+    int polls;
     run = op_addr[7:0];
     limit = int'(op_data[23:0]);
     gap = int'(op_data[31:24]);
-    reads = 0;
+    polls = 0;
     op_seen_running = 0;
-    final_seen = -1;
+    shown_at = -1;
     forever begin
-      single_transfer(0, ADDR_TEST_STATUS, 32'h0);
-      op_status = op_result;
-      check_test_status_word(op_status);
-      if (op_status[23:16] == run && op_status[9:8] == RUNNING)
-        op_seen_running = 1;
-      if (op_status[12] && op_status[23:16] == run && op_status[9:8] != RUNNING && run != 0 && final_seen < 0)
-        final_seen = $realtime;
-      if (final_seen >= 0 && $realtime - final_seen > BUSY_AFTER_FINAL * hclk_period)
-        give_up($sformatf("TEST_STATUS %h still busy %0d hclk cycles after it showed run %0d ended", op_status,
-                          BUSY_AFTER_FINAL, run));
+      bus_count = 0;
+      repeat (op_kind == OP_TEST_WAIT ? POLL_READS : 1)
+        bus_read(ADDR_TEST_STATUS);
+      ahb_run(0);
+      for (int index = 0; index < bus_count; index++) begin
+        op_status = bus_rdata[index];
+        check_test_status_word(op_status);
+        if (bus_error[index])
+          mismatch("a read of TEST_STATUS got ERROR");
+        if (op_status[23:16] == run && op_status[9:8] == RUNNING)
+          op_seen_running = 1;
+        judge_busy(run, index, bus_count);
+      end
       if (op_kind == OP_TEST_WAIT && !op_status[12])
         break;
       if (op_kind == OP_TEST_RUNNING && op_seen_running)
         break;
       if (op_kind == OP_TEST_RUNNING && !op_status[12])
         give_up($sformatf("TEST_STATUS %h before run %0d was seen running", op_status, run));
-      reads++;
-      if (reads > limit)
-        give_up($sformatf("TEST_STATUS %h after %0d reads waiting for run %0d", op_status, reads, run));
-      hclk_cycles(gap);
+      polls++;
+      if (polls > limit)
+        give_up($sformatf("TEST_STATUS %h after %0d polls waiting for run %0d", op_status, polls, run));
+      if (shown_at < 0)
+        hclk_cycles(gap);
     end
   endtask
 
@@ -2685,6 +2735,10 @@ module gannet_sf_tb;
         give_up("run numbers did not wrap from 255 to 1");
     end while (!(previous == 8'd255 && run == 8'd1));
     $display("run numbers wrapped to 1 after %0d refused starts", starts);
+    $display("busy fell at most %0d hclk cycles after a run's final state reached TEST_STATUS", busy_longest);
+    if (busy_longest != BUSY_AFTER_FINAL)
+      mismatch($sformatf("busy fell at most %0d hclk cycles after a run's final state reached TEST_STATUS, not %0d",
+                         busy_longest, BUSY_AFTER_FINAL));
     finish_event(index);
     deliver_segments();
     wait_streams_done(3000);
