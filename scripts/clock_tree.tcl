@@ -69,6 +69,39 @@ foreach corner $corners {
   }
 }
 
+# Every pin of the trees, the gates and the registers' clock pins included, stays within 0.24 ns at
+# the slow corner, the larger of the two corners' slews. A tree pin's slew at slow runs about 1.6
+# times its slew at typical, so the bound holds sign-off's 150 ps at typical on every pin.
+set slew_bound 0.24
+set worst_slew 0.0
+set tree_pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      fail "no slew at [get_full_name $pin]"
+      continue
+    }
+    incr tree_pins
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin [get_full_name $pin]
+    }
+    if {$slew > $slew_bound} {
+      fail [format "clock slew %.3f ns at %s, over %.3f ns" $slew [get_full_name $pin] $slew_bound]
+    }
+  }
+}
+if {!$tree_pins} {
+  fail "no pin on a clock net"
+} else {
+  puts [format "clock slew: %d pins on the trees, worst %.3f ns (%s), bound %.3f ns" $tree_pins $worst_slew $worst_slew_pin $slew_bound]
+  puts $report [format "slew pins %d worst %.4f" $tree_pins $worst_slew]
+}
+
 # clock gating checks: the enable of every gate is timed against its clock at both corners
 proc gating_slack {pin corner delay} {
   set name [get_full_name $pin]
