@@ -267,6 +267,8 @@ Macros are unrotated (R0, or MX where the pins face north as above), on the manu
 
 The clock tree of clk starts at the south edge and is balanced to a skew of at most 0.6 ns over every compute register and the macros' clock pins. The clock of each DOUT capture flop arrives no earlier than its macro's. hclk has its own small tree.
 
+The flow names the trees' cells, because the tree builder's own choice changed with no setting changed: release 1.2's trees were mostly inverters, and in release 2.0 the self-test's clock gate alone turned the builder to buffers, with buf_2 leaves (runs/route_13.rst). The root is a buf_16, for the long wire from the port. The tree may use buffers and inverters of sizes 2 to 16, since an inverter stage has about half a buffer's delay, and the leaves buffers and inverters of sizes 2 to 8, because size 1 is too weak for a leaf's wire. The registers of the south units, mem_test and the readout stages lie in placement regions, which keep other cells out, so a leaf that drives them alone is placed at their centroid inside the region and joins it. Otherwise a leaf lands at the region's edge, and in release 2.0 hclk's leaf at u_config_cdc.hold_x_layer[33] drove 278 um of wire, which gave the block's worst clock-pin slew (127.3 ps at typical). Every pin of the trees stays within 0.24 ns at the slow corner, about 1.6 times the sign-off limit of 150 ps at typical, and scripts/clock_tree.tcl measures it.
+
 Timing budgets
 --------------
 
@@ -289,6 +291,8 @@ Timing budgets
      - 25 - 10 - 0.25 = 14.75 ns
 
 There is no false path inside a clock.
+
+The SDC bounds the transition of every data net of clk and hclk at 1.0 ns, in both modes and at every corner. The standard cells are characterized for input transitions from 0.0186 ns to 2.5074 ns at all three corners, and every output pin carries 2.5074 ns, the end of that range, as its limit. At the top of the range the delay and transition tables step from 0.6408 ns to 1.263 ns and 2.5074 ns, and the flip-flops' setup and hold tables from 0.51636 ns to 1.263 ns and 2.5074 ns, so a transition past 1.263 ns is timed across one step of 1.24 ns. 1.0 ns stays about 20% under that point, which is the load that metal fill adds at most to a net (run fill_1). One figure serves the three corners because the slow corner binds: on the routed block a net's transition at typical and fast is at most 0.77 and 0.62 times its transition at slow. The SRAM inputs keep their own limits, the ends of their tables, which the timer applies at each pin: 0.5952 ns at slow, 0.476 ns at typical and 0.38 ns at fast. Their BIST inputs, A_DLY and B_DLY carry 1 ns with no table and are tied. Release 2.0 had 360 nets over 1.0 ns at slow, the worst a clock gate's enable at 2.13 ns.
 
 Scan and clock gating
 ---------------------
@@ -428,6 +432,51 @@ Each new cell takes the nearest free spare of its kind to the pins it joins on e
 The rewired netlist is proved equal to the patched RTL before any net is routed (``make eco1-equiv``, about a minute), so that a wrong cut stops the build early. The route stage removes the wires of the 14 nets that changed (the new nets, the seed_word bits 16, 18 and 19, road_ready, the old k >= 2 and the NAND3's output, and the four ties that lost pins) and routes them again on release 1.2's wires. It may not add, remove, move or resize a cell. A timing, slew or antenna repair may use only spares (buffers, inverter pairs, the antenna diodes) and new routes, and none was needed.
 
 The source of the change is one patch, eco/eco1.patch, against the RTL, the reference model, the case generator and the testbench. rtl/, model/, tests/ and tb/ stay as release 1.2 has them, so make still rebuilds release 1.2's database exactly. make applies the patch to a copy in build/eco1/src, regenerates the cases there and holds them to the patched generator, and synthesizes the patched RTL with the release's synthesis script. That netlist is the reference of the equivalence checks.
+
+Metal fill
+----------
+
+From release 2.1 the block carries its own metal fill on Metal1 to Metal5 and TopMetal1, the layers that it routes on, and is signed off with it. TopMetal2 belongs to the chip and gets no shape from the block. Activ and GatPoly fill and the die's global density are left to the chip, because the rows and macros already put every window of those layers within the kit's window range (integration notes, Fill and density).
+
+The fill stage (flow/fill.tcl) runs on the repaired block after the ECO stage and before extraction. It places the filler cells, then fills the whole outline, and the fill stays in the database, so the DEF, the GDS streamed from it and the extraction hold the same shapes. Fill shapes are floating, as the kit's own filler draws them. The rules are the project's own (flow/fill_rules.json), written from the SG13G2 layout rules, sections 5.16 to 5.18 (Metal1, Metal(n), Metal(n):filler), 5.22 and 5.23 (TopMetal1 and its filler):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes, largest first (um)
+     - Space between fill shapes (um)
+     - Space to other metal (um)
+   * - Metal1
+     - 5.0 x 2.5, 2.0 x 1.5, 1.0 x 1.0
+     - 0.42
+     - 0.42
+   * - Metal2, Metal3
+     - squares of 5.0, 2.5 and 1.0
+     - 0.84
+     - 0.42
+   * - Metal4
+     - squares of 5.0, 2.5 and 1.0
+     - 2.2
+     - 0.8
+   * - Metal5
+     - squares of 5.0, 2.5 and 1.0
+     - 2.6
+     - 0.8
+   * - TopMetal1
+     - squares of 10.0 and 5.0
+     - 7.5
+     - 3.0
+
+The kit allows filler shapes 1.0 to 5.0 um wide with 0.42 um to each other and to other metal on Metal1 to Metal5 (MFil.a1, MFil.a2, MFil.b, MFil.c), and 5.0 to 10.0 um wide with 3.0 um on TopMetal1 (TM1Fil.a, TM1Fil.a1, TM1Fil.b, TM1Fil.c). A row leaves 3.34 um of Metal1 between its 0.44 um rails, so Metal1 shapes are at most 2.5 um tall and fit between the rails wherever filler cells leave the row empty. The wider spacing on Metal4, Metal5 and TopMetal1 holds those layers near 40% and 35%, where the minimum spacing took Metal5 to 56% against the kit's global maximum of 60%, and lowers the capacitance that fill adds to the clock nets from 11.6% to 8.6% (run fill_1). Metal2 and Metal3 keep the minimum space to other metal, because 0.8 um took a Metal2 window under 25%.
+
+The fill keeps at least 1.0 um from the wires of the clock trees and of the vote loop (the nets from the bin index, bin and peak registers through the read multiplexers and the increment back to the bins and the peak). The stage finds those nets by query and covers their wires with temporary shapes, widened by 0.58 um, while it fills. Most of the capacitance that fill adds comes from the layers above and below, which no lateral space reaches: with grounded fill at the minimum spacings the clock nets gained 14.3% at 0.42 um, 11.6% at 1.0 um and 9.8% at 2.0 um, and at 2.0 um the lowest Metal2 window fell to 26.2% (run fill_1). 1.0 um takes more than half of the gain and keeps the windows clear of the limit.
+
+No fill is drawn inside a macro's outline on Metal1 to Metal4, which the SRAMs obstruct; the macros' own layouts set the density there. Metal5 and TopMetal1 fill passes over the macros. The GDS carries the kit's no-fill marking (datatype 23) on Metal1 to Metal5 and TopMetal1 over the whole outline, so that a fill of the merged chip leaves the block's fill, and the space that it keeps around clock and vote loop nets, as they are. It carries no NoMetFiller shape, which would also keep the chip's TopMetal2 fill out of the outline (design review, F4).
+
+The sign-off extraction reads the database's wires but not its fill (run fill_1). Fill-aware timing comes from a copy of the routed block in which every fill shape is a stripe of VSS, extracted and timed by the sign-off command in both modes at all three corners (``make fill-timing``). Grounded fill gives a net its largest capacitance, which bounds setup, clock slew and power from above. It also delays the data of a hold path, so hold is taken as the worse of the runs with and without fill (design review, F3). The hand-off's slow timing model and SPEF come from the grounded copy, and the fast model and SPEF from the block without fill, so that the fast model's minimum arcs are not made late by the fill (design review, F2).
+
+A later change in the metal layers removes only the fill shapes that its new cells and wires overlap or come within the rules' spacing of, on the layers that it routes on, and fills again only inside the bounding boxes of the changed nets, with the same rules and a fill area for each box. Fill on the other layers stays in place, so their masks do not change. The spare clusters stay where release 1.2 placed them.
 
 Size
 ----
