@@ -39,8 +39,28 @@ foreach inst [$block getInsts] {
   $group addInst $inst
   incr joined
 }
+
+# A clock gate drives its branch's first tree cell with the weakest output on the tree, so that cell
+# is placed beside the gate and takes the long wire itself. The mem_test gate's first buffer stood
+# 127 um away, which gave 0.239 ns of slew at its input at the slow corner.
+set beside 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} continue
+  set first [[lindex $loads 0] getInst]
+  if {![string match clkbuf* [$first getName]]} continue
+  if {[$first getGroup] ne "NULL" && [$first getGroup] ne [$inst getGroup]} continue
+  $first setLocation {*}[$inst getLocation]
+  if {[$inst getGroup] ne "NULL" && [$first getGroup] eq "NULL"} {
+    [$inst getGroup] addInst $first
+  }
+  incr beside
+}
 detailed_placement
-puts "cts: $joined leaves placed among their registers inside their regions"
+puts "cts: $joined leaves placed among their registers inside their regions, $beside first tree cells beside their gates"
 
 # A gated branch of a few registers can be left without a buffer. One buffer after each such gate
 # gives it a tree of its own.
