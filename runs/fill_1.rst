@@ -124,6 +124,7 @@ goal, one of the reasons for set d.
 Not checked
 -----------
 
-DRC and LVS of a filled GDS were not part of this trial, and ran first on the release build. Grounded fill
-is an upper bound: floating fill couples two neighbours in series and adds less. No extraction that treats
+The sign-off command's DRC (main and extra rules) and routing checks passed on the GDS and DEF of the first
+rule set, with 560,892 fill shapes (``--only drc,routing``, 1,537 s for the DRC); LVS was not run on the
+trial. Grounded fill is an upper bound: floating fill couples two neighbours in series and adds less. No extraction that treats
 fill as floating was available.
