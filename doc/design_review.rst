@@ -1,7 +1,7 @@
 Gannet-SF design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5, whose make targets are kept at commit 599e9b4, and the plan of release 2.0, a memory self-test, added E1 to E5.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5, whose make targets are kept at commit 599e9b4, the plan of release 2.0, a memory self-test, added E1 to E5, and the plan of release 2.1, metal fill inside the outline, added F1 to F5. A reading of release 2.0 also found the bench's bound on busy after a test looser than the interface's figure; the RTL gives three hclk cycles in simulation and four at most, which the interface and the bench now hold (verification document, Runs).
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,28 @@ The plan was reviewed before design work by readers who had only the requirement
      - With the test on the BIST inputs, a stuck-at 0 on a functional address pin of a hit memory (layer 3 hits overwriting layer 2 words) passes the March, and scan cannot observe pins of a macro that it treats as a black box.
      - The test goes through the functional pins, so the March covers the macro's input path as the function uses it. The logic in front of the multiplexers is left to scan, and its observability in front of the black-box macros is listed open, since no pattern generator on this machine can measure it.
      - bench run mem_test: port A address pin 7 of hit memory 1 stuck at 0, found in M2 at word 128; scan observability listed open
+   * - F1
+     - high
+     - The plan took 1.0 ns, the SRAM libraries' default, as the macros' input range. Every input pin has its own maximum transition, 0.595 ns at slow and 0.38 ns at fast, where its tables end. A bound of 1.0 ns accepts 0.9 ns on a road list's A_DIN at slow, 51% past the last table point, so its setup and hold are extrapolated.
+     - Every macro input pin is held to its own maximum at each corner, and the SDC bounds data nets at 1.0 ns, a figure derived from the standard cells' tables (specification, Timing budgets). The road lists' test multiplexers are split, one set at each macro.
+     - scripts/macro_pins.tcl at every macro input pin and corner, with and without fill, in make signoff; sign-off electrical
+   * - F2
+     - medium
+     - If the sign-off extraction ignores fill, a stand-in at slow and fast alone leaves the typical corner's clock-pin slew (127.3 ps, limit 150) and power (41.28 mW, goal 42.0) judged without fill, and the hand-off SPEF and models without fill too. About 18% more load on hclk's leaf net breaks the slew limit.
+     - The stand-in, a copy with grounded fill, is timed by the sign-off command at all three corners in both modes, power included. The slow model and SPEF come from it, the fast ones from the block without fill.
+     - make fill-timing (runs/route_13.rst); views built from both extractions
+   * - F3
+     - medium
+     - Grounded fill gives a hold path's data net its largest capacitance, which delays it and raises the reported hold slack: the worst hold, +0.077 ns at fast into u_hit_mem2 B_ADDR[8], reads better than with floating fill. The fast model's minimum arcs come out late in the same way.
+     - Hold at every corner is taken as the worse of the runs with and without fill. The fast model comes from the extraction without fill.
+     - scripts/fill_timing.py in make fill-timing
+   * - F4
+     - high
+     - The kit's metal filler fills every gap at 0.42 um from metal (3 um on TopMetal1) and skips only the no-fill marking. A block without it is filled again by the chip's fill of the merged layout, which closes the wider spaces kept around clock and vote loop nets and adds coupling that no view holds.
+     - The block's GDS carries the kit's no-fill marking on Metal1 to TopMetal1 over its outline, and no NoMetFiller shape, which would also stop the chip's TopMetal2 fill.
+     - make density (marking read back from the GDS); integration notes, Fill and density
+   * - F5
+     - high
+     - The flow platform's stock fill rules list TopMetal2, so a stage that uses them fills the chip's layer with no check failing. Their Metal1 tile needs 4.0 um of height and a row leaves 3.34 um between its rails, so no Metal1 fill goes in any row, and Metal1 reaches about 29% against the 35% global minimum.
+     - The project's own fill rules for Metal1 to TopMetal1 from the kit's layout rules, with Metal1 shapes at most 2.5 um tall. The fill stage fails on a fill shape outside those layers, and the density report on any TopMetal2 shape.
+     - make density (TopMetal2 empty, Metal1 at 42.6%); fill stage log
