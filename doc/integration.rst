@@ -20,13 +20,13 @@ Views
      - abstract with the signal pins on their edges, the TopMetal1 supply straps as pins, and every routing layer blocked over the die
    * - Liberty
      - gannet_sf_slow.lib, gannet_sf_fast.lib
-     - one timing model for each corner, each written from sign-off's extraction of that corner in a run of its own with only that corner loaded
+     - one timing model for each corner, each written in a run of its own with only that corner loaded; the slow model counts the metal fill as grounded metal, the fast model leaves it out
    * - netlist
      - gannet_sf.v
      - Verilog of the routed block, scan included
    * - SPEF
      - gannet_sf_slow.spef, gannet_sf_fast.spef
-     - sign-off's extraction at maximum RC for the slow corner and at minimum RC for the fast one
+     - sign-off's extraction at maximum RC for the slow corner, of a copy with the fill as grounded metal, and at minimum RC for the fast one, without fill
    * - SDC
      - gannet_sf_func.sdc, gannet_sf_shift.sdc
      - the constraints of each mode as the timer holds them on the routed block, in plain SDC
@@ -34,7 +34,7 @@ Views
      - gannet_sf.pins
      - each signal pin with its edge, layer and position, in order along each edge
 
-``make views`` builds them all from the routed database. The timing models are written in the mode views, which is the functional mode without the input driver cells, so that the chip's own drivers are not counted twice. Each model is written from the parasitics that sign-off times its corner with, the sign-off command's own extraction at maximum RC for the slow corner and at minimum RC for the fast one (``make extract``). The SPEF views are the same two extractions, one for each corner. The model writer leaves out exceptions that name -through or -to points. None of them lies on a path from or to a port. The SDCs are written from the project's constraints read on the routed block with propagated clocks and the parasitics of sign-off's extraction at both corners, and source no file.
+``make views`` builds them all from the routed database. The timing models are written in the mode views, which is the functional mode without the input driver cells, so that the chip's own drivers are not counted twice. Each model is written from the sign-off command's own extraction, at maximum RC for the slow corner and at minimum RC for the fast one. That extraction reads no metal fill (specification, Metal fill), so the slow model and SPEF come from a copy of the routed block in which every fill shape is a ground stripe, which gives each net its largest capacitance with the fill, and the fast model and SPEF from the block without fill, which keeps the fast model's minimum arcs from being made late by the fill. The SPEF views are the same two extractions, one for each corner. The SDCs' port delays follow sign-off's clock arrivals on the block without fill. The model writer leaves out exceptions that name -through or -to points. None of them lies on a path from or to a port. The SDCs are written from the project's constraints read on the routed block with propagated clocks and the parasitics of sign-off's extraction at both corners, and source no file.
 
 Each port delay in the SDCs counts from the clock pin of one register (-reference_pin) whose arrival lies nearest the mean arrival of its clock at both corners, so it stands for the mean clock arrival of the port budgets. That pin belongs to the delivered netlist, and the SDCs must be written again after any change to it. Read back one corner at a time on the sign-off parasitics, the SDCs reproduce sign-off's worst setup and hold slack, the worst output slacks and the vote loop's slacks in both modes to within 2 ps in route_7 and route_12 (``make sdc-check``). Note that timers differ in how they apply the OCV derates to a reference pin. OpenSTA, which sign-off uses, takes the pin's late arrival for a setup check and its early arrival for a hold check. A timer that takes the opposite edges reads the block's output paths up to 95 ps tighter. The exceptions are written out as lists of cells and pins, without their reasons, which stand in the project's constraints. The SDCs keep the sg13g2_buf_4 input driver that sign-off assumes.
 
@@ -210,9 +210,9 @@ In release 2.0, 31.66 mW is internal power, 9.61 mW switching power and 0.011 mW
 Fill and density
 ----------------
 
-The block has no metal fill, and the kit's density rules are left to the chip. The chip fills the merged layout, the block's outline included. A fill step that works from the abstract alone leaves the outline empty, because the abstract blocks every layer up to TopMetal1 there, and the windows over the block then stay under the minimums below. The fill keeps the kit's spacing to the block's shapes (0.42 um on Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2). The SRAM layouts carry no marker that keeps fill out.
+From release 2.1 the block is delivered with its own metal fill on Metal1 to Metal5 and TopMetal1, and its timing views count it (specification, Metal fill). The GDS carries the kit's no-fill marking (datatype 23 of each layer) on those six layers over the whole outline, and no NoMetFiller shape. A chip fill of the merged layout therefore leaves the outline alone on Metal1 to TopMetal1 and must not be told to ignore the marking: another fill there would close the space that the block keeps around its clock and vote loop nets and add coupling that no view holds. The chip fills TopMetal2 over the block, which carries no shape of the block, and fills Activ and GatPoly as it does elsewhere. Nothing of the block's own fill may be moved or removed.
 
-The density of each layer is its drawn area over the die area, and the windows are 800 um squares stepped by 400 um, with a last one flush with the upper and right edges, clipped to the block (route_12, ``make density`` on the GDS). The limits are those of the SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
+The density of each layer is its drawn and fill area over the die area, and the windows are 800 um squares stepped by 400 um, with a last one flush with the upper and right edges, clipped to the block (route_13, ``make density`` on the sign-off GDS). The limits are those of the SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25. ``make density`` fails on a window outside 25% to 75% on Metal1 to Metal5, on any shape on TopMetal2 and on missing marking. The sign-off command's own density option stays off, because it judges the kit's global rules for the die, TopMetal2's and Activ's included, which are the chip's to meet.
 
 .. list-table::
    :header-rows: 1
@@ -224,61 +224,61 @@ The density of each layer is its drawn area over the die area, and the windows a
      - Global limits (%)
      - Window limits (%)
    * - Activ
-     - 33.2
-     - 31.8
-     - 34.9
+     - 33.3
+     - 32.2
+     - 34.8
      - 35 to 55
      - 25 to 65
    * - GatPoly
-     - 22.7
-     - 20.3
-     - 24.8
+     - 22.6
+     - 20.2
+     - 24.0
      - at least 15
      -
    * - Metal1
-     - 26.0
-     - 22.8
-     - 27.8
+     - 42.6
+     - 41.7
+     - 43.5
      - 35 to 60
      - 25 to 75
    * - Metal2
-     - 16.0
-     - 10.8
-     - 22.1
+     - 38.6
+     - 30.9
+     - 41.1
      - 35 to 60
      - 25 to 75
    * - Metal3
-     - 18.5
-     - 13.2
-     - 25.6
+     - 40.3
+     - 31.3
+     - 43.2
      - 35 to 60
      - 25 to 75
    * - Metal4
-     - 18.7
-     - 11.9
-     - 25.4
+     - 36.7
+     - 28.8
+     - 41.1
      - 35 to 60
      - 25 to 75
    * - Metal5
-     - 18.2
-     - 17.5
-     - 20.5
+     - 40.1
+     - 33.5
+     - 42.6
      - 35 to 60
      - 25 to 75
    * - TopMetal1
-     - 10.8
-     - 10.4
-     - 11.4
+     - 34.4
+     - 33.9
+     - 34.8
      - 25 to 70
      -
    * - TopMetal2
      - 0.0
      - 0.0
      - 0.0
-     - 25 to 70
+     - the chip's
      -
 
-Some window over the block falls short on each of Metal1 to Metal5, and every window does on Metal2 and Metal5. The block as a whole is under every global minimum but that of GatPoly. The block's timing was signed off without fill, so the coupling that fill adds inside the outline is in none of the timing views.
+Every window on Metal1 to Metal5 lies between 25% and 75%, and the block as a whole lies within the kit's global range on Metal1 to Metal5 and TopMetal1. Activ stays under its global minimum of 35% and is left to the chip, whose fill of Activ and GatPoly outside the rows and macros sets the die's figure.
 
 Clocks and timing
 -----------------
@@ -419,6 +419,11 @@ A tester or the chip's controller runs the memory self-test over AHB, on the fab
 While the test runs, hit_ready and seed_ready are low. After it every memory word holds 0, which the function reads as empty, so traffic can resume at once and no reset is needed. rst_n during a test ends it and is followed by the usual scrub. hresetn alone leaves it running.
 
 During a test both ports of every macro can be active in each cycle. Over the 255 cycles in which every port is enabled, the block draws 97.2 mW at the typical corner, 55.9 mW of it in the macros, against 41.3 mW on the workload, and the static drop is 0.19% on VDD and 0.15% on VSS with the straps fed over their whole length (route_12, ``make test-power``). A chip that tests the four copies at once must supply about 390 mW for 0.14 ms.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with metal fill on Metal1 to Metal5 and TopMetal1 inside the outline and no-fill marking over it (Fill and density), a clock tree rebuilt from named cells, the road lists' test multiplexers split between the two macros, and data-net transitions bounded at 1.0 ns. It is a new revision of every mask, since the split multiplexers change the netlist and the block was placed and routed anew. The ports, the pins and their order, the outline, the supply straps, the clocks, the registers and their behaviour are release 2.0's, but for TEST_STATUS.busy, which the interface now says falls at most four hclk cycles after the first read that shows a run's final state, where release 2.0's interface document said six; the RTL is release 2.0's there. The abstract's outline, pins and obstructions and the pin order are unchanged, and only the antenna areas of the pins follow the new routing. Both timing models are renewed in views/. The clock insertion delays moved (Clocks and timing), so a chip balanced to release 2.0 must move each copy's clk and hclk sinks.
 
 Release 2.0
 -----------
