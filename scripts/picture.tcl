@@ -10,6 +10,7 @@ foreach master $macro_masters {
 }
 read_def $flow_dir/$stage.def
 
-# cells, macros and signal wires, without the supply straps
+# cells, macros and signal wires, without the supply straps and the metal fill
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $flow_dir/$stage.png
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list "Shape Types/Fills" false] $flow_dir/$stage.png
