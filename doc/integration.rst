@@ -36,7 +36,7 @@ Views
 
 ``make views`` builds them all from the routed database. The timing models are written in the mode views, which is the functional mode without the input driver cells, so that the chip's own drivers are not counted twice. Each model is written from the sign-off command's own extraction, at maximum RC for the slow corner and at minimum RC for the fast one. That extraction reads no metal fill (specification, Metal fill), so the slow model and SPEF come from a copy of the routed block in which every fill shape is a ground stripe, which gives each net its largest capacitance with the fill, and the fast model and SPEF from the block without fill, which keeps the fast model's minimum arcs from being made late by the fill. The SPEF views are the same two extractions, one for each corner. The SDCs' port delays follow sign-off's clock arrivals on the block without fill. The model writer leaves out exceptions that name -through or -to points. None of them lies on a path from or to a port. The SDCs are written from the project's constraints read on the routed block with propagated clocks and the parasitics of sign-off's extraction at both corners, and source no file.
 
-Each port delay in the SDCs counts from the clock pin of one register (-reference_pin) whose arrival lies nearest the mean arrival of its clock at both corners, so it stands for the mean clock arrival of the port budgets. That pin belongs to the delivered netlist, and the SDCs must be written again after any change to it. Read back one corner at a time on the sign-off parasitics, the SDCs reproduce sign-off's worst setup and hold slack, the worst output slacks and the vote loop's slacks in both modes to within 2 ps in route_7 and route_12 (``make sdc-check``). Note that timers differ in how they apply the OCV derates to a reference pin. OpenSTA, which sign-off uses, takes the pin's late arrival for a setup check and its early arrival for a hold check. A timer that takes the opposite edges reads the block's output paths up to 95 ps tighter. The exceptions are written out as lists of cells and pins, without their reasons, which stand in the project's constraints. The SDCs keep the sg13g2_buf_4 input driver that sign-off assumes.
+Each port delay in the SDCs counts from the clock pin of one register (-reference_pin) whose arrival lies nearest the mean arrival of its clock at both corners, so it stands for the mean clock arrival of the port budgets. That pin belongs to the delivered netlist, and the SDCs must be written again after any change to it. Read back one corner at a time on the sign-off parasitics, the SDCs reproduce sign-off's worst setup and hold slack, the worst output slacks and the vote loop's slacks in both modes to within 2 ps in route_7 and route_12 and within 1 ps in route_13 (``make sdc-check``). Note that timers differ in how they apply the OCV derates to a reference pin. OpenSTA, which sign-off uses, takes the pin's late arrival for a setup check and its early arrival for a hold check. A timer that takes the opposite edges reads the block's output paths up to 95 ps tighter. The exceptions are written out as lists of cells and pins, without their reasons, which stand in the project's constraints. The SDCs keep the sg13g2_buf_4 input driver that sign-off assumes.
 
 The abstract, both timing models and the pin order are released in the folder views/ of the repository. Each of these files begins with a comment line that names the make target that built it. The whole sign-off holds each released file equal to the one just built from the database that it signs off, with Liberty figures within 1% or 0.5 ps. After a change of the layout the released copies are renewed from the signed-off build with ``make release-views``. The GDS, netlist, SPEF and SDCs are not released in the repository.
 
@@ -56,7 +56,7 @@ The models' clock-to-output arcs carry no OCV derate, whereas their setup and ho
      - Cause
    * - rst_n
      - setup against clk
-     - -1.665, -0.691 (route_12)
+     - -1.817, -0.741 (route_13)
      - The model counts the clock's insertion delay into the arc, whereas the block bounds rst_n by one compute period from the pin with clock latency ignored. The chip must bound rst_n into each copy by its own maximum delay, not by this arc.
 
 The unread inputs, hrdata[31:30], test_mode and scan_en (held at 0 in the functional mode) have no arc and no path, and rst_n has no hold arc.
@@ -152,7 +152,7 @@ The supply pins VDD and VSS are the TopMetal1 straps of the block's grid. They r
 
 The chip's TopMetal2 straps run east to west across the block and join every strap of their own net with TopVia2 where they cross it, at any height between the strap ends. A crossing holds two cuts across the strap's width (0.9 um cuts, 1.06 um apart, 0.5 um enclosure). The block's Metal5 grid joins the straps of a net below, but every strap must be landed on, because the block's drop was measured with every strap fed.
 
-The specification allows a static drop of 3% on each rail, and the drops of block and chip add. The block takes 1%, from its TopMetal1 straps to its cells, and leaves 2% to the chip, from its supply pads to the straps. The block's drop in route_12 at 41.3 mW on the workload:
+The specification allows a static drop of 3% on each rail, and the drops of block and chip add. The block takes 1%, from its TopMetal1 straps to its cells, and leaves 2% to the chip, from its supply pads to the straps. The block's drop in route_13 at 40.9 mW on the workload, without fill, which carries no current:
 
 .. list-table::
    :header-rows: 1
@@ -161,15 +161,15 @@ The specification allows a static drop of 3% on each rail, and the drops of bloc
      - VDD
      - VSS
    * - over their whole length, as sign-off feeds them
-     - 0.180% (2.16 mV)
-     - 0.138% (1.66 mV)
+     - 0.120% (1.44 mV)
+     - 0.120% (1.44 mV)
    * - at seven points each, 200 um apart (``make ir-landing``)
-     - 0.182% (2.18 mV)
-     - 0.140% (1.68 mV)
+     - 0.122% (1.46 mV)
+     - 0.122% (1.46 mV)
 
-The second row stands for a TopMetal2 grid of 200 um pitch with ideal vias, and the TopVia2 cuts at each crossing come on top. A strap carries 1.27 mA (34.4 mA over 27 straps), so each crossing passes 0.18 mA and drops 0.20 mV in two cuts of 2.2 ohm. The block's share is then about 0.20% on the worse rail, an estimate, because no run has included the cuts.
+The second row stands for a TopMetal2 grid of 200 um pitch with ideal vias, and the TopVia2 cuts at each crossing come on top. A strap carries 1.26 mA (34.1 mA over 27 straps), so each crossing passes 0.18 mA and drops 0.20 mV in two cuts of 2.2 ohm. The block's share is then about 0.14% on the worse rail, an estimate, because no run has included the cuts.
 
-Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C), in release 1.0 (route_4), release 1.1 (route_6), release 1.2 (route_7) and release 2.0 (route_12), with the memory self-test idle:
+Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C), in release 1.0 (route_4), release 1.1 (route_6), release 1.2 (route_7), release 2.0 (route_12) and release 2.1 (route_13, without fill), with the memory self-test idle:
 
 .. list-table::
    :header-rows: 1
@@ -179,22 +179,27 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - Release 1.1 (mW)
      - Release 1.2 (mW)
      - Release 2.0 (mW)
+     - Release 2.1 (mW)
    * - clock network
      - 9.77
      - 7.51
      - 7.88
      - 8.46
+     - 8.05
    * - registers
      - 24.47
      - 17.80
      - 17.68
      - 18.87
+     - 18.32
    * - logic
      - 4.19
      - 4.26
      - 5.07
      - 4.58
+     - 5.14
    * - SRAM macros
+     - 9.38
      - 9.38
      - 9.38
      - 9.38
@@ -204,8 +209,9 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 38.94
      - 40.01
      - 41.28
+     - 40.90
 
-In release 2.0, 31.66 mW is internal power, 9.61 mW switching power and 0.011 mW leakage. A copy draws 34.4 mA from each rail on average, and four copies take 165 mW. Release 2.0 draws 1.27 mW more than release 1.2, 0.58 mW of it in the clock network and 1.19 mW in the registers, for the self-test's crossing registers and the DOUT capture flops that the comparison keeps, against 0.49 mW less in the logic (runs/route_12.rst). mem_test's own registers are gated off. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was computed, and leakage at the slow corner (125 C) was not measured.
+In release 2.1, 31.22 mW is internal power, 9.67 mW switching power and 0.011 mW leakage. With the fill counted as grounded metal the total is 41.40 mW (make fill-timing), an upper bound, since floating fill adds less. A copy draws about 34.5 mA from each rail on average with the fill, and four copies take 166 mW. The clock network of release 2.1 draws 0.41 mW less than release 2.0's and the logic 0.56 mW more (runs/route_13.rst). Release 2.0 draws 1.27 mW more than release 1.2, 0.58 mW of it in the clock network and 1.19 mW in the registers, for the self-test's crossing registers and the DOUT capture flops that the comparison keeps, against 0.49 mW less in the logic (runs/route_12.rst). mem_test's own registers are gated off. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was computed, and leakage at the slow corner (125 C) was not measured.
 
 Fill and density
 ----------------
@@ -298,30 +304,30 @@ Each clock has its own tree from its pin on the south edge. To balance the four 
      - Earliest and latest sink (ns)
    * - clk
      - slow
-     - 1.748
-     - 1.394, 1.950
+     - 1.803
+     - 1.514, 2.007
    * - clk
      - typical
-     - 1.097
+     - 1.144
      - not measured
    * - clk
      - fast
-     - 0.722
-     - 0.579, 0.792
+     - 0.764
+     - 0.637, 0.830
    * - hclk
      - slow
-     - 0.884
-     - 0.814, 0.966
+     - 0.722
+     - 0.686, 0.773
    * - hclk
      - typical
-     - 0.546
+     - 0.449
      - not measured
    * - hclk
      - fast
-     - 0.350
-     - 0.319, 0.384
+     - 0.292
+     - 0.276, 0.314
 
-The figures come from route_12 with the sign-off parasitics and are the same in both modes. The clk insertion delay is 0.28 ns longer at the slow corner than in release 1.0 (mean 1.469 ns), because the bins sit behind two clock gates since release 1.1 (mean 1.713 ns, and 1.743 ns in release 1.2), so a chip balanced to release 1.0 must move each copy's clk sink. hclk's mean at slow is 0.21 ns later than release 1.2's (0.678 ns). The sinks include the spare flops and the spare gates' leaf buffers. The mean is the sign-off command's, and the earliest and latest sinks come from the block's own clock tree check, over every register, latch and SRAM clock pin. The earliest clk sinks are the SRAMs' clock pins, which are clocked ahead of their DOUT capture flops on purpose. Inside a copy the clocks of the clk port registers spread over 0.148 ns at the slow corner (sign-off's port skew, route_12).
+The figures come from route_13 with the sign-off parasitics, without fill, and are the same in both modes. With the fill counted as grounded metal the clk means rise to 1.863 ns at slow and 0.788 ns at fast, and hclk's to 0.734 ns and 0.297 ns (make fill-checks); the chip should take the range between the two. The clk insertion delay at slow is 0.05 ns later than release 2.0's (mean 1.748 ns) and 0.33 ns later than release 1.0's (1.469 ns), because the bins sit behind two clock gates since release 1.1 and the tree's leaves now stand among their registers. hclk's mean at slow is 0.16 ns earlier than release 2.0's (0.884 ns). A chip balanced to release 2.0 must move each copy's clk and hclk sinks. The sinks include the spare flops and the spare gates' leaf buffers. The mean is the sign-off command's, and the earliest and latest sinks come from the block's own clock tree check, over every register, latch and SRAM clock pin. The earliest clk sinks are the SRAMs' clock pins, which are clocked ahead of their DOUT capture flops on purpose. Inside a copy the clocks of the clk port registers spread over 0.138 ns at the slow corner (sign-off's port skew, route_13).
 
 Resets
 ------
@@ -357,15 +363,15 @@ In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and d
    * - chains
      - eight, from scan_in[i] to scan_out[i]
    * - length
-     - 960 flops in chains 0 to 6 and 959 in chain 7, 7,679 in all with 91 spare flops (route_12)
+     - 960 flops in chains 0 to 6 and 959 in chain 7, 7,679 in all with 91 spare flops (route_13)
    * - order
      - by location, in bands 40 um high from south to north, alternately west to east and east to west
    * - clocks
      - every chain starts and ends on a clk flop, and the hclk flops stand together in the middle of chain 0
    * - lockup latches
-     - an sg13g2_dllrq_1 at each change of clock, open while the clock of the flop before it is low, four in route_12, all in chain 0
+     - an sg13g2_dllrq_1 at each change of clock, open while the clock of the flop before it is low, four in route_13, all in chain 0
    * - clock gates
-     - 814 sg13g2_slgcp_1 of the function, mem_test's among them, and 22 spare gates (route_12), each with its test enable on scan_en, so every gate is open while scan_en is high and each flop behind one shifts on every clock edge
+     - 814 sg13g2_slgcp_1 of the function, mem_test's among them, and 22 spare gates (route_13), each with its test enable on scan_en, so every gate is open while scan_en is high and each flop behind one shifts on every clock edge
    * - synchronizers
      - a flop that feeds only the data pin of a synchronizer stage is followed by that stage, and no chain ends on a first stage
    * - end of a chain
@@ -418,7 +424,7 @@ A tester or the chip's controller runs the memory self-test over AHB, on the fab
 
 While the test runs, hit_ready and seed_ready are low. After it every memory word holds 0, which the function reads as empty, so traffic can resume at once and no reset is needed. rst_n during a test ends it and is followed by the usual scrub. hresetn alone leaves it running.
 
-During a test both ports of every macro can be active in each cycle. Over the 255 cycles in which every port is enabled, the block draws 97.2 mW at the typical corner, 55.9 mW of it in the macros, against 41.3 mW on the workload, and the static drop is 0.19% on VDD and 0.15% on VSS with the straps fed over their whole length (route_12, ``make test-power``). A chip that tests the four copies at once must supply about 390 mW for 0.14 ms.
+During a test both ports of every macro can be active in each cycle. Over the 255 cycles in which every port is enabled, the block draws 95.9 mW at the typical corner, 55.9 mW of it in the macros, against 40.9 mW on the workload, and the static drop is 0.20% on VDD and 0.15% on VSS with the straps fed over their whole length (route_13, ``make test-power``, without fill). A chip that tests the four copies at once must supply about 390 mW for 0.14 ms.
 
 Release 2.1
 -----------

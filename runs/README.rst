@@ -231,3 +231,21 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 0 (first routes 3,673 tracks over)
      - 0 (862 rules)
      - 778,385 (15,192 of spares)
+   * - fill_1
+     - 69afb15
+     - metal fill on route_12's repaired block: extraction with and without fill, density, rule sets and the space kept from clock and vote loop nets, timing and power with grounded fill; DRC on the first rule set passed (runs/fill_1.rst)
+     - +0.523 (+2.897) with grounded fill
+     - 0
+     - +0.291 (+0.077), the worse of with and without fill
+     - route_12's
+     - 0 (862 rules, first rule set)
+     - 778,385 (route_12's)
+   * - route_13
+     - 3ae9ee7
+     - release 2.1, metal fill: the whole sign-off with the record renewed (SIGNOFF PASS), every own check passing, fill-aware timing by the grounded-fill stand-in (runs/route_13.rst)
+     - +0.794 (+2.744) with grounded fill; +0.874 (+2.759) without
+     - 0
+     - +0.288 (+0.073), the worse of with and without fill
+     - 0 (first routes 4,086 tracks over)
+     - 0 (862 rules, 429,192 fill shapes)
+     - 792,466 (15,192 of spares)

@@ -1,18 +1,18 @@
 name,figure,value
-gannet_sf,bench_mbist_window_end_ns,47430.3
-gannet_sf,bench_mbist_window_start_ns,45309.7
+gannet_sf,bench_mbist_window_end_ns,52810.8
+gannet_sf,bench_mbist_window_start_ns,50690.2
 gannet_sf,bench_road_cycles,238
-gannet_sf,cell_area_um2,778385
+gannet_sf,cell_area_um2,792466
 gannet_sf,core_area_um2,2.80798e+06
 gannet_sf,die_area_um2,2.88678e+06
 gannet_sf,die_aspect_ratio,1.50002
 gannet_sf,excepted_endpoints,1858
 gannet_sf,exceptions,13
-gannet_sf,hold_slack_ns,0.077044
+gannet_sf,hold_slack_ns,0.07272
 gannet_sf,max_delays_ns,48.316
 gannet_sf,period_ns,8.316
-gannet_sf,power_mw,41.2839
-gannet_sf,setup_slack_ns,0.746703
-gannet_sf,synth_cells,27985
+gannet_sf,power_mw,40.901
+gannet_sf,setup_slack_ns,0.874023
+gannet_sf,synth_cells,28023
 gannet_sf,timed_endpoints,34247
-gannet_sf,wire_length_um,2.71877e+06
+gannet_sf,wire_length_um,2.74363e+06
