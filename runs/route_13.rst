@@ -33,6 +33,12 @@ the GDS with its 429,192 fill shapes and the no-fill marking. The fill stage dre
 Metal1, 108,242 on Metal2, 97,116 on Metal3, 45,858 on Metal4, 44,847 on Metal5 and 9,092 on TopMetal1,
 and kept clear of 9,536 vote loop nets and 5,044 clock nets.
 
+``make release`` then ran the release bars on route_13's database::
+
+  PASS  drc          3 of 3 items passed, 603 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS gannet_sf: 31 passed; not applicable: frozen, levels, faults
+
 The sign-off extraction reads no fill (runs/fill_1.rst), so ``make fill-timing``, part of make signoff,
 ran the sign-off command's timing, clock and power checks on the copy with every fill shape on VSS and
 judged them against the run above (scripts/fill_timing.py)::
