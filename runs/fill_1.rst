@@ -1,5 +1,5 @@
 Fill trial 1: metal fill on release 2.0's routed block
-=====================================================
+======================================================
 
 Before the fill stage was settled, fill was tried on route_12's repaired database (build/flow/eco.odb of
 release 2.0) to learn three things: whether the sign-off extraction reads fill, how dense each layer gets
