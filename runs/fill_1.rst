@@ -19,8 +19,9 @@ Commands
     --only parasitics,slack,clocks,power --out TRIAL/signoff_fill
   # density on the GDS streamed from the filled DEF
   $PYTHON_EXE scripts/density.py TRIAL/final.gds TRIAL/density.txt
-  # vote loop and memory inputs on the grounded copy's parasitics, as make fill-checks runs them
-  make FLOW_DIR=TRIAL -o TRIAL/final.odb fill-checks FILL_TIMING_OUT=TRIAL/signoff_fill
+  # vote loop and memory inputs on the grounded copy's parasitics: scripts/vote_loop.tcl and
+  # scripts/memory_paths.tcl in the layout tool with FLOW_DIR=TRIAL, CHECK_STAGE=final and SPEF_SLOW and
+  # SPEF_FAST from TRIAL/signoff_fill/parasitics, as make fill-checks now runs them
 
 The rule sets compared were the kit's minimum spacings everywhere (set a), and set d, which is
 flow/fill_rules.json: set a with 2.2 um between fill shapes on Metal4, 2.6 um on Metal5 and 7.5 um on
