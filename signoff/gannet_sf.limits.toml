@@ -25,10 +25,10 @@ modes = ["func"]
 period_ns = 25.0
 uncertainty_ns = [0.05, 0.25]
 
-# scan shift, every clock driven by the tester
+# scan shift and scan capture, every clock driven by the tester
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
@@ -63,14 +63,14 @@ output_ns = [0.0, 10.0]
 # scan data pins
 [[timing.port]]
 name = ["scan_in", "scan_out"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
-# every other port in scan shift
+# every other port in scan shift and scan capture
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
