@@ -1,16 +1,19 @@
-# modes: func and shift for sign-off, layout for the layout flow, views for the timing views
+# modes: func, shift and capture for sign-off, layout for the layout flow; SDC_VIEWS set to 1 gives
+# the constraints that the timing views of a mode are written with
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(SDC_MODE)]} {
   set mode $::env(SDC_MODE)
 }
-if {$mode ni {func shift layout views}} {
+if {$mode ni {func shift capture layout}} {
   error "gannet_sf.sdc: unknown mode $mode"
 }
+set for_views [expr {[info exists ::env(SDC_VIEWS)] && $::env(SDC_VIEWS) eq "1"}]
+set test [expr {$mode in {shift capture}}]
 
 # clocks
-if {$mode eq "shift"} {
+if {$test} {
   set clk_period 40.0
   set hclk_period 40.0
 } else {
@@ -40,7 +43,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test and reset pins
-if {$mode in {func views}} {
+if {$mode eq "func"} {
   # functional operation: scan shift and the reset bypass are off
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 } elseif {$mode eq "shift"} {
@@ -48,11 +51,16 @@ if {$mode in {func views}} {
   set_case_analysis 1 [get_ports {test_mode scan_en}]
   # scan shift: the tester holds both resets inactive
   set_case_analysis 1 [get_ports {rst_n hresetn}]
+} elseif {$mode eq "capture"} {
+  # scan capture: the tester holds test mode high and scan_en is timed as an input
+  set_case_analysis 1 [get_ports test_mode]
+  # scan capture: the tester holds both resets inactive
+  set_case_analysis 1 [get_ports {rst_n hresetn}]
 }
 
 # drivers and loads
 # The timing views leave out the input driver, which a timing model would count into every arc.
-if {$mode ne "views"} {
+if {!$for_views} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.015 [all_outputs]
@@ -78,7 +86,7 @@ set ahb_outputs [get_ports {hreadyout hresp hrdata[*]}]
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 
-if {$mode eq "shift"} {
+if {$test} {
   # every port at 30% of the tester period
   set budget [expr {0.3 * $clk_period}]
   set_input_delay {*}$compute -max $budget [concat $hit_inputs $segment_inputs $readout_inputs $test_inputs [get_ports rst_n]]
@@ -158,9 +166,9 @@ set_false_path -hold -to $synchronizer_inputs
 
 # scan chains that change clock
 set lockups [get_cells -quiet *scan_lockup*]
-if {[llength $lockups] && $mode ne "shift"} {
-  # A lockup latch joins a chain across clk and hclk, which are asynchronous outside scan shift, so its onward path is only bounded.
+if {[llength $lockups] && !$test} {
+  # A lockup latch joins a chain across clk and hclk, which are asynchronous outside the test modes, so its onward path is only bounded.
   set_max_delay $clk_period -ignore_clock_latency -from $lockups
-  # The lockup path carries data only in scan shift, so outside it the path has no hold requirement.
+  # The lockup path carries data only in scan shift, so outside the test modes it has no hold requirement.
   set_false_path -hold -from $lockups
 }

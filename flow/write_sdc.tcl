@@ -2,7 +2,7 @@ source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 
 set mode $::env(VIEW_MODE)
-if {$mode ni {func shift}} {
+if {$mode ni {func shift capture}} {
   error "write_sdc: unknown mode $mode"
 }
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]

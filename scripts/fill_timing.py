@@ -45,7 +45,7 @@ def figure(report, name, label):
 # Grounded fill bounds each net's capacitance from above, which bounds setup, slew and power. It
 # also delays the data of a hold path, so hold takes the worse of the two runs.
 print(f"{'figure':42s} {'without fill':>13s} {'with fill':>10s} {'judged':>10s}")
-for mode in ("func", "shift"):
+for mode in ("func", "shift", "capture"):
     for corner in ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"):
         for side in ("setup", "hold"):
             name = f"{side}_slack_{mode}_{corner}_ns"

@@ -23,7 +23,7 @@ close $channel
 
 set failures 0
 set rows {}
-foreach mode {func shift} {
+foreach mode {func shift capture} {
   foreach corner {slow fast} {
     set measured {}
     set file [file join $check_dir ${mode}_$corner.txt]

@@ -30,6 +30,10 @@ sdc = ["constraints/gannet_sf.sdc"]
 name = "shift"
 sdc = ["constraints/gannet_sf.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/gannet_sf.sdc"]
+
 # the kit's functional core behind the testbench's own wrappers, which plant the memory test's faults
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -144,3 +148,27 @@ built = "$views_dir/gannet_sf_fast.lib"
 [[rebuilt]]
 committed = "views/gannet_sf.pins"
 built = "$views_dir/gannet_sf.pins"
+
+[[rebuilt]]
+committed = "views/gannet_sf_shift_slow.lib"
+built = "$views_dir/gannet_sf_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/gannet_sf_shift_fast.lib"
+built = "$views_dir/gannet_sf_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/gannet_sf_capture_slow.lib"
+built = "$views_dir/gannet_sf_capture_slow.lib"
+
+[[rebuilt]]
+committed = "views/gannet_sf_capture_fast.lib"
+built = "$views_dir/gannet_sf_capture_fast.lib"
+
+[[rebuilt]]
+committed = "views/gannet_sf.stil"
+built = "$views_dir/gannet_sf.stil"
+
+[[rebuilt]]
+committed = "views/gannet_sf_memory_captures.txt"
+built = "$views_dir/gannet_sf_memory_captures.txt"
