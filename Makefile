@@ -158,10 +158,15 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sum
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/gds.log
 	$(PYTHON_EXE) scripts/fill_marking.py $@ $@
 
-# hand-off views in one folder: the abstract, netlist and pin order come with the slow timing view,
-# and each corner's timing view is written in a session of its own
+# hand-off views in one folder: the abstract, netlist and pin order come with the slow functional
+# model, and each timing model is written in a session of its own for one mode and corner
 VIEWS_DIR ?= build/views
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),_slow.lib _fast.lib .gds _slow.spef _fast.spef _func.sdc _shift.sdc)
+VIEW_MODES := func shift capture
+# file of a timing model, the functional ones keeping release 2.1's names: $(call model_file,MODE,CORNER)
+model_file = $(VIEWS_DIR)/$(TOP)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+MODEL_FILES := $(foreach mode,$(VIEW_MODES),$(call model_file,$(mode),slow) $(call model_file,$(mode),fast))
+VIEW_FILES := $(MODEL_FILES) $(addprefix $(VIEWS_DIR)/$(TOP),.gds .def _slow.spef _fast.spef .stil) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 
 views: $(VIEW_FILES)
 
@@ -194,29 +199,44 @@ $(GROUNDED_DEF): $(FLOW_DIR)/final.odb scripts/fill_grounded.tcl
 $(EXTRACTED_FILL) &: $(GROUNDED_DEF)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -D layout_def=final_grounded --only parasitics --out $(EXTRACT_FILL_OUT)
 
-$(VIEWS_DIR)/$(TOP)_slow.lib: $(VIEW_SPEF_SLOW)
-$(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEW_SPEF_FAST)
-
 # The released views name the target that made them in place of the writer's own first line, so that
 # a rebuild of the same database gives the same files.
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl flow/settings.tcl $(SDC)
-	export VIEW_CORNER=$* VIEW_SPEF=$(filter %.spef,$^) VIEWS_DIR=$(VIEWS_DIR) && $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
-	$(call drop_tool_line,$@)
-	sed -i '1i /* made by make views */' $@
-	if [ $* = slow ]; then \
-	  $(call drop_tool_line,$(VIEWS_DIR)/$(TOP).lef) && sed -i '1i # made by make views' $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pins; \
-	fi
+define model_rule
+$(call model_file,$(1),$(2)): $(FLOW_DIR)/final.odb $(VIEW_SPEF_$(3)) flow/views.tcl flow/settings.tcl $(SDC)
+	export VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_$(3)) VIEWS_DIR=$(VIEWS_DIR) \
+	  && $$(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$(1)_$(2).log)
+	$$(call drop_tool_line,$$@)
+	sed -i '1i /* made by make views */' $$@
+	$(if $(filter func-slow,$(1)-$(2)),$$(call drop_tool_line,$(VIEWS_DIR)/$(TOP).lef) \
+	  && sed -i '1i # made by make views' $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).pins)
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call model_rule,$(mode),slow,SLOW))$(eval $(call model_rule,$(mode),fast,FAST)))
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pins: $(VIEWS_DIR)/$(TOP)_slow.lib
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pins: $(call model_file,func,slow)
 
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_slow.spef: $(VIEW_SPEF_SLOW)
+$(VIEWS_DIR)/$(TOP).def: $(FLOW_DIR)/final.def
 	cp $< $@
 
+# scan test protocol traced from the routed block, and the scan cells that capture SRAM outputs
+.PHONY: stil
+stil: $(VIEWS_DIR)/$(TOP).stil
+
+$(VIEWS_DIR)/$(TOP).stil $(VIEWS_DIR)/$(TOP)_memory_captures.txt &: $(FLOW_DIR)/final.odb scripts/stil.tcl $(FLOW_COMMON)
+	export VIEWS_DIR=$(VIEWS_DIR) && $(call layout,scripts/stil.tcl,$(VIEWS_DIR)/stil.log)
+
+# The extraction writes the time of its run in the SPEF header, which is set to a fixed text here so
+# that a rebuild gives the same bytes.
+SPEF_DATE := *DATE "not recorded, set by make views"
+$(VIEWS_DIR)/$(TOP)_slow.spef: $(VIEW_SPEF_SLOW)
+	sed '1,10s/^\*DATE .*/$(SPEF_DATE)/' $< > $@
+	grep -qxF '$(SPEF_DATE)' $@
+
 $(VIEWS_DIR)/$(TOP)_fast.spef: $(VIEW_SPEF_FAST)
-	cp $< $@
+	sed '1,10s/^\*DATE .*/$(SPEF_DATE)/' $< > $@
+	grep -qxF '$(SPEF_DATE)' $@
 
 # one SDC a mode, as the timer holds the constraints on the routed block, port delays included
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb $(SDC_SPEF_SLOW) $(SDC_SPEF_FAST) flow/write_sdc.tcl flow/settings.tcl $(SDC)
@@ -224,32 +244,50 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb $(SDC_SPEF_SLOW) $(SDC_SPEF_FAS
 	  && $(call layout,flow/write_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
 	sed -i '1i # made by make views' $@
 
-# released views: the abstract, both timing models and the pin order are committed in views/, and the
-# sign-off command holds them equal to the ones just built; make release-views renews them
+# released views: the abstract, the timing models, the pin order and the test protocol are committed
+# in views/, and the sign-off command holds them equal to the ones just built; make release-views
+# renews them
 RELEASE_DIR := views
-RELEASED := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib .pins)
+RELEASED := $(MODEL_FILES) $(addprefix $(VIEWS_DIR)/$(TOP),.lef .pins .stil _memory_captures.txt)
 
 release-views: $(RELEASED)
 	mkdir -p $(RELEASE_DIR) && cp $^ $(RELEASE_DIR)/
 
-# each timing model against flat timing of the routed block at its corner, with the same port
-# constraints, driver and load on both sides
+# The release record holds the SHA-256 of every hand-off file as built. make release-record renews it,
+# and make release fails where a file just built differs from it or a file is missing on either side.
+RELEASE_RECORD := $(RELEASE_DIR)/$(TOP).sha256
+HANDOFF_FILES := $(sort $(VIEW_FILES) $(RELEASED) $(addprefix $(VIEWS_DIR)/$(TOP),.v .lef .pins))
+
+.PHONY: release-record check-handoff
+release-record: $(HANDOFF_FILES)
+	cd $(VIEWS_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > $(CURDIR)/$(RELEASE_RECORD)
+
+check-handoff:
+	diff <(printf '%s\n' $(notdir $(HANDOFF_FILES)) | sort) <(sed 's/^[0-9a-f]\{64\}  //' $(RELEASE_RECORD) | sort) \
+	  || { echo "check-handoff: the release record and the hand-off list name different files"; exit 1; }
+	cd $(VIEWS_DIR) && sha256sum --strict --check $(CURDIR)/$(RELEASE_RECORD)
+
+# each timing model against flat timing of the routed block in its mode at its corner, with the same
+# port constraints, driver and load on both sides
 MODEL_CHECK_DIR ?= $(VIEWS_DIR)/model_check
-MODEL_SLOW ?= $(VIEWS_DIR)/$(TOP)_slow.lib
-MODEL_FAST ?= $(VIEWS_DIR)/$(TOP)_fast.lib
 MODEL_SPEF_SLOW ?= $(VIEW_SPEF_SLOW)
 MODEL_SPEF_FAST ?= $(VIEW_SPEF_FAST)
-port_timing = export MODEL_SIDE=$(1) MODEL_CORNER=$(2) MODEL_SPEF=$(3) MODEL_LIB=$(4) MODEL_WORK=$(MODEL_CHECK_DIR) \
-  && $(call layout,scripts/port_timing.tcl,$(MODEL_CHECK_DIR)/$(1)_$(2).log)
+port_timing = export MODEL_SIDE=$(1) MODEL_MODE=$(2) MODEL_CORNER=$(3) MODEL_SPEF=$(4) MODEL_LIB=$(5) MODEL_WORK=$(MODEL_CHECK_DIR)/$(2) \
+  && $(call layout,scripts/port_timing.tcl,$(MODEL_CHECK_DIR)/$(2)/$(1)_$(3).log)
 
-check-models: $(MODEL_SLOW) $(MODEL_FAST) $(MODEL_SPEF_SLOW) $(MODEL_SPEF_FAST) $(FLOW_DIR)/final.odb \
+check-models: $(MODEL_FILES) $(MODEL_SPEF_SLOW) $(MODEL_SPEF_FAST) $(FLOW_DIR)/final.odb \
   scripts/port_timing.tcl scripts/compare_models.tcl
 	rm -rf $(MODEL_CHECK_DIR)
-	$(call port_timing,flat,slow,$(MODEL_SPEF_SLOW),$(MODEL_SLOW))
-	$(call port_timing,model,slow,$(MODEL_SPEF_SLOW),$(MODEL_SLOW))
-	$(call port_timing,flat,fast,$(MODEL_SPEF_FAST),$(MODEL_FAST))
-	$(call port_timing,model,fast,$(MODEL_SPEF_FAST),$(MODEL_FAST))
-	tclsh scripts/compare_models.tcl $(MODEL_CHECK_DIR) slow fast | tee $(MODEL_CHECK_DIR)/compare.log
+	status=0; \
+	for mode in $(VIEW_MODES); do \
+	  prefix=$$([ $$mode = func ] || echo $${mode}_); \
+	  $(call port_timing,flat,$$mode,slow,$(MODEL_SPEF_SLOW),$(VIEWS_DIR)/$(TOP)_$${prefix}slow.lib) || status=1; \
+	  $(call port_timing,model,$$mode,slow,$(MODEL_SPEF_SLOW),$(VIEWS_DIR)/$(TOP)_$${prefix}slow.lib) || status=1; \
+	  $(call port_timing,flat,$$mode,fast,$(MODEL_SPEF_FAST),$(VIEWS_DIR)/$(TOP)_$${prefix}fast.lib) || status=1; \
+	  $(call port_timing,model,$$mode,fast,$(MODEL_SPEF_FAST),$(VIEWS_DIR)/$(TOP)_$${prefix}fast.lib) || status=1; \
+	  tclsh scripts/compare_models.tcl $(MODEL_CHECK_DIR)/$$mode $$mode slow fast | tee $(MODEL_CHECK_DIR)/$$mode/compare.log || status=1; \
+	done; \
+	exit $$status
 
 # the abstract read back with the kit's technology LEF, and it and the pin order against the routed DEF
 ABSTRACT_CHECK_DIR ?= $(VIEWS_DIR)/abstract_check
@@ -337,6 +375,7 @@ final-checks: $(FLOW_DIR)/final.odb
 	export CHECK_STAGE=final && $(call layout,scripts/utilization.tcl,$(FLOW_DIR)/utilization_final.log)
 	export CHECK_STAGE=final && $(call layout,scripts/macro_ties.tcl,$(FLOW_DIR)/macro_ties_final.log)
 	$(call macro_pins,$(SPEF_SLOW),$(SPEF_TYPICAL),$(SPEF_FAST))
+	export SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) && $(call layout,scripts/scan_enable.tcl,$(FLOW_DIR)/scan_enable_final.log)
 
 # the hand-off SDCs read back, one corner a session, on the sign-off run's parasitics, against its
 # report and the vote loop slacks on the same parasitics
@@ -347,15 +386,34 @@ VOTE_LOOP_SLACKS ?= $(FLOW_DIR)/vote_loop_final.txt
 
 .PHONY: sdc-check
 
-sdc-check: $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc scripts/sdc_read_back.tcl scripts/sdc_compare.tcl
+sdc-check: $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) scripts/sdc_read_back.tcl scripts/sdc_compare.tcl
 	rm -rf $(SDC_CHECK_DIR) && mkdir -p $(SDC_CHECK_DIR)
-	for mode in func shift; do for corner in slow fast; do \
+	for mode in $(VIEW_MODES); do for corner in slow fast; do \
 	  export SDC_FILE=$(VIEWS_DIR)/$(TOP)_$$mode.sdc CHECK_CORNER=$$corner CHECK_OUT=$(SDC_CHECK_DIR)/$${mode}_$$corner.txt \
 	    CHECK_SPEF=$$(ls $(SIGNOFF_PARASITICS)/$$corner*.spef); \
 	  openroad -no_splash -exit scripts/sdc_read_back.tcl > $(SDC_CHECK_DIR)/$${mode}_$$corner.log 2>&1 \
 	    || echo "sdc-check: the $$mode read-back at $$corner failed, see $(SDC_CHECK_DIR)/$${mode}_$$corner.log"; \
 	done; done
 	tclsh scripts/sdc_compare.tcl $(SIGNOFF_REPORT) $(VOTE_LOOP_SLACKS) $(SDC_CHECK_DIR) | tee $(SDC_CHECK_DIR)/compare.txt
+
+# the test protocol against both test modes' SDC at both corners, each port's window counted from the
+# clock arrival at its reference register; one session a mode and corner
+PROTOCOL ?= $(VIEWS_DIR)/$(TOP).stil
+PROTOCOL_CHECK_DIR ?= build/protocol_check
+PROTOCOL_MODES := shift capture
+
+.PHONY: protocol-check
+
+protocol-check: $(PROTOCOL) $(foreach mode,$(PROTOCOL_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) scripts/protocol_check.tcl scripts/protocol_check.py
+	rm -rf $(PROTOCOL_CHECK_DIR) && mkdir -p $(PROTOCOL_CHECK_DIR)
+	status=0; \
+	for mode in $(PROTOCOL_MODES); do for corner in slow fast; do \
+	  export CHECK_MODE=$$mode SDC_FILE=$(VIEWS_DIR)/$(TOP)_$$mode.sdc CHECK_CORNER=$$corner \
+	    CHECK_SPEF=$$(ls $(SIGNOFF_PARASITICS)/$$corner*.spef) CHECK_OUT=$(PROTOCOL_CHECK_DIR)/$${mode}_$$corner.txt \
+	    && $(call layout,scripts/protocol_check.tcl,$(PROTOCOL_CHECK_DIR)/$${mode}_$$corner.log) > /dev/null || status=1; \
+	done; done; \
+	python3 scripts/protocol_check.py $(PROTOCOL) $(PROTOCOL_CHECK_DIR) | tee $(PROTOCOL_CHECK_DIR)/report.txt || status=1; \
+	exit $$status
 
 # figures for the integration notes: pins, supply straps and edge clearance from the final
 # database, metal density from the GDS, and the static drop fed where a TopMetal2 grid of the
@@ -427,6 +485,8 @@ fill-checks: $(FLOW_DIR)/final.odb
 	export FLOW_DIR=$(FILL_CHECK_DIR) CHECK_STAGE=final SPEF_SLOW=$(FILL_SPEF_SLOW) SPEF_FAST=$(FILL_SPEF_FAST) \
 	  && $(call layout,scripts/memory_paths.tcl,$(FILL_CHECK_DIR)/memory_paths_final.log)
 	export FLOW_DIR=$(FILL_CHECK_DIR) && $(call macro_pins,$(FILL_SPEF_SLOW),$(FILL_SPEF_TYPICAL),$(FILL_SPEF_FAST))
+	export FLOW_DIR=$(FILL_CHECK_DIR) SPEF_SLOW=$(FILL_SPEF_SLOW) SPEF_FAST=$(FILL_SPEF_FAST) \
+	  && $(call layout,scripts/scan_enable.tcl,$(FILL_CHECK_DIR)/scan_enable_final.log)
 
 FILL_SPEF_SLOW ?= $(FILL_TIMING_OUT)/parasitics/slow_1p08V_125C.spef
 FILL_SPEF_TYPICAL ?= $(FILL_TIMING_OUT)/parasitics/typ_1p20V_25C.spef
@@ -475,14 +535,15 @@ signoff:
 	$(MAKE) -k -o $(FLOW_DIR)/cts.odb -o $(FLOW_DIR)/final.odb cts-checks final-checks \
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_TYPICAL=$$(ls $(SIGNOFF_OUT)/parasitics/typ*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/place.odb -o $(FLOW_DIR)/final.odb check-floorplan spare-report || status=1; \
-	$(MAKE) -k -o $(FLOW_DIR)/final.odb scan-shift reset-x SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) scan-shift reset-x SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) sdc-check || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.def $(addprefix -o ,$(RELEASED)) check-models check-abstract \
 	  MODEL_SPEF_SLOW=$$(ls $(FILL_TIMING_OUT)/parasitics/slow*.spef) MODEL_SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/place.odb column-loop CHECK_STAGE=final \
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
-	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing test-power || status=1; \
-	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing test-power supply-current || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) protocol-check check-handoff || status=1; \
+	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix gate-proof || status=1; \
 	exit $$status
 
 # the release bars on the databases that make signoff built: nothing may be open
@@ -492,6 +553,7 @@ RELEASE_OUT ?= build/signoff/release
 release:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out $(RELEASE_OUT) || status=1; \
+	$(MAKE) -k $(addprefix -o ,$(HANDOFF_FILES)) check-handoff || status=1; \
 	exit $$status
 
 # what CI runs on every landing: the flow through placement and its checks
@@ -535,6 +597,24 @@ reset-x: $(RESET_NETLIST) $(SCAN_CHAINS) $(RTL) tests/reset/reset_x_tb.sv script
 	done; \
 	exit $$status
 
+# mem_test against a copy with its clock gate held open, equal at its outputs from a reset for any inputs
+GATE_PROOF_DIR ?= build/proof/mem_test_gate
+GATE_PROOF_FILES := tests/proof/mem_test_gate.sby tests/proof/mem_test_gate.sv tests/proof/clock_gate_cell.sv \
+  tests/proof/copy_mem_test.sh rtl/mem_test.sv rtl/clock_gate.sv rtl/sync_2ff.sv
+
+.PHONY: gate-proof gate-proof-bad
+
+gate-proof: $(GATE_PROOF_FILES)
+	tests/proof/copy_mem_test.sh open $(GATE_PROOF_DIR)/open/mem_test_open.sv
+	GATE_PROOF_DIR=$(GATE_PROOF_DIR) sby -f --prefix $(GATE_PROOF_DIR)/run tests/proof/mem_test_gate.sby open
+	grep -q '^PASS ' $(GATE_PROOF_DIR)/run_open/status
+
+# the same proof against a copy whose gate stays shut after the scrub, which must fail
+gate-proof-bad: $(GATE_PROOF_FILES)
+	tests/proof/copy_mem_test.sh no_arm $(GATE_PROOF_DIR)/no_arm/mem_test_open.sv
+	GATE_PROOF_DIR=$(GATE_PROOF_DIR) sby -f --prefix $(GATE_PROOF_DIR)/run tests/proof/mem_test_gate.sby no_arm
+	grep -q '^FAIL ' $(GATE_PROOF_DIR)/run_no_arm/status
+
 # landing checks: the model, the generated cases, the bench with coverage and mutants, the flow through placement
 .PHONY: ci check-model check-function
 
@@ -545,4 +625,4 @@ check-model:
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: check-model check-function ci-flow
+ci: check-model check-function ci-flow gate-proof

@@ -26,16 +26,24 @@ if {![info exists ::env(VIEW_SPEF)] || ![file exists $::env(VIEW_SPEF)]} {
 }
 read_spef $::env(VIEW_SPEF)
 
-# functional mode with propagated clocks, the input drivers left to the chip
+# the mode's constraints with propagated clocks, the input drivers left to the chip
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+if {$mode ni {func shift capture}} {
+  error "views: unknown mode $mode"
+}
 set ::clock_tree_built 1
-set ::env(SDC_MODE) views
+unset -nocomplain ::env(SIGNOFF_MODE)
+set ::env(SDC_MODE) $mode
+set ::env(SDC_VIEWS) 1
 read_sdc $sdc_file
 
-write_timing_model -library_name ${top}_$corner $views_dir/${top}_$corner.lib
-puts [format "views: %s setup slack %.3f ns, hold slack %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
+# the functional models keep the names of release 2.1
+set model [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+write_timing_model -library_name $model $views_dir/$model.lib
+puts [format "views: %s %s setup slack %.3f ns, hold slack %.3f ns" $mode $corner [worst_slack -max] [worst_slack -min]]
 
-# the abstract, the netlist and the pin order do not depend on the corner
-if {$corner eq "slow"} {
+# the abstract, the netlist and the pin order depend on neither corner nor mode
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
   write_verilog $views_dir/$top.v
 

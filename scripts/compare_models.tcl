@@ -1,17 +1,42 @@
-# tclsh scripts/compare_models.tcl WORK CORNER...: compares the tables that port_timing.tcl wrote for
-# the flat block and for its model, and fails where a port differs by more than 2% of its clock's period
+# tclsh scripts/compare_models.tcl WORK MODE CORNER...: compares the tables that port_timing.tcl wrote
+# for the flat block and for its model in one mode, and fails where a port differs by more than 2% of
+# its clock's period
 
-# differences that the model cannot show, with their cause
-set listed {
-  rst_n {setup "the model times rst_n against clk net of the clock's insertion delay, whereas the block bounds it by one compute period that ignores clock latency"}
+# differences that the model cannot show, with their cause; the test modes hold rst_n at 1
+set listed_by_mode {
+  func {
+    rst_n {setup "the model times rst_n against clk net of the clock's insertion delay, whereas the block bounds it by one compute period that ignores clock latency"}
+  }
+  shift {}
+  capture {}
 }
 set share 0.02
 
-lassign $argv work
-set corners [lrange $argv 1 end]
-if {$work eq "" || ![llength $corners]} {
-  puts stderr "usage: tclsh scripts/compare_models.tcl WORK CORNER..."
+lassign $argv work mode
+set corners [lrange $argv 2 end]
+if {$work eq "" || ![dict exists $listed_by_mode $mode] || ![llength $corners]} {
+  puts stderr "usage: tclsh scripts/compare_models.tcl WORK MODE CORNER..."
   exit 2
+}
+set listed [dict get $listed_by_mode $mode]
+
+# Every mode is held to the functional models' tolerance, 2% of each clock's functional period, which
+# the functional mode's flat tables give from the folder beside this one.
+set tolerance {}
+foreach corner $corners {
+  set path [file join [file dirname $work] func flat_$corner.tsv]
+  if {![file exists $path]} {
+    error "compare_models: $path is missing, which gives the functional periods"
+  }
+  set channel [open $path]
+  foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
+    lassign [split $line \t] group port clock period
+    if {![string is double -strict $period]} {
+      error "compare_models: $path: cannot read '$line'"
+    }
+    dict set tolerance $clock [expr {$share * $period}]
+  }
+  close $channel
 }
 
 proc read_table {path} {
@@ -59,7 +84,11 @@ foreach corner $corners {
     lassign $row group clock period flat_value
     set model_value [lindex [dict get $model $key] 3]
     dict set groups $group ports $port 1
-    dict set groups $group limit $clock [expr {$share * $period}]
+    if {![dict exists $tolerance $clock]} {
+      error "compare_models: no functional period of $clock"
+    }
+    set limit [dict get $tolerance $clock]
+    dict set groups $group limit $clock $limit
     if {$flat_value eq "-" && $model_value eq "-"} {
       continue
     }
@@ -72,18 +101,18 @@ foreach corner $corners {
     if {![dict exists $worst $group $quantity] || abs($difference) > abs([lindex [dict get $worst $group $quantity] 0])} {
       dict set worst $group $quantity [list $difference $port]
     }
-    if {abs($difference) > $share * $period} {
+    if {abs($difference) > $limit} {
       if {$is_listed} {
         dict set used $port 1
         puts [format "%s: %s %s differs by %+.3f ns, listed: %s" $corner $port $quantity $difference [lindex [dict get $listed $port] 1]]
       } else {
-        lappend faults [list $port $quantity [format "flat %.3f ns, model %.3f ns, %+.3f ns against %.3f" $flat_value $model_value $difference [expr {$share * $period}]]]
+        lappend faults [list $port $quantity [format "flat %.3f ns, model %.3f ns, %+.3f ns against %.3f" $flat_value $model_value $difference $limit]]
       }
     }
   }
 
   puts ""
-  puts "$corner corner: model less flat timing, largest difference in ns"
+  puts "$mode mode, $corner corner: model less flat timing, largest difference in ns"
   puts [format "%-16s %5s  %-20s %-20s %-20s %-20s %s" group ports {*}[dict values $headings] limit]
   dict for {group facts} $groups {
     set cells {}
@@ -119,4 +148,4 @@ if {$failures} {
   puts "MODELS FAIL: $failures differences"
   exit 1
 }
-puts "MODELS PASS: every port within [expr {round($share * 100)}]% of its clock's period of flat timing, but those listed"
+puts "MODELS PASS: every port within [expr {round($share * 100)}]% of its clock's functional period of flat timing, but those listed"

@@ -39,6 +39,8 @@ for number in MARKED_LAYERS:
 partial = target + ".partial"
 options = db.SaveLayoutOptions()
 options.format = "GDS2"
+# no write time in the library and structure headers, so that a rebuild gives the same bytes
+options.gds2_write_timestamps = False
 layout.write(partial, options)
 os.replace(partial, target)
 print(f"fill_marking: {top.name} marked on {', '.join(f'{number}/{NOFILL}' for number in MARKED_LAYERS)} over {die_box.to_dtype(layout.dbu)} um")

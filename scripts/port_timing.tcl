@@ -12,8 +12,9 @@ foreach name {MODEL_SIDE MODEL_CORNER MODEL_WORK} {
 set side $::env(MODEL_SIDE)
 set corner $::env(MODEL_CORNER)
 set work $::env(MODEL_WORK)
-if {$side ni {flat model} || $corner ni $corners} {
-  error "port_timing: unknown side $side or corner $corner"
+set mode [expr {[info exists ::env(MODEL_MODE)] ? $::env(MODEL_MODE) : "func"}]
+if {$side ni {flat model} || $corner ni $corners || $mode ni {func shift capture}} {
+  error "port_timing: unknown side $side, corner $corner or mode $mode"
 }
 file mkdir $work
 
@@ -62,7 +63,9 @@ if {$side eq "flat"} {
 
   # the constraints that the models were written with
   set ::clock_tree_built 1
-  set ::env(SDC_MODE) views
+  unset -nocomplain ::env(SIGNOFF_MODE)
+  set ::env(SDC_MODE) $mode
+  set ::env(SDC_VIEWS) 1
   read_sdc $sdc_file
 
   # every signal port in exactly one group
