@@ -40,30 +40,8 @@ Both modes passed at every corner, with the power goal of release 1.1 (``power_m
 The mutant run caught 27 of 30 mutants over all modules and 19 of 20 in control logic, and the four survivors
 are the four faults of releases 1.0 and 1.1. make exit 0: every own check passed.
 
-route_8 repeated ``make signoff`` from an empty build folder on 6d8a58e, which holds the renewed record, and
-compared the record::
-
-  PASS  rebuilt      4 of 4 items passed, 1 s
-  PASS  lvs          11 of 11 items passed, 474 s
-  PASS  drc          3 of 3 items passed, 1533 s
-  PASS  goals        10 of 10 items passed, 0 s
-  PASS  record       17 of 17 items passed, 0 s
-  SIGNOFF PASS gannet_sf: 31 passed; not applicable: frozen, levels, faults
-
-Every figure of its report equals route_7's but the simulator's run time, the released views and
-runs/signoff.csv were left unchanged, the flow was built once, and make exit 0 with every own check passing.
-Its final.def equals, line for line but the tool's header line, that of the trial build of c0e71eb, which
-was itself built twice, so make rebuilds release 1.2's routed database exactly.
-``make release`` then ran the release bars on route_8's database::
-
-  PASS  rebuilt      4 of 4 items passed, 1 s
-  PASS  drc          3 of 3 items passed, 574 s
-          note: the kit's extra rules were not run: this is a release of over 10,000 cells
-  PASS  record       17 of 17 items passed, 0 s
-  SIGNOFF PASS gannet_sf: 31 passed; not applicable: frozen, levels, faults
-
-The release ran the main DRC rules, and both whole runs all 862 with no marker. No pending row exists in
-signoff/pending or tb/pending.
+route_8 repeated the whole target on 6d8a58e with the record compared, and ``make release`` ran the
+release bars on its database (runs/route_8.rst).
 
 Spares
 ------
