@@ -32,8 +32,8 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 SIM_LIBRARY := +define+FUNCTIONAL $(foreach model,$(SIM_MODELS),-v $(model))
 
-# a netlist with the cells' timing paths off: $(call simulate_netlist,LOG,TOP,SOURCES,PLUSARGS)
-simulate_netlist = mkdir -p $(dir $(1)) && poppy sim --top $(2) -nospecify --timescale 1ns/1ps $(SIM_LIBRARY) $(3) $(4) 2>&1 | tee $(1)
+# a netlist with the cells' timing paths off: $(call simulate_netlist,LOG,TOP,SOURCES,PLUSARGS[,INCLUDE_DIRS])
+simulate_netlist = mkdir -p $(dir $(1)) && poppy sim --top $(2) -nospecify --timescale 1ns/1ps $(SIM_LIBRARY) $(foreach dir,$(5),+incdir+$(dir)) $(3) $(4) 2>&1 | tee $(1)
 
 # RTL, parameters of the bench as NAME=VALUE: $(call simulate_rtl,LOG,TOP,SOURCES,PLUSARGS,PARAMETERS)
 simulate_rtl = mkdir -p $(dir $(1)) && poppy sim --top $(2) --timescale 1ns/1ps $(foreach parameter,$(5),-G $(parameter)) $(SIM_LIBRARY) $(3) $(4) 2>&1 | tee $(1)
