@@ -258,7 +258,9 @@ release-views: $(RELEASED)
 RELEASE_RECORD := $(RELEASE_DIR)/$(TOP).sha256
 HANDOFF_FILES := $(sort $(VIEW_FILES) $(RELEASED) $(addprefix $(VIEWS_DIR)/$(TOP),.v .lef .pins))
 
-.PHONY: release-record check-handoff
+.PHONY: handoff release-record check-handoff
+handoff: $(HANDOFF_FILES)
+
 release-record: $(HANDOFF_FILES)
 	cd $(VIEWS_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > $(CURDIR)/$(RELEASE_RECORD)
 
@@ -575,12 +577,15 @@ RESET_ORDERS ?= together alone
 
 $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/chains.odb
 
-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv scripts/scan_chains.tcl
+SCAN_PROTOCOL ?= $(VIEWS_DIR)/$(TOP).stil
+
+# the chains as the test protocol names them: every cell's output after a load, and scan_out
+scan-shift: $(SCAN_NETLIST) $(SCAN_PROTOCOL) tests/scan/scan_shift_tb.sv scripts/stil_chains.tcl
 	mkdir -p $(SCAN_DIR)
-	tclsh scripts/scan_chains.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) > $(SCAN_DIR)/plusargs
+	tclsh scripts/stil_chains.tcl $(SCAN_NETLIST) $(SCAN_PROTOCOL) $(SCAN_DIR)/scan_cells.svh
 	status=0; \
 	for offset in $(SCAN_HCLK_OFFSETS); do \
-	  $(call simulate_netlist,$(SCAN_DIR)/hclk_$$offset.log,scan_shift_tb,$(SCAN_NETLIST) tests/scan/scan_shift_tb.sv,$$(cat $(SCAN_DIR)/plusargs) +hclk_offset_ns=$$offset) \
+	  $(call simulate_netlist,$(SCAN_DIR)/hclk_$$offset.log,scan_shift_tb,$(SCAN_NETLIST) tests/scan/scan_shift_tb.sv,+hclk_offset_ns=$$offset,$(SCAN_DIR)) \
 	    && grep -qx 'SCAN SHIFT PASS' $(SCAN_DIR)/hclk_$$offset.log || status=1; \
 	done; \
 	exit $$status
