@@ -461,6 +461,39 @@ test-power: scripts/test_power.py
 	  --limit $(IR_LIMIT) | tee $(TEST_POWER_OUT).txt || status=1; \
 	exit $$status
 
+# supply current and static drop per rail at each corner's workload and in the self-test's window, with
+# the fill counted as grounded metal. The grid check gives no verdict on a rail that carries the fill
+# stripes, so each rail is read from a run on a copy whose fill hangs on the other rail, and the report
+# judges the runs.
+.PHONY: supply-current
+SUPPLY_OUT ?= build/signoff/supply_current
+SUPPLY_CASES := fast_workload typical_workload slow_workload fast_self_test
+FILL_ON_VDD_DEF := $(SUPPLY_OUT)/final_fill_on_vdd.def
+# the block's share of the specification's 3% per rail
+SUPPLY_DROP_LIMIT := 1
+
+$(FILL_ON_VDD_DEF): $(FLOW_DIR)/final.def $(GROUNDED_DEF) scripts/supply_current.py
+	mkdir -p $(@D)
+	python3 scripts/supply_current.py move-fill $(FLOW_DIR)/final.def $(GROUNDED_DEF) VSS VDD > $@
+
+# one case: name, corner, bench run and window; each sign-off run fails on the rail that carries the fill
+supply_case = rm -rf $(SUPPLY_OUT)/$(1) && mkdir -p $(SUPPLY_OUT)/$(1) && \
+  python3 scripts/supply_current.py config $(SIGNOFF_CONFIG) $(DESIGN_JSON) $(2) "$(3)" $(4) > $(SUPPLY_OUT)/$(1)/vdd.toml && \
+  python3 scripts/supply_current.py config $(SIGNOFF_CONFIG) $(DESIGN_JSON) $(2) "$(3)" $(4) --def $(FILL_ON_VDD_DEF) \
+    > $(SUPPLY_OUT)/$(1)/vss.toml && \
+  for rail in vdd vss; do \
+    signoff run $(SUPPLY_OUT)/$(1)/$$rail.toml $(SIGNOFF_VARS) -D layout_def=final_grounded --only power,ir \
+      --out $(SUPPLY_OUT)/$(1)/$$rail; \
+  done
+
+supply-current: $(GROUNDED_DEF) $(FILL_ON_VDD_DEF) scripts/supply_current.py
+	-$(call supply_case,fast_workload,fast_1p32V_m40C,+test=workload)
+	-$(call supply_case,typical_workload,typ_1p20V_25C,+test=workload)
+	-$(call supply_case,slow_workload,slow_1p08V_125C,+test=workload)
+	-$(call supply_case,fast_self_test,fast_1p32V_m40C,$(TEST_POWER_RUN),--from $(TEST_POWER_FROM) --to $(TEST_POWER_TO))
+	python3 scripts/supply_current.py report --period $(CLK_PERIOD) --cycles $(TEST_POWER_CYCLES) --limit $(SUPPLY_DROP_LIMIT) \
+	  $(addprefix $(SUPPLY_OUT)/,$(SUPPLY_CASES)) | tee $(SUPPLY_OUT).txt
+
 # timing, clock slew and power with the fill counted: sign-off's timing and power checks on the copy
 # with grounded fill, against the run on the block as routed, where hold takes the worse of the two;
 # and the vote loop, clock tree and memory input reports on the copy's parasitics
