@@ -1,7 +1,7 @@
 Gannet-SF design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5, whose make targets are kept at commit 599e9b4, the plan of release 2.0, a memory self-test, added E1 to E5, and the plan of release 2.1, metal fill inside the outline, added F1 to F5. A reading of release 2.0 also found the bench's bound on busy after a test looser than the interface's figure; the RTL gives three hclk cycles in simulation and four at most, which the interface and the bench now hold (verification document, Runs).
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5, whose make targets are kept at commit 599e9b4, the plan of release 2.0, a memory self-test, added E1 to E5, the plan of release 2.1, metal fill inside the outline, added F1 to F5, and the plan of release 2.2, the scan test hand-off, added G1 to G5. A reading of release 2.0 also found the bench's bound on busy after a test looser than the interface's figure; the RTL gives three hclk cycles in simulation and four at most, which the interface and the bench now hold (verification document, Runs).
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,28 @@ The plan was reviewed before design work by readers who had only the requirement
      - The flow platform's stock fill rules list TopMetal2, so a stage that uses them fills the chip's layer with no check failing. Their Metal1 tile needs 4.0 um of height and a row leaves 3.34 um between its rails, so no Metal1 fill goes in any row, and Metal1 reaches about 29% against the 35% global minimum.
      - The project's own fill rules for Metal1 to TopMetal1 from the kit's layout rules, with Metal1 shapes at most 2.5 um tall. The fill stage fails on a fill shape outside those layers, and the density report on any TopMetal2 shape.
      - make density (TopMetal2 empty, Metal1 at 42.6%); fill stage log
+   * - G1
+     - high
+     - The plan declared clk and hclk logically exclusive in capture. The sign-off command accepts exclusive groups only behind a clock mux, and clock groups remove the maximum-delay bound that every crossing keeps, so the capture mode fails the constraint check. The group would also cut scan_en, whose input delay is on clk, from the 816 hclk flops' shift enables, which the mode exists to time.
+     - No clock groups. Both clocks run in phase at 40 ns as in shift, the crossings keep their bound and hold false path, and the protocol pulses one clock in each capture cycle, which the specification gives as the reason (Scan test).
+     - sign-off in the capture mode (constrained, slack, exceptions); scripts/scan_enable.tcl into the shift enables of both clocks and the clock gates' test enables at both corners, with and without fill
+   * - G2
+     - high
+     - With the SDC's waveform (rise at 0 ns) and inputs changing 0 to 12 ns after the edge, every force of a vector comes after its own pulse, so a capture vector sees the previous vector's inputs and scan_en. The budgets count from the mean clock arrival at the registers, not the port: an input forced at the port's edge arrives 0.76 ns early at fast against 0.092 ns of shift hold, and a strobe 28 ns after the port's edge comes before outputs are valid at 29.86 ns at slow (route_13).
+     - Tester waveforms: inputs forced at 0 ns, outputs strobed at 25 ns, clocks pulsing from 30 to 35 ns. The protocol check counts each window from the clock arrival at the port's reference register at each corner.
+     - make protocol-check against the shift and capture SDCs at both corners, seen failing on copies forced at 15 ns and strobed at 33 ns
+   * - G3
+     - high
+     - The shift testbench takes only each chain's length and compares scan_out with scan_in delayed by it. A protocol with two cells of chain 0 swapped passes, and every pattern that loads those cells fails on good silicon.
+     - The shift simulation reads the protocol's chains, loads a pattern and compares every named cell's output with the file.
+     - make scan-shift from views/gannet_sf.stil, seen failing on places 401 and 562 of chain 0 swapped
+   * - G4
+     - medium
+     - The hand-off SPEF is the sign-off command's extraction, which the project does not write, and two of its files differed only in their date line (runs views_1 and fill_1). A rule that dates are fixed when a file is written cannot be met for it.
+     - make sets the SPEF's date line to a fixed text when it copies the file into the views, and the record says so. The GDS is written without time stamps. views/gannet_sf.sha256 records every hand-off file, and make release checks it.
+     - two builds from empty folders compared file by file (make check-handoff on both), seen failing on a changed file
+   * - G5
+     - medium
+     - The integration notes give the block 1% of the 3% per rail and leave 2% to the chip. A plan target of 3% at the fast corner's current passes a block drop of 2.5% and leaves the chip 0.5%.
+     - The block's static drop stays within 1% per rail at each corner's workload current and at the running self-test's current.
+     - make supply-current at the slow, typical and fast corners and the self-test at fast

@@ -19,33 +19,41 @@ Views
      - gannet_sf.lef
      - abstract with the signal pins on their edges, the TopMetal1 supply straps as pins, and every routing layer blocked over the die
    * - Liberty
-     - gannet_sf_slow.lib, gannet_sf_fast.lib
-     - one timing model for each corner, each written in a run of its own with only that corner loaded; the slow model counts the metal fill as grounded metal, the fast model leaves it out
+     - gannet_sf_slow.lib, gannet_sf_fast.lib; gannet_sf_shift_slow.lib, gannet_sf_shift_fast.lib; gannet_sf_capture_slow.lib, gannet_sf_capture_fast.lib
+     - one timing model for each mode and corner, each written in a run of its own with only that corner loaded; the slow models count the metal fill as grounded metal, the fast models leave it out
    * - netlist
      - gannet_sf.v
      - Verilog of the routed block, scan included
+   * - DEF
+     - gannet_sf.def
+     - the routed block with its metal fill
    * - SPEF
      - gannet_sf_slow.spef, gannet_sf_fast.spef
      - sign-off's extraction at maximum RC for the slow corner, of a copy with the fill as grounded metal, and at minimum RC for the fast one, without fill
    * - SDC
-     - gannet_sf_func.sdc, gannet_sf_shift.sdc
+     - gannet_sf_func.sdc, gannet_sf_shift.sdc, gannet_sf_capture.sdc
      - the constraints of each mode as the timer holds them on the routed block, in plain SDC
+   * - test protocol
+     - gannet_sf.stil, gannet_sf_memory_captures.txt
+     - the scan chains, test setup and procedures in STIL (IEEE 1450 and 1450.1), and the 192 flops that capture SRAM outputs
    * - pin order
      - gannet_sf.pins
      - each signal pin with its edge, layer and position, in order along each edge
 
-``make views`` builds them all from the routed database. The timing models are written in the mode views, which is the functional mode without the input driver cells, so that the chip's own drivers are not counted twice. Each model is written from the sign-off command's own extraction, at maximum RC for the slow corner and at minimum RC for the fast one. That extraction reads no metal fill (specification, Metal fill), so the slow model and SPEF come from a copy of the routed block in which every fill shape is a ground stripe, which gives each net its largest capacitance with the fill, and the fast model and SPEF from the block without fill, which keeps the fast model's minimum arcs from being made late by the fill. The SPEF views are the same two extractions, one for each corner. The SDCs' port delays follow sign-off's clock arrivals on the block without fill. The model writer leaves out exceptions that name -through or -to points. None of them lies on a path from or to a port. The SDCs are written from the project's constraints read on the routed block with propagated clocks and the parasitics of sign-off's extraction at both corners, and source no file.
+``make views`` builds them all from the routed database. Each timing model is written with its mode's constraints without the input driver cells, so that the chip's own drivers are not counted twice. Each model is written from the sign-off command's own extraction, at maximum RC for the slow corner and at minimum RC for the fast one. That extraction reads no metal fill (specification, Metal fill), so the slow model and SPEF come from a copy of the routed block in which every fill shape is a ground stripe, which gives each net its largest capacitance with the fill, and the fast model and SPEF from the block without fill, which keeps the fast model's minimum arcs from being made late by the fill. The SPEF views are the same two extractions, one for each corner. The SDCs' port delays follow sign-off's clock arrivals on the block without fill. The model writer leaves out exceptions that name -through or -to points. None of them lies on a path from or to a port. The SDCs are written from the project's constraints read on the routed block with propagated clocks and the parasitics of sign-off's extraction at both corners, and source no file.
 
 Each port delay in the SDCs counts from the clock pin of one register (-reference_pin) whose arrival lies nearest the mean arrival of its clock at both corners, so it stands for the mean clock arrival of the port budgets. That pin belongs to the delivered netlist, and the SDCs must be written again after any change to it. Read back one corner at a time on the sign-off parasitics, the SDCs reproduce sign-off's worst setup and hold slack, the worst output slacks and the vote loop's slacks in both modes to within 2 ps in route_7 and route_12 and within 1 ps in route_13 (``make sdc-check``). Note that timers differ in how they apply the OCV derates to a reference pin. OpenSTA, which sign-off uses, takes the pin's late arrival for a setup check and its early arrival for a hold check. A timer that takes the opposite edges reads the block's output paths up to 95 ps tighter. The exceptions are written out as lists of cells and pins, without their reasons, which stand in the project's constraints. The SDCs keep the sg13g2_buf_4 input driver that sign-off assumes.
 
-The abstract, both timing models and the pin order are released in the folder views/ of the repository. Each of these files begins with a comment line that names the make target that built it. The whole sign-off holds each released file equal to the one just built from the database that it signs off, with Liberty figures within 1% or 0.5 ps. After a change of the layout the released copies are renewed from the signed-off build with ``make release-views``. The GDS, netlist, SPEF and SDCs are not released in the repository.
+The abstract, the six timing models, the pin order and the test protocol with its list of memory captures are released in the folder views/ of the repository. Each of these files begins with a comment line that names the make target that built it. The whole sign-off holds each released file equal to the one just built from the database that it signs off, with Liberty figures within 1% or 0.5 ps. After a change of the layout the released copies are renewed from the signed-off build with ``make release-views``. The GDS, DEF, netlist, SPEF and SDCs are not released in the repository.
+
+Every hand-off file is repeatable: two builds from empty build folders on one commit give the same bytes. The files that the project writes carry no date, and the GDS carries no time stamp in its library and structure headers. The SPEF files are the sign-off command's extraction, whose header names the time of its run; make replaces that line with the fixed text ``*DATE "not recorded, set by make views"`` when it copies the file into the views. The release record views/gannet_sf.sha256 lists the SHA-256 of each hand-off file, and ``make release`` fails where a file just built differs from it (``make check-handoff``). It is renewed with ``make release-record``.
 
 Timing models
 ~~~~~~~~~~~~~
 
 The models' clock-to-output arcs carry no OCV derate, whereas their setup and hold arcs already hold the block's 5% derates on cells and nets. The chip must apply its own 5% cell delay derates to each copy, as to its own cells, and no derate to the copy's timing checks. Without the derate a route_3 model gave outputs up to 0.34 ns too early at the slow corner (hrdata[7]).
 
-``make check-models`` compares each model with flat timing of the routed block at its corner. The flat side reads the routed netlist, the sign-off parasitics of that corner and the constraints of the mode views. The model side places the model in a wrapper with the same ports and applies the 5% derates. Both sides drive every input with an sg13g2_buf_4, load every output with 15 fF, set port delays of 0 against each port's clock at its pin and leave out clock uncertainty, which the chip adds. The check compares the setup and hold time of every input and the latest and earliest clock-to-output delay of every output. It fails where model and flat timing differ by more than 2% of the clock period (0.166 ns for clk, 0.5 ns for hclk), or where only one side has a path, unless the port is listed below.
+``make check-models`` compares each of the six models with flat timing of the routed block in its mode at its corner. The flat side reads the routed netlist, the sign-off parasitics of that corner and the mode's constraints without the input drivers. The model side places the model in a wrapper with the same ports and applies the 5% derates. Both sides drive every input with an sg13g2_buf_4, load every output with 15 fF, set port delays of 0 against each port's clock at its pin and leave out clock uncertainty, which the chip adds. The check compares the setup and hold time of every input and the latest and earliest clock-to-output delay of every output. It fails where model and flat timing differ by more than 2% of the clock's functional period (0.166 ns for clk, 0.5 ns for hclk, in the test modes too), or where only one side has a path, unless the port is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -55,11 +63,11 @@ The models' clock-to-output arcs carry no OCV derate, whereas their setup and ho
      - Model less flat, slow and fast (ns)
      - Cause
    * - rst_n
-     - setup against clk
+     - setup against clk, func
      - -1.817, -0.741 (route_13)
      - The model counts the clock's insertion delay into the arc, whereas the block bounds rst_n by one compute period from the pin with clock latency ignored. The chip must bound rst_n into each copy by its own maximum delay, not by this arc.
 
-The unread inputs, hrdata[31:30], test_mode and scan_en (held at 0 in the functional mode) have no arc and no path, and rst_n has no hold arc.
+The unread inputs, hrdata[31:30] and the inputs that a mode holds by case analysis have no arc and no path: test_mode and scan_en in func, test_mode, scan_en, rst_n and hresetn in shift, and test_mode, rst_n and hresetn in capture. rst_n has no hold arc in func. In the test modes every other port is within 21 ps of flat timing at both corners (trial build of release 2.2 on route_13's layout).
 
 Abstract
 ~~~~~~~~
@@ -329,6 +337,8 @@ Each clock has its own tree from its pin on the south edge. To balance the four 
 
 The figures come from route_13 with the sign-off parasitics, without fill, and are the same in both modes. With the fill counted as grounded metal the clk means rise to 1.863 ns at slow and 0.788 ns at fast, and hclk's to 0.734 ns and 0.297 ns (make fill-checks); the chip should take the range between the two. The clk insertion delay at slow is 0.05 ns later than release 2.0's (mean 1.748 ns) and 0.33 ns later than release 1.0's (1.469 ns), because the bins sit behind two clock gates since release 1.1 and the tree's leaves now stand among their registers. hclk's mean at slow is 0.16 ns earlier than release 2.0's (0.884 ns). A chip balanced to release 2.0 must move each copy's clk and hclk sinks. The sinks include the spare flops and the spare gates' leaf buffers. The mean is the sign-off command's, and the earliest and latest sinks come from the block's own clock tree check, over every register, latch and SRAM clock pin. The earliest clk sinks are the SRAMs' clock pins, which are clocked ahead of their DOUT capture flops on purpose. Inside a copy the clocks of the clk port registers spread over 0.138 ns at the slow corner (sign-off's port skew, route_13).
 
+The timing views and sign-off read the standard cells at 1.08 V and 125 C (slow), 1.20 V and 25 C (typical) and 1.32 V and -40 C (fast), and the SRAMs at the same conditions but for the fast corner, where the kit's only SRAM model is characterized at -55 C. The fast corner's worst hold, +73 ps into u_road_list0's A_DIN[31] in route_13, rests on the 0.357 ns hold time that the -55 C model gives there. The kit's SRAM hold times grow toward slower conditions, so at -40 C the requirement is probably a little longer, and the path keeps its margin only if it grows by less than 73 ps (specification, Timing budgets). A chip that signs off its fast corner at -40 C with the same SRAM models inherits this.
+
 Resets
 ------
 
@@ -353,7 +363,7 @@ Copies that share one rst_n can leave reset one clk cycle apart, because each sy
 Test
 ----
 
-In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and drives clk and hclk at 25 MHz. Sign-off times shift with both clocks in phase and 30% of the 40 ns period outside every port. The shift simulation of the routed netlist also passes with hclk 10 ns early or late against clk. With test_mode at 1, rst_n bypasses its synchronizer and acts at once.
+The block is scan tested by the chip's pattern generator from the netlist and the test protocol gannet_sf.stil, which is for the chip's tools: no pattern generator was run on the block. In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and drives clk and hclk in phase at 25 MHz. In scan capture it holds test_mode, rst_n and hresetn at 1 and drives scan_en like any other input, and it pulses one clock in each capture cycle (procedures capture_clk and capture_hclk), because the hold of the crossings between the two clocks is not timed. Sign-off times both modes with both clocks in phase at 40 ns and 30% of the period outside every port, counted from the mean clock arrival at the registers. In every cycle of the protocol the inputs are forced at 0 ns, the outputs strobed at 25 ns and the clocks pulse from 30 ns to 35 ns (specification, Scan test), which ``make protocol-check`` holds to the SDC of both test modes at both corners. The shift simulation of the routed netlist reads its chains from the protocol and also passes with hclk 10 ns early or late against clk. With test_mode at 1, rst_n bypasses its synchronizer and acts at once.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +391,7 @@ In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and d
 
 In operation scan_out[i] shows the end flop of chain i. It is known (0 or 1) from the assertion of rst_n on, after hresetn alone, and after rst_n while the fabric side has had no reset, but its value carries no information and must not be used. Two of the four lockup latches sit at the ends of the hclk group, and two around the clk synchronizer stages that follow the hclk flop feeding them.
 
-The macros' own BIST inputs are tied inactive inside the block and have no port. From release 2.0 the block tests its memories itself, through the functional pins, on a start over AHB (section Memory self-test below). The macros are disabled while scan_en is high, so shift leaves their contents alone, and the chains reach only the registers around them. No scan test patterns have been generated, so the fault coverage of the chains, and of the logic in front of the memories' test multiplexers, is not known.
+The macros' own BIST inputs are tied inactive inside the block and have no port. From release 2.0 the block tests its memories itself, through the functional pins, on a start over AHB (section Memory self-test below). The macros are disabled while scan_en is high, so shift leaves their contents alone, and the chains reach only the registers around them. In capture the macros are enabled and read or write as the loaded registers ask, so the 192 flops that capture their outputs (gannet_sf_memory_captures.txt, the read_data registers of the six wrappers) must be treated as unknown after a capture cycle by a pattern generator that has no model of the memories. No scan test patterns have been generated, so the fault coverage of the chains, and of the logic in front of the memories' test multiplexers, is not known.
 
 Spare cells
 -----------
@@ -426,6 +436,11 @@ While the test runs, hit_ready and seed_ready are low. After it every memory wor
 
 During a test both ports of every macro can be active in each cycle. Over the 255 cycles in which every port is enabled, the block draws 95.9 mW at the typical corner, 55.9 mW of it in the macros, against 40.9 mW on the workload, and the static drop is 0.20% on VDD and 0.15% on VSS with the straps fed over their whole length (route_13, ``make test-power``, without fill). A chip that tests the four copies at once must supply about 390 mW for 0.14 ms.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's layout with the scan test hand-off added: the test protocol and its list of memory captures, a capture mode in the constraints and sign-off, timing models of shift and capture, and a release record of every hand-off file. The RTL, the netlist, the layout and every mask are release 2.1's: the routed DEF is byte-identical to route_13's. The functional timing models, the abstract and the pin order are unchanged, and the GDS differs from release 2.1's only in the time stamps that its headers no longer carry. The SPEF views differ only in their date line.
+
 Release 2.1
 -----------
 
@@ -458,10 +473,13 @@ Modes and views
      - test_mode and scan_en at 0, clk at 8.316 ns, hclk at 25 ns
      - the timing models gannet_sf_slow.lib and gannet_sf_fast.lib, or the netlist and SPEF with gannet_sf_func.sdc
    * - shift
-     - test_mode, scan_en, rst_n and hresetn at 1, both clocks at 40 ns
-     - the netlist and SPEF with gannet_sf_shift.sdc, since the timing models hold only the functional mode
+     - test_mode, scan_en, rst_n and hresetn at 1, both clocks at 40 ns in phase
+     - gannet_sf_shift_slow.lib and gannet_sf_shift_fast.lib, or the netlist and SPEF with gannet_sf_shift.sdc
+   * - capture
+     - test_mode, rst_n and hresetn at 1, scan_en timed, both clocks at 40 ns in phase
+     - gannet_sf_capture_slow.lib and gannet_sf_capture_fast.lib, or the netlist and SPEF with gannet_sf_capture.sdc
 
-The abstract, the GDS and the pin order serve every mode.
+The chip reads the functional models in its own operating mode, the shift models while it shifts its scan chains, and the capture models in its capture cycles. A model holds only its own mode's case analysis: the functional models have no arc at test_mode or scan_en, the shift models none at test_mode, scan_en, rst_n or hresetn, and the capture models none at test_mode, rst_n or hresetn. The abstract, the GDS and the pin order serve every mode.
 
 Not covered
 -----------

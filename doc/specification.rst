@@ -17,14 +17,14 @@ Clocks, modes and resets
      - Domain
    * - clk
      - clk
-     - 8.316 ns in func, 40 ns in shift
+     - 8.316 ns in func, 40 ns in shift and capture
      - compute: every unit except the AHB slave and the fabric side of the crossings
    * - hclk
      - hclk
-     - 25 ns in func, 40 ns in shift
+     - 25 ns in func, 40 ns in shift and capture
      - fabric: AHB slave, staging registers, fabric side of the crossings
 
-The compute clock is three times the 40.079 MHz bunch-crossing clock. clk and hclk are asynchronous in func. Setup uncertainty is 250 ps and hold uncertainty 50 ps in both modes. In func, test_mode and scan_en are 0. In shift, both are 1, the tester drives both clocks at 25 MHz, and the resets are inactive.
+The compute clock is three times the 40.079 MHz bunch-crossing clock. clk and hclk are asynchronous in func. Setup uncertainty is 250 ps and hold uncertainty 50 ps in every mode. In func, test_mode and scan_en are 0. The two test modes, shift and capture, are described in Scan test.
 
 rst_n is asserted asynchronously and released through a two-flop synchronizer (reset_sync), which test_mode bypasses. hresetn resets the fabric domain directly, because an AHB-Lite slave must answer the first transfer after reset. The chip releases it synchronously to hclk, so it has an input delay on hclk and its recovery and removal are timed. The readout stages have no reset.
 
@@ -294,6 +294,26 @@ There is no false path inside a clock.
 
 The SDC bounds the transition of every data net of clk and hclk at 1.0 ns, in both modes and at every corner. The standard cells are characterized for input transitions from 0.0186 ns to 2.5074 ns at all three corners, and every output pin carries 2.5074 ns, the end of that range, as its limit. At the top of the range the delay and transition tables step from 0.6408 ns to 1.263 ns and 2.5074 ns, and the flip-flops' setup and hold tables from 0.51636 ns to 1.263 ns and 2.5074 ns, so a transition past 1.263 ns is timed across one step of 1.24 ns. 1.0 ns stays about 20% under that point, which is the load that metal fill adds at most to a net (run fill_1). One figure serves the three corners because the slow corner binds: on the routed block a net's transition at typical and fast is at most 0.77 and 0.62 times its transition at slow. The SRAM inputs keep their own limits, the ends of their tables, which the timer applies at each pin: 0.5952 ns at slow, 0.476 ns at typical and 0.38 ns at fast. Their BIST inputs, A_DLY and B_DLY carry 1 ns with no table and are tied. Release 2.0 had 360 nets over 1.0 ns at slow, the worst a clock gate's enable at 2.13 ns.
 
+The timing corners read these Liberty models, in sign-off, in the flow and in the views alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+
+The kit has no SRAM model at -40 C, so the fast corner reads the SRAMs at -55 C. The SRAMs' hold times at their data, address and enable pins grow toward the slower conditions (at A_DIN, for the fastest edges, 0.396 ns at -55 C and 1.32 V, 0.504 ns at 25 C and 1.20 V), so at -40 C they are probably a little longer than the model gives. The fast corner's worst hold path ends at a road list's A_DIN (u_road_list0, A_DIN[31]) with 73 ps of slack in route_13, against a hold time of 0.357 ns read from the -55 C model. That margin is 20% of the hold time, and the path keeps it only if the memory's hold time at -40 C is at most 73 ps longer than at -55 C, which the kit's data cannot confirm.
+
 Scan and clock gating
 ---------------------
 
@@ -337,6 +357,51 @@ No SRAM output, flop without a reset, hclk flop or other input port can therefor
 The rules follow from what each reset defines. rst_n resets every compute register that has a reset, so the end flop is defined from the assertion of rst_n on, and after the release it takes its next value from compute control registers that rst_n defined as well. hresetn does not reach the compute domain, so after hresetn alone scan_out still shows flops that the last rst_n defined, and an unknown fabric side cannot enter them directly. A register that hresetn resets is clocked by hclk and cannot end a chain, because scan_out is timed against clk.
 
 The rules look back one register stage. Only a few flops are defined by rst_n alone whatever the inputs and the fabric side do (the reset synchronizer, the holdoff counter of status_cdc and scrub_reset of hit_writer), which is too few for eight chains without added logic. Beyond that stage an end flop follows the compute control state. The four-state reset simulation requires every scan_out to be known for 600 clk cycles after both resets together, after each reset alone, and after rst_n while the fabric side has had no reset, with the ports idle. Traffic between the resets is not part of that simulation.
+
+Scan test
+---------
+
+The block is tested by a pattern generator of the chip's from the netlist and the test protocol that the block delivers. The tester drives both clocks in phase at 25 MHz, holds the resets inactive and sets test_mode, which bypasses the reset synchronizer. Three modes are timed at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held by the tester
+     - Timed
+   * - func
+     - test_mode and scan_en at 0
+     - clk at 8.316 ns and hclk at 25 ns, the port budgets of Timing budgets
+   * - shift
+     - test_mode, scan_en, rst_n and hresetn at 1
+     - both clocks at 40 ns in phase, 30% of the period outside every port
+   * - capture
+     - test_mode, rst_n and hresetn at 1
+     - as shift, with scan_en a timed input
+
+In capture, scan_en is an input like any other, with 12 ns outside the block, so its buffer tree to the shift enable of every scan flop and the test enable of every clock gate is timed into the capture edge and into the next shift edge, for the flops of both clocks. Its input delay counts from clk's mean arrival, and the paths into hclk registers are timed across the two clocks in phase. The crossings keep the maximum-delay bound and the hold false path that they have in every mode, since they are the same registers in every mode. Their hold is therefore not timed in capture, and the protocol pulses one clock in each capture cycle: a crossing's source and destination are never clocked by the same edge, so no crossing needs a hold check. The lockup latches' onward paths are timed in both test modes like any path between the two clocks in phase.
+
+Paths inside each clock are timed at 40 ns in capture, setup and hold at both corners, with the memories enabled. Each SRAM then reads or writes as the loaded state of the registers in front of it asks, and its DOUT holds whatever the memory contains. A pattern generator without models of the memories must therefore treat as unknown after capture the 192 flops that capture DOUT (read_data of u_hit_mem0 to u_hit_mem3, u_road_list0 and u_road_list1, 32 each). The test protocol names them (gannet_sf_memory_captures.txt). A second capture cycle in one pattern would spread the unknowns along their fan-out.
+
+The test protocol is a STIL file (IEEE 1450, with the scan structures of IEEE 1450.1). It is written by ``make stil`` from the routed database: each chain is traced from its scan_in port through the shift inputs (SCD) and the lockup latches to its scan_out port, and the writer stops if a net reaches no shift input or more than one, or if a scan flop is left in no chain. The file gives every signal port in the pin order, the test setup, the eight chains with their lengths, clocks and cells in shift order, a load and unload procedure that shifts with both clocks pulsing, and the capture procedures capture_clk and capture_hclk. Every vector is one 40 ns cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time in the cycle
+   * - inputs forced, scan_en and scan_in included
+     - 0 ns
+   * - outputs strobed
+     - 25 ns
+   * - clk and hclk rise
+     - 30 ns
+   * - clk and hclk fall
+     - 35 ns
+
+The port budgets count from the mean clock arrival at the registers. With the clocks rising at 30 ns, the previous edge reaches the registers at L - 10 ns, where L is the clock's mean insertion delay, so an input forced at 0 ns changes 10 - L ns after that edge, inside the 0 to 12 ns that the constraints allow, and an output strobed at 25 ns is strobed 35 - L ns after the previous edge, later than the 28 ns at which the outputs are valid, and L + 5 ns before the next edge reaches them. Each vector's own inputs and scan_en therefore reach its own clock pulse. The SDC gives the clocks a high time of 20 ns, whereas the protocol's pulse is 5 ns wide. Only the lockup latches, which open while their clock is low, see the difference, and they open 15 ns earlier than the constraints assume, still several ns after the other clock's edge has been taken (``make protocol-check``).
+
+The chip reads the functional timing models in operation. In scan test it reads the shift or capture model, or the netlist and SPEF with the mode's SDC, since a test mode's clocks and case analysis differ from the functional ones (integration notes, Modes and views).
 
 Spare cells
 -----------

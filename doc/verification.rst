@@ -58,6 +58,8 @@ Every run checks rdo_out against rdo_in of two cycles earlier in every clk cycle
 
 The sign-off command runs the same twelve runs, measures line and branch coverage and draws mutants. The separate scan shift bench (tests/scan/) and the four-state reset bench (tests/reset/) run on netlists through ``make scan-shift`` and ``make reset-x``.
 
+The scan shift bench reads its chains from the test protocol (views/gannet_sf.stil) through an include that scripts/stil_chains.tcl writes, which fails on a cell that the netlist lacks, a scan cell in no chain or a chain length that does not count its flops. It loads each chain with a pattern that does not repeat within the chain's length, reads the output of every named cell, lockup latches included, in every shift cycle and after the load with both clocks stopped, then unloads and compares scan_out. It runs with hclk in phase with clk and 10 ns early and late. On a copy of the protocol with two cells of chain 0 swapped (places 401 and 562) it fails and names both cells, whereas scan_out alone shows no wrong bit for that swap.
+
 Memory self-test
 ----------------
 
@@ -182,6 +184,6 @@ The testbench and its cases are held fixed from release 1.0 to release 1.2, so t
 
 - issue_end in pass_control, word_end in vote_head and slot_start in a slope column lose their reset. Each takes its normal value at the first clock edge after release, and no road can start for about 256 cycles after rst_n, while the hit memories are scrubbed.
 - The sign bit of a column's road check at exponent 15 inverted drops only that column's votes in pass 1 of a k = 15 road. Pass 2's road is then 2^20 units wide and covers every 16-bit point, and its low edge is the same modulo 2^14 whatever pass 1 chose, so no segment can change.
-- In release 2.0 the draw takes issue_end, slot_start and the sign bit, and in place of word_end a fault that holds mem_test's clock gate open. The registers with a reset behind that gate (armed, the acknowledge, the hold, the check stages, the state, the enables, fail and first fail) then take their next values in every idle cycle, which are the values they hold. Only the sequencer's registers without reset (part, element, count, the test addresses and data, the expected values and the fields of the read pipeline) run on while idle, and a start sets the sequencer to its first access before any of them can reach a macro enable or TEST_FAIL. Outside a test they reach only the data pins of the road lists' port B, which take the test data directly and are read there, not written. The outputs of all twelve runs were sampled at every clk and hclk sample point on the RTL and on a copy with the gate held open, and they were equal in every run. A property check of mem_test against that copy (SymbiYosys, abc pdr), with the gate written as a clock enable, rst_n in the first cycle and every register without reset free at the start, proved the control outputs equal in every cycle, the test addresses and data equal whenever the test owns the memories, and the expected values equal whenever a read is compared. It fails on a copy whose enable lacks the term that arms the start after the scrub. Neither comparison is kept in the repository. No port or register can show the fault, so it stays a survivor.
+- In release 2.0 the draw takes issue_end, slot_start and the sign bit, and in place of word_end a fault that holds mem_test's clock gate open. The registers with a reset behind that gate (armed, the acknowledge, the hold, the check stages, the state, the enables, fail and first fail) then take their next values in every idle cycle, which are the values they hold. Only the sequencer's registers without reset (part, element, count, the test addresses and data, the expected values and the fields of the read pipeline) run on while idle, and a start sets the sequencer to its first access before any of them can reach a macro enable or TEST_FAIL. Outside a test they reach only the data pins of the road lists' port B, which take the test data directly and are read there, not written. In release 2.1 the outputs of all twelve runs were sampled at every clk and hclk sample point on the RTL and on a copy with the gate held open, and they were equal in every run; that comparison is not kept in the repository. ``make gate-proof`` proves mem_test equal to a copy whose gate enable is 1 (tests/proof, SymbiYosys with abc pdr, about 2.5 minutes). The gate is written as a clock enable on clk, taken from the cycle before the edge, and the run stops if a latch is left. Every input is free, rst_n is low in the first cycle only, and every register without a reset starts free and apart in each copy. Both copies' memory compare bits come from the same free captured words against their own expected values, as the wrappers compute them. The proof holds the acknowledge, run_load, test_hold, test_select, the four enables, the state, fail and first fail equal in every cycle, and the test addresses, data and write flag equal whenever test_select is high. ``make gate-proof-bad`` runs it on a copy whose enable lacks the term that arms the start after the scrub, and it fails (run_load differs at step 4). The proof covers mem_test alone, with the macros and the other units reached only through the inputs that both copies share. No port can show the fault, and the bench may not look inside the design, so it stays a survivor of the sign-off command's mutant check, which runs the bench on the RTL. A scan capture would show it on the netlist, since the sequencer's registers change state while idle, but no RTL run shifts a chain.
 
-Road edges at exponents of 12 and above cannot affect a segment with 16-bit coordinates, so a fault confined to them is seen only if it moves a bin. Under the slope range rule the top radix-8 digit of ds is never 2, 3 or 4 in magnitude. The order of points inside a road is not part of the interface, so a fault that shows only in vote order is left to the mutant runs. Scan capture mode and the SRAMs under test are not simulated. A clock gate that opened in a wrong cycle would write the shared next count into a bin that no vote chose. The bench shows this only where that bin is read later in the pass, which its runs of neighbouring bins and random roads do, but no run was written to aim at a single gate.
+Road edges at exponents of 12 and above cannot affect a segment with 16-bit coordinates, so a fault confined to them is seen only if it moves a bin. Under the slope range rule the top radix-8 digit of ds is never 2, 3 or 4 in magnitude. The order of points inside a road is not part of the interface, so a fault that shows only in vote order is left to the mutant runs. Scan capture is timed but not simulated, and no scan pattern was generated, so the protocol's capture procedures have run in no simulation. The SRAMs under test are not simulated. A clock gate that opened in a wrong cycle would write the shared next count into a bin that no vote chose. The bench shows this only where that bin is read later in the pass, which its runs of neighbouring bins and random roads do, but no run was written to aim at a single gate.
