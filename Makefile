@@ -215,10 +215,10 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call model_rule,$(mode),slow,SLOW))$(eval 
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pins: $(call model_file,func,slow)
 
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
-	cp $< $@
+	mkdir -p $(@D) && cp $< $@
 
 $(VIEWS_DIR)/$(TOP).def: $(FLOW_DIR)/final.def
-	cp $< $@
+	mkdir -p $(@D) && cp $< $@
 
 # scan test protocol traced from the routed block, and the scan cells that capture SRAM outputs
 .PHONY: stil
@@ -231,11 +231,11 @@ $(VIEWS_DIR)/$(TOP).stil $(VIEWS_DIR)/$(TOP)_memory_captures.txt &: $(FLOW_DIR)/
 # that a rebuild gives the same bytes.
 SPEF_DATE := *DATE "not recorded, set by make views"
 $(VIEWS_DIR)/$(TOP)_slow.spef: $(VIEW_SPEF_SLOW)
-	sed '1,10s/^\*DATE .*/$(SPEF_DATE)/' $< > $@
+	mkdir -p $(@D) && sed '1,10s/^\*DATE .*/$(SPEF_DATE)/' $< > $@
 	grep -qxF '$(SPEF_DATE)' $@
 
 $(VIEWS_DIR)/$(TOP)_fast.spef: $(VIEW_SPEF_FAST)
-	sed '1,10s/^\*DATE .*/$(SPEF_DATE)/' $< > $@
+	mkdir -p $(@D) && sed '1,10s/^\*DATE .*/$(SPEF_DATE)/' $< > $@
 	grep -qxF '$(SPEF_DATE)' $@
 
 # one SDC a mode, as the timer holds the constraints on the routed block, port delays included
