@@ -249,3 +249,12 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 0 (first routes 4,086 tracks over)
      - 0 (862 rules, 429,192 fill shapes)
      - 792,466 (15,192 of spares)
+   * - route_14
+     - 92eb8ad
+     - release 2.2, the scan test hand-off: capture mode, test protocol, test-mode models, repeatable hand-off files, supply currents; the whole sign-off with the record renewed (SIGNOFF PASS), every own check passing, the final DEF route_13's byte for byte (runs/route_14.rst)
+     - +0.794 (+2.744) with grounded fill; +0.874 (+2.759) without; capture +17.668 (+18.866)
+     - 0
+     - +0.288 (+0.073), the worse of with and without fill, in func and capture
+     - route_13's layout
+     - 0 (862 rules, 429,192 fill shapes)
+     - 792,466 (15,192 of spares)
