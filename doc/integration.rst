@@ -219,7 +219,50 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 41.28
      - 40.90
 
-In release 2.1, 31.22 mW is internal power, 9.67 mW switching power and 0.011 mW leakage. With the fill counted as grounded metal the total is 41.40 mW (make fill-timing), an upper bound, since floating fill adds less. A copy draws about 34.5 mA from each rail on average with the fill, and four copies take 166 mW. The clock network of release 2.1 draws 0.41 mW less than release 2.0's and the logic 0.56 mW more (runs/route_13.rst). Release 2.0 draws 1.27 mW more than release 1.2, 0.58 mW of it in the clock network and 1.19 mW in the registers, for the self-test's crossing registers and the DOUT capture flops that the comparison keeps, against 0.49 mW less in the logic (runs/route_12.rst). mem_test's own registers are gated off. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out. Only the typical corner was computed, and leakage at the slow corner (125 C) was not measured.
+In release 2.1, 31.22 mW is internal power, 9.67 mW switching power and 0.011 mW leakage. With the fill counted as grounded metal the total is 41.40 mW (make fill-timing), an upper bound, since floating fill adds less. A copy draws about 34.5 mA from each rail on average with the fill, and four copies take 166 mW. The clock network of release 2.1 draws 0.41 mW less than release 2.0's and the logic 0.56 mW more (runs/route_13.rst). Release 2.0 draws 1.27 mW more than release 1.2, 0.58 mW of it in the clock network and 1.19 mW in the registers, for the self-test's crossing registers and the DOUT capture flops that the comparison keeps, against 0.49 mW less in the logic (runs/route_12.rst). mem_test's own registers are gated off. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out.
+
+The chip's grid takes each copy's current at every corner. The table gives the power and the mean current of each rail on the workload at the three corners and in a running self-test at the fast corner, where every macro port is enabled in each cycle (cycles 1 to 255 of M1 in the checkerboard run through port A), with the fill counted as grounded metal (``make supply-current``, route_14). The leakage at the slow corner is the leakage at 125 C. The drop is the block's own, from its TopMetal1 straps fed over their whole length to its cells, and stays within the block's 1% at every corner's current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Corner
+     - Power (mW)
+     - Leakage (mW)
+     - Current per rail (mA)
+     - Drop VDD
+     - Drop VSS
+   * - workload
+     - fast, 1.32 V, -40 C
+     - 50.54
+     - 0.026
+     - 38.29
+     - 0.121% (1.59 mV)
+     - 0.120% (1.59 mV)
+   * - workload
+     - typical, 1.20 V, 25 C
+     - 41.40
+     - 0.011
+     - 34.50
+     - 0.122% (1.47 mV)
+     - 0.122% (1.47 mV)
+   * - workload
+     - slow, 1.08 V, 125 C
+     - 34.32
+     - 0.052
+     - 31.78
+     - 0.128% (1.38 mV)
+     - 0.129% (1.40 mV)
+   * - running self-test
+     - fast, 1.32 V, -40 C
+     - 122.21
+     - 0.026
+     - 92.58
+     - 0.196% (2.59 mV)
+     - 0.148% (1.95 mV)
+
+The fast corner draws the most: 38.29 mA a copy on the workload, and 92.58 mA while a self-test runs. The rail currents are the sums over the vias below the supply pins and equal the power over the corner's voltage within 1%. They are means over their windows, without glitches. The drop with the fill on a rail was not measured on that rail: the sign-off command's drop check gives no verdict on a rail that carries the grounded fill, so each rail's drop comes from a copy whose fill hangs on the other rail.
 
 Fill and density
 ----------------
@@ -484,8 +527,9 @@ The chip reads the functional models in its own operating mode, the shift models
 Not covered
 -----------
 
-- The kit's density rules were not run on the block, and its timing was not measured with fill.
+- The kit's own density deck was not run on the block; the project's density report on the GDS stands in. The sign-off extraction reads no fill, so timing with fill rests on the grounded-fill copy, an upper bound on each net's capacitance, and no extraction of floating fill was run.
 - The drop in the TopVia2 cuts where the chip lands on the straps is an estimate.
-- Power was computed at the typical corner only, without glitches.
-- No scan test patterns exist, and the logic in front of the memories' test multiplexers is covered only by scan.
+- Power and supply currents are means without glitches. The self-test's current was computed at the fast corner only.
+- No scan test patterns exist, and the logic in front of the memories' test multiplexers is covered only by scan. The test protocol's capture procedures have run in no simulation.
 - The insertion delay at the typical corner is known only as the mean at the port registers.
+- The SRAMs' fast-corner model is characterized at -55 C, the standard cells' at -40 C.

@@ -361,7 +361,7 @@ The rules look back one register stage. Only a few flops are defined by rst_n al
 Scan test
 ---------
 
-The block is tested by a pattern generator of the chip's from the netlist and the test protocol that the block delivers. The tester drives both clocks in phase at 25 MHz, holds the resets inactive and sets test_mode, which bypasses the reset synchronizer. Three modes are timed at sign-off:
+The block's scan patterns are made by the chip's pattern generator from the netlist and the test protocol that the block delivers. The tester drives both clocks in phase at 25 MHz, holds the resets inactive and sets test_mode, which bypasses the reset synchronizer. Three modes are timed at sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +399,7 @@ The test protocol is a STIL file (IEEE 1450, with the scan structures of IEEE 14
    * - clk and hclk fall
      - 35 ns
 
-The port budgets count from the mean clock arrival at the registers. With the clocks rising at 30 ns, the previous edge reaches the registers at L - 10 ns, where L is the clock's mean insertion delay, so an input forced at 0 ns changes 10 - L ns after that edge, inside the 0 to 12 ns that the constraints allow, and an output strobed at 25 ns is strobed 35 - L ns after the previous edge, later than the 28 ns at which the outputs are valid, and L + 5 ns before the next edge reaches them. Each vector's own inputs and scan_en therefore reach its own clock pulse. The SDC gives the clocks a high time of 20 ns, whereas the protocol's pulse is 5 ns wide. Only the lockup latches, which open while their clock is low, see the difference, and they open 15 ns earlier than the constraints assume, still several ns after the other clock's edge has been taken (``make protocol-check``).
+The port budgets count from the mean clock arrival at the registers. With the clocks rising at 30 ns, the previous edge reaches the registers at L - 10 ns, where L is the clock's mean insertion delay, so an input forced at 0 ns changes 10 - L ns after that edge, inside the 0 to 12 ns that the constraints allow, and an output strobed at 25 ns is strobed 35 - L ns after the previous edge, later than the 28 ns at which the outputs are valid, and L + 5 ns before the next edge reaches them. Each vector's own inputs and scan_en therefore reach its own clock pulse. The SDC gives the clocks a high time of 20 ns, whereas the protocol's pulse is 5 ns wide. Only the lockup latches, which open while their clock is low, see the difference, and they open 15 ns earlier than the constraints assume, still at least 3.7 ns after the other clock's edge has been taken at the flop behind them (``make protocol-check``, route_14).
 
 The chip reads the functional timing models in operation. In scan test it reads the shift or capture model, or the netlist and SPEF with the mode's SDC, since a test mode's clocks and case analysis differ from the functional ones (integration notes, Modes and views).
 
