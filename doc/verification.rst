@@ -168,7 +168,7 @@ A wait for the end of a run reads TEST_STATUS in lists of 32 reads, one in every
 
 The mem_test run marks the power window of its first test on good memories with the figures mbist_window_start_ns and mbist_window_end_ns, the clk edges E1 + 3,590 and E1 + 3,845, where E1 is the edge after which hit_ready is first seen low after the start. They start access cycle 3,589 and end access cycle 3,843, cycles 1 to 255 of M1 in the checkerboard run through port A. The run fails if that test ends without both figures.
 
-Figures of the sign-off command's bench, coverage and mutant checks in route_13 (3ae9ee7), the bench and RTL of release 2.1: every run passes, the twelve runs take 24.9 s together in a run of these checks alone, and gatesim passes on the synthesized and the routed netlist. Coverage is 100% of 786 lines and of 310 branches. The mutants catch 27 of 30 over all modules (two more set aside, as a clock gate's scan pin and a RAM read address) and 19 of 20 in control logic, the same as release 2.0's bench (ffbfb56, 24.3 s on f078ae3). Three survivors are the earlier ones (issue_end and slot_start without their reset, the sign bit of the road check at exponent 15). The fourth holds mem_test's clock gate open, which no port or register can show (Known weaknesses). No drawn mutant fell on the fabric side's rule that drops a start on a compute reset, so four mutants of those lines were run by hand, and the bench caught all four.
+Figures of the sign-off command's bench, coverage and mutant checks in route_13 (3ae9ee7), the bench and RTL of release 2.1, which release 2.2 keeps; route_14 (92eb8ad) gave the same coverage and mutant counts: every run passes, the twelve runs take 24.9 s together in a run of these checks alone, and gatesim passes on the synthesized and the routed netlist. Coverage is 100% of 786 lines and of 310 branches. The mutants catch 27 of 30 over all modules (two more set aside, as a clock gate's scan pin and a RAM read address) and 19 of 20 in control logic, the same as release 2.0's bench (ffbfb56, 24.3 s on f078ae3). Three survivors are the earlier ones (issue_end and slot_start without their reset, the sign bit of the road check at exponent 15). The fourth holds mem_test's clock gate open, which no port or register can show (Known weaknesses). No drawn mutant fell on the fabric side's rule that drops a start on a compute reset, so four mutants of those lines were run by hand, and the bench caught all four.
 
 Weaknesses of the self-test runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
