@@ -26,6 +26,17 @@ Sign-off
   N/A   record       17 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS gannet_sf: 30 passed; not applicable: frozen, levels, faults, record
 
+``make release`` then ran the release bars on route_14's database, with the 'tool:' row of fill-aware
+timing standing in signoff/pending, and checked the hand-off files against the record::
+
+  PASS  rebuilt      10 of 10 items passed, 3 s
+  PASS  drc          3 of 3 items passed, 566 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS gannet_sf: 31 passed; not applicable: frozen, levels, faults
+
+and ``make check-handoff`` found all eighteen files equal to views/gannet_sf.sha256. ``.ci/run`` on a clean
+clone of 9e6561f with an empty HOME passed in 411 s, the clock gate proof included.
+
 Every figure of the report equals route_13's but those that the capture mode adds: 59,557 timed endpoints
 (34,247), 15 exceptions matched (13) and 2,780 excepted endpoints (1,858), and a port skew of 0.205 ns at
 slow (0.138). In capture, scan_en reaches every register, so all 6,863 clk flops count as port registers,
