@@ -38,3 +38,5 @@ simulate_netlist = mkdir -p $(dir $(1)) && poppy sim --top $(2) -nospecify --tim
 # RTL, parameters of the bench as NAME=VALUE: $(call simulate_rtl,LOG,TOP,SOURCES,PLUSARGS,PARAMETERS)
 simulate_rtl = mkdir -p $(dir $(1)) && poppy sim --top $(2) --timescale 1ns/1ps $(foreach parameter,$(5),-G $(parameter)) $(SIM_LIBRARY) $(3) $(4) 2>&1 | tee $(1)
 
+# true when the checker found a real difference, not when it stopped for another reason: $(call equivalence_refuted,WORK_DIR)
+equivalence_refuted = grep -q 'Verdict: NOT-EQUIVALENT' $(1)/eqcheck.log
