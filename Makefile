@@ -664,3 +664,76 @@ check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci: check-model check-function ci-flow gate-proof
+
+# ECO 2, release 2.3: a commit with ds = 0 is refused and STATUS.ready reads 0 during a self-test,
+# made through release 1.2's spare cells in Metal1 to Metal3 of release 2.2's filled block. The
+# patched source, its synthesis and the changed block have folders of their own, and release 2.2's
+# block is only read.
+ECO2_DIR ?= build/eco2
+ECO2_PATCH := eco/eco2.patch
+ECO2_SOURCE := $(ECO2_DIR)/src
+ECO2_DESIGN := $(ECO2_SOURCE)/design.json
+ECO2_RTL := $(addprefix $(ECO2_SOURCE)/,$(RTL))
+ECO2_SYNTH := $(ECO2_DIR)/synth
+ECO2_NETLIST := $(ECO2_SYNTH)/$(TOP).v
+ECO2_FLOW := $(ECO2_DIR)/flow
+ECO2_VIEWS := $(ECO2_DIR)/views
+ECO2_EXTRACT := $(ECO2_DIR)/extract
+ECO2_EQUIVALENCE := $(ECO2_DIR)/equivalence
+ECO2_CONFIG := signoff/gannet_sf_eco2.toml
+ECO2_OUT ?= build/signoff/gannet_sf_eco2
+ECO2_VARS = -D design_file=$(ECO2_DESIGN) -D synth_dir=$(ECO2_SYNTH) -D flow_dir=$(ECO2_FLOW) -D views_dir=$(ECO2_VIEWS) \
+  -D release_dir=$(FLOW_DIR)
+
+.PHONY: eco2-source eco2-synth eco2-rewire eco2-equiv eco2-wrong-cut eco2-function
+
+# the copy: release 2.2's sources with the patch, its cases made again by the patched generator
+# and held to it, and a design description that names the copy's files
+eco2-source: $(ECO2_DESIGN)
+
+$(ECO2_DESIGN): $(ECO2_PATCH) $(RTL) $(wildcard model/*.py tests/*.py tb/*.sv) design.json scripts/eco_design.py
+	rm -rf $(ECO2_SOURCE) && mkdir -p $(ECO2_SOURCE)
+	cp -r rtl model tests tb $(ECO2_SOURCE)/
+	rm -rf $(ECO2_SOURCE)/tests/cases
+	patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO2_SOURCE) < $(ECO2_PATCH)
+	python3 $(ECO2_SOURCE)/tests/test_model.py
+	python3 $(ECO2_SOURCE)/tests/gen_cases.py
+	python3 $(ECO2_SOURCE)/tests/gen_cases.py --check
+	python3 scripts/eco_design.py design.json $(ECO2_SOURCE)
+
+# the patched RTL through the release's synthesis script: the reference of the equivalence checks
+eco2-synth: $(ECO2_NETLIST)
+
+$(ECO2_NETLIST): $(ECO2_DESIGN) $(SDC) $(SYNTH_SCRIPT)
+	$(call synthesize,$(ECO2_SYNTH),$(TOP),$(ECO2_RTL),$(PARAMETERS))
+
+# spare cells joined at the cut points, on a copy of the routed and filled block
+eco2-rewire: $(ECO2_FLOW)/rewire.odb
+
+$(ECO2_FLOW)/rewire.sum: $(FLOW_DIR)/final.odb flow/eco2_rewire.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(ECO2_FLOW)/rewire.odb $(ECO2_FLOW)/rewire.def $(ECO2_FLOW)/rewire.v $(ECO2_FLOW)/changes.txt &: $(ECO2_FLOW)/rewire.sum
+	export ECO_DIR=$(ECO2_FLOW) && $(call layout,flow/eco2_rewire.tcl,$(ECO2_FLOW)/rewire.log)
+
+# the rewired netlist proved equal to the patched RTL before anything is routed
+eco2-equiv: $(ECO2_FLOW)/rewire.proved
+
+$(ECO2_FLOW)/rewire.proved: $(ECO2_FLOW)/rewire.v $(ECO2_NETLIST) $(EQCHECK_JOB)
+	$(call equivalence,$(ECO2_EQUIVALENCE),$(TOP),$(ECO2_RTL),$(ECO2_FLOW)/rewire.v,$(ECO2_SYNTH),$(PARAMETERS))
+	cp $(ECO2_EQUIVALENCE)/eqcheck.log $@
+
+# the same proof seen to fail: the multiplexer that ORs the two halves of ds with its data inputs
+# swapped, so that it forms their AND; the target passes only when the checker finds the difference
+eco2-wrong-cut: $(ECO2_FLOW)/rewire.v $(ECO2_NETLIST) scripts/wrong_cut.py
+	mkdir -p $(ECO2_DIR)/wrong_cut
+	python3 scripts/wrong_cut.py $(ECO2_FLOW)/rewire.v eco2_any $(ECO2_DIR)/wrong_cut/rewire.v
+	if ( $(call equivalence,$(ECO2_DIR)/wrong_cut/equivalence,$(TOP),$(ECO2_RTL),$(ECO2_DIR)/wrong_cut/rewire.v,$(ECO2_SYNTH),$(PARAMETERS)) ); then \
+	  echo "eco2-wrong-cut: the proof passed a wrong cut"; exit 1; \
+	fi
+	$(call equivalence_refuted,$(ECO2_DIR)/wrong_cut/equivalence)
+	echo "eco2-wrong-cut: the proof found the wrong cut"
+
+# the bench, coverage and mutants on the patched copy, as CI runs them
+eco2-function: $(ECO2_DESIGN)
+	signoff run $(ECO2_CONFIG) $(ECO2_VARS) --only lock,design,bench,coverage,mutants --out build/signoff/function_eco2

@@ -1,0 +1,474 @@
+# ECO 2 on release 2.2's routed and filled block: a commit with ds = 0 is refused, and STATUS.ready
+# reads 0 while the self-test is busy. Spare cells take the new logic and only pins move between
+# nets. FLOW_DIR names release 2.2's folder, which is only read; ECO_DIR takes what this stage writes.
+set stage_input final
+set with_constraints 0
+source [file dirname [info script]]/open.tcl
+set flow_dir $::env(ECO_DIR)
+file mkdir $flow_dir
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set max_reach 200.0
+
+# names as written in the netlist, without the database's escapes of brackets
+proc plain {name} {
+  string map {\\ ""} $name
+}
+
+proc find_inst {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [plain [$inst getName]]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco2: [llength $found] cells match $pattern"
+  }
+  return [[ord::get_db_block] findInst [lindex $found 0]]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco2: net [$net getName] has no driver"
+}
+
+proc input_pins {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc is_register {inst} {
+  string match sg13g2_*df* [[$inst getMaster] getName]
+}
+
+# registers in the fan-in of a net, through at most depth cells of logic
+proc fanin_registers {net depth} {
+  set found [dict create]
+  set seen [dict create]
+  set front [list $net]
+  for {set level 0} {$level <= $depth && [llength $front]} {incr level} {
+    set next {}
+    foreach current $front {
+      if {![llength [$current getITerms]] || [catch {driver $current} source]} continue
+      set inst [$source getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[is_register $inst]} {
+        dict set found [plain [$inst getName]] 1
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $found]
+}
+
+# true if the net reaches the named port through at most depth cells
+proc reaches_port {net port depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach load [input_pins $net] {
+    set inst [$load getInst]
+    if {[is_register $inst]} continue
+    set out [output_net $inst]
+    if {$out ne "NULL" && [reaches_port $out $port [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc matches_all {names patterns} {
+  foreach pattern $patterns {
+    if {[lsearch -glob $names $pattern] < 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The staging ds register. A register that resets to 1 holds its complement, since the scan flops
+# reset only to 0, so its bit is taken behind an inverter on its output.
+set ds {}
+for {set bit 0} {$bit < 12} {incr bit} {
+  set flop [find_inst "u_ahb_slave.staging_ds?$bit?\$*"]
+  set net [[$flop findITerm Q] getNet]
+  if {[string match {*_PN1*} [$flop getName]]} {
+    set true ""
+    foreach load [input_pins $net] {
+      if {[string match sg13g2_inv_* [[[$load getInst] getMaster] getName]]} {
+        set true [output_net [$load getInst]]
+        break
+      }
+    }
+    if {$true eq ""} {
+      error "eco2: no inverter on the output of [$flop getName], which holds its complement"
+    }
+    set net $true
+  }
+  lappend ds $net
+}
+
+# The refusal: of the inputs of the cell that forms the error response, the one whose fan-in holds
+# the staging window and ds registers and the pending commit.
+set error_flop [find_inst {u_ahb_slave.error_second$*}]
+set net [[$error_flop findITerm D] getNet]
+while {[regexp {sg13g2_(inv|buf)_} [[[[driver $net] getInst] getMaster] getName]]} {
+  set net [[[[driver $net] getInst] findITerm A] getNet]
+}
+set response [[driver $net] getInst]
+set refuse ""
+foreach iterm [$response getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  set registers [fanin_registers [$iterm getNet] 10]
+  if {[matches_all $registers {u_ahb_slave.staging_ds* u_ahb_slave.staging_window* u_config_cdc.request*}]} {
+    if {$refuse ne ""} {
+      error "eco2: two inputs of [$response getName] look like the refusal"
+    }
+    set refuse [$iterm getNet]
+  }
+}
+if {$refuse eq ""} {
+  error "eco2: no input of [$response getName] carries the refusal"
+}
+set refuse_driver [driver $refuse]
+if {![string match sg13g2_or* [[[$refuse_driver getInst] getMaster] getName]]} {
+  error "eco2: the refusal [$refuse getName] comes from [[[$refuse_driver getInst] getMaster] getName], not an OR"
+}
+puts "eco2: refusal [$refuse getName] from [[$refuse_driver getInst] getName], [llength [input_pins $refuse]] loads"
+
+# STATUS.ready: the load of the ready register that reaches hrdata[1], and the AND of that register
+# with the test handshake and state, which is the complement of TEST_STATUS.busy.
+set ready_flop [find_inst {u_status_cdc.status_ready$*}]
+set ready [[$ready_flop findITerm Q] getNet]
+set ready_pin ""
+set not_busy ""
+set busy_registers {u_status_cdc.status_ready* u_config_cdc.test_request* u_config_cdc.u_sync_test_acknowledge.stage2* u_status_cdc.status_test_state?0?* u_status_cdc.status_test_state?1?*}
+foreach load [input_pins $ready] {
+  set inst [$load getInst]
+  if {[is_register $inst]} continue
+  set out [output_net $inst]
+  if {$out eq "NULL"} continue
+  if {[reaches_port $out "hrdata\[1\]" 6]} {
+    if {$ready_pin ne ""} {
+      error "eco2: two loads of [$ready getName] reach hrdata\[1\]"
+    }
+    set ready_pin $load
+  }
+  set registers [fanin_registers $out 3]
+  if {[llength $registers] == [llength $busy_registers] && [matches_all $registers $busy_registers]} {
+    if {$not_busy ne ""} {
+      error "eco2: two nets look like the complement of busy"
+    }
+    set not_busy $out
+  }
+}
+if {$ready_pin eq "" || $not_busy eq ""} {
+  error "eco2: STATUS.ready's read pin or the complement of busy not found"
+}
+puts "eco2: STATUS.ready read at [[$ready_pin getInst] getName]/[[$ready_pin getMTerm] getName], not busy on [$not_busy getName]"
+
+# new logic, from spare cells
+#   pair_zero  = NOR of two ds bits (an AND-OR-invert with both pins of each leg on one bit)
+#   any        = NAND of two pair_zero, then multiplexers as ORs
+#   zero       = ds is 0
+#   refuse_new = the refusal OR zero (a multiplexer as OR)
+# Each cluster holds one spare of a kind, and near the slave only two clusters can give up a kind
+# without leaving a register beyond max_reach of the next. So four of the cells come from one far
+# cluster, on the bits whose registers lie nearest to it.
+set new_cells {
+  pair_zero_0 nor2  {A d0 B d3}                   Y near
+  pair_zero_1 nor2  {A d6 B d9}                   Y near
+  pair_zero_2 aoi22 {A1 d8 A2 d8 B1 d11 B2 d11}   Y near
+  pair_zero_3 aoi22 {A1 d7 A2 d7 B1 d10 B2 d10}   Y near
+  low_any     nand2 {A pair_zero_0 B pair_zero_1} Y near
+  high_any    nand2 {A pair_zero_2 B pair_zero_3} Y near
+  near_any    mux2  {S low_any A0 high_any A1 low_any} X near
+  far_zero_0  nor2  {A d1 B d2}                   Y far
+  far_zero_1  aoi22 {A1 d4 A2 d4 B1 d5 B2 d5}     Y far
+  far_any     nand2 {A far_zero_0 B far_zero_1}   Y far
+  any         mux2  {S far_any A0 near_any A1 far_any} X far
+  zero        inv   {A any}                       Y near
+  refuse_new  mux2  {S zero A0 refuse_raw A1 zero} X near
+}
+set nets [dict create]
+for {set bit 0} {$bit < 12} {incr bit} {
+  dict set nets d$bit [lindex $ds $bit]
+}
+
+# The OR that formed the refusal now drives a new net into the multiplexers, and the last
+# multiplexer drives the refusal's net with its wiring and loads.
+set refuse_raw [odb::dbNet_create $block eco2_refuse_raw]
+dict set nets refuse_raw $refuse_raw
+
+# registers, for the reach of the spares left
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match eco_spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[dict exists $scan_twins $master] || $master in [dict values $scan_twins]} {
+    lappend registers [centre $inst]
+  }
+}
+
+# spares: free cells of each kind by cluster
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^eco_spare_(\d+)_(.+)$} [$inst getName] -> index role]} {
+    dict set clusters $index $role $inst
+  }
+}
+set taken [dict create]
+
+proc free_places {kind} {
+  global clusters taken
+  set places {}
+  dict for {index cells} $clusters {
+    dict for {role inst} $cells {
+      if {[regsub {^inv\d$} $role inv] eq $kind && ![dict exists $taken [$inst getName]]} {
+        lappend places [centre $inst]
+      }
+    }
+  }
+  return $places
+}
+
+# the farthest any register lies from the nearest free spare of a kind, in microns
+proc reach {kind} {
+  global registers units
+  set places [free_places $kind]
+  set worst 0
+  foreach register $registers {
+    lassign $register x y
+    set nearest ""
+    foreach place $places {
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq ""} {
+      return Inf
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+    }
+  }
+  expr {$worst / double($units)}
+}
+
+# Each new cell takes the nearest free spare of its kind to the pins that it joins, among those
+# whose use keeps every register within max_reach of a free spare of that kind.
+proc pick_spare {kind target {only ""}} {
+  global clusters taken max_reach
+  lassign $target x y
+  set candidates {}
+  dict for {index cells} $clusters {
+    if {$only ne "" && $index != $only} continue
+    dict for {role inst} $cells {
+      if {[regsub {^inv\d$} $role inv] ne $kind || [dict exists $taken [$inst getName]]} continue
+      lassign [centre $inst] sx sy
+      lappend candidates [list [expr {abs($sx - $x) + abs($sy - $y)}] $index $inst]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance index inst
+    dict set taken [$inst getName] 1
+    set left [reach $kind]
+    if {$left <= $max_reach} {
+      return [list $inst $left]
+    }
+    dict unset taken [$inst getName]
+  }
+  error "eco2: no free spare $kind keeps the reach within $max_reach um"
+}
+
+# the nearest cluster that can give up one spare of each kind at once
+proc far_cluster {kinds target} {
+  global clusters taken max_reach
+  lassign $target x y
+  set candidates {}
+  dict for {index cells} $clusters {
+    lassign [centre [dict get $cells [lindex [dict keys $cells] 0]]] cx cy
+    lappend candidates [list [expr {abs($cx - $x) + abs($cy - $y)}] $index]
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set index [lindex $candidate 1]
+    set trial {}
+    foreach kind $kinds {
+      foreach {role inst} [dict get $clusters $index] {
+        if {[regsub {^inv\d$} $role inv] eq $kind && ![dict exists $taken [$inst getName]] && $inst ni $trial} {
+          lappend trial $inst
+          break
+        }
+      }
+    }
+    if {[llength $trial] != [llength $kinds]} continue
+    foreach inst $trial {
+      dict set taken [$inst getName] 1
+    }
+    set fits 1
+    foreach kind [lsort -unique $kinds] {
+      if {[reach $kind] > $max_reach} {
+        set fits 0
+      }
+    }
+    foreach inst $trial {
+      dict unset taken [$inst getName]
+    }
+    if {$fits} {
+      return $index
+    }
+  }
+  error "eco2: no cluster gives up $kinds within the reach"
+}
+
+# pins that a new cell joins: drivers of its inputs and the loads of its output
+proc anchor_points {name inputs} {
+  global nets placed refuse refuse_driver
+  set points {}
+  dict for {pin source} $inputs {
+    if {$source eq "refuse_raw"} {
+      lappend points [centre [$refuse_driver getInst]]
+    } elseif {[dict exists $placed $source]} {
+      lappend points [centre [dict get $placed $source]]
+    } elseif {[dict exists $nets $source]} {
+      lappend points [centre [[driver [dict get $nets $source]] getInst]]
+    }
+  }
+  if {$name eq "refuse_new"} {
+    foreach load [input_pins $refuse] {
+      lappend points [centre [$load getInst]]
+    }
+  }
+  return $points
+}
+
+set changes {}
+set placed [dict create]
+set picks {}
+set far ""
+foreach {name kind inputs output group} $new_cells {
+  set points [anchor_points $name $inputs]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  if {$group eq "far" && $far eq ""} {
+    set far_kinds {}
+    set far_points {}
+    foreach {other other_kind other_inputs other_output other_group} $new_cells {
+      if {$other_group ne "far"} continue
+      lappend far_kinds $other_kind
+      dict for {pin source} $other_inputs {
+        if {[regexp {^d\d+$} $source]} {
+          lappend far_points [centre [[driver [dict get $nets $source]] getInst]]
+        }
+      }
+    }
+    set far [far_cluster $far_kinds [list [expr {[tcl::mathop::+ {*}[lmap point $far_points {lindex $point 0}]] / [llength $far_points]}] \
+      [expr {[tcl::mathop::+ {*}[lmap point $far_points {lindex $point 1}]] / [llength $far_points]}]]]
+    puts "eco2: far cells from cluster $far"
+  }
+  lassign [pick_spare $kind [list $x $y] [expr {$group eq "far" ? $far : ""}]] spare left
+  dict set placed $name $spare
+  lassign [centre $spare] sx sy
+  set distance [expr {(abs($sx - $x) + abs($sy - $y)) / double($units)}]
+  lappend picks [list $name $kind $spare $sx $sy $distance $left]
+  puts [format "eco2: %-12s %-5s %-22s at (%.1f, %.1f), %.1f um from its pins, reach of free %s %.1f um" $name $kind \
+    [$spare getName] [expr {double($sx) / $units}] [expr {double($sy) / $units}] $distance $kind $left]
+
+  # output net first, so that later cells can take it as an input
+  $spare setDoNotTouch 0
+  if {$name eq "refuse_new"} {
+    set net $refuse
+  } else {
+    set net [odb::dbNet_create $block eco2_$name]
+    lappend changes "new eco2_$name"
+  }
+  [$spare findITerm $output] connect $net
+  lappend changes "added [$net getName] [$spare getName] $output"
+  dict set nets $name $net
+}
+
+# the refusal's OR onto its new net
+set old [$refuse_driver getNet]
+$refuse_driver disconnect
+lappend changes "removed [$old getName] [[$refuse_driver getInst] getName] [[$refuse_driver getMTerm] getName]"
+lappend changes "new eco2_refuse_raw"
+$refuse_driver connect $refuse_raw
+lappend changes "added eco2_refuse_raw [[$refuse_driver getInst] getName] [[$refuse_driver getMTerm] getName]"
+
+# spare inputs, freed from their ties
+foreach {name kind inputs output group} $new_cells {
+  set spare [dict get $placed $name]
+  dict for {pin source} $inputs {
+    set iterm [$spare findITerm $pin]
+    set tie [$iterm getNet]
+    if {$tie ne "NULL"} {
+      $tie setDoNotTouch 0
+      $iterm disconnect
+      lappend changes "removed [$tie getName] [$spare getName] $pin"
+    }
+    $iterm connect [dict get $nets $source]
+    lappend changes "added [[dict get $nets $source] getName] [$spare getName] $pin"
+  }
+}
+
+# STATUS.ready's read pin onto the complement of busy
+$ready_pin disconnect
+lappend changes "removed [$ready getName] [[$ready_pin getInst] getName] [[$ready_pin getMTerm] getName]"
+$ready_pin connect $not_busy
+lappend changes "added [$not_busy getName] [[$ready_pin getInst] getName] [[$ready_pin getMTerm] getName]"
+
+# every signal pin of a used spare is on a net
+foreach {name kind inputs output group} $new_cells {
+  foreach iterm [[dict get $placed $name] getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] eq "NULL"} {
+      error "eco2: [[dict get $placed $name] getName]/[[$iterm getMTerm] getName] is open"
+    }
+  }
+}
+puts "eco2: [dict size $placed] spare cells used, [llength $changes] pin changes"
+
+set channel [open $flow_dir/changes.txt w]
+puts $channel [join $changes \n]
+close $channel
+set channel [open $flow_dir/spares_used.txt w]
+foreach pick $picks {
+  lassign $pick name kind spare sx sy distance left
+  puts $channel [format "%s %s %s %.2f %.2f %.1f %.1f" $name $kind [$spare getName] [expr {double($sx) / $units}] \
+    [expr {double($sy) / $units}] $distance $left]
+}
+close $channel
+
+write_db $flow_dir/rewire.odb
+write_def $flow_dir/rewire.def
+write_verilog $flow_dir/rewire.v
