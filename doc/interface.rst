@@ -256,8 +256,11 @@ Configuration
 Software writes the staging registers and then commits them with a write to COMMIT. A commit is checked, and refused with an ERROR response, if
 
 - a window is 0 or greater than 32,
+- ds is 0,
 - s0 + (NUM_COLUMNS - 1) * ds lies outside -2048 to 2047, or
 - an earlier commit is still pending.
+
+With ds = 0 every column has slope s0 and the same counts, so the best column is always 0 and the segment's slope measures nothing. Software reaches it by writing SLOPE with s0 alone. The rule on ds is that of release 2.3. Release 2.2 and earlier accept such a commit, give it the next generation and vote with slope s0 in every column. A sequence of accesses without a commit of ds = 0 gives the same responses, register reads (STATUS bit 1 aside) and segments in both.
 
 An accepted commit copies the staging registers into a holding set, gives it the next generation number (8 bits, wrapping from 255 to 0) and sets STATUS.pending. The compute side adopts the holding set at the first clk cycle at which the road copy is idle, between two seeds, and pending falls a few cycles later. A commit therefore takes effect without waiting for a seed. Each road is copied and voted wholly with the set in force when its seed was accepted, and its segment carries that set's generation number.
 
@@ -352,9 +355,9 @@ Registers are 32 bits wide at word addresses. hsize and haddr[1:0] are ignored, 
      - first fail: [8:0] address, [12:10] March element, [13] background, [14] port, [18:16] memory, [20] valid
      - 0
 
-The staging registers read back what was written. STATUS.ready is high while the compute side is out of reset and the hit memories are scrubbed. The compute side starts, after rst_n, with the reset values of the staging registers and generation 0.
+The staging registers read back what was written. STATUS.ready is high while the compute side is out of reset and the hit memories are scrubbed, and reads 0 while TEST_STATUS.busy reads 1, so that software which waits for ready before it sends an event also waits for a memory self-test, during which hit_ready is low. Since busy is also 1 whenever the compute side is not ready, STATUS.ready reads the complement of TEST_STATUS.busy. The gate with busy is release 2.3's: in release 2.2 and earlier STATUS.ready reads 1 during a self-test. The compute side starts, after rst_n, with the reset values of the staging registers and generation 0.
 
-The counters count in the compute domain, wrap at 2^16 and are cleared by rst_n. They and STATUS[15:8] and STATUS[1] reach the fabric side as one snapshot, taken at one clk edge and renewed every few hclk cycles. A counter read while it changes therefore returns a value at most ten hclk cycles old, and all counters read from one snapshot are consistent with each other. After hresetn these fields read 0 until the first snapshot taken after it arrives, and after rst_n no snapshot is taken for 16 clk cycles.
+The counters count in the compute domain, wrap at 2^16 and are cleared by rst_n. They and STATUS[15:8] and the compute side's ready reach the fabric side as one snapshot, taken at one clk edge and renewed every few hclk cycles. A counter read while it changes therefore returns a value at most ten hclk cycles old, and all counters read from one snapshot are consistent with each other. After hresetn these fields read 0 until the first snapshot taken after it arrives, and after rst_n no snapshot is taken for 16 clk cycles.
 
 AHB-Lite behaviour
 ------------------
@@ -382,6 +385,8 @@ When two requests meet on one resource the outcome is:
      - refused on the compute side (state 3), and the ports reopen
    * - a commit during a memory self-test
      - taken and adopted as usual; the test does not use the configuration
+   * - a commit with ds = 0 while another commit is pending
+     - ERROR, as for any refused commit; the pending set is not changed
    * - a counter read while it changes
      - a consistent snapshot, at most ten hclk cycles old
    * - the generation number passes 255
@@ -458,7 +463,7 @@ TEST_STATUS.state:
      - refused
      - the run named found the compute side busy and did not start
 
-Any write to TEST_CONTROL while TEST_STATUS.busy is 1 gets the two-cycle ERROR response and changes nothing. Otherwise a write with bit 0 set starts a run, and a write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number. TEST_STATUS.busy is 1 from the start until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS and the compute side's acknowledge has fallen again. Software therefore waits for busy to fall and then reads the state of the run that it started. busy reads 0 at most four hclk cycles after the first read that shows that state. The request falls at the end of the hclk cycle in which the snapshot arrives, the compute side drops its acknowledge within three clk cycles (two synchronizer stages and the acknowledge register, 24.95 ns, just under one hclk period), and the fall then passes the two synchronizer stages on hclk. That takes three hclk cycles, or four when the fall reaches the first stage too close to an hclk edge to be taken at it. Later snapshots show the same state, so the snapshot period adds nothing. busy is also 1 while the snapshot shows state running, and while STATUS.ready reads 0: from hresetn until the first snapshot after it, and while the compute side is in reset or in the scrub that follows rst_n.
+Any write to TEST_CONTROL while TEST_STATUS.busy is 1 gets the two-cycle ERROR response and changes nothing. Otherwise a write with bit 0 set starts a run, and a write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number. TEST_STATUS.busy is 1 from the start until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS and the compute side's acknowledge has fallen again. Software therefore waits for busy to fall and then reads the state of the run that it started. busy reads 0 at most four hclk cycles after the first read that shows that state. The request falls at the end of the hclk cycle in which the snapshot arrives, the compute side drops its acknowledge within three clk cycles (two synchronizer stages and the acknowledge register, 24.95 ns, just under one hclk period), and the fall then passes the two synchronizer stages on hclk. That takes three hclk cycles, or four when the fall reaches the first stage too close to an hclk edge to be taken at it. Later snapshots show the same state, so the snapshot period adds nothing. busy is also 1 while the snapshot shows state running, and while the snapshot shows the compute side not ready: from hresetn until the first snapshot after it, and while the compute side is in reset or in the scrub that follows rst_n.
 
 The compute side takes a start between events. It first holds hit_ready and seed_ready low, and once both have been low for a full clk cycle it checks that it is idle:
 
