@@ -399,22 +399,29 @@ sdc-check: $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) scripts
 	tclsh scripts/sdc_compare.tcl $(SIGNOFF_REPORT) $(VOTE_LOOP_SLACKS) $(SDC_CHECK_DIR) | tee $(SDC_CHECK_DIR)/compare.txt
 
 # the test protocol against both test modes' SDC at both corners, each port's window counted from the
-# clock arrival at its reference register; one session a mode and corner
+# clock arrival at its reference register; one session a mode, corner and set of parasitics, those
+# of the block as routed and those of the copy with grounded fill, where the worse margin counts
 PROTOCOL ?= $(VIEWS_DIR)/$(TOP).stil
 PROTOCOL_CHECK_DIR ?= build/protocol_check
 PROTOCOL_MODES := shift capture
+PROTOCOL_FILL_PARASITICS ?= $(FILL_TIMING_OUT)/parasitics
 
 .PHONY: protocol-check
 
-protocol-check: $(PROTOCOL) $(foreach mode,$(PROTOCOL_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) scripts/protocol_check.tcl scripts/protocol_check.py
+protocol-check: $(PROTOCOL) $(foreach mode,$(PROTOCOL_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) scripts/protocol_check.tcl \
+  scripts/protocol_check.py scripts/stil_protocol.py
 	rm -rf $(PROTOCOL_CHECK_DIR) && mkdir -p $(PROTOCOL_CHECK_DIR)
 	status=0; \
-	for mode in $(PROTOCOL_MODES); do for corner in slow fast; do \
-	  export CHECK_MODE=$$mode SDC_FILE=$(VIEWS_DIR)/$(TOP)_$$mode.sdc CHECK_CORNER=$$corner \
-	    CHECK_SPEF=$$(ls $(SIGNOFF_PARASITICS)/$$corner*.spef) CHECK_OUT=$(PROTOCOL_CHECK_DIR)/$${mode}_$$corner.txt \
-	    && $(call layout,scripts/protocol_check.tcl,$(PROTOCOL_CHECK_DIR)/$${mode}_$$corner.log) > /dev/null || status=1; \
-	done; done; \
-	python3 scripts/protocol_check.py $(PROTOCOL) $(PROTOCOL_CHECK_DIR) | tee $(PROTOCOL_CHECK_DIR)/report.txt || status=1; \
+	for set in without_fill:$(SIGNOFF_PARASITICS) with_fill:$(PROTOCOL_FILL_PARASITICS); do \
+	  label=$${set%%:*}; parasitics=$${set#*:}; mkdir -p $(PROTOCOL_CHECK_DIR)/$$label; \
+	  for mode in $(PROTOCOL_MODES); do for corner in slow fast; do \
+	    export CHECK_MODE=$$mode SDC_FILE=$(VIEWS_DIR)/$(TOP)_$$mode.sdc CHECK_CORNER=$$corner \
+	      CHECK_SPEF=$$(ls $$parasitics/$$corner*.spef) CHECK_OUT=$(PROTOCOL_CHECK_DIR)/$$label/$${mode}_$$corner.txt \
+	      && $(call layout,scripts/protocol_check.tcl,$(PROTOCOL_CHECK_DIR)/$$label/$${mode}_$$corner.log) > /dev/null || status=1; \
+	  done; done; \
+	done; \
+	python3 scripts/protocol_check.py $(PROTOCOL) without_fill=$(PROTOCOL_CHECK_DIR)/without_fill with_fill=$(PROTOCOL_CHECK_DIR)/with_fill \
+	  | tee $(PROTOCOL_CHECK_DIR)/report.txt || status=1; \
 	exit $$status
 
 # figures for the integration notes: pins, supply straps and edge clearance from the final
@@ -429,9 +436,12 @@ $(FLOW_DIR)/boundary.txt: $(FLOW_DIR)/final.odb scripts/boundary.tcl
 
 # density of each layer and window on the GDS, which fails on a window outside the kit's range on
 # Metal1 to Metal5, on any shape on TopMetal2 and on missing no-fill marking; it runs every time,
-# so that a failing report stays in place
-density: $(FLOW_DIR)/final.gds scripts/density.py
-	$(PYTHON_EXE) scripts/density.py $< $(FLOW_DIR)/density.txt
+# so that a failing report stays in place. DENSITY_GDS points it at another layout of the block, and
+# the report goes beside that GDS.
+DENSITY_GDS ?= $(FLOW_DIR)/final.gds
+
+density: $(DENSITY_GDS) scripts/density.py
+	$(PYTHON_EXE) scripts/density.py $< $(dir $(DENSITY_GDS))density.txt
 
 LANDING_PITCH ?= 200
 LANDING_OUT ?= build/signoff/landing
@@ -570,7 +580,8 @@ signoff:
 	$(MAKE) -k -o $(FLOW_DIR)/cts.odb -o $(FLOW_DIR)/final.odb cts-checks final-checks \
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_TYPICAL=$$(ls $(SIGNOFF_OUT)/parasitics/typ*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/place.odb -o $(FLOW_DIR)/final.odb check-floorplan spare-report || status=1; \
-	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) scan-shift reset-x SCAN_NETLIST=$(FLOW_DIR)/final.v RESET_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) scan-shift reset-x capture-sim SCAN_NETLIST=$(FLOW_DIR)/final.v \
+	  RESET_NETLIST=$(FLOW_DIR)/final.v CAPTURE_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) sdc-check || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.def $(addprefix -o ,$(RELEASED)) check-models check-abstract \
 	  MODEL_SPEF_SLOW=$$(ls $(FILL_TIMING_OUT)/parasitics/slow*.spef) MODEL_SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
@@ -622,6 +633,25 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_PROTOCOL) tests/scan/scan_shift_tb.sv scripts
 	    && grep -qx 'SCAN SHIFT PASS' $(SCAN_DIR)/hclk_$$offset.log || status=1; \
 	done; \
 	exit $$status
+
+# capture through the test protocol: a random load, each capture procedure in turn and the unload, on
+# the routed netlist against a copy of it that takes the loaded state directly and the capture mode's
+# values from the specification; the SRAM captures are left out
+CAPTURE_NETLIST ?= $(FLOW_DIR)/final.v
+CAPTURE_PROTOCOL ?= $(VIEWS_DIR)/$(TOP).stil
+CAPTURE_MEMORY_CAPTURES ?= $(VIEWS_DIR)/$(TOP)_memory_captures.txt
+CAPTURE_DIR ?= build/dft/capture
+CAPTURE_SEED ?= 1
+
+.PHONY: capture-sim
+
+capture-sim: $(CAPTURE_NETLIST) $(CAPTURE_PROTOCOL) $(CAPTURE_MEMORY_CAPTURES) tests/capture/capture_tb.sv \
+  scripts/stil_chains.tcl scripts/capture_vectors.py scripts/stil_protocol.py
+	mkdir -p $(CAPTURE_DIR)
+	tclsh scripts/stil_chains.tcl $(CAPTURE_NETLIST) $(CAPTURE_PROTOCOL) $(CAPTURE_DIR)/scan_cells.svh
+	python3 scripts/capture_vectors.py $(CAPTURE_PROTOCOL) $(CAPTURE_MEMORY_CAPTURES) $(CAPTURE_DIR)/capture_protocol.svh
+	$(call simulate_netlist,$(CAPTURE_DIR)/capture.log,capture_tb,$(CAPTURE_NETLIST) tests/capture/capture_tb.sv,+seed=$(CAPTURE_SEED),$(CAPTURE_DIR))
+	grep -qx 'CAPTURE PASS' $(CAPTURE_DIR)/capture.log
 
 reset-x: $(RESET_NETLIST) $(SCAN_CHAINS) $(RTL) tests/reset/reset_x_tb.sv scripts/scan_chains.tcl
 	mkdir -p $(RESET_DIR)

@@ -1,11 +1,15 @@
 import argparse
 import os
-import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from stil_protocol import ProtocolError, parse_protocol  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("protocol", help="the STIL test protocol")
-parser.add_argument("figures", help="folder of the figures that protocol_check.tcl wrote, MODE_CORNER.txt")
+parser.add_argument("figures", nargs="+",
+                    help="folders of the figures that protocol_check.tcl wrote, MODE_CORNER.txt, one a set of parasitics, "
+                         "each as LABEL=FOLDER")
 parser.add_argument("--modes", nargs="+", default=["shift", "capture"])
 parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
 parser.add_argument("--lockup-margin", type=float, default=1.0, help="least time in ns from a capture to a lockup latch opening")
@@ -15,343 +19,9 @@ FORCES = set("DUZNP")
 EDGE_COMPARES = set("LHTV")
 WINDOW_COMPARES = set("lhtv")
 COMPARE_ENDS = set("Xx")
-UNITS = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 # the capture procedures are named capture_CLOCK after the clock that each pulses
 SETUP_MACRO = "test_setup"
 SHIFT_PROCEDURE = "load_unload"
-
-
-class ProtocolError(Exception):
-    pass
-
-
-# tokens: names in double quotes, expressions in single quotes, punctuation and bare words
-TOKEN = re.compile(r'\s+|//[^\n]*|/\*.*?\*/|Ann\s*\{\*.*?\*\}|"[^"\n]*"|\'[^\']*\'|[{};=]|[^\s{};="\']+', re.S)
-
-
-def tokenize(text):
-    tokens = []
-    position = 0
-    line = 1
-    while position < len(text):
-        match = TOKEN.match(text, position)
-        if not match:
-            raise ProtocolError(f"line {line}: cannot read {text[position:position + 20]!r}")
-        word = match.group(0)
-        if not (word.isspace() or word.startswith(("//", "/*")) or re.match(r"Ann\s*\{\*", word)):
-            if word[0] == '"':
-                tokens.append(("name", word[1:-1], line))
-            elif word[0] == "'":
-                tokens.append(("expression", " ".join(word[1:-1].split()), line))
-            elif word in "{};=":
-                tokens.append((word, word, line))
-            else:
-                tokens.append(("word", word, line))
-        line += word.count("\n")
-        position = match.end()
-    tokens.append(("end", "", line))
-    return tokens
-
-
-class Reader:
-    def __init__(self, tokens):
-        self.tokens = tokens
-        self.index = 0
-
-    def peek(self):
-        return self.tokens[self.index]
-
-    def take(self, kind=None, value=None):
-        token = self.tokens[self.index]
-        if (kind and token[0] != kind) or (value is not None and token[1] != value):
-            wanted = value if value is not None else kind
-            raise ProtocolError(f"line {token[2]}: {wanted} expected, found {token[1] or token[0]!r}")
-        self.index += 1
-        return token
-
-    def at(self, kind, value=None):
-        token = self.tokens[self.index]
-        return token[0] == kind and (value is None or token[1] == value)
-
-    def optional_name(self):
-        return self.take("name")[1] if self.at("name") else ""
-
-    def fail(self, message):
-        raise ProtocolError(f"line {self.peek()[2]}: {message}")
-
-
-def parse_time(text, line):
-    match = re.fullmatch(r"\s*(-?[0-9]+(?:\.[0-9]*)?(?:[eE]-?[0-9]+)?)\s*(s|ms|us|ns|ps|fs)?\s*", text)
-    if not match:
-        raise ProtocolError(f"line {line}: cannot read the time '{text}'")
-    return float(match.group(1)) * UNITS[match.group(2) or "s"]
-
-
-def parse_signal_list(text, line):
-    names = [part.strip() for part in text.split("+")]
-    if not names or any(not re.fullmatch(r'"[^"]+"', name) for name in names):
-        raise ProtocolError(f"line {line}: cannot read the signal list '{text}'")
-    return [name[1:-1] for name in names]
-
-
-# wave characters of one assignment, with \rN repeats and # or % for pattern data
-def parse_data(reader):
-    codes = []
-    repeat = None
-    while not reader.at(";"):
-        kind, word, line = reader.take("word")
-        if re.fullmatch(r"\\r[0-9]+", word):
-            if repeat is not None:
-                raise ProtocolError(f"line {line}: two repeats in a row")
-            repeat = int(word[2:])
-            continue
-        if not re.fullmatch(r"[A-Za-z0-9#%]+", word):
-            raise ProtocolError(f"line {line}: cannot read the data {word!r}")
-        codes.extend(list(word) * (repeat if repeat is not None else 1))
-        repeat = None
-    if repeat is not None:
-        reader.fail("a repeat without data")
-    reader.take(";")
-    return codes
-
-
-def parse_assignments(reader):
-    assignments = []
-    reader.take("{")
-    while not reader.at("}"):
-        line = reader.peek()[2]
-        target = reader.take("name")[1]
-        reader.take("=")
-        assignments.append((target, parse_data(reader), line))
-    reader.take("}")
-    return assignments
-
-
-def parse_statements(reader):
-    statements = []
-    reader.take("{")
-    while not reader.at("}"):
-        kind, word, line = reader.peek()
-        if kind == "word" and word.endswith(":") and len(word) > 1:
-            reader.take()
-            continue
-        if kind != "word":
-            reader.fail(f"a statement expected, found {word or kind!r}")
-        reader.take()
-        if word == "W":
-            statements.append(("W", reader.take("name")[1], line))
-            reader.take(";")
-        elif word in ("V", "C", "F"):
-            statements.append((word, parse_assignments(reader), line))
-        elif word == "Shift":
-            statements.append(("Shift", parse_statements(reader), line))
-        elif word == "Loop":
-            count = reader.take("word")[1]
-            if not count.isdigit():
-                raise ProtocolError(f"line {line}: Loop needs a count")
-            statements.append(("Loop", (int(count), parse_statements(reader)), line))
-        else:
-            raise ProtocolError(f"line {line}: the statement {word} is not read by this check")
-    reader.take("}")
-    return statements
-
-
-def parse_waveforms(reader, table):
-    reader.take("{")
-    while not reader.at("}"):
-        line = reader.peek()[2]
-        target = reader.take("name")[1]
-        reader.take("{")
-        while not reader.at("}"):
-            codes = reader.take("word")[1]
-            if not re.fullmatch(r"[A-Za-z0-9]+", codes):
-                reader.fail(f"cannot read the wave characters {codes!r}")
-            events = []
-            reader.take("{")
-            while not reader.at("}"):
-                kind, text, event_line = reader.take("expression")
-                time = parse_time(text, event_line)
-                letters = reader.take("word")[1].split("/")
-                reader.take(";")
-                if len(letters) not in (1, len(codes)) or any(len(letter) != 1 for letter in letters):
-                    raise ProtocolError(f"line {event_line}: the events {'/'.join(letters)} do not fit the wave characters {codes}")
-                events.append((time, letters * len(codes) if len(letters) == 1 else letters, event_line))
-            reader.take("}")
-            for position, code in enumerate(codes):
-                table["waves"].append((target, code, [(time, letters[position]) for time, letters, _ in events], line))
-        reader.take("}")
-    reader.take("}")
-
-
-def parse_protocol(text):
-    reader = Reader(tokenize(text))
-    protocol = {"signals": {}, "order": [], "groups": {}, "chains": {}, "tables": {}, "procedures": {}, "macros": {},
-                "bursts": {}, "executions": [], "timing_blocks": []}
-    reader.take("word", "STIL")
-    version = reader.take("word")[1]
-    if version != "1.0":
-        reader.fail(f"STIL version {version} is not read by this check")
-    if reader.at("{"):
-        reader.take("{")
-        while not reader.at("}"):
-            keyword = reader.take("word")[1]
-            if keyword != "Design":
-                reader.fail(f"the extension {keyword} is not read by this check")
-            reader.take("word")
-            reader.take(";")
-        reader.take("}")
-    else:
-        reader.take(";")
-
-    while not reader.at("end"):
-        kind, block, line = reader.take("word")
-        if block == "Header":
-            reader.take("{")
-            while not reader.at("}"):
-                keyword = reader.take("word")[1]
-                if keyword not in ("Title", "Source"):
-                    reader.fail(f"the header statement {keyword} is not part of the protocol")
-                reader.take("name")
-                reader.take(";")
-            reader.take("}")
-        elif block == "Signals":
-            reader.take("{")
-            while not reader.at("}"):
-                name_line = reader.peek()[2]
-                name = reader.take("name")[1]
-                direction = reader.take("word")[1]
-                if direction not in ("In", "Out"):
-                    raise ProtocolError(f"line {name_line}: signal {name} is {direction}, neither In nor Out")
-                if name in protocol["signals"]:
-                    raise ProtocolError(f"line {name_line}: signal {name} is declared twice")
-                protocol["signals"][name] = direction
-                protocol["order"].append(name)
-                reader.take(";")
-            reader.take("}")
-        elif block == "SignalGroups":
-            reader.optional_name()
-            reader.take("{")
-            while not reader.at("}"):
-                group_line = reader.peek()[2]
-                name = reader.take("name")[1]
-                reader.take("=")
-                members = []
-                for member in parse_signal_list(reader.take("expression")[1], group_line):
-                    if member in protocol["signals"]:
-                        members.append(member)
-                    elif member in protocol["groups"]:
-                        members.extend(protocol["groups"][member])
-                    else:
-                        raise ProtocolError(f"line {group_line}: group {name} names {member}, which is no signal or earlier group")
-                if name in protocol["groups"] or name in protocol["signals"]:
-                    raise ProtocolError(f"line {group_line}: the group name {name} is taken")
-                if len(set(members)) != len(members):
-                    raise ProtocolError(f"line {group_line}: group {name} names a signal twice")
-                protocol["groups"][name] = members
-                reader.take(";")
-            reader.take("}")
-        elif block == "ScanStructures":
-            reader.optional_name()
-            reader.take("{")
-            while not reader.at("}"):
-                reader.take("word", "ScanChain")
-                chain_line = reader.peek()[2]
-                chain = {"line": chain_line, "cells": []}
-                name = reader.take("name")[1]
-                reader.take("{")
-                while not reader.at("}"):
-                    keyword = reader.take("word")[1]
-                    if keyword == "ScanLength":
-                        length = reader.take("word")[1]
-                        if not length.isdigit():
-                            reader.fail(f"chain {name} has the length {length}")
-                        chain["length"] = int(length)
-                    elif keyword in ("ScanIn", "ScanOut", "ScanEnable"):
-                        chain[keyword] = reader.take("name")[1]
-                    elif keyword == "ScanInversion":
-                        inversion = reader.take("word")[1]
-                        if inversion not in ("0", "1"):
-                            reader.fail(f"chain {name} has the inversion {inversion}")
-                        chain[keyword] = int(inversion)
-                    elif keyword == "ScanMasterClock":
-                        chain[keyword] = []
-                        while reader.at("name"):
-                            chain[keyword].append(reader.take("name")[1])
-                    elif keyword == "ScanCells":
-                        while not reader.at(";"):
-                            if reader.at("word", "!"):
-                                reader.take()
-                            chain["cells"].append(reader.take("name")[1])
-                    else:
-                        reader.fail(f"the chain statement {keyword} is not read by this check")
-                    reader.take(";")
-                reader.take("}")
-                if name in protocol["chains"]:
-                    raise ProtocolError(f"line {chain_line}: chain {name} is defined twice")
-                protocol["chains"][name] = chain
-            reader.take("}")
-        elif block == "Timing":
-            protocol["timing_blocks"].append(reader.optional_name())
-            reader.take("{")
-            while not reader.at("}"):
-                reader.take("word", "WaveformTable")
-                table_line = reader.peek()[2]
-                name = reader.take("name")[1]
-                table = {"line": table_line, "period": None, "waves": []}
-                reader.take("{")
-                while not reader.at("}"):
-                    keyword = reader.take("word")[1]
-                    if keyword == "Period":
-                        kind, text, period_line = reader.take("expression")
-                        table["period"] = parse_time(text, period_line)
-                        reader.take(";")
-                    elif keyword == "Waveforms":
-                        parse_waveforms(reader, table)
-                    else:
-                        reader.fail(f"the waveform table statement {keyword} is not read by this check")
-                reader.take("}")
-                if table["period"] is None:
-                    raise ProtocolError(f"line {table_line}: waveform table {name} has no period")
-                if name in protocol["tables"]:
-                    raise ProtocolError(f"line {table_line}: waveform table {name} is defined twice")
-                protocol["tables"][name] = table
-            reader.take("}")
-        elif block == "PatternBurst":
-            name = reader.take("name")[1]
-            patterns = []
-            reader.take("{")
-            reader.take("word", "PatList")
-            reader.take("{")
-            while not reader.at("}"):
-                patterns.append(reader.take("name")[1])
-                reader.take(";")
-            reader.take("}")
-            reader.take("}")
-            protocol["bursts"][name] = patterns
-        elif block == "PatternExec":
-            execution = {"name": reader.optional_name(), "line": line}
-            reader.take("{")
-            while not reader.at("}"):
-                keyword = reader.take("word")[1]
-                if keyword not in ("Timing", "PatternBurst"):
-                    reader.fail(f"the statement {keyword} of PatternExec is not read by this check")
-                execution[keyword] = reader.take("name")[1]
-                reader.take(";")
-            reader.take("}")
-            protocol["executions"].append(execution)
-        elif block in ("Procedures", "MacroDefs"):
-            store = protocol["procedures" if block == "Procedures" else "macros"]
-            reader.optional_name()
-            reader.take("{")
-            while not reader.at("}"):
-                name = reader.take("name")[1]
-                if name in store:
-                    reader.fail(f"{name} is defined twice")
-                store[name] = parse_statements(reader)
-            reader.take("}")
-        else:
-            raise ProtocolError(f"line {line}: the block {block} is not read by this check")
-    return protocol
 
 
 # one session's figures: clocks, port delays, untimed ports, lockup latches and pulse widths
@@ -408,16 +78,28 @@ except (OSError, ProtocolError) as error:
     print("PROTOCOL FAIL")
     sys.exit(1)
 
+# Each set of parasitics is judged alone, and a failure in any set fails the check.
+extractions = []
+folders = {}
+for argument in args.figures:
+    label, separator, folder = argument.partition("=")
+    if not separator or not label or not folder or label in folders:
+        fail(f"the figures {argument!r} are not given as LABEL=FOLDER with a label of their own")
+        continue
+    extractions.append(label)
+    folders[label] = folder
 sessions = {}
-for mode in args.modes:
-    for corner in args.corners:
-        path = os.path.join(args.figures, f"{mode}_{corner}.txt")
-        try:
-            sessions[mode, corner] = read_figures(path)
-            if sessions[mode, corner]["session"] != (mode, corner):
-                raise ProtocolError(f"{path} holds the figures of {' at '.join(sessions[mode, corner]['session'])}")
-        except ProtocolError as error:
-            fail(f"{mode} at {corner}: {error}")
+for extraction in extractions:
+    for mode in args.modes:
+        for corner in args.corners:
+            path = os.path.join(folders[extraction], f"{mode}_{corner}.txt")
+            try:
+                figures = read_figures(path)
+                if figures["session"] != (mode, corner):
+                    raise ProtocolError(f"{path} holds the figures of {' at '.join(figures['session'])}")
+                sessions[mode, corner, extraction] = figures
+            except ProtocolError as error:
+                fail(f"{mode} at {corner} ({extraction}): {error}")
 if failures:
     for message in failures:
         print(f"protocol_check: {message}")
@@ -522,9 +204,15 @@ for kind, name in required:
         fail(f"the protocol has no {kind} {name}")
 if not protocol["executions"]:
     fail("the protocol has no PatternExec")
+executed_timing = set()
 for execution in protocol["executions"]:
-    if execution.get("Timing") not in protocol["timing_blocks"]:
-        fail(f"line {execution['line']}: PatternExec names the timing block {execution.get('Timing')!r}, which is missing")
+    timing = execution.get("Timing")
+    if not timing:
+        fail(f"line {execution['line']}: PatternExec names no timing block")
+    elif timing not in protocol["timing_blocks"]:
+        fail(f"line {execution['line']}: PatternExec names the timing block {timing!r}, which is missing")
+    else:
+        executed_timing.add(timing)
     if execution.get("PatternBurst") not in protocol["bursts"]:
         fail(f"line {execution['line']}: PatternExec names the burst {execution.get('PatternBurst')!r}, which is missing")
 
@@ -538,6 +226,8 @@ def run(owner, statements, state, inside_shift=False):
             if body not in protocol["tables"]:
                 fail(f"line {line}: {owner} uses waveform table {body}, which is missing")
                 return
+            if protocol["tables"][body]["timing"] not in executed_timing:
+                fail(f"line {line}: {owner} uses waveform table {body} of a timing block that no PatternExec names")
             state["table"] = body
             used_tables.add(body)
         elif statement in ("V", "C", "F"):
@@ -598,7 +288,8 @@ used_pulses = set()
 
 # Each cycle that pulses a clock belongs to the test modes whose case analysis it keeps. A held input
 # left to the pattern (#) keeps none, since the pattern could change it.
-held = {mode: {name: int(value) for name, (kind, value) in sessions[mode, args.corners[0]]["untimed"].items() if kind == "constant"}
+held = {mode: {name: int(value) for name, (kind, value) in sessions[mode, args.corners[0], extractions[0]]["untimed"].items()
+              if kind == "constant"}
         for mode in args.modes}
 for cycle in cycles:
     pulsed = []
@@ -650,19 +341,23 @@ for name, chain in protocol["chains"].items():
     clocks = chain.get("ScanMasterClock", [])
     if not clocks or any(clock not in clock_of_port for clock in clocks):
         fail(f"line {chain['line']}: chain {name} names the clocks {clocks}, not clocks of the block")
-    flops = [cell for cell in chain["cells"] if cell not in lockup_names]
-    if "length" not in chain or not flops:
+    cells = chain["cells"]
+    if "length" not in chain or not cells:
         fail(f"line {chain['line']}: chain {name} has no length or no cells")
-    elif len(flops) != chain["length"]:
-        fail(f"line {chain['line']}: chain {name} lists {len(flops)} cells besides its lockup latches, and its length is {chain['length']}")
-    for cell in chain["cells"]:
+    elif len(cells) != chain["length"]:
+        fail(f"line {chain['line']}: chain {name} lists {len(cells)} cells in ScanCells, and its length is {chain['length']}")
+    for cell in cells:
         if cell in lockup_names:
-            named_lockups.setdefault(cell, []).append(name)
+            fail(f"line {chain['line']}: chain {name} lists lockup latch {cell} in ScanCells as a shift stage")
+    for latch, place in chain["latches"]:
+        named_lockups.setdefault(latch, []).append(name)
+        if latch not in lockup_names:
+            fail(f"line {chain['line']}: chain {name} names {latch} as a lockup latch after {place} cells, and the layout has no such latch")
 if not protocol["chains"]:
     fail("the protocol has no scan chain")
 for latch in sorted(lockup_names):
     if len(named_lockups.get(latch, [])) != 1:
-        fail(f"lockup latch {latch} stands in {len(named_lockups.get(latch, []))} chains of the protocol")
+        fail(f"lockup latch {latch} is named in {len(named_lockups.get(latch, []))} annotations of the chains")
 
 # timing of every waveform in every table that a cycle uses, against each mode at each corner
 input_rows = {}
@@ -670,7 +365,7 @@ output_rows = {}
 misses = {}
 clock_rows = []
 lockup_rows = []
-for (mode, corner), figures in sessions.items():
+for (mode, corner, extraction), figures in sessions.items():
     mode_tables = sorted({cycle["table"] for cycle in cycles if mode in cycle["modes"]})
     if not mode_tables:
         fail(f"no cycle of the protocol is in the {mode} mode")
@@ -684,7 +379,7 @@ for (mode, corner), figures in sessions.items():
         for name, clock in sorted(figures["clocks"].items()):
             port = clock["port"]
             if abs(clock["period"] - period) > 1e-6:
-                fail(f"{mode}: the period of {name} is {clock['period']:g} ns and table {table_name}'s {period:g} ns")
+                fail(f"{mode} ({extraction}): the period of {name} is {clock['period']:g} ns and table {table_name}'s {period:g} ns")
             pulses = sorted(code for table, other, code in used_pulses if table == table_name and other == port)
             if not pulses:
                 fail(f"table {table_name}: no cycle pulses clock {port}")
@@ -698,16 +393,16 @@ for (mode, corner), figures in sessions.items():
                 rises.setdefault(name, set()).add(rise)
                 falls.setdefault(name, set()).add(fall)
                 high = fall - rise
-                row = {"mode": mode, "corner": corner, "clock": port, "code": code, "period": period, "rise": rise, "fall": fall}
+                row = {"mode": mode, "corner": corner, "extraction": extraction, "clock": port, "code": code, "period": period, "rise": rise, "fall": fall}
                 for phase, width in (("high", high), ("low", period - high)):
                     pulse = figures["pulses"].get((name, phase))
                     if pulse is None:
-                        fail(f"{mode} at {corner}: no {phase} pulse width figure of {name}")
+                        fail(f"{mode} at {corner} ({extraction}): no {phase} pulse width figure of {name}")
                         continue
                     slack = pulse["slack"] + width - pulse["width"]
                     row[phase] = (width, pulse["required"], slack, pulse["pin"])
                     if slack < 0:
-                        fail(f"{mode} at {corner}: the {phase} phase of {port} is {width:.3f} ns, "
+                        fail(f"{mode} at {corner} ({extraction}): the {phase} phase of {port} is {width:.3f} ns, "
                              f"{-slack:.3f} ns short of the {pulse['required']:.3f} ns that {pulse['pin']} needs")
                 clock_rows.append(row)
         all_rises = set().union(*rises.values()) if rises else set()
@@ -748,7 +443,7 @@ for (mode, corner), figures in sessions.items():
                     latest_strobe = max(latest_strobe if latest_strobe is not None else end, end)
                 for clock, sides in sorted(delays.items()):
                     if set(sides) != {"min", "max"}:
-                        fail(f"{mode} at {corner}: {signal} has only a {'/'.join(sides)} delay on {clock}")
+                        fail(f"{mode} at {corner} ({extraction}): {signal} has only a {'/'.join(sides)} delay on {clock}")
                         continue
                     if clock not in rise_of:
                         continue
@@ -764,7 +459,7 @@ for (mode, corner), figures in sessions.items():
                         high = previous["min"] + clock_period + sides["min"]["value"]
                         times = windows
                     arrival = sides["max"]["arrival"]
-                    key = (mode, corner, clock, sides["min"]["value"], sides["max"]["value"], sides["max"]["reference"])
+                    key = (mode, corner, extraction, clock, sides["min"]["value"], sides["max"]["value"], sides["max"]["reference"])
                     rows = input_rows if kind == "input" else output_rows
                     row = rows.setdefault(key, {"arrival": arrival, "window": (low, high), "signals": set(), "times": []})
                     row["signals"].add(signal)
@@ -773,13 +468,13 @@ for (mode, corner), figures in sessions.items():
                         if start < low - 1e-9:
                             rule = ("force before the previous edge plus the minimum input delay" if kind == "input"
                                     else "strobe before the previous edge plus the period less the maximum output delay")
-                            misses.setdefault((mode, corner, clock, rule, start, low), {}).setdefault(signal, []).append(code)
+                            misses.setdefault((mode, corner, extraction, clock, rule, start, low), {}).setdefault(signal, []).append(code)
                         if end > high + 1e-9:
                             rule = ("force after the previous edge plus the maximum input delay" if kind == "input"
                                     else "strobe after the next edge less the minimum output delay")
-                            misses.setdefault((mode, corner, clock, rule, end, high), {}).setdefault(signal, []).append(code)
+                            misses.setdefault((mode, corner, extraction, clock, rule, end, high), {}).setdefault(signal, []).append(code)
             if not delays and signal not in figures["untimed"] and codes:
-                fail(f"{mode} at {corner}: {signal} has waveforms but the timer gives it no delay")
+                fail(f"{mode} at {corner} ({extraction}): {signal} has waveforms but the timer gives it no delay")
 
         # order in the cycle: forces, then strobes, then the clocks' rise
         first_rise = min(rise_of.values()) if rise_of else None
@@ -799,27 +494,41 @@ for (mode, corner), figures in sessions.items():
             opens = times[lockup["clock"]] + lockup["opens"]
             captures = rise_of[lockup["flop_clock"]] + lockup["captures"]
             margin = opens - captures
-            lockup_rows.append((mode, corner, lockup, opens, captures, margin))
+            lockup_rows.append((mode, corner, extraction, lockup, opens, captures, margin))
             if margin < args.lockup_margin:
-                fail(f"{mode} at {corner}: lockup latch {lockup['latch']} opens {margin:.3f} ns after {lockup['flop']} captures, "
+                fail(f"{mode} at {corner} ({extraction}): lockup latch {lockup['latch']} opens {margin:.3f} ns after {lockup['flop']} captures, "
                      f"under {args.lockup_margin:g} ns")
 
 # one line for each rule missed at each time, naming the first signals that miss it
-for (mode, corner, clock, rule, time, bound), signals in misses.items():
+for (mode, corner, extraction, clock, rule, time, bound), signals in misses.items():
     named = [f"{signal} ({' '.join(codes)})" for signal, codes in signals.items()]
     shown = ", ".join(named[:4]) + (f" and {len(named) - 4} more" if len(named) > 4 else "")
-    fail(f"{mode} at {corner}: {rule} of {clock}, {time:g} ns against {bound:.3f} ns: {shown}")
+    fail(f"{mode} at {corner} ({extraction}): {rule} of {clock}, {time:g} ns against {bound:.3f} ns: {shown}")
 
-# report
+# report, with each margin also taken as the least over the sets of parasitics
+least = {}
+
+
+def note(kind, mode, corner, item, extraction, margin):
+    margins = least.setdefault((kind, mode, corner, item), {})
+    margins[extraction] = min(margin, margins.get(extraction, margin))
+
+
+def order(mode, corner, extraction):
+    return args.modes.index(mode), args.corners.index(corner), extractions.index(extraction)
+
+
 print(f"protocol check of {args.protocol}")
 print(f"waveform tables used: {', '.join(sorted(used_tables)) or 'none'}")
+print(f"parasitics: {', '.join(f'{label} ({folders[label]})' for label in extractions)}")
 print()
 for title, rows, word in (("inputs, forced after the previous edge's mean arrival at the reference register", input_rows, "forced"),
                           ("outputs, strobed between the output budget after the previous edge and the next edge", output_rows, "strobed")):
     print(title)
-    print(f"{'mode':8} {'corner':6} {'clock':5} {'ports':>5} {'arrival':>8} {'min':>7} {'max':>7}   {'window (ns)':18}   {word + ' (ns)':18} {'margin':>7}")
-    for key in sorted(rows, key=lambda key: (args.modes.index(key[0]), args.corners.index(key[1]), key[2])):
-        mode, corner, clock, low_delay, high_delay, reference = key
+    print(f"{'mode':8} {'corner':6} {'parasitics':12} {'clock':5} {'ports':>5} {'arrival':>8} {'min':>7} {'max':>7}   "
+          f"{'window (ns)':18}   {word + ' (ns)':18} {'margin':>7}")
+    for key in sorted(rows, key=lambda key: (*order(*key[:3]), key[3])):
+        mode, corner, extraction, clock, low_delay, high_delay, reference = key
         row = rows[key]
         low, high = row["window"]
         if word == "strobed":
@@ -828,32 +537,52 @@ for title, rows, word in (("inputs, forced after the previous edge's mean arriva
             start = min(time for time, _ in row["times"])
             end = max(time for _, time in row["times"])
             times = f"{start:7.3f} .. {end:7.3f}"
-            margin = f"{min(start - low, high - end):7.3f}"
+            margin = min(start - low, high - end)
+            note(word, mode, corner, clock, extraction, margin)
+            margin = f"{margin:7.3f}"
         else:
             times = f"{'none':18}"
             margin = f"{'-':>7}"
-        print(f"{mode:8} {corner:6} {clock:5} {len(row['signals']):5d} {row['arrival']:8.3f} {low_delay:7.3f} {high_delay:7.3f}   "
-              f"{low:7.3f} .. {high:7.3f}   {times:18} {margin}")
+        print(f"{mode:8} {corner:6} {extraction:12} {clock:5} {len(row['signals']):5d} {row['arrival']:8.3f} {low_delay:7.3f} "
+              f"{high_delay:7.3f}   {low:7.3f} .. {high:7.3f}   {times:18} {margin}")
     print()
 
 print("clocks, each pulse against the widths that the timer requires at the worst pin")
-print(f"{'mode':8} {'corner':6} {'clock':5} {'period':>6} {'rise':>6} {'fall':>6} {'high':>6} {'needs':>6} {'slack':>7} {'low':>6} {'needs':>6} {'slack':>7}")
-for row in clock_rows:
+print(f"{'mode':8} {'corner':6} {'parasitics':12} {'clock':5} {'period':>6} {'rise':>6} {'fall':>6} {'high':>6} {'needs':>6} {'slack':>7} "
+      f"{'low':>6} {'needs':>6} {'slack':>7}")
+for row in sorted(clock_rows, key=lambda row: (*order(row["mode"], row["corner"], row["extraction"]), row["clock"])):
     high = row.get("high", (0, 0, 0, ""))
     low = row.get("low", (0, 0, 0, ""))
-    print(f"{row['mode']:8} {row['corner']:6} {row['clock']:5} {row['period']:6.2f} {row['rise']:6.2f} {row['fall']:6.2f} "
-          f"{high[0]:6.2f} {high[1]:6.3f} {high[2]:7.3f} {low[0]:6.2f} {low[1]:6.3f} {low[2]:7.3f}")
+    for phase in ("high", "low"):
+        if phase in row:
+            note(f"{phase} phase", row["mode"], row["corner"], row["clock"], row["extraction"], row[phase][2])
+    print(f"{row['mode']:8} {row['corner']:6} {row['extraction']:12} {row['clock']:5} {row['period']:6.2f} {row['rise']:6.2f} "
+          f"{row['fall']:6.2f} {high[0]:6.2f} {high[1]:6.3f} {high[2]:7.3f} {low[0]:6.2f} {low[1]:6.3f} {low[2]:7.3f}")
 print()
 
 print(f"lockup latches, from the capture at the flop after each latch to the latch opening (early opening, late capture)")
-print(f"{'mode':8} {'corner':6} {'latch':14} {'clock':5} {'opens':>7} {'flop clock':10} {'captures':>8} {'margin':>7}  flop")
-for mode, corner, lockup, opens, captures, margin in lockup_rows:
-    print(f"{mode:8} {corner:6} {lockup['latch']:14} {lockup['clock']:5} {opens:7.3f} {lockup['flop_clock']:10} {captures:8.3f} {margin:7.3f}  {lockup['flop']}")
+print(f"{'mode':8} {'corner':6} {'parasitics':12} {'latch':14} {'clock':5} {'opens':>7} {'flop clock':10} {'captures':>8} {'margin':>7}  flop")
+for mode, corner, extraction, lockup, opens, captures, margin in sorted(lockup_rows, key=lambda row: (*order(*row[:3]), row[3]["latch"])):
+    note("lockup", mode, corner, lockup["latch"], extraction, margin)
+    print(f"{mode:8} {corner:6} {extraction:12} {lockup['latch']:14} {lockup['clock']:5} {opens:7.3f} {lockup['flop_clock']:10} "
+          f"{captures:8.3f} {margin:7.3f}  {lockup['flop']}")
+print()
+
+print("least margin of each figure over the parasitics (ns)")
+print(f"{'figure':12} {'mode':8} {'corner':6} {'item':14} " + " ".join(f"{label:>12}" for label in extractions) + f" {'least':>8}")
+kinds = ["forced", "strobed", "high phase", "low phase", "lockup"]
+for key in sorted(least, key=lambda key: (kinds.index(key[0]), args.modes.index(key[1]), args.corners.index(key[2]), key[3])):
+    kind, mode, corner, item = key
+    margins = least[key]
+    values = " ".join(f"{margins[label]:12.3f}" if label in margins else f"{'none':>12}" for label in extractions)
+    if set(margins) != set(extractions):
+        fail(f"{mode} at {corner}: the {kind} margin of {item} is missing from some parasitics")
+    print(f"{kind:12} {mode:8} {corner:6} {item:14} {values} {min(margins.values()):8.3f}")
 print()
 
 print("ports without a window")
-for (mode, corner), figures in sessions.items():
-    if corner != args.corners[0]:
+for (mode, corner, extraction), figures in sessions.items():
+    if corner != args.corners[0] or extraction != extractions[0]:
         continue
     by_kind = {}
     for name, (kind, _) in figures["untimed"].items():

@@ -373,10 +373,20 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   }
   lappend text "    ScanInversion $parity;"
   lappend text "    ScanCells"
+
+  # A lockup latch is no shift stage, so ScanCells holds the flops alone and each latch is named
+  # in an annotation at its place. An inversion in front of a latch moves to the cell after it.
+  set pending 0
   foreach cell $chain_cells($index) inversion [lrange $chain_inversions($index) 0 end-1] {
-    lappend text "      [expr {$inversion ? "! " : ""}]\"[stil_name [$cell getName]]\""
+    set pending [expr {$pending ^ $inversion}]
+    if {[cell_kind $cell] eq "lockup"} {
+      lappend text "      Ann {* lockup latch \"[stil_name [$cell getName]]\" *}"
+      continue
+    }
+    lappend text "      [expr {$pending ? "! " : ""}]\"[stil_name [$cell getName]]\""
+    set pending 0
   }
-  if {[lindex $chain_inversions($index) end]} {
+  if {$pending ^ [lindex $chain_inversions($index) end]} {
     lappend text "      !"
   }
   lappend text "    ;"
@@ -384,7 +394,8 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 lappend text "}" ""
 
-lappend text "Timing {"
+set timing_name ${top}_timing
+lappend text "Timing \"$timing_name\" {"
 lappend text "  WaveformTable \"test_cycle\" {"
 lappend text "    Period '${period}ns';"
 lappend text "    Waveforms {"
@@ -399,7 +410,7 @@ lappend text "PatternBurst \"${top}_burst\" {"
 lappend text "  PatList { \"${top}_patterns\"; }"
 lappend text "}" ""
 lappend text "PatternExec \"${top}_test\" {"
-lappend text "  Timing \"\";"
+lappend text "  Timing \"$timing_name\";"
 lappend text "  PatternBurst \"${top}_burst\";"
 lappend text "}" ""
 

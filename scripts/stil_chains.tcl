@@ -58,15 +58,31 @@ while {$index < $length} {
     set index [expr {$end < 0 ? $length : $end}]
     continue
   }
-  if {$pair eq "/*" || $pair eq "\{*"} {
-    set closing [expr {$pair eq "/*" ? "*/" : "*\}"}]
-    set end [string first $closing $text [expr {$index + 2}]]
+  if {$pair eq "/*"} {
+    set end [string first "*/" $text [expr {$index + 2}]]
     if {$end < 0} {
-      fail "$protocol_file:$line_number: unclosed $pair"
+      fail "$protocol_file:$line_number: unclosed /*"
     }
     incr line_number [regexp -all {\n} [string range $text $index $end]]
     set index [expr {$end + 2}]
     continue
+  }
+
+  # an annotation is one token that keeps its braces, so that no bare word can be taken for it
+  if {[regexp -start $index -indices {\AAnn\s*\{\*} $text opening]} {
+    set end [string first "*\}" $text [lindex $opening 1]]
+    if {$end < 0} {
+      fail "$protocol_file:$line_number: unclosed annotation"
+    }
+    set token [string range $text [expr {[lindex $opening 1] - 1}] [expr {$end + 1}]]
+    lappend tokens $token
+    lappend lines $line_number
+    incr line_number [regexp -all {\n} [string range $text $index $end]]
+    set index [expr {$end + 2}]
+    continue
+  }
+  if {$pair eq "\{*"} {
+    fail "$protocol_file:$line_number: an annotation body without Ann"
   }
   set breaks 0
   if {$char eq "\"" || $char eq "'"} {
@@ -222,15 +238,22 @@ foreach block $chain_blocks {
         }
       }
       ScanCells {
-        if {[llength $values] == 0} {
-          fail "[where $at]: chain $chain_name names no cells"
-        }
+        set entries {}
         foreach token [lrange $statement 2 end] {
-          if {[string index $token 0] ni {\" {}} && ![regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $token]} {
+          if {[regexp {^\{\*\s*lockup latch "([^"]+)"\s*\*\}$} $token -> latch]} {
+            lappend entries [list latch $latch]
+          } elseif {[string match "\{\**" $token]} {
+            fail "[where $at]: the annotation $token in chain $chain_name is not read"
+          } elseif {[string index $token 0] eq "\"" || [regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $token]} {
+            lappend entries [list cell [unquote $token]]
+          } else {
             fail "[where $at]: cell $token of chain $chain_name is not read"
           }
         }
-        dict set fields ScanCells [list $values $at]
+        if {[llength $entries] == 0} {
+          fail "[where $at]: chain $chain_name names no cells"
+        }
+        dict set fields ScanCells [list $entries $at]
       }
       default {
         fail "[where $at]: $keyword in ScanChain is not read"
@@ -255,13 +278,19 @@ foreach block $chain_blocks {
     fail "[where $start]: two chains start at scan_in\[$chain\]"
   }
 
-  # flop positions from scan_in, and the flop that each lockup latch follows
-  lassign [dict get $fields ScanCells] names at
+  # Flop positions from scan_in, and the flop that each lockup latch follows. ScanCells holds the
+  # shift stages alone, and a lockup latch stands in an annotation at its place.
+  lassign [dict get $fields ScanCells] entries at
   set flops {}
   set latches {}
   set place 0
   set previous ""
-  foreach name $names {
+  set stages 0
+  foreach entry $entries {
+    lassign $entry listed_as name
+    if {$listed_as eq "cell"} {
+      incr stages
+    }
     if {[dict exists $listed $name]} {
       lappend problems "chain $chain, place $place: $name is also listed in chain [dict get $listed $name]"
     }
@@ -277,6 +306,11 @@ foreach block $chain_blocks {
       lappend problems "chain $chain, place $place: $name is a [dict get $masters $name], not a scan flop or lockup latch"
       set kind missing
     }
+    if {$kind eq "latch" && $listed_as eq "cell"} {
+      lappend problems "chain $chain, place $place: lockup latch $name is listed in ScanCells as a shift stage, not in an annotation"
+    } elseif {$kind eq "flop" && $listed_as eq "latch"} {
+      lappend problems "chain $chain, place $place: scan flop $name is named in a lockup latch annotation"
+    }
     if {$kind eq "latch"} {
       if {$previous ne "flop"} {
         lappend problems "chain $chain, place $place: lockup latch $name does not follow a flop"
@@ -287,6 +321,9 @@ foreach block $chain_blocks {
     }
     set previous $kind
     incr place
+  }
+  if {[dict get $fields ScanLength] != $stages} {
+    lappend problems "chain $chain: ScanLength [dict get $fields ScanLength] against $stages cells in ScanCells ([where $at])"
   }
   if {[dict get $fields ScanLength] != [llength $flops]} {
     lappend problems "chain $chain: ScanLength [dict get $fields ScanLength] against [llength $flops] flops named ([where $at])"
