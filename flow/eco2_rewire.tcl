@@ -201,7 +201,7 @@ puts "eco2: STATUS.ready read at [[$ready_pin getInst] getName]/[[$ready_pin get
 #   pair_zero  = NOR of two ds bits (an AND-OR-invert with both pins of each leg on one bit)
 #   any        = NAND of two pair_zero, then multiplexers as ORs
 #   zero       = ds is 0
-#   refuse_new = the refusal OR zero (a multiplexer as OR)
+#   refuse_term = one term of the refusal OR zero (a multiplexer as OR), in that term's place
 # Each cluster holds one spare of a kind, and near the slave only two clusters can give up a kind
 # without leaving a register beyond max_reach of the next. So four of the cells come from one far
 # cluster, on the bits whose registers lie nearest to it.
@@ -218,17 +218,50 @@ set new_cells {
   far_any     nand2 {A far_zero_0 B far_zero_1}   Y far
   any         mux2  {S far_any A0 near_any A1 far_any} X far
   zero        inv   {A any}                       Y near
-  refuse_new  mux2  {S zero A0 refuse_raw A1 zero} X near
+  refuse_term mux2  {S zero A0 refuse_input A1 zero} X near
 }
 set nets [dict create]
 for {set bit 0} {$bit < 12} {incr bit} {
   dict set nets d$bit [lindex $ds $bit]
 }
 
-# The OR that formed the refusal now drives a new net into the multiplexers, and the last
-# multiplexer drives the refusal's net with its wiring and loads.
-set refuse_raw [odb::dbNet_create $block eco2_refuse_raw]
-dict set nets refuse_raw $refuse_raw
+# The zero detect joins the refusal at one input of its OR, so that the refusal's net, which climbs
+# to Metal5, keeps its wiring. The input taken is the one whose net reaches no layer above Metal3,
+# the lowest top layer first, and whose only load is the OR.
+proc top_layer {net} {
+  set top 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set walk [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $walk begin $wire
+  while {[$walk next $shape]} {
+    if {[$shape isVia]} continue
+    set level [[$shape getTechLayer] getRoutingLevel]
+    if {$level > $top} {
+      set top $level
+    }
+  }
+  return $top
+}
+set refuse_pin ""
+foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} \
+    [lmap iterm [[$refuse_driver getInst] getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]] {
+  set net [$iterm getNet]
+  set level [top_layer $net]
+  if {[llength [input_pins $net]] != 1 || $level > 3} continue
+  if {$refuse_pin eq "" || $level < $refuse_level} {
+    set refuse_pin $iterm
+    set refuse_level $level
+  }
+}
+if {$refuse_pin eq ""} {
+  error "eco2: no input of the refusal's OR lies below Metal4 with the OR as its only load"
+}
+dict set nets refuse_input [$refuse_pin getNet]
+puts "eco2: the zero detect joins the refusal at [[$refuse_pin getInst] getName]/[[$refuse_pin getMTerm] getName], net [[$refuse_pin getNet] getName]"
 
 # registers, for the reach of the spares left
 set registers {}
@@ -354,21 +387,17 @@ proc far_cluster {kinds target} {
 
 # pins that a new cell joins: drivers of its inputs and the loads of its output
 proc anchor_points {name inputs} {
-  global nets placed refuse refuse_driver
+  global nets placed refuse_driver
   set points {}
   dict for {pin source} $inputs {
-    if {$source eq "refuse_raw"} {
-      lappend points [centre [$refuse_driver getInst]]
-    } elseif {[dict exists $placed $source]} {
+    if {[dict exists $placed $source]} {
       lappend points [centre [dict get $placed $source]]
     } elseif {[dict exists $nets $source]} {
       lappend points [centre [[driver [dict get $nets $source]] getInst]]
     }
   }
-  if {$name eq "refuse_new"} {
-    foreach load [input_pins $refuse] {
-      lappend points [centre [$load getInst]]
-    }
+  if {$name eq "refuse_term"} {
+    lappend points [centre [$refuse_driver getInst]]
   }
   return $points
 }
@@ -407,24 +436,19 @@ foreach {name kind inputs output group} $new_cells {
 
   # output net first, so that later cells can take it as an input
   $spare setDoNotTouch 0
-  if {$name eq "refuse_new"} {
-    set net $refuse
-  } else {
-    set net [odb::dbNet_create $block eco2_$name]
-    lappend changes "new eco2_$name"
-  }
+  set net [odb::dbNet_create $block eco2_$name]
+  lappend changes "new eco2_$name"
   [$spare findITerm $output] connect $net
   lappend changes "added [$net getName] [$spare getName] $output"
   dict set nets $name $net
 }
 
-# the refusal's OR onto its new net
-set old [$refuse_driver getNet]
-$refuse_driver disconnect
-lappend changes "removed [$old getName] [[$refuse_driver getInst] getName] [[$refuse_driver getMTerm] getName]"
-lappend changes "new eco2_refuse_raw"
-$refuse_driver connect $refuse_raw
-lappend changes "added eco2_refuse_raw [[$refuse_driver getInst] getName] [[$refuse_driver getMTerm] getName]"
+# the refusal's OR takes the new term in place of the old
+set old [$refuse_pin getNet]
+$refuse_pin disconnect
+lappend changes "removed [$old getName] [[$refuse_pin getInst] getName] [[$refuse_pin getMTerm] getName]"
+$refuse_pin connect [dict get $nets refuse_term]
+lappend changes "added [[dict get $nets refuse_term] getName] [[$refuse_pin getInst] getName] [[$refuse_pin getMTerm] getName]"
 
 # spare inputs, freed from their ties
 foreach {name kind inputs output group} $new_cells {
