@@ -767,3 +767,39 @@ eco2-wrong-cut: $(ECO2_FLOW)/rewire.v $(ECO2_NETLIST) scripts/wrong_cut.py
 # the bench, coverage and mutants on the patched copy, as CI runs them
 eco2-function: $(ECO2_DESIGN)
 	signoff run $(ECO2_CONFIG) $(ECO2_VARS) --only lock,design,bench,coverage,mutants --out build/signoff/function_eco2
+
+# The changed nets' wiring: the stubs of the pins that left a net are pruned from the rewired DEF,
+# the changed nets are routed on Metal1 to Metal3 in a scratch session read from it, with every
+# other net held as special wiring, and their new wiring is spliced into the pruned DEF.
+# A tie net that loses pins is routed anew in full as well, in Metal1 to Metal3, because its kept
+# wiring runs over the spare inputs that the change frees: held in place it left 10 router markers
+# at those pins. ECO2_RENEW_TIES = 0 holds it and prunes only its stubs.
+ECO2_RENEW_TIES ?= 1
+
+.PHONY: eco2-prune eco2-route eco2-splice eco2-splice-check
+
+eco2-prune: $(ECO2_FLOW)/pruned.def
+
+$(ECO2_FLOW)/pruned.def $(ECO2_FLOW)/prune.txt &: $(ECO2_FLOW)/rewire.def $(ECO2_FLOW)/changes.txt scripts/eco_prune.py scripts/eco_def.py
+	python3 scripts/eco_prune.py $(ECO2_FLOW)/rewire.def $(ECO2_FLOW)/changes.txt --lef $(LAYOUT_LEFS) \
+	  --report $(ECO2_FLOW)/prune.txt > $(ECO2_FLOW)/pruned.def
+
+eco2-route: $(ECO2_FLOW)/scratch.def
+
+$(ECO2_FLOW)/scratch.def $(ECO2_FLOW)/renewed.txt &: $(ECO2_FLOW)/pruned.def $(ECO2_FLOW)/changes.txt flow/eco2_route.tcl \
+  flow/settings.tcl tools/hooks.tcl
+	export FLOW_DIR=$(ECO2_FLOW) ECO2_RENEW_TIES=$(ECO2_RENEW_TIES) && $(call layout,flow/eco2_route.tcl,$(ECO2_FLOW)/route.log)
+
+eco2-splice: $(ECO2_FLOW)/splice.def
+
+$(ECO2_FLOW)/splice.def $(ECO2_FLOW)/new_wires.txt $(ECO2_FLOW)/splice.txt &: $(ECO2_FLOW)/pruned.def $(ECO2_FLOW)/scratch.def \
+  $(ECO2_FLOW)/renewed.txt $(ECO2_FLOW)/changes.txt scripts/eco_splice.py scripts/eco_def.py
+	python3 scripts/eco_splice.py $(ECO2_FLOW)/pruned.def $(ECO2_FLOW)/scratch.def $(ECO2_FLOW)/changes.txt \
+	  --renewed $(ECO2_FLOW)/renewed.txt --lef $(LAYOUT_LEFS) --wires $(ECO2_FLOW)/new_wires.txt \
+	  --report $(ECO2_FLOW)/splice.txt > $(ECO2_FLOW)/splice.def
+
+# opens, shorts and the router's rules on the whole spliced layout, fill left out
+eco2-splice-check: $(ECO2_FLOW)/splice_check.log
+
+$(ECO2_FLOW)/splice_check.log: $(ECO2_FLOW)/splice.def $(ECO2_FLOW)/changes.txt scripts/eco_splice_check.tcl tools/hooks.tcl
+	export FLOW_DIR=$(ECO2_FLOW) && $(call layout,scripts/eco_splice_check.tcl,$@)
