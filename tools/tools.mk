@@ -35,6 +35,20 @@ SIM_LIBRARY := +define+FUNCTIONAL $(foreach model,$(SIM_MODELS),-v $(model))
 # a netlist with the cells' timing paths off: $(call simulate_netlist,LOG,TOP,SOURCES,PLUSARGS[,INCLUDE_DIRS])
 simulate_netlist = mkdir -p $(dir $(1)) && poppy sim --top $(2) -nospecify --timescale 1ns/1ps $(SIM_LIBRARY) $(foreach dir,$(5),+incdir+$(dir)) $(3) $(4) 2>&1 | tee $(1)
 
+# a netlist whose instance SCOPE takes the delays and check limits of an SDF, its min or max values, while
+# other instances keep the models' zero delays; violations of the checks go to a report and change no
+# state: $(call simulate_netlist_sdf,LOG,TOP,SOURCES,PLUSARGS,INCLUDE_DIRS,SCOPE,SDF,min|max,VIOLATIONS)
+simulate_netlist_sdf = mkdir -p $(dir $(1)) && poppy sim --top $(2) --timescale 1ns/1ps -sdf $(8):$(6)=$(7) -sdf_port_wires \
+  +no_notifier -tchk_report $(9) $(SIM_LIBRARY) $(foreach dir,$(5),+incdir+$(dir)) $(3) $(4) 2>&1 | tee $(1)
+
+# true when the run's log shows every cell, delay, wire and check of the SDF annotated: $(call sdf_annotated,LOG)
+sdf_annotated = grep -Eq '^\[sdf\] .*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); INTERCONNECT/PORT ([0-9]+) \(\3 applied, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\4 applied\);.* parse errors 0;' $(1)
+
+# the violations of a report as TIME_PS INSTANCE CHECK, one a line, failing on a line that it cannot
+# read: $(call timing_violations,VIOLATIONS)
+timing_violations = awk -F'\t' 'NR == 1 { if ($$0 != "t\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by") exit 1; next } \
+  NF != 8 || $$5 !~ /^[0-9]+$$/ { exit 1 } { print $$5, $$2, $$4 }' $(1)
+
 # RTL, parameters of the bench as NAME=VALUE: $(call simulate_rtl,LOG,TOP,SOURCES,PLUSARGS,PARAMETERS)
 simulate_rtl = mkdir -p $(dir $(1)) && poppy sim --top $(2) --timescale 1ns/1ps $(foreach parameter,$(5),-G $(parameter)) $(SIM_LIBRARY) $(3) $(4) 2>&1 | tee $(1)
 
