@@ -635,23 +635,53 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_PROTOCOL) tests/scan/scan_shift_tb.sv scripts
 	exit $$status
 
 # capture through the test protocol: a random load, each capture procedure in turn and the unload, on
-# the routed netlist against a copy of it that takes the loaded state directly and the capture mode's
-# values from the specification; the SRAM captures are left out
+# the routed netlist with the delays of one corner against a copy of it without delays that takes the
+# loaded state directly and the capture mode's values from the specification; the SRAM captures are
+# left out
 CAPTURE_NETLIST ?= $(FLOW_DIR)/final.v
 CAPTURE_PROTOCOL ?= $(VIEWS_DIR)/$(TOP).stil
 CAPTURE_MEMORY_CAPTURES ?= $(VIEWS_DIR)/$(TOP)_memory_captures.txt
 CAPTURE_DIR ?= build/dft/capture
 CAPTURE_SEED ?= 1
+CAPTURE_CORNERS ?= slow fast
+CAPTURE_SPEF_SLOW ?= $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+CAPTURE_SPEF_FAST ?= $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+
+# one SDF a corner, each from the routed block with the sign-off parasitics of that corner alone
+$(CAPTURE_DIR)/slow.sdf: $(FLOW_DIR)/final.odb $(CAPTURE_SPEF_SLOW) scripts/write_sdf.tcl flow/settings.tcl
+	export SDF_CORNER=slow SDF_SPEF=$(CAPTURE_SPEF_SLOW) SDF_FILE=$@ && $(call layout,scripts/write_sdf.tcl,$(CAPTURE_DIR)/write_sdf_slow.log)
+
+$(CAPTURE_DIR)/fast.sdf: $(FLOW_DIR)/final.odb $(CAPTURE_SPEF_FAST) scripts/write_sdf.tcl flow/settings.tcl
+	export SDF_CORNER=fast SDF_SPEF=$(CAPTURE_SPEF_FAST) SDF_FILE=$@ && $(call layout,scripts/write_sdf.tcl,$(CAPTURE_DIR)/write_sdf_fast.log)
+
+# The timing checks run on the protocol's instance. The kit's flop model checks D against the clock
+# also while scan_en selects SCD, so shift cycles give setup and hold violations on flops whose D comes
+# from the other clock's registers, which are counted. Any other violation, one in a capture cycle and
+# one in the reference fail.
+capture_timing = $(call timing_violations,$(2)) | awk 'FNR == NR { if ($$1 == "capture" && $$2 == "window") { start[++windows] = $$3; end[windows] = $$4 } next } \
+  { violations++; if (!($$2 in cells)) { cells[$$2]; distinct++ } } \
+  { for (window = 1; window <= windows; window++) if ($$1 >= start[window] && $$1 < end[window]) { print "capture-sim: in a capture cycle:", $$0; failed++ } } \
+  $$2 !~ /^capture_tb\.dut\./ { print "capture-sim: outside the protocol instance:", $$0; failed++ } \
+  $$3 != "$$setup" && $$3 != "$$hold" { print "capture-sim: neither setup nor hold:", $$0; failed++ } \
+  END { printf "capture-sim: %d violations of timing checks on %d cells, %d failing\n", violations, distinct, failed; \
+    exit windows == 0 || failed > 0 }' $(1) -
+
+# slow corner with the SDF's maximum values, fast corner with its minimum values
+capture_corner = $(call simulate_netlist_sdf,$(CAPTURE_DIR)/capture_$(1).log,capture_tb,$(CAPTURE_NETLIST) tests/capture/capture_tb.sv,+seed=$(CAPTURE_SEED),$(CAPTURE_DIR),capture_tb.dut,$(CAPTURE_DIR)/$(1).sdf,$(if $(filter fast,$(1)),min,max),$(CAPTURE_DIR)/violations_$(1).txt) \
+  && grep -qx 'CAPTURE PASS' $(CAPTURE_DIR)/capture_$(1).log \
+  && { $(call sdf_annotated,$(CAPTURE_DIR)/capture_$(1).log) || { echo "capture-sim: the $(1) SDF is not wholly annotated"; false; }; } \
+  && $(call capture_timing,$(CAPTURE_DIR)/capture_$(1).log,$(CAPTURE_DIR)/violations_$(1).txt) | tee $(CAPTURE_DIR)/timing_$(1).txt
 
 .PHONY: capture-sim
 
-capture-sim: $(CAPTURE_NETLIST) $(CAPTURE_PROTOCOL) $(CAPTURE_MEMORY_CAPTURES) tests/capture/capture_tb.sv \
-  scripts/stil_chains.tcl scripts/capture_vectors.py scripts/stil_protocol.py
+capture-sim: $(CAPTURE_NETLIST) $(CAPTURE_PROTOCOL) $(CAPTURE_MEMORY_CAPTURES) $(foreach corner,$(CAPTURE_CORNERS),$(CAPTURE_DIR)/$(corner).sdf) \
+  tests/capture/capture_tb.sv scripts/stil_chains.tcl scripts/capture_vectors.py scripts/stil_protocol.py
 	mkdir -p $(CAPTURE_DIR)
 	tclsh scripts/stil_chains.tcl $(CAPTURE_NETLIST) $(CAPTURE_PROTOCOL) $(CAPTURE_DIR)/scan_cells.svh
 	python3 scripts/capture_vectors.py $(CAPTURE_PROTOCOL) $(CAPTURE_MEMORY_CAPTURES) $(CAPTURE_DIR)/capture_protocol.svh
-	$(call simulate_netlist,$(CAPTURE_DIR)/capture.log,capture_tb,$(CAPTURE_NETLIST) tests/capture/capture_tb.sv,+seed=$(CAPTURE_SEED),$(CAPTURE_DIR))
-	grep -qx 'CAPTURE PASS' $(CAPTURE_DIR)/capture.log
+	status=0; \
+	$(foreach corner,$(CAPTURE_CORNERS),{ $(call capture_corner,$(corner)); } || status=1; ) \
+	exit $$status
 
 reset-x: $(RESET_NETLIST) $(SCAN_CHAINS) $(RTL) tests/reset/reset_x_tb.sv scripts/scan_chains.tcl
 	mkdir -p $(RESET_DIR)

@@ -350,6 +350,7 @@ module capture_tb;
 
       // the reference runs in the nanoseconds after the capture vector's force, before its strobe
       clock = capture_procedures[procedure].substr(8, capture_procedures[procedure].len() - 1);
+      $display("capture window %0d %0d ps", longint'($realtime * 1000.0), longint'(($realtime + PERIOD) * 1000.0));
       fork
         run_procedure(capture_procedures[procedure]);
         begin
