@@ -590,6 +590,7 @@ signoff:
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing test-power supply-current || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) protocol-check check-handoff || status=1; \
 	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix gate-proof || status=1; \
+	$(MAKE) -o $(FLOW_DIR)/final.odb eco2-signoff || status=1; \
 	exit $$status
 
 # the release bars on the databases that make signoff built: nothing may be open
@@ -600,6 +601,7 @@ release:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out $(RELEASE_OUT) || status=1; \
 	$(MAKE) -k $(addprefix -o ,$(HANDOFF_FILES)) check-handoff || status=1; \
+	$(MAKE) eco2-release || status=1; \
 	exit $$status
 
 # what CI runs on every landing: the flow through placement and its checks
@@ -723,7 +725,7 @@ check-model:
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: check-model check-function ci-flow gate-proof
+ci: check-model check-function ci-flow gate-proof eco2-function
 
 # ECO 2, release 2.3: a commit with ds = 0 is refused and STATUS.ready reads 0 during a self-test,
 # made through release 1.2's spare cells in Metal1 to Metal3 of release 2.2's filled block. The
@@ -833,3 +835,114 @@ eco2-splice-check: $(ECO2_FLOW)/splice_check.log
 
 $(ECO2_FLOW)/splice_check.log: $(ECO2_FLOW)/splice.def $(ECO2_FLOW)/changes.txt scripts/eco_splice_check.tcl tools/hooks.tcl
 	export FLOW_DIR=$(ECO2_FLOW) && $(call layout,scripts/eco_splice_check.tcl,$@)
+
+# Metal1 to Metal3 fill cleared and drawn again in a box around each new wire piece of the spliced
+# layout; fill on the other layers and outside the boxes stays as it is. It writes the stage input of
+# the release's finishing script.
+.PHONY: eco2-fill mask-layers mask-layers-check
+
+eco2-fill: $(ECO2_FLOW)/fill.odb
+
+$(ECO2_FLOW)/fill.sum: $(ECO2_FLOW)/splice.def $(ECO2_FLOW)/new_wires.txt flow/eco2_fill.tcl flow/fill_rules_eco.json flow/settings.tcl
+	$(content_stamp)
+
+$(ECO2_FLOW)/fill.odb $(ECO2_FLOW)/refill.txt &: $(ECO2_FLOW)/fill.sum
+	export ECO_DIR=$(ECO2_FLOW) && $(call layout,flow/eco2_fill.tcl,$(ECO2_FLOW)/fill.log)
+
+# the GDS layers that differ between release 2.2's layout and the ECO's, which are the masks that the
+# chip remakes; mask-layers-check also fails where a mask beyond Metal3 differs. The GDS files are not
+# prerequisites, so that the report never rebuilds a layout, and a missing one fails the script.
+MASK_BEFORE ?= $(FLOW_DIR)/final.gds
+MASK_AFTER ?= $(ECO2_FLOW)/final.gds
+MASK_OUT ?= $(ECO2_FLOW)/mask_layers.txt
+MASK_NAMES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASK_ALLOWED := Metal1 Via1 Metal2 Via2 Metal3
+
+mask-layers: scripts/mask_layers.py
+	rm -f $(MASK_OUT) && mkdir -p $(dir $(MASK_OUT))
+	$(PYTHON_EXE) scripts/mask_layers.py $(MASK_BEFORE) $(MASK_AFTER) $(MASK_OUT) --names $(MASK_NAMES)
+
+mask-layers-check: scripts/mask_layers.py
+	rm -f $(MASK_OUT) && mkdir -p $(dir $(MASK_OUT))
+	$(PYTHON_EXE) scripts/mask_layers.py $(MASK_BEFORE) $(MASK_AFTER) $(MASK_OUT) --names $(MASK_NAMES) --allowed $(MASK_ALLOWED)
+
+# ECO 2's finish, views and own checks: the release's rules on ECO 2's folders
+ECO2_FINAL := $(addprefix $(ECO2_FLOW)/final,.odb .def .v .spef)
+ECO2_RECORD := $(RELEASE_DIR)/eco2/$(TOP).sha256
+
+$(ECO2_FLOW)/final.sum: $(ECO2_FLOW)/fill.odb flow/finish.tcl $(FLOW_COMMON)
+	$(content_stamp)
+
+$(ECO2_FINAL) &: $(ECO2_FLOW)/final.sum
+	export FLOW_DIR=$(ECO2_FLOW) && $(call layout,flow/finish.tcl,$(ECO2_FLOW)/final.log)
+
+ECO2_MAKE = $(MAKE) FLOW_DIR=$(ECO2_FLOW) SYNTH_DIR=$(ECO2_SYNTH) VIEWS_DIR=$(ECO2_VIEWS) EXTRACT_OUT=$(ECO2_DIR)/extract \
+  EXTRACT_FILL_OUT=$(ECO2_DIR)/extract_fill EQUIVALENCE_DIR=$(ECO2_EQUIVALENCE) DESIGN_JSON=$(ECO2_DESIGN) \
+  SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_OUT=$(ECO2_OUT) SIGNOFF_VARS="$(ECO2_VARS)" RELEASE_RECORD=$(ECO2_RECORD) \
+  FILL_TIMING_OUT=$(ECO2_OUT)_fill_grounded SUPPLY_OUT=$(ECO2_OUT)_supply_current TEST_POWER_OUT=$(ECO2_OUT)_test_power \
+  LANDING_OUT=$(ECO2_OUT)_landing PROTOCOL_CHECK_DIR=$(ECO2_DIR)/protocol_check SDC_CHECK_DIR=$(ECO2_DIR)/sdc_check \
+  SCAN_DIR=$(ECO2_DIR)/dft/scan_shift RESET_DIR=$(ECO2_DIR)/dft/reset_x CAPTURE_DIR=$(ECO2_DIR)/dft/capture \
+  $(addprefix -o ,$(ECO2_FINAL) $(ECO2_NETLIST))
+
+.PHONY: eco2 eco2-frozen eco2-views eco2-paths eco2-checks eco2-signoff eco2-release
+
+eco2: $(ECO2_FINAL)
+
+# the frozen check on the spliced layout, before the refill
+eco2-frozen: $(ECO2_FLOW)/splice.def
+	signoff run $(ECO2_CONFIG) $(ECO2_VARS) -D layout_def=splice --only frozen --out $(ECO2_OUT)_frozen
+
+eco2-views: $(ECO2_FINAL)
+	$(ECO2_MAKE) gds extract views
+
+# the worst setup and hold path through each net that ECO 2 made or joined, at both corners, on
+# the parasitics that SPEF_SLOW and SPEF_FAST name
+eco2-paths: $(ECO2_FLOW)/final.odb scripts/eco2_paths.tcl
+	export FLOW_DIR=$(ECO2_FLOW) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) ECO_CHANGES=$(ECO2_FLOW)/changes.txt \
+	  && $(call layout,scripts/eco2_paths.tcl,$(ECO2_FLOW)/eco2_paths.log)
+
+# The own checks of ECO 2 on its netlist, protocol and the parasitics of its sign-off run. The chains
+# and the tree are release 2.2's, which the frozen check holds.
+ECO2_SPEF = SPEF_SLOW=$$(ls $(ECO2_OUT)/parasitics/slow*.spef) SPEF_TYPICAL=$$(ls $(ECO2_OUT)/parasitics/typ*.spef) \
+  SPEF_FAST=$$(ls $(ECO2_OUT)/parasitics/fast*.spef)
+ECO2_VIEW_FILES := $(subst $(VIEWS_DIR)/,$(ECO2_VIEWS)/,$(HANDOFF_FILES))
+
+eco2-checks:
+	status=0; \
+	$(ECO2_MAKE) -k fill-timing fill-checks || status=1; \
+	$(ECO2_MAKE) -k final-checks $(ECO2_SPEF) || status=1; \
+	$(ECO2_MAKE) -k spare-report || status=1; \
+	$(MAKE) -k -o $(ECO2_FLOW)/final.odb eco2-paths $(ECO2_SPEF) || status=1; \
+	$(ECO2_MAKE) -k $(addprefix -o ,$(ECO2_VIEW_FILES)) scan-shift reset-x capture-sim SCAN_NETLIST=$(ECO2_FLOW)/final.v \
+	  RESET_NETLIST=$(ECO2_FLOW)/final.v CAPTURE_NETLIST=$(ECO2_FLOW)/final.v || status=1; \
+	$(ECO2_MAKE) -k $(addprefix -o ,$(ECO2_VIEW_FILES)) sdc-check || status=1; \
+	$(ECO2_MAKE) -k -o $(ECO2_FLOW)/final.def $(addprefix -o ,$(ECO2_VIEW_FILES)) check-models check-abstract \
+	  MODEL_SPEF_SLOW=$$(ls $(ECO2_OUT)_fill_grounded/parasitics/slow*.spef) MODEL_SPEF_FAST=$$(ls $(ECO2_OUT)/parasitics/fast*.spef) \
+	  || status=1; \
+	$(ECO2_MAKE) -k -o $(ECO2_FLOW)/final.gds density supply-current || status=1; \
+	$(ECO2_MAKE) -k $(addprefix -o ,$(ECO2_VIEW_FILES)) protocol-check check-handoff || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/final.gds -o $(ECO2_FLOW)/final.gds mask-layers-check || status=1; \
+	cmp $(VIEWS_DIR)/$(TOP).stil $(ECO2_VIEWS)/$(TOP).stil || { echo "eco2-checks: the ECO's protocol differs from the release's"; status=1; }; \
+	exit $$status
+
+# ECO 2 from release 2.2's routed block, which make signoff has just built and signed off: the
+# patched copy, the rewire and its proof, the route, the frozen check on the spliced layout, the
+# refill, the views, the sign-off command and the own checks
+ECO2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+eco2-signoff:
+	rm -rf $(ECO2_DIR) $(ECO2_OUT) $(ECO2_OUT)_*
+	status=0; \
+	$(MAKE) -o $(FLOW_DIR)/final.odb eco2-source eco2-synth eco2-equiv || exit 1; \
+	$(MAKE) -o $(FLOW_DIR)/final.odb eco2-wrong-cut || status=1; \
+	$(MAKE) -o $(FLOW_DIR)/final.odb $(ECO2_FLOW)/splice.def || exit 1; \
+	$(MAKE) -o $(FLOW_DIR)/final.odb eco2-frozen || status=1; \
+	$(MAKE) -o $(FLOW_DIR)/final.odb eco2-views || exit 1; \
+	signoff run $(ECO2_CONFIG) $(ECO2_VARS) $(ECO2_SIGNOFF_FLAGS) --out $(ECO2_OUT) || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	exit $$status
+
+eco2-release:
+	status=0; \
+	signoff run $(ECO2_CONFIG) $(ECO2_VARS) --release --out $(RELEASE_OUT)_eco2 || status=1; \
+	$(ECO2_MAKE) -k $(addprefix -o ,$(ECO2_VIEW_FILES)) check-handoff || status=1; \
+	exit $$status
