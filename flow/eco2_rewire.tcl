@@ -116,26 +116,33 @@ proc matches_all {names patterns} {
   return 1
 }
 
-# The staging ds register. A register that resets to 1 holds its complement, since the scan flops
-# reset only to 0, so its bit is taken behind an inverter on its output.
-set ds {}
+# The staging ds register, each bit as its true value and its complement. A register that resets to
+# 1 holds its complement, since the scan flops reset only to 0. The other polarity is the output of an
+# inverter on the register's output.
+proc inverter_behind {net} {
+  foreach load [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} [input_pins $net]] {
+    if {[string match sg13g2_inv_* [[[$load getInst] getMaster] getName]]} {
+      return [output_net [$load getInst]]
+    }
+  }
+  return ""
+}
+set nets [dict create]
 for {set bit 0} {$bit < 12} {incr bit} {
   set flop [find_inst "u_ahb_slave.staging_ds?$bit?\$*"]
-  set net [[$flop findITerm Q] getNet]
+  set held [[$flop findITerm Q] getNet]
+  set other [inverter_behind $held]
   if {[string match {*_PN1*} [$flop getName]]} {
-    set true ""
-    foreach load [input_pins $net] {
-      if {[string match sg13g2_inv_* [[[$load getInst] getMaster] getName]]} {
-        set true [output_net [$load getInst]]
-        break
-      }
+    dict set nets n$bit $held
+    if {$other ne ""} {
+      dict set nets d$bit $other
     }
-    if {$true eq ""} {
-      error "eco2: no inverter on the output of [$flop getName], which holds its complement"
+  } else {
+    dict set nets d$bit $held
+    if {$other ne ""} {
+      dict set nets n$bit $other
     }
-    set net $true
   }
-  lappend ds $net
 }
 
 # The refusal: of the inputs of the cell that forms the error response, the one whose fan-in holds
@@ -197,32 +204,39 @@ if {$ready_pin eq "" || $not_busy eq ""} {
 }
 puts "eco2: STATUS.ready read at [[$ready_pin getInst] getName]/[[$ready_pin getMTerm] getName], not busy on [$not_busy getName]"
 
-# new logic, from spare cells
-#   pair_zero  = NOR of two ds bits (an AND-OR-invert with both pins of each leg on one bit)
-#   any        = NAND of two pair_zero, then multiplexers as ORs
-#   zero       = ds is 0
-#   refuse_term = one term of the refusal OR zero (a multiplexer as OR), in that term's place
-# Each cluster holds one spare of a kind, and near the slave only two clusters can give up a kind
-# without leaving a register beyond max_reach of the next. So four of the cells come from one far
-# cluster, on the bits whose registers lie nearest to it.
+# new logic, from spare cells, in three groups of one cluster each
+#   merge:  d7 | d10, then NOR with the far bits, NAND with the second group's zero, and the
+#           refusal's term OR zero, beside the refusal's OR
+#   second: bits 0, 3, 8, 11 and 6 zero
+#   far:    bits 1, 2, 4, 5 and 9 any, driven back by a buffer
+# dN is bit N and nN its complement. A multiplexer stands in for an AND (S and A0 on one input) or
+# an OR (S and A1 on one input), an AND-OR-invert for a NOR (both pins of each leg on one input) or
+# a NAND (each leg on both inputs). Each cluster holds one spare of a kind, and near the slave only
+# two clusters can give up a kind without leaving a register beyond max_reach of the next, so the
+# third group comes from a far cluster and sends back one net.
 set new_cells {
-  pair_zero_0 nor2  {A d0 B d3}                   Y near
-  pair_zero_1 nor2  {A d6 B d9}                   Y near
-  pair_zero_2 aoi22 {A1 d8 A2 d8 B1 d11 B2 d11}   Y near
-  pair_zero_3 aoi22 {A1 d7 A2 d7 B1 d10 B2 d10}   Y near
-  low_any     nand2 {A pair_zero_0 B pair_zero_1} Y near
-  high_any    nand2 {A pair_zero_2 B pair_zero_3} Y near
-  near_any    mux2  {S low_any A0 high_any A1 low_any} X near
-  far_zero_0  nor2  {A d1 B d2}                   Y far
-  far_zero_1  aoi22 {A1 d4 A2 d4 B1 d5 B2 d5}     Y far
-  far_any     nand2 {A far_zero_0 B far_zero_1}   Y far
-  any         mux2  {S far_any A0 near_any A1 far_any} X far
-  zero        inv   {A any}                       Y near
-  refuse_term mux2  {S zero A0 refuse_input A1 zero} X near
+  any_pair    nand2 {A n7 B n10}                   Y merge
+  pair_zero   nor2  {A d0 B d3}                    Y second
+  pair_zero_n inv   {A pair_zero}                  Y second
+  pair_any    nand2 {A n8 B n11}                   Y second
+  quad_zero   aoi22 {A1 pair_any A2 pair_any B1 pair_zero_n B2 pair_zero_n} Y second
+  second_zero mux2  {S quad_zero A0 quad_zero A1 n6} X second
+  far_pair    nor2  {A d1 B d2}                    Y far
+  far_quad    aoi22 {A1 d4 A2 d4 B1 d5 B2 d5}      Y far
+  far_any4    nand2 {A far_pair B far_quad}        Y far
+  far_any     mux2  {S far_any4 A0 d9 A1 far_any4} X far
+  far_any_b   buf   {A far_any}                    X far
+  low_zero    nor2  {A any_pair B far_any_b}       Y merge
+  zero_n      aoi22 {A1 second_zero A2 low_zero B1 second_zero B2 low_zero} Y merge
+  zero        inv   {A zero_n}                     Y merge
+  refuse_term mux2  {S zero A0 refuse_input A1 zero} X merge
 }
-set nets [dict create]
-for {set bit 0} {$bit < 12} {incr bit} {
-  dict set nets d$bit [lindex $ds $bit]
+foreach {name kind inputs output group} $new_cells {
+  dict for {pin source} $inputs {
+    if {[regexp {^[dn]\d+$} $source] && ![dict exists $nets $source]} {
+      error "eco2: no net carries $source"
+    }
+  }
 }
 
 # The zero detect joins the refusal at one input of its OR, so that the refusal's net, which climbs
@@ -345,8 +359,8 @@ proc pick_spare {kind target {only ""}} {
   error "eco2: no free spare $kind keeps the reach within $max_reach um"
 }
 
-# the nearest cluster that can give up one spare of each kind at once
-proc far_cluster {kinds target} {
+# the nearest cluster that can give up one spare of each kind at once, within the reach
+proc giving_cluster {kinds target} {
   global clusters taken max_reach
   lassign $target x y
   set candidates {}
@@ -405,28 +419,49 @@ proc anchor_points {name inputs} {
 set changes {}
 set placed [dict create]
 set picks {}
-set far ""
+# Each group takes the nearest cluster to its target that can give up all the group's kinds at once
+# within the reach: the merge group the refusal's OR, the others the registers of their bits. Each
+# cell then takes the spare of its kind in its group's cluster.
+proc group_target {group} {
+  global new_cells nets refuse_driver
+  if {$group eq "merge"} {
+    return [centre [$refuse_driver getInst]]
+  }
+  set points {}
+  foreach {name kind inputs output other} $new_cells {
+    if {$other ne $group} continue
+    dict for {pin source} $inputs {
+      if {[regexp {^[dn]\d+$} $source]} {
+        lappend points [centre [[driver [dict get $nets $source]] getInst]]
+      }
+    }
+  }
+  list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+}
+set group_cluster [dict create]
+set group_spares [dict create]
+foreach group {merge second far} {
+  set kinds {}
+  foreach {name kind inputs output other} $new_cells {
+    if {$other eq $group} {
+      lappend kinds $kind
+    }
+  }
+  set cluster [giving_cluster $kinds [group_target $group]]
+  dict set group_cluster $group $cluster
+  foreach {name kind inputs output other} $new_cells {
+    if {$other ne $group} continue
+    dict set group_spares $name [pick_spare $kind [group_target $group] $cluster]
+  }
+  puts "eco2: $group cells from cluster $cluster"
+}
+
 foreach {name kind inputs output group} $new_cells {
   set points [anchor_points $name $inputs]
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  if {$group eq "far" && $far eq ""} {
-    set far_kinds {}
-    set far_points {}
-    foreach {other other_kind other_inputs other_output other_group} $new_cells {
-      if {$other_group ne "far"} continue
-      lappend far_kinds $other_kind
-      dict for {pin source} $other_inputs {
-        if {[regexp {^d\d+$} $source]} {
-          lappend far_points [centre [[driver [dict get $nets $source]] getInst]]
-        }
-      }
-    }
-    set far [far_cluster $far_kinds [list [expr {[tcl::mathop::+ {*}[lmap point $far_points {lindex $point 0}]] / [llength $far_points]}] \
-      [expr {[tcl::mathop::+ {*}[lmap point $far_points {lindex $point 1}]] / [llength $far_points]}]]]
-    puts "eco2: far cells from cluster $far"
-  }
-  lassign [pick_spare $kind [list $x $y] [expr {$group eq "far" ? $far : ""}]] spare left
+  lassign [dict get $group_spares $name] spare left
   dict set placed $name $spare
   lassign [centre $spare] sx sy
   set distance [expr {(abs($sx - $x) + abs($sy - $y)) / double($units)}]
@@ -478,6 +513,15 @@ foreach {name kind inputs output group} $new_cells {
     if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] eq "NULL"} {
       error "eco2: [[dict get $placed $name] getName]/[[$iterm getMTerm] getName] is open"
     }
+  }
+}
+# no net that gained a pin drives more than the library's fanout limit
+set max_fanout 8
+foreach line $changes {
+  if {[lindex $line 0] ne "added"} continue
+  set net [$block findNet [lindex $line 1]]
+  if {[llength [input_pins $net]] > $max_fanout} {
+    error "eco2: [$net getName] drives [llength [input_pins $net]] pins, over $max_fanout"
   }
 }
 puts "eco2: [dict size $placed] spare cells used, [llength $changes] pin changes"
