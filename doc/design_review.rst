@@ -1,7 +1,7 @@
 Gannet-SF design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5, whose make targets are kept at commit 599e9b4, the plan of release 2.0, a memory self-test, added E1 to E5, the plan of release 2.1, metal fill inside the outline, added F1 to F5, and the plan of release 2.2, the scan test hand-off, added G1 to G5. A reading of release 2.0 also found the bench's bound on busy after a test looser than the interface's figure; the RTL gives three hclk cycles in simulation and four at most, which the interface and the bench now hold (verification document, Runs).
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5, whose make targets are kept at commit 599e9b4, the plan of release 2.0, a memory self-test, added E1 to E5, the plan of release 2.1, metal fill inside the outline, added F1 to F5, the plan of release 2.2, the scan test hand-off, added G1 to G5, and the plan of release 2.3, a change of function in the metal layers of the filled block (ECO 2), with the findings of a reading of release 2.2, added H1 to H5. A reading of release 2.0 also found the bench's bound on busy after a test looser than the interface's figure; the RTL gives three hclk cycles in simulation and four at most, which the interface and the bench now hold (verification document, Runs).
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +237,28 @@ The plan was reviewed before design work by readers who had only the requirement
      - The integration notes give the block 1% of the 3% per rail and leave 2% to the chip. A plan target of 3% at the fast corner's current passes a block drop of 2.5% and leaves the chip 0.5%.
      - The block's static drop stays within 1% per rail at each corner's workload current and at the running self-test's current.
      - make supply-current at the slow, typical and fast corners and the self-test at fast
+   * - H1
+     - high
+     - The plan corrected the protocol's ScanCells count (chain 0 named its four lockup latches as shift stages, 964 names against ScanLength 960) and its empty Timing reference, and also asked the ECO's protocol to equal release 2.2's byte for byte. The writer lies outside the patch, so release 2.2's rebuild writes the corrected file too, and its rebuilt check and its release record would both fail against the released protocol.
+     - The writer's correction renews release 2.2's released protocol and its line in the release record. The run record gives it as a correction of the file's form with the chains unchanged, and the ECO's protocol is compared with the renewed one.
+     - rebuilt check and release record of both configurations; make eco2-checks compares the ECO's protocol with release 2.2's
+   * - H2
+     - high
+     - The fill command fills every layer of its rules inside the given area and keeps no space to fill already there. A refill of each changed net's box with the fill stage's six-layer rules puts new fill on Metal4 to TopMetal1, which the frozen check fails, lands new Metal2 and Metal3 squares 0 to 0.84 um from the fill left in the box, which DRC fails, and drops the 1.0 um guard around clock nets.
+     - The refill uses a rules file of Metal1 to Metal3 alone, clears every fill shape of those layers that meets a box first, and builds the guard around clock and vote loop nets again. The stage stops if fill outside the boxes or on Metal4 and up has changed.
+     - frozen check with the layers from Via3 up; DRC with the fill; make density; the refill stage seen failing with the six-layer rules
+   * - H3
+     - high
+     - The zero detect of twelve bits needs at least eleven two-input gates, and the south region's clusters hold one cell of most kinds each, so nets reach clusters 150 to 500 um away. ECO 1's route stage, given such nets, changed Via3 to Metal5, and a routed database cannot take a lower top layer, because the router stops at old guides and moves neighbours and clock trunks. The five-mask target had no means, and a rule that no two neighbouring clusters give up the same kind could not be met either.
+     - The changed nets are routed in a scratch session read from the DEF, with every other net held as special wiring and Metal3 as the top layer, and spliced into the patched DEF. The frozen check runs before the refill. Picks are bounded by the reach of the spares left, 200 um for every kind.
+     - frozen check (layers from Via3 up, nets_rerouted); make mask-layers-check against release 2.2's GDS; make spare-report
+   * - H4
+     - medium
+     - A capture simulation whose reference without delays also applies the protocol's capture vector passes a protocol copy that holds scan_en at 1, because both runs shift one place and every unloaded cell agrees.
+     - The reference takes the loaded state directly and applies the capture mode's values from the specification (test_mode 1, scan_en 0, both resets 1, one pulse), not the protocol's vector.
+     - make capture-sim at both corners, seen failing on the copy that holds scan_en at 1
+   * - H5
+     - medium
+     - The plan said that nothing else changes. A commit of SLOPE 0x0000_0400 (s0 = 1024, ds = 0) is accepted by release 2.2, which then votes with slope 1024 in every column, and refused by release 2.3, which keeps the set in force. The bench's accepted ds = 0 case would make every commit check after it fail.
+     - The rule of equal behaviour holds for sequences without a commit of ds = 0. The patch moves the bench's ds = 0 case to the ERROR response and rewrites SLOPE before the checks that follow it.
+     - the patched bench on the patched RTL, its synthesis and the routed ECO netlist (make eco2-function, sign-off of gannet_sf_eco2)

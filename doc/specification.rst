@@ -383,7 +383,7 @@ In capture, scan_en is an input like any other, with 12 ns outside the block, so
 
 Paths inside each clock are timed at 40 ns in capture, setup and hold at both corners, with the memories enabled. Each SRAM then reads or writes as the loaded state of the registers in front of it asks, and its DOUT holds whatever the memory contains. A pattern generator without models of the memories must therefore treat as unknown after capture the 192 flops that capture DOUT (read_data of u_hit_mem0 to u_hit_mem3, u_road_list0 and u_road_list1, 32 each). The test protocol names them (gannet_sf_memory_captures.txt). A second capture cycle in one pattern would spread the unknowns along their fan-out.
 
-The test protocol is a STIL file (IEEE 1450, with the scan structures of IEEE 1450.1). It is written by ``make stil`` from the routed database: each chain is traced from its scan_in port through the shift inputs (SCD) and the lockup latches to its scan_out port, and the writer stops if a net reaches no shift input or more than one, or if a scan flop is left in no chain. The file gives every signal port in the pin order, the test setup, the eight chains with their lengths, clocks and cells in shift order, a load and unload procedure that shifts with both clocks pulsing, and the capture procedures capture_clk and capture_hclk. Every vector is one 40 ns cycle:
+The test protocol is a STIL file (IEEE 1450, with the scan structures of IEEE 1450.1). It is written by ``make stil`` from the routed database: each chain is traced from its scan_in port through the shift inputs (SCD) and the lockup latches to its scan_out port, and the writer stops if a net reaches no shift input or more than one, or if a scan flop is left in no chain. The file gives every signal port in the pin order, the test setup, the eight chains with their lengths, clocks and cells in shift order, a load and unload procedure that shifts with both clocks pulsing, and the capture procedures capture_clk and capture_hclk. ScanCells lists the shift stages alone, so each chain names exactly ScanLength cells, and each lockup latch is named in an annotation at its place in the list. The pattern execution refers to the named Timing block that holds the waveform table. Every vector is one 40 ns cycle:
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +399,7 @@ The test protocol is a STIL file (IEEE 1450, with the scan structures of IEEE 14
    * - clk and hclk fall
      - 35 ns
 
-The port budgets count from the mean clock arrival at the registers. With the clocks rising at 30 ns, the previous edge reaches the registers at L - 10 ns, where L is the clock's mean insertion delay, so an input forced at 0 ns changes 10 - L ns after that edge, inside the 0 to 12 ns that the constraints allow, and an output strobed at 25 ns is strobed 35 - L ns after the previous edge, later than the 28 ns at which the outputs are valid, and L + 5 ns before the next edge reaches them. Each vector's own inputs and scan_en therefore reach its own clock pulse. The SDC gives the clocks a high time of 20 ns, whereas the protocol's pulse is 5 ns wide. Only the lockup latches, which open while their clock is low, see the difference, and they open 15 ns earlier than the constraints assume, still at least 3.7 ns after the other clock's edge has been taken at the flop behind them (``make protocol-check``, route_14).
+The port budgets count from the mean clock arrival at the registers. With the clocks rising at 30 ns, the previous edge reaches the registers at L - 10 ns, where L is the clock's mean insertion delay, so an input forced at 0 ns changes 10 - L ns after that edge, inside the 0 to 12 ns that the constraints allow, and an output strobed at 25 ns is strobed 35 - L ns after the previous edge, later than the 28 ns at which the outputs are valid, and L + 5 ns before the next edge reaches them. Each vector's own inputs and scan_en therefore reach its own clock pulse. The SDC gives the clocks a high time of 20 ns, whereas the protocol's pulse is 5 ns wide. Only the lockup latches, which open while their clock is low, see the difference, and they open 15 ns earlier than the constraints assume, still at least 3.64 ns after the other clock's edge has been taken at the flop behind them. ``make protocol-check`` judges the protocol at both corners on the parasitics with and without grounded fill, and the worse margin counts (3.643 ns with fill at slow, scan_lockup_1, on release 2.2's block, run route_15).
 
 The chip reads the functional timing models in operation. In scan test it reads the shift or capture model, or the netlist and SPEF with the mode's SDC, since a test mode's clocks and case analysis differ from the functional ones (integration notes, Modes and views).
 
@@ -498,6 +498,70 @@ The rewired netlist is proved equal to the patched RTL before any net is routed 
 
 The source of the change is one patch, eco/eco1.patch, against the RTL, the reference model, the case generator and the testbench. rtl/, model/, tests/ and tb/ stay as release 1.2 has them, so make still rebuilds release 1.2's database exactly. make applies the patch to a copy in build/eco1/src, regenerates the cases there and holds them to the patched generator, and synthesizes the patched RTL with the release's synthesis script. That netlist is the reference of the equivalence checks.
 
+ECO 2
+-----
+
+Release 2.3 is a late change of function made on release 2.2's routed and filled block, whose tape-out data is recorded by checksum. Two rules of the AHB-Lite slave change (interface, Configuration and Registers): a commit is refused with the ERROR response when the staging ds is 0, and STATUS.ready reads 0 while TEST_STATUS.busy reads 1. The base layers and every layer from Via3 up are release 2.2's, so the chip remakes at most Metal1, Via1, Metal2, Via2 and Metal3. The ports, pins and pin order, outline, clocks, modes and limits are release 2.2's.
+
+The source of the change is one patch, eco/eco2.patch, against the RTL, the reference model, the case generator and the testbench. rtl/, model/, tests/ and tb/ stay as release 2.2 has them, so make still rebuilds release 2.2's database with the DEF checksum of its release record. make applies the patch to a copy in build/eco2/src, regenerates the cases there and holds them to the patched generator, and synthesizes the patched RTL with the release's synthesis script. That netlist is the reference of the equivalence checks, and the copy's bench, coverage and mutants are those of the change's sign-off.
+
+In ahb_slave the zero detect of the twelve staging ds bits joins the refusal that feeds the commit and the error response, and bit 1 of the STATUS read data takes ready AND NOT busy. busy is 1 whenever the snapshot's ready is 0, so that term equals NOT busy, which release 2.2's netlist already forms as the AND of ready with the NOR of the test request, the synchronized test acknowledge and state running. The rewire stage (flow/eco2_rewire.tcl) works on a copy of release 2.2's final database and finds by query:
+
+- the refusal, as the input of the error response's AOI gate whose fan-in holds the staging window and ds registers and the pending commit (an OR4 in release 2.2),
+- the OR4's input whose net lies below Metal4 with the OR4 as its only load (input C), where the zero detect joins, so that the refusal's net, which climbs to Metal5, keeps its wires,
+- the load of the ready register whose output reaches hrdata[1] (an a22oi with the STATUS decode), and
+- the complement of busy, as the load of the ready register whose fan-in is exactly the ready, test request, test acknowledge and state registers.
+
+The ready register's load moves to the complement of busy, which needs no cell. The zero detect and its OR with the refusal's term take fifteen spares in three clusters. Each bit is taken as its true value or as its complement behind an inverter that release 2.2 already has, so that no net goes over the library's fanout limit of 8 (bit 7 resets to 1, so its register holds the complement). A multiplexer stands in for an AND (select and input 0 on one signal) or an OR (select and input 1 on one signal), and an AND-OR-invert for a NOR (both pins of each leg on one signal) or a NAND (each leg on both signals).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Net
+     - Function
+     - Spare
+   * - 47 (far)
+     - eco2_far_pair, eco2_far_quad, eco2_far_any4
+     - NOR(ds[1], ds[2]), NOR(ds[4], ds[5]), their NAND
+     - NOR2, AOI22, NAND2
+   * -
+     - eco2_far_any, eco2_far_any_b
+     - far_any4 OR ds[9], buffered back
+     - MUX2, BUF2
+   * - 26 (second)
+     - eco2_pair_zero, eco2_pair_zero_n
+     - NOR(ds[0], ds[3]) and its complement
+     - NOR2, inverter
+   * -
+     - eco2_pair_any, eco2_quad_zero
+     - ds[8] OR ds[11] (NAND of the complements), then NOR(pair_any, pair_zero_n)
+     - NAND2, AOI22
+   * -
+     - eco2_second_zero
+     - quad_zero AND NOT ds[6]
+     - MUX2
+   * - 20 (merge)
+     - eco2_any_pair, eco2_low_zero
+     - ds[7] OR ds[10] (NAND of the complements), then NOR(any_pair, far_any_b)
+     - NAND2, NOR2
+   * -
+     - eco2_zero_n, eco2_zero
+     - NAND(second_zero, low_zero), inverted: ds = 0
+     - AOI22, inverter
+   * -
+     - eco2_refuse_term
+     - the OR4's input C OR zero, into input C
+     - MUX2
+
+Each cluster holds one spare of a kind, and near the slave only two clusters can give up a kind without leaving a register more than 200 um from the next free spare of that kind (design review, H3). Each group of cells therefore takes the nearest cluster to its target that can give up all of the group's kinds at once within that reach: the merge group the OR4 (cluster 20, 167 um away), the second group its registers (cluster 26), and the far group its registers (cluster 47, about 450 um north), whose one result returns through the cluster's buffer. The spare report gives the reach of the spares left.
+
+The rewired netlist is proved equal to the patched RTL before anything is routed (``make eco2-equiv``), and ``make eco2-wrong-cut`` shows the proof failing on a copy whose eco2_far_any multiplexer has its data inputs swapped.
+
+The wiring is made in three steps, so that no wire outside the changed nets moves (design review, H3). A routed database cannot simply take a lower top layer, because the router stops at old guides and also moves neighbours and clock trunks. The prune step (scripts/eco_prune.py) removes from the rewired DEF the wire and via pieces that served only a pin that left its net, and never a Via3 or higher piece or the Metal3 piece that a kept Via3 lands on. The route step (flow/eco2_route.tcl) reads the pruned DEF in a session of its own, drops the fill, and holds every other net as special wiring. It routes on Metal1 to Metal3 alone: the new nets in full, each net that gains a pin as a branch from the added pin to the nearest Via2 or Via3 of its old wiring, which it keeps, and anew any net whose wiring the prune cut back to a stub at its driver. A tie net that loses pins is routed anew in full as well, within its cluster and in Metal1 to Metal3, because its kept wiring runs over the spare inputs that the change frees, and held in place it left router markers at those pins. The splice step (scripts/eco_splice.py) writes the new wiring into the pruned DEF, leaves every other line as it was, lists every new piece for the refill, and fails on a layer above Metal3. ``make eco2-splice-check`` reads the spliced layout back and runs the router's rule check, the wiring check and the antenna check on it, and the sign-off command's frozen check runs on it before the refill (``make eco2-frozen``). A net that could not be routed below Metal4 would be named in the run record with its cause, and only the fewest further layers opened.
+
+The refill (flow/eco2_fill.tcl) follows the rule for a change in the metal layers in Metal fill. Every fill shape on Metal1 to Metal3 that meets a box 10 um around a new wire piece is removed, and the boxes are filled again from a rules file of those three layers alone (flow/fill_rules_eco.json), since the fill command fills every layer of its rules and keeps no space to fill already there (design review, H2). The guard of 1.0 um around the clock and vote loop nets is built again as in the fill stage, and new fill that lies outside every box is dropped. Fill on Metal4 and above, and outside the boxes, is not touched, and the stage stops if it has changed. The 10 um leave room for a full 5 um square beside a wire after the spacings, and the boxes stay small against the density windows. The stage also makes the supply pins again after the signal pins, because a database read from DEF holds them first and the abstract lists the pins in the database's order. The refilled database then takes the release's finish stage, GDS merge, extraction and views, and ``make mask-layers-check`` lists the GDS layers that differ from release 2.2's and fails on any outside Metal1 to Metal3, Via1 and Via2.
+
 Metal fill
 ----------
 
@@ -541,7 +605,7 @@ No fill is drawn inside a macro's outline on Metal1 to Metal4, which the SRAMs o
 
 The sign-off extraction reads the database's wires but not its fill (run fill_1). Fill-aware timing comes from a copy of the routed block in which every fill shape is a stripe of VSS, extracted and timed by the sign-off command in both modes at all three corners (``make fill-timing``). Grounded fill gives a net its largest capacitance, which bounds setup, clock slew and power from above. It also delays the data of a hold path, so hold is taken as the worse of the runs with and without fill (design review, F3). The hand-off's slow timing model and SPEF come from the grounded copy, and the fast model and SPEF from the block without fill, so that the fast model's minimum arcs are not made late by the fill (design review, F2).
 
-A later change in the metal layers removes only the fill shapes that its new cells and wires overlap or come within the rules' spacing of, on the layers that it routes on, and fills again only inside the bounding boxes of the changed nets, with the same rules and a fill area for each box. Fill on the other layers stays in place, so their masks do not change. The spare clusters stay where release 1.2 placed them.
+A later change in the metal layers clears every fill shape of the layers that it routes on within a box around each new wire piece, fills those boxes again with the rules of those layers alone and builds the guard again, and leaves all other fill in place, so that the masks of the other layers do not change (ECO 2). The spare clusters stay where release 1.2 placed them.
 
 Size
 ----
