@@ -572,6 +572,14 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 signoff:
+	status=0; \
+	$(MAKE) signoff-release || status=1; \
+	$(MAKE) -o $(FLOW_DIR)/final.odb eco2-signoff || status=1; \
+	exit $$status
+
+# release 2.2 from an empty build folder and its sign-off
+.PHONY: signoff-release
+signoff-release:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(VIEWS_DIR) $(EXTRACT_OUT) $(EXTRACT_FILL_OUT)
 	$(MAKE) gds extract views
 	status=0; \
@@ -590,7 +598,6 @@ signoff:
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing test-power supply-current || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) protocol-check check-handoff || status=1; \
 	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix gate-proof || status=1; \
-	$(MAKE) -o $(FLOW_DIR)/final.odb eco2-signoff || status=1; \
 	exit $$status
 
 # the release bars on the databases that make signoff built: nothing may be open
@@ -785,11 +792,11 @@ $(ECO2_FLOW)/rewire.proved: $(ECO2_FLOW)/rewire.v $(ECO2_NETLIST) $(EQCHECK_JOB)
 	$(call equivalence,$(ECO2_EQUIVALENCE),$(TOP),$(ECO2_RTL),$(ECO2_FLOW)/rewire.v,$(ECO2_SYNTH),$(PARAMETERS))
 	cp $(ECO2_EQUIVALENCE)/eqcheck.log $@
 
-# the same proof seen to fail: the multiplexer that ORs the two halves of ds with its data inputs
+# the same proof seen to fail: the multiplexer that ORs the far bits with its data inputs
 # swapped, so that it forms their AND; the target passes only when the checker finds the difference
 eco2-wrong-cut: $(ECO2_FLOW)/rewire.v $(ECO2_NETLIST) scripts/wrong_cut.py
 	mkdir -p $(ECO2_DIR)/wrong_cut
-	python3 scripts/wrong_cut.py $(ECO2_FLOW)/rewire.v eco2_any $(ECO2_DIR)/wrong_cut/rewire.v
+	python3 scripts/wrong_cut.py $(ECO2_FLOW)/rewire.v eco2_far_any $(ECO2_DIR)/wrong_cut/rewire.v
 	if ( $(call equivalence,$(ECO2_DIR)/wrong_cut/equivalence,$(TOP),$(ECO2_RTL),$(ECO2_DIR)/wrong_cut/rewire.v,$(ECO2_SYNTH),$(PARAMETERS)) ); then \
 	  echo "eco2-wrong-cut: the proof passed a wrong cut"; exit 1; \
 	fi
@@ -884,7 +891,7 @@ ECO2_MAKE = $(MAKE) FLOW_DIR=$(ECO2_FLOW) SYNTH_DIR=$(ECO2_SYNTH) VIEWS_DIR=$(EC
   SCAN_DIR=$(ECO2_DIR)/dft/scan_shift RESET_DIR=$(ECO2_DIR)/dft/reset_x CAPTURE_DIR=$(ECO2_DIR)/dft/capture \
   $(addprefix -o ,$(ECO2_FINAL) $(ECO2_NETLIST))
 
-.PHONY: eco2 eco2-frozen eco2-views eco2-paths eco2-checks eco2-signoff eco2-release
+.PHONY: eco2 eco2-frozen eco2-views eco2-paths eco2-checks eco2-signoff eco2-build eco2-release
 
 eco2: $(ECO2_FINAL)
 
@@ -930,16 +937,32 @@ eco2-checks:
 # refill, the views, the sign-off command and the own checks
 ECO2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 eco2-signoff:
+	status=0; \
+	$(MAKE) -o $(FLOW_DIR)/final.odb eco2-build || status=1; \
+	test -e $(ECO2_VIEWS)/$(TOP).stil || exit 1; \
+	signoff run $(ECO2_CONFIG) $(ECO2_VARS) $(ECO2_SIGNOFF_FLAGS) --out $(ECO2_OUT) || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	exit $$status
+
+# the change from an empty ECO folder up to its views; the wrong cut and the frozen check fail the
+# target but stop nothing
+eco2-build:
 	rm -rf $(ECO2_DIR) $(ECO2_OUT) $(ECO2_OUT)_*
 	status=0; \
 	$(MAKE) -o $(FLOW_DIR)/final.odb eco2-source eco2-synth eco2-equiv || exit 1; \
 	$(MAKE) -o $(FLOW_DIR)/final.odb eco2-wrong-cut || status=1; \
-	$(MAKE) -o $(FLOW_DIR)/final.odb $(ECO2_FLOW)/splice.def || exit 1; \
+	$(MAKE) -o $(FLOW_DIR)/final.odb $(ECO2_FLOW)/splice.def eco2-splice-check || exit 1; \
 	$(MAKE) -o $(FLOW_DIR)/final.odb eco2-frozen || status=1; \
 	$(MAKE) -o $(FLOW_DIR)/final.odb eco2-views || exit 1; \
-	signoff run $(ECO2_CONFIG) $(ECO2_VARS) $(ECO2_SIGNOFF_FLAGS) --out $(ECO2_OUT) || status=1; \
-	$(MAKE) eco2-checks || status=1; \
 	exit $$status
+
+# ECO 2's timing models, committed apart from release 2.2's, and its release record
+.PHONY: eco2-release-views eco2-release-record
+eco2-release-views:
+	mkdir -p $(RELEASE_DIR)/eco2 && cp $(subst $(VIEWS_DIR)/,$(ECO2_VIEWS)/,$(MODEL_FILES)) $(RELEASE_DIR)/eco2/
+
+eco2-release-record:
+	$(ECO2_MAKE) $(addprefix -o ,$(ECO2_VIEW_FILES)) release-record
 
 eco2-release:
 	status=0; \
