@@ -573,13 +573,13 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 signoff:
 	status=0; \
-	$(MAKE) signoff-release || status=1; \
+	$(MAKE) signoff-base || status=1; \
 	$(MAKE) -o $(FLOW_DIR)/final.odb eco2-signoff || status=1; \
 	exit $$status
 
-# release 2.2 from an empty build folder and its sign-off
-.PHONY: signoff-release
-signoff-release:
+# release 2.2, the base of the change, from an empty build folder and its sign-off
+.PHONY: signoff-base
+signoff-base:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIVALENCE_DIR) $(VIEWS_DIR) $(EXTRACT_OUT) $(EXTRACT_FILL_OUT)
 	$(MAKE) gds extract views
 	status=0; \
@@ -603,12 +603,17 @@ signoff-release:
 # the release bars on the databases that make signoff built: nothing may be open
 RELEASE_OUT ?= build/signoff/release
 
-.PHONY: release
+.PHONY: release release-base
 release:
+	status=0; \
+	$(MAKE) release-base || status=1; \
+	$(MAKE) eco2-release || status=1; \
+	exit $$status
+
+release-base:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out $(RELEASE_OUT) || status=1; \
 	$(MAKE) -k $(addprefix -o ,$(HANDOFF_FILES)) check-handoff || status=1; \
-	$(MAKE) eco2-release || status=1; \
 	exit $$status
 
 # what CI runs on every landing: the flow through placement and its checks
