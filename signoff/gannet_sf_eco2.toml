@@ -142,17 +142,18 @@ max = 1387.3
 figure = "power_mw"
 max = 42.0
 
-# released views: the abstract, pin order, timing models and test protocol are release 2.2's
+# released views: the abstract, pin order and test protocol are release 2.2's; the timing models are
+# ECO 2's own, since its wires move port timing by a few picoseconds
 [[rebuilt]]
 committed = "views/gannet_sf.lef"
 built = "$views_dir/gannet_sf.lef"
 
 [[rebuilt]]
-committed = "views/gannet_sf_slow.lib"
+committed = "views/eco2/gannet_sf_slow.lib"
 built = "$views_dir/gannet_sf_slow.lib"
 
 [[rebuilt]]
-committed = "views/gannet_sf_fast.lib"
+committed = "views/eco2/gannet_sf_fast.lib"
 built = "$views_dir/gannet_sf_fast.lib"
 
 [[rebuilt]]
@@ -160,19 +161,19 @@ committed = "views/gannet_sf.pins"
 built = "$views_dir/gannet_sf.pins"
 
 [[rebuilt]]
-committed = "views/gannet_sf_shift_slow.lib"
+committed = "views/eco2/gannet_sf_shift_slow.lib"
 built = "$views_dir/gannet_sf_shift_slow.lib"
 
 [[rebuilt]]
-committed = "views/gannet_sf_shift_fast.lib"
+committed = "views/eco2/gannet_sf_shift_fast.lib"
 built = "$views_dir/gannet_sf_shift_fast.lib"
 
 [[rebuilt]]
-committed = "views/gannet_sf_capture_slow.lib"
+committed = "views/eco2/gannet_sf_capture_slow.lib"
 built = "$views_dir/gannet_sf_capture_slow.lib"
 
 [[rebuilt]]
-committed = "views/gannet_sf_capture_fast.lib"
+committed = "views/eco2/gannet_sf_capture_fast.lib"
 built = "$views_dir/gannet_sf_capture_fast.lib"
 
 [[rebuilt]]
