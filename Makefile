@@ -454,6 +454,7 @@ ir-landing: $(FLOW_DIR)/boundary.txt scripts/landing_sources.py
 # or figures that the run prints), and the window's length in clk cycles
 .PHONY: test-power
 TEST_POWER_RUN ?= +test=mem_test
+WORKLOAD_RUN ?= +test=workload
 TEST_POWER_FROM ?= mbist_window_start_ns
 TEST_POWER_TO ?= mbist_window_end_ns
 TEST_POWER_CYCLES ?= 255
@@ -497,9 +498,9 @@ supply_case = rm -rf $(SUPPLY_OUT)/$(1) && mkdir -p $(SUPPLY_OUT)/$(1) && \
   done
 
 supply-current: $(GROUNDED_DEF) $(FILL_ON_VDD_DEF) scripts/supply_current.py
-	-$(call supply_case,fast_workload,fast_1p32V_m40C,+test=workload)
-	-$(call supply_case,typical_workload,typ_1p20V_25C,+test=workload)
-	-$(call supply_case,slow_workload,slow_1p08V_125C,+test=workload)
+	-$(call supply_case,fast_workload,fast_1p32V_m40C,$(WORKLOAD_RUN))
+	-$(call supply_case,typical_workload,typ_1p20V_25C,$(WORKLOAD_RUN))
+	-$(call supply_case,slow_workload,slow_1p08V_125C,$(WORKLOAD_RUN))
 	-$(call supply_case,fast_self_test,fast_1p32V_m40C,$(TEST_POWER_RUN),--from $(TEST_POWER_FROM) --to $(TEST_POWER_TO))
 	python3 scripts/supply_current.py report --period $(CLK_PERIOD) --cycles $(TEST_POWER_CYCLES) --limit $(SUPPLY_DROP_LIMIT) \
 	  $(addprefix $(SUPPLY_OUT)/,$(SUPPLY_CASES)) | tee $(SUPPLY_OUT).txt
@@ -894,6 +895,7 @@ ECO2_MAKE = $(MAKE) FLOW_DIR=$(ECO2_FLOW) SYNTH_DIR=$(ECO2_SYNTH) VIEWS_DIR=$(EC
   FILL_TIMING_OUT=$(ECO2_OUT)_fill_grounded SUPPLY_OUT=$(ECO2_OUT)_supply_current TEST_POWER_OUT=$(ECO2_OUT)_test_power \
   LANDING_OUT=$(ECO2_OUT)_landing PROTOCOL_CHECK_DIR=$(ECO2_DIR)/protocol_check SDC_CHECK_DIR=$(ECO2_DIR)/sdc_check \
   SCAN_DIR=$(ECO2_DIR)/dft/scan_shift RESET_DIR=$(ECO2_DIR)/dft/reset_x CAPTURE_DIR=$(ECO2_DIR)/dft/capture \
+  WORKLOAD_RUN="+test=workload +cases=$(ECO2_SOURCE)/tests/cases" TEST_POWER_RUN="+test=mem_test +cases=$(ECO2_SOURCE)/tests/cases" \
   $(addprefix -o ,$(ECO2_FINAL) $(ECO2_NETLIST))
 
 .PHONY: eco2 eco2-frozen eco2-views eco2-paths eco2-checks eco2-signoff eco2-build eco2-release
@@ -934,7 +936,7 @@ eco2-checks:
 	$(ECO2_MAKE) -k -o $(ECO2_FLOW)/final.gds density supply-current || status=1; \
 	$(ECO2_MAKE) -k $(addprefix -o ,$(ECO2_VIEW_FILES)) protocol-check check-handoff || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.gds -o $(ECO2_FLOW)/final.gds mask-layers-check || status=1; \
-	cmp $(VIEWS_DIR)/$(TOP).stil $(ECO2_VIEWS)/$(TOP).stil || { echo "eco2-checks: the ECO's protocol differs from the release's"; status=1; }; \
+	cmp $(RELEASE_DIR)/$(TOP).stil $(ECO2_VIEWS)/$(TOP).stil || { echo "eco2-checks: the ECO's protocol differs from the release's"; status=1; }; \
 	exit $$status
 
 # ECO 2 from release 2.2's routed block, which make signoff has just built and signed off: the
