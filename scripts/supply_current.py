@@ -7,13 +7,23 @@ import sys
 import tomllib
 
 
+# The sign-off command names a bench run by its plusargs, joined by commas, and a path in a plusarg by
+# its last part, as in test=workload,cases=cases.
+def run_name(run):
+    words = []
+    for word in run.split():
+        key, equals, value = word.lstrip("+").partition("=")
+        words.append(key + equals + os.path.basename(value) if equals else key)
+    return ",".join(words)
+
+
 def config(arguments):
     with open(arguments.design) as design_file:
         design = json.load(design_file)
     bench = design["bench"]
     if arguments.run not in bench["plusargs"]:
         sys.exit(f"supply_current: the bench has no run {arguments.run}; its runs are {', '.join(bench['plusargs'])}")
-    settings = {"corner": arguments.corner, "workload": ",".join(word.lstrip("+") for word in arguments.run.split())}
+    settings = {"corner": arguments.corner, "workload": run_name(arguments.run)}
 
     # a window edge given by name must be a figure that the bench prints
     if (arguments.start is None) != (arguments.end is None):
