@@ -46,6 +46,8 @@ Each port delay in the SDCs counts from the clock pin of one register (-referenc
 
 The abstract, the six timing models, the pin order and the test protocol with its list of memory captures are released in the folder views/ of the repository. Each of these files begins with a comment line that names the make target that built it. The whole sign-off holds each released file equal to the one just built from the database that it signs off, with Liberty figures within 1% or 0.5 ps. After a change of the layout the released copies are renewed from the signed-off build with ``make release-views``. The GDS, DEF, netlist, SPEF and SDCs are not released in the repository.
 
+Release 2.3's views are built into build/eco2/views by ``make signoff``. Its abstract, pin order, test protocol and list of memory captures are release 2.2's, byte for byte, and its six timing models are released in views/eco2 with its release record views/eco2/gannet_sf.sha256 (section Release 2.3).
+
 Every hand-off file is repeatable: two builds from empty build folders on one commit give the same bytes. The files that the project writes carry no date, and the GDS carries no time stamp in its library and structure headers. The SPEF files are the sign-off command's extraction, whose header names the time of its run; make replaces that line with the fixed text ``*DATE "not recorded, set by make views"`` when it copies the file into the views. The release record views/gannet_sf.sha256 lists the SHA-256 of each hand-off file, and ``make release`` fails where a file just built differs from it (``make check-handoff``). It is renewed with ``make release-record``.
 
 Timing models
@@ -406,7 +408,7 @@ Copies that share one rst_n can leave reset one clk cycle apart, because each sy
 Test
 ----
 
-The block is scan tested by the chip's pattern generator from the netlist and the test protocol gannet_sf.stil, which is for the chip's tools: no pattern generator was run on the block. In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and drives clk and hclk in phase at 25 MHz. In scan capture it holds test_mode, rst_n and hresetn at 1 and drives scan_en like any other input, and it pulses one clock in each capture cycle (procedures capture_clk and capture_hclk), because the hold of the crossings between the two clocks is not timed. Sign-off times both modes with both clocks in phase at 40 ns and 30% of the period outside every port, counted from the mean clock arrival at the registers. In every cycle of the protocol the inputs are forced at 0 ns, the outputs strobed at 25 ns and the clocks pulse from 30 ns to 35 ns (specification, Scan test), which ``make protocol-check`` holds to the SDC of both test modes at both corners. The shift simulation of the routed netlist reads its chains from the protocol and also passes with hclk 10 ns early or late against clk. With test_mode at 1, rst_n bypasses its synchronizer and acts at once.
+The block is scan tested by the chip's pattern generator from the netlist and the test protocol gannet_sf.stil, which is for the chip's tools: no pattern generator was run on the block. In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and drives clk and hclk in phase at 25 MHz. In scan capture it holds test_mode, rst_n and hresetn at 1 and drives scan_en like any other input, and it pulses one clock in each capture cycle (procedures capture_clk and capture_hclk), because the hold of the crossings between the two clocks is not timed. Sign-off times both modes with both clocks in phase at 40 ns and 30% of the period outside every port, counted from the mean clock arrival at the registers. In every cycle of the protocol the inputs are forced at 0 ns, the outputs strobed at 25 ns and the clocks pulse from 30 ns to 35 ns (specification, Scan test), which ``make protocol-check`` holds to the SDC of both test modes at both corners, on the parasitics with and without grounded fill. Each chain's ScanCells lists exactly its ScanLength shift stages, and the four lockup latches of chain 0 are named in annotations at their places, so a reader that takes each name as one shift stage counts right. ``make capture-sim`` loads a random pattern through the protocol, applies each capture procedure and unloads, on the routed netlist with its delays at both corners, against a copy without delays that takes the capture mode's values from the specification. The shift simulation of the routed netlist reads its chains from the protocol and also passes with hclk 10 ns early or late against clk. With test_mode at 1, rst_n bypasses its synchronizer and acts at once.
 
 .. list-table::
    :header-rows: 1
@@ -444,6 +446,7 @@ Release 1.2 carries 83 clusters of unconnected spare cells for a later change of
 * Every spare cell's name starts with ``eco_spare_``. The cells are fixed, and the logic cells, diodes and ties are marked dont_touch, so tools that size or buffer the chip must leave them as they are.
 * The spare flops (83 on clk, 8 on hclk) and the 22 spare clock gates are on the clock trees and in the scan chains, so they count as sinks in the insertion delays and as flops in the chain lengths of the section Test. A spare flop's output feeds only the next scan input, and no chain ends on one.
 * The released netlist and abstract contain the spares. A spare has no path to a port, so the timing models hold no arc of one. A later change that uses spares comes with views of its own.
+* Release 2.3 uses fifteen logic spares of clusters 20, 26 and 47 (specification, ECO 2). Every kind still lies within 200 um of every register among the spares left, at most 195.5 um (MUX2, route_15).
 
 Memory self-test
 ----------------
@@ -478,6 +481,15 @@ A tester or the chip's controller runs the memory self-test over AHB, on the fab
 While the test runs, hit_ready and seed_ready are low. After it every memory word holds 0, which the function reads as empty, so traffic can resume at once and no reset is needed. rst_n during a test ends it and is followed by the usual scrub. hresetn alone leaves it running.
 
 During a test both ports of every macro can be active in each cycle. Over the 255 cycles in which every port is enabled, the block draws 95.9 mW at the typical corner, 55.9 mW of it in the macros, against 40.9 mW on the workload, and the static drop is 0.20% on VDD and 0.15% on VSS with the straps fed over their whole length (route_13, ``make test-power``, without fill). A chip that tests the four copies at once must supply about 390 mW for 0.14 ms.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with two rules of the AHB-Lite slave changed through its spare cells in the metal layers (specification, ECO 2; interface, Configuration and Registers). A commit with ds = 0 gets the ERROR response and leaves the set in force, where release 2.2 accepts it and votes with slope s0 in every column. STATUS.ready reads 0 while TEST_STATUS.busy reads 1, where release 2.2 reads 1 during a self-test. Any sequence of accesses without a commit of ds = 0 gives release 2.2's responses, register reads and segments, STATUS bit 1 aside. The ports, pins and pin order, outline, supply straps, clocks, modes, scan chains and clock trees are release 2.2's.
+
+Every cell, its master and its place, fill cells included, is release 2.2's, and the sign-off's frozen check holds the base layers, the clock tree, the ports, the pins, the pin order, the outline and every wire, via and fill shape from Via3 up to release 2.2's routed block. The masks that the chip remakes are the GDS layers that differ between the two releases (``make mask-layers-check``): Metal1, Via1, Metal2, Via2 and Metal3. Fifteen spare cells carry the new logic, in clusters 20, 26 and 47, and 40 nets were routed again (route_15).
+
+The hand-off files of release 2.3 are built into build/eco2/views. The abstract, the pin order, the test protocol and the list of memory captures equal release 2.2's byte for byte. The six timing models are released in views/eco2, because the new wires move the block's clock arrivals by up to 1.8 ps and its port timing by a few picoseconds. The three SDCs equal release 2.2's but for the register that the clk port delays count from (gen_column[7] bin_count[194] in place of bin_count[220]): the mean clk arrival moved by 1.8 ps at slow and another register now lies nearest to it, while every delay value is unchanged. The GDS, DEF, netlist and both SPEF files differ, as the change makes them. views/eco2/gannet_sf.sha256 records every hand-off file of release 2.3, and two builds of the change from empty folders gave the same bytes. The protocol correction of release 2.3's review (chain 0's lockup latches moved from ScanCells to annotations, and the Timing block named) applies to release 2.2's released protocol as well, which is renewed in views/ with the chains unchanged.
 
 Release 2.2
 -----------
@@ -530,6 +542,6 @@ Not covered
 - The kit's own density deck was not run on the block; the project's density report on the GDS stands in. The sign-off extraction reads no fill, so timing with fill rests on the grounded-fill copy, an upper bound on each net's capacitance, and no extraction of floating fill was run.
 - The drop in the TopVia2 cuts where the chip lands on the straps is an estimate.
 - Power and supply currents are means without glitches. The self-test's current was computed at the fast corner only.
-- No scan test patterns exist, and the logic in front of the memories' test multiplexers is covered only by scan. The test protocol's capture procedures have run in no simulation.
+- No scan test patterns exist, and the logic in front of the memories' test multiplexers is covered only by scan. The capture procedures have run in simulation with one random pattern each, with the cells' timing checks on shift paths only counted (verification document, Scan test).
 - The insertion delay at the typical corner is known only as the mean at the port registers.
 - The SRAMs' fast-corner model is characterized at -55 C, the standard cells' at -40 C.

@@ -177,6 +177,32 @@ The fourth hclk cycle that the interface allows before busy falls needs a late a
 
 A start request still high at the end of the scrub after rst_n is acknowledged as not run with its own number only if hclk stopped during the compute reset. No run stops hclk, so that outcome is not simulated. rst_n is swept over the handshakes of starts that an idle compute side takes, and no run cuts a refused start with rst_n. After hresetn alone only the first access is checked. The start accepted just after rst_n depends on no snapshot being taken for 16 clk cycles after the release, because the testbench writes it within four hclk cycles of the release.
 
+ECO 2
+-----
+
+Release 2.3's rules are in eco/eco2.patch with the RTL, and the bench runs them on the patched copy (``make eco2-function``, also in ``make ci``). The model refuses a commit with ds = 0 and gives STATUS with ready only while the compute side is ready and TEST_STATUS.busy is 0, and tests/test_model.py holds both rules, each of its two new tests seen failing on a copy of the model without them. The generator draws ds again when a random configuration gives 0, so its 88 cases come out as release 2.2's, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO 2 checks
+   * - commit
+     - The accepted ds = 0 case of release 2.2 now expects ERROR, and SLOPE is written back before the checks that follow it. ds = 0 is refused with s0 = 0, -2048 and 2047, SLOPE written with s0 alone (0x0000_0400) and with bits set only outside the two fields (0xF000_FC40) are refused, and each single-bit ds that the slope range allows (1 to 256) is accepted. A commit with ds = 0 while another is pending gets ERROR, STATUS still shows pending, and the pending set is adopted with its own generation, pending staying high as long as without the refused commit, within one hclk cycle. A second ds = 0 commit with nothing pending is refused, and after SLOPE is written again the next commit gets the next generation. During traffic, a ds = 0 commit behind a pending set gets ERROR and the later roads still match that set bit for bit.
+   * - mem_test, reset_compute, reset_fabric, reset_both
+     - STATUS and TEST_STATUS are read in turn, one access in each hclk cycle, before and after every start, before the first test, while a test runs, after each end (done without and with a fail, refused), after rst_n alone during the scrub and after it, and after hresetn alone in traffic and during a running test. A STATUS read between two TEST_STATUS reads of the same busy value must read ready as its complement. mem_test requires STATUS reads both in the last cycle with busy 1 and in the first with busy 0, so the rule is held to the cycle in which busy falls; it saw them 64 and 66 times.
+
+The rst_n cases are judged from 18 clk and 12 hclk cycles after rst_n is released, because release 2.3's STATUS.ready reads 0 whenever a start is pending, so a read of ready at 0 no longer shows that a snapshot has seen the reset. Reads in those first 430 ns are not judged.
+
+Figures of the sign-off of gannet_sf_eco2 in route_15 (cc5c900), whose bench, coverage and mutant checks are those of ``make eco2-function``: every run passes, the twelve runs take 24.4 s together, gatesim passes on the patched synthesis and the routed change, coverage is 100% of 786 lines and 310 branches, and the mutants catch 27 of 30 over all modules and 19 of 20 in control logic, with release 2.2's four survivors. No drawn mutant fell on the changed lines, so eight were run by hand through the bench. The five of the zero detect (stuck at 0 and at 1, inverted, the constant 0 made 1 and made 256) fail commit, and the two that invert or clear the busy term of STATUS.ready fail mem_test, reset_fabric and reset_compute. The eighth holds status_ready at 1 in the new term and changes nothing, because busy is already 1 whenever status_ready is 0. Release 2.2's RTL fails the patched bench in commit ("commit with s0 = 0 and ds = 0: got OKAY"), reset_compute, reset_both, mem_test and reset_fabric (STATUS reads ready 1 between two reads of TEST_STATUS that show busy), and passes the other seven runs. The model's STATUS rule is exercised by tests/test_model.py; the bench checks the rule from the interface directly.
+
+Scan test
+---------
+
+The shift simulation (``make scan-shift``) reads its chains from the protocol, and fails when a chain's ScanCells count differs from its ScanLength or a latch is named as a shift stage; it still checks the four lockup latches at the places that their annotations give. The protocol check (``make protocol-check``) reads the same file and holds the same counts, requires the pattern execution to name a defined Timing block, and judges the windows on the parasitics with and without grounded fill. Both failed on release 2.2's first protocol (964 names in chain 0 against 960, Timing "").
+
+The capture simulation (``make capture-sim``, tests/capture) runs two instances of the routed netlist. The protocol's instance is driven at the protocol's times through test_setup, then for each capture procedure a random load, the capture vector with random values on the inputs that it leaves free, and an unload that overlaps the next load. It takes the delays of an SDF written from the sign-off parasitics of one corner, the maximum values at slow and the minimum at fast, every cell, wire and timing check annotated. The reference instance has no delays. It takes the loaded state directly, by forcing each flop's data for one pulse of both clocks, and then the capture mode's values from the specification (test_mode 1, scan_en 0, both resets 1, one pulse of the procedure's clock) with the same free inputs. Every unloaded cell but the 192 memory captures is compared, with the strobed outputs, and an unknown in the reference fails the run. The kit's flop model checks D against the clock whatever SCE selects, so shift cycles give setup and hold violations on flops whose D comes from registers of the other clock. They are counted, and a violation in a capture cycle, in the reference or of another kind fails the run. A real setup or hold fault on a shift path is therefore seen only if it changes an unloaded bit, and otherwise left to the sign-off command's timing of the shift mode. In route_15 both corners pass on release 2.2's netlist and on the change's (14,974 cells and 394 outputs, 0 wrong), with 12,322 and 355 counted violations on release 2.2's netlist at slow and fast. A protocol copy whose capture vectors hold scan_en at 1 fails at both corners on release 2.2's netlist (3,657 cells wrong, a run before route_15 on the same netlist and protocol).
+
 Known weaknesses
 ----------------
 
@@ -186,4 +212,4 @@ The testbench and its cases are held fixed from release 1.0 to release 1.2, so t
 - The sign bit of a column's road check at exponent 15 inverted drops only that column's votes in pass 1 of a k = 15 road. Pass 2's road is then 2^20 units wide and covers every 16-bit point, and its low edge is the same modulo 2^14 whatever pass 1 chose, so no segment can change.
 - In release 2.0 the draw takes issue_end, slot_start and the sign bit, and in place of word_end a fault that holds mem_test's clock gate open. The registers with a reset behind that gate (armed, the acknowledge, the hold, the check stages, the state, the enables, fail and first fail) then take their next values in every idle cycle, which are the values they hold. Only the sequencer's registers without reset (part, element, count, the test addresses and data, the expected values and the fields of the read pipeline) run on while idle, and a start sets the sequencer to its first access before any of them can reach a macro enable or TEST_FAIL. Outside a test they reach only the data pins of the road lists' port B, which take the test data directly and are read there, not written. In release 2.1 the outputs of all twelve runs were sampled at every clk and hclk sample point on the RTL and on a copy with the gate held open, and they were equal in every run; that comparison is not kept in the repository. ``make gate-proof`` proves mem_test equal to a copy whose gate enable is 1 (tests/proof, SymbiYosys with abc pdr, about 2.5 minutes). The gate is written as a clock enable on clk, taken from the cycle before the edge, and the run stops if a latch is left. Every input is free, rst_n is low in the first cycle only, and every register without a reset starts free and apart in each copy. Both copies' memory compare bits come from the same free captured words against their own expected values, as the wrappers compute them. The proof holds the acknowledge, run_load, test_hold, test_select, the four enables, the state, fail and first fail equal in every cycle, and the test addresses, data and write flag equal whenever test_select is high. ``make gate-proof-bad`` runs it on a copy whose enable lacks the term that arms the start after the scrub, and it fails (run_load differs at step 4). The proof covers mem_test alone, with the macros and the other units reached only through the inputs that both copies share. No port can show the fault, and the bench may not look inside the design, so it stays a survivor of the sign-off command's mutant check, which runs the bench on the RTL. A scan capture would show it on the netlist, since the sequencer's registers change state while idle, but no RTL run shifts a chain.
 
-Road edges at exponents of 12 and above cannot affect a segment with 16-bit coordinates, so a fault confined to them is seen only if it moves a bin. Under the slope range rule the top radix-8 digit of ds is never 2, 3 or 4 in magnitude. The order of points inside a road is not part of the interface, so a fault that shows only in vote order is left to the mutant runs. Scan capture is timed but not simulated, and no scan pattern was generated, so the protocol's capture procedures have run in no simulation. The SRAMs under test are not simulated. A clock gate that opened in a wrong cycle would write the shared next count into a bin that no vote chose. The bench shows this only where that bin is read later in the pass, which its runs of neighbouring bins and random roads do, but no run was written to aim at a single gate.
+Road edges at exponents of 12 and above cannot affect a segment with 16-bit coordinates, so a fault confined to them is seen only if it moves a bin. Under the slope range rule the top radix-8 digit of ds is never 2, 3 or 4 in magnitude. The order of points inside a road is not part of the interface, so a fault that shows only in vote order is left to the mutant runs. No scan pattern was generated, so capture runs only the random patterns of the capture simulation, one of each procedure. The SRAMs under test are not simulated. A clock gate that opened in a wrong cycle would write the shared next count into a bin that no vote chose. The bench shows this only where that bin is read later in the pass, which its runs of neighbouring bins and random roads do, but no run was written to aim at a single gate.
