@@ -976,3 +976,10 @@ eco2-release:
 	signoff run $(ECO2_CONFIG) $(ECO2_VARS) --release --out $(RELEASE_OUT)_eco2 || status=1; \
 	$(ECO2_MAKE) -k $(addprefix -o ,$(ECO2_VIEW_FILES)) check-handoff || status=1; \
 	exit $$status
+
+# a picture of the change: the die, the macros, the new wires by layer and the spares used
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_FLOW)/final.def scripts/eco2_boxes.py
+	python3 scripts/eco2_boxes.py $< $(ECO2_FLOW)/new_wires.txt $(ECO2_FLOW)/spares_used.txt \
+	  $(foreach macro,$(MACRO_NAMES),$(KIT)/sg13g2_sram/lef/$(macro).lef) > $(ECO2_FLOW)/eco2.boxes
+	$(call DRAW_BOXES,$(ECO2_FLOW)/eco2.boxes,$(ECO2_FLOW)/eco2.png)
