@@ -54,7 +54,7 @@ The prune removed 87 pieces from 11 nets and left no floating end. The scratch r
 new, 13 branches of nets that gained pins, 10 anew: the 9 tie nets that lost pins and _02010_, cut back to
 a stub at its driver) with 0 router markers and 0 wiring faults; the splice check on the whole spliced
 layout: 0 markers, 0 antenna violations, 0 wiring faults. New wire: Metal1 3.0 um, Metal2 3,360 um, Metal3
-3,645 um, 85 Via1 and 255 Via2. The frozen check on the spliced layout passed (14 items). The refill
+3,645 um, 85 Via1 and 255 Via2. The frozen check on the spliced layout passed (14 items). runs/eco2.png (``make eco2-picture``) shows the new wires, Metal2 in blue and Metal3 in red, widened to 3 um, and the three clusters; the far group's nets run about 470 um north from the slave's registers to cluster 47. The refill
 cleared 2,746, 3,993 and 3,563 fill shapes on Metal1 to Metal3 in the boxes around the 1,030 new pieces
 and drew 2,725, 3,833 and 3,329 again; no fill on Metal4 and up changed.
 
