@@ -8,8 +8,8 @@ own. ``make signoff-base SIGNOFF_FLAGS=--record`` rebuilt release 2.2 from an em
 signed it off. The change was built by ``make eco2-build`` on cc5c900 from route_14's saved release database,
 whose DEF and GDS are byte for byte those of that rebuild (cae8493a... and 78cbeb28...), and then signed off
 with the configuration gannet_sf_eco2 (``--record``) and checked by ``make eco2-checks``, the two steps of
-``make eco2-signoff`` after its build. The supply currents of the change ran again on 6cd2658 after a fix
-(below).
+``make eco2-signoff`` after its build. The supply currents of the change ran again on e1e2678 after two fixes
+(below). Release 2.3 is declared at e1e2678, whose flow and checks are those of every part of the run.
 
 Release 2.2 rebuilt
 -------------------
@@ -156,7 +156,9 @@ fill (PROTOCOL PASS; least lockup margin 3.640 ns with fill, scan_lockup_1 at sl
 
 The first run of the change's checks failed twice. The supply currents named the bench run +test=workload,
 which the patched copy lists with +cases=, so no configuration was written; the make rule now takes the
-run names from variables that the change's rules set. The protocol comparison read build/views, which a
+run names from variables that the change's rules set (6cd2658). The second try named the run with the
+whole path of its cases, where the sign-off command names it test=workload,cases=cases, and got no power;
+the script now names it the same way (e1e2678). The protocol comparison read build/views, which a
 clone that builds only the change does not have; it now reads the released protocol in views/.
 
 Hand-off
@@ -169,6 +171,10 @@ order, protocol and memory captures are equal; the six timing models differ (rel
 held by the rebuilt check); the three SDCs differ only in the register that clk's port delays count from
 (gen_column[7] bin_count[194] for bin_count[220]), because the mean clk arrival moved by 1.8 ps at slow;
 the GDS, DEF, netlist and both SPEF files differ.
+
+The 'tool:' row of fill-aware timing was tried again: the sign-off extraction of the change's DEF, with its
+428,777 fill shapes, and of a copy without its FILLS section gave the same SPEF files at both corners, date
+line aside. The row stands with ``make fill-timing`` in its place.
 
 Not run or open
 ---------------
