@@ -259,7 +259,7 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 0 (862 rules, 429,192 fill shapes)
      - 792,466 (15,192 of spares)
    * - route_15
-     - 6cd2658
+     - e1e2678
      - release 2.3, ECO 2: fifteen spares in Metal1 to Metal3 of release 2.2's filled block (a commit of ds = 0 refused, STATUS.ready low during a self-test), the protocol corrected in form, a capture simulation; release 2.2 rebuilt and signed off, the change signed off with its frozen check (SIGNOFF PASS, 30 and 31 passed), masks Metal1, Via1, Metal2, Via2, Metal3 (runs/route_15.rst)
      - +0.795 (+2.741) with grounded fill; +0.874 (+2.757) without; capture +17.667 (+18.866)
      - 0

@@ -14,10 +14,20 @@ with the configuration gannet_sf_eco2 (``--record``) and checked by ``make eco2-
 Release 2.2 rebuilt
 -------------------
 
+Every own check of ``make signoff-base`` passed, make exit 0; ``make release-base`` then ran the release
+bars on the rebuilt database and checked the hand-off files::
+
+  PASS  rebuilt      10 of 10 items passed, 6 s
+  PASS  drc          3 of 3 items passed, 789 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS gannet_sf: 31 passed; not applicable: frozen, levels, faults
+
+with all eighteen files equal to views/gannet_sf.sha256. The sign-off run itself:
+
 ::
 
-  PASS  rebuilt      10 of 10 items passed
-  PASS  slack        51 of 51 items passed, 122 s
+  PASS  rebuilt      10 of 10 items passed, 8 s
+  PASS  slack        51 of 51 items passed, 169 s
   PASS  lvs          11 of 11 items passed, 724 s
   PASS  drc          3 of 3 items passed, 1819 s
   N/A   record       17 figures were written to runs/signoff.csv, not compared
@@ -139,6 +149,18 @@ ECO nets' own worst paths (``make eco2-paths``): setup +7.414 ns at slow and +11
 _02010_ into the refusal), hold +0.862 ns at slow and +0.289 ns at fast (through ds[7]'s register output).
 The same script on release 2.2's layout stops at the first ECO net it cannot find (eco2_any_pair).
 
+``make eco2-release`` then ran the release bars on the change and checked its hand-off files::
+
+  PASS  rebuilt      10 of 10 items passed, 3 s
+  PASS  frozen       14 of 14 items passed, 252 s
+  PASS  drc          3 of 3 items passed, 725 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS gannet_sf_eco2: 32 passed; not applicable: levels, faults
+
+with all eighteen files equal to views/eco2/gannet_sf.sha256. ``.ci/run`` on a clean clone of 9798e87 with
+an empty HOME passed in 12 min 43 s, the patched bench, coverage and mutants (``make eco2-function``)
+included.
+
 Own checks of the change
 ------------------------
 
@@ -151,7 +173,7 @@ orders, capture simulation at both corners (14,974 cells and 394 outputs, 0 wron
 check violations in shift cycles, 0 in capture cycles), SDC read-back within 10 ps, six models within 2%
 of the functional period of flat timing but rst_n, the abstract against the DEF, density (windows 28.1% to
 43.5% on Metal1 to Metal5, 34.3% to 35.2% on TopMetal1, marking present), protocol check with and without
-fill (PROTOCOL PASS; least lockup margin 3.640 ns with fill, scan_lockup_1 at slow), the release record
+fill (PROTOCOL PASS; least lockup margin 3.640 ns with fill, scan_lockup_1 at slow), supply currents with the fill as grounded metal (50.55, 41.40 and 34.32 mW, 38.29, 34.50 and 31.78 mA per rail at fast, typical and slow; self-test 122.18 mW and 92.56 mA at fast; drop at most 0.129% on the workload and 0.196% in the self-test, within 1% per rail; release 2.2's rebuild gave the same to 0.01 mW), the release record
 (all eighteen files), the GDS layer comparison, and the change's protocol against the released one (equal).
 
 The first run of the change's checks failed twice. The supply currents named the bench run +test=workload,
