@@ -52,5 +52,9 @@ timing_violations = awk -F'\t' 'NR == 1 { if ($$0 != "t\tinstance\tcell\tcheck\t
 # RTL, parameters of the bench as NAME=VALUE: $(call simulate_rtl,LOG,TOP,SOURCES,PLUSARGS,PARAMETERS)
 simulate_rtl = mkdir -p $(dir $(1)) && poppy sim --top $(2) --timescale 1ns/1ps $(foreach parameter,$(5),-G $(parameter)) $(SIM_LIBRARY) $(3) $(4) 2>&1 | tee $(1)
 
+# the job of the equivalence checks, and the log that a run leaves in its work folder: $(call equivalence_log,WORK_DIR)
+EQUIVALENCE_JOB := $(EQCHECK_JOB)
+equivalence_log = $(1)/eqcheck.log
+
 # true when the checker found a real difference, not when it stopped for another reason: $(call equivalence_refuted,WORK_DIR)
 equivalence_refuted = grep -q 'Verdict: NOT-EQUIVALENT' $(1)/eqcheck.log
