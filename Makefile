@@ -794,9 +794,9 @@ $(ECO2_FLOW)/rewire.odb $(ECO2_FLOW)/rewire.def $(ECO2_FLOW)/rewire.v $(ECO2_FLO
 # the rewired netlist proved equal to the patched RTL before anything is routed
 eco2-equiv: $(ECO2_FLOW)/rewire.proved
 
-$(ECO2_FLOW)/rewire.proved: $(ECO2_FLOW)/rewire.v $(ECO2_NETLIST) $(EQCHECK_JOB)
+$(ECO2_FLOW)/rewire.proved: $(ECO2_FLOW)/rewire.v $(ECO2_NETLIST) $(EQUIVALENCE_JOB)
 	$(call equivalence,$(ECO2_EQUIVALENCE),$(TOP),$(ECO2_RTL),$(ECO2_FLOW)/rewire.v,$(ECO2_SYNTH),$(PARAMETERS))
-	cp $(ECO2_EQUIVALENCE)/eqcheck.log $@
+	cp $(call equivalence_log,$(ECO2_EQUIVALENCE)) $@
 
 # the same proof seen to fail: the multiplexer that ORs the far bits with its data inputs
 # swapped, so that it forms their AND; the target passes only when the checker finds the difference
