@@ -159,7 +159,7 @@ The same script on release 2.2's layout stops at the first ECO net it cannot fin
 
 with all eighteen files equal to views/eco2/gannet_sf.sha256. ``.ci/run`` on a clean clone of 9798e87 with
 an empty HOME passed in 12 min 43 s, the patched bench, coverage and mutants (``make eco2-function``)
-included.
+included, and on 5dc7ecc in 7 min 9 s.
 
 Own checks of the change
 ------------------------
