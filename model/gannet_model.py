@@ -95,6 +95,8 @@ class Configuration:
         for pair, window in enumerate(self.windows):
             if not 1 <= window <= 32:
                 return f"window {pair} is {window}"
+        if self.ds == 0:
+            return "ds is 0, so every column has slope s0"
         last_slope = self.slope(self.num_columns - 1)
         if not -2048 <= last_slope <= 2047:
             return f"slope of the last column is {last_slope}"
@@ -660,3 +662,15 @@ def memory_test(faults=(), contents=None):
 
 def next_run_number(run):
     return run % 255 + 1
+
+
+# STATUS
+
+def test_busy(start_pending, compute_ready, state):
+    return start_pending or not compute_ready or state == RUNNING
+
+
+def status_word(commit_pending, compute_ready, busy, generation_in_force, generation):
+    # ready reads 0 while TEST_STATUS.busy reads 1, from release 2.3 on
+    ready = compute_ready and not busy
+    return int(commit_pending) | int(ready) << 1 | generation_in_force << 8 | generation << 16

@@ -972,7 +972,10 @@ def check_columns(grid, edges):
 
 def random_configuration(rng, wild):
     s0 = rng.randint(-2048, 2047)
-    ds = rng.randint(-((2048 + s0) // (NUM_COLUMNS - 1)), (2047 - s0) // (NUM_COLUMNS - 1))
+    # a step of 0 is refused
+    ds = 0
+    while ds == 0:
+        ds = rng.randint(-((2048 + s0) // (NUM_COLUMNS - 1)), (2047 - s0) // (NUM_COLUMNS - 1))
     windows = tuple(rng.randint(1, 32) for _ in range(4))
     if wild:
         pitch = rng.randint(0, 4095)

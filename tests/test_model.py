@@ -125,6 +125,23 @@ class HandCases(unittest.TestCase):
         self.assertEqual(first.counts[0][0], 0)
         self.assertEqual(first.best_peak, 0)
 
+    def test_zero_step_refused(self):
+        # every column would have slope s0, whatever s0 is
+        for s0 in (-2048, -960, 0, 1024, 2047):
+            configuration = model.Configuration.decode(registers(s0=s0, ds=0))
+            self.assertEqual(configuration.refusal(), "ds is 0, so every column has slope s0")
+        for ds in (1, -1, 256):
+            self.assertIsNone(model.Configuration.decode(registers(s0=-2048 if ds > 0 else 2047, ds=ds)).refusal())
+
+        # SLOPE written with s0 alone, also with bits set outside both fields
+        for word in (0x0000_0400, 0xF000_F400):
+            written = model.apply_writes(model.reset_registers(), [(model.SLOPE, word)])
+            configuration = model.Configuration.decode(written)
+            self.assertEqual((configuration.s0, configuration.ds), (1024, 0))
+            self.assertIsNotNone(configuration.refusal())
+            with self.assertRaises(ValueError):
+                model.run(event([(0, 0, 0)]), [seed(0, 3)], written)
+
     def test_events_and_counters(self):
         words = [
             model.hit_word(0, 5, 100),
@@ -280,6 +297,21 @@ class MemoryTest(unittest.TestCase):
         self.assertTrue(all(word == 0 for words in outcome.contents for word in words))
         found, _ = first_fail([fault(model.DATA_BRIDGE, 5, value=0, port=1, bit=22)])
         self.assertEqual(found, (5, 1, 1, 1, 0))
+
+    def test_ready_while_busy(self):
+        self.assertFalse(model.test_busy(False, True, model.DONE))
+        self.assertFalse(model.test_busy(False, True, model.REFUSED))
+        cases = [(True, True, model.NOT_RUN), (False, True, model.RUNNING), (False, False, model.NOT_RUN),
+                 (True, False, model.DONE)]
+        for start_pending, compute_ready, state in cases:
+            busy = model.test_busy(start_pending, compute_ready, state)
+            self.assertTrue(busy)
+            self.assertEqual(model.status_word(True, compute_ready, busy, 7, 9), 0x0009_0701)
+
+        self.assertEqual(model.status_word(False, True, False, 7, 9), 0x0009_0702)
+
+        # release 2.2 read ready 1 here, a test running on a compute side out of reset
+        self.assertEqual(model.status_word(False, True, model.test_busy(False, True, model.RUNNING), 7, 9), 0x0009_0700)
 
     def test_run_numbers(self):
         self.assertEqual([model.next_run_number(run) for run in (0, 1, 254, 255)], [1, 2, 255, 1])
