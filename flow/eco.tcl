@@ -102,10 +102,15 @@ proc cell_states {block} {
 read_extraction $flow_dir/eco_input.spef
 set misses [eco_misses]
 
-if {![llength $misses]} {
-  puts "eco: nothing to mend"
-} else {
-  puts "eco: mending [join $misses {, }]"
+# A repair can take hold margin from a path whose new wires the estimate read short, so the ECO
+# runs again on its own extraction, a few rounds at most.
+set round 0
+while {[llength $misses]} {
+  incr round
+  if {$round > $eco_rounds} {
+    error "eco: still missing [join $misses {, }] after $eco_rounds rounds"
+  }
+  puts "eco: round $round, mending [join $misses {, }]"
   set before [cell_states $block]
 
   # repair on the extracted wires, with estimates for the nets that it makes or changes
@@ -123,9 +128,11 @@ if {![llength $misses]} {
     lift_fence $fenced
   }
 
-  # hold, with the budget as the repair's own limit on buffers
-  if {[lsearch -glob $misses "hold *"] >= 0} {
-    set fenced [fence [failing_path_cells min $eco_hold_margin]]
+  # hold, with the budget as the repair's own limit on buffers; the repairs above can take hold
+  # margin from a path that had it, so the paths are found again here
+  set hold_cells [failing_path_cells min $eco_hold_margin]
+  if {[dict size $hold_cells]} {
+    set fenced [fence $hold_cells]
     set buffer_percent [expr {100.0 * $eco_cell_budget / [llength [$block getInsts]]}]
     set failed [catch {repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options] \
       -max_buffer_percent $buffer_percent} message]
@@ -207,9 +214,9 @@ if {![llength $misses]} {
 
   read_extraction $flow_dir/eco_output.spef
   set misses [eco_misses]
-  if {[llength $misses]} {
-    error "eco: still missing [join $misses {, }]"
-  }
+}
+if {!$round} {
+  puts "eco: nothing to mend"
 }
 
 # what the router left

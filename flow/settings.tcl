@@ -114,6 +114,7 @@ set cap_margin 20
 # difference from sign-off's extraction at its corners
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
+set eco_rounds 3
 
 # Sign-off's maximum-RC extraction at the slow corner loads long nets about 11% more than the
 # flow's nominal one, so a driver within 15% of its capacitance or slew limit counts as a miss, and

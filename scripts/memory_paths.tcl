@@ -23,6 +23,10 @@ if {[info exists ::env(SPEF_SLOW)]} {
 # Hold is repaired only once the tree is built, so before it hold slack is listed but not judged.
 set judge_hold [expr {$stage_input in $tree_stages}]
 
+# The fast corner reads the SRAMs at -55 C, colder than the cells, so every SRAM input keeps
+# 0.1 ns of hold slack there beyond the clock uncertainty.
+set fast_hold_bound 0.1
+
 set failures {}
 proc fail {text} {
   global failures
@@ -153,8 +157,9 @@ foreach macro $macros {
           dict set worst $key [list $low $low_pin]
         }
         set check [expr {$side eq "max" ? "setup" : "hold"}]
-        if {$low < 0 && ($side eq "max" || $judge_hold)} {
-          fail [format "%s %s slack %.3f ns at %s from the %s (%s)" $check $bus $low $corner $kind $low_pin]
+        set bound [expr {$side eq "min" && $corner eq "fast" ? $fast_hold_bound : 0.0}]
+        if {$low < $bound && ($side eq "max" || $judge_hold)} {
+          fail [format "%s %s slack %.3f ns at %s from the %s (%s), under %.2f ns" $check $bus $low $corner $kind $low_pin $bound]
         }
       }
     }
