@@ -78,7 +78,7 @@ $(FLOW_DIR)/chains.odb: $(FLOW_DIR)/chains.sum
 # Each stage writes its database, DEF and netlist in one run, so they are one grouped target: a
 # file that names no recipe of its own would keep its old date for make, and the rules behind it
 # would not run again.
-$(FLOW_DIR)/place.sum: $(FLOW_DIR)/chains.odb flow/place.tcl flow/spare_ties.tcl flow/spare_cluster.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/chains.odb flow/place.tcl flow/spare_ties.tcl flow/spare_cluster.tcl flow/tie_layout.tcl $(FLOW_COMMON)
 	$(content_stamp)
 
 $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/place.sum

@@ -24,7 +24,7 @@ proc spare_constants {members} {
     lassign $member role master
     switch -glob $role {
       flop* {
-        lappend constants [list $role D low] [list $role RESET_B high]
+        lappend constants [list $role D either] [list $role RESET_B high]
       }
       gate {
         lappend constants [list $role GATE high]
@@ -96,31 +96,60 @@ proc spare_area {gated hclk} {
   return $area
 }
 
-# cells and tie slots over the cluster's rows, widest first, each into the row with the least in it
+# Cells and tie slots over the cluster's two rows: the narrowest cluster, each row with a tie
+# slot, and of those the one whose rows hold the most even number of tied inputs, since a row's
+# inputs reach a tie over its outer rail or the middle one, each tie at most spare_tie_fanout.
+# Returns the width and the rows, each row's items widest first.
 proc spare_pack {members ties} {
-  global spare_rows spare_slot
+  global spare_rows
+  if {$spare_rows != 2} {
+    error "spare_pack: packs two rows, not $spare_rows"
+  }
+  set tied [dict create]
+  foreach constant [spare_constants $members] {
+    dict incr tied [lindex $constant 0]
+  }
   set items {}
   foreach member $members {
     lassign $member role master
-    lappend items [list $role $master [[[ord::get_db] findMaster $master] getWidth]]
+    set pins [expr {[dict exists $tied $role] ? [dict get $tied $role] : 0}]
+    lappend items [list $role $master [[[ord::get_db] findMaster $master] getWidth] $pins]
   }
+  global spare_slot
   set index 0
   foreach tie $ties {
-    lappend items [list slot_$index $spare_slot [[[ord::get_db] findMaster $spare_slot] getWidth]]
+    lappend items [list slot_$index $spare_slot [[[ord::get_db] findMaster $spare_slot] getWidth] 0]
     incr index
   }
   set items [lsort -integer -decreasing -index 2 $items]
-  set used [lrepeat $spare_rows 0]
-  set rows [lrepeat $spare_rows {}]
-  foreach item $items {
-    set row 0
-    for {set other 1} {$other < $spare_rows} {incr other} {
-      if {[lindex $used $other] < [lindex $used $row]} { set row $other }
+  set count [llength $items]
+  set best {}
+  # the widest item stays in the lower row, which leaves out the mirrored packings
+  for {set mask 0} {$mask < (1 << ($count - 1))} {incr mask} {
+    set used {0 0}
+    set pins {0 0}
+    set slots {0 0}
+    for {set item 0} {$item < $count} {incr item} {
+      set row [expr {$item ? ($mask >> ($item - 1)) & 1 : 0}]
+      lassign [lindex $items $item] role master width tied_pins
+      lset used $row [expr {[lindex $used $row] + $width}]
+      lset pins $row [expr {[lindex $pins $row] + $tied_pins}]
+      if {[string match slot_* $role]} { lset slots $row [expr {[lindex $slots $row] + 1}] }
     }
-    lset rows $row [concat [lindex $rows $row] [list $item]]
-    lset used $row [expr {[lindex $used $row] + [lindex $item 2]}]
+    if {![lindex $slots 0] || ![lindex $slots 1]} continue
+    set cost [list [tcl::mathfunc::max {*}$used] [expr {abs([lindex $pins 0] - [lindex $pins 1])}]]
+    if {![llength $best] || [lindex $cost 0] < [lindex $best 0 0] ||
+        ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] < [lindex $best 0 1])} {
+      set best [list $cost $mask]
+    }
   }
-  list [tcl::mathfunc::max {*}$used] $rows
+  set mask [lindex $best 1]
+  set rows {{} {}}
+  for {set item 0} {$item < $count} {incr item} {
+    set row [expr {$item ? ($mask >> ($item - 1)) & 1 : 0}]
+    lset rows $row [concat [lindex $rows $row] [list [lrange [lindex $items $item] 0 2]]]
+  }
+  list [lindex $best 0 0] $rows
 }
 
 # cluster places of release 1.2, as {cluster x y gate hclk} with the lower left corner in um
