@@ -542,9 +542,16 @@ FILL_SPEF_FAST ?= $(FILL_TIMING_OUT)/parasitics/fast_1p32V_m40C.spef
 # cell kinds of the synthesized control logic that the clusters are chosen from
 .PHONY: spare-report spare-mix
 
-spare-report: $(FLOW_DIR)/final.odb scripts/spare_report.tcl
-	export CHECK_STAGE=final && $(call layout,scripts/spare_report.tcl,$(FLOW_DIR)/spare_report.log)
-	$(call DRAW_BOXES,$(FLOW_DIR)/spares.boxes,$(FLOW_DIR)/spares.png)
+# The tie check reads the routed DEF with the pin shapes that the report writes, and runs when the
+# report fails too, so that both are seen.
+spare-report: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def scripts/spare_report.tcl scripts/spare_tie_check.py
+	rm -f $(FLOW_DIR)/spare_pins.txt $(FLOW_DIR)/spares.boxes
+	status=0; \
+	export CHECK_STAGE=final && $(call layout,scripts/spare_report.tcl,$(FLOW_DIR)/spare_report.log) || status=1; \
+	python3 scripts/spare_tie_check.py $(FLOW_DIR)/final.def $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW_DIR)/spare_pins.txt \
+	  | tee $(FLOW_DIR)/spare_ties.log && grep -q '^spare_tie_check: pass' $(FLOW_DIR)/spare_ties.log || status=1; \
+	if [ -f $(FLOW_DIR)/spares.boxes ]; then $(call DRAW_BOXES,$(FLOW_DIR)/spares.boxes,$(FLOW_DIR)/spares.png) || status=1; fi; \
+	exit $$status
 
 spare-mix: $(NETLIST) scripts/spare_mix.py
 	python3 scripts/spare_mix.py $(NETLIST) | tee $(SYNTH_DIR)/spare_mix.txt

@@ -94,6 +94,28 @@ if {![llength $registers]} {
   error "spare_report: the design holds no register"
 }
 
+# pin shapes of the spares in database units, for the tie check on the routed DEF
+set pin_file [open $flow_dir/spare_pins.txt w]
+puts $pin_file "units $units"
+dict for {index cells} $clusters {
+  dict for {role inst} $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+      set fields "[$inst getName] [[$iterm getMTerm] getName] [$iterm getIoType] $net"
+      set shapes [$iterm getGeometries]
+      if {![llength $shapes]} {
+        puts $pin_file "$fields -"
+      }
+      foreach shape $shapes {
+        lassign $shape layer box
+        puts $pin_file "$fields [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+}
+close $pin_file
+
 # kinds: logic by role, flops by their clock, ties by value
 proc kind_of {role inst} {
   switch -glob $role {
