@@ -94,7 +94,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sum
 
 route: $(FLOW_DIR)/route.odb
 
-$(FLOW_DIR)/grt.sum: $(FLOW_DIR)/cts.odb flow/grt.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/grt.sum: $(FLOW_DIR)/cts.odb flow/grt.tcl flow/memory_inputs.tcl $(FLOW_COMMON)
 	$(content_stamp)
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.sum
@@ -109,7 +109,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sum
 # ECO on the routed block: mends what its own extraction shows under the margins, else passes it on
 eco: $(FLOW_DIR)/eco.odb
 
-$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb flow/eco.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb flow/eco.tcl flow/memory_inputs.tcl $(FLOW_COMMON)
 	$(content_stamp)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum

@@ -34,6 +34,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 if {$mode eq "layout"} {
   set vote_loop_ends [get_pins {gen_column*.u_column.bin_count*/CLK gen_column*.u_column.peak_count*/CLK gen_column*.u_column.peak_bin*/CLK}]
   set_clock_uncertainty -setup [expr {0.25 + 1.1}] $vote_loop_ends
+
+  # The fast corner reads the SRAMs at -55 C and the cells at -40 C, so their hold times at the
+  # cells' corner are not known. Hold repair gives every SRAM input 0.1 ns beyond the 0.05 ns.
+  set_clock_uncertainty -hold [expr {0.05 + 0.1}] [get_pins {*.u_sram/A_CLK *.u_sram/B_CLK}]
 }
 
 # on-chip variation

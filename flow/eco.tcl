@@ -1,5 +1,6 @@
 set stage_input route
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/memory_inputs.tcl
 set block [ord::get_db_block]
 lassign [split $signal_layers -] bottom_layer top_layer
 
@@ -116,6 +117,7 @@ while {[llength $misses]} {
   # repair on the extracted wires, with estimates for the nets that it makes or changes
   global_route -start_incremental
   repair_design -cap_margin $eco_limit_repair_margin -slew_margin $eco_limit_repair_margin
+  sharpen_memory_inputs
 
   # setup: sizes first, buffers only if sizing falls short
   if {[lsearch -glob $misses "setup *"] >= 0} {

@@ -1,5 +1,6 @@
 set stage_input cts
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/memory_inputs.tcl
 set block [ord::get_db_block]
 
 # layers: TopMetal2 is left to the chip
@@ -19,6 +20,7 @@ foreach corner $corners {
 # repair on the routed estimate, then route the changed nets again
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+sharpen_memory_inputs
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -116,6 +116,9 @@ set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 set eco_rounds 3
 
+# the input slew of a gate that drives an SRAM input, above which the cell before it is sized up
+set memory_input_slew 0.3
+
 # Sign-off's maximum-RC extraction at the slow corner loads long nets about 11% more than the
 # flow's nominal one, so a driver within 15% of its capacitance or slew limit counts as a miss, and
 # the ECO repairs such nets to 25% under the limit.
