@@ -29,8 +29,3 @@ proc route_markers {file} {
 proc wiring_faults {} {
   check_wiring
 }
-
-# whether a kind of router marker is a wire end that reaches nothing
-proc dead_end_marker {kind} {
-  expr {$kind eq "DeadEnd"}
-}
