@@ -573,6 +573,42 @@ ties: scripts/ties.py scripts/power_groups.py
 	mkdir -p $(FLOW_DIR)
 	python3 scripts/ties.py $(TIE_NETLIST) | tee $(FLOW_DIR)/ties.txt
 
+# the clock trees by clock and role and the clock network's power by part on sign-off's power run, and
+# the mean clk insertion delay at slow without the fill and with it as grounded metal against route_15's
+# The power session runs in OpenROAD, as sign-off's power check does, because the layout tool gave
+# the registers 40% less internal power than sign-off's table on the same activity and parasitics.
+.PHONY: clock-split
+CLOCK_SPLIT_DIR ?= $(FLOW_DIR)/clock_split
+CLOCK_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+# route_15's mean clk insertion delay at slow in ns, and the change that goes to the chip
+CLOCK_LATENCY_WITHOUT_FILL := 1.80
+CLOCK_LATENCY_WITH_FILL := 1.86
+CLOCK_LATENCY_CHANGE := 0.050
+# a session's error ends its part of the report: $(call clock_split_failed,PART)
+clock_split_failed = { echo "FAIL clock-split: the $(1) session ended with an error, see $(CLOCK_SPLIT_DIR)/$(1).log" \
+  >> $(CLOCK_SPLIT_DIR)/$(1).txt; status=1; }
+
+clock-split: scripts/clock_split.tcl
+	rm -rf $(CLOCK_SPLIT_DIR) $(FLOW_DIR)/clock_split.txt && mkdir -p $(CLOCK_SPLIT_DIR)
+	status=0; \
+	export SPLIT_CORNER=typical SPLIT_SPEF=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef SPLIT_OUT=$(CLOCK_SPLIT_DIR)/trees.txt \
+	  SPLIT_ACTIVITY=$(CLOCK_ACTIVITY) SPLIT_PORTS=$(dir $(POWER_TABLE))ports.sdc SPLIT_TABLE=$(POWER_TABLE) \
+	  SPLIT_REPORT=$(POWER_REPORT) SPLIT_MACRO_LIBS="$(wildcard $(dir $(POWER_TABLE))macro*.lib)" \
+	  && openroad -no_splash -exit scripts/clock_split.tcl > $(CLOCK_SPLIT_DIR)/trees.log 2>&1 \
+	  || $(call clock_split_failed,trees); \
+	export SPLIT_CORNER=slow SPLIT_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef SPLIT_OUT=$(CLOCK_SPLIT_DIR)/without_fill.txt \
+	  SPLIT_BASIS="without fill" SPLIT_REFERENCE=$(CLOCK_LATENCY_WITHOUT_FILL) SPLIT_CHANGE=$(CLOCK_LATENCY_CHANGE) \
+	  && $(call layout,scripts/clock_split.tcl,$(CLOCK_SPLIT_DIR)/without_fill.log) > /dev/null \
+	  || $(call clock_split_failed,without_fill); \
+	export SPLIT_CORNER=slow SPLIT_SPEF=$(FILL_SPEF_SLOW) SPLIT_OUT=$(CLOCK_SPLIT_DIR)/with_fill.txt \
+	  SPLIT_BASIS="with grounded fill" SPLIT_REFERENCE=$(CLOCK_LATENCY_WITH_FILL) SPLIT_CHANGE=$(CLOCK_LATENCY_CHANGE) \
+	  && $(call layout,scripts/clock_split.tcl,$(CLOCK_SPLIT_DIR)/with_fill.log) > /dev/null \
+	  || $(call clock_split_failed,with_fill); \
+	{ cat $(CLOCK_SPLIT_DIR)/trees.txt && echo && cat $(CLOCK_SPLIT_DIR)/without_fill.txt $(CLOCK_SPLIT_DIR)/with_fill.txt; } \
+	  > $(FLOW_DIR)/clock_split.txt || status=1; \
+	cat $(FLOW_DIR)/clock_split.txt; \
+	exit $$status
+
 # sign-off: the whole flow from an empty build, the sign-off command, and the own checks on its
 # parasitics; every part runs, and any failure fails the target. The checks take the databases as
 # they are (-o), so that a source changed during the run cannot rebuild what was signed off.
@@ -598,7 +634,7 @@ signoff:
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing test-power supply-current || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) protocol-check check-handoff || status=1; \
-	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix gate-proof || status=1; \
+	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix gate-proof clock-split || status=1; \
 	exit $$status
 
 # the release bars on the databases that make signoff built: nothing may be open
