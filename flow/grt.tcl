@@ -19,6 +19,23 @@ foreach corner $corners {
 
 # repair on the routed estimate, then route the changed nets again
 global_route -start_incremental
+
+# The first flop of a chain can lie across the die from its scan input, and a long net from a
+# weak port buffer took 1.26 ns of slew with the metal fill, so the scan inputs get strong
+# buffers. They hold still outside the test modes.
+set scan_in_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      replace_cell [[$iterm getInst] getName] $scan_in_buffer
+      incr scan_in_buffers
+    }
+  }
+}
+if {$scan_in_buffers != 8} {
+  error "grt: $scan_in_buffers port buffers on the scan inputs, where the eight chains need one each"
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 sharpen_memory_inputs
 repair_timing -setup -setup_margin $setup_margin

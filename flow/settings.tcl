@@ -106,6 +106,9 @@ set tree_stages {cts grt route eco fill final}
 set setup_margin 0.05
 set hold_margin 0.1
 
+# the port buffer of each scan input, given after the first global route
+set scan_in_buffer sg13g2_buf_4
+
 # repair on routed estimates, which fall short of the extracted loads
 set slew_margin 20
 set cap_margin 20
