@@ -38,7 +38,8 @@ simulate_netlist = mkdir -p $(dir $(1)) && poppy sim --top $(2) -nospecify --tim
 # a netlist whose instance SCOPE takes the delays and check limits of an SDF, its min or max values, while
 # other instances keep the models' zero delays; violations of the checks go to a report and change no
 # state: $(call simulate_netlist_sdf,LOG,TOP,SOURCES,PLUSARGS,INCLUDE_DIRS,SCOPE,SDF,min|max,VIOLATIONS)
-simulate_netlist_sdf = mkdir -p $(dir $(1)) && poppy sim --top $(2) --timescale 1ns/1ps -sdf $(8):$(6)=$(7) -sdf_port_wires \
+simulate_netlist_sdf = mkdir -p $(dir $(1)) && poppy sim --top $(2) --timescale 1ns/1ps --sdf-round-to-precision \
+  -sdf $(8):$(6)=$(7) -sdf_port_wires \
   +no_notifier -tchk_report $(9) $(SIM_LIBRARY) $(foreach dir,$(5),+incdir+$(dir)) $(3) $(4) 2>&1 | tee $(1)
 
 # true when the run's log shows every cell, delay, wire and check of the SDF annotated: $(call sdf_annotated,LOG)
