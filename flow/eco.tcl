@@ -14,10 +14,51 @@ proc read_extraction {file} {
   }
 }
 
-# what the ECO must mend: slack under its margins at either corner, and limit violations
+# Nets from the port buffers of inputs that run over eco_port_wire um. The metal fill adds most to
+# such a net: the buffer of scan_in[7] drove 1.3 mm to its chain's first flop at 1.22 ns of slew
+# at slow with the fill as grounded metal, and hold repair keeps that buffer small.
+proc long_port_nets {} {
+  global eco_port_wire
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^input\d+$} [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {[[$net getWire] getLength] > $eco_port_wire * $units} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# a buffer halfway along each long port net
+proc split_long_port_nets {} {
+  global eco_port_buffer
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach net [long_port_nets] {
+    set points {}
+    foreach iterm [$net getITerms] {
+      lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+    lassign [lindex $points 0] x0 y0
+    lassign [lindex $points end] x1 y1
+    set at [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]]
+    insert_buffer -buffer_cell $eco_port_buffer -net [$net getName] -location $at
+    puts "eco: [$net getName] takes a buffer at $at um"
+  }
+}
+
+# what the ECO must mend: slack under its margins at either corner, limit violations and long
+# port nets
 proc eco_misses {} {
   global corners eco_setup_margin eco_hold_margin eco_limit_margin
   set misses {}
+  set long [llength [long_port_nets]]
+  if {$long} {
+    lappend misses "$long long port nets"
+  }
   foreach corner $corners {
     set setup [worst_slack -max -corner $corner]
     set hold [worst_slack -min -corner $corner]
@@ -116,8 +157,15 @@ while {[llength $misses]} {
 
   # repair on the extracted wires, with estimates for the nets that it makes or changes
   global_route -start_incremental
-  repair_design -cap_margin $eco_limit_repair_margin -slew_margin $eco_limit_repair_margin
-  sharpen_memory_inputs
+  if {[lsearch -glob $misses "* long port nets"] >= 0} {
+    split_long_port_nets
+  }
+
+  # limits only where a limit misses, since the memory inputs' drivers sit in full rows
+  if {[lsearch -regexp $misses {slew|capacitance|fanout}] >= 0} {
+    repair_design -cap_margin $eco_limit_repair_margin -slew_margin $eco_limit_repair_margin
+    sharpen_memory_inputs
+  }
 
   # setup: sizes first, buffers only if sizing falls short
   if {[lsearch -glob $misses "setup *"] >= 0} {
@@ -205,7 +253,7 @@ while {[llength $misses]} {
 
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $flow_dir/eco_drc.rpt -verbose 1
-  for {set round 0} {$round < $antenna_rounds} {incr round} {
+  for {set antenna_round 0} {$antenna_round < $antenna_rounds} {incr antenna_round} {
     if {![check_antennas]} break
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     global_connect

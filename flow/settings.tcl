@@ -119,6 +119,10 @@ set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 set eco_rounds 3
 
+# a net from an input's port buffer longer than this, in um, takes a buffer at its middle
+set eco_port_wire 1000
+set eco_port_buffer sg13g2_buf_4
+
 # the input slew of a gate that drives an SRAM input, above which the cell before it is sized up
 set memory_input_slew 0.3
 
