@@ -315,6 +315,12 @@ route-picture: $(FLOW_DIR)/final.png
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/picture.tcl
 	PICTURE_STAGE=final PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit scripts/picture.tcl 2>&1 | tee $(FLOW_DIR)/final_picture.log
 
+# the README's picture: the routed block, 400 pixels wide
+.PHONY: readme-picture
+readme-picture: $(FLOW_DIR)/final.def scripts/picture.tcl
+	PICTURE_STAGE=final PICTURE_WIDTH=400 PICTURE_FILE=runs/route_small.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/picture.tcl 2>&1 | tee $(FLOW_DIR)/readme_picture.log
+
 # checks on the placed design
 check-floorplan: $(FLOW_DIR)/place.odb
 	$(call layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
