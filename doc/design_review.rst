@@ -1,7 +1,7 @@
 Gannet-SF design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5, whose make targets are kept at commit 599e9b4, the plan of release 2.0, a memory self-test, added E1 to E5, the plan of release 2.1, metal fill inside the outline, added F1 to F5, the plan of release 2.2, the scan test hand-off, added G1 to G5, and the plan of release 2.3, a change of function in the metal layers of the filled block (ECO 2), with the findings of a reading of release 2.2, added H1 to H5. A reading of release 2.0 also found the bench's bound on busy after a test looser than the interface's figure; the RTL gives three hclk cycles in simulation and four at most, which the interface and the bench now hold (verification document, Runs).
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5, whose make targets are kept at commit 599e9b4, the plan of release 2.0, a memory self-test, added E1 to E5, the plan of release 2.1, metal fill inside the outline, added F1 to F5, the plan of release 2.2, the scan test hand-off, added G1 to G5, and the plan of release 2.3, a change of function in the metal layers of the filled block (ECO 2), with the findings of a reading of release 2.2, added H1 to H5, whose make targets are kept at commit e1e2678, and the plan of release 3.0, the all-layer revision, with the findings of a reading of release 2.3, added I1 to I4. A reading of release 2.0 also found the bench's bound on busy after a test looser than the interface's figure; the RTL gives three hclk cycles in simulation and four at most, which the interface and the bench now hold (verification document, Runs).
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +262,23 @@ The plan was reviewed before design work by readers who had only the requirement
      - The plan said that nothing else changes. A commit of SLOPE 0x0000_0400 (s0 = 1024, ds = 0) is accepted by release 2.2, which then votes with slope 1024 in every column, and refused by release 2.3, which keeps the set in force. The bench's accepted ds = 0 case would make every commit check after it fail.
      - The rule of equal behaviour holds for sequences without a commit of ds = 0. The patch moves the bench's ds = 0 case to the ERROR response and rewrites SLOPE before the checks that follow it.
      - the patched bench on the patched RTL, its synthesis and the routed ECO netlist (make eco2-function, sign-off of gannet_sf_eco2)
+   * - I1
+     - high
+     - The plan removes the ECO 2 limits file from the head while the lock still holds it, and every locked file needs an equal copy in the project, so the lock check would fail on every landing. The checks to be seen failing on route_15's layout need a database that only the ECO 2 rules, which also leave the head, can build.
+     - The lock holds the block's limits and the testbench alone. A check is seen failing on release 2.3's database rebuilt from e1e2678 in a clone of its own, or on a first trial of release 3.0 without the fix.
+     - lock check of route_16; the spare tie check and the memory path report's hold bound, each failing on trial 1 of release 3.0 (4f93f17), a layout of the new RTL with router-laid ties and no added hold margin (runs/route_16.rst)
+   * - I2
+     - high
+     - The plan asked for at most 2,600 tree cells, 10% less clock power and 40.5 mW. Release 2.0's tree had 2,511 cells and drew 8.46 mW against release 2.1's 8.05 mW with 4,177 cells, and buffer-only trees with strong leaves cost more (9.41 against 8.00 mW, route_13). A 10% cut of 8.05 mW gives 40.59 mW, over the 40.5 mW target, and hold buffers add power.
+     - The trees stay as release 2.3 builds them. The cell and power targets go. The run record splits the tree by role and the clock power by part, and the power goal of 42.0 mW stands with any rise over route_15 traced.
+     - make clock-split in route_16; sign-off power with and without grounded fill; power groups of route_16 against a rebuild of release 2.2 (runs/route_16.rst)
+   * - I3
+     - medium
+     - The plan put the leaf floor at about 1,100 for some 8,500 sinks. The flow gives each gate that drives ten flops or fewer a buffer of its own, so the 768 bin gates alone take 768 leaves, and the other 5,428 sinks at most eight a leaf need about 680 more, some 1,450 leaves before any upper level.
+     - The cell target goes (I2). The split counts the bin gates' leaves apart.
+     - make clock-split in route_16 (specification, Scan and clock gating)
+   * - I4
+     - medium
+     - The slew targets were with the fill counted and the insertion delay bound (1.80 ns) without it. With grounded fill route_15's mean clk arrival at slow is 1.863 ns, so read on that basis release 2.3 fails its own bound. Port budgets count from this mean arrival and the chip balances its trees to it.
+     - The insertion delay is reported on both bases (1.80 ns without fill, 1.86 ns with grounded fill at slow), and a change of more than 50 ps goes to the chip in the integration notes.
+     - make clock-split on both extractions in route_16; integration notes, Release 3.0

@@ -46,7 +46,7 @@ Each port delay in the SDCs counts from the clock pin of one register (-referenc
 
 The abstract, the six timing models, the pin order and the test protocol with its list of memory captures are released in the folder views/ of the repository. Each of these files begins with a comment line that names the make target that built it. The whole sign-off holds each released file equal to the one just built from the database that it signs off, with Liberty figures within 1% or 0.5 ps. After a change of the layout the released copies are renewed from the signed-off build with ``make release-views``. The GDS, DEF, netlist, SPEF and SDCs are not released in the repository.
 
-Release 2.3's views are built into build/eco2/views by ``make signoff``. Its abstract, pin order, test protocol and list of memory captures are release 2.2's, byte for byte, and its six timing models are released in views/eco2 with its release record views/eco2/gannet_sf.sha256 (section Release 2.3).
+Release 2.3's abstract, pin order, test protocol and list of memory captures are release 2.2's, byte for byte. Its six timing models and its release record are kept in views/eco2 at commit e1e2678, which rebuilds that release (section Release 2.3).
 
 Every hand-off file is repeatable: two builds from empty build folders on one commit give the same bytes. The files that the project writes carry no date, and the GDS carries no time stamp in its library and structure headers. The SPEF files are the sign-off command's extraction, whose header names the time of its run; make replaces that line with the fixed text ``*DATE "not recorded, set by make views"`` when it copies the file into the views. The release record views/gannet_sf.sha256 lists the SHA-256 of each hand-off file, and ``make release`` fails where a file just built differs from it (``make check-handoff``). It is renewed with ``make release-record``.
 
@@ -179,7 +179,7 @@ The specification allows a static drop of 3% on each rail, and the drops of bloc
 
 The second row stands for a TopMetal2 grid of 200 um pitch with ideal vias, and the TopVia2 cuts at each crossing come on top. A strap carries 1.26 mA (34.1 mA over 27 straps), so each crossing passes 0.18 mA and drops 0.20 mV in two cuts of 2.2 ohm. The block's share is then about 0.14% on the worse rail, an estimate, because no run has included the cuts.
 
-Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C), in release 1.0 (route_4), release 1.1 (route_6), release 1.2 (route_7), release 2.0 (route_12) and release 2.1 (route_13, without fill), with the memory self-test idle:
+Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C), in release 1.0 (route_4), release 1.1 (route_6), release 1.2 (route_7), release 2.0 (route_12), release 2.1 (route_13) and release 3.0 (route_16), each without fill, with the memory self-test idle:
 
 .. list-table::
    :header-rows: 1
@@ -190,25 +190,30 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - Release 1.2 (mW)
      - Release 2.0 (mW)
      - Release 2.1 (mW)
+     - Release 3.0 (mW)
    * - clock network
      - 9.77
      - 7.51
      - 7.88
      - 8.46
      - 8.05
+     - 8.45
    * - registers
      - 24.47
      - 17.80
      - 17.68
      - 18.87
      - 18.32
+     - 18.27
    * - logic
      - 4.19
      - 4.26
      - 5.07
      - 4.58
      - 5.14
+     - 5.34
    * - SRAM macros
+     - 9.38
      - 9.38
      - 9.38
      - 9.38
@@ -220,8 +225,9 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 40.01
      - 41.28
      - 40.90
+     - 41.45
 
-In release 2.1, 31.22 mW is internal power, 9.67 mW switching power and 0.011 mW leakage. With the fill counted as grounded metal the total is 41.40 mW (make fill-timing), an upper bound, since floating fill adds less. A copy draws about 34.5 mA from each rail on average with the fill, and four copies take 166 mW. The clock network of release 2.1 draws 0.41 mW less than release 2.0's and the logic 0.56 mW more (runs/route_13.rst). Release 2.0 draws 1.27 mW more than release 1.2, 0.58 mW of it in the clock network and 1.19 mW in the registers, for the self-test's crossing registers and the DOUT capture flops that the comparison keeps, against 0.49 mW less in the logic (runs/route_12.rst). mem_test's own registers are gated off. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out.
+In release 3.0, 31.49 mW is internal power, 9.95 mW switching power and 0.011 mW leakage. With the fill counted as grounded metal the total is 41.94 mW (make fill-timing), an upper bound, since floating fill adds less; release 2.1 to 2.3 drew 41.40 mW on that basis, and the clock trees that the new placement gave take most of the difference (run record of route_16). A copy draws about 34.5 mA from each rail on average with the fill, and four copies take 166 mW. The clock network of release 2.1 draws 0.41 mW less than release 2.0's and the logic 0.56 mW more (runs/route_13.rst). Release 2.0 draws 1.27 mW more than release 1.2, 0.58 mW of it in the clock network and 1.19 mW in the registers, for the self-test's crossing registers and the DOUT capture flops that the comparison keeps, against 0.49 mW less in the logic (runs/route_12.rst). mem_test's own registers are gated off. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out.
 
 The chip's grid takes each copy's current at every corner. The table gives the power and the mean current of each rail on the workload at the three corners and in a running self-test at the fast corner, where every macro port is enabled in each cycle (cycles 1 to 255 of M1 in the checkerboard run through port A), with the fill counted as grounded metal (``make supply-current``, route_14). The leakage at the slow corner is the leakage at 125 C. The drop is the block's own, from its TopMetal1 straps fed over their whole length to its cells, and stays within the block's 1% at every corner's current.
 
@@ -357,32 +363,32 @@ Each clock has its own tree from its pin on the south edge. To balance the four 
      - Earliest and latest sink (ns)
    * - clk
      - slow
-     - 1.803
-     - 1.514, 2.007
+     - 1.858
+     - 1.569, 2.073
    * - clk
      - typical
-     - 1.144
+     - 1.172
      - not measured
    * - clk
      - fast
-     - 0.764
-     - 0.637, 0.830
+     - 0.778
+     - 0.639, 0.850
    * - hclk
      - slow
-     - 0.722
-     - 0.686, 0.773
+     - 0.696
+     - 0.647, 0.747
    * - hclk
      - typical
-     - 0.449
+     - 0.442
      - not measured
    * - hclk
      - fast
-     - 0.292
-     - 0.276, 0.314
+     - 0.293
+     - 0.264, 0.330
 
-The figures come from route_13 with the sign-off parasitics, without fill, and are the same in both modes. With the fill counted as grounded metal the clk means rise to 1.863 ns at slow and 0.788 ns at fast, and hclk's to 0.734 ns and 0.297 ns (make fill-checks); the chip should take the range between the two. The clk insertion delay at slow is 0.05 ns later than release 2.0's (mean 1.748 ns) and 0.33 ns later than release 1.0's (1.469 ns), because the bins sit behind two clock gates since release 1.1 and the tree's leaves now stand among their registers. hclk's mean at slow is 0.16 ns earlier than release 2.0's (0.884 ns). A chip balanced to release 2.0 must move each copy's clk and hclk sinks. The sinks include the spare flops and the spare gates' leaf buffers. The mean is the sign-off command's, and the earliest and latest sinks come from the block's own clock tree check, over every register, latch and SRAM clock pin. The earliest clk sinks are the SRAMs' clock pins, which are clocked ahead of their DOUT capture flops on purpose. Inside a copy the clocks of the clk port registers spread over 0.138 ns at the slow corner (sign-off's port skew, route_13).
+The figures come from route_16 with the sign-off parasitics, without fill, and are the same in all three modes. With the fill counted as grounded metal the clk means rise to 1.924 ns at slow and 0.800 ns at fast, and hclk's to 0.716 ns and 0.300 ns (make fill-checks); the chip should take the range between the two. Release 3.0's clk insertion delay at slow is 58 ps later than release 2.3's without fill (1.80 ns) and 64 ps later with grounded fill (1.86 ns), A change of more than 50 ps goes to the chip, which must balance its clk tree to the figures above. hclk moved by less than 30 ps.
 
-The timing views and sign-off read the standard cells at 1.08 V and 125 C (slow), 1.20 V and 25 C (typical) and 1.32 V and -40 C (fast), and the SRAMs at the same conditions but for the fast corner, where the kit's only SRAM model is characterized at -55 C. The fast corner's worst hold, +73 ps into u_road_list0's A_DIN[31] in route_13, rests on the 0.357 ns hold time that the -55 C model gives there. The kit's SRAM hold times grow toward slower conditions, so at -40 C the requirement is probably a little longer, and the path keeps its margin only if it grows by less than 73 ps (specification, Timing budgets). A chip that signs off its fast corner at -40 C with the same SRAM models inherits this.
+The timing views and sign-off read the standard cells at 1.08 V and 125 C (slow), 1.20 V and 25 C (typical) and 1.32 V and -40 C (fast), and the SRAMs at the same conditions but for the fast corner, where the kit's only SRAM model is characterized at -55 C. From release 3.0 every SRAM input keeps at least +0.10 ns of hold at fast beyond the 50 ps uncertainty, +0.162 ns at worst (u_road_list1's A_DIN[2], route_16), where release 2.3 kept +73 ps. The kit's SRAM hold times grow toward slower conditions, so at -40 C the requirement is probably a little longer than the -55 C model gives, and the margin stands for that difference (specification, Timing budgets). A chip that signs off its fast corner at -40 C with the same SRAM models inherits this.
 
 Resets
 ------
@@ -446,7 +452,7 @@ Release 1.2 carries 83 clusters of unconnected spare cells for a later change of
 * Every spare cell's name starts with ``eco_spare_``. The cells are fixed, and the logic cells, diodes and ties are marked dont_touch, so tools that size or buffer the chip must leave them as they are.
 * The spare flops (83 on clk, 8 on hclk) and the 22 spare clock gates are on the clock trees and in the scan chains, so they count as sinks in the insertion delays and as flops in the chain lengths of the section Test. A spare flop's output feeds only the next scan input, and no chain ends on one.
 * The released netlist and abstract contain the spares. A spare has no path to a port, so the timing models hold no arc of one. A later change that uses spares comes with views of its own.
-* Release 2.3 uses fifteen logic spares of clusters 20, 26 and 47 (specification, ECO 2). Every kind still lies within 200 um of every register among the spares left, at most 195.5 um (MUX2, route_15).
+* Release 2.3 used fifteen logic spares of clusters 20, 26 and 47 (specification, ECO 2), and every kind still lay within 200 um of every register among the spares left, at most 195.5 um (MUX2, route_15). Release 3.0 places the clusters again, whole, and lays their ties so that a later change frees a spare input by cutting its stub alone (specification, Spare cells).
 
 Memory self-test
 ----------------
@@ -482,14 +488,29 @@ While the test runs, hit_ready and seed_ready are low. After it every memory wor
 
 During a test both ports of every macro can be active in each cycle. Over the 255 cycles in which every port is enabled, the block draws 95.9 mW at the typical corner, 55.9 mW of it in the macros, against 40.9 mW on the workload, and the static drop is 0.20% on VDD and 0.15% on VSS with the straps fed over their whole length (route_13, ``make test-power``, without fill). A chip that tests the four copies at once must supply about 390 mW for 0.14 ms.
 
+Release 3.0
+-----------
+
+Release 3.0 belongs to a revision of the chip that remakes every mask, and the block is placed and routed anew (route_16). The ports, pins and pin order, the outline, the clocks and the modes are release 2.3's, and so is the behaviour at the ports, since release 2.3's two rules of the AHB-Lite slave now stand in the RTL. Every sequence of accesses, hits and seeds gives release 2.3's responses, register reads and segments.
+
+For the chip:
+
+- Every GDS layer differs, as the revision intends. The pin order file and the list of memory captures are byte for byte release 2.3's, and the abstract differs only in its antenna figures.
+- The mean clk insertion delay at slow is 1.858 ns without fill and 1.924 ns with grounded fill, 58 and 64 ps later than release 2.3's. The chip must balance its clk tree to the figures of Clocks and timing.
+- The SDCs keep every delay, limit and clock. The port delays now count from gen_column[0].u_column.bin_count[8] on clk and u_status_cdc.status_overflows[8] on hclk, and the cell lists of the crossings carry the names that the new layout gave.
+- The protocol keeps the chains' lengths and lockup latches. The order of the cells follows the new placement, so patterns of release 2.3 do not apply.
+- The six timing models are renewed, and views/gannet_sf.sha256 records the new hand-off files.
+- The spare clusters are whole again. Under each cluster the supply vias from the rails to the Metal4 straps are left out, 231 via stacks in all, so that the tie trunks can run on Metal3 over the rails; each rail there is fed by the straps beside the cluster (specification, Spare cells). A later change in the metal layers frees a spare input by cutting its Metal2 stub.
+- Power on the workload is 41.942 mW with the fill as grounded metal, 0.542 mW more than release 2.3's, most of it in the clock trees that the new placement gave (run record of route_16).
+
 Release 2.3
 -----------
 
 Release 2.3 is release 2.2 with two rules of the AHB-Lite slave changed through its spare cells in the metal layers (specification, ECO 2; interface, Configuration and Registers). A commit with ds = 0 gets the ERROR response and leaves the set in force, where release 2.2 accepts it and votes with slope s0 in every column. STATUS.ready reads 0 while TEST_STATUS.busy reads 1, where release 2.2 reads 1 during a self-test. Any sequence of accesses without a commit of ds = 0 gives release 2.2's responses, register reads and segments, STATUS bit 1 aside. The ports, pins and pin order, outline, supply straps, clocks, modes, scan chains and clock trees are release 2.2's.
 
-Every cell, its master and its place, fill cells included, is release 2.2's, and the sign-off's frozen check holds the base layers, the clock tree, the ports, the pins, the pin order, the outline and every wire, via and fill shape from Via3 up to release 2.2's routed block. The masks that the chip remakes are the GDS layers that differ between the two releases (``make mask-layers-check``): Metal1, Via1, Metal2, Via2 and Metal3. Fifteen spare cells carry the new logic, in clusters 20, 26 and 47, and 40 nets were routed again (route_15).
+Every cell, its master and its place, fill cells included, is release 2.2's, and the sign-off's frozen check holds the base layers, the clock tree, the ports, the pins, the pin order, the outline and every wire, via and fill shape from Via3 up to release 2.2's routed block. The masks that the chip remakes are the GDS layers that differ between the two releases (the layer comparison of route_15): Metal1, Via1, Metal2, Via2 and Metal3. Fifteen spare cells carry the new logic, in clusters 20, 26 and 47, and 40 nets were routed again (route_15).
 
-The hand-off files of release 2.3 are built into build/eco2/views. The abstract, the pin order, the test protocol and the list of memory captures equal release 2.2's byte for byte. The six timing models are released in views/eco2, because the new wires move the block's clock arrivals by up to 1.8 ps and its port timing by a few picoseconds. The three SDCs equal release 2.2's but for the register that the clk port delays count from (gen_column[7] bin_count[194] in place of bin_count[220]): the mean clk arrival moved by 1.8 ps at slow and another register now lies nearest to it, while every delay value is unchanged. The GDS, DEF, netlist and both SPEF files differ, as the change makes them. views/eco2/gannet_sf.sha256 records every hand-off file of release 2.3, and two builds of the change from empty folders gave the same bytes. The protocol correction of release 2.3's review (chain 0's lockup latches moved from ScanCells to annotations, and the Timing block named) applies to release 2.2's released protocol as well, which is renewed in views/ with the chains unchanged.
+At commit e1e2678 ``make signoff`` builds the hand-off files of release 2.3 into build/eco2/views. The abstract, the pin order, the test protocol and the list of memory captures equal release 2.2's byte for byte. The six timing models are released in views/eco2, because the new wires move the block's clock arrivals by up to 1.8 ps and its port timing by a few picoseconds. The three SDCs equal release 2.2's but for the register that the clk port delays count from (gen_column[7] bin_count[194] in place of bin_count[220]): the mean clk arrival moved by 1.8 ps at slow and another register now lies nearest to it, while every delay value is unchanged. The GDS, DEF, netlist and both SPEF files differ, as the change makes them. views/eco2/gannet_sf.sha256 at that commit records every hand-off file of release 2.3, and two builds of the change from empty folders gave the same bytes. The protocol correction of release 2.3's review (chain 0's lockup latches moved from ScanCells to annotations, and the Timing block named) applies to release 2.2's released protocol as well, which is renewed in views/ with the chains unchanged.
 
 Release 2.2
 -----------
@@ -511,9 +532,9 @@ Release 1.3 (ECO 1)
 
 Release 1.3 is release 1.2 with one change of function made through its spare cells (specification, ECO 1). The bins of pass 3 are at least 2 units wide: pass 1 takes k1 = max(k, 3), and a road seed with k < 3 sets the segment's bad_k bit and counts in BAD_SEEDS (interface, Refinement and Registers). Nothing else changes at the ports. The pins, the pin order, the outline, the abstract and the supply straps are release 1.2's, and a seed with k of 3 or more gives the same segment in both releases.
 
-Every cell, its master and its place, fill included, is release 1.2's, and the sign-off's frozen check holds the base layers, the clock tree, the ports, the pins, the pin order and the outline to release 1.2's routed block. Four spare cells (a NOR2 and an inverter of cluster 61, a MUX2 of cluster 50 and an AOI22 of cluster 47) carry the new logic, and 14 nets were routed again. The masks that the chip must remake are those of the layers that differ between the two GDS files (``make mask-layers``): Metal1 to Metal5 and Via1 to Via4. Metal1 and Via1 change only where the new wires reach the spare cells' pins. TopVia1, TopMetal1 and every layer below Metal1 are unchanged. These figures come from route_10 (runs/eco1.rst).
+Every cell, its master and its place, fill included, is release 1.2's, and the sign-off's frozen check holds the base layers, the clock tree, the ports, the pins, the pin order and the outline to release 1.2's routed block. Four spare cells (a NOR2 and an inverter of cluster 61, a MUX2 of cluster 50 and an AOI22 of cluster 47) carry the new logic, and 14 nets were routed again. The masks that the chip must remake are those of the layers that differ between the two GDS files (the layer comparison of route_10): Metal1 to Metal5 and Via1 to Via4. Metal1 and Via1 change only where the new wires reach the spare cells' pins. TopVia1, TopMetal1 and every layer below Metal1 are unchanged. These figures come from route_10 (runs/eco1.rst).
 
-The abstract and the pin order of release 1.2 serve release 1.3 unchanged. The timing models of release 1.3 are released in views/eco1, because the rerouted seed_word nets move hold constraints at seed_data by up to 2 ps. The GDS, netlist, SPEF and SDCs are built into build/eco1/views by ``make signoff``.
+The abstract and the pin order of release 1.2 serve release 1.3 unchanged. The timing models of release 1.3 were released in views/eco1, because the rerouted seed_word nets move hold constraints at seed_data by up to 2 ps. At commit 599e9b4 they stand there, and ``make signoff`` builds the GDS, netlist, SPEF and SDCs into build/eco1/views.
 
 Modes and views
 ---------------
@@ -535,6 +556,81 @@ Modes and views
      - gannet_sf_capture_slow.lib and gannet_sf_capture_fast.lib, or the netlist and SPEF with gannet_sf_capture.sdc
 
 The chip reads the functional models in its own operating mode, the shift models while it shifts its scan chains, and the capture models in its capture cycles. A model holds only its own mode's case analysis: the functional models have no arc at test_mode or scan_en, the shift models none at test_mode, scan_en, rst_n or hresetn, and the capture models none at test_mode, rst_n or hresetn. The abstract, the GDS and the pin order serve every mode.
+
+Make targets
+------------
+
+Every target runs from the repository's root and builds into build/. The flow's stages hang on the content of their inputs, so a target rebuilds only what has changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make synth``
+     - synthesis of the RTL that design.json lists
+   * - ``make floorplan``, ``make place``
+     - the floorplan, the spare clusters, scan replacement, the power grid, chain stitching and placement
+   * - ``make cts``, ``make route``, ``make eco``, ``make fill``, ``make final``
+     - the clock trees, routing, the ECO stage on the routed block, filler cells and metal fill, and the final database
+   * - ``make gds``
+     - the flow through the GDS merge and the no-fill marking
+   * - ``make extract``
+     - the sign-off command's extraction alone, from which the timing models and SPEF views are written
+   * - ``make views``
+     - the hand-off views in build/views: GDS, DEF, LEF, a Liberty model for each mode and corner, netlist, SPEF, an SDC for each mode, pin order and test protocol
+   * - ``make stil``, ``make protocol-check``
+     - the test protocol traced from the routed database with its list of memory captures, and the protocol held to the shift and capture SDCs at both corners
+   * - ``make handoff``, ``make release-record``, ``make check-handoff``
+     - every hand-off file, views/gannet_sf.sha256 renewed from them, and their check against it
+   * - ``make release-views``
+     - the built abstract, models, pin order and protocol copied into views/
+   * - ``make check-models``, ``make check-abstract``, ``make sdc-check``
+     - each timing model against flat timing, the abstract and pin order against the routed DEF, and the hand-off SDCs read back on the sign-off parasitics
+   * - ``make signoff``
+     - the flow, the extraction and the views from an empty build folder, the whole sign-off, and every own check on its parasitics, failing if any part fails
+   * - ``make release``
+     - the sign-off command's release bars on the build of ``make signoff``, and the hand-off files against views/gannet_sf.sha256
+   * - ``make ci``
+     - ``make check-model``, ``make check-function``, ``make ci-flow`` and ``make gate-proof``
+   * - ``make check-model``
+     - the model's self-test, and the generated cases against their generator
+   * - ``make check-function``
+     - the sign-off command's lock, design, bench, coverage and mutant checks
+   * - ``make ci-flow``
+     - the flow through placement with ``make check-floorplan``, ``make vote-loop``, ``make memory-paths``, ``make early`` and ``make equiv``
+   * - ``make check-floorplan``, ``make vote-loop``, ``make memory-paths``
+     - the floorplan and scan targets, the vote loop's slack at each corner, and the memory inputs through the test multiplexers with their slack
+   * - ``make early``, ``make equiv``
+     - the early sign-off of the placed DEF, and the placed netlist proved equal to the RTL
+   * - ``make cts-checks``, ``make final-checks``
+     - the clock trees and vote loop behind the tree, and on the routed block the clock trees, vote loop, memory paths, utilization, macro tie-offs, macro input transitions and scan_en's paths
+   * - ``make clock-split``
+     - the tree cells by clock and role, and the clock network's power by part
+   * - ``make scan-shift``, ``make reset-x``, ``make capture-sim``
+     - the shift simulation through every chain, the four-state reset simulation, and the capture procedures with the routed netlist's delays at both corners
+   * - ``make gate-proof``, ``make gate-proof-bad``
+     - the proof that mem_test's clock gate held open changes none of its outputs after a reset, and the same proof on a bad copy, which must fail
+   * - ``make fill-timing``, ``make fill-checks``
+     - the sign-off command's timing, clock and power checks on a copy with the fill as grounded metal, and the own reports on that copy's parasitics
+   * - ``make density``
+     - every window of every layer on the GDS, failing outside 25% to 75% on Metal1 to Metal5, on a TopMetal2 shape or on missing no-fill marking
+   * - ``make supply-current``, ``make test-power``, ``make test-cells``
+     - power, rail currents and static drop at each corner's workload and in a running self-test with the fill counted, the power and drop of a running self-test without it, and the self-test's placed cells
+   * - ``make spare-report``, ``make spare-mix``
+     - the spare cells' count, area, reach and connections with the tie check on the routed DEF, and the cell kinds of the synthesized control logic
+   * - ``make power-groups``, ``make ties``
+     - a sign-off run's power by group of cells, and the tie cells by what they drive
+   * - ``make column-loop``, ``make congestion``
+     - the slope column links, and the usage of each routing channel, each with a picture
+   * - ``make boundary``, ``make ir-landing``
+     - pins, supply straps and edge clearance, and the drop fed at a TopMetal2 grid
+   * - ``make picture``, ``make route-picture``, ``make readme-picture``
+     - pictures of the placed and the routed block, and the README's picture of the routed block, 400 pixels wide
+   * - ``bash tb/run.sh``
+     - the twelve testbench runs (``SIM`` selects the four-state simulator)
+   * - ``python3 tests/gen_cases.py``
+     - tests/cases/ regenerated from the reference model
 
 Not covered
 -----------

@@ -260,7 +260,7 @@ Software writes the staging registers and then commits them with a write to COMM
 - s0 + (NUM_COLUMNS - 1) * ds lies outside -2048 to 2047, or
 - an earlier commit is still pending.
 
-With ds = 0 every column has slope s0 and the same counts, so the best column is always 0 and the segment's slope measures nothing. Software reaches it by writing SLOPE with s0 alone. The rule on ds is that of release 2.3. Release 2.2 and earlier accept such a commit, give it the next generation and vote with slope s0 in every column. A sequence of accesses without a commit of ds = 0 gives the same responses, register reads (STATUS bit 1 aside) and segments in both.
+With ds = 0 every column has slope s0 and the same counts, so the best column is always 0 and the segment's slope measures nothing. Software reaches it by writing SLOPE with s0 alone. This rule and the rule on STATUS.ready under Registers hold from release 2.3 on (integration notes, Release 2.3).
 
 An accepted commit copies the staging registers into a holding set, gives it the next generation number (8 bits, wrapping from 255 to 0) and sets STATUS.pending. The compute side adopts the holding set at the first clk cycle at which the road copy is idle, between two seeds, and pending falls a few cycles later. A commit therefore takes effect without waiting for a seed. Each road is copied and voted wholly with the set in force when its seed was accepted, and its segment carries that set's generation number.
 
@@ -355,7 +355,7 @@ Registers are 32 bits wide at word addresses. hsize and haddr[1:0] are ignored, 
      - first fail: [8:0] address, [12:10] March element, [13] background, [14] port, [18:16] memory, [20] valid
      - 0
 
-The staging registers read back what was written. STATUS.ready is high while the compute side is out of reset and the hit memories are scrubbed, and reads 0 while TEST_STATUS.busy reads 1, so that software which waits for ready before it sends an event also waits for a memory self-test, during which hit_ready is low. Since busy is also 1 whenever the compute side is not ready, STATUS.ready reads the complement of TEST_STATUS.busy. The gate with busy is release 2.3's: in release 2.2 and earlier STATUS.ready reads 1 during a self-test. The compute side starts, after rst_n, with the reset values of the staging registers and generation 0.
+The staging registers read back what was written. STATUS.ready is high while the compute side is out of reset and the hit memories are scrubbed, and reads 0 while TEST_STATUS.busy reads 1, so that software which waits for ready before it sends an event also waits for a memory self-test, during which hit_ready is low. Since busy is also 1 whenever the compute side is not ready, STATUS.ready reads the complement of TEST_STATUS.busy. The compute side starts, after rst_n, with the reset values of the staging registers and generation 0.
 
 The counters count in the compute domain, wrap at 2^16 and are cleared by rst_n. They and STATUS[15:8] and the compute side's ready reach the fabric side as one snapshot, taken at one clk edge and renewed every few hclk cycles. A counter read while it changes therefore returns a value at most ten hclk cycles old, and all counters read from one snapshot are consistent with each other. After hresetn these fields read 0 until the first snapshot taken after it arrives, and after rst_n no snapshot is taken for 16 clk cycles.
 

@@ -257,7 +257,7 @@ From north to south:
 5. Bank band: the vote head and pass_control in the middle of the band, with the slope columns around them. The placer arranges the columns without regions. Each bank forms a compact group, the banks lie roughly in chain order around the head, a few of them in the gap between the south hit memories and in the hit channel, and the chain registers of every column gather toward the head (run place_2).
 6. Road list strip: u_road_list0 in the south-west corner and u_road_list1 in the south-east corner, pins facing north. The south edge between them carries the segment, AHB, clock, reset and test pins. segment_out, ahb_slave and the fabric side of the crossings sit in a region that rises from this gap into the bank band at 60 to 65% density, since the gap alone (569 um by 137 um) cannot hold them.
 
-The outline follows from the netlist after scan replacement at 12 columns: 689,804 um2 of standard cells (without tie, tap, tree or repair cells) and 795,134 um2 of macros, 1,484,938 um2 in all, give a core of 2.809 mm2 at 53% (2058.24 um by 1364.58 um). With a margin of 11.34 um (three rows) on each side the die is 2080.92 um by 1387.26 um (2.887 mm2), 1.5 times as wide as high. These figures come from the placement run recorded in runs/ as place_1. The RTL is frozen at this size and outline. Since release 1.1 the floorplan stage takes this die and core as fixed figures instead of deriving them from the netlist, because the clock-gated netlist has about 42,000 um2 less cell area and would give a smaller die (design review, B2). Its starting utilization is 51.4% of the same core (648,042 um2 of standard cells, run route_6), beside the 53% of the derivation, which still stands. The memory self-test of release 2.0 raises it to 52.3%. The die width and height stand as goals in the sign-off configuration, and a change of the RTL now needs a reason from a report, a review or a failing test.
+The outline follows from the netlist after scan replacement at 12 columns: 689,804 um2 of standard cells (without tie, tap, tree or repair cells) and 795,134 um2 of macros, 1,484,938 um2 in all, give a core of 2.809 mm2 at 53% (2058.24 um by 1364.58 um). With a margin of 11.34 um (three rows) on each side the die is 2080.92 um by 1387.26 um (2.887 mm2), 1.5 times as wide as high. These figures come from the placement run recorded in runs/ as place_1. The RTL is frozen at this size and outline. Since release 1.1 the floorplan stage takes this die and core as fixed figures instead of deriving them from the netlist, because the clock-gated netlist has about 42,000 um2 less cell area and would give a smaller die (design review, B2). Its starting utilization is 51.4% of the same core (648,042 um2 of standard cells, run route_6), beside the 53% of the derivation, which still stands. The memory self-test of release 2.0 raises it to 52.3%. The die width and height stand as goals in the sign-off configuration, and a change of the RTL now needs a reason from a report, a review or a failing test. The RTL freeze was reopened for release 2.0's self-test, for release 2.1's split of the road lists' test multiplexers, and by release 3.0 for release 2.3's two register rules alone (ECO 2). The outline stayed frozen each time.
 
 The pins stay where release 1.0 placed them, since the chip's top level is routed to them, and the floorplan stage reads their places from a copy of that release's pin order view.
 
@@ -312,7 +312,11 @@ The timing corners read these Liberty models, in sign-off, in the flow and in th
      - 1.32 V, -40 C
      - 1.32 V, -55 C
 
-The kit has no SRAM model at -40 C, so the fast corner reads the SRAMs at -55 C. The SRAMs' hold times at their data, address and enable pins grow toward the slower conditions (at A_DIN, for the fastest edges, 0.396 ns at -55 C and 1.32 V, 0.504 ns at 25 C and 1.20 V), so at -40 C they are probably a little longer than the model gives. The fast corner's worst hold path ends at a road list's A_DIN (u_road_list0, A_DIN[31]) with 73 ps of slack in route_13, against a hold time of 0.357 ns read from the -55 C model. That margin is 20% of the hold time, and the path keeps it only if the memory's hold time at -40 C is at most 73 ps longer than at -55 C, which the kit's data cannot confirm.
+The kit has no SRAM model at -40 C, so the fast corner reads the SRAMs at -55 C. The SRAMs' hold times at their data, address and enable pins grow toward the slower conditions (at A_DIN, for the fastest edges, 0.396 ns at -55 C and 1.32 V, 0.504 ns at 25 C and 1.20 V), so at -40 C they are probably a little longer than the model gives. Release 2.3's worst hold path at fast ended at a road list's A_DIN with 73 ps of slack against a hold time of 0.357 ns read from the -55 C model, and kept it only if the memory's hold time at -40 C were at most 73 ps longer, which the kit's data cannot confirm. From release 3.0 every SRAM input, from the function and from the self-test, keeps at least +0.10 ns of hold slack at fast beyond the 50 ps uncertainty, with and without the fill. The layout's constraints give the SRAM clock pins 0.15 ns of hold uncertainty, so that hold repair works to that bound, and the memory path report holds it: in route_16 the worst SRAM input keeps +0.162 ns from the function and +0.217 ns from the self-test without fill, and +0.166 and +0.218 ns with grounded fill.
+
+The SRAM inputs' slew limits (0.5952 ns at slow) lie far under any library pin's, and the flow's repair sizes only a pin's own driver. After the first global route the flow therefore sizes up each inverter or buffer that slows an input of an SRAM input's driver past 0.3 ns at slow (84 cells in the layout of route_16). A trial layout had left a hit memory's address input at 0.55 ns behind a weak inverter on a long net, which the ECO stage could not mend.
+
+The metal fill adds most to long nets. In the ECO stage a net from an input port's buffer that runs over 1 mm takes a buffer at its middle: scan_in[7]'s buffer drove 1.3 mm to its chain's first flop at 1.22 ns of slew at slow with the fill as grounded metal (build of 20f68d6), over the 1.0 ns bound, and hold repair keeps that buffer small, since the path needs its delay.
 
 Scan and clock gating
 ---------------------
@@ -345,6 +349,8 @@ Every flop is a scan flop (sg13g2_sdfrbpq_1 or larger) in eight chains balanced 
      - final_load (road of the last pass), a segment or the spare moves into seg_data, a segment moves into the spare
 
 There are 813 gates in the function, and 22 spare gates (Spare cells). The bin gates hang below the column gate rather than on the root clock. The root tree then drives 12 column gates in place of 768 bin gates, and the bin gates and their subtrees switch only in the cycles in which their column votes, about a quarter of the cycles on the workload. With the bin gates on the root clock the root clock tree drew 10.1 mW, and below the column gates 7.5 mW (runs gates_1 and gates_2). The second gate adds about 0.5 ns of insertion delay (mean clk latency at the slow corner 1.08 ns and 1.56 ns in the same runs), and the tree still balances every sink within 0.34 ns, inside the 0.6 ns limit. Every gate's enable is timed against its clock at both corners by the clock tree report.
+
+The trees hold about 4,250 cells, most of them below the bin gates (route_16, ``make clock-split``). Each bin gate clocks four flops and gets two or three leaves of its own, 1,952 in all, and 420 of them get two balancing cells more (890 balancing cells in all), because the bin flops hang two gates deep and the builder evens their arrival with the other flops inside the skew bound. These cells switch only in the cycles in which their gate is open and draw 0.10 mW together on the workload. The other 4,623 sinks (flops, latches and SRAM clock pins) and the other clock gates take 951 leaves, and 455 cells form the upper levels, which draw 2.41 mW. Of the clock network's 31.7 mW at typical on the workload, the sinks' clock pins take 23.2 mW (9.3 mW of it at the SRAMs), the gates 0.7 mW, the tree cells 5.7 mW and the wire 2.1 mW. Sign-off counts the gates and tree cells as clock power, 8.45 mW. A tree of buffers alone, with strong leaves, drew more (9.41 against 8.00 mW at the tree stage, route_13), so the trees keep this form and their size.
 
 scan_out[i] is driven by the last flop of chain i through a buffer, so in func it shows that flop. Every chain ends on a flop that meets these rules:
 
@@ -448,14 +454,23 @@ A cluster without a clock gate takes 147.0 um2 and three ties, 168.7 um2 in all.
 
 Connections:
 
-* Every input of a spare logic cell is tied, and every output is open. The ties are made after the flow's tie repair, which would give each pin its own tie, at most eight pins to a tie and in slots that the cluster holds for them (design review, C5). Logic cells, diodes and ties are dont_touch.
-* A spare flop takes its clock from the tree like any register, its data input tied low and its reset pin tied high, and its shift enable from scan_en. Spare flops are stitched into the chains by location like every flop and never end one. The spare flops on hclk sit in the hclk part of chain 0 (design review, C1).
+* Every input of a spare logic cell is tied, and every output is open. The ties are made after the flow's tie repair, which would give each pin its own tie, at most eight pins to a tie and in slots that the cluster holds for them (design review, C5). Their wiring is given under Tie wiring below. Logic cells, diodes and ties are dont_touch.
+* A spare flop takes its clock from the tree like any register, its data input tied to either value and its reset pin tied high, and its shift enable from scan_en. Spare flops are stitched into the chains by location like every flop and never end one. The spare flops on hclk sit in the hclk part of chain 0 (design review, C1).
 * A spare clock gate takes its clock from the tree, its test enable from scan_en and its enable tied high, and clocks its cluster's flop through a leaf buffer, so the tree is balanced with the gate and the buffer in place (design review, C3). The clock gating check leaves the spare gates out by name and counts them apart, since a tied enable has no path to time.
 * The antenna diode is left unconnected.
 
 Each kind that every cluster holds lies within 200 um of every register of the function, a flop within 200 um on the register's own clock, measured from cell centre to cell centre along x and y by the spare report (``make spare-report``), which also fails on an untied input of a free spare, a free spare's output with a load other than the next scan input, and a chain that ends on a spare. A spare is used once its output has a load or an input has left its tie. The report lists the used spares, fails on one that drives nothing or has an open input, and measures the reach to free spares only, for every kind that every cluster held in release 1.2, so that a kind that some clusters have given up is still checked.
 
-A change in the metal layers uses the reserve as follows. The new logic is synthesized and mapped by hand onto the nearest spares of each kind. The change removes the tie connections of the spare inputs that it uses (the tie stays and keeps its other pins), wires the inputs and outputs in metal and vias, and, for a new register, moves the spare flop's data pin from its tie to the new logic and its reset pin to the unit's reset where it needs one. A spare flop keeps its clock and its place in its chain. A new gated field rewires a spare gate's enable and moves the flops behind it. A new wire that breaks the antenna ratio takes the cluster's diode. Timing, the chains and the tree are checked again by the same sign-off with a [frozen] table that keeps the base layers, the pins and the outline.
+A change in the metal layers uses the reserve as follows. The new logic is synthesized and mapped by hand onto the nearest spares of each kind. The change cuts the stub of each spare input that it uses (Tie wiring), which leaves the tie net's trunk and other stubs in place, wires the inputs and outputs in metal and vias, and, for a new register, moves the spare flop's data pin from its tie to the new logic and its reset pin to the unit's reset where it needs one. A spare flop keeps its clock and its place in its chain. A new gated field rewires a spare gate's enable and moves the flops behind it. A new wire that breaks the antenna ratio takes the cluster's diode. Timing, the chains and the tree are checked again by the same sign-off with a [frozen] table that keeps the base layers, the pins and the outline.
+
+Tie wiring
+~~~~~~~~~~
+
+From release 3.0 the ties of each cluster are laid so that a later change in the metal layers can free a spare input by cutting one wire. A cluster spans two rows and three supply rails: the lower rail, the middle rail that the two rows share, and the upper rail. Each of its three tie nets runs as one Metal3 trunk over one rail, a low tie over the lower rail for pins of the lower row, a low tie over the upper rail for pins of the upper row, and the high tie over the middle rail, which both rows reach, for the pins held high (the flops' RESET_B and the gate's GATE) and the inputs that the other two cannot take. Every tied pin, the tie cell's output included, reaches its trunk by a Metal2 stub of its own, straight from the pin to the rail, and two stubs that meet the middle rail from either side at one place share its Via2. The supply vias from the rails to the Metal4 straps are left out under each cluster, so that the trunks can pass, and each rail there is fed by the straps beside it.
+
+Some inputs lie over another pin of their own cell on one side (a flop's D over its SCD, for example), so their stub can leave only on the other side, and each tie takes at most eight pins. The two rows of a cluster are therefore packed at the narrowest width with the most even number of tied inputs, and a spare flop's data input takes whichever tie its stub reaches, since a spare flop's captured value has no function. The layout fails on a pin that no rail can take.
+
+No wire of a tie net crosses a spare input pin other than its own stub at its end. In release 2.3 the tie wiring ran over the spare inputs on Metal2, so a freed input could not be reached without routing its tie net anew (ECO 2). The spare report checks the rule on the routed DEF.
 
 ECO 1
 -----
@@ -501,66 +516,11 @@ The source of the change is one patch, eco/eco1.patch, against the RTL, the refe
 ECO 2
 -----
 
-Release 2.3 is a late change of function made on release 2.2's routed and filled block, whose tape-out data is recorded by checksum. Two rules of the AHB-Lite slave change (interface, Configuration and Registers): a commit is refused with the ERROR response when the staging ds is 0, and STATUS.ready reads 0 while TEST_STATUS.busy reads 1. The base layers and every layer from Via3 up are release 2.2's, so the chip remakes at most Metal1, Via1, Metal2, Via2 and Metal3. The ports, pins and pin order, outline, clocks, modes and limits are release 2.2's.
+Release 2.3 changed two rules of the AHB-Lite slave on release 2.2's routed and filled block, in the metal layers alone (interface, Configuration and Registers). A commit is refused with the ERROR response when the staging ds is 0, and STATUS.ready reads 0 while TEST_STATUS.busy reads 1. Release 3.0 holds both rules in ahb_slave, the reference model, the case generator and the testbench. The patch, the configuration, the make rules and the stages of the change are kept at commit e1e2678, which rebuilds release 2.3.
 
-The source of the change is one patch, eco/eco2.patch, against the RTL, the reference model, the case generator and the testbench. rtl/, model/, tests/ and tb/ stay as release 2.2 has them, so make still rebuilds release 2.2's database with the DEF checksum of its release record. make applies the patch to a copy in build/eco2/src, regenerates the cases there and holds them to the patched generator, and synthesizes the patched RTL with the release's synthesis script. That netlist is the reference of the equivalence checks, and the copy's bench, coverage and mutants are those of the change's sign-off.
+In release 2.3 the source of the change was a patch against the RTL, the model, the generator and the bench, which make applied to a copy, so that make still rebuilt release 2.2's database from rtl/. The rewire stage found by query the refusal that feeds the commit and the error response, and the complement of busy, which release 2.2's netlist already formed. It moved the ready register's load to that complement and built the zero detect of the twelve ds bits from fifteen spares in clusters 20, 26 and 47. Each cluster gave up only kinds that left every register within 200 um of a free spare of the same kind (design review, H3). The rewired netlist was proved equal to the patched RTL before routing. The changed nets were routed on Metal1 to Metal3 in a session of their own, with every other net held, and spliced into the DEF. The fill of Metal1 to Metal3 was then cleared and drawn again in boxes 10 um around the new wires (Metal fill). Every cell and every layer from Via3 up stayed release 2.2's, so the chip remade Metal1, Via1, Metal2, Via2 and Metal3 alone (run route_15).
 
-In ahb_slave the zero detect of the twelve staging ds bits joins the refusal that feeds the commit and the error response, and bit 1 of the STATUS read data takes ready AND NOT busy. busy is 1 whenever the snapshot's ready is 0, so that term equals NOT busy, which release 2.2's netlist already forms as the AND of ready with the NOR of the test request, the synchronized test acknowledge and state running. The rewire stage (flow/eco2_rewire.tcl) works on a copy of release 2.2's final database and finds by query:
-
-- the refusal, as the input of the error response's AOI gate whose fan-in holds the staging window and ds registers and the pending commit (an OR4 in release 2.2),
-- the OR4's input whose net lies below Metal4 with the OR4 as its only load (input C), where the zero detect joins, so that the refusal's net, which climbs to Metal5, keeps its wires,
-- the load of the ready register whose output reaches hrdata[1] (an a22oi with the STATUS decode), and
-- the complement of busy, as the load of the ready register whose fan-in is exactly the ready, test request, test acknowledge and state registers.
-
-The ready register's load moves to the complement of busy, which needs no cell. The zero detect and its OR with the refusal's term take fifteen spares in three clusters. Each bit is taken as its true value or as its complement behind an inverter that release 2.2 already has, so that no net goes over the library's fanout limit of 8 (bit 7 resets to 1, so its register holds the complement). A multiplexer stands in for an AND (select and input 0 on one signal) or an OR (select and input 1 on one signal), and an AND-OR-invert for a NOR (both pins of each leg on one signal) or a NAND (each leg on both signals).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Net
-     - Function
-     - Spare
-   * - 47 (far)
-     - eco2_far_pair, eco2_far_quad, eco2_far_any4
-     - NOR(ds[1], ds[2]), NOR(ds[4], ds[5]), their NAND
-     - NOR2, AOI22, NAND2
-   * -
-     - eco2_far_any, eco2_far_any_b
-     - far_any4 OR ds[9], buffered back
-     - MUX2, BUF2
-   * - 26 (second)
-     - eco2_pair_zero, eco2_pair_zero_n
-     - NOR(ds[0], ds[3]) and its complement
-     - NOR2, inverter
-   * -
-     - eco2_pair_any, eco2_quad_zero
-     - ds[8] OR ds[11] (NAND of the complements), then NOR(pair_any, pair_zero_n)
-     - NAND2, AOI22
-   * -
-     - eco2_second_zero
-     - quad_zero AND NOT ds[6]
-     - MUX2
-   * - 20 (merge)
-     - eco2_any_pair, eco2_low_zero
-     - ds[7] OR ds[10] (NAND of the complements), then NOR(any_pair, far_any_b)
-     - NAND2, NOR2
-   * -
-     - eco2_zero_n, eco2_zero
-     - NAND(second_zero, low_zero), inverted: ds = 0
-     - AOI22, inverter
-   * -
-     - eco2_refuse_term
-     - the OR4's input C OR zero, into input C
-     - MUX2
-
-Each cluster holds one spare of a kind, and near the slave only two clusters can give up a kind without leaving a register more than 200 um from the next free spare of that kind (design review, H3). Each group of cells therefore takes the nearest cluster to its target that can give up all of the group's kinds at once within that reach: the merge group the OR4 (cluster 20, 167 um away), the second group its registers (cluster 26), and the far group its registers (cluster 47, about 450 um north), whose one result returns through the cluster's buffer. The spare report gives the reach of the spares left.
-
-The rewired netlist is proved equal to the patched RTL before anything is routed (``make eco2-equiv``), and ``make eco2-wrong-cut`` shows the proof failing on a copy whose eco2_far_any multiplexer has its data inputs swapped.
-
-The wiring is made in three steps, so that no wire outside the changed nets moves (design review, H3). A routed database cannot simply take a lower top layer, because the router stops at old guides and also moves neighbours and clock trunks. The prune step (scripts/eco_prune.py) removes from the rewired DEF the wire and via pieces that served only a pin that left its net, and never a Via3 or higher piece or the Metal3 piece that a kept Via3 lands on. The route step (flow/eco2_route.tcl) reads the pruned DEF in a session of its own, drops the fill, and holds every other net as special wiring. It routes on Metal1 to Metal3 alone: the new nets in full, each net that gains a pin as a branch from the added pin to the nearest Via2 or Via3 of its old wiring, which it keeps, and anew any net whose wiring the prune cut back to a stub at its driver. A tie net that loses pins is routed anew in full as well, within its cluster and in Metal1 to Metal3, because its kept wiring runs over the spare inputs that the change frees, and held in place it left router markers at those pins. The splice step (scripts/eco_splice.py) writes the new wiring into the pruned DEF, leaves every other line as it was, lists every new piece for the refill, and fails on a layer above Metal3. ``make eco2-splice-check`` reads the spliced layout back and runs the router's rule check, the wiring check and the antenna check on it, and the sign-off command's frozen check runs on it before the refill (``make eco2-frozen``). A net that could not be routed below Metal4 would be named in the run record with its cause, and only the fewest further layers opened.
-
-The refill (flow/eco2_fill.tcl) follows the rule for a change in the metal layers in Metal fill. Every fill shape on Metal1 to Metal3 that meets a box 10 um around a new wire piece is removed, and the boxes are filled again from a rules file of those three layers alone (flow/fill_rules_eco.json), since the fill command fills every layer of its rules and keeps no space to fill already there (design review, H2). The guard of 1.0 um around the clock and vote loop nets is built again as in the fill stage, and new fill that lies outside every box is dropped. Fill on Metal4 and above, and outside the boxes, is not touched, and the stage stops if it has changed. The 10 um leave room for a full 5 um square beside a wire after the spacings, and the boxes stay small against the density windows. The stage also makes the supply pins again after the signal pins, because a database read from DEF holds them first and the abstract lists the pins in the database's order. The refilled database then takes the release's finish stage, GDS merge, extraction and views, and ``make mask-layers-check`` lists the GDS layers that differ from release 2.2's and fails on any outside Metal1 to Metal3, Via1 and Via2.
+The tie nets that lost pins were routed anew within their clusters, because their Metal2 ran over the inputs that the change freed. Release 3.0 lays the ties so that a freed input loses its stub alone (Spare cells).
 
 Metal fill
 ----------

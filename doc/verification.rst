@@ -1,7 +1,7 @@
 Gannet-SF verification
 ======================
 
-The block is verified against a bit-exact reference model written from the interface document. The model (model/gannet_model.py) computes every segment and the final counters from a configuration and the hit and seed streams. A generator (tests/gen_cases.py) builds the test cases from it into tests/cases/, and the self-checking testbench (tb/gannet_sf_tb.sv) drives them into the block and compares every segment and counter. The testbench was written from the documents, not from the RTL.
+The block is verified against a bit-exact reference model written from the interface document. The model (model/gannet_model.py) computes every segment and the final counters from a configuration and the hit and seed streams. A generator (tests/gen_cases.py) builds the test cases from it into tests/cases/, and the self-checking testbench (tb/gannet_sf_tb.sv) drives them into the block and compares every segment and counter. The testbench was written from the documents, not from the RTL. From release 3.0 tb/ is held fixed as release 2.3's bench, so that the function is judged by the bench that signed off release 2.3. The sign-off command runs it on the RTL, its synthesis and the routed netlist, and ``make ci`` runs it on the RTL with coverage and mutants.
 
 Model self-test
 ---------------
@@ -11,7 +11,7 @@ Model self-test
 Testbench runs
 --------------
 
-Every run checks rdo_out against rdo_in of two cycles earlier in every clk cycle, checks the handshake rules at every port, and ends with BENCH PASS or BENCH FAIL under a watchdog. ``bash tb/run.sh`` runs all twelve, taking them from design.json and the SRAM models from the sign-off configuration, and ``SIM`` selects the four-state simulator. Release 2.0 holds ECO 1's rule in the model, the generator and the bench, which release 1.3 applied as a patch.
+Every run checks rdo_out against rdo_in of two cycles earlier in every clk cycle, checks the handshake rules at every port, and ends with BENCH PASS or BENCH FAIL under a watchdog. ``bash tb/run.sh`` runs all twelve, taking them from design.json and the SRAM models from the sign-off configuration, and ``SIM`` selects the four-state simulator. Release 2.0 holds ECO 1's rule in the model, the generator and the bench, which release 1.3 applied as a patch, and release 3.0 holds release 2.3's two rules in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -177,16 +177,16 @@ The fourth hclk cycle that the interface allows before busy falls needs a late a
 
 A start request still high at the end of the scrub after rst_n is acknowledged as not run with its own number only if hclk stopped during the compute reset. No run stops hclk, so that outcome is not simulated. rst_n is swept over the handshakes of starts that an idle compute side takes, and no run cuts a refused start with rst_n. After hresetn alone only the first access is checked. The start accepted just after rst_n depends on no snapshot being taken for 16 clk cycles after the release, because the testbench writes it within four hclk cycles of the release.
 
-ECO 2
------
+Release 2.3's rules
+-------------------
 
-Release 2.3's rules are in eco/eco2.patch with the RTL, and the bench runs them on the patched copy (``make eco2-function``, also in ``make ci``). The model refuses a commit with ds = 0 and gives STATUS with ready only while the compute side is ready and TEST_STATUS.busy is 0, and tests/test_model.py holds both rules, each of its two new tests seen failing on a copy of the model without them. The generator draws ds again when a random configuration gives 0, so its 88 cases come out as release 2.2's, byte for byte.
+The model refuses a commit with ds = 0 and gives STATUS with ready only while the compute side is ready and TEST_STATUS.busy is 0. tests/test_model.py holds both rules, and each of its two tests for them was seen failing on a copy of the model without them. The generator draws ds again when a random configuration gives 0, so its 88 cases are release 2.2's, byte for byte. Release 2.3 carried these changes, and the bench's, as a patch applied to a copy, and release 3.0 holds them in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - ECO 2 checks
+     - Checks of the two rules
    * - commit
      - The accepted ds = 0 case of release 2.2 now expects ERROR, and SLOPE is written back before the checks that follow it. ds = 0 is refused with s0 = 0, -2048 and 2047, SLOPE written with s0 alone (0x0000_0400) and with bits set only outside the two fields (0xF000_FC40) are refused, and each single-bit ds that the slope range allows (1 to 256) is accepted. A commit with ds = 0 while another is pending gets ERROR, STATUS still shows pending, and the pending set is adopted with its own generation, pending staying high as long as without the refused commit, within one hclk cycle. A second ds = 0 commit with nothing pending is refused, and after SLOPE is written again the next commit gets the next generation. During traffic, a ds = 0 commit behind a pending set gets ERROR and the later roads still match that set bit for bit.
    * - mem_test, reset_compute, reset_fabric, reset_both
@@ -194,14 +194,23 @@ Release 2.3's rules are in eco/eco2.patch with the RTL, and the bench runs them 
 
 The rst_n cases are judged from 18 clk and 12 hclk cycles after rst_n is released, because release 2.3's STATUS.ready reads 0 whenever a start is pending, so a read of ready at 0 no longer shows that a snapshot has seen the reset. Reads in those first 430 ns are not judged.
 
-Figures of the sign-off of gannet_sf_eco2 in route_15 (cc5c900), whose bench, coverage and mutant checks are those of ``make eco2-function``: every run passes, the twelve runs take 24.4 s together, gatesim passes on the patched synthesis and the routed change, coverage is 100% of 786 lines and 310 branches, and the mutants catch 27 of 30 over all modules and 19 of 20 in control logic, with release 2.2's four survivors. No drawn mutant fell on the changed lines, so eight were run by hand through the bench. The five of the zero detect (stuck at 0 and at 1, inverted, the constant 0 made 1 and made 256) fail commit, and the two that invert or clear the busy term of STATUS.ready fail mem_test, reset_fabric and reset_compute. The eighth holds status_ready at 1 in the new term and changes nothing, because busy is already 1 whenever status_ready is 0. Release 2.2's RTL fails the patched bench in commit ("commit with s0 = 0 and ds = 0: got OKAY"), reset_compute, reset_both, mem_test and reset_fabric (STATUS reads ready 1 between two reads of TEST_STATUS that show busy), and passes the other seven runs. The model's STATUS rule is exercised by tests/test_model.py; the bench checks the rule from the interface directly.
+Figures of release 2.3's sign-off in route_15 (cc5c900), where this bench ran as the patched copy on release 2.3's patched RTL: every run passes, the twelve runs take 24.4 s together, gatesim passes on the patched synthesis and the routed change, coverage is 100% of 786 lines and 310 branches, and the mutants catch 27 of 30 over all modules and 19 of 20 in control logic, with release 2.2's four survivors. No drawn mutant fell on the changed lines, so eight were run by hand through the bench. The five of the zero detect (stuck at 0 and at 1, inverted, the constant 0 made 1 and made 256) fail commit, and the two that invert or clear the busy term of STATUS.ready fail mem_test, reset_fabric and reset_compute. The eighth holds status_ready at 1 in the new term and changes nothing, because busy is already 1 whenever status_ready is 0. Release 2.2's RTL fails this bench in commit ("commit with s0 = 0 and ds = 0: got OKAY"), reset_compute, reset_both, mem_test and reset_fabric (STATUS reads ready 1 between two reads of TEST_STATUS that show busy), and passes the other seven runs. The model's STATUS rule is exercised by tests/test_model.py; the bench checks the rule from the interface directly. In route_16 (045a6c8) the same bench, now the locked copy in tb/, runs on the RTL that holds both rules: every run passes, gatesim passes on the synthesized and the routed netlist, coverage is 100% of lines and branches, and the mutants catch 27 of 30 over all modules and 19 of 20 in control logic, with the same four survivors.
+
+Release 3.0's layout checks
+---------------------------
+
+The spare report runs a tie check on the routed DEF (scripts/spare_tie_check.py), which reads the regular and special wiring of every tie net with the technology LEF and the pin shapes that the report writes from the database. Every input of a spare cell counts as a spare input pin, tied or not. A tied pin has a stub of its own when cutting one piece of wiring next to it cuts off that pin and no other and leaves the rest of the net connected, and the stub runs out to the first point where the net branches. A shape of any tie net, on any layer, that overlaps a spare input pin in plan is a crossing unless it belongs to that pin's own stub at the pin. The check fails on a pin without a stub, on any crossing, and on a file, statement or shape that it cannot read. On trial 1 of release 3.0 (4f93f17), the new RTL laid with the router's tie nets, it failed with 2,719 tie shapes over 1,114 spare input pins in all 83 clusters (Metal3 1,398, Metal2 1,233, Via2 81, Metal4 5, Via3 2). It passes on route_16.
+
+The memory path report holds every SRAM input, from the function and from the self-test, to +0.10 ns of hold slack at the fast corner, on the sign-off parasitics and on those of the grounded fill copy (``make final-checks`` and ``make fill-checks``). On trial 1 it failed in 11 buses, the worst +0.067 ns at u_hit_mem3 B_ADDR[1] from the function, and +0.122 ns from the self-test.
+
+The clock split (``make clock-split``) traces both trees from the clock ports and fails on a clock net that reaches anything but a tree cell, a gate's clock pin, a register, latch or SRAM clock pin or a diode, on a tree cell that neither port reaches, and wherever its power session disagrees with sign-off's power table or clock power. It was seen failing on a power table cut in a line and at a line end, an activity file cut short, a SPEF cut in a line and at a net, a changed sign-off clock power, a NAND input placed on a clock net and a data net marked as a clock.
 
 Scan test
 ---------
 
 The shift simulation (``make scan-shift``) reads its chains from the protocol, and fails when a chain's ScanCells count differs from its ScanLength or a latch is named as a shift stage; it still checks the four lockup latches at the places that their annotations give. The protocol check (``make protocol-check``) reads the same file and holds the same counts, requires the pattern execution to name a defined Timing block, and judges the windows on the parasitics with and without grounded fill. Both failed on release 2.2's first protocol (964 names in chain 0 against 960, Timing "").
 
-The capture simulation (``make capture-sim``, tests/capture) runs two instances of the routed netlist. The protocol's instance is driven at the protocol's times through test_setup, then for each capture procedure a random load, the capture vector with random values on the inputs that it leaves free, and an unload that overlaps the next load. It takes the delays of an SDF written from the sign-off parasitics of one corner, the maximum values at slow and the minimum at fast, every cell, wire and timing check annotated. The reference instance has no delays. It takes the loaded state directly, by forcing each flop's data for one pulse of both clocks, and then the capture mode's values from the specification (test_mode 1, scan_en 0, both resets 1, one pulse of the procedure's clock) with the same free inputs. Every unloaded cell but the 192 memory captures is compared, with the strobed outputs, and an unknown in the reference fails the run. The kit's flop model checks D against the clock whatever SCE selects, so shift cycles give setup and hold violations on flops whose D comes from registers of the other clock. They are counted, and a violation in a capture cycle, in the reference or of another kind fails the run. A real setup or hold fault on a shift path is therefore seen only if it changes an unloaded bit, and otherwise left to the sign-off command's timing of the shift mode. In route_15 both corners pass on release 2.2's netlist and on the change's (14,974 cells and 394 outputs, 0 wrong), with 12,322 and 355 counted violations on release 2.2's netlist at slow and fast. A protocol copy whose capture vectors hold scan_en at 1 fails at both corners on release 2.2's netlist (3,657 cells wrong, a run before route_15 on the same netlist and protocol).
+The capture simulation (``make capture-sim``, tests/capture) runs two instances of the routed netlist. The protocol's instance is driven at the protocol's times through test_setup, then for each capture procedure a random load, the capture vector with random values on the inputs that it leaves free, and an unload that overlaps the next load. It takes the delays of an SDF written from the sign-off parasitics of one corner, the maximum values at slow and the minimum at fast, every cell, wire and timing check annotated. The reference instance has no delays. It takes the loaded state directly, by forcing each flop's data for one pulse of both clocks, and then the capture mode's values from the specification (test_mode 1, scan_en 0, both resets 1, one pulse of the procedure's clock) with the same free inputs. Every unloaded cell but the 192 memory captures is compared, with the strobed outputs, and an unknown in the reference fails the run. The kit's flop model checks D against the clock whatever SCE selects, so shift cycles give setup and hold violations on flops whose D comes from registers of the other clock. They are counted, and a violation in a capture cycle, in the reference or of another kind fails the run. A real setup or hold fault on a shift path is therefore seen only if it changes an unloaded bit, and otherwise left to the sign-off command's timing of the shift mode. In route_15 both corners pass on release 2.2's netlist and on the change's (14,974 cells and 394 outputs, 0 wrong), with 12,322 and 355 counted violations on release 2.2's netlist at slow and fast. A protocol copy whose capture vectors hold scan_en at 1 fails at both corners on release 2.2's netlist (3,657 cells wrong, a run before route_15 on the same netlist and protocol). The simulator rounds each SDF delay to its 1 ps precision. Without that, the 0.4 ps wire into seed_ready in a build of e958189 was dropped, and the annotation rule failed with 102,760 of 102,761 wires applied.
 
 Known weaknesses
 ----------------
