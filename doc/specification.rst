@@ -577,3 +577,5 @@ Release 1.1 replaces the input muxes of the bins, and those of the other words t
 Release 1.2 drops column 0's five constant best_column bits (26,649 synthesized cells) and adds the spare cells. The routed block has 37,494 placed cells (run route_7): 36,385 of the function, 14% above the planned 32,000, and 1,109 spare cells with their ties. Of the function's cells, 24,525 come from the netlist after scan replacement, 3,131 are clock tree cells, 6,226 repair and hold buffers, 2,500 ties and 3 antenna diodes. The function's standard-cell area is 735,556 um2 and the spares' 15,192 um2, 750,748 um2 in all.
 
 Release 2.0 adds the memory self-test and holds ECO 1's rule in the RTL. Synthesis gives 27,985 cells, and the routed block has 38,087 placed cells (run route_12): 25,772 from the netlist after scan replacement, 2,511 clock tree cells, 6,410 repair and hold buffers, 2,279 ties, 6 antenna diodes and the 1,109 spare cells of release 1.2. The self-test takes 1,824 of them, against a plan of about 1,800 and a limit of 3,600 (scripts/test_cells.tcl): mem_test's registers and gate, the new registers of the slave and the crossings, and the gates that they drive and that feed them, which hold the sequencer, the six comparators and the test multiplexers. The standard-cell area is 778,385 um2, and the starting utilization of the frozen outline rises from 51.4% to 52.3%.
+
+Release 3.0 is placed and routed anew with release 2.3's rules in the RTL. Synthesis gives 27,999 cells, and the routed block has 40,650 placed cells (run route_16): 39,541 of the function, 24% above the planned 32,000, and the 1,109 spare cells with their ties. The clock trees hold 4,248 of them (Scan and clock gating). The function's standard-cell area is 781,413 um2 and the spares' 15,192 um2.
