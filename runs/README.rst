@@ -267,3 +267,12 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - route_14's cells, 40 nets rerouted
      - 0 (862 rules, with the fill)
      - 792,466 (15,192 of spares)
+   * - route_16
+     - 045a6c8
+     - release 3.0, the all-layer revision: release 2.3's rules in the RTL, the spare clusters whole with stub-and-trunk ties (tie check passing, failing on trial 1), +0.10 ns hold at every SRAM input at fast (failing on trial 1), the clock split; ``make signoff`` once from an empty folder (SIGNOFF PASS, 30 passed) and ``make release`` on it (runs/route_16.rst)
+     - +0.338 (+2.584) with grounded fill; +0.419 (+2.607) without; capture +17.604 (+18.880)
+     - 0
+     - +0.285 (+0.096), the worse of with and without fill
+     - 12 tracks over the adjusted capacity on 8 gcell edges, none short of tracks
+     - 0 (with the fill)
+     - 796,605 (15,192 of spares)
