@@ -16,20 +16,3 @@ gannet_sf,setup_slack_ns,0.418779
 gannet_sf,synth_cells,27999
 gannet_sf,timed_endpoints,59557
 gannet_sf,wire_length_um,2.74036e+06
-gannet_sf_eco2,bench_mbist_window_end_ns,60378.3
-gannet_sf_eco2,bench_mbist_window_start_ns,58257.7
-gannet_sf_eco2,bench_road_cycles,238
-gannet_sf_eco2,cell_area_um2,792466
-gannet_sf_eco2,core_area_um2,2.80798e+06
-gannet_sf_eco2,die_area_um2,2.88678e+06
-gannet_sf_eco2,die_aspect_ratio,1.50002
-gannet_sf_eco2,excepted_endpoints,2780
-gannet_sf_eco2,exceptions,15
-gannet_sf_eco2,hold_slack_ns,0.072706
-gannet_sf_eco2,max_delays_ns,48.316
-gannet_sf_eco2,period_ns,8.316
-gannet_sf_eco2,power_mw,40.9061
-gannet_sf_eco2,setup_slack_ns,0.874003
-gannet_sf_eco2,synth_cells,27999
-gannet_sf_eco2,timed_endpoints,59557
-gannet_sf_eco2,wire_length_um,2.75035e+06
