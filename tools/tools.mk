@@ -53,6 +53,11 @@ timing_violations = awk -F'\t' 'NR == 1 { if ($$0 != "t\tinstance\tcell\tcheck\t
 # RTL, parameters of the bench as NAME=VALUE: $(call simulate_rtl,LOG,TOP,SOURCES,PLUSARGS,PARAMETERS)
 simulate_rtl = mkdir -p $(dir $(1)) && poppy sim --top $(2) --timescale 1ns/1ps $(foreach parameter,$(5),-G $(parameter)) $(SIM_LIBRARY) $(3) $(4) 2>&1 | tee $(1)
 
+# RTL with a value-change dump of the whole design, unpacked arrays included:
+# $(call simulate_rtl_dump,LOG,TOP,SOURCES,PLUSARGS,DUMP)
+simulate_rtl_dump = mkdir -p $(dir $(1)) && poppy sim --top $(2) --timescale 1ns/1ps --threads 4 $(SIM_LIBRARY) $(3) $(4) \
+  -vcd $(5) +vcd_arrays 2>&1 | tee $(1)
+
 # the job of the equivalence checks, and the log that a run leaves in its work folder: $(call equivalence_log,WORK_DIR)
 EQUIVALENCE_JOB := $(EQCHECK_JOB)
 equivalence_log = $(1)/eqcheck.log
