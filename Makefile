@@ -615,6 +615,39 @@ clock-split: scripts/clock_split.tcl
 	cat $(FLOW_DIR)/clock_split.txt; \
 	exit $$status
 
+# power of the registers by word on the workload: the power session on a sign-off power run (by
+# default that with the fill as grounded metal, the basis of the power target), the load share of
+# each word from the bench's workload run on the RTL, and the expected saving of a clock gate
+.PHONY: register-power
+REGISTER_POWER_DIR ?= $(FLOW_DIR)/register_power
+REGISTER_POWER_RUN ?= $(FILL_TIMING_OUT)
+REGISTER_POWER_LAYOUT ?= $(REGISTER_POWER_RUN)/layout/final.odb
+REGISTER_POWER_SPEF ?= $(REGISTER_POWER_RUN)/parasitics/typ_1p20V_25C.spef
+REGISTER_POWER_ACTIVITY ?= $(REGISTER_POWER_RUN)/activity/activity.tcl
+REGISTER_POWER_TABLE ?= $(REGISTER_POWER_RUN)/power/instances.tsv
+# the RTL and bench that the layout was built from
+REGISTER_RTL_DIR ?= rtl
+REGISTER_BENCH_DIR ?= tb
+REGISTER_CASES ?= tests/cases
+REGISTER_SOURCES = $(addprefix $(REGISTER_RTL_DIR)/,$(notdir $(RTL))) \
+  $(addprefix $(REGISTER_BENCH_DIR)/,memory_faults.sv gannet_sf_tb.sv)
+
+register-power: scripts/register_power.tcl scripts/register_power.py
+	rm -rf $(REGISTER_POWER_DIR) && mkdir -p $(REGISTER_POWER_DIR)
+	export REGISTER_LAYOUT=$(REGISTER_POWER_LAYOUT) REGISTER_SPEF=$(REGISTER_POWER_SPEF) \
+	  REGISTER_ACTIVITY=$(REGISTER_POWER_ACTIVITY) REGISTER_PORTS=$(dir $(REGISTER_POWER_TABLE))ports.sdc \
+	  REGISTER_TABLE=$(REGISTER_POWER_TABLE) REGISTER_MACRO_LIBS="$(wildcard $(dir $(REGISTER_POWER_TABLE))macro*.lib)" \
+	  REGISTER_OUT=$(REGISTER_POWER_DIR)/registers.tsv \
+	  && openroad -no_splash -exit -threads 4 scripts/register_power.tcl > $(REGISTER_POWER_DIR)/session.log 2>&1 \
+	  || { echo "FAIL register-power: the power session ended with an error, see $(REGISTER_POWER_DIR)/session.log"; exit 1; }
+	$(call simulate_rtl_dump,$(REGISTER_POWER_DIR)/workload.log,gannet_sf_tb,$(REGISTER_SOURCES),$(WORKLOAD_RUN) \
+	  +cases=$(REGISTER_CASES),$(REGISTER_POWER_DIR)/workload.vcd) > /dev/null
+	grep -q '^BENCH PASS' $(REGISTER_POWER_DIR)/workload.log \
+	  || { echo "FAIL register-power: the workload run did not pass, see $(REGISTER_POWER_DIR)/workload.log"; exit 1; }
+	python3 scripts/register_power.py $(REGISTER_POWER_DIR)/registers.tsv $(REGISTER_POWER_TABLE) \
+	  $(REGISTER_POWER_DIR)/workload.vcd --rtl $(REGISTER_RTL_DIR) $(addprefix -G ,$(PARAMETERS)) \
+	  --out $(REGISTER_POWER_DIR)/register_power
+
 # sign-off: the whole flow from an empty build, the sign-off command, and the own checks on its
 # parasitics; every part runs, and any failure fails the target. The checks take the databases as
 # they are (-o), so that a source changed during the run cannot rebuild what was signed off.
@@ -640,7 +673,7 @@ signoff:
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing test-power supply-current || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) protocol-check check-handoff || status=1; \
-	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix gate-proof clock-split || status=1; \
+	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix gate-proof clock-split register-power || status=1; \
 	exit $$status
 
 # the release bars on the databases that make signoff built: nothing may be open
