@@ -3,6 +3,7 @@ module ahb_slave #(
 ) (
   input  logic           hclk,
   input  logic           hresetn,
+  input  logic           scan_en,
   input  logic           hsel,
   input  logic [11:2]    haddr,
   input  logic [1:0]     htrans,
@@ -112,33 +113,88 @@ module ahb_slave #(
   assign x_layer_selected = address[11:5] == ADDRESS_X_LAYER[11:5];
   assign layer = address[4:2];
 
-  // staging registers
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // staging registers, each word clocked only when it is written
+  logic                 slope_clk;
+  logic                 pitch_clk;
+  logic                 window_clk;
+  logic [7:0]           y_offset_clk;
+  logic [7:0]           x_layer_clk;
+
+  clock_gate u_slope_gate (
+    .clk        (hclk),
+    .enable     (phase_write & (address == ADDRESS_SLOPE[11:2])),
+    .test_enable(scan_en),
+    .gated_clk  (slope_clk)
+  );
+
+  clock_gate u_pitch_gate (
+    .clk        (hclk),
+    .enable     (phase_write & (address == ADDRESS_PITCH[11:2])),
+    .test_enable(scan_en),
+    .gated_clk  (pitch_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk        (hclk),
+    .enable     (phase_write & (address == ADDRESS_WINDOW[11:2])),
+    .test_enable(scan_en),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge slope_clk or negedge hresetn) begin
     if (!hresetn) begin
       staging_s0 <= RESET_S0;
       staging_ds <= RESET_DS;
+    end else begin
+      staging_s0 <= hwdata[11:0];
+      staging_ds <= hwdata[27:16];
+    end
+  end
+
+  always_ff @(posedge pitch_clk or negedge hresetn) begin
+    if (!hresetn) begin
       staging_pitch <= RESET_PITCH;
+    end else begin
+      staging_pitch <= hwdata[11:0];
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge hresetn) begin
+    if (!hresetn) begin
       staging_window <= RESET_WINDOW;
-      y_offset <= '0;
-      for (int l = 0; l < 8; l++) begin
+    end else begin
+      staging_window <= {hwdata[29:24], hwdata[21:16], hwdata[13:8], hwdata[5:0]};
+    end
+  end
+
+  for (genvar l = 0; l < 8; l++) begin : gen_layer
+    clock_gate u_y_offset_gate (
+      .clk        (hclk),
+      .enable     (phase_write & y_offset_selected & (layer == 3'(l))),
+      .test_enable(scan_en),
+      .gated_clk  (y_offset_clk[l])
+    );
+
+    clock_gate u_x_layer_gate (
+      .clk        (hclk),
+      .enable     (phase_write & x_layer_selected & (layer == 3'(l))),
+      .test_enable(scan_en),
+      .gated_clk  (x_layer_clk[l])
+    );
+
+    always_ff @(posedge y_offset_clk[l] or negedge hresetn) begin
+      if (!hresetn) begin
+        y_offset[l] <= '0;
+      end else begin
+        y_offset[l] <= hwdata[15:0];
+      end
+    end
+
+    always_ff @(posedge x_layer_clk[l] or negedge hresetn) begin
+      if (!hresetn) begin
         x_layer[l] <= 16'(2600 * l);
-      end
-    end else if (phase_write) begin
-      if (address == ADDRESS_SLOPE[11:2]) begin
-        staging_s0 <= hwdata[11:0];
-        staging_ds <= hwdata[27:16];
-      end
-      if (address == ADDRESS_PITCH[11:2]) begin
-        staging_pitch <= hwdata[11:0];
-      end
-      if (address == ADDRESS_WINDOW[11:2]) begin
-        staging_window <= {hwdata[29:24], hwdata[21:16], hwdata[13:8], hwdata[5:0]};
-      end
-      if (y_offset_selected) begin
-        y_offset[layer] <= hwdata[15:0];
-      end
-      if (x_layer_selected) begin
-        x_layer[layer] <= hwdata[15:0];
+      end else begin
+        x_layer[l] <= hwdata[15:0];
       end
     end
   end
@@ -168,10 +224,19 @@ module ahb_slave #(
   assign commit = commit_phase & ~refuse;
   assign commit_generation = generation + 8'd1;
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  logic                 generation_clk;
+
+  clock_gate u_generation_gate (
+    .clk        (hclk),
+    .enable     (commit),
+    .test_enable(scan_en),
+    .gated_clk  (generation_clk)
+  );
+
+  always_ff @(posedge generation_clk or negedge hresetn) begin
     if (!hresetn) begin
       generation <= 8'd0;
-    end else if (commit) begin
+    end else begin
       generation <= commit_generation;
     end
   end

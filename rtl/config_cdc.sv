@@ -18,6 +18,7 @@ module config_cdc (
 
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           scan_idle,
   output logic [11:0]    cfg_s0,
   output logic [11:0]    cfg_ds,
@@ -69,18 +70,73 @@ module config_cdc (
   end
 
   // The holding set has no reset, so hresetn cannot change it while the
-  // compute side may still be copying it.
-  always_ff @(posedge hclk) begin
-    if (commit) begin
-      hold_s0 <= staging_s0;
-      hold_ds <= staging_ds;
-      hold_pitch <= staging_pitch;
-      hold_window <= staging_window;
-      hold_y_offset <= staging_y_offset;
-      hold_x_layer <= staging_x_layer;
-      hold_generation <= commit_generation;
+  // compute side may still be copying it. Each word is clocked only on a
+  // commit, through a gate of its own placed beside it.
+  logic           hold_slope_clk;
+  logic           hold_pitch_clk;
+  logic           hold_window_clk;
+  logic [7:0]     hold_y_offset_clk;
+  logic [7:0]     hold_x_layer_clk;
+
+  clock_gate u_hold_slope_gate (
+    .clk        (hclk),
+    .enable     (commit),
+    .test_enable(scan_en),
+    .gated_clk  (hold_slope_clk)
+  );
+
+  clock_gate u_hold_pitch_gate (
+    .clk        (hclk),
+    .enable     (commit),
+    .test_enable(scan_en),
+    .gated_clk  (hold_pitch_clk)
+  );
+
+  clock_gate u_hold_window_gate (
+    .clk        (hclk),
+    .enable     (commit),
+    .test_enable(scan_en),
+    .gated_clk  (hold_window_clk)
+  );
+
+  always_ff @(posedge hold_slope_clk) begin
+    hold_s0 <= staging_s0;
+    hold_ds <= staging_ds;
+    hold_generation <= commit_generation;
+  end
+
+  always_ff @(posedge hold_pitch_clk) begin
+    hold_pitch <= staging_pitch;
+  end
+
+  always_ff @(posedge hold_window_clk) begin
+    hold_window <= staging_window;
+  end
+
+  for (genvar l = 0; l < 8; l++) begin : gen_hold_layer
+    clock_gate u_y_offset_gate (
+      .clk        (hclk),
+      .enable     (commit),
+      .test_enable(scan_en),
+      .gated_clk  (hold_y_offset_clk[l])
+    );
+
+    clock_gate u_x_layer_gate (
+      .clk        (hclk),
+      .enable     (commit),
+      .test_enable(scan_en),
+      .gated_clk  (hold_x_layer_clk[l])
+    );
+
+    always_ff @(posedge hold_y_offset_clk[l]) begin
+      hold_y_offset[16*l +: 16] <= staging_y_offset[16*l +: 16];
+    end
+
+    always_ff @(posedge hold_x_layer_clk[l]) begin
+      hold_x_layer[16*l +: 16] <= staging_x_layer[16*l +: 16];
     end
   end
+
 
   // The acknowledge synchronizer is left out of hresetn. Cleared, it would
   // let a commit through while the compute side still acknowledges the last
@@ -141,34 +197,110 @@ module config_cdc (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the copy in force, clocked only when a commit is adopted
+  logic           cfg_slope_clk;
+  logic           cfg_pitch_clk;
+  logic           cfg_window_clk;
+  logic [7:0]     cfg_y_offset_clk;
+  logic [7:0]     cfg_x_layer_clk;
+
+  clock_gate u_cfg_slope_gate (
+    .clk        (clk),
+    .enable     (adopt),
+    .test_enable(scan_en),
+    .gated_clk  (cfg_slope_clk)
+  );
+
+  clock_gate u_cfg_pitch_gate (
+    .clk        (clk),
+    .enable     (adopt),
+    .test_enable(scan_en),
+    .gated_clk  (cfg_pitch_clk)
+  );
+
+  clock_gate u_cfg_window_gate (
+    .clk        (clk),
+    .enable     (adopt),
+    .test_enable(scan_en),
+    .gated_clk  (cfg_window_clk)
+  );
+
+  always_ff @(posedge cfg_slope_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_s0 <= RESET_S0;
       cfg_ds <= RESET_DS;
-      cfg_pitch <= RESET_PITCH;
-      cfg_window <= RESET_WINDOW;
-      cfg_y_offset <= '0;
-      for (int l = 0; l < 8; l++) begin
-        cfg_x_layer[16*l +: 16] <= 16'(2600 * l);
-      end
       cfg_generation <= 8'd0;
-    end else if (adopt) begin
+    end else begin
       cfg_s0 <= hold_s0;
       cfg_ds <= hold_ds;
-      cfg_pitch <= hold_pitch;
-      cfg_window <= hold_window;
-      cfg_y_offset <= hold_y_offset;
-      cfg_x_layer <= hold_x_layer;
       cfg_generation <= hold_generation;
     end
   end
 
+  always_ff @(posedge cfg_pitch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_pitch <= RESET_PITCH;
+    end else begin
+      cfg_pitch <= hold_pitch;
+    end
+  end
+
+  always_ff @(posedge cfg_window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_window <= RESET_WINDOW;
+    end else begin
+      cfg_window <= hold_window;
+    end
+  end
+
+  for (genvar l = 0; l < 8; l++) begin : gen_cfg_layer
+    clock_gate u_y_offset_gate (
+      .clk        (clk),
+      .enable     (adopt),
+      .test_enable(scan_en),
+      .gated_clk  (cfg_y_offset_clk[l])
+    );
+
+    clock_gate u_x_layer_gate (
+      .clk        (clk),
+      .enable     (adopt),
+      .test_enable(scan_en),
+      .gated_clk  (cfg_x_layer_clk[l])
+    );
+
+    always_ff @(posedge cfg_y_offset_clk[l] or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_y_offset[16*l +: 16] <= '0;
+      end else begin
+        cfg_y_offset[16*l +: 16] <= hold_y_offset[16*l +: 16];
+      end
+    end
+
+    always_ff @(posedge cfg_x_layer_clk[l] or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_x_layer[16*l +: 16] <= 16'(2600 * l);
+      end else begin
+        cfg_x_layer[16*l +: 16] <= hold_x_layer[16*l +: 16];
+      end
+    end
+  end
+
+
   // The request is synchronized in mem_test, whose load pulse is qualified by it. The run number
   // of the self-test state is kept here, beside the other copies of held words.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic           test_run_clk;
+
+  clock_gate u_test_run_gate (
+    .clk        (clk),
+    .enable     (test_run_load),
+    .test_enable(scan_en),
+    .gated_clk  (test_run_clk)
+  );
+
+  always_ff @(posedge test_run_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_test_run <= 8'd0;
-    end else if (test_run_load) begin
+    end else begin
       cfg_test_run <= hold_test_run;
     end
   end

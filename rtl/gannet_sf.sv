@@ -526,6 +526,7 @@ module gannet_sf #(
   ) u_ahb_slave (
     .hclk             (hclk),
     .hresetn          (hresetn),
+    .scan_en          (scan_en),
     .hsel             (hsel),
     .haddr            (haddr[11:2]),
     .htrans           (htrans),
@@ -586,6 +587,7 @@ module gannet_sf #(
     .test_pending     (test_pending),
     .clk              (clk),
     .rst_n            (rst_n_sync),
+    .scan_en          (scan_en),
     .scan_idle        (scan_idle),
     .cfg_s0           (cfg_s0),
     .cfg_ds           (cfg_ds),
@@ -637,6 +639,7 @@ module gannet_sf #(
   status_cdc u_status_cdc (
     .clk                 (clk),
     .rst_n               (rst_n_sync),
+    .scan_en             (scan_en),
     .count_event         (count_event),
     .count_seed          (count_seed),
     .count_bad_seed      (count_bad_seed),

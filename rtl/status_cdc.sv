@@ -1,6 +1,7 @@
 module status_cdc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        count_event,
   input  logic        count_seed,
   input  logic        count_bad_seed,
@@ -56,19 +57,84 @@ module status_cdc (
   logic [5:0]  snapshot_test_fail;
   logic [17:0] snapshot_first_fail;
 
-  // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // counters, each clocked only when it counts
+  logic        seed_count_clk;
+  logic        segment_count_clk;
+  logic        overflow_count_clk;
+  logic        bad_seed_count_clk;
+  logic        event_count_clk;
+
+  clock_gate u_seed_count_gate (
+    .clk        (clk),
+    .enable     (count_seed),
+    .test_enable(scan_en),
+    .gated_clk  (seed_count_clk)
+  );
+
+  clock_gate u_segment_count_gate (
+    .clk        (clk),
+    .enable     (count_segment),
+    .test_enable(scan_en),
+    .gated_clk  (segment_count_clk)
+  );
+
+  clock_gate u_overflow_count_gate (
+    .clk        (clk),
+    .enable     ((|count_overflow_wire) | count_overflow_point),
+    .test_enable(scan_en),
+    .gated_clk  (overflow_count_clk)
+  );
+
+  clock_gate u_bad_seed_count_gate (
+    .clk        (clk),
+    .enable     (count_bad_seed),
+    .test_enable(scan_en),
+    .gated_clk  (bad_seed_count_clk)
+  );
+
+  clock_gate u_event_count_gate (
+    .clk        (clk),
+    .enable     (count_event),
+    .test_enable(scan_en),
+    .gated_clk  (event_count_clk)
+  );
+
+  always_ff @(posedge seed_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_count <= '0;
-      segment_count <= '0;
-      overflow_count <= '0;
-      bad_seed_count <= '0;
-      event_count <= '0;
     end else begin
       seed_count <= seed_count + 16'(count_seed);
+    end
+  end
+
+  always_ff @(posedge segment_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_count <= '0;
+    end else begin
       segment_count <= segment_count + 16'(count_segment);
+    end
+  end
+
+  always_ff @(posedge overflow_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_count <= '0;
+    end else begin
       overflow_count <= overflow_count + 16'(count_overflow_wire) + 16'(count_overflow_point);
+    end
+  end
+
+  always_ff @(posedge bad_seed_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bad_seed_count <= '0;
+    end else begin
       bad_seed_count <= bad_seed_count + 16'(count_bad_seed);
+    end
+  end
+
+  always_ff @(posedge event_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_count <= '0;
+    end else begin
       event_count <= event_count + 16'(count_event);
     end
   end
@@ -112,20 +178,48 @@ module status_cdc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_snapshot) begin
-      snapshot_ready <= ready;
-      snapshot_generation <= generation_in_force;
-      snapshot_seeds <= seed_count;
-      snapshot_segments <= segment_count;
-      snapshot_overflows <= overflow_count;
-      snapshot_bad_seeds <= bad_seed_count;
-      snapshot_events <= event_count;
-      snapshot_test_state <= test_state;
-      snapshot_test_run <= test_run;
-      snapshot_test_fail <= test_fail;
-      snapshot_first_fail <= first_fail;
-    end
+  // the snapshot, clocked only when it is taken
+  logic [6:0]  snapshot_clk;
+
+  for (genvar g = 0; g < 7; g++) begin : gen_snapshot_gate
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (take_snapshot),
+      .test_enable(scan_en),
+      .gated_clk  (snapshot_clk[g])
+    );
+  end
+
+  always_ff @(posedge snapshot_clk[0]) begin
+    snapshot_ready <= ready;
+    snapshot_generation <= generation_in_force;
+    snapshot_test_state <= test_state;
+    snapshot_test_run <= test_run;
+    snapshot_test_fail <= test_fail;
+  end
+
+  always_ff @(posedge snapshot_clk[1]) begin
+    snapshot_seeds <= seed_count;
+  end
+
+  always_ff @(posedge snapshot_clk[2]) begin
+    snapshot_segments <= segment_count;
+  end
+
+  always_ff @(posedge snapshot_clk[3]) begin
+    snapshot_overflows <= overflow_count;
+  end
+
+  always_ff @(posedge snapshot_clk[4]) begin
+    snapshot_bad_seeds <= bad_seed_count;
+  end
+
+  always_ff @(posedge snapshot_clk[5]) begin
+    snapshot_events <= event_count;
+  end
+
+  always_ff @(posedge snapshot_clk[6]) begin
+    snapshot_first_fail <= first_fail;
   end
 
   // hresetn lasts at least one hclk cycle, so the compute side always sees the
@@ -150,30 +244,77 @@ module status_cdc (
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  logic [6:0]  status_clk;
+
+  for (genvar g = 0; g < 7; g++) begin : gen_status_gate
+    clock_gate u_gate (
+      .clk        (hclk),
+      .enable     (load_status),
+      .test_enable(scan_en),
+      .gated_clk  (status_clk[g])
+    );
+  end
+
+  always_ff @(posedge status_clk[0] or negedge hresetn) begin
     if (!hresetn) begin
       status_ready <= 1'b0;
       status_generation <= '0;
-      status_seeds <= '0;
-      status_segments <= '0;
-      status_overflows <= '0;
-      status_bad_seeds <= '0;
-      status_events <= '0;
       status_test_state <= '0;
       status_test_run <= '0;
       status_test_fail <= '0;
-      status_first_fail <= '0;
-    end else if (load_status) begin
+    end else begin
       status_ready <= snapshot_ready;
       status_generation <= snapshot_generation;
-      status_seeds <= snapshot_seeds;
-      status_segments <= snapshot_segments;
-      status_overflows <= snapshot_overflows;
-      status_bad_seeds <= snapshot_bad_seeds;
-      status_events <= snapshot_events;
       status_test_state <= snapshot_test_state;
       status_test_run <= snapshot_test_run;
       status_test_fail <= snapshot_test_fail;
+    end
+  end
+
+  always_ff @(posedge status_clk[1] or negedge hresetn) begin
+    if (!hresetn) begin
+      status_seeds <= '0;
+    end else begin
+      status_seeds <= snapshot_seeds;
+    end
+  end
+
+  always_ff @(posedge status_clk[2] or negedge hresetn) begin
+    if (!hresetn) begin
+      status_segments <= '0;
+    end else begin
+      status_segments <= snapshot_segments;
+    end
+  end
+
+  always_ff @(posedge status_clk[3] or negedge hresetn) begin
+    if (!hresetn) begin
+      status_overflows <= '0;
+    end else begin
+      status_overflows <= snapshot_overflows;
+    end
+  end
+
+  always_ff @(posedge status_clk[4] or negedge hresetn) begin
+    if (!hresetn) begin
+      status_bad_seeds <= '0;
+    end else begin
+      status_bad_seeds <= snapshot_bad_seeds;
+    end
+  end
+
+  always_ff @(posedge status_clk[5] or negedge hresetn) begin
+    if (!hresetn) begin
+      status_events <= '0;
+    end else begin
+      status_events <= snapshot_events;
+    end
+  end
+
+  always_ff @(posedge status_clk[6] or negedge hresetn) begin
+    if (!hresetn) begin
+      status_first_fail <= '0;
+    end else begin
       status_first_fail <= snapshot_first_fail;
     end
   end
