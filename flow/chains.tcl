@@ -23,8 +23,10 @@ foreach inst [$block getInsts] {
 }
 set main_clock clk
 
-# A flop whose output feeds only the data pin of another flop (a synchronizer stage, say) keeps that
-# flop next in its chain, so that the chain adds no second load to the stage.
+# A flop whose output feeds only the data pin of another flop on its clock (a synchronizer stage, say)
+# keeps that flop next in its chain, so that the chain adds no second load to the stage. A gated word
+# that feeds only its copy on the other clock stays apart from it, since the chain changes clock only
+# at a lockup latch.
 foreach inst $flops {
   set net [[$inst findITerm Q] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]]} continue
@@ -35,7 +37,8 @@ foreach inst $flops {
   if {[llength $loads] != 1} continue
   set load [lindex $loads 0]
   set follower [$load getInst]
-  if {[[$load getMTerm] getName] eq "D" && [info exists clock_of($follower)] && $follower ne $inst} {
+  if {[[$load getMTerm] getName] eq "D" && [info exists clock_of($follower)] && $follower ne $inst
+      && $clock_of($follower) eq $clock_of($inst)} {
     set next($inst) $follower
     set has_previous($follower) 1
   }
