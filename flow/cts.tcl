@@ -59,8 +59,40 @@ foreach inst [$block getInsts] {
   }
   incr beside
 }
+
+# A gate whose branch splits at once into tree cells that lie apart drives them through one stronger
+# buffer beside it. Left to the gate, 200 um of wire gave 0.37 ns of slew at the slow corner.
+set drivers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] < 2} continue
+  lassign [$inst getLocation] gate_x gate_y
+  set wire 0
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    if {![string match clkbuf* [$load getName]]} {
+      set wire 0
+      break
+    }
+    lassign [$load getLocation] x y
+    set wire [expr {$wire + abs($x - $gate_x) + abs($y - $gate_y)}]
+  }
+  if {$wire <= $cts_gate_wire * [$block getDbUnitsPerMicron]} continue
+  set name clkbuf_gate_drive_$drivers
+  insert_buffer -buffer_cell $cts_gate_buffer -net [$net getName] -buffer_name $name -net_name [$net getName]_drive
+  set net [[$inst findITerm GCLK] getNet]
+  set buffer [lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
+  $buffer setLocation $gate_x $gate_y
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] addInst $buffer
+  }
+  incr drivers
+}
 detailed_placement
-puts "cts: $joined leaves placed among their registers inside their regions, $beside first tree cells beside their gates"
+puts "cts: $joined leaves placed among their registers inside their regions, $beside first tree cells beside their gates, $drivers gates given a buffer for tree cells apart"
 
 # A gated branch of a few registers can be left without a buffer. One buffer after each such gate
 # gives it a tree of its own.

@@ -100,6 +100,9 @@ set cts_leaf_regions {south_units mem_test readout_west readout_east}
 set cts_small_clock 10
 set cts_small_buffer sg13g2_buf_2
 set cts_buffer_slew 0.2
+# a gate whose first tree cells lie more than this much wire (um) from it drives them through a buffer
+set cts_gate_wire 100
+set cts_gate_buffer sg13g2_buf_4
 set tree_stages {cts grt route eco fill final}
 
 # timing repair after the tree
