@@ -586,9 +586,9 @@ ties: scripts/ties.py scripts/power_groups.py
 .PHONY: clock-split
 CLOCK_SPLIT_DIR ?= $(FLOW_DIR)/clock_split
 CLOCK_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
-# route_15's mean clk insertion delay at slow in ns, and the change that goes to the chip
-CLOCK_LATENCY_WITHOUT_FILL := 1.80
-CLOCK_LATENCY_WITH_FILL := 1.86
+# route_16's mean clk insertion delay at slow in ns, and the change that goes to the chip
+CLOCK_LATENCY_WITHOUT_FILL := 1.858
+CLOCK_LATENCY_WITH_FILL := 1.924
 CLOCK_LATENCY_CHANGE := 0.050
 # a session's error ends its part of the report: $(call clock_split_failed,PART)
 clock_split_failed = { echo "FAIL clock-split: the $(1) session ended with an error, see $(CLOCK_SPLIT_DIR)/$(1).log" \

@@ -108,11 +108,11 @@ if {$corner eq "slow"} {
   }
   set mean [expr {$total / $count}]
   set change [expr {$mean - $reference}]
-  puts $report [format "clk insertion delay at slow %s: mean %.3f ns over %d sinks, reference %.2f ns, change %+.3f ns (%s)" \
+  puts $report [format "clk insertion delay at slow %s: mean %.3f ns over %d sinks, reference %.3f ns, change %+.3f ns (%s)" \
     $basis $mean $count $reference $change $spef]
   # a larger change is no fault of the block, but the chip balances its trees to this mean
   if {abs($change) > $allowed} {
-    puts $report [format "NOTE the mean clk insertion delay %s moved %+.3f ns from %.2f ns, more than %.3f ns: the integration notes give it to the chip" $basis $change $reference $allowed]
+    puts $report [format "NOTE the mean clk insertion delay %s moved %+.3f ns from %.3f ns, more than %.3f ns: the integration notes give it to the chip" $basis $change $reference $allowed]
   }
   close $report
   if {[llength $failures]} {
