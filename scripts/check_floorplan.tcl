@@ -322,13 +322,14 @@ proc data_loads {net} {
   return $found
 }
 
-# the flop that alone reads a flop's output on its data pin, as a synchronizer's next stage does,
-# through any buffers that placement put between them
+# the flop on the same clock that alone reads a flop's output on its data pin, as a synchronizer's
+# next stage does, through any buffers that placement put between them
 proc single_data_follower {inst} {
   set loads [data_loads [[$inst findITerm Q] getNet]]
   if {[llength $loads] != 1} { return "" }
   lassign [lindex $loads 0] pin load
   if {$pin ne "D" || [[$load getMaster] getName] ni $::scan_masters} { return "" }
+  if {[clock_root $load] ne [clock_root $inst]} { return "" }
   return $load
 }
 
