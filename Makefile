@@ -375,6 +375,9 @@ cts-checks: $(FLOW_DIR)/cts.odb
 	unset SPEF_SLOW SPEF_FAST && export CHECK_STAGE=cts && $(call layout,scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree_cts.log)
 	unset SPEF_SLOW SPEF_FAST && export CHECK_STAGE=cts && $(call layout,scripts/vote_loop.tcl,$(FLOW_DIR)/vote_loop_cts.log)
 
+# the clock gates of release 3.1, on the configuration and status words, and their count
+GATE_ENABLE_VARS := GATE_UNITS="u_ahb_slave u_config_cdc u_status_cdc" GATE_COUNT=78
+
 final-checks: $(FLOW_DIR)/final.odb
 	export CHECK_STAGE=final SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) && $(call layout,scripts/clock_tree.tcl,$(FLOW_DIR)/clock_tree_final.log)
 	export CHECK_STAGE=final SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) && $(call layout,scripts/vote_loop.tcl,$(FLOW_DIR)/vote_loop_final.log)
@@ -384,6 +387,7 @@ final-checks: $(FLOW_DIR)/final.odb
 	export CHECK_STAGE=final && $(call layout,scripts/macro_ties.tcl,$(FLOW_DIR)/macro_ties_final.log)
 	$(call macro_pins,$(SPEF_SLOW),$(SPEF_TYPICAL),$(SPEF_FAST))
 	export SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) && $(call layout,scripts/scan_enable.tcl,$(FLOW_DIR)/scan_enable_final.log)
+	export SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) $(GATE_ENABLE_VARS) && $(call layout,scripts/gate_enables.tcl,$(FLOW_DIR)/gate_enables.log)
 
 # the hand-off SDCs read back, one corner a session, on the sign-off run's parasitics, against its
 # report and the vote loop slacks on the same parasitics
@@ -539,6 +543,8 @@ fill-checks: $(FLOW_DIR)/final.odb
 	export FLOW_DIR=$(FILL_CHECK_DIR) && $(call macro_pins,$(FILL_SPEF_SLOW),$(FILL_SPEF_TYPICAL),$(FILL_SPEF_FAST))
 	export FLOW_DIR=$(FILL_CHECK_DIR) SPEF_SLOW=$(FILL_SPEF_SLOW) SPEF_FAST=$(FILL_SPEF_FAST) \
 	  && $(call layout,scripts/scan_enable.tcl,$(FILL_CHECK_DIR)/scan_enable_final.log)
+	export FLOW_DIR=$(FILL_CHECK_DIR) SPEF_SLOW=$(FILL_SPEF_SLOW) SPEF_FAST=$(FILL_SPEF_FAST) $(GATE_ENABLE_VARS) \
+	  && $(call layout,scripts/gate_enables.tcl,$(FILL_CHECK_DIR)/gate_enables.log)
 
 FILL_SPEF_SLOW ?= $(FILL_TIMING_OUT)/parasitics/slow_1p08V_125C.spef
 FILL_SPEF_TYPICAL ?= $(FILL_TIMING_OUT)/parasitics/typ_1p20V_25C.spef
