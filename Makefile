@@ -586,7 +586,7 @@ ties: scripts/ties.py scripts/power_groups.py
 	python3 scripts/ties.py $(TIE_NETLIST) | tee $(FLOW_DIR)/ties.txt
 
 # the clock trees by clock and role and the clock network's power by part on sign-off's power run, and
-# the mean clk insertion delay at slow without the fill and with it as grounded metal against route_15's
+# the mean clk insertion delay at slow without the fill and with it as grounded metal against route_16's
 # The power session runs in OpenROAD, as sign-off's power check does, because the layout tool gave
 # the registers 40% less internal power than sign-off's table on the same activity and parasitics.
 .PHONY: clock-split
