@@ -787,8 +787,12 @@ reset-x: $(RESET_NETLIST) $(SCAN_CHAINS) $(RTL) tests/reset/reset_x_tb.sv script
 
 # mem_test against a copy with its clock gate held open, equal at its outputs from a reset for any inputs
 GATE_PROOF_DIR ?= build/proof/mem_test_gate
+UNIT_GATE_PROOF_DIR ?= build/proof/unit_gate
+GATE_PROOF_UNITS := ahb_slave config_cdc status_cdc
 GATE_PROOF_FILES := tests/proof/mem_test_gate.sby tests/proof/mem_test_gate.sv tests/proof/clock_gate_cell.sv \
-  tests/proof/copy_mem_test.sh rtl/mem_test.sv rtl/clock_gate.sv rtl/sync_2ff.sv
+  tests/proof/copy_mem_test.sh rtl/mem_test.sv rtl/clock_gate.sv rtl/sync_2ff.sv \
+  tests/proof/register_pairs.tcl tests/proof/copy_gated_unit.tcl \
+  $(foreach unit,$(GATE_PROOF_UNITS),rtl/$(unit).sv tests/proof/reference/$(unit)_ungated.sv tests/proof/$(unit)_gate.sv tests/proof/$(unit)_gate.sby)
 
 .PHONY: gate-proof gate-proof-bad
 
@@ -796,12 +800,27 @@ gate-proof: $(GATE_PROOF_FILES)
 	tests/proof/copy_mem_test.sh open $(GATE_PROOF_DIR)/open/mem_test_open.sv
 	GATE_PROOF_DIR=$(GATE_PROOF_DIR) sby -f --prefix $(GATE_PROOF_DIR)/run tests/proof/mem_test_gate.sby open
 	grep -q '^PASS ' $(GATE_PROOF_DIR)/run_open/status
+	status=0; \
+	for unit in $(GATE_PROOF_UNITS); do \
+	  sby -f --prefix $(UNIT_GATE_PROOF_DIR)/$$unit tests/proof/$${unit}_gate.sby gated \
+	    && grep -q '^PASS ' $(UNIT_GATE_PROOF_DIR)/$${unit}_gated/status || status=1; \
+	done; \
+	exit $$status
 
 # the same proof against a copy whose gate stays shut after the scrub, which must fail
 gate-proof-bad: $(GATE_PROOF_FILES)
 	tests/proof/copy_mem_test.sh no_arm $(GATE_PROOF_DIR)/no_arm/mem_test_open.sv
 	GATE_PROOF_DIR=$(GATE_PROOF_DIR) sby -f --prefix $(GATE_PROOF_DIR)/run tests/proof/mem_test_gate.sby no_arm
 	grep -q '^FAIL ' $(GATE_PROOF_DIR)/run_no_arm/status
+	status=0; \
+	for unit in $(GATE_PROOF_UNITS); do \
+	  for variant in missed late; do \
+	    tclsh tests/proof/copy_gated_unit.tcl $$unit $$variant $(UNIT_GATE_PROOF_DIR)/$$variant/$$unit.sv \
+	      && UNIT_GATE_PROOF_DIR=$(UNIT_GATE_PROOF_DIR) sby -f --prefix $(UNIT_GATE_PROOF_DIR)/$$unit tests/proof/$${unit}_gate.sby $$variant \
+	      && grep -q '^FAIL ' $(UNIT_GATE_PROOF_DIR)/$${unit}_$$variant/status || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # landing checks: the model, the generated cases, the bench with coverage and mutants, the flow through placement
 .PHONY: ci check-model check-function
