@@ -785,7 +785,8 @@ reset-x: $(RESET_NETLIST) $(SCAN_CHAINS) $(RTL) tests/reset/reset_x_tb.sv script
 	done; \
 	exit $$status
 
-# mem_test against a copy with its clock gate held open, equal at its outputs from a reset for any inputs
+# mem_test against a copy with its clock gate held open, equal at its outputs from a reset for any inputs,
+# and each unit gated in release 3.1 against its release 3.0 text, equal at every register
 GATE_PROOF_DIR ?= build/proof/mem_test_gate
 UNIT_GATE_PROOF_DIR ?= build/proof/unit_gate
 GATE_PROOF_UNITS := ahb_slave config_cdc status_cdc
@@ -807,7 +808,8 @@ gate-proof: $(GATE_PROOF_FILES)
 	done; \
 	exit $$status
 
-# the same proof against a copy whose gate stays shut after the scrub, which must fail
+# the same proofs against faulty copies, each of which must fail: mem_test's gate shut after the
+# scrub, and in each unit a gate that misses one load case and a gate that opens one cycle late
 gate-proof-bad: $(GATE_PROOF_FILES)
 	tests/proof/copy_mem_test.sh no_arm $(GATE_PROOF_DIR)/no_arm/mem_test_open.sv
 	GATE_PROOF_DIR=$(GATE_PROOF_DIR) sby -f --prefix $(GATE_PROOF_DIR)/run tests/proof/mem_test_gate.sby no_arm
