@@ -160,7 +160,9 @@ estimate_parasitics -placement
 # Hold is repaired with a margin because the SRAM address and data inputs ask up to 0.94 ns of
 # hold at the slow corner and the routed wires still move their clock.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair may not size cells down to make room for its buffers. In route_16 the rows before the
+# SRAM inputs filled, and it took 660 cells down a size, 11 of them on the worst setup path.
+repair_timing -hold -hold_margin $hold_margin -skip_size_down
 detailed_placement
 check_placement
 global_connect

@@ -39,7 +39,9 @@ if {$scan_in_buffers != 8} {
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 sharpen_memory_inputs
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair may not size cells down to make room for its buffers. In route_16 the rows before the
+# SRAM inputs filled, and it took 660 cells down a size, 11 of them on the worst setup path.
+repair_timing -hold -hold_margin $hold_margin -skip_size_down
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion.rpt
 
