@@ -1,13 +1,18 @@
 # run with openroad from the root of the checkout whose constraints are read; TRACE_ODB (or TRACE_DEF)
 # and TRACE_SPEF name the layout and its parasitics, TRACE_CORNER the corner (slow or fast), TRACE_OUT
 # the folder of reports, and TRACE_PATHS a list of {name from to}, where from and to are lists of cell,
-# pin or port patterns and an empty list means any
+# pin or port patterns and an empty list means any; TRACE_DELAY=min traces hold paths instead of setup
 source flow/settings.tcl
 set_thread_count 4
 set corner $::env(TRACE_CORNER)
 set out_dir $::env(TRACE_OUT)
 set spef_file $::env(TRACE_SPEF)
 set mode [expr {[info exists ::env(TRACE_MODE)] ? $::env(TRACE_MODE) : "func"}]
+set delay [expr {[info exists ::env(TRACE_DELAY)] ? $::env(TRACE_DELAY) : "max"}]
+if {$delay ni {max min}} {
+  error "path_trace: TRACE_DELAY is max or min, not '$delay'"
+}
+set check_name [expr {$delay eq "max" ? "setup" : "hold"}]
 file mkdir $out_dir
 
 # design as sign-off reads it
@@ -182,7 +187,7 @@ proc read_path {name text} {
       }
       {^clock uncertainty$} { dict set parts uncertainty $delay }
       {^clock reconvergence pessimism$} { dict set parts crpr $delay }
-      {^library (setup|recovery) time$} -
+      {^library (setup|recovery|hold|removal) time$} -
       {^output external delay$} { dict set parts check $delay }
       {^data required time$} {
         dict set parts required $time
@@ -214,12 +219,12 @@ foreach query $::env(TRACE_PATHS) {
 
   # the worst path alone, whatever its group
   sta::redirect_string_begin
-  report_checks {*}$selection -path_delay max -group_path_count 1 -sort_by_slack -format full_clock_expanded \
+  report_checks {*}$selection -path_delay $delay -group_path_count 1 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 4
   set text [sta::redirect_string_end]
   set first [string first Startpoint: $text]
   if {$first < 0} {
-    error "path_trace: no setup path for $name\n$text"
+    error "path_trace: no $check_name path for $name\n$text"
   }
   set next [string first Startpoint: $text [expr {$first + 1}]]
   set text [string range $text $first [expr {$next < 0 ? "end" : $next - 1}]]
@@ -251,7 +256,7 @@ foreach query $::env(TRACE_PATHS) {
   puts $summary [join [list $name [format %.4f $slack] $startpoint $endpoint {*}[lmap value \
     [list $launch_clock $input_delay $cell $wire] { format %.4f $value }] [llength $stages] {*}[lmap value \
     [list $capture_clock $uncertainty $crpr $check $arrival $required] { format %.4f $value }]] \t]
-  puts [format "path_trace %s: slack %.4f ns, launch clock %.4f, cell %.4f, wire %.4f, capture clock %.4f (%s to %s)" \
-    $name $slack $launch_clock $cell $wire $capture_clock $startpoint $endpoint]
+  puts [format "path_trace %s %s: slack %.4f ns, launch clock %.4f, cell %.4f, wire %.4f, capture clock %.4f (%s to %s)" \
+    $name $check_name $slack $launch_clock $cell $wire $capture_clock $startpoint $endpoint]
 }
 close $summary
