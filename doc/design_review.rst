@@ -1,7 +1,7 @@
 Gannet-SF design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5, whose make targets are kept at commit 599e9b4, the plan of release 2.0, a memory self-test, added E1 to E5, the plan of release 2.1, metal fill inside the outline, added F1 to F5, the plan of release 2.2, the scan test hand-off, added G1 to G5, and the plan of release 2.3, a change of function in the metal layers of the filled block (ECO 2), with the findings of a reading of release 2.2, added H1 to H5, whose make targets are kept at commit e1e2678, and the plan of release 3.0, the all-layer revision, with the findings of a reading of release 2.3, added I1 to I4. A reading of release 2.0 also found the bench's bound on busy after a test looser than the interface's figure; the RTL gives three hclk cycles in simulation and four at most, which the interface and the bench now hold (verification document, Runs).
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5, whose make targets are kept at commit 599e9b4, the plan of release 2.0, a memory self-test, added E1 to E5, the plan of release 2.1, metal fill inside the outline, added F1 to F5, the plan of release 2.2, the scan test hand-off, added G1 to G5, and the plan of release 2.3, a change of function in the metal layers of the filled block (ECO 2), with the findings of a reading of release 2.2, added H1 to H5, whose make targets are kept at commit e1e2678, the plan of release 3.0, the all-layer revision, with the findings of a reading of release 2.3, added I1 to I4, and the plan of release 3.1, clock gates on the words that load rarely, with the findings of a reading of release 3.0, added J1 to J3. A reading of release 2.0 also found the bench's bound on busy after a test looser than the interface's figure; the RTL gives three hclk cycles in simulation and four at most, which the interface and the bench now hold (verification document, Runs).
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +282,18 @@ The plan was reviewed before design work by readers who had only the requirement
      - The slew targets were with the fill counted and the insertion delay bound (1.80 ns) without it. With grounded fill route_15's mean clk arrival at slow is 1.863 ns, so read on that basis release 2.3 fails its own bound. Port budgets count from this mean arrival and the chip balances its trees to it.
      - The insertion delay is reported on both bases (1.80 ns without fill, 1.86 ns with grounded fill at slow), and a change of more than 50 ps goes to the chip in the integration notes.
      - make clock-split on both extractions in route_16; integration notes, Release 3.0
+   * - J1
+     - medium
+     - The slot registers have no load condition in release 3.0 and load on every clk edge. When pass 1's last point leaves column 0 and the drain cycles begin, the ungated slot_intercept takes the empty head stage's value while a correct gate keeps the last point's, so a proof of equal words fails on a correct gate and passes only on a gate held open.
+     - A word without a hold mux is proved through the unit's observable state (valid bits, tokens, vote flag, bin index where the flag is set, bins, peaks, compare chain), seen failing on an enable one cycle late. Every word gated in release 3.1 had a hold mux (the counters' hold is the add of zero) and the slots stay ungated, so each gate is proved word by word against the release 3.0 text, and each proof is seen failing on an enable one cycle late and on one that misses a load case.
+     - make gate-proof and make gate-proof-bad in CI; the register power table of route_16 (the slots' net gain, runs/route_17.rst)
+   * - J2
+     - low
+     - A road takes 236 cycles at 12 columns and every column receives a point in 192 of them, so slot gates would be open in 81% of the clk edges and give back about 0.9 mW, not the 4 mW of a word that loads rarely. The table was to come from the extraction without fill (41.447 mW) while the target counts the grounded fill (41.942 mW).
+     - The configuration copy on clk, the hclk words and the status snapshot with its counters are the levers, the slots are gated only on a net gain, and the table is built on the grounded fill with each word's expected saving from its clock and load share.
+     - make register-power on route_16 and route_17, both on the grounded fill (runs/route_17.rst)
+   * - J3
+     - low
+     - +0.874 and +0.419 ns are the worst setup at slow without fill, while +2.123 and +1.599 ns are the vote loop with grounded fill. route_15's vote loop without fill was +2.185 ns, so the fall of 0.524 ns is not on one basis.
+     - Both paths are given on both bases, and each pair is compared on one basis.
+     - the path trace of route_15 and route_16 (runs/route_17.rst)

@@ -179,7 +179,7 @@ The specification allows a static drop of 3% on each rail, and the drops of bloc
 
 The second row stands for a TopMetal2 grid of 200 um pitch with ideal vias, and the TopVia2 cuts at each crossing come on top. A strap carries 1.26 mA (34.1 mA over 27 straps), so each crossing passes 0.18 mA and drops 0.20 mV in two cuts of 2.2 ohm. The block's share is then about 0.14% on the worse rail, an estimate, because no run has included the cuts.
 
-Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C), in release 1.0 (route_4), release 1.1 (route_6), release 1.2 (route_7), release 2.0 (route_12), release 2.1 (route_13) and release 3.0 (route_16), each without fill, with the memory self-test idle:
+Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C), in release 1.0 (route_4), release 1.1 (route_6), release 1.2 (route_7), release 2.0 (route_12), release 2.1 (route_13), release 3.0 (route_16) and release 3.1 (route_17), each without fill, with the memory self-test idle:
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +191,7 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - Release 2.0 (mW)
      - Release 2.1 (mW)
      - Release 3.0 (mW)
+     - Release 3.1 (mW)
    * - clock network
      - 9.77
      - 7.51
@@ -198,6 +199,7 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 8.46
      - 8.05
      - 8.45
+     - 7.29
    * - registers
      - 24.47
      - 17.80
@@ -205,6 +207,7 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 18.87
      - 18.32
      - 18.27
+     - 14.43
    * - logic
      - 4.19
      - 4.26
@@ -212,7 +215,9 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 4.58
      - 5.14
      - 5.34
+     - 5.32
    * - SRAM macros
+     - 9.38
      - 9.38
      - 9.38
      - 9.38
@@ -226,10 +231,11 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 41.28
      - 40.90
      - 41.45
+     - 36.41
 
-In release 3.0, 31.49 mW is internal power, 9.95 mW switching power and 0.011 mW leakage. With the fill counted as grounded metal the total is 41.94 mW (make fill-timing), an upper bound, since floating fill adds less; release 2.1 to 2.3 drew 41.40 mW on that basis, and the clock trees that the new placement gave take most of the difference (run record of route_16). A copy draws about 34.5 mA from each rail on average with the fill, and four copies take 166 mW. The clock network of release 2.1 draws 0.41 mW less than release 2.0's and the logic 0.56 mW more (runs/route_13.rst). Release 2.0 draws 1.27 mW more than release 1.2, 0.58 mW of it in the clock network and 1.19 mW in the registers, for the self-test's crossing registers and the DOUT capture flops that the comparison keeps, against 0.49 mW less in the logic (runs/route_12.rst). mem_test's own registers are gated off. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out.
+In release 3.1, 27.27 mW is internal power, 9.13 mW switching power and 0.011 mW leakage. With the fill counted as grounded metal the total is 36.90 mW (make fill-timing), an upper bound, since floating fill adds less; release 3.0 drew 41.94 mW on that basis. The 78 clock gates of release 3.1 on the configuration and status words take the difference, most of it in the registers' clock pins and the tree leaves that drove them (run record of route_17). A copy draws about 30.8 mA from each rail on average with the fill, and four copies take 148 mW. Release 3.0 drew 0.54 mW more than release 2.3, most of it in the clock trees that its new placement gave (runs/route_16.rst). The clock network of release 2.1 draws 0.41 mW less than release 2.0's and the logic 0.56 mW more (runs/route_13.rst). Release 2.0 draws 1.27 mW more than release 1.2, 0.58 mW of it in the clock network and 1.19 mW in the registers, for the self-test's crossing registers and the DOUT capture flops that the comparison keeps, against 0.49 mW less in the logic (runs/route_12.rst). mem_test's own registers are gated off. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out.
 
-The chip's grid takes each copy's current at every corner. The table gives the power and the mean current of each rail on the workload at the three corners and in a running self-test at the fast corner, where every macro port is enabled in each cycle (cycles 1 to 255 of M1 in the checkerboard run through port A), with the fill counted as grounded metal (``make supply-current``, route_14). The leakage at the slow corner is the leakage at 125 C. The drop is the block's own, from its TopMetal1 straps fed over their whole length to its cells, and stays within the block's 1% at every corner's current.
+The chip's grid takes each copy's current at every corner. The table gives the power and the mean current of each rail on the workload at the three corners and in a running self-test at the fast corner, where every macro port is enabled in each cycle (cycles 1 to 255 of M1 in the checkerboard run through port A), with the fill counted as grounded metal (``make supply-current``, route_17). The leakage at the slow corner is the leakage at 125 C. The drop is the block's own, from its TopMetal1 straps fed over their whole length to its cells, and stays within the block's 1% at every corner's current.
 
 .. list-table::
    :header-rows: 1
@@ -243,34 +249,34 @@ The chip's grid takes each copy's current at every corner. The table gives the p
      - Drop VSS
    * - workload
      - fast, 1.32 V, -40 C
-     - 50.54
+     - 45.04
      - 0.026
-     - 38.29
-     - 0.121% (1.59 mV)
-     - 0.120% (1.59 mV)
+     - 34.12
+     - 0.104% (1.38 mV)
+     - 0.154% (2.03 mV)
    * - workload
      - typical, 1.20 V, 25 C
-     - 41.40
+     - 36.90
      - 0.011
-     - 34.50
-     - 0.122% (1.47 mV)
-     - 0.122% (1.47 mV)
+     - 30.75
+     - 0.105% (1.27 mV)
+     - 0.158% (1.89 mV)
    * - workload
      - slow, 1.08 V, 125 C
-     - 34.32
+     - 30.76
      - 0.052
-     - 31.78
-     - 0.128% (1.38 mV)
-     - 0.129% (1.40 mV)
+     - 28.48 (VSS 28.49)
+     - 0.111% (1.20 mV)
+     - 0.166% (1.80 mV)
    * - running self-test
      - fast, 1.32 V, -40 C
-     - 122.21
+     - 117.62
      - 0.026
-     - 92.58
-     - 0.196% (2.59 mV)
-     - 0.148% (1.95 mV)
+     - 89.10
+     - 0.150% (1.98 mV)
+     - 0.200% (2.64 mV)
 
-The fast corner draws the most: 38.29 mA a copy on the workload, and 92.58 mA while a self-test runs. The rail currents are the sums over the vias below the supply pins and equal the power over the corner's voltage within 1%. They are means over their windows, without glitches. The drop with the fill on a rail was not measured on that rail: the sign-off command's drop check gives no verdict on a rail that carries the grounded fill, so each rail's drop comes from a copy whose fill hangs on the other rail.
+The fast corner draws the most: 34.12 mA a copy on the workload, and 89.10 mA while a self-test runs. Release 3.0 drew 38.78 mA and 93.11 mA there (route_16). The rail currents are the sums over the vias below the supply pins and equal the power over the corner's voltage within 1%. They are means over their windows, without glitches. The drop with the fill on a rail was not measured on that rail: the sign-off command's drop check gives no verdict on a rail that carries the grounded fill, so each rail's drop comes from a copy whose fill hangs on the other rail.
 
 Fill and density
 ----------------
@@ -363,30 +369,30 @@ Each clock has its own tree from its pin on the south edge. To balance the four 
      - Earliest and latest sink (ns)
    * - clk
      - slow
-     - 1.858
-     - 1.569, 2.073
+     - 1.730
+     - 1.442, 1.911
    * - clk
      - typical
-     - 1.172
+     - not measured
      - not measured
    * - clk
      - fast
-     - 0.778
-     - 0.639, 0.850
+     - 0.723
+     - 0.594, 0.774
    * - hclk
      - slow
-     - 0.696
-     - 0.647, 0.747
+     - 1.078
+     - 0.940, 1.176
    * - hclk
      - typical
-     - 0.442
+     - not measured
      - not measured
    * - hclk
      - fast
-     - 0.293
-     - 0.264, 0.330
+     - 0.438
+     - 0.381, 0.477
 
-The figures come from route_16 with the sign-off parasitics, without fill, and are the same in all three modes. With the fill counted as grounded metal the clk means rise to 1.924 ns at slow and 0.800 ns at fast, and hclk's to 0.716 ns and 0.300 ns (make fill-checks); the chip should take the range between the two. Release 3.0's clk insertion delay at slow is 58 ps later than release 2.3's without fill (1.80 ns) and 64 ps later with grounded fill (1.86 ns), A change of more than 50 ps goes to the chip, which must balance its clk tree to the figures above. hclk moved by less than 30 ps.
+The figures come from route_17 with the sign-off parasitics, without fill, and are the same in all three modes (``make final-checks``). With the fill counted as grounded metal the clk means rise to 1.783 ns at slow and 0.742 ns at fast, and hclk's to 1.089 ns and 0.441 ns (``make fill-checks``); the chip should take the range between the two. Release 3.1's mean clk insertion delay at slow is 128 ps earlier than release 3.0's without fill (1.858 ns) and 141 ps earlier with grounded fill (1.924 ns), with the trees that the tree builder made on the new sinks. hclk's mean is 382 ps later at slow than release 3.0's (0.696 ns), since most of its sinks now sit below a clock gate. A change of more than 50 ps goes to the chip, which must balance its trees to the figures above.
 
 The timing views and sign-off read the standard cells at 1.08 V and 125 C (slow), 1.20 V and 25 C (typical) and 1.32 V and -40 C (fast), and the SRAMs at the same conditions but for the fast corner, where the kit's only SRAM model is characterized at -55 C. From release 3.0 every SRAM input keeps at least +0.10 ns of hold at fast beyond the 50 ps uncertainty, +0.162 ns at worst (u_road_list1's A_DIN[2], route_16), where release 2.3 kept +73 ps. The kit's SRAM hold times grow toward slower conditions, so at -40 C the requirement is probably a little longer than the -55 C model gives, and the margin stands for that difference (specification, Timing budgets). A chip that signs off its fast corner at -40 C with the same SRAM models inherits this.
 
@@ -487,6 +493,19 @@ A tester or the chip's controller runs the memory self-test over AHB, on the fab
 While the test runs, hit_ready and seed_ready are low. After it every memory word holds 0, which the function reads as empty, so traffic can resume at once and no reset is needed. rst_n during a test ends it and is followed by the usual scrub. hresetn alone leaves it running.
 
 During a test both ports of every macro can be active in each cycle. Over the 255 cycles in which every port is enabled, the block draws 95.9 mW at the typical corner, 55.9 mW of it in the macros, against 40.9 mW on the workload, and the static drop is 0.20% on VDD and 0.15% on VSS with the straps fed over their whole length (route_13, ``make test-power``, without fill). A chip that tests the four copies at once must supply about 390 mW for 0.14 ms.
+
+Release 3.1
+-----------
+
+Release 3.1 puts clock gates on the configuration and status words, which load in few of their clock's edges, and is placed and routed anew from that RTL (route_17). The ports, pins and pin order, the outline, the clocks, the modes and the behaviour at the ports are release 3.0's: the gates change when a register is clocked, never the value that it holds after any edge (make gate-proof).
+
+For the chip:
+
+- Power on the workload is 36.90 mW with the fill as grounded metal, against 41.94 mW in release 3.0, and the supply currents fall with it (Supplies and power).
+- The mean clk insertion delay at slow is 1.730 ns without fill and 1.783 ns with grounded fill, 128 and 141 ps earlier than release 3.0's, and the mean hclk insertion delay at slow is 1.078 ns, 382 ps later. The chip must balance its trees to the figures of Clocks and timing.
+- Every GDS layer differs. The pin order file and the list of memory captures are byte for byte release 3.0's, and the abstract differs only in its antenna figures.
+- The protocol keeps the chains' lengths; chain 0 now holds two lockup latches where release 3.0's held four, and the order of the cells follows the new placement, so patterns of release 3.0 do not apply.
+- The SDCs keep every delay, limit and clock, with the reference registers and cell lists of the new layout. The six timing models are renewed, and views/gannet_sf.sha256 records the new hand-off files.
 
 Release 3.0
 -----------
@@ -604,13 +623,13 @@ Every target runs from the repository's root and builds into build/. The flow's 
    * - ``make early``, ``make equiv``
      - the early sign-off of the placed DEF, and the placed netlist proved equal to the RTL
    * - ``make cts-checks``, ``make final-checks``
-     - the clock trees and vote loop behind the tree, and on the routed block the clock trees, vote loop, memory paths, utilization, macro tie-offs, macro input transitions and scan_en's paths
+     - the clock trees and vote loop behind the tree, and on the routed block the clock trees, vote loop, memory paths, utilization, macro tie-offs, macro input transitions, scan_en's paths and the enables of release 3.1's clock gates
    * - ``make clock-split``
      - the tree cells by clock and role, and the clock network's power by part
    * - ``make scan-shift``, ``make reset-x``, ``make capture-sim``
      - the shift simulation through every chain, the four-state reset simulation, and the capture procedures with the routed netlist's delays at both corners
    * - ``make gate-proof``, ``make gate-proof-bad``
-     - the proof that mem_test's clock gate held open changes none of its outputs after a reset, and the same proof on a bad copy, which must fail
+     - the proof that mem_test's clock gate held open changes none of its outputs after a reset, the proofs that ahb_slave, config_cdc and status_cdc with their gates equal their release 3.0 text at every register, and the same proofs on faulty copies, which must fail
    * - ``make fill-timing``, ``make fill-checks``
      - the sign-off command's timing, clock and power checks on a copy with the fill as grounded metal, and the own reports on that copy's parasitics
    * - ``make density``
@@ -621,6 +640,8 @@ Every target runs from the repository's root and builds into build/. The flow's 
      - the spare cells' count, area, reach and connections with the tie check on the routed DEF, and the cell kinds of the synthesized control logic
    * - ``make power-groups``, ``make ties``
      - a sign-off run's power by group of cells, and the tie cells by what they drive
+   * - ``make register-power``
+     - every register word's clock-pin, data and leaf power on the grounded fill run, its load share on the workload and a clock gate's expected saving
    * - ``make column-loop``, ``make congestion``
      - the slope column links, and the usage of each routing channel, each with a picture
    * - ``make boundary``, ``make ir-landing``

@@ -257,7 +257,7 @@ From north to south:
 5. Bank band: the vote head and pass_control in the middle of the band, with the slope columns around them. The placer arranges the columns without regions. Each bank forms a compact group, the banks lie roughly in chain order around the head, a few of them in the gap between the south hit memories and in the hit channel, and the chain registers of every column gather toward the head (run place_2).
 6. Road list strip: u_road_list0 in the south-west corner and u_road_list1 in the south-east corner, pins facing north. The south edge between them carries the segment, AHB, clock, reset and test pins. segment_out, ahb_slave and the fabric side of the crossings sit in a region that rises from this gap into the bank band at 60 to 65% density, since the gap alone (569 um by 137 um) cannot hold them.
 
-The outline follows from the netlist after scan replacement at 12 columns: 689,804 um2 of standard cells (without tie, tap, tree or repair cells) and 795,134 um2 of macros, 1,484,938 um2 in all, give a core of 2.809 mm2 at 53% (2058.24 um by 1364.58 um). With a margin of 11.34 um (three rows) on each side the die is 2080.92 um by 1387.26 um (2.887 mm2), 1.5 times as wide as high. These figures come from the placement run recorded in runs/ as place_1. The RTL is frozen at this size and outline. Since release 1.1 the floorplan stage takes this die and core as fixed figures instead of deriving them from the netlist, because the clock-gated netlist has about 42,000 um2 less cell area and would give a smaller die (design review, B2). Its starting utilization is 51.4% of the same core (648,042 um2 of standard cells, run route_6), beside the 53% of the derivation, which still stands. The memory self-test of release 2.0 raises it to 52.3%. The die width and height stand as goals in the sign-off configuration, and a change of the RTL now needs a reason from a report, a review or a failing test. The RTL freeze was reopened for release 2.0's self-test, for release 2.1's split of the road lists' test multiplexers, and by release 3.0 for release 2.3's two register rules alone (ECO 2). The outline stayed frozen each time.
+The outline follows from the netlist after scan replacement at 12 columns: 689,804 um2 of standard cells (without tie, tap, tree or repair cells) and 795,134 um2 of macros, 1,484,938 um2 in all, give a core of 2.809 mm2 at 53% (2058.24 um by 1364.58 um). With a margin of 11.34 um (three rows) on each side the die is 2080.92 um by 1387.26 um (2.887 mm2), 1.5 times as wide as high. These figures come from the placement run recorded in runs/ as place_1. The RTL is frozen at this size and outline. Since release 1.1 the floorplan stage takes this die and core as fixed figures instead of deriving them from the netlist, because the clock-gated netlist has about 42,000 um2 less cell area and would give a smaller die (design review, B2). Its starting utilization is 51.4% of the same core (648,042 um2 of standard cells, run route_6), beside the 53% of the derivation, which still stands. The memory self-test of release 2.0 raises it to 52.3%. The die width and height stand as goals in the sign-off configuration, and a change of the RTL now needs a reason from a report, a review or a failing test. The RTL freeze was reopened for release 2.0's self-test, for release 2.1's split of the road lists' test multiplexers, by release 3.0 for release 2.3's two register rules alone (ECO 2), and by release 3.1 for the clock gates of the configuration and status words alone, with the register power table of route_16 as the reason (Scan and clock gating). The outline stayed frozen each time.
 
 The pins stay where release 1.0 placed them, since the chip's top level is routed to them, and the floorplan stage reads their places from a copy of that release's pin order view.
 
@@ -321,7 +321,7 @@ The metal fill adds most to long nets. In the ECO stage a net from an input port
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop (sg13g2_sdfrbpq_1 or larger) in eight chains balanced to within one flop. The chains are stitched by location after a first global placement, and each starts and ends on a clk flop. A chain that changes clock has an sg13g2_dllrq_1 lockup latch at the change. A flop whose output feeds only the data pin of another flop, as a synchronizer stage does, is followed by that flop in its chain, so no chain ends on a synchronizer's first stage. Clock gates are sg13g2_slgcp_1 behind clock_gate, with the test enable on scan_en, so every gate is open in scan shift. Each replaces the hold mux of a word that loads in few cycles:
+Every flop is a scan flop (sg13g2_sdfrbpq_1 or larger) in eight chains balanced to within one flop. The chains are stitched by location after a first global placement, and each starts and ends on a clk flop. A chain that changes clock has an sg13g2_dllrq_1 lockup latch at the change. A flop whose output feeds only the data pin of another flop on the same clock, as a synchronizer stage does, is followed by that flop in its chain, so no chain ends on a synchronizer's first stage. A flop that feeds only a flop on the other clock, such as a gated holding word and its copy in force, is chained apart from it, since a chain changes clock only at a lockup latch. Clock gates are sg13g2_slgcp_1 behind clock_gate, with the test enable on scan_en, so every gate is open in scan shift. Each replaces the hold mux of a word that loads in few cycles:
 
 .. list-table::
    :header-rows: 1
@@ -347,10 +347,31 @@ Every flop is a scan flop (sg13g2_sdfrbpq_1 or larger) in eight chains balanced 
    * - segment_out
      - 3
      - final_load (road of the last pass), a segment or the spare moves into seg_data, a segment moves into the spare
+   * - ahb_slave (hclk)
+     - 20: SLOPE, PITCH, WINDOW, each Y_OFFSET and X_LAYER layer, the generation count
+     - the data phase of a write to the word's address; a commit (generation)
+   * - config_cdc
+     - 19 on hclk: the holding set (slope with generation, pitch, window, each layer's y and x)
+     - a commit
+   * -
+     - 19 on clk: the copy in force, in the same words
+     - adopt, the synchronized request that the crossing loads on
+   * -
+     - 1 on clk: the run number of the self-test state
+     - run_load of mem_test
+   * - status_cdc
+     - 5 on clk: the seed, segment, overflow, bad seed and event counters
+     - the counter's increment
+   * -
+     - 7 on clk: the snapshot, one gate for each counter's word, one for the first fail and one for the other fields
+     - take_snapshot
+   * -
+     - 7 on hclk: the status copy, in the same groups
+     - load_status, the synchronized acknowledge of the snapshot
 
-There are 813 gates in the function, and 22 spare gates (Spare cells). The bin gates hang below the column gate rather than on the root clock. The root tree then drives 12 column gates in place of 768 bin gates, and the bin gates and their subtrees switch only in the cycles in which their column votes, about a quarter of the cycles on the workload. With the bin gates on the root clock the root clock tree drew 10.1 mW, and below the column gates 7.5 mW (runs gates_1 and gates_2). The second gate adds about 0.5 ns of insertion delay (mean clk latency at the slow corner 1.08 ns and 1.56 ns in the same runs), and the tree still balances every sink within 0.34 ns, inside the 0.6 ns limit. Every gate's enable is timed against its clock at both corners by the clock tree report.
+There are 892 gates in the function and 22 spare gates (Spare cells). Release 3.1 added the 78 of ahb_slave, config_cdc and status_cdc, on words that load in few of their clock's edges and were clocked on every edge through a hold mux. The register power table of route_16 (``make register-power``) ranked every register word by the clock-pin and leaf power that a gate would save at its load share on the workload, less the gate's own power: the configuration copy on clk (2.08 mW), the hclk words of the slave, the holding set and the status copy (1.63 mW), and the snapshot with its counters (1.25 mW) gave 4.96 mW against the 2.94 mW needed. The slot registers of the slope columns are not gated. A gate opened whenever a point or a token enters the slot would be open in 79% of the clk edges and save 0.73 mW with 69 gates, and the valid and token bits would cost more than they save. A word that crosses between the clocks takes its gate enable from the synchronized strobe that its crossing already loads on, so the crossings keep their scheme, bounds and reset rules. The address register of the slave, which loads on a port term, and TEST_CONTROL, whose load takes hwdata, stay ungated, as do the datapath words that load in 15% to 30% of the edges. The bin gates hang below the column gate rather than on the root clock. The root tree then drives 12 column gates in place of 768 bin gates, and the bin gates and their subtrees switch only in the cycles in which their column votes, about a quarter of the cycles on the workload. With the bin gates on the root clock the root clock tree drew 10.1 mW, and below the column gates 7.5 mW (runs gates_1 and gates_2). The second gate adds about 0.5 ns of insertion delay (mean clk latency at the slow corner 1.08 ns and 1.56 ns in the same runs), and the tree still balances every sink within 0.34 ns, inside the 0.6 ns limit. Every gate's enable is timed against its clock at both corners by the clock tree report, and the gate enable report lists each of release 3.1's gates (``make final-checks``).
 
-The trees hold about 4,250 cells, most of them below the bin gates (route_16, ``make clock-split``). Each bin gate clocks four flops and gets two or three leaves of its own, 1,952 in all, and 420 of them get two balancing cells more (890 balancing cells in all), because the bin flops hang two gates deep and the builder evens their arrival with the other flops inside the skew bound. These cells switch only in the cycles in which their gate is open and draw 0.10 mW together on the workload. The other 4,623 sinks (flops, latches and SRAM clock pins) and the other clock gates take 951 leaves, and 455 cells form the upper levels, which draw 2.41 mW. Of the clock network's 31.7 mW at typical on the workload, the sinks' clock pins take 23.2 mW (9.3 mW of it at the SRAMs), the gates 0.7 mW, the tree cells 5.7 mW and the wire 2.1 mW. Sign-off counts the gates and tree cells as clock power, 8.45 mW. A tree of buffers alone, with strong leaves, drew more (9.41 against 8.00 mW at the tree stage, route_13), so the trees keep this form and their size.
+The trees hold about 4,770 cells, most of them below the bin gates (route_17, ``make clock-split``). Each bin gate clocks four flops and gets two or three leaves of its own, 1,979 in all, and 444 of them get two balancing cells more, because the bin flops hang two gates deep and the builder evens their arrival with the other flops inside the skew bound. These cells switch only in the cycles in which their gate is open and draw 0.14 mW together on the workload. The other 4,621 sinks (flops, latches and SRAM clock pins) and the other clock gates take 1,162 leaves, and 526 cells form the upper levels, which draw 2.16 mW. Release 3.1's gates take 263 more cells on hclk than release 3.0's tree had, since each gated word gets leaves of its own, but those leaves switch only when their word loads. Of the clock network's 26.6 mW at typical on the workload, the sinks' clock pins take 19.3 mW (9.3 mW of it at the SRAMs), the gates 0.8 mW, the tree cells 4.7 mW and the wire 1.8 mW, against 31.7 mW in release 3.0 (route_16). Sign-off counts the gates and tree cells as clock power, 7.29 mW. A tree of buffers alone, with strong leaves, drew more (9.41 against 8.00 mW at the tree stage, route_13), so the trees keep this form and their size.
 
 scan_out[i] is driven by the last flop of chain i through a buffer, so in func it shows that flop. Every chain ends on a flop that meets these rules:
 
@@ -579,3 +600,5 @@ Release 1.2 drops column 0's five constant best_column bits (26,649 synthesized 
 Release 2.0 adds the memory self-test and holds ECO 1's rule in the RTL. Synthesis gives 27,985 cells, and the routed block has 38,087 placed cells (run route_12): 25,772 from the netlist after scan replacement, 2,511 clock tree cells, 6,410 repair and hold buffers, 2,279 ties, 6 antenna diodes and the 1,109 spare cells of release 1.2. The self-test takes 1,824 of them, against a plan of about 1,800 and a limit of 3,600 (scripts/test_cells.tcl): mem_test's registers and gate, the new registers of the slave and the crossings, and the gates that they drive and that feed them, which hold the sequencer, the six comparators and the test multiplexers. The standard-cell area is 778,385 um2, and the starting utilization of the frozen outline rises from 51.4% to 52.3%.
 
 Release 3.0 is placed and routed anew with release 2.3's rules in the RTL. Synthesis gives 27,999 cells, and the routed block has 40,650 placed cells (run route_16): 39,541 of the function, 24% above the planned 32,000, and the 1,109 spare cells with their ties. The clock trees hold 4,248 of them (Scan and clock gating). The function's standard-cell area is 781,413 um2 and the spares' 15,192 um2.
+
+Release 3.1 replaces the hold muxes of 78 configuration and status words by clock gates. Synthesis gives 25,376 cells, and the routed block has 38,794 placed cells (run route_17): 37,685 of the function, 18% above the planned 32,000, and the 1,109 spare cells with their ties. Of the function's cells, 23,446 come from the netlist after scan replacement, 4,767 are clock tree cells, 7,209 repair and hold buffers, 2,261 ties and 2 antenna diodes. The function's standard-cell area is 768,381 um2, 13,032 um2 less than release 3.0's, and the starting utilization of the frozen outline falls from 52.2% to 51.7%.

@@ -205,6 +205,15 @@ The memory path report holds every SRAM input, from the function and from the se
 
 The clock split (``make clock-split``) traces both trees from the clock ports and fails on a clock net that reaches anything but a tree cell, a gate's clock pin, a register, latch or SRAM clock pin or a diode, on a tree cell that neither port reaches, and wherever its power session disagrees with sign-off's power table or clock power. It was seen failing on a power table cut in a line and at a line end, an activity file cut short, a SPEF cut in a line and at a net, a changed sign-off clock power, a NAND input placed on a clock net and a data net marked as a clock.
 
+Release 3.1's clock gates
+-------------------------
+
+Release 3.1 gates 78 words of ahb_slave, config_cdc and status_cdc (specification, Scan and clock gating), and the locked testbench judges them as it judged release 3.0. In route_17 every run passes on the RTL, gatesim passes on the synthesized and the routed netlist, coverage is 100% of lines and branches, and the mutants catch 27 of 30 over all modules and 18 of 20 in control logic. The draw follows the RTL, so it changed with the new units, and the control draw now takes word_end without its reset, a survivor of releases 1.0 to 1.3, beside mem_test's gate held open; both are listed under Known weaknesses.
+
+``make gate-proof`` proves each gated unit equal to its release 3.0 text at every register and output (tests/proof, SymbiYosys with smtbmc and yices, k-induction, a few seconds each). The reference copies are release 3.0's files with the module renamed. The wrappers name each register pair, and a script ties the pairs after flattening and stops the run when a register of either copy has no partner or a probe names no register, since the proof tool leaves a hierarchical reference undriven without an error. clk and hclk are free inputs whose edges come in any order, apart or together, rst_n and hresetn are each low in the first step and free after, the registers without a reset start equal at any value, and scan_en is held low because the release 3.0 copy has none. The gate latch is the model of the kit's cell, open while its clock is low, so a gated clock rises only at an edge whose low phase ended with the enable high, which is the cycle in which the old hold mux selected the new value. Every gated word had a hold mux (a counter's hold is the add of zero), so equal registers prove every gate. No slot register was gated, and the proof of the unit's observable state for a word without a hold mux (design review, J1) is not needed. ``make gate-proof-bad`` runs six faulty copies made by exact line substitutions, one gate that misses one load case and one whose enable comes a cycle late in each unit, and each fails from a reachable state (run record of route_17). The proofs use zero delays. The enables are timed by the clock tree report for every gate and listed gate by gate by the gate enable report (scripts/gate_enables.tcl, in ``make final-checks`` and ``make fill-checks``), which fails on a miss, on an enable without a timed path and on a gate count other than 78; it failed on route_16's layout (0 gates).
+
+The register power table (``make register-power``) fails on a missing file, an unparsed line, a register that it cannot place in a word of the RTL or on a clock, and a register total that differs from sign-off's power table by more than 1%. It was seen failing on a power table cut in a line, on one whose register powers were scaled by 1.02, on a renamed register and on a missing value-change dump.
+
 Scan test
 ---------
 
