@@ -276,3 +276,12 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 12 tracks over the adjusted capacity on 8 gcell edges, none short of tracks
      - 0 (with the fill)
      - 796,605 (15,192 of spares)
+   * - route_17
+     - 5edcb36
+     - release 3.1: 78 clock gates on the configuration and status words chosen from route_16's register power table, proved against release 3.0's units (failing on six faulty copies), chains kept on one clock, a buffer beside gates with far leaves, no downsizing in hold repair; ``make signoff`` once from an empty folder (SIGNOFF PASS, 30 passed) and ``make release`` on it; power 36.899 mW with grounded fill (runs/route_17.rst)
+     - +0.600 (+2.790) with grounded fill; +0.694 (+2.804) without; capture +17.952 (+19.009)
+     - 0
+     - +0.235 (+0.088), the worse of with and without fill
+     - 55 tracks over the adjusted capacity on 48 gcell edges, none short of tracks
+     - 0 (with the fill)
+     - 783,574 (15,192 of spares)
