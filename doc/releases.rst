@@ -3,6 +3,41 @@ Gannet-SF releases
 
 Every release of Gannet-SF is rebuilt from its own commit. The commit is checked out and ``make signoff`` is run from an empty build folder, which builds the release's databases, signs them off and runs the project's own checks at that commit. ``make release`` then runs the release bars on the same build. Each figure below names the run that measured it, and the run records are in runs/. What each release changes for the chip is given in the integration notes.
 
+Release 3.1
+-----------
+
+Commit 5edcb36, run route_17 (runs/route_17.rst).
+
+Release 3.1 takes back the power that the spare cells, the memory self-test, the fill and the rebuilt trees added since release 1.1, and is placed and routed anew. The ports, pins and pin order, the outline, the clocks, the three modes, the function and the locked limits and testbench are release 3.0's.
+
+- 78 clock gates replace the hold muxes of the slave's staging words and generation count, the holding set and the copy in force of the configuration crossing with the self-test's run number, and the counters, snapshot and status copy of the status crossing. They were chosen from a table of route_16's register power by word (``make register-power``). The RTL freeze was reopened for these gates alone.
+- ``make gate-proof`` proves each gated unit equal to its release 3.0 text at every register, and ``make gate-proof-bad`` sees each proof fail on a gate that misses a load case or opens a cycle late. The gate enable report times each new gate's enable at both corners.
+- The chain stage keeps a flop beside its one data follower only on the same clock, the tree stage gives a gate whose first tree cells lie apart a buffer beside it, and hold repair at the tree and global route stages sizes no cell down, which had cost route_16 its worst setup path (run record, path trace).
+
+``make signoff`` ran once from an empty build folder in one clean checkout, and ``make release`` on the same folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_17
+   * - sign-off in func, shift and capture at both corners
+     - SIGNOFF PASS with 30 passed (make exit 0), and SIGNOFF PASS with 31 passed in the release bars (make exit 0)
+   * - power, without and with grounded fill
+     - 36.412 and 36.899 mW
+   * - setup at slow and fast, with grounded fill
+     - +0.600 ns and +2.790 ns
+   * - hold at slow and fast, the worse of with and without fill
+     - +0.235 ns and +0.088 ns
+   * - SRAM inputs' hold at fast, with grounded fill
+     - +0.165 ns from the function, +0.209 ns from the self-test
+   * - vote loop at slow, setup and hold, with grounded fill
+     - +1.926 ns and +0.630 ns
+   * - mean clk insertion delay at slow, without and with grounded fill
+     - 1.730 and 1.783 ns
+   * - placed cells, spares apart
+     - 37,685 (38,794 with the 1,109 spare cells and ties)
+
 Release 3.0
 -----------
 
