@@ -588,6 +588,11 @@ The sign-off extraction reads the database's wires but not its fill (run fill_1)
 
 A later change in the metal layers clears every fill shape of the layers that it routes on within a box around each new wire piece, fills those boxes again with the rules of those layers alone and builds the guard again, and leaves all other fill in place, so that the masks of the other layers do not change (ECO 2). The spare clusters stay where release 1.2 placed them.
 
+Power
+-----
+
+The block's power on the testbench's sustained workload at the typical corner, with the fill counted as grounded metal, is held to 42.0 mW by a goal of the sign-off configuration, and release 3.1 aimed at 39.0 mW, which its run record judges. The clock gates of release 1.1 took release 1.0's 47.8 mW to 38.9 mW (without fill, route_6). The spare cells, the memory self-test, the fill and the trees of later placements brought it back to 41.94 mW in release 3.0 (route_16). Release 3.1 gates the configuration and status words, which route_16's register power table showed clocked on every edge while loading in well under 1% of them, and draws 36.90 mW (36.41 mW without fill, route_17). Of that, the SRAMs take 9.38 mW in their accesses, which gating cannot reduce, the clock network 26.6 mW counted with the sinks' clock pins (Scan and clock gating), and the registers 14.49 mW in all. The integration notes give the power by part and the supply currents at each corner.
+
 Size
 ----
 
