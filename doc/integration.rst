@@ -420,7 +420,7 @@ Copies that share one rst_n can leave reset one clk cycle apart, because each sy
 Test
 ----
 
-The block is scan tested by the chip's pattern generator from the netlist and the test protocol gannet_sf.stil, which is for the chip's tools: no pattern generator was run on the block. In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and drives clk and hclk in phase at 25 MHz. In scan capture it holds test_mode, rst_n and hresetn at 1 and drives scan_en like any other input, and it pulses one clock in each capture cycle (procedures capture_clk and capture_hclk), because the hold of the crossings between the two clocks is not timed. Sign-off times both modes with both clocks in phase at 40 ns and 30% of the period outside every port, counted from the mean clock arrival at the registers. In every cycle of the protocol the inputs are forced at 0 ns, the outputs strobed at 25 ns and the clocks pulse from 30 ns to 35 ns (specification, Scan test), which ``make protocol-check`` holds to the SDC of both test modes at both corners, on the parasitics with and without grounded fill. Each chain's ScanCells lists exactly its ScanLength shift stages, and the four lockup latches of chain 0 are named in annotations at their places, so a reader that takes each name as one shift stage counts right. ``make capture-sim`` loads a random pattern through the protocol, applies each capture procedure and unloads, on the routed netlist with its delays at both corners, against a copy without delays that takes the capture mode's values from the specification. The shift simulation of the routed netlist reads its chains from the protocol and also passes with hclk 10 ns early or late against clk. With test_mode at 1, rst_n bypasses its synchronizer and acts at once.
+The block is scan tested by the chip's pattern generator from the netlist and the test protocol gannet_sf.stil, which is for the chip's tools: no pattern generator was run on the block. In scan shift, the tester holds test_mode, scan_en, rst_n and hresetn at 1 and drives clk and hclk in phase at 25 MHz. In scan capture it holds test_mode, rst_n and hresetn at 1 and drives scan_en like any other input, and it pulses one clock in each capture cycle (procedures capture_clk and capture_hclk), because the hold of the crossings between the two clocks is not timed. Sign-off times both modes with both clocks in phase at 40 ns and 30% of the period outside every port, counted from the mean clock arrival at the registers. In every cycle of the protocol the inputs are forced at 0 ns, the outputs strobed at 25 ns and the clocks pulse from 30 ns to 35 ns (specification, Scan test), which ``make protocol-check`` holds to the SDC of both test modes at both corners, on the parasitics with and without grounded fill. Each chain's ScanCells lists exactly its ScanLength shift stages, and the lockup latches of chain 0 (two from release 3.1, four before) are named in annotations at their places, so a reader that takes each name as one shift stage counts right. ``make capture-sim`` loads a random pattern through the protocol, applies each capture procedure and unloads, on the routed netlist with its delays at both corners, against a copy without delays that takes the capture mode's values from the specification. The shift simulation of the routed netlist reads its chains from the protocol and also passes with hclk 10 ns early or late against clk. With test_mode at 1, rst_n bypasses its synchronizer and acts at once.
 
 .. list-table::
    :header-rows: 1

@@ -217,7 +217,7 @@ The register power table (``make register-power``) fails on a missing file, an u
 Scan test
 ---------
 
-The shift simulation (``make scan-shift``) reads its chains from the protocol, and fails when a chain's ScanCells count differs from its ScanLength or a latch is named as a shift stage; it still checks the four lockup latches at the places that their annotations give. The protocol check (``make protocol-check``) reads the same file and holds the same counts, requires the pattern execution to name a defined Timing block, and judges the windows on the parasitics with and without grounded fill. Both failed on release 2.2's first protocol (964 names in chain 0 against 960, Timing "").
+The shift simulation (``make scan-shift``) reads its chains from the protocol, and fails when a chain's ScanCells count differs from its ScanLength or a latch is named as a shift stage; it still checks the lockup latches (two in release 3.1, four before) at the places that their annotations give. The protocol check (``make protocol-check``) reads the same file and holds the same counts, requires the pattern execution to name a defined Timing block, and judges the windows on the parasitics with and without grounded fill. Both failed on release 2.2's first protocol (964 names in chain 0 against 960, Timing "").
 
 The capture simulation (``make capture-sim``, tests/capture) runs two instances of the routed netlist. The protocol's instance is driven at the protocol's times through test_setup, then for each capture procedure a random load, the capture vector with random values on the inputs that it leaves free, and an unload that overlaps the next load. It takes the delays of an SDF written from the sign-off parasitics of one corner, the maximum values at slow and the minimum at fast, every cell, wire and timing check annotated. The reference instance has no delays. It takes the loaded state directly, by forcing each flop's data for one pulse of both clocks, and then the capture mode's values from the specification (test_mode 1, scan_en 0, both resets 1, one pulse of the procedure's clock) with the same free inputs. Every unloaded cell but the 192 memory captures is compared, with the strobed outputs, and an unknown in the reference fails the run. The kit's flop model checks D against the clock whatever SCE selects, so shift cycles give setup and hold violations on flops whose D comes from registers of the other clock. They are counted, and a violation in a capture cycle, in the reference or of another kind fails the run. A real setup or hold fault on a shift path is therefore seen only if it changes an unloaded bit, and otherwise left to the sign-off command's timing of the shift mode. In route_15 both corners pass on release 2.2's netlist and on the change's (14,974 cells and 394 outputs, 0 wrong), with 12,322 and 355 counted violations on release 2.2's netlist at slow and fast. A protocol copy whose capture vectors hold scan_en at 1 fails at both corners on release 2.2's netlist (3,657 cells wrong, a run before route_15 on the same netlist and protocol). The simulator rounds each SDF delay to its 1 ps precision. Without that, the 0.4 ps wire into seed_ready in a build of e958189 was dropped, and the annotation rule failed with 102,760 of 102,761 wires applied.
 
