@@ -20,7 +20,7 @@ export FLOW_DIR
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 export NETLIST
-FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/trace.tcl tools/hooks.tcl $(SDC)
+FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/trace.tcl flow/added.tcl flow/vote_trees.tcl flow/memory_room.tcl tools/hooks.tcl $(SDC)
 
 .PHONY: synth floorplan place cts route eco fill final gds extract views picture route-picture early equiv check-floorplan vote-loop ci-flow \
   cts-checks final-checks signoff memory-paths

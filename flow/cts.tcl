@@ -1,6 +1,10 @@
 set stage_input place
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/added.tcl
+source [file dirname [info script]]/vote_trees.tcl
+source [file dirname [info script]]/memory_room.tcl
 set block [ord::get_db_block]
+record_added cts start
 
 estimate_parasitics -placement
 
@@ -10,6 +14,7 @@ set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diam
 clock_tree_synthesis {*}[clock_tree_options $cts_max_skew] -apply_ndr none \
   -root_buf $cts_root_buffer -buf_list $cts_tree_cells -sink_clustering_buffer $cts_leaf_cells
 report_cts -out_file $flow_dir/cts_tree.rpt
+record_added cts clock_tree
 
 # leaves into the regions of their registers
 set joined 0
@@ -93,6 +98,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 puts "cts: $joined leaves placed among their registers inside their regions, $beside first tree cells beside their gates, $drivers gates given a buffer for tree cells apart"
+record_added cts gate_buffers
 
 # A gated branch of a few registers can be left without a buffer. One buffer after each such gate
 # gives it a tree of its own.
@@ -120,6 +126,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $small small gated branches buffered, and $spare_leaves spare gates"
+record_added cts small_branches
 
 # The tree builder can leave a weak buffer inside a gated branch, and the branch's registers then
 # lag the rest of the tree by enough to break the skew limit. A tree buffer or inverter whose output
@@ -160,12 +167,16 @@ estimate_parasitics -placement
 # Hold is repaired with a margin because the SRAM address and data inputs ask up to 0.94 ns of
 # hold at the slow corner and the routed wires still move their clock.
 repair_timing -setup -setup_margin $setup_margin
+record_added cts setup_repair
 # Hold repair may not size cells down to make room for its buffers. In route_16 the rows before the
 # SRAM inputs filled, and it took 660 cells down a size, 11 of them on the worst setup path.
 repair_timing -hold -hold_margin $hold_margin -skip_size_down
+record_added cts hold_repair
 detailed_placement
 check_placement
 global_connect
+check_vote_trees cts $flow_dir/vote_trees_cts.txt
+report_memory_room cts $flow_dir/memory_room_cts.txt
 
 # report
 estimate_parasitics -placement

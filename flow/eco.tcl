@@ -1,7 +1,11 @@
 set stage_input route
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/memory_inputs.tcl
+source [file dirname [info script]]/added.tcl
+source [file dirname [info script]]/vote_trees.tcl
+source [file dirname [info script]]/memory_room.tcl
 set block [ord::get_db_block]
+record_added eco start
 lassign [split $signal_layers -] bottom_layer top_layer
 
 # extracted timing of the routed block
@@ -159,11 +163,13 @@ while {[llength $misses]} {
   global_route -start_incremental
   if {[lsearch -glob $misses "* long port nets"] >= 0} {
     split_long_port_nets
+    record_added eco port_buffers
   }
 
   # limits only where a limit misses, since the memory inputs' drivers sit in full rows
   if {[lsearch -regexp $misses {slew|capacitance|fanout}] >= 0} {
     repair_design -cap_margin $eco_limit_repair_margin -slew_margin $eco_limit_repair_margin
+    record_added eco repair_design
     sharpen_memory_inputs
   }
 
@@ -176,6 +182,7 @@ while {[llength $misses]} {
       repair_timing -setup -setup_margin $eco_setup_margin -sequence buffer
     }
     lift_fence $fenced
+    record_added eco setup_repair
   }
 
   # hold, with the budget as the repair's own limit on buffers; the repairs above can take hold
@@ -192,6 +199,7 @@ while {[llength $misses]} {
     } elseif {$failed} {
       error $message
     }
+    record_added eco hold_repair
   }
 
   detailed_placement
@@ -256,6 +264,7 @@ while {[llength $misses]} {
   for {set antenna_round 0} {$antenna_round < $antenna_rounds} {incr antenna_round} {
     if {![check_antennas]} break
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    record_added eco antenna_repair
     global_connect
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
       -output_drc $flow_dir/eco_drc.rpt -verbose 1
@@ -268,6 +277,9 @@ while {[llength $misses]} {
 if {!$round} {
   puts "eco: nothing to mend"
 }
+check_vote_trees eco $flow_dir/vote_trees_eco.txt
+# After the ECO each window keeps at least a tenth of its counted sites free.
+report_memory_room eco $flow_dir/memory_room_eco.txt 10
 
 # what the router left
 set markers [route_markers $flow_dir/eco_check.rpt]

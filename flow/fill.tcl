@@ -1,6 +1,8 @@
 set stage_input eco
 set sdc_mode func
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/vote_trees.tcl
+source [file dirname [info script]]/memory_room.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -87,5 +89,8 @@ foreach layer [dict keys $counts] {
     error "fill: fill on $layer, which is not a fill layer"
   }
 }
+
+check_vote_trees fill $flow_dir/vote_trees_fill.txt
+report_memory_room fill $flow_dir/memory_room_fill.txt 10
 
 write_db $flow_dir/fill.odb

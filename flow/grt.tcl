@@ -1,7 +1,11 @@
 set stage_input cts
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/memory_inputs.tcl
+source [file dirname [info script]]/added.tcl
+source [file dirname [info script]]/vote_trees.tcl
+source [file dirname [info script]]/memory_room.tcl
 set block [ord::get_db_block]
+record_added grt start
 
 # layers: TopMetal2 is left to the chip
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -37,18 +41,24 @@ if {$scan_in_buffers != 8} {
   error "grt: $scan_in_buffers port buffers on the scan inputs, where the eight chains need one each"
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+record_added grt repair_design
 sharpen_memory_inputs
 repair_timing -setup -setup_margin $setup_margin
+record_added grt setup_repair
 # Hold repair may not size cells down to make room for its buffers. In route_16 the rows before the
 # SRAM inputs filled, and it took 660 cells down a size, 11 of them on the worst setup path.
 repair_timing -hold -hold_margin $hold_margin -skip_size_down
+record_added grt hold_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion.rpt
 
 # antennas: diodes where the routes break the ratio, with some margin for the detailed route
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
+record_added grt antenna_repair
 global_connect
 check_placement
+check_vote_trees grt $flow_dir/vote_trees_grt.txt
+report_memory_room grt $flow_dir/memory_room_grt.txt
 set antennas [check_antennas -report_file $flow_dir/grt_antenna.rpt]
 puts "grt: $antennas antenna violations left"
 

@@ -1,12 +1,19 @@
 set stage_input chains
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/added.tcl
+source [file dirname [info script]]/vote_trees.tcl
+source [file dirname [info script]]/memory_room.tcl
 set block [ord::get_db_block]
+record_added place start
 
 # ties beside their loads, buffers at the ports
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
+record_added place tie_fanout
 source [file dirname [info script]]/spare_ties.tcl
+record_added place spare_ties
 buffer_ports
+record_added place buffer_ports
 
 # Nets from the SRAMs' read data are kept as they are, since the capture flop must be the only
 # cell on them, and the timing-driven placer and later repairs would otherwise buffer a few.
@@ -22,8 +29,15 @@ foreach macro [$block getInsts] {
 }
 puts "place: $dout_nets macro output nets kept from buffering"
 
+# The vote loop's fan-out nets are kept from the placer's repair; their trees are built below.
+protect_vote_nets
+
+# A density screen over the rows before each SRAM's inputs keeps room there for later repairs.
+create_memory_screens
+
 # timing-driven placement from the chain-ordering placement
 global_placement -incremental -timing_driven -density $place_density -random_seed $seed
+record_added place global_placement
 
 # Each DOUT capture flop moves along its strip to the x of its pin, since the placer draws it
 # toward its loads, and legalization then only shifts it off its neighbours. Buffers that the
@@ -54,14 +68,27 @@ foreach macro [$block getInsts] {
 if {[llength $dout_buffers]} {
   remove_buffers [get_cells $dout_buffers]
 }
+record_added place dout_buffers
+
+# The vote loop's fan-out trees from the places of their loads, then placement once more, which
+# makes room for their buffers among the loads and leaves the netlist as it is.
+report_vote_columns place $flow_dir/vote_columns_place.txt
+build_vote_trees
+record_added place vote_trees
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $seed
+record_added place tree_placement
+remove_memory_screens
 
 estimate_parasitics -placement
 
 # slew, capacitance and fanout, scan_en and the resets included
 repair_design
+record_added place repair_design
 detailed_placement
 check_placement
 global_connect
+check_vote_trees place $flow_dir/vote_trees_place.txt
+report_memory_room place $flow_dir/memory_room_place.txt
 
 # report
 set db_units [$block getDbUnitsPerMicron]

@@ -1,6 +1,10 @@
 set stage_input grt
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/added.tcl
+source [file dirname [info script]]/vote_trees.tcl
+source [file dirname [info script]]/memory_room.tcl
 set block [ord::get_db_block]
+record_added route start
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
@@ -15,6 +19,10 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $flow_dir/route_drc.rpt -verbose 1
 }
+
+record_added route antenna_repair
+check_vote_trees route $flow_dir/vote_trees_route.txt
+report_memory_room route $flow_dir/memory_room_route.txt
 
 # what the router left
 set markers [route_markers $flow_dir/route_check.rpt]
