@@ -7,8 +7,11 @@ SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 SYNTH_SCRIPT := tools/synth.tcl
 synthesize = mkdir -p $(1) && gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(4) $(3) 2>&1 | tee $(1)/synth.log
 
-# layout stages and checks: $(call layout,SCRIPT,LOG)
-layout = mkdir -p $(dir $(2)) && laypnr -exit $(1) 2>&1 | tee $(2)
+# layout stages and checks: $(call layout,SCRIPT,LOG); a stage fails where its log shows a repair
+# that found no room for its cells or cells that could not be legalized
+layout = mkdir -p $(dir $(2)) && laypnr -exit $(1) 2>&1 | tee $(2) && $(call layout_faults,$(2))
+LAYOUT_FAULTS := RSZ-9913|RSZ-9906|DPL-0033|DPL-0036|DPL-0038
+layout_faults = { ! grep -E '\[(WARNING|ERROR) ($(LAYOUT_FAULTS))\]' $(1) || { echo "FAIL $(1): a repair found no room or cells could not be legalized"; false; }; }
 
 # the line that the layout tool puts at the head of a written view, which names its build: $(call drop_tool_line,FILES)
 drop_tool_line = sed -i '/generated-by: laypnr /d' $(1)
