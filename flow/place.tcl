@@ -39,6 +39,17 @@ create_memory_screens
 global_placement -incremental -timing_driven -density $place_density -random_seed $seed
 record_added place global_placement
 
+# The vote loop's fan-out trees from the places of their loads, then placement once more, which
+# makes room for their buffers among the loads and leaves the netlist as it is.
+report_vote_columns place $flow_dir/vote_columns_place.txt
+place_index_registers
+build_vote_trees
+record_added place vote_trees
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $seed
+record_added place tree_placement
+release_index_registers
+remove_memory_screens
+
 # Each DOUT capture flop moves along its strip to the x of its pin, since the placer draws it
 # toward its loads, and legalization then only shifts it off its neighbours. Buffers that the
 # placer put before it go, so that nothing lies between DOUT and the flop.
@@ -70,15 +81,6 @@ if {[llength $dout_buffers]} {
 }
 record_added place dout_buffers
 
-# The vote loop's fan-out trees from the places of their loads, then placement once more, which
-# makes room for their buffers among the loads and leaves the netlist as it is.
-report_vote_columns place $flow_dir/vote_columns_place.txt
-build_vote_trees
-record_added place vote_trees
-global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $seed
-record_added place tree_placement
-remove_memory_screens
-
 estimate_parasitics -placement
 
 # slew, capacitance and fanout, scan_en and the resets included
@@ -88,6 +90,7 @@ detailed_placement
 check_placement
 global_connect
 check_vote_trees place $flow_dir/vote_trees_place.txt
+check_all_placed place
 report_memory_room place $flow_dir/memory_room_place.txt
 
 # report

@@ -1,25 +1,16 @@
-# Buffer trees of the vote loop's fan-out nets.
-#
-# Each column's loop runs from the bin index register (vote_bin) and from the bins and the peak,
-# through the read mux and the increment, back into the bins and the peak. Its fan-out nets are
-# found by query: every net on the way back from the data pins of the bins and the peak, counted
-# through buffers to the pins that it serves, with more such pins than the fanout limit, and the
-# nets of the bin index register. Left to the placer's timing-driven repair, such a net became a
-# string of up to ten buffers in series (route_17). Here each gets a tree designed from the places
-# of its loads: loads in groups of at most vote_tree_fanout by position, each group behind a
-# buffer at its middle, and the groups behind one or two buffers beside the driver where the
-# loads lie apart, so that at most two buffers stand between the driver and any functional load.
-# The trees' nets and buffers are marked dont_touch, so that the later repairs leave them, and
-# check_vote_trees fails a stage that finds one split again.
-#
-# A scan input on such a net (the next flop of a chain after a loop register) is split off before
-# the tree behind a buffer of its own, whose net stays open to hold repair, since shift hold at
-# the fast corner needs delay on that branch.
+# The vote loop's fan-out nets (the count bits into the bins and the peak, the bin index and its
+# decodes into the read mux) are found by query and given buffer trees from their loads' places,
+# at most two buffers deep. Left to the placer's repair they became strings of up to ten buffers
+# (route_17). The trees stay dont_touch, and check_vote_trees fails a stage that splits one.
+# A scan input on such a net is split off behind a buffer of its own, so that hold repair can pad
+# the shift path without deepening the tree.
 
 set vote_tree_prefix vote_tree_
 set vote_tree_fanout 8
-# a net whose loads lie within this half perimeter (um) and form at most vote_tree_fanout groups
-# gets one level of buffers; others get a second level beside the driver
+# A net that needs at most this many buffers when the driver also takes the loads nearest to it
+# gets one level so; others get groups of vote_tree_fanout, and a second level beside the driver
+# where the groups are too many for it or the loads lie over vote_tree_reach um apart.
+set vote_tree_direct_leaves 2
 set vote_tree_reach 120.0
 # buffers by level, made one size larger in rounds while their output slew at the slow corner is
 # over vote_tree_slew (ns)
@@ -32,7 +23,7 @@ set vote_tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_
 set vote_tree_root_step 0.25
 
 proc vote_tree_is_buffer {inst} {
-  string match sg13g2_buf_* [[$inst getMaster] getName]
+  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
 }
 
 # pins of scan paths: a scan flop's scan data input and a lockup latch's data input
@@ -135,7 +126,7 @@ proc vote_tree_roots {} {
       }
     }
     foreach net $index_roots {
-      if {![info exists seen($net)]} { lappend roots $net; set seen($net) 1 }
+      if {$net ni $roots} { lappend roots $net }
     }
     if {![llength $roots]} {
       error "vote_trees: no fan-out net found in column $column"
@@ -218,9 +209,34 @@ proc protect_vote_nets {} {
   return $count
 }
 
+# The bin index registers stand among the loads of their outputs, held there through the next
+# global placement. The placer drew some toward the vote head that feeds them, 700 um from the
+# column, and their output nets keep no repair.
+proc place_index_registers {} {
+  set moved 0
+  dict for {column registers} [vote_tree_registers] {
+    foreach entry $registers {
+      lassign $entry kind inst
+      if {$kind ne "vote_bin"} continue
+      set q [$inst findITerm Q]
+      if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+      lassign [vote_tree_loads [$q getNet]] functional
+      if {![llength $functional]} continue
+      set points [lmap entry $functional { concat [lindex $entry 0] [vote_tree_xy [lindex $entry 0]] }]
+      lassign [vote_tree_middle $points] x y
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus FIRM
+      lappend ::vote_index_registers $inst
+      incr moved
+    }
+  }
+  puts "vote trees: $moved bin index registers placed among their loads"
+}
+
 # Builds the trees from the loads' places; returns the number of buffers.
 proc build_vote_trees {} {
-  global vote_tree_prefix vote_tree_fanout vote_tree_reach vote_tree_leaf vote_tree_root vote_tree_scan \
+  global vote_tree_prefix vote_tree_fanout vote_tree_direct_leaves vote_tree_reach vote_tree_leaf vote_tree_root vote_tree_scan \
     vote_tree_slew vote_tree_sizes vote_tree_root_step
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -230,6 +246,7 @@ proc build_vote_trees {} {
   set scan_buffers 0
   set depth_two 0
   set removed 0
+  set drivers {}
   # the marks of the placement come off while the trees are built, and go on again at the end
   set all_roots [vote_tree_roots]
   dict for {column roots} $all_roots {
@@ -260,31 +277,60 @@ proc build_vote_trees {} {
       }
       set loads [lmap entry $functional { concat [lindex $entry 0] [vote_tree_xy [lindex $entry 0]] }]
       set slots [expr {$vote_tree_fanout - ([llength $scan] ? 1 : 0)}]
-      if {[llength $loads] > $slots} {
-        set groups [vote_tree_split $loads [expr {([llength $loads] + $vote_tree_fanout - 1) / $vote_tree_fanout}]]
-        set leaves {}
-        foreach group $groups {
-          lassign [vote_tree_middle $group] x y
-          set name ${vote_tree_prefix}[incr serial]
-          set leaf [vote_tree_buffer $name $vote_tree_leaf $net [lmap item $group { lindex $item 0 }] $x $y]
-          lappend tree_buffers $leaf
-          lappend leaves [list [$leaf findITerm A] $x $y]
+      set count [llength $loads]
+      if {$count > $slots} {
+        # one level where the driver can take the buffers and the loads nearest to it
+        set leaves_needed [expr {($count - $slots + $vote_tree_fanout - 2) / ($vote_tree_fanout - 1)}]
+        if {$leaves_needed <= $vote_tree_direct_leaves} {
+          set direct [expr {max(0, $count - $vote_tree_fanout * $leaves_needed)}]
+          set by_distance [lsort -integer -index 3 [lmap item $loads {
+            list {*}$item [expr {abs([lindex $item 1] - $driver_x) + abs([lindex $item 2] - $driver_y)}]
+          }]]
+          set buffered [lmap item [lrange $by_distance $direct end] { lrange $item 0 2 }]
+          foreach group [vote_tree_split $buffered $leaves_needed] {
+            lassign [vote_tree_middle $group] x y
+            set name ${vote_tree_prefix}[incr serial]
+            lappend tree_buffers [vote_tree_buffer $name $vote_tree_leaf $net [lmap item $group { lindex $item 0 }] $x $y]
+          }
+        } else {
+          set leaves {}
+          foreach group [vote_tree_split $loads [expr {($count + $vote_tree_fanout - 1) / $vote_tree_fanout}]] {
+            lassign [vote_tree_middle $group] x y
+            set name ${vote_tree_prefix}[incr serial]
+            set leaf [vote_tree_buffer $name $vote_tree_leaf $net [lmap item $group { lindex $item 0 }] $x $y]
+            lappend tree_buffers $leaf
+            lappend leaves [list [$leaf findITerm A] $x $y]
+          }
+          set xs [lmap item $loads { lindex $item 1 }]
+          set ys [lmap item $loads { lindex $item 2 }]
+          set reach [expr {([tcl::mathfunc::max {*}$xs $driver_x] - [tcl::mathfunc::min {*}$xs $driver_x] \
+            + [tcl::mathfunc::max {*}$ys $driver_y] - [tcl::mathfunc::min {*}$ys $driver_y]) / double($units)}]
+          if {[llength $leaves] > $slots || $reach > $vote_tree_reach} {
+            foreach group [vote_tree_split $leaves [expr {([llength $leaves] + $vote_tree_fanout - 1) / $vote_tree_fanout}]] {
+              lassign [vote_tree_middle $group] x y
+              set x [expr {round($driver_x + $vote_tree_root_step * ($x - $driver_x))}]
+              set y [expr {round($driver_y + $vote_tree_root_step * ($y - $driver_y))}]
+              set name ${vote_tree_prefix}[incr serial]
+              lappend tree_buffers [vote_tree_buffer $name $vote_tree_root $net [lmap item $group { lindex $item 0 }] $x $y]
+            }
+            incr depth_two
+          }
         }
+      } else {
+        # loads apart from the driver take one strong buffer beside it
         set xs [lmap item $loads { lindex $item 1 }]
         set ys [lmap item $loads { lindex $item 2 }]
         set reach [expr {([tcl::mathfunc::max {*}$xs $driver_x] - [tcl::mathfunc::min {*}$xs $driver_x] \
           + [tcl::mathfunc::max {*}$ys $driver_y] - [tcl::mathfunc::min {*}$ys $driver_y]) / double($units)}]
-        if {[llength $leaves] > $slots || $reach > $vote_tree_reach} {
-          foreach group [vote_tree_split $leaves [expr {([llength $leaves] + $vote_tree_fanout - 1) / $vote_tree_fanout}]] {
-            lassign [vote_tree_middle $group] x y
-            set x [expr {round($driver_x + $vote_tree_root_step * ($x - $driver_x))}]
-            set y [expr {round($driver_y + $vote_tree_root_step * ($y - $driver_y))}]
-            set name ${vote_tree_prefix}[incr serial]
-            lappend tree_buffers [vote_tree_buffer $name $vote_tree_root $net [lmap item $group { lindex $item 0 }] $x $y]
-          }
-          incr depth_two
+        if {$count && $reach > $vote_tree_reach} {
+          lassign [vote_tree_middle $loads] x y
+          set x [expr {round($driver_x + $vote_tree_root_step * ($x - $driver_x))}]
+          set y [expr {round($driver_y + $vote_tree_root_step * ($y - $driver_y))}]
+          set name ${vote_tree_prefix}[incr serial]
+          lappend tree_buffers [vote_tree_buffer $name $vote_tree_root $net [lmap item $loads { lindex $item 0 }] $x $y]
         }
       }
+      lappend drivers [$driver getInst]
       incr trees
     }
   }
@@ -301,10 +347,28 @@ proc build_vote_trees {} {
         lappend weak [list $inst [lindex $vote_tree_sizes $size+1]]
       }
     }
+    # a driver takes the next size of its kind, where the library has one
+    foreach inst $drivers {
+      if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> kind size]} continue
+      set stronger ""
+      foreach next {2 4 8} {
+        if {$next > $size && [[ord::get_db] findMaster $kind$next] ne "NULL"} { set stronger $kind$next; break }
+      }
+      if {$stronger eq "" || [llength [lmap pattern $::dont_use { expr {[string match $pattern $stronger] ? 1 : [continue]} }]]} continue
+      set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+      set slew 0.0
+      foreach iterm [vote_tree_inputs [$output getNet]] {
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin]} { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+      }
+      if {$slew > $vote_tree_slew} {
+        lappend weak [list $inst $stronger]
+      }
+    }
     if {![llength $weak]} break
     foreach entry $weak {
       lassign $entry inst stronger
-      replace_cell [$inst getName] $stronger
+      replace_cell [get_cells [$inst getName]] $stronger
       incr upsized
     }
   }
@@ -421,4 +485,10 @@ proc report_vote_columns {stage file} {
   }
   close $report
   puts [format "%s: %d columns, widest span of bin flops %.1f um" $stage [dict size $boxes] $widest]
+}
+
+proc release_index_registers {} {
+  foreach inst $::vote_index_registers {
+    $inst setPlacementStatus PLACED
+  }
 }
