@@ -28,13 +28,21 @@ global_route -start_incremental
 # weak port buffer took 1.26 ns of slew with the metal fill, so the scan inputs get strong
 # buffers. They hold still outside the test modes.
 set scan_in_buffers 0
+# Hold repair can put a delay cell between the port and its buffer.
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      replace_cell [[$iterm getInst] getName] $scan_in_buffer
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $loads] != 1} break
+    set load [lindex $loads 0]
+    if {[regexp {^input\d+$} [$load getName]]} {
+      replace_cell [$load getName] $scan_in_buffer
       incr scan_in_buffers
+      break
     }
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} break
+    set net [[$load findITerm X] getNet]
   }
 }
 if {$scan_in_buffers != 8} {
@@ -58,6 +66,7 @@ record_added grt antenna_repair
 global_connect
 check_placement
 check_vote_trees grt $flow_dir/vote_trees_grt.txt
+check_all_placed grt
 report_memory_room grt $flow_dir/memory_room_grt.txt
 set antennas [check_antennas -report_file $flow_dir/grt_antenna.rpt]
 puts "grt: $antennas antenna violations left"

@@ -18,7 +18,9 @@ foreach master $macro_masters {
   lappend corner_libs(fast) $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 set rcx_rules $platform/rcx_patterns.rules
-set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+# Hold repair may use the delay cells: one takes about 0.25 ns at the fast corner, where the readout
+# inputs took five or six buffers of 40 ps each (route_17: 309 hold buffers on rdo_in).
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # floorplan
 # The outline was derived at RTL freeze: 1.5 to 1 at 53% starting utilization of the 12-column

@@ -429,7 +429,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   for {set depth 0} {$depth < 16} {incr depth} {
     set source [driver_of $net]
     if {$source eq ""} break
-    if {[string match sg13g2_buf_* [[$source getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$source getMaster] getName]]} {
       set net [[$source findITerm A] getNet]
       continue
     }
