@@ -332,7 +332,7 @@ foreach macro [$block getInsts] {
   set pin_x1 [expr {$core_x0 + ceil(($pin_x1 + $wide / 2 - $core_x0) / $site_width) * $site_width}]
 
   # The strip stops short of the spare clusters of release 1.2, so that they keep their places, but
-  # has at least the row at the pins. The multiplexers take a region of their own in the next row,
+  # has at least the row at the pins. The multiplexers take a region of their own in the next rows,
   # in front of the address and enable pins, which lie between the two halves of the DOUT pins.
   if {$low > $high} {
     set edge [expr {$core_y0 + floor(([$box yMin] / double($db_units) - $macro_halo - $core_y0) / $row_height) * $row_height}]
@@ -347,7 +347,7 @@ foreach macro [$block getInsts] {
     if {$depth <= $row_height || ![overlaps_spare $strip]} break
     set depth [expr {$depth - $row_height}]
   }
-  set front_far [expr {$far + $away * $row_height}]
+  set front_far [expr {$far + $away * $test_rows * $row_height}]
   set front [list $pin_x0 [expr {min($far, $front_far)}] $pin_x1 [expr {max($far, $front_far)}]]
 
   # the multiplexer row moves along by whole sites, the least that clears every spare cluster

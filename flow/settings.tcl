@@ -39,6 +39,9 @@ set readout_channel 250.0
 set readout_density 0.5
 set capture_density 0.5
 set capture_reach 40.0
+# Hold buffers before the test multiplexers join their region. One row filled to 97-100% in
+# route_16 and later trials, and hold repair then found no room (RSZ-9913), so the region has two.
+set test_rows 2
 set south_region_density 0.62
 set test_density 0.6
 set manufacturing_grid 0.005
