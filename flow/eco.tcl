@@ -89,6 +89,48 @@ proc eco_misses {} {
   return $misses
 }
 
+# The driver of the pin nearest its slew limit takes the next size, while the limit is within the
+# margin and the repair above has left it. A 737 um net from a flop read 0.936 ns at slow, and
+# the repair, which times on its own estimates, left it as it was.
+proc strengthen_drivers {} {
+  global eco_limit_margin
+  set block [ord::get_db_block]
+  set resized 0
+  for {set step 0} {$step < 20 && [sta::max_slew_check_slack_limit] < $eco_limit_margin} {incr step} {
+    with_output_to_variable text { report_check_types -max_slew -digits 3 }
+    if {![regexp {\n(\S+)/(\w+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)} $text -> name pin]} {
+      error "eco: no pin read from the slew report\n$text"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: $name of the slew report is not in the layout"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch] || ![regexp {^(.*_)(\d+)$} [[$driver getMaster] getName] -> kind size]} {
+      puts "eco: the driver of $name/$pin cannot be sized up"
+      break
+    }
+    set stronger ""
+    foreach next {2 4 8 16} {
+      if {$next > $size && [[ord::get_db] findMaster $kind$next] ne "NULL"} { set stronger $kind$next; break }
+    }
+    if {$stronger eq ""} {
+      puts "eco: [$driver getName] has no larger size"
+      break
+    }
+    replace_cell [$driver getName] $stronger
+    incr resized
+  }
+  puts "eco: $resized drivers sized up for their slew"
+}
+
 # cells on the worst paths into each endpoint under the margin, at either corner
 proc failing_path_cells {delay margin} {
   global corners eco_endpoint_paths
@@ -158,6 +200,11 @@ while {[llength $misses]} {
   }
   puts "eco: round $round, mending [join $misses {, }]"
   set before [cell_states $block]
+
+  # drivers sized on the extracted wires first, since the repair below times on its estimates
+  if {[lsearch -regexp $misses {slew}] >= 0} {
+    strengthen_drivers
+  }
 
   # repair on the extracted wires, with estimates for the nets that it makes or changes
   global_route -start_incremental
@@ -278,6 +325,7 @@ if {!$round} {
   puts "eco: nothing to mend"
 }
 check_vote_trees eco $flow_dir/vote_trees_eco.txt
+check_all_placed eco
 # After the ECO each window keeps at least a tenth of its counted sites free.
 report_memory_room eco $flow_dir/memory_room_eco.txt 10
 
