@@ -35,3 +35,14 @@ proc record_added {stage step} {
   set ::added_stage $stage
   set ::added_cells $now
 }
+
+# every cell placed at the end of a stage
+proc check_all_placed {stage} {
+  set unplaced {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} { lappend unplaced [$inst getName] }
+  }
+  if {[llength $unplaced]} {
+    error "$stage: [llength $unplaced] cells not placed, such as [join [lrange $unplaced 0 4] {, }]"
+  }
+}

@@ -176,6 +176,7 @@ detailed_placement
 check_placement
 global_connect
 check_vote_trees cts $flow_dir/vote_trees_cts.txt
+check_all_placed cts
 report_memory_room cts $flow_dir/memory_room_cts.txt
 
 # report

@@ -1,6 +1,7 @@
 set stage_input eco
 set sdc_mode func
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/added.tcl
 source [file dirname [info script]]/vote_trees.tcl
 source [file dirname [info script]]/memory_room.tcl
 set block [ord::get_db_block]
@@ -91,6 +92,7 @@ foreach layer [dict keys $counts] {
 }
 
 check_vote_trees fill $flow_dir/vote_trees_fill.txt
+check_all_placed fill
 report_memory_room fill $flow_dir/memory_room_fill.txt 10
 
 write_db $flow_dir/fill.odb

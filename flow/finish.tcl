@@ -1,5 +1,6 @@
 set stage_input fill
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/added.tcl
 source [file dirname [info script]]/vote_trees.tcl
 source [file dirname [info script]]/memory_room.tcl
 set block [ord::get_db_block]
@@ -10,6 +11,7 @@ if {$faults} {
   error "finish: $faults wiring faults"
 }
 check_vote_trees final $flow_dir/vote_trees_final.txt
+check_all_placed final
 report_memory_room final $flow_dir/memory_room_final.txt 10
 
 # The database and DEF are written before extraction, which drops the router's patches.

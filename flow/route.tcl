@@ -22,6 +22,7 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
 
 record_added route antenna_repair
 check_vote_trees route $flow_dir/vote_trees_route.txt
+check_all_placed route
 report_memory_room route $flow_dir/memory_room_route.txt
 
 # what the router left
