@@ -53,3 +53,41 @@ foreach {corner check slack} $results {
   puts $report "$corner $check $slack"
 }
 close $report
+
+# each column at slow: its worst setup, the buffers in series on that path and its bin flops' span
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set report [open $flow_dir/vote_loop_columns$suffix.txt w]
+puts $report "column\tsetup_slow_ns\tbuffers_in_series\tspan_um\tstartpoint\tendpoint"
+set columns 0
+while {[llength [get_cells -quiet "gen_column?${columns}?.u_column.bin_count*"]]} { incr columns }
+if {$columns < 2} {
+  error "vote_loop: $columns columns found"
+}
+for {set column 0} {$column < $columns} {incr column} {
+  set starts [get_cells "gen_column?${column}?.u_column.bin_count* gen_column?${column}?.u_column.peak_count* gen_column?${column}?.u_column.peak_bin* gen_column?${column}?.u_column.vote_bin* gen_column?${column}?.u_column.vote_hit* gen_column?${column}?.u_column.vote_start*"]
+  set ends [get_pins -of_objects [get_cells "gen_column?${column}?.u_column.bin_count* gen_column?${column}?.u_column.peak_count* gen_column?${column}?.u_column.peak_bin*"] -filter "lib_pin_name == D"]
+  set path [lindex [find_timing_paths -from $starts -to $ends -path_delay max -corner slow -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "vote_loop: no setup path in column $column"
+  }
+  set buffers 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && [regexp {^sg13g2_(buf|dlygate)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr buffers
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach cell [get_cells "gen_column?${column}?.u_column.bin_count*"] {
+    set b [[[ord::get_db_block] findInst [get_full_name $cell]] getBBox]
+    lappend xs [$b xMin] [$b xMax]
+    lappend ys [$b yMin] [$b yMax]
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+  set points [get_property $path points]
+  puts $report [format "%d\t%.3f\t%d\t%.1f\t%s\t%s" $column [get_property $path slack] $buffers $span \
+    [get_full_name [get_property [lindex $points 0] pin]] [get_full_name [get_property [lindex $points end] pin]]]
+  puts [format "vote loop column %d: setup %.3f ns at slow, %d buffers in series, bin flops over %.1f um" $column [get_property $path slack] $buffers $span]
+}
+close $report
