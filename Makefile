@@ -621,6 +621,23 @@ clock-split: scripts/clock_split.tcl
 	cat $(FLOW_DIR)/clock_split.txt; \
 	exit $$status
 
+# the cells that the layout added, by class, stage and step, from the stages' records and the final
+# layout, with their power at typical on the sign-off power run with the fill as grounded metal
+.PHONY: buffer-table
+BUFFER_TABLE_DIR ?= $(FLOW_DIR)/buffer_table
+BUFFER_TABLE_RECORDS ?= $(FLOW_DIR)
+BUFFER_TABLE_POWER ?= $(FILL_TIMING_OUT)/power/instances.tsv
+
+buffer-table: scripts/buffer_table.tcl scripts/buffer_table.py
+	rm -rf $(BUFFER_TABLE_DIR) && mkdir -p $(BUFFER_TABLE_DIR)
+	export TABLE_RECORDS=$(BUFFER_TABLE_RECORDS) TABLE_OUT=$(BUFFER_TABLE_DIR) TABLE_STAGE=chains \
+	  && { $(call layout,scripts/buffer_table.tcl,$(BUFFER_TABLE_DIR)/chains.log); } > /dev/null \
+	  || { grep '^Error' $(BUFFER_TABLE_DIR)/chains.log; exit 1; }
+	export TABLE_RECORDS=$(BUFFER_TABLE_RECORDS) TABLE_OUT=$(BUFFER_TABLE_DIR) TABLE_STAGE=final \
+	  && { $(call layout,scripts/buffer_table.tcl,$(BUFFER_TABLE_DIR)/final.log); } | grep -E '^(FAIL|Error|buffer_table)'
+	python3 scripts/buffer_table.py $(BUFFER_TABLE_DIR) --power $(BUFFER_TABLE_POWER) \
+	  --layout $(FLOW_DIR)/final.odb --records $(BUFFER_TABLE_RECORDS)
+
 # power of the registers by word on the workload: the power session on a sign-off power run (by
 # default that with the fill as grounded metal, the basis of the power target), the load share of
 # each word from the bench's workload run on the RTL, and the expected saving of a clock gate
@@ -680,6 +697,7 @@ signoff:
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing test-power supply-current || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) protocol-check check-handoff || status=1; \
 	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix gate-proof clock-split register-power || status=1; \
+	$(MAKE) -k -o $(FLOW_DIR)/final.odb buffer-table || status=1; \
 	exit $$status
 
 # the release bars on the databases that make signoff built: nothing may be open
