@@ -54,7 +54,7 @@ dict for {name master} $masters {
     lappend scan_flops $name
   } elseif {$master eq $lockup_master} {
     incr lockups
-  } elseif {[regexp {^sg13g2_(s?df|dl)} $master]} {
+  } elseif {[regexp {^sg13g2_(s?df|dl[hl])} $master]} {
     fail "$name ($master) is a storage cell outside the chains"
   }
 }
