@@ -1,7 +1,7 @@
 Gannet-SF design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5, whose make targets are kept at commit 599e9b4, the plan of release 2.0, a memory self-test, added E1 to E5, the plan of release 2.1, metal fill inside the outline, added F1 to F5, the plan of release 2.2, the scan test hand-off, added G1 to G5, and the plan of release 2.3, a change of function in the metal layers of the filled block (ECO 2), with the findings of a reading of release 2.2, added H1 to H5, whose make targets are kept at commit e1e2678, the plan of release 3.0, the all-layer revision, with the findings of a reading of release 2.3, added I1 to I4, and the plan of release 3.1, clock gates on the words that load rarely, with the findings of a reading of release 3.0, added J1 to J3. A reading of release 2.0 also found the bench's bound on busy after a test looser than the interface's figure; the RTL gives three hclk cycles in simulation and four at most, which the interface and the bench now hold (verification document, Runs).
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below was shown with a failing case, fixed in the plan or in the specification, and is covered by a testbench run or a layout run. A later reading of the plan added R13 to R15, whose fixes are in the specification and the interface document. A reading of the signed-off block of route_3 added R16 to R18, whose fixes are in the layout scripts and the specification. The plan of release 1.1, which gates the clock of each bin, added B1 and B2, the plan of release 1.2, which adds spare cells, added C1 to C5, the plan of release 1.3, a change in the metal layers (ECO 1), added D1 to D5, whose make targets are kept at commit 599e9b4, the plan of release 2.0, a memory self-test, added E1 to E5, the plan of release 2.1, metal fill inside the outline, added F1 to F5, the plan of release 2.2, the scan test hand-off, added G1 to G5, and the plan of release 2.3, a change of function in the metal layers of the filled block (ECO 2), with the findings of a reading of release 2.2, added H1 to H5, whose make targets are kept at commit e1e2678, the plan of release 3.0, the all-layer revision, with the findings of a reading of release 2.3, added I1 to I4, the plan of release 3.1, clock gates on the words that load rarely, with the findings of a reading of release 3.0, added J1 to J3, and the plan of release 3.2, margin and room in the layout, added K1 to K5. A reading of release 2.0 also found the bench's bound on busy after a test looser than the interface's figure; the RTL gives three hclk cycles in simulation and four at most, which the interface and the bench now hold (verification document, Runs).
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +297,28 @@ The plan was reviewed before design work by readers who had only the requirement
      - +0.874 and +0.419 ns are the worst setup at slow without fill, while +2.123 and +1.599 ns are the vote loop with grounded fill. route_15's vote loop without fill was +2.185 ns, so the fall of 0.524 ns is not on one basis.
      - Both paths are given on both bases, and each pair is compared on one basis.
      - the path trace of route_15 and route_16 (runs/route_17.rst)
+   * - K1
+     - high
+     - vote_bin is a register on the ungated clk, and the next flop of its chain is usually a bin flop, whose scan input is then a load of the protected index net. Shift hold at the fast corner needs buffers on that branch, so a tree of at most two buffers to every load either fails its stage or leaves shift hold unrepaired.
+     - The two-buffer rule covers the functional loads. A scan input on such a net is split off before the tree behind a buffer of its own, whose net stays open to hold repair (79 in route_18).
+     - the tree check after every layout stage, seen failing on route_17's databases; shift hold at fast in sign-off (route_18)
+   * - K2
+     - high
+     - The 40 um window before an SRAM's inputs holds its capture strip and test multiplexer rows, regions that keep repair cells out, and the two-row capture strip at 0.5 density leaves about 3,000 um2 free, some 11% of the window, so the 10% target passes with every usable row full. The filler cells leave no site free, so "through every stage" cannot hold.
+     - The window starts at the outer edge of those regions (or of the halo), counts only sites open to repair cells, and is measured before the filler cells.
+     - the free sites of each window after every stage (runs/route_18.rst)
+   * - K3
+     - medium
+     - The plan took each tied input to have a tie of its own, while 6,263 reset pins share 926 ties up to the fanout limit and each SRAM pin keeps its own tie. Sharing could not cut the count, and the cell target of 36,000 rested on it.
+     - The ties stay as they are. The cell target becomes no growth over route_17's 37,685, with the added cells traced by class and cause before and after.
+     - make buffer-table on route_17 (rebuilt with the stages' records) and on route_18 (runs/route_18.rst)
+   * - K4
+     - medium
+     - The plan placed the fan-out trees in each column's region, but the floorplan has no regions for the columns, and route_16's column 8 spanned 1,048 um against route_17's 459 um.
+     - A column's area is the bounding box of its bin flops after global placement, and the run record gives each column's span. The columns stay without guides or regions, since every column meets the loop target without them.
+     - the vote loop report by column, with span and buffers in series (runs/route_18.rst)
+   * - K5
+     - medium
+     - The power target of 36.9 mW left 1 uW over route_17's 36.899 mW while the block is placed anew and its trees rebuilt, which alone added 0.39 mW in route_16.
+     - Power stays at most 39.0 mW, the target of record, and its change against route_17 is given by class and traced.
+     - sign-off power with grounded fill and make buffer-table (runs/route_18.rst)

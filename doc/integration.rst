@@ -192,6 +192,7 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - Release 2.1 (mW)
      - Release 3.0 (mW)
      - Release 3.1 (mW)
+     - Release 3.2 (mW)
    * - clock network
      - 9.77
      - 7.51
@@ -200,6 +201,7 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 8.05
      - 8.45
      - 7.29
+     - 7.82
    * - registers
      - 24.47
      - 17.80
@@ -208,6 +210,7 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 18.32
      - 18.27
      - 14.43
+     - 14.54
    * - logic
      - 4.19
      - 4.26
@@ -216,7 +219,9 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 5.14
      - 5.34
      - 5.32
+     - 5.48
    * - SRAM macros
+     - 9.38
      - 9.38
      - 9.38
      - 9.38
@@ -232,10 +237,11 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 40.90
      - 41.45
      - 36.41
+     - 37.22
 
-In release 3.1, 27.27 mW is internal power, 9.13 mW switching power and 0.011 mW leakage. With the fill counted as grounded metal the total is 36.90 mW (make fill-timing), an upper bound, since floating fill adds less; release 3.0 drew 41.94 mW on that basis. The 78 clock gates of release 3.1 on the configuration and status words take the difference, most of it in the registers' clock pins and the tree leaves that drove them (run record of route_17). A copy draws about 30.8 mA from each rail on average with the fill, and four copies take 148 mW. Release 3.0 drew 0.54 mW more than release 2.3, most of it in the clock trees that its new placement gave (runs/route_16.rst). The clock network of release 2.1 draws 0.41 mW less than release 2.0's and the logic 0.56 mW more (runs/route_13.rst). Release 2.0 draws 1.27 mW more than release 1.2, 0.58 mW of it in the clock network and 1.19 mW in the registers, for the self-test's crossing registers and the DOUT capture flops that the comparison keeps, against 0.49 mW less in the logic (runs/route_12.rst). mem_test's own registers are gated off. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out.
+In release 3.2, 27.81 mW is internal power, 9.40 mW switching power and 0.011 mW leakage. With the fill counted as grounded metal the total is 37.70 mW (make fill-timing, route_18), an upper bound, since floating fill adds less; release 3.1 drew 36.90 mW and release 3.0 41.94 mW on that basis. Release 3.2 draws 0.80 mW more than release 3.1, 0.53 mW of it in clock trees that the tree builder made larger on the new placement and 0.61 mW in the vote loop's buffer trees, against 0.45 mW less in the placer's repair buffers (run record of route_18). Release 3.1's 78 clock gates on the configuration and status words took 5.04 mW from release 3.0's figure, most of it in the registers' clock pins and the tree leaves that drove them (run record of route_17). A copy draws about 31.4 mA from each rail on average with the fill, and four copies take 151 mW. Release 3.0 drew 0.54 mW more than release 2.3, most of it in the clock trees that its new placement gave (runs/route_16.rst). The clock network of release 2.1 draws 0.41 mW less than release 2.0's and the logic 0.56 mW more (runs/route_13.rst). Release 2.0 draws 1.27 mW more than release 1.2, 0.58 mW of it in the clock network and 1.19 mW in the registers, for the self-test's crossing registers and the DOUT capture flops that the comparison keeps, against 0.49 mW less in the logic (runs/route_12.rst). mem_test's own registers are gated off. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out.
 
-The chip's grid takes each copy's current at every corner. The table gives the power and the mean current of each rail on the workload at the three corners and in a running self-test at the fast corner, where every macro port is enabled in each cycle (cycles 1 to 255 of M1 in the checkerboard run through port A), with the fill counted as grounded metal (``make supply-current``, route_17). The leakage at the slow corner is the leakage at 125 C. The drop is the block's own, from its TopMetal1 straps fed over their whole length to its cells, and stays within the block's 1% at every corner's current.
+The chip's grid takes each copy's current at every corner. The table gives the power and the mean current of each rail on the workload at the three corners and in a running self-test at the fast corner, where every macro port is enabled in each cycle (cycles 1 to 255 of M1 in the checkerboard run through port A), with the fill counted as grounded metal (``make supply-current``, route_18). The leakage at the slow corner is the leakage at 125 C. The drop is the block's own, from its TopMetal1 straps fed over their whole length to its cells, and stays within the block's 1% at every corner's current.
 
 .. list-table::
    :header-rows: 1
@@ -249,34 +255,34 @@ The chip's grid takes each copy's current at every corner. The table gives the p
      - Drop VSS
    * - workload
      - fast, 1.32 V, -40 C
-     - 45.04
+     - 45.97
      - 0.026
-     - 34.12
-     - 0.104% (1.38 mV)
-     - 0.154% (2.03 mV)
+     - 34.83
+     - 0.111% (1.47 mV)
+     - 0.189% (2.49 mV)
    * - workload
      - typical, 1.20 V, 25 C
-     - 36.90
+     - 37.70
      - 0.011
-     - 30.75
-     - 0.105% (1.27 mV)
-     - 0.158% (1.89 mV)
+     - 31.41
+     - 0.111% (1.33 mV)
+     - 0.191% (2.29 mV)
    * - workload
      - slow, 1.08 V, 125 C
-     - 30.76
-     - 0.052
-     - 28.48 (VSS 28.49)
-     - 0.111% (1.20 mV)
-     - 0.166% (1.80 mV)
+     - 31.44
+     - 0.053
+     - 29.11
+     - 0.113% (1.22 mV)
+     - 0.201% (2.17 mV)
    * - running self-test
      - fast, 1.32 V, -40 C
-     - 117.62
+     - 117.57
      - 0.026
-     - 89.10
-     - 0.150% (1.98 mV)
-     - 0.200% (2.64 mV)
+     - 89.07
+     - 0.151% (1.99 mV)
+     - 0.211% (2.79 mV)
 
-The fast corner draws the most: 34.12 mA a copy on the workload, and 89.10 mA while a self-test runs. Release 3.0 drew 38.78 mA and 93.11 mA there (route_16). The rail currents are the sums over the vias below the supply pins and equal the power over the corner's voltage within 1%. They are means over their windows, without glitches. The drop with the fill on a rail was not measured on that rail: the sign-off command's drop check gives no verdict on a rail that carries the grounded fill, so each rail's drop comes from a copy whose fill hangs on the other rail.
+The fast corner draws the most: 34.83 mA a copy on the workload, and 89.07 mA while a self-test runs. Release 3.1 drew 34.12 mA and 89.10 mA there (route_17), and release 3.0 38.78 mA and 93.11 mA (route_16). The rail currents are the sums over the vias below the supply pins and equal the power over the corner's voltage within 1%. They are means over their windows, without glitches. The drop with the fill on a rail was not measured on that rail: the sign-off command's drop check gives no verdict on a rail that carries the grounded fill, so each rail's drop comes from a copy whose fill hangs on the other rail.
 
 Fill and density
 ----------------
@@ -369,32 +375,32 @@ Each clock has its own tree from its pin on the south edge. To balance the four 
      - Earliest and latest sink (ns)
    * - clk
      - slow
-     - 1.730
-     - 1.442, 1.911
+     - 1.717
+     - 1.434, 1.860
    * - clk
      - typical
      - not measured
      - not measured
    * - clk
      - fast
-     - 0.723
-     - 0.594, 0.774
+     - 0.729
+     - 0.604, 0.788
    * - hclk
      - slow
-     - 1.078
-     - 0.940, 1.176
+     - 1.045
+     - 0.952, 1.185
    * - hclk
      - typical
      - not measured
      - not measured
    * - hclk
      - fast
-     - 0.438
-     - 0.381, 0.477
+     - 0.421
+     - 0.388, 0.479
 
-The figures come from route_17 with the sign-off parasitics, without fill, and are the same in all three modes (``make final-checks``). With the fill counted as grounded metal the clk means rise to 1.783 ns at slow and 0.742 ns at fast, and hclk's to 1.089 ns and 0.441 ns (``make fill-checks``); the chip should take the range between the two. Release 3.1's mean clk insertion delay at slow is 128 ps earlier than release 3.0's without fill (1.858 ns) and 141 ps earlier with grounded fill (1.924 ns), with the trees that the tree builder made on the new sinks. hclk's mean is 382 ps later at slow than release 3.0's (0.696 ns), since most of its sinks now sit below a clock gate. A change of more than 50 ps goes to the chip, which must balance its trees to the figures above.
+The figures come from route_18 with the sign-off parasitics, without fill, and are the same in all three modes (``make final-checks``). With the fill counted as grounded metal the clk means rise to 1.773 ns at slow and 0.750 ns at fast, and hclk's to 1.070 ns and 0.430 ns (``make fill-checks``); the chip should take the range between the two. Release 3.2's mean clk insertion delay at slow is 13 ps earlier than release 3.1's without fill (1.730 ns) and 10 ps earlier with grounded fill (1.783 ns), and hclk's is 34 ps earlier (1.078 ns). Each change is under 50 ps, so a chip balanced to release 3.1's figures needs no change for release 3.2. Release 3.1's means were 128 ps (clk) earlier and 382 ps (hclk) later than release 3.0's. A change of more than 50 ps goes to the chip, which must balance its trees to the figures above.
 
-The timing views and sign-off read the standard cells at 1.08 V and 125 C (slow), 1.20 V and 25 C (typical) and 1.32 V and -40 C (fast), and the SRAMs at the same conditions but for the fast corner, where the kit's only SRAM model is characterized at -55 C. From release 3.0 every SRAM input keeps at least +0.10 ns of hold at fast beyond the 50 ps uncertainty, +0.162 ns at worst (u_road_list1's A_DIN[2], route_16), where release 2.3 kept +73 ps. The kit's SRAM hold times grow toward slower conditions, so at -40 C the requirement is probably a little longer than the -55 C model gives, and the margin stands for that difference (specification, Timing budgets). A chip that signs off its fast corner at -40 C with the same SRAM models inherits this.
+The timing views and sign-off read the standard cells at 1.08 V and 125 C (slow), 1.20 V and 25 C (typical) and 1.32 V and -40 C (fast), and the SRAMs at the same conditions but for the fast corner, where the kit's only SRAM model is characterized at -55 C. From release 3.0 every SRAM input keeps at least +0.10 ns of hold at fast beyond the 50 ps uncertainty, +0.146 ns at worst in release 3.2 (u_road_list1's A_DIN[1], route_18, without fill), where release 2.3 kept +73 ps. The kit's SRAM hold times grow toward slower conditions, so at -40 C the requirement is probably a little longer than the -55 C model gives, and the margin stands for that difference (specification, Timing budgets). A chip that signs off its fast corner at -40 C with the same SRAM models inherits this.
 
 Resets
 ------
@@ -493,6 +499,20 @@ A tester or the chip's controller runs the memory self-test over AHB, on the fab
 While the test runs, hit_ready and seed_ready are low. After it every memory word holds 0, which the function reads as empty, so traffic can resume at once and no reset is needed. rst_n during a test ends it and is followed by the usual scrub. hresetn alone leaves it running.
 
 During a test both ports of every macro can be active in each cycle. Over the 255 cycles in which every port is enabled, the block draws 95.9 mW at the typical corner, 55.9 mW of it in the macros, against 40.9 mW on the workload, and the static drop is 0.20% on VDD and 0.15% on VSS with the straps fed over their whole length (route_13, ``make test-power``, without fill). A chip that tests the four copies at once must supply about 390 mW for 0.14 ms.
+
+Release 3.2
+-----------
+
+Release 3.2 is placed and routed anew from release 3.1's RTL, netlist and constraints, with the vote loop's fan-out nets built as buffer trees, room kept before the SRAM inputs and hold repair free to use delay cells (route_18). The ports, pins and pin order, the outline, the clocks, the modes, the clock gates and the behaviour at the ports are release 3.1's.
+
+For the chip:
+
+- The mean insertion delays move by 13 ps (clk) and 34 ps (hclk) at slow, both earlier and both under 50 ps, so the chip's trees stay as balanced for release 3.1 (Clocks and timing).
+- Power on the workload is 37.70 mW with the fill as grounded metal, 0.80 mW over release 3.1's, and the supply currents rise by about 0.7 mA a rail (Supplies and power).
+- Every GDS layer differs. The pin order file and the list of memory captures are byte for byte release 3.1's, and the abstract differs only in its antenna figures.
+- The protocol keeps the chains' lengths and chain 0's two lockup latches. The order of the cells follows the new placement, so patterns of release 3.1 do not apply.
+- The SDCs keep every delay, limit and clock, with the reference registers and cell lists of the new layout. The six timing models are renewed, and views/gannet_sf.sha256 records the new hand-off files.
+- The netlist holds delay cells (sg13g2_dlygate4sd*) from hold repair, 95 of them where the readout inputs' port buffers were, so a chip flow that bars them must let them stand in this block.
 
 Release 3.1
 -----------
@@ -626,6 +646,8 @@ Every target runs from the repository's root and builds into build/. The flow's 
      - the clock trees and vote loop behind the tree, and on the routed block the clock trees, vote loop, memory paths, utilization, macro tie-offs, macro input transitions, scan_en's paths and the enables of release 3.1's clock gates
    * - ``make clock-split``
      - the tree cells by clock and role, and the clock network's power by part
+   * - ``make buffer-table``
+     - every cell that the layout added, by class, stage and step, with its root net, the buffers in series on that net and each class's power with grounded fill
    * - ``make scan-shift``, ``make reset-x``, ``make capture-sim``
      - the shift simulation through every chain, the four-state reset simulation, and the capture procedures with the routed netlist's delays at both corners
    * - ``make gate-proof``, ``make gate-proof-bad``

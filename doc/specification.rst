@@ -261,7 +261,11 @@ The outline follows from the netlist after scan replacement at 12 columns: 689,8
 
 The pins stay where release 1.0 placed them, since the chip's top level is routed to them, and the floorplan stage reads their places from a copy of that release's pin order view.
 
-Every signal pin of the SRAMs lies on its south edge, so the north macros are placed R0 and the south hit strip and the road lists MX. Each macro has a strip of whole rows in front of its pins that takes its DOUT capture flops, each at the x of its pin, and reaches one flop beyond the macro's ends. A second region one row further out, in front of the macro's address and enable pins, takes the test multiplexer cells that load only that macro. Synthesis merges the multiplexers of inputs that several macros share in operation (the hit memories' port A address and data, their port B data, and the road lists' port A), and those cells are left to the placer. The comparison gates of each wrapper stay with its capture flops, and mem_test's region takes its registers and the gates whose inputs and loads all lie in it. The first readout stage sits in a region at the west edge and the second at the east edge, so the long wire across the block falls in the full period between them. The south region takes the registers of the south units and every gate whose loads all lie in the region or on its ports, and is sized from their area and that of its spare clusters (about 0.09 mm2 at 12 columns).
+Every signal pin of the SRAMs lies on its south edge, so the north macros are placed R0 and the south hit strip and the road lists MX. Each macro has a strip of whole rows in front of its pins that takes its DOUT capture flops, each at the x of its pin, and reaches one flop beyond the macro's ends. A second region two rows deep, further out in front of the macro's address and enable pins, takes the test multiplexer cells that load only that macro. Hold buffers before the multiplexers join their region, and a region of one row filled to 97-100% in route_16 and in trials of release 3.2, where hold repair then found no room for its cells (RSZ-9913), so from release 3.2 the region has two rows. Synthesis merges the multiplexers of inputs that several macros share in operation (the hit memories' port A address and data, their port B data, and the road lists' port A), and those cells are left to the placer. The comparison gates of each wrapper stay with its capture flops, and mem_test's region takes its registers and the gates whose inputs and loads all lie in it. The first readout stage sits in a region at the west edge and the second at the east edge, so the long wire across the block falls in the full period between them. The south region takes the registers of the south units and every gate whose loads all lie in the region or on its ports, and is sized from their area and that of its spare clusters (about 0.09 mm2 at 12 columns).
+
+In front of each macro's input pins lies a window kept for later repairs: the rows from the outer edge of its capture strip and test multiplexer regions (or of its halo, where it has none) to 40 um beyond, over the span of its input pins. Only the sites that repair cells may use are counted (none inside a region, under a hard blockage or under a fixed cell), and a site is free when no cell other than a filler stands on it. During global placement a density screen of 75% lies over each window. Its figure comes from the hold buffers that the layout puts there and from the loop's repair. A window counts about 14,000 sites, and after global routing route_16 had up to 67 hold buffers in one window (u_hit_mem2's), of the 402 that its global route stage placed before hold repair found no room. Room for four times as many buffers of five sites is 1,340 sites, about 10% of a window. The vote loop's trees stand in the columns, away from the windows, and 5% is left for the repairs that follow them. With the 10% that each window must keep free after the ECO stage, 25% of the window stays free of placement. The legalizer takes a blockage with a density as a hard one, so the screens are removed before the cells are legalized, and the free sites of each window are reported after every stage (``memory_room_STAGE.txt`` in the build folder). From the ECO stage on, a stage fails where a window keeps under 10% of its counted sites free.
+
+The vote loop's fan-out nets are given buffer trees from the places of their loads, after global placement, and the block is placed once more with the trees in it. The nets are found by query: every net on the way back from the data pins of the bins and the peak that serves more than eight pins (the fanout limit) through buffers, and the bin index register's own nets, 517 nets in all. The placer's repair leaves them, and so do the later repairs, which a check after every stage enforces. A net whose loads the driver and at most two buffers can serve gets one level of buffers, with the loads nearest the driver on the driver itself. Other nets get groups of at most eight loads by place, each behind a buffer at its middle, and one or two buffers beside the driver where the groups are more than the driver may take or the loads lie over 120 um apart. A net of the bin index register whose loads lie far off takes one buffer beside the register. At most two buffers stand between a driver and any functional load. Buffers are sized up one size at a time while their output slew at the slow corner is over 0.15 ns, and so are the nets' drivers. A scan input on such a net is split off behind a buffer of its own, which hold repair may pad (design review, K1). The bin index registers stand among the loads of their outputs, since the placer had drawn some of them toward the vote head, 700 um from their columns. A column's area is the bounding box of its bin flops, and the columns are placed without regions (design review, K4).
 
 Macros are unrotated (R0, or MX where the pins face north as above), on the manufacturing grid, with a placement halo of at least 20 um. The power grid has Metal1 followpins, Metal5 straps running east to west and TopMetal1 straps running north to south, which are the block's supply pins. Each macro gets Metal5 straps across its Metal4 supply pins. Signals route on Metal1 to Metal5 and TopMetal1, and TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail.
 
@@ -591,19 +595,71 @@ A later change in the metal layers clears every fill shape of the layers that it
 Power
 -----
 
-The block's power on the testbench's sustained workload at the typical corner, with the fill counted as grounded metal, is held to 42.0 mW by a goal of the sign-off configuration, and release 3.1 aimed at 39.0 mW, which its run record judges. The clock gates of release 1.1 took release 1.0's 47.8 mW to 38.9 mW (without fill, route_6). The spare cells, the memory self-test, the fill and the trees of later placements brought it back to 41.94 mW in release 3.0 (route_16). Release 3.1 gates the configuration and status words, which route_16's register power table showed clocked on every edge while loading in well under 1% of them, and draws 36.90 mW (36.41 mW without fill, route_17). Of that, the SRAMs take 9.38 mW in their accesses, which gating cannot reduce, the clock network 26.6 mW counted with the sinks' clock pins (Scan and clock gating), and the registers 14.49 mW in all. The integration notes give the power by part and the supply currents at each corner.
+The block's power on the testbench's sustained workload at the typical corner, with the fill counted as grounded metal, is held to 42.0 mW by a goal of the sign-off configuration, and release 3.1 aimed at 39.0 mW, which its run record judges. The clock gates of release 1.1 took release 1.0's 47.8 mW to 38.9 mW (without fill, route_6). The spare cells, the memory self-test, the fill and the trees of later placements brought it back to 41.94 mW in release 3.0 (route_16). Release 3.1 gates the configuration and status words, which route_16's register power table showed clocked on every edge while loading in well under 1% of them, and draws 36.90 mW (36.41 mW without fill, route_17). Of that, the SRAMs take 9.38 mW in their accesses, which gating cannot reduce, the clock network 26.6 mW counted with the sinks' clock pins (Scan and clock gating), and the registers 14.49 mW in all. Release 3.2, placed anew with the vote loop's trees, draws 37.70 mW (37.22 mW without fill, route_18): its clock trees take 0.53 mW more than release 3.1's on the new placement, and the loop's trees 0.61 mW, against 0.45 mW less in the placer's repair buffers. The integration notes give the power by part and the supply currents at each corner.
 
 Size
 ----
 
-NUM_COLUMNS is 12. A column adds about 1,700 cells at synthesis and 1,950 placed, 361 registers and 30,400 um2. The first synthesis gave 41,865 cells at 16 columns (2,607 of them synthesis buffers) and 34,625 at 12, and placement gave 47,837 and 39,936 cells (run place_1). Twelve columns, the least the requirements allow, come nearest the planned 32,000 placed cells and still lie 25% above them at placement. The clock tree and the timing repair after it add about 2,000 buffers, which bring the count to 41,849 (run route_3), 31% above the plan. The new scan chain order and the taller readout regions of route_4 moved the placement, and about 900 more cells came with it, most of them repair buffers, for 42,745 placed cells (run route_4), 34% above the plan, so the planned size is corrected to about 43,000 placed cells. Of the 39,936 cells at placement, 7,335 are scan flops, about 2,500 are ties (954 on the reset pins of flops without a reset, since every flop of the kit has one), 3,353 are buffers and 26,733 are logic cells, of which the input muxes of the 3,072 bin bits take about 6,100. Nothing was added or removed to reach a size.
+The requirements estimate the block at about 32,000 placed cells. NUM_COLUMNS is 12, the least that they allow, and a column adds about 1,700 cells at synthesis and 1,950 placed, 361 registers and 30,400 um2. The first synthesis gave 41,865 cells at 16 columns (2,607 of them synthesis buffers) and 34,625 at 12, and placement gave 47,837 and 39,936 cells (run place_1). Of the 39,936, 7,335 were scan flops, about 2,500 ties (954 on the reset pins of flops without a reset, since every flop of the kit has one), 3,353 buffers and 26,733 logic cells, of which the input muxes of the 3,072 bin bits took about 6,100. The clock tree and the timing repair after it added about 2,000 buffers (41,849 cells, run route_3), and the scan chain order and taller readout regions of route_4 about 900 more, mostly repair buffers. The planned size was therefore corrected once, at release 1.0, to about 43,000 placed cells. Nothing has been added or removed to reach a size.
 
-Release 1.1 replaces the input muxes of the bins, and those of the other words that load in few cycles, by the 813 clock gates of Scan and clock gating. Synthesis then gives 26,677 cells against 34,625, and the routed block has 35,146 placed cells (run route_6), 18% fewer than route_4 and 10% above the planned 32,000. Of these, 24,484 come from the netlist after scan replacement, 2,270 are clock tree cells, 5,877 repair and hold buffers, 2,511 ties and 4 antenna diodes. The standard-cell area falls from 773,481 um2 to 732,912 um2.
+Every release is compared below with the corrected plan and with the requirements' estimate. Placed cells of the function leave out the spare cells and their ties (1,109 from release 1.2 on) and the filler cells. Releases 1.3, 2.2 and 2.3 keep the cells of the release before them.
 
-Release 1.2 drops column 0's five constant best_column bits (26,649 synthesized cells) and adds the spare cells. The routed block has 37,494 placed cells (run route_7): 36,385 of the function, 14% above the planned 32,000, and 1,109 spare cells with their ties. Of the function's cells, 24,525 come from the netlist after scan replacement, 3,131 are clock tree cells, 6,226 repair and hold buffers, 2,500 ties and 3 antenna diodes. The function's standard-cell area is 735,556 um2 and the spares' 15,192 um2, 750,748 um2 in all.
+.. list-table::
+   :header-rows: 1
 
-Release 2.0 adds the memory self-test and holds ECO 1's rule in the RTL. Synthesis gives 27,985 cells, and the routed block has 38,087 placed cells (run route_12): 25,772 from the netlist after scan replacement, 2,511 clock tree cells, 6,410 repair and hold buffers, 2,279 ties, 6 antenna diodes and the 1,109 spare cells of release 1.2. The self-test takes 1,824 of them, against a plan of about 1,800 and a limit of 3,600 (scripts/test_cells.tcl): mem_test's registers and gate, the new registers of the slave and the crossings, and the gates that they drive and that feed them, which hold the sequencer, the six comparators and the test multiplexers. The standard-cell area is 778,385 um2, and the starting utilization of the frozen outline rises from 51.4% to 52.3%.
+   * - Release
+     - Run
+     - Synthesized cells
+     - Placed cells of the function
+     - Against 43,000
+     - Against 32,000
+   * - 1.0
+     - route_4
+     - 34,625
+     - 42,745
+     - -1%
+     - +34%
+   * - 1.1
+     - route_6
+     - 26,677
+     - 35,146
+     - -18%
+     - +10%
+   * - 1.2, 1.3
+     - route_7
+     - 26,649
+     - 36,385
+     - -15%
+     - +14%
+   * - 2.0
+     - route_12
+     - 27,985
+     - 36,978
+     - -14%
+     - +16%
+   * - 2.1, 2.2, 2.3
+     - route_13
+     - 28,023
+     - 39,077
+     - -9%
+     - +22%
+   * - 3.0
+     - route_16
+     - 27,999
+     - 39,541
+     - -8%
+     - +24%
+   * - 3.1
+     - route_17
+     - 25,376
+     - 37,685
+     - -12%
+     - +18%
+   * - 3.2
+     - route_18
+     - 25,376
+     - 37,412
+     - -13%
+     - +17%
 
-Release 3.0 is placed and routed anew with release 2.3's rules in the RTL. Synthesis gives 27,999 cells, and the routed block has 40,650 placed cells (run route_16): 39,541 of the function, 24% above the planned 32,000, and the 1,109 spare cells with their ties. The clock trees hold 4,248 of them (Scan and clock gating). The function's standard-cell area is 781,413 um2 and the spares' 15,192 um2.
-
-Release 3.1 replaces the hold muxes of 78 configuration and status words by clock gates. Synthesis gives 25,376 cells, and the routed block has 38,794 placed cells (run route_17): 37,685 of the function, 18% above the planned 32,000, and the 1,109 spare cells with their ties. Of the function's cells, 23,446 come from the netlist after scan replacement, 4,767 are clock tree cells, 7,209 repair and hold buffers, 2,261 ties and 2 antenna diodes. The function's standard-cell area is 768,381 um2, 13,032 um2 less than release 3.0's, and the starting utilization of the frozen outline falls from 52.2% to 51.7%.
+Release 1.1 replaces the input muxes of the bins, and those of the other words that load in few cycles, by the 813 clock gates of Scan and clock gating. Release 1.2 drops column 0's five constant best_column bits. Release 2.0 adds the memory self-test, which takes 1,824 cells against a plan of about 1,800 and a limit of 3,600 (scripts/test_cells.tcl). Release 2.1 builds the clock trees from named cells (4,177 tree cells). Release 3.1 replaces the hold muxes of 78 configuration and status words by clock gates. Release 3.2 changes the layout alone, and its table of the cells that the layout adds, by class and cause, is in its run record (runs/route_18.rst). Counted by make buffer-table, of route_17's 37,685 cells 23,454 come from the netlist after scan replacement (the cells of the chain stage that remain after repair, the chains' two lockup latches and six scan-out buffers among them), 4,767 are clock tree cells, 2,261 ties, 2 antenna diodes and 7,201 other cells that the layout added, 124 of them logic cells that setup repair rebuilt. Of route_18's 37,412 cells, 23,549 come from the netlist after scan replacement, 4,899 are clock tree cells, 1,461 the vote loop's trees with their scan buffers, 2,343 ties, 2 antenna diodes and 5,158 other cells that the layout added. The placer's repair buffers fell from 4,433 to 3,302 and the hold cells from 644 to 269, since hold repair may use delay cells (run record of route_18).

@@ -214,6 +214,19 @@ Release 3.1 gates 78 words of ahb_slave, config_cdc and status_cdc (specificatio
 
 The register power table (``make register-power``) fails on a missing file, an unparsed line, a register that it cannot place in a word of the RTL or on a clock, and a register total that differs from sign-off's power table by more than 1%. It was seen failing on a power table cut in a line, on one whose register powers were scaled by 1.02, on a renamed register and on a missing value-change dump.
 
+Release 3.2's layout checks
+---------------------------
+
+Release 3.2 changes the layout alone, and the locked testbench judges the routed netlist as before (run record of route_18).
+
+The tree check (``check_vote_trees`` in flow/vote_trees.tcl) runs at the end of every layout stage from placement to the final stage and fails the stage where a fan-out net of the vote loop reaches a functional load through more than two buffers, through a buffer that the trees did not place, or through a tree net with more than eight loads, or where a tree's net, driver or buffer has lost its dont_touch mark. It finds the nets by the same query as the tree builder, through buffers and delay cells, so a repair that splits a tree shows as a foreign buffer on the way. On route_17's placed database it fails with 1,963 faults (the placer's strings, up to eight buffers deep there and ten in the routed block).
+
+The room report (``report_memory_room`` in flow/memory_room.tcl) writes the counted and free sites of each SRAM input window after every stage, and from the ECO stage on it fails where a window keeps under 10% free. On route_17's ECO database with one window filled by 3,450 extra buffers it fails at 2.1%. A stage also fails where a cell is left unplaced, and where its log shows hold repair without room for its cells or a legalization failure; that rule fails on route_16's global route log (tools/README.rst).
+
+The table of added cells (``make buffer-table``, in ``make signoff``) replays the stages' records of the cells that each step added and removed on the final database, and fails on a missing or unparsed record, a cell of the layout that neither chains.odb nor a record explains, a recorded cell missing from the layout, and a cell without a row in the power table. It was seen failing on a record with one hold cell's line removed, a missing ECO record, an unparsed line and a power table without one row. On route_17 it was run on the records of a rebuild of route_17's stages at 5edcb36, each stage's DEF byte for byte route_17's.
+
+The vote loop report gives each column's worst setup at slow, the buffers in series on that path and the span of its bin flops.
+
 Scan test
 ---------
 
