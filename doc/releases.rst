@@ -3,6 +3,42 @@ Gannet-SF releases
 
 Every release of Gannet-SF is rebuilt from its own commit. The commit is checked out and ``make signoff`` is run from an empty build folder, which builds the release's databases, signs them off and runs the project's own checks at that commit. ``make release`` then runs the release bars on the same build. Each figure below names the run that measured it, and the run records are in runs/. What each release changes for the chip is given in the integration notes.
 
+Release 3.2
+-----------
+
+Commit a499c44, run route_18 (runs/route_18.rst).
+
+Release 3.2 takes margin and room back in the layout alone. The RTL, netlist, ports, pins and pin order, the outline, the clocks, the three modes, the clock gates, the ties, the function and the locked limits and testbench are release 3.1's.
+
+- The vote loop's fan-out nets (the count bits, the bin index and its decodes, 517 nets) are kept from the placer's repair and get buffer trees from their loads' places, at most two buffers deep, which a check after every layout stage holds. A scan input on such a net is split off for hold repair, and the bin index registers stand among their loads.
+- The test multiplexer regions take two rows, the free sites before each SRAM's inputs are reported after every stage (at least 10% from the ECO stage on), and a stage fails where repair found no room or a cell stays unplaced or unlegalized.
+- Hold repair may use delay cells, which cut its cells from 644 to 269.
+- ``make buffer-table`` gives every cell that the layout adds by class, stage and step, with its power.
+
+``make signoff`` ran once from an empty build folder in one clean checkout, and ``make release`` on the same folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_18
+   * - sign-off in func, shift and capture at both corners
+     - SIGNOFF PASS with 30 passed (make exit 0), and SIGNOFF PASS with 31 passed in the release bars (make exit 0)
+   * - power, without and with grounded fill
+     - 37.216 and 37.697 mW
+   * - setup at slow and fast, with grounded fill
+     - +0.767 ns and +2.743 ns
+   * - hold at slow and fast, the worse of with and without fill
+     - +0.280 ns and +0.088 ns
+   * - SRAM inputs' hold at fast, with grounded fill
+     - +0.165 ns from the function, +0.183 ns from the self-test
+   * - vote loop at slow, setup and hold, with grounded fill
+     - +2.249 ns and +0.651 ns
+   * - mean clk insertion delay at slow, without and with grounded fill
+     - 1.717 and 1.773 ns
+   * - placed cells, spares apart
+     - 37,412 (38,521 with the 1,109 spare cells and ties)
+
 Release 3.1
 -----------
 

@@ -285,3 +285,12 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 55 tracks over the adjusted capacity on 48 gcell edges, none short of tracks
      - 0 (with the fill)
      - 783,574 (15,192 of spares)
+   * - route_18
+     - a499c44
+     - release 3.2: the vote loop's 517 fan-out nets as buffer trees at most two buffers deep, checked after every stage; test multiplexer regions of two rows; free sites before the SRAM inputs reported after every stage; delay cells in hold repair; a table of the cells that the layout adds; ``make signoff`` once from an empty folder (SIGNOFF PASS, 30 passed) and ``make release`` on it; vote loop +2.249 ns and power 37.697 mW with grounded fill (runs/route_18.rst)
+     - +0.767 (+2.743) with grounded fill; +0.821 (+2.753) without; capture +17.714 (+18.956)
+     - 0
+     - +0.280 (+0.088), the worse of with and without fill
+     - 23 tracks over the adjusted capacity on 20 gcell edges, none short of tracks
+     - 0 (with the fill)
+     - 789,941 (15,192 of spares)
