@@ -32,7 +32,9 @@ files equal to views/gannet_sf.sha256. A second clone of a499c44 built the flow,
 from an empty folder (``make gds extract views``) and ``make check-handoff`` found the same eighteen
 files there; the views and record were committed from a trial build of 29dd515, whose layout
 files are the same. The only 'tool:' row standing is fill_timing, and ``make fill-timing`` stands in
-(FILL TIMING PASS).
+(FILL TIMING PASS). The row was tried again: sign-off's extraction of route_18's final DEF with its 427,633 fill
+shapes and of a copy without its FILLS section (``signoff run ... -D layout_def=final_nofills --only
+parasitics``) gave equal SPEF files at all three corners, the date line aside.
 
 Cells that the layout adds
 --------------------------
