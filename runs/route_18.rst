@@ -355,5 +355,8 @@ hold cells                               644                   269
 vote loop buffers in series, worst       10                    5
 =======================================  ====================  ====================
 
+``.ci/run`` on a clean clone of the head (4aa83cb, later commits change documents only) with an
+empty HOME passed in 7 min 54 s.
+
 Not done: the columns were not held in guides or regions (every column meets the loop target
 without them), and no attempt was made to reduce scan_en's buffer tree or the clock trees' growth.
