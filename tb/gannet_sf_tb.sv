@@ -2244,18 +2244,89 @@ module gannet_sf_tb;
     check_not_run(status, $sformatf("rst_n during run %0d", run));
     wait_scrub_no_test($sformatf("rst_n cut run %0d", run));
 
-    // a start taken before any snapshot shows the reset is dropped once one does, and no test runs
+    // a start in the first cycles after rst_n: within a snapshot's age the fabric side may still
+    // show the state from before the reset, so the start gets ERROR or is taken and then dropped,
+    // and no test runs
     clk_control_point();
     pulse_rst_n();
-    test_start(1, run);
-    check_first_run(run, "in the first cycles after rst_n");
+    bus_count = 0;
+    bus_read(ADDR_TEST_CONTROL);
+    bus_write(ADDR_TEST_CONTROL, 32'h1);
+    bus_read(ADDR_TEST_CONTROL);
+    start_window = 1;
+    hit_excused = 0;
+    seed_excused = 0;
+    hit_closed_at = -1;
+    seed_closed_at = -1;
+    hit_closed_for = 0;
+    hit_reopened = 0;
+    ahb_run(0);
+    if (bus_error[0] || bus_error[2])
+      mismatch("a read of TEST_CONTROL got ERROR just after rst_n");
+    if (bus_error[1]) begin
+      run = bus_rdata[0][7:0];
+      if (bus_rdata[2] !== bus_rdata[0])
+        mismatch($sformatf("TEST_CONTROL went from %h to %h on a start that got ERROR just after rst_n",
+                           bus_rdata[0], bus_rdata[2]));
+    end else begin
+      run = bus_rdata[2][7:0];
+      check_first_run(run, "in the first cycles after rst_n");
+    end
     test_wait_reset(run, status);
-    check_not_run(status, $sformatf("start %0d just after rst_n", run));
+    check_not_run(status, $sformatf("a start just after rst_n, TEST_CONTROL %0d", run));
     wait_scrub("a start just after rst_n");
     clk_cycles(200);
     if (hit_closed_at >= 0)
-      mismatch($sformatf("the ports closed after start %0d, which came just after rst_n", run));
+      mismatch($sformatf("the ports closed after a start just after rst_n, TEST_CONTROL %0d", run));
     start_window = 0;
+
+    // rst_n held for 2,000 clk cycles: once it has been low for longer than a snapshot's age, the
+    // fabric side shows the compute side in reset, with generation 0 in force, the counters and
+    // the test result cleared, and busy, so a start gets ERROR
+    clk_control_point();
+    rst_n = 1'b0;
+    compute_gen = 0;
+    hclk_cycles(40);
+    bus_count = 0;
+    bus_read(ADDR_STATUS);
+    bus_read(ADDR_TEST_STATUS);
+    bus_read(ADDR_TEST_CONTROL);
+    bus_write(ADDR_TEST_CONTROL, 32'h1);
+    bus_read(ADDR_TEST_CONTROL);
+    bus_read(ADDR_TEST_STATUS);
+    bus_read(ADDR_TEST_FAIL);
+    for (int index = 0; index < NUM_COUNTERS; index++)
+      bus_read(ADDR_SEEDS + 12'(4 * index));
+    ahb_run(0);
+    for (int index = 0; index < bus_count; index++)
+      if (bus_error[index] && index != 3)
+        mismatch($sformatf("access %0d to %h got ERROR while rst_n is held", index, bus_addr[index]));
+    check_status_word(bus_rdata[0]);
+    if (bus_rdata[0][1] !== 1'b0 || bus_rdata[0][15:8] !== 8'd0)
+      mismatch($sformatf("STATUS %h 40 hclk cycles into rst_n, expected ready 0 and generation 0 in force",
+                         bus_rdata[0]));
+    check_test_status_word(bus_rdata[1]);
+    if (bus_rdata[1] !== 32'h1000)
+      mismatch($sformatf("TEST_STATUS %h 40 hclk cycles into rst_n, expected busy with run 0 not run", bus_rdata[1]));
+    if (!bus_error[3])
+      mismatch("start accepted 40 hclk cycles into rst_n");
+    if (bus_rdata[4] !== bus_rdata[2])
+      mismatch($sformatf("TEST_CONTROL went from %h to %h on a start during rst_n", bus_rdata[2], bus_rdata[4]));
+    if (bus_rdata[5] !== 32'h1000)
+      mismatch($sformatf("TEST_STATUS %h after a start during rst_n, expected busy with run 0 not run", bus_rdata[5]));
+    if (bus_rdata[6] !== 32'h0)
+      mismatch($sformatf("TEST_FAIL %h 40 hclk cycles into rst_n, expected 0", bus_rdata[6]));
+    for (int index = 0; index < NUM_COUNTERS; index++)
+      if (bus_rdata[7 + index] !== 32'h0)
+        mismatch($sformatf("counter %h reads %h 40 hclk cycles into rst_n, expected 0", ADDR_SEEDS + 12'(4 * index),
+                           bus_rdata[7 + index]));
+    run = bus_rdata[2][7:0];
+    clk_cycles(2000);
+    rst_n = 1'b1;
+    rst_n_released_at = $realtime;
+    test_wait_reset(run, status);
+    check_not_run(status, "rst_n held for 2,000 clk cycles");
+    wait_scrub_no_test("rst_n held for 2,000 clk cycles");
 
     // the next start runs
     test_start(1, run);
