@@ -804,7 +804,7 @@ reset-x: $(RESET_NETLIST) $(SCAN_CHAINS) $(RTL) tests/reset/reset_x_tb.sv script
 	exit $$status
 
 # mem_test against a copy with its clock gate held open, equal at its outputs from a reset for any inputs,
-# and each unit gated in release 3.1 against its release 3.0 text, equal at every register
+# and each unit gated in release 3.1 against its release 3.0 text (status_cdc with release 3.3's compute reset state), equal at every register
 GATE_PROOF_DIR ?= build/proof/mem_test_gate
 UNIT_GATE_PROOF_DIR ?= build/proof/unit_gate
 GATE_PROOF_UNITS := ahb_slave config_cdc status_cdc

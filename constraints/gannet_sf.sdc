@@ -163,9 +163,9 @@ set_max_delay $clk_period -ignore_clock_latency -from $status_held -to $status_c
 set_false_path -hold -from $status_held -to $status_copy
 
 set synchronizer_inputs [get_pins {*.u_sync_*.stage1*/D}]
-# Each request and acknowledge enters its first synchronizer stage from the other clock, and one compute period bounds its delay.
+# Each request and acknowledge, and the compute side's reset state, enters its first synchronizer stage from the other clock, and one compute period bounds its delay.
 set_max_delay $clk_period -ignore_clock_latency -to $synchronizer_inputs
-# A request or acknowledge is sampled asynchronously, so it has no hold requirement.
+# A request, an acknowledge or the reset state is sampled asynchronously, so it has no hold requirement.
 set_false_path -hold -to $synchronizer_inputs
 
 # scan chains that change clock

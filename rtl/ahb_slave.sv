@@ -242,10 +242,11 @@ module ahb_slave #(
   end
 
   // memory self-test start
-  // A run is pending until a snapshot shows its number in a final state, or shows the compute
-  // side in reset, and the acknowledge has fallen. Dropping the request on a compute reset keeps
-  // a start from outliving rst_n, and lets the request settle without hresetn. STATUS.ready reads
-  // 0 from hresetn until the first snapshot, so busy also covers a test that hresetn cannot see.
+  // A run is pending until the status copy shows its number in a final state, or shows the
+  // compute side in reset (from rst_n, or from a snapshot of the scrub), and the acknowledge has
+  // fallen. Dropping the request on a compute reset keeps a start from outliving rst_n, and lets
+  // the request settle without hresetn. STATUS.ready reads 0 from hresetn until the first
+  // snapshot, so busy also covers a test that hresetn cannot see.
   // Any write to TEST_CONTROL while busy is refused, whatever its data, to keep hwdata out of the
   // response path.
   assign control_phase = phase_write & (address == ADDRESS_TEST_CONTROL[11:2]);

@@ -43,6 +43,8 @@ module status_cdc (
   logic        take_snapshot;
   logic [3:0]  holdoff;
   logic        holdoff_done;
+  logic        compute_running;
+  logic        clear_status;
   logic        load_status;
 
   logic        snapshot_ready;
@@ -235,6 +237,21 @@ module status_cdc (
   // the snapshot stays still from the acknowledge until the next request
   assign load_status = snapshot_acknowledge_synced;
 
+  // The compute side's reset state, taken into hclk through registers so that a response in its
+  // data phase keeps its value. holdoff_done is low from rst_n until the holdoff ends, at least 16
+  // clk cycles, so a rst_n of any length reaches hclk. While the synchronized copy is low, the
+  // status copy takes the values that rst_n gives the compute side, and holds them until the first
+  // snapshot after the holdoff: from the fourth hclk edge after rst_n falls at the latest, a read
+  // shows the reset, busy is 1 and a pending start is dropped.
+  sync_2ff u_sync_compute_running (
+    .clk  (hclk),
+    .rst_n(hresetn),
+    .d    (holdoff_done),
+    .q    (compute_running)
+  );
+
+  assign clear_status = ~compute_running;
+
   // a new request follows as soon as the last acknowledge has fallen
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -249,7 +266,7 @@ module status_cdc (
   for (genvar g = 0; g < 7; g++) begin : gen_status_gate
     clock_gate u_gate (
       .clk        (hclk),
-      .enable     (load_status),
+      .enable     (load_status | clear_status),
       .test_enable(scan_en),
       .gated_clk  (status_clk[g])
     );
@@ -263,11 +280,11 @@ module status_cdc (
       status_test_run <= '0;
       status_test_fail <= '0;
     end else begin
-      status_ready <= snapshot_ready;
-      status_generation <= snapshot_generation;
-      status_test_state <= snapshot_test_state;
-      status_test_run <= snapshot_test_run;
-      status_test_fail <= snapshot_test_fail;
+      status_ready <= snapshot_ready & ~clear_status;
+      status_generation <= clear_status ? '0 : snapshot_generation;
+      status_test_state <= clear_status ? '0 : snapshot_test_state;
+      status_test_run <= clear_status ? '0 : snapshot_test_run;
+      status_test_fail <= clear_status ? '0 : snapshot_test_fail;
     end
   end
 
@@ -275,7 +292,7 @@ module status_cdc (
     if (!hresetn) begin
       status_seeds <= '0;
     end else begin
-      status_seeds <= snapshot_seeds;
+      status_seeds <= clear_status ? '0 : snapshot_seeds;
     end
   end
 
@@ -283,7 +300,7 @@ module status_cdc (
     if (!hresetn) begin
       status_segments <= '0;
     end else begin
-      status_segments <= snapshot_segments;
+      status_segments <= clear_status ? '0 : snapshot_segments;
     end
   end
 
@@ -291,7 +308,7 @@ module status_cdc (
     if (!hresetn) begin
       status_overflows <= '0;
     end else begin
-      status_overflows <= snapshot_overflows;
+      status_overflows <= clear_status ? '0 : snapshot_overflows;
     end
   end
 
@@ -299,7 +316,7 @@ module status_cdc (
     if (!hresetn) begin
       status_bad_seeds <= '0;
     end else begin
-      status_bad_seeds <= snapshot_bad_seeds;
+      status_bad_seeds <= clear_status ? '0 : snapshot_bad_seeds;
     end
   end
 
@@ -307,7 +324,7 @@ module status_cdc (
     if (!hresetn) begin
       status_events <= '0;
     end else begin
-      status_events <= snapshot_events;
+      status_events <= clear_status ? '0 : snapshot_events;
     end
   end
 
@@ -315,7 +332,7 @@ module status_cdc (
     if (!hresetn) begin
       status_first_fail <= '0;
     end else begin
-      status_first_fail <= snapshot_first_fail;
+      status_first_fail <= clear_status ? '0 : snapshot_first_fail;
     end
   end
 

@@ -91,6 +91,11 @@ from = ["u_config_cdc.acknowledge", "u_mem_test.test_acknowledge", "u_status_cdc
 reason = "the acknowledges are level signals from clk, each taken into hclk by a two-flop sync_2ff"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_status_cdc.holdoff_done"]
+reason = "the compute side's reset state, a level from clk that is low from rst_n until the snapshot holdoff ends, taken into hclk by a two-flop sync_2ff that clears the status copy while it is low"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.hold_test_run"]
 gated_by = ["u_mem_test.u_sync_request.stage2"]

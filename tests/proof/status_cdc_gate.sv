@@ -68,6 +68,8 @@ module status_cdc_gate (
   logic         gated_u_sync_snapshot_acknowledge_stage1;
   logic         gated_u_sync_snapshot_acknowledge_stage2;
   logic         gated_snapshot_request;
+  logic         gated_u_sync_compute_running_stage1;
+  logic         gated_u_sync_compute_running_stage2;
 
   logic [15:0]  reference_seed_count;
   logic [15:0]  reference_segment_count;
@@ -93,6 +95,8 @@ module status_cdc_gate (
   logic         reference_u_sync_snapshot_acknowledge_stage1;
   logic         reference_u_sync_snapshot_acknowledge_stage2;
   logic         reference_snapshot_request;
+  logic         reference_u_sync_compute_running_stage1;
+  logic         reference_u_sync_compute_running_stage2;
 
   status_cdc u_gated (
     .clk                 (clk),
@@ -155,7 +159,7 @@ module status_cdc_gate (
     .status_first_fail   (reference_status_first_fail)
   );
 
-  // The release 3.0 copy has no scan enable. With scan_en high every gate is open, and the flops
+  // The ungated copy has no scan enable. With scan_en high every gate is open, and the flops
   // take the chain data once scan is inserted, so the function is compared with it low.
   always_comb begin
     assume (!scan_en);
@@ -214,6 +218,8 @@ module status_cdc_gate (
     assert (gated_u_sync_snapshot_acknowledge_stage1 == reference_u_sync_snapshot_acknowledge_stage1);
     assert (gated_u_sync_snapshot_acknowledge_stage2 == reference_u_sync_snapshot_acknowledge_stage2);
     assert (gated_snapshot_request == reference_snapshot_request);
+    assert (gated_u_sync_compute_running_stage1 == reference_u_sync_compute_running_stage1);
+    assert (gated_u_sync_compute_running_stage2 == reference_u_sync_compute_running_stage2);
     assert (gated_status_ready == reference_status_ready);
     assert (gated_status_generation == reference_status_generation);
     assert (gated_status_seeds == reference_status_seeds);

@@ -1,4 +1,6 @@
-// release 3.0's status_cdc, the reference of the clock gate proof: git show 045a6c8:rtl/status_cdc.sv with the module renamed status_cdc_ungated
+// the reference of the clock gate proof: release 3.0's status_cdc (git show 045a6c8:rtl/status_cdc.sv) with the
+// module renamed status_cdc_ungated, and with release 3.3's compute reset state, which clears the status copy
+// through its hold mux
 module status_cdc_ungated (
   input  logic        clk,
   input  logic        rst_n,
@@ -43,6 +45,7 @@ module status_cdc_ungated (
   logic        take_snapshot;
   logic [3:0]  holdoff;
   logic        holdoff_done;
+  logic        compute_running;
   logic        load_status;
 
   logic        snapshot_ready;
@@ -142,6 +145,14 @@ module status_cdc_ungated (
   // the snapshot stays still from the acknowledge until the next request
   assign load_status = snapshot_acknowledge_synced;
 
+  // release 3.3: the compute side's reset state in hclk
+  sync_2ff u_sync_compute_running (
+    .clk  (hclk),
+    .rst_n(hresetn),
+    .d    (holdoff_done),
+    .q    (compute_running)
+  );
+
   // a new request follows as soon as the last acknowledge has fallen
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -153,6 +164,18 @@ module status_cdc_ungated (
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
+      status_ready <= 1'b0;
+      status_generation <= '0;
+      status_seeds <= '0;
+      status_segments <= '0;
+      status_overflows <= '0;
+      status_bad_seeds <= '0;
+      status_events <= '0;
+      status_test_state <= '0;
+      status_test_run <= '0;
+      status_test_fail <= '0;
+      status_first_fail <= '0;
+    end else if (!compute_running) begin
       status_ready <= 1'b0;
       status_generation <= '0;
       status_seeds <= '0;
