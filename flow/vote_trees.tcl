@@ -260,12 +260,16 @@ proc build_vote_trees {} {
       $net setDoNotTouch 0
       # buffers that the placer's repair put on a net that became a fan-out net there go first
       lassign [vote_tree_loads $net] functional scan buffers
+      set driver [vote_tree_driver $net]
       if {[llength $buffers]} {
         remove_buffers [get_cells [lmap inst $buffers { $inst getName }]]
         incr removed [llength $buffers]
+        # the removal may keep a buffer's output net and destroy the root, so the root is found
+        # again from its driver
+        set net [$driver getNet]
+        $net setDoNotTouch 0
         lassign [vote_tree_loads $net] functional scan buffers
       }
-      set driver [vote_tree_driver $net]
       lassign [vote_tree_xy $driver] driver_x driver_y
       # scan inputs apart
       if {[llength $scan]} {
