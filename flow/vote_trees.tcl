@@ -41,6 +41,11 @@ proc vote_tree_driver {net} {
   return ""
 }
 
+proc vote_tree_drives_port {inst} {
+  set out [[$inst findITerm X] getNet]
+  expr {$out ne "NULL" && [llength [$out getBTerms]] > 0}
+}
+
 proc vote_tree_inputs {net} {
   lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
 }
@@ -259,13 +264,15 @@ proc build_vote_trees {} {
     foreach net $roots {
       $net setDoNotTouch 0
       # buffers that the placer's repair put on a net that became a fan-out net there go first
+      # A port's buffer stays, as on a scan chain's end flop, and takes a place at the driver.
       lassign [vote_tree_loads $net] functional scan buffers
       set driver [vote_tree_driver $net]
+      set port_buffers [lmap inst $buffers { expr {[vote_tree_drives_port $inst] ? $inst : [continue]} }]
+      set buffers [lmap inst $buffers { expr {$inst in $port_buffers ? [continue] : $inst} }]
       if {[llength $buffers]} {
         remove_buffers [get_cells [lmap inst $buffers { $inst getName }]]
         incr removed [llength $buffers]
-        # the removal may keep a buffer's output net and destroy the root, so the root is found
-        # again from its driver
+        # the root is found again from its driver, in case the removal kept a buffer's output net
         set net [$driver getNet]
         $net setDoNotTouch 0
         lassign [vote_tree_loads $net] functional scan buffers
@@ -280,7 +287,7 @@ proc build_vote_trees {} {
         incr scan_buffers
       }
       set loads [lmap entry $functional { concat [lindex $entry 0] [vote_tree_xy [lindex $entry 0]] }]
-      set slots [expr {$vote_tree_fanout - ([llength $scan] ? 1 : 0)}]
+      set slots [expr {$vote_tree_fanout - ([llength $scan] ? 1 : 0) - [llength $port_buffers]}]
       set count [llength $loads]
       if {$count > $slots} {
         # one level where the driver can take the buffers and the loads nearest to it
