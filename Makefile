@@ -696,7 +696,7 @@ signoff:
 	  SPEF_SLOW=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef) SPEF_FAST=$$(ls $(SIGNOFF_OUT)/parasitics/fast*.spef) || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds boundary density ir-landing test-power supply-current || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb $(addprefix -o ,$(VIEW_FILES)) protocol-check check-handoff || status=1; \
-	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix gate-proof clock-split register-power || status=1; \
+	$(MAKE) -k -o $(NETLIST) power-groups ties spare-mix gate-proof reset-view clock-split register-power || status=1; \
 	$(MAKE) -k -o $(FLOW_DIR)/final.odb buffer-table || status=1; \
 	exit $$status
 
@@ -803,6 +803,15 @@ reset-x: $(RESET_NETLIST) $(SCAN_CHAINS) $(RTL) tests/reset/reset_x_tb.sv script
 	done; \
 	exit $$status
 
+# the fabric side's view of a compute reset, on status_cdc alone
+RESET_VIEW_DIR ?= build/dft/reset_view
+RESET_VIEW_RTL ?= rtl/status_cdc.sv
+.PHONY: reset-view
+
+reset-view: $(RESET_VIEW_RTL) rtl/sync_2ff.sv rtl/clock_gate.sv tests/reset_view/status_reset_tb.sv
+	$(call simulate_rtl,$(RESET_VIEW_DIR)/rtl.log,status_reset_tb,rtl/clock_gate.sv rtl/sync_2ff.sv $(RESET_VIEW_RTL) tests/reset_view/status_reset_tb.sv,,)
+	grep -qx 'RESET VIEW PASS' $(RESET_VIEW_DIR)/rtl.log
+
 # mem_test against a copy with its clock gate held open, equal at its outputs from a reset for any inputs,
 # and each unit gated in release 3.1 against its release 3.0 text (status_cdc with release 3.3's compute reset state), equal at every register
 GATE_PROOF_DIR ?= build/proof/mem_test_gate
@@ -852,4 +861,4 @@ check-model:
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: check-model check-function ci-flow gate-proof
+ci: check-model check-function ci-flow gate-proof reset-view
