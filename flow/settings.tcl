@@ -110,8 +110,10 @@ set cts_gate_wire 100
 set cts_gate_buffer sg13g2_buf_4
 set tree_stages {cts grt route eco fill final}
 
-# timing repair after the tree
-set setup_margin 0.05
+# Timing repair after the tree and after the first global route. The setup margin covers what
+# these estimates do not see: the metal fill, which cost a long path of small cells 0.27 ns at slow,
+# and sign-off's extraction, which read that path 0.09 ns slower than the flow's.
+set setup_margin 0.4
 set hold_margin 0.1
 
 # the port buffer of each scan input, given after the first global route
