@@ -175,7 +175,7 @@ The plan was reviewed before design work by readers who had only the requirement
    * - E3
      - medium
      - The request and acknowledge scheme takes a request again if it is still high after rst_n. A rst_n within a few clk cycles of the compute side taking a start, before the acknowledge reaches hclk, starts the test again after the reset, and hit_ready stays low for up to 50,000 cycles in place of about 260.
-     - The fabric side drops a pending start as soon as a snapshot shows the compute side in reset, and a start request that is still high when the compute side leaves reset is acknowledged as not run and starts nothing.
+     - The fabric side drops a pending start as soon as it shows the compute side in reset, and a start request that is still high when the compute side leaves reset is acknowledged as not run and starts nothing.
      - bench runs reset_compute (rst_n in each of 48 cycles after a start and during a test) and reset_both
    * - E4
      - medium

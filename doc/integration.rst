@@ -421,7 +421,7 @@ Resets
      - synchronously to hclk, within the AHB-Lite budget of 10 ns
      - 1 hclk cycle
 
-Copies that share one rst_n can leave reset one clk cycle apart, because each synchronizes it alone. hresetn must be released synchronously, because the AHB-Lite slave answers the first transfer after it, and the block times its recovery and removal. After rst_n is released, hit_ready rises once both banks of the hit memories have been scrubbed, about 260 clk cycles later. The readout stages have no reset. What each reset clears is given in the Gannet-SF interface document, section Resets.
+Copies that share one rst_n can leave reset one clk cycle apart, because each synchronizes it alone. hresetn must be released synchronously, because the AHB-Lite slave answers the first transfer after it, and the block times its recovery and removal. After rst_n is released, hit_ready rises once both banks of the hit memories have been scrubbed, about 260 clk cycles later. The readout stages have no reset. What each reset clears is given in the Gannet-SF interface document, section Resets. rst_n leaves the AHB-Lite slave serving: from the fourth hclk edge after rst_n falls until the first snapshot after its release, STATUS.ready, STATUS[15:8], the counters, TEST_STATUS (busy aside) and TEST_FAIL read 0, busy reads 1 and a self-test start gets ERROR, so software sees a compute reset by polling STATUS.ready.
 
 Test
 ----
@@ -479,7 +479,7 @@ A tester or the chip's controller runs the memory self-test over AHB, on the fab
      - Expect
    * - 1
      - read TEST_STATUS until busy (bit 12) is 0
-     - after hresetn, busy is 1 until the first snapshot, a few hclk cycles
+     - after hresetn, busy is 1 until the first snapshot, a few hclk cycles; while rst_n is low and in the scrub after it, busy is 1
    * - 2
      - write 0x1 to TEST_CONTROL (0x094)
      - OKAY; ERROR means a run is still pending

@@ -225,7 +225,7 @@ The hits of an event arrive as a sequence of hit words that ends with a word who
 
 The block holds two events: one open, receiving hits, and one closed, serving seeds. hit_ready is low while the block has no free bank for the next event: after the word that closes an event, until the closed event before it has been released and, when that bank's generation number wrapped, scrubbed. It is also low during the scrub after rst_n. hit_ready never falls without a transfer, except when a memory self-test start is taken.
 
-Seeds refer to the oldest closed event that has not been released. seed_ready is low while there is no such event, so a seed that arrives before its event is closed waits until the event's last hit word has been accepted. It is also low while the previous seed's road is copied, while both road lists hold roads, and while a bank is scrubbed. A seed with last releases its event in the cycle in which the last word of its road is written. A seed with no_road set releases the event at once and gives no segment, whatever its other fields say. A seed with last set gives a segment and releases the event once its road has been copied. Any other seed gives a segment and leaves the event open for more seeds. Every road seed gives exactly one segment, and segments leave in the order of their seeds.
+Seeds refer to the oldest closed event that has not been released. seed_ready is low while there is no such event, so a seed that arrives before its event is closed waits until the event's last hit word has been accepted. It is also low for two cycles after each seed, while the previous seed's road is copied and until its first pass starts, which needs a free entry of the two-entry segment buffer (so with seg_ready held low the block takes three road seeds), while both road lists hold roads, and while a bank is scrubbed. Otherwise hit_ready is high at once, and seed_ready from one clk cycle after the last of its reasons ends. A seed with last releases its event in the cycle in which the last word of its road is written. A seed with no_road set releases the event at once and gives no segment, whatever its other fields say. A seed with last set gives a segment and releases the event once its road has been copied. Any other seed gives a segment and leaves the event open for more seeds. Every road seed gives exactly one segment, and segments leave in the order of their seeds.
 
 Refinement
 ----------
@@ -348,21 +348,21 @@ Registers are 32 bits wide at word addresses. hsize and haddr[1:0] are ignored, 
      - TEST_STATUS
      - read
      - [5:0] fail, one bit per memory; [9:8] state; [12] busy; [23:16] run number that the state describes
-     - 0, but busy, which reads 1 until the first snapshot
+     - 0, but busy, which reads 1 until a snapshot shows the compute side ready
    * - 0x09C
      - TEST_FAIL
      - read
      - first fail: [8:0] address, [12:10] March element, [13] background, [14] port, [18:16] memory, [20] valid
      - 0
 
-The staging registers read back what was written. STATUS.ready is high while the compute side is out of reset and the hit memories are scrubbed, and reads 0 while TEST_STATUS.busy reads 1, so that software which waits for ready before it sends an event also waits for a memory self-test, during which hit_ready is low. Since busy is also 1 whenever the compute side is not ready, STATUS.ready reads the complement of TEST_STATUS.busy. The compute side starts, after rst_n, with the reset values of the staging registers and generation 0.
+The staging registers read back what was written. STATUS.ready is high while the compute side is out of reset and its scrub after rst_n has ended (a bank's wrap scrub leaves it high), and reads 0 while TEST_STATUS.busy reads 1, so that software which waits for ready before it sends an event also waits for a memory self-test, during which hit_ready is low. Since busy is also 1 whenever the compute side is not ready, STATUS.ready reads the complement of TEST_STATUS.busy. The compute side starts, after rst_n, with the reset values of the staging registers and generation 0.
 
-The counters count in the compute domain, wrap at 2^16 and are cleared by rst_n. They and STATUS[15:8] and the compute side's ready reach the fabric side as one snapshot, taken at one clk edge and renewed every few hclk cycles. A counter read while it changes therefore returns a value at most ten hclk cycles old, and all counters read from one snapshot are consistent with each other. After hresetn these fields read 0 until the first snapshot taken after it arrives, and after rst_n no snapshot is taken for 16 clk cycles.
+The counters count in the compute domain, wrap at 2^16 and are cleared by rst_n. SEEDS, SEGMENTS, EVENTS and BAD_SEEDS count at the clk edge after the transfer that they count, and OVERFLOWS while the road is copied and voted, before its segment leaves. They and STATUS[15:8] and the compute side's ready reach the fabric side as one snapshot, taken at one clk edge and renewed every few hclk cycles. A read therefore returns a value that was current at most ten hclk cycles before the hclk edge that takes the read's address, and all counters read from one snapshot are consistent with each other. After hresetn these fields read 0 until the first snapshot taken after it arrives. While rst_n is low they read the compute side's reset values, from the fourth hclk edge after rst_n falls (Resets), and after rst_n no snapshot is taken for 16 clk cycles.
 
 AHB-Lite behaviour
 ------------------
 
-A transfer is taken in its address phase when hsel, htrans[1] and hready are high. A write's data is taken in its data phase. hreadyout is high except in the first cycle of an ERROR response. A read in the data phase directly after a write to the same register returns the new value.
+A transfer is taken in its address phase when hsel, htrans[1] and hready are high. A write's data is taken in its data phase. hreadyout is high except in the first cycle of an ERROR response. A read in the data phase directly after a write to the same register returns the new value. A STATUS or TEST_STATUS read in the data phase directly after an accepted COMMIT or start shows it: pending 1 and the new generation in STATUS[23:16], busy 1.
 
 When two requests meet on one resource the outcome is:
 
@@ -376,7 +376,7 @@ When two requests meet on one resource the outcome is:
    * - a commit while roads run
      - adopted at the next idle cycle of the road copy, between seeds; roads already accepted keep their set
    * - a commit while no seed arrives
-     - adopted within a few cycles; the next seed uses it
+     - adopted within four clk cycles; a seed accepted more than three clk cycles after the COMMIT's data phase uses it, one accepted earlier either set
    * - a staging write during a pending commit
      - taken; it does not change the pending set
    * - a test start while TEST_STATUS.busy is 1
@@ -388,7 +388,7 @@ When two requests meet on one resource the outcome is:
    * - a commit with ds = 0 while another commit is pending
      - ERROR, as for any refused commit; the pending set is not changed
    * - a counter read while it changes
-     - a consistent snapshot, at most ten hclk cycles old
+     - a consistent snapshot, current at most ten hclk cycles before the edge that takes the read's address
    * - the generation number passes 255
      - wraps to 0; it only names a set
    * - a tube written twice in one event
@@ -412,14 +412,16 @@ Resets
      - Minimum length
    * - rst_n (asynchronous assertion, released inside through two clk flops)
      - every compute register: events, seeds, roads and segments in flight, the configuration in force (back to the reset values and generation 0), counters, a memory self-test and its result; then both hit memory banks are scrubbed before hit_ready rises
-     - the readout stages, the fabric side, a pending commit (adopted after release)
+     - the readout stages, the fabric side's registers (its status copy shows the reset, see below), a pending commit (adopted after release)
      - 2 clk cycles; the fabric side needs no hclk cycle of it
    * - hresetn (released synchronously to hclk)
      - the AHB slave, the staging registers, the generation counter, the commit request, the test start request and the fabric side's copy of the test result
      - the compute side, the configuration in force, the holding set's contents, a running memory self-test
      - 1 hclk cycle; the compute side needs no clk cycle of it
 
-While rst_n is low, hit_ready, seed_ready and seg_valid are low, and they stay low until the reset has been released through the synchronizer. hit_ready then rises after the scrub, about 260 clk cycles later. While hresetn is low, hreadyout is high and hresp low, and no transfer is taken. The first transfer after hresetn is released is served normally.
+While rst_n is low, hit_ready, seed_ready and seg_valid are low, and they stay low until the reset has been released through the synchronizer. hit_ready then rises after the scrub, about 260 clk cycles later.
+
+The fabric side shows a compute reset while rst_n is still low. A read whose address is taken at the fourth hclk edge after rst_n falls, or at any later edge while rst_n is low, returns the compute side's reset values: STATUS.ready 0 and STATUS[15:8] 0, every counter 0, TEST_STATUS 0x0000_1000 (busy, run 0 not run, no fail) and TEST_FAIL 0. A write to TEST_CONTROL in such a data phase gets ERROR and changes nothing, and a pending start is dropped. The fabric side takes the compute reset through two hclk flops, so a response already in its data phase keeps its value, and a rst_n of any length reaches it, since the compute side holds the reset state for 16 clk cycles after the release. The reset values stay until the first snapshot after the release, which shows the scrub. While hresetn is low, hreadyout is high and hresp low, and no transfer is taken. The first transfer after hresetn is released is served normally.
 
 A commit that is pending when hresetn is asserted either takes full effect on the compute side or none. The holding set is not reset, and it is not loaded again until the compute side has finished its handshake, so the compute side never adopts a mixture of old and new values. A commit refused with ERROR for a pending commit after hresetn can be repeated once STATUS.pending is low.
 
@@ -463,26 +465,26 @@ TEST_STATUS.state:
      - refused
      - the run named found the compute side busy and did not start
 
-Any write to TEST_CONTROL while TEST_STATUS.busy is 1 gets the two-cycle ERROR response and changes nothing. Otherwise a write with bit 0 set starts a run, and a write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number. TEST_STATUS.busy is 1 from the start until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS and the compute side's acknowledge has fallen again. Software therefore waits for busy to fall and then reads the state of the run that it started. busy reads 0 at most four hclk cycles after the first read that shows that state. The request falls at the end of the hclk cycle in which the snapshot arrives, the compute side drops its acknowledge within three clk cycles (two synchronizer stages and the acknowledge register, 24.95 ns, just under one hclk period), and the fall then passes the two synchronizer stages on hclk. That takes three hclk cycles, or four when the fall reaches the first stage too close to an hclk edge to be taken at it. Later snapshots show the same state, so the snapshot period adds nothing. busy is also 1 while the snapshot shows state running, and while the snapshot shows the compute side not ready: from hresetn until the first snapshot after it, and while the compute side is in reset or in the scrub that follows rst_n.
+Any write to TEST_CONTROL while TEST_STATUS.busy is 1 gets the two-cycle ERROR response and changes nothing. Otherwise a write with bit 0 set starts a run, and a write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number. TEST_STATUS.busy is 1 from the start until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS and the compute side's acknowledge has fallen again. Software therefore waits for busy to fall and then reads the state of the run that it started. busy reads 0 at most four hclk cycles after the first read that shows that state. The request falls at the end of the hclk cycle in which the snapshot arrives, the compute side drops its acknowledge within three clk cycles (two synchronizer stages and the acknowledge register, 24.95 ns, just under one hclk period), and the fall then passes the two synchronizer stages on hclk. That takes three hclk cycles, or four when the fall reaches the first stage too close to an hclk edge to be taken at it. Later snapshots show the same state, so the snapshot period adds nothing. busy is also 1 while the snapshot shows state running, and while the fabric side shows the compute side not ready: from hresetn until the first snapshot after it, while the compute side is in reset (from the fourth hclk edge after rst_n falls, section Resets) and in the scrub that follows rst_n.
 
 The compute side takes a start between events. It first holds hit_ready and seed_ready low, and once both have been low for a full clk cycle it checks that it is idle:
 
-- no hit has been accepted since the last word that closed an event,
+- no hit word, empty or not, has been accepted since the last word that closed an event,
 - no closed event is waiting or being served,
 - no seed is held and no road is being copied,
 - neither road list holds a road, and no vote pass runs,
 - no bank is being scrubbed.
 
-Segments waiting in the two-entry output buffer do not count, and stay there through the test. If the compute side is busy, the run is refused (state 3) and hit_ready and seed_ready follow the usual rules again in the next cycle. Otherwise the test starts. fail and TEST_FAIL are cleared when a run is decided, so a refused run reads no fail. When the test ends the state is done and the ports reopen. No reset is needed before the next event: the memories hold 0, which the function reads as empty, as after the scrub that follows rst_n.
+Segments waiting in the two-entry output buffer do not count, and leave as usual during the test. If the compute side is busy, the run is refused (state 3), and hit_ready and seed_ready follow the usual rules again after exactly two cycles low. Otherwise the test starts. fail and TEST_FAIL are cleared when a run is decided, so a refused run reads no fail. When the test ends the state is done and the ports reopen. No reset is needed before the next event: the memories hold 0, which the function reads as empty, as after the scrub that follows rst_n.
 
 TEST_FAIL gives the first failing read of the run. address is the word address (below 256 for a road list), element the March element (1 to 5) and background 0 for solid and 1 for checkerboard. port is 0 when the word was written through port A and 1 when it was written through port B; every test read uses port B. If several memories fail in the same cycle, the lowest memory number is given. valid is 1 once a fail has been found. A test that finds a fail still runs to the end, so every memory's fail bit is set that fails anywhere in the run.
 
-TEST_STATUS and TEST_FAIL reach the fabric side in the status snapshot, with the counters, so a read returns a state at most ten hclk cycles old. The start crosses to the compute side by a request and acknowledge, as a commit does, with two differences. The compute side acknowledges a run only once its state is final (refused, done or not run), and the fabric side holds the request high until a snapshot shows that final state or shows the compute side in reset. A start therefore never outlives a rst_n, and the request settles to 0 from the compute side's reset alone, even while the fabric side has had no reset.
+TEST_STATUS and TEST_FAIL reach the fabric side in the status snapshot, with the counters, so a read returns a state at most ten hclk cycles old. The start crosses to the compute side by a request and acknowledge, as a commit does, with two differences. The compute side acknowledges a run only once its state is final (refused, done or not run), and the fabric side holds the request high until a snapshot shows that final state or the fabric side shows the compute side in reset. A start therefore never outlives a rst_n, and the request settles to 0 from the compute side's reset alone, even while the fabric side has had no reset.
 
 Resets and the self-test
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-rst_n during a test ends it at once. The memories are released to the function, both hit memory banks are scrubbed after release as after any rst_n, and the compute side's state reads not run with run number 0. The fabric side drops a pending start as soon as a snapshot shows the compute side in reset (STATUS.ready 0), so a rst_n in any cycle of the start handshake or of the test ends with TEST_STATUS showing run 0 as not run once busy has fallen, which is when STATUS.ready is 1 again. A start request that is nevertheless still high when the compute side leaves reset, at the end of the scrub, which can happen only if hclk stopped meanwhile, is acknowledged as not run with its own run number and never starts a test. The compute side takes starts again from the next request.
+rst_n during a test ends it at once. The memories are released to the function, both hit memory banks are scrubbed after release as after any rst_n, and the compute side's state reads not run with run number 0. The fabric side drops a pending start at the hclk edge after it shows the compute side in reset (STATUS.ready 0), the fifth hclk edge after rst_n falls at the latest, so a rst_n in any cycle of the start handshake or of the test ends with TEST_STATUS showing run 0 as not run once busy has fallen, which is when STATUS.ready is 1 again. A start request that is nevertheless still high when the compute side leaves reset, at the end of the scrub, which can happen only if hclk stopped meanwhile, is acknowledged as not run with its own run number and never starts a test. The compute side takes starts again from the next request.
 
 hresetn alone leaves a running test running. It clears TEST_CONTROL, the request and the fabric side's copy of TEST_STATUS and TEST_FAIL. The first snapshot after hresetn shows the test, running or ended, with its run number, and busy stays 1 until that snapshot arrives. A start accepted afterwards is taken once the running test has ended.
 

@@ -28,6 +28,8 @@ The compute clock is three times the 40.079 MHz bunch-crossing clock. clk and hc
 
 rst_n is asserted asynchronously and released through a two-flop synchronizer (reset_sync), which test_mode bypasses. hresetn resets the fabric domain directly, because an AHB-Lite slave must answer the first transfer after reset. The chip releases it synchronously to hclk, so it has an input delay on hclk and its recovery and removal are timed. The readout stages have no reset.
 
+Each reset alone: rst_n clears every compute register with a reset and leaves every fabric register alone, and the fabric side's status copy shows the compute side's reset values from the fourth hclk edge after rst_n falls until the first snapshot after the release (Configuration crossing; interface, Resets). hresetn clears the fabric side and leaves the compute side, a running self-test and the holding set alone; the status copy reads 0, with busy 1, until the first snapshot after it.
+
 Units
 -----
 
@@ -156,9 +158,9 @@ Register writes go to staging registers in the fabric domain. A commit copies th
 
 The compute side keeps the window, offsets and pitch at coarse_scan, and passes s0, ds, x_layer and the generation on with each road. coarse_scan holds a road's descriptor, set included, until pass_control accepts it as the road's first point enters the head stage. The vote head loads each road's s0, ds and x_layer as that first point reaches the stage that uses them, and segment_out keeps a copy of the segment's fields from the start of pass 3, because the next road's points may already follow in the pipeline.
 
-The status crossing works the same way in the other direction. The fabric side requests a snapshot, the compute side copies the counters and status fields into a held set that has no reset and acknowledges, and the fabric side loads its copy while the synchronized acknowledge is high. rst_n can cut an acknowledge short while the fabric side still loads, so the compute side takes no snapshot for 16 cycles after rst_n. The fabric-side acknowledge synchronizer of the configuration crossing is not reset by hresetn, because a cleared one would let a new commit meet an acknowledge of the last one and be dropped.
+The status crossing works the same way in the other direction. The fabric side requests a snapshot, the compute side copies the counters and status fields into a held set that has no reset and acknowledges, and the fabric side loads its copy while the synchronized acknowledge is high. rst_n can cut an acknowledge short while the fabric side still loads, so the compute side takes no snapshot for 16 cycles after rst_n. The compute side's reset state crosses beside the snapshot: holdoff_done, which rst_n clears and which rises when those 16 cycles have passed, enters hclk through its own sync_2ff (reset by hresetn). While the synchronized copy is low, the clock gates of the fabric side's copy open and every field takes the value that rst_n gives the compute side (ready 0, generation 0, counters 0, self-test not run with run 0 and no fail), until the first snapshot after the holdoff. A read, busy and the drop of a pending start thus see a compute reset from the third or fourth hclk edge after rst_n falls, through hclk registers alone, and a rst_n of two clk cycles still lasts at least 18 clk cycles there. The fabric-side acknowledge synchronizer of the configuration crossing is not reset by hresetn, because a cleared one would let a new commit meet an acknowledge of the last one and be dropped.
 
-Every crossing is a sync_2ff on a request or acknowledge, or held data that is stable for at least two cycles of the receiving clock before it is sampled. The held-data paths are bounded by set_max_delay at one period of the faster clock.
+Every crossing is a sync_2ff on a request, an acknowledge or the compute side's reset state, or held data that is stable for at least two cycles of the receiving clock before it is sampled. The held-data paths are bounded by set_max_delay at one period of the faster clock.
 
 Memories
 --------
@@ -296,6 +298,8 @@ Timing budgets
 
 There is no false path inside a clock.
 
+The flow repairs setup after the tree and after the first global route to 0.4 ns at slow on its own estimates. The metal fill, which the flow does not see, cost the vote head's product adder, a path of about 40 small cells, 0.27 ns at slow, and sign-off's extraction read that path 0.09 ns slower than the flow's (trial 1 of route_19, where a margin of 0.05 ns left +0.155 ns with grounded fill).
+
 The SDC bounds the transition of every data net of clk and hclk at 1.0 ns, in both modes and at every corner. The standard cells are characterized for input transitions from 0.0186 ns to 2.5074 ns at all three corners, and every output pin carries 2.5074 ns, the end of that range, as its limit. At the top of the range the delay and transition tables step from 0.6408 ns to 1.263 ns and 2.5074 ns, and the flip-flops' setup and hold tables from 0.51636 ns to 1.263 ns and 2.5074 ns, so a transition past 1.263 ns is timed across one step of 1.24 ns. 1.0 ns stays about 20% under that point, which is the load that metal fill adds at most to a net (run fill_1). One figure serves the three corners because the slow corner binds: on the routed block a net's transition at typical and fast is at most 0.77 and 0.62 times its transition at slow. The SRAM inputs keep their own limits, the ends of their tables, which the timer applies at each pin: 0.5952 ns at slow, 0.476 ns at typical and 0.38 ns at fast. Their BIST inputs, A_DLY and B_DLY carry 1 ns with no table and are tied. Release 2.0 had 360 nets over 1.0 ns at slow, the worst a clock gate's enable at 2.13 ns.
 
 The timing corners read these Liberty models, in sign-off, in the flow and in the views alike:
@@ -371,7 +375,7 @@ Every flop is a scan flop (sg13g2_sdfrbpq_1 or larger) in eight chains balanced 
      - take_snapshot
    * -
      - 7 on hclk: the status copy, in the same groups
-     - load_status, the synchronized acknowledge of the snapshot
+     - load_status, the synchronized acknowledge of the snapshot, or clear_status, the synchronized compute reset state
 
 There are 892 gates in the function and 22 spare gates (Spare cells). Release 3.1 added the 78 of ahb_slave, config_cdc and status_cdc, on words that load in few of their clock's edges and were clocked on every edge through a hold mux. The register power table of route_16 (``make register-power``) ranked every register word by the clock-pin and leaf power that a gate would save at its load share on the workload, less the gate's own power: the configuration copy on clk (2.08 mW), the hclk words of the slave, the holding set and the status copy (1.63 mW), and the snapshot with its counters (1.25 mW) gave 4.96 mW against the 2.94 mW needed. The slot registers of the slope columns are not gated. A gate opened whenever a point or a token enters the slot would be open in 79% of the clk edges and save 0.73 mW with 69 gates, and the valid and token bits would cost more than they save. A word that crosses between the clocks takes its gate enable from the synchronized strobe that its crossing already loads on, so the crossings keep their scheme, bounds and reset rules. The address register of the slave, which loads on a port term, and TEST_CONTROL, whose load takes hwdata, stay ungated, as do the datapath words that load in 15% to 30% of the edges. The bin gates hang below the column gate rather than on the root clock. The root tree then drives 12 column gates in place of 768 bin gates, and the bin gates and their subtrees switch only in the cycles in which their column votes, about a quarter of the cycles on the workload. With the bin gates on the root clock the root clock tree drew 10.1 mW, and below the column gates 7.5 mW (runs gates_1 and gates_2). The second gate adds about 0.5 ns of insertion delay (mean clk latency at the slow corner 1.08 ns and 1.56 ns in the same runs), and the tree still balances every sink within 0.34 ns, inside the 0.6 ns limit. Every gate's enable is timed against its clock at both corners by the clock tree report, and the gate enable report lists each of release 3.1's gates (``make final-checks``).
 

@@ -158,7 +158,7 @@ A wait for the end of a run reads TEST_STATUS in lists of 32 reads, one in every
    * - mem_test
      - TEST registers in the first access after reset (busy only). Starts with one hit offered alone, one clk cycle later at each start, until the hit waits through a test: every start after a hit was taken is refused (state 3, no fail, ports low for exactly 2 cycles), including hits taken in the last and second last cycle in which hit_ready was high, and every event's segment matches the model with the segment before it held at seg_data through the start. The good test: done with no fail, ports low for 16,906 cycles, a second start and a write without bit 0 get ERROR and change nothing, TEST_CONTROL reads the run number in the data phase after the start. A second run in a row (two_runs) read by its run number, with a commit taken and adopted during it. rst_n after a run has ended, and the five scenarios cut by rst_n once their first fail is read, each started as run 1, all judged as rst_n cases. Run numbers from 1 past 255 to 1 over 256 refused starts with one event held open, whose segment then matches.
    * - reset_compute
-     - After the existing traffic, rst_n in each of the 48 clk cycles after a start's data phase and in a running test. A start is also written in the first hclk cycles after rst_n, before a snapshot shows the reset. It is accepted as run 1, dropped, and closes no port. Each ends as an rst_n case. The start after them runs as run 1, and rst_n cuts it.
+     - After the existing traffic, rst_n in each of the 48 clk cycles after a start's data phase, and in a running test started as run 1. A start is also written in the first hclk cycles after a rst_n of two clk cycles: it gets ERROR with TEST_CONTROL unchanged, or it is accepted as run 1 and dropped, and it closes no port. Then rst_n is held low for 2,000 clk cycles. 40 hclk cycles in, STATUS reads ready 0 with generation 0 in force, TEST_STATUS reads busy with run 0 not run before and after a start, the start gets ERROR with TEST_CONTROL unchanged, and TEST_FAIL and the five counters read 0. Each ends as an rst_n case.
    * - reset_fabric
      - In the first cycle after hresetn in mid-traffic, a start gets ERROR and TEST_STATUS reads busy alone. hresetn during a test with port_b_pin planted: the test runs on, TEST_CONTROL reads 0, and after the snapshot the run ends with the model's result. The workload again after that test, its segments matching, with 20 starts that the traffic refuses and hresetn in each hclk cycle of their handshakes. Each ends as the start refused or, for the two earliest cycles, as the run before it, and the next start gets the number after TEST_STATUS.run.
    * - reset_both
@@ -175,7 +175,7 @@ Weaknesses of the self-test runs
 
 The fourth hclk cycle that the interface allows before busy falls needs a late acknowledge, which the testbench's ideal clocks never give, so it is not simulated. hresetn is swept over the handshakes of refused starts only, since a start that runs takes 16,906 cycles, and a hresetn in a running test is tested once. No run leaves a segment in the second entry of the output buffer at a start, although the interface says that it does not count. TEST_FAIL never gives a first fail through port B on the checkerboard, although two_runs fails there in memory 0. Port A's read path and the byte masks are not tested, as the specification says.
 
-A start request still high at the end of the scrub after rst_n is acknowledged as not run with its own number only if hclk stopped during the compute reset. No run stops hclk, so that outcome is not simulated. rst_n is swept over the handshakes of starts that an idle compute side takes, and no run cuts a refused start with rst_n. After hresetn alone only the first access is checked. The start accepted just after rst_n depends on no snapshot being taken for 16 clk cycles after the release, because the testbench writes it within four hclk cycles of the release.
+A start request still high at the end of the scrub after rst_n is acknowledged as not run with its own number only if hclk stopped during the compute reset. No run stops hclk, so that outcome is not simulated. rst_n is swept over the handshakes of starts that an idle compute side takes, and no run cuts a refused start with rst_n. After hresetn alone only the first access is checked. The start written just after a short rst_n may get ERROR or be taken and dropped, and the bench accepts either, so it does not show which one the block gives. The bench reads the fabric side's view of a held rst_n 40 hclk cycles into it, while every counter already reads 0, so a counter left out of the view passes it; ``make reset-view`` covers the fields and the latency on status_cdc alone, and no run at the ports times the fourth hclk edge.
 
 Release 2.3's rules
 -------------------
@@ -210,7 +210,7 @@ Release 3.1's clock gates
 
 Release 3.1 gates 78 words of ahb_slave, config_cdc and status_cdc (specification, Scan and clock gating), and the locked testbench judges them as it judged release 3.0. In route_17 every run passes on the RTL, gatesim passes on the synthesized and the routed netlist, coverage is 100% of lines and branches, and the mutants catch 27 of 30 over all modules and 18 of 20 in control logic. The draw follows the RTL, so it changed with the new units, and the control draw now takes word_end without its reset, a survivor of releases 1.0 to 1.3, beside mem_test's gate held open; both are listed under Known weaknesses.
 
-``make gate-proof`` proves each gated unit equal to its release 3.0 text at every register and output (tests/proof, SymbiYosys with smtbmc and yices, k-induction, a few seconds each). The reference copies are release 3.0's files with the module renamed. The wrappers name each register pair, and a script ties the pairs after flattening and stops the run when a register of either copy has no partner or a probe names no register, since the proof tool leaves a hierarchical reference undriven without an error. clk and hclk are free inputs whose edges come in any order, apart or together, rst_n and hresetn are each low in the first step and free after, the registers without a reset start equal at any value, and scan_en is held low because the release 3.0 copy has none. The gate latch is the model of the kit's cell, open while its clock is low, so a gated clock rises only at an edge whose low phase ended with the enable high, which is the cycle in which the old hold mux selected the new value. Every gated word had a hold mux (a counter's hold is the add of zero), so equal registers prove every gate. No slot register was gated, and the proof of the unit's observable state for a word without a hold mux (design review, J1) is not needed. ``make gate-proof-bad`` runs six faulty copies made by exact line substitutions, one gate that misses one load case and one whose enable comes a cycle late in each unit, and each fails from a reachable state (run record of route_17). The proofs use zero delays. The enables are timed by the clock tree report for every gate and listed gate by gate by the gate enable report (scripts/gate_enables.tcl, in ``make final-checks`` and ``make fill-checks``), which fails on a miss, on an enable without a timed path and on a gate count other than 78; it failed on route_16's layout (0 gates).
+``make gate-proof`` proves each gated unit equal to its release 3.0 text at every register and output (tests/proof, SymbiYosys with smtbmc and yices, k-induction, a few seconds each). The reference copies are release 3.0's files with the module renamed, and status_cdc's also takes release 3.3's compute reset state through its hold mux (Release 3.3's reset view). The wrappers name each register pair, and a script ties the pairs after flattening and stops the run when a register of either copy has no partner or a probe names no register, since the proof tool leaves a hierarchical reference undriven without an error. clk and hclk are free inputs whose edges come in any order, apart or together, rst_n and hresetn are each low in the first step and free after, the registers without a reset start equal at any value, and scan_en is held low because the release 3.0 copy has none. The gate latch is the model of the kit's cell, open while its clock is low, so a gated clock rises only at an edge whose low phase ended with the enable high, which is the cycle in which the old hold mux selected the new value. Every gated word had a hold mux (a counter's hold is the add of zero), so equal registers prove every gate. No slot register was gated, and the proof of the unit's observable state for a word without a hold mux (design review, J1) is not needed. ``make gate-proof-bad`` runs six faulty copies made by exact line substitutions, one gate that misses one load case and one whose enable comes a cycle late in each unit, and each fails from a reachable state (run record of route_17). The proofs use zero delays. The enables are timed by the clock tree report for every gate and listed gate by gate by the gate enable report (scripts/gate_enables.tcl, in ``make final-checks`` and ``make fill-checks``), which fails on a miss, on an enable without a timed path and on a gate count other than 78; it failed on route_16's layout (0 gates).
 
 The register power table (``make register-power``) fails on a missing file, an unparsed line, a register that it cannot place in a word of the RTL or on a clock, and a register total that differs from sign-off's power table by more than 1%. It was seen failing on a power table cut in a line, on one whose register powers were scaled by 1.02, on a renamed register and on a missing value-change dump.
 
@@ -226,6 +226,13 @@ The room report (``report_memory_room`` in flow/memory_room.tcl) writes the coun
 The table of added cells (``make buffer-table``, in ``make signoff``) replays the stages' records of the cells that each step added and removed on the final database, and fails on a missing or unparsed record, a cell of the layout that neither chains.odb nor a record explains, a recorded cell missing from the layout, and a cell without a row in the power table. It was seen failing on a record with one hold cell's line removed, a missing ECO record, an unparsed line and a power table without one row. On route_17 it was run on the records of a rebuild of route_17's stages at 5edcb36, each stage's DEF byte for byte route_17's.
 
 The vote loop report gives each column's worst setup at slow, the buffers in series on that path and the span of its bin flops.
+
+Release 3.3's reset view
+------------------------
+
+Release 3.3 lets the fabric side show a compute reset while rst_n is still low (interface, Resets). The locked testbench's reset_compute run holds rst_n low for 2,000 clk cycles and reads the status registers 40 hclk cycles in (Memory self-test checks). On release 3.2's RTL it fails there with "STATUS 00020002 40 hclk cycles into rst_n, expected ready 0 and generation 0 in force", "TEST_STATUS 00000000 ... expected busy with run 0 not run" and "start accepted 40 hclk cycles into rst_n", and passes on release 3.3's (run record of route_19). No drawn mutant falls on the new lines, so five were run by hand through reset_compute: no clear, the status copy's gates without the clear term, the synchronizer's input tied high and ready left out of the clear fail it, and the seed counter's copy left out of the clear passes it, because the counters already read 0 when that run holds rst_n.
+
+``make reset-view`` (tests/reset_view, in ``make ci`` and ``make signoff``) drives status_cdc alone through 64 compute resets at random points of the hclk cycle, every fourth of them two clk cycles long, with every field of the status copy away from its reset value before each. It requires the reset values from the fourth hclk edge after rst_n falls at the latest and at every later edge while rst_n is low, no change of the copy between hclk rising edges, and after the release only the reset values or the snapshot of the inputs then. It fails on all five faulty copies above. In the simulation the copy is cleared at the third edge, since a zero-delay synchronizer never takes a value late. ``make gate-proof`` holds the gated status copy equal to a reference that clears it through its hold mux, and a faulty copy whose status gates lack the clear term fails it at step 41 (a run by hand with a depth of 60, run record of route_19).
 
 Scan test
 ---------
