@@ -263,7 +263,7 @@ The outline follows from the netlist after scan replacement at 12 columns: 689,8
 
 The pins stay where release 1.0 placed them, since the chip's top level is routed to them, and the floorplan stage reads their places from a copy of that release's pin order view.
 
-Every signal pin of the SRAMs lies on its south edge, so the north macros are placed R0 and the south hit strip and the road lists MX. Each macro has a strip of whole rows in front of its pins that takes its DOUT capture flops, each at the x of its pin, and reaches one flop beyond the macro's ends. A second region two rows deep, further out in front of the macro's address and enable pins, takes the test multiplexer cells that load only that macro. Hold buffers before the multiplexers join their region, and a region of one row filled to 97-100% in route_16 and in trials of release 3.2, where hold repair then found no room for its cells (RSZ-9913), so from release 3.2 the region has two rows. Synthesis merges the multiplexers of inputs that several macros share in operation (the hit memories' port A address and data, their port B data, and the road lists' port A), and those cells are left to the placer. The comparison gates of each wrapper stay with its capture flops, and mem_test's region takes its registers and the gates whose inputs and loads all lie in it. The first readout stage sits in a region at the west edge and the second at the east edge, so the long wire across the block falls in the full period between them. The south region takes the registers of the south units and every gate whose loads all lie in the region or on its ports, and is sized from their area and that of its spare clusters (about 0.09 mm2 at 12 columns).
+Every signal pin of the SRAMs lies on its south edge, so the north macros are placed R0 and the south hit strip and the road lists MX. Each macro has a strip of whole rows in front of its pins that takes its DOUT capture flops, each with its data pin at the x of its DOUT pin (from release 3.3; before, the flop's middle), and reaches one flop beyond the macro's ends. A second region two rows deep, further out in front of the macro's address and enable pins, takes the test multiplexer cells that load only that macro. Hold buffers before the multiplexers join their region, and a region of one row filled to 97-100% in route_16 and in trials of release 3.2, where hold repair then found no room for its cells (RSZ-9913), so from release 3.2 the region has two rows. Synthesis merges the multiplexers of inputs that several macros share in operation (the hit memories' port A address and data, their port B data, and the road lists' port A), and those cells are left to the placer. The comparison gates of each wrapper stay with its capture flops, and mem_test's region takes its registers and the gates whose inputs and loads all lie in it. The first readout stage sits in a region at the west edge and the second at the east edge, so the long wire across the block falls in the full period between them. The south region takes the registers of the south units and every gate whose loads all lie in the region or on its ports, and is sized from their area and that of its spare clusters (about 0.09 mm2 at 12 columns).
 
 In front of each macro's input pins lies a window kept for later repairs: the rows from the outer edge of its capture strip and test multiplexer regions (or of its halo, where it has none) to 40 um beyond, over the span of its input pins. Only the sites that repair cells may use are counted (none inside a region, under a hard blockage or under a fixed cell), and a site is free when no cell other than a filler stands on it. During global placement a density screen of 75% lies over each window. Its figure comes from the hold buffers that the layout puts there and from the loop's repair. A window counts about 14,000 sites, and after global routing route_16 had up to 67 hold buffers in one window (u_hit_mem2's), of the 402 that its global route stage placed before hold repair found no room. Room for four times as many buffers of five sites is 1,340 sites, about 10% of a window. The vote loop's trees stand in the columns, away from the windows, and 5% is left for the repairs that follow them. With the 10% that each window must keep free after the ECO stage, 25% of the window stays free of placement. The legalizer takes a blockage with a density as a hard one, so the screens are removed before the cells are legalized, and the free sites of each window are reported after every stage (``memory_room_STAGE.txt`` in the build folder). From the ECO stage on, a stage fails where a window keeps under 10% of its counted sites free.
 

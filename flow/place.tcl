@@ -71,8 +71,11 @@ foreach macro [$block getInsts] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     lassign [capture_of [$iterm getNet]] flop buffers
     if {$flop eq ""} continue
+    # the flop's data pin, not its middle, goes to the x of DOUT
     set pin [$iterm getBBox]
-    $flop setLocation [expr {([$pin xMin] + [$pin xMax] - [[$flop getMaster] getWidth]) / 2}] [lindex [$flop getLocation] 1]
+    set data [[$flop findITerm D] getBBox]
+    set offset [expr {([$data xMin] + [$data xMax]) / 2 - [lindex [$flop getLocation] 0]}]
+    $flop setLocation [expr {([$pin xMin] + [$pin xMax]) / 2 - $offset}] [lindex [$flop getLocation] 1]
     lappend dout_buffers {*}[lmap buffer $buffers { $buffer getName }]
   }
 }
