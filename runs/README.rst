@@ -294,3 +294,12 @@ One line for each run that reached a new stage or decided something. WNS, TNS an
      - 23 tracks over the adjusted capacity on 20 gcell edges, none short of tracks
      - 0 (with the fill)
      - 789,941 (15,192 of spares)
+   * - route_19
+     - c87c808
+     - release 3.3: the fabric side shows a compute reset while rst_n is low (status_cdc's status copy cleared through a synchronized reset state); setup repair margin 0.4 ns after the tree and the first global route; DOUT capture flops aligned by their data pin; ``make signoff`` once from an empty folder (SIGNOFF PASS, 30 passed) and ``make release`` on it; vote loop +2.227 ns and power 36.987 mW with grounded fill (runs/route_19.rst)
+     - +0.767 (+2.947) with grounded fill; +0.927 (+2.958) without; capture +18.162 (+19.057)
+     - 0
+     - +0.272 (+0.092), the worse of with and without fill
+     - 51 tracks over the adjusted capacity on 48 gcell edges, none short of tracks
+     - 0 (with the fill)
+     - 792,252 (15,192 of spares)
