@@ -179,7 +179,7 @@ The specification allows a static drop of 3% on each rail, and the drops of bloc
 
 The second row stands for a TopMetal2 grid of 200 um pitch with ideal vias, and the TopVia2 cuts at each crossing come on top. A strap carries 1.26 mA (34.1 mA over 27 straps), so each crossing passes 0.18 mA and drops 0.20 mV in two cuts of 2.2 ohm. The block's share is then about 0.14% on the worse rail, an estimate, because no run has included the cuts.
 
-Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C), in release 1.0 (route_4), release 1.1 (route_6), release 1.2 (route_7), release 2.0 (route_12), release 2.1 (route_13), release 3.0 (route_16) and release 3.1 (route_17), each without fill, with the memory self-test idle:
+Power of one copy on the sustained workload of the testbench, one 32-hit road every 238 clk cycles, at the typical corner (1.20 V, 25 C), in release 1.0 (route_4), release 1.1 (route_6), release 1.2 (route_7), release 2.0 (route_12), release 2.1 (route_13), release 3.0 (route_16), release 3.1 (route_17), release 3.2 (route_18) and release 3.3 (route_19), each without fill, with the memory self-test idle:
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +193,7 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - Release 3.0 (mW)
      - Release 3.1 (mW)
      - Release 3.2 (mW)
+     - Release 3.3 (mW)
    * - clock network
      - 9.77
      - 7.51
@@ -202,6 +203,7 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 8.45
      - 7.29
      - 7.82
+     - 7.25
    * - registers
      - 24.47
      - 17.80
@@ -211,6 +213,7 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 18.27
      - 14.43
      - 14.54
+     - 14.36
    * - logic
      - 4.19
      - 4.26
@@ -220,7 +223,9 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 5.34
      - 5.32
      - 5.48
+     - 5.50
    * - SRAM macros
+     - 9.38
      - 9.38
      - 9.38
      - 9.38
@@ -238,10 +243,11 @@ Power of one copy on the sustained workload of the testbench, one 32-hit road ev
      - 41.45
      - 36.41
      - 37.22
+     - 36.50
 
-In release 3.2, 27.81 mW is internal power, 9.40 mW switching power and 0.011 mW leakage. With the fill counted as grounded metal the total is 37.70 mW (make fill-timing, route_18), an upper bound, since floating fill adds less; release 3.1 drew 36.90 mW and release 3.0 41.94 mW on that basis. Release 3.2 draws 0.80 mW more than release 3.1, 0.53 mW of it in clock trees that the tree builder made larger on the new placement and 0.61 mW in the vote loop's buffer trees, against 0.45 mW less in the placer's repair buffers (run record of route_18). Release 3.1's 78 clock gates on the configuration and status words took 5.04 mW from release 3.0's figure, most of it in the registers' clock pins and the tree leaves that drove them (run record of route_17). A copy draws about 31.4 mA from each rail on average with the fill, and four copies take 151 mW. Release 3.0 drew 0.54 mW more than release 2.3, most of it in the clock trees that its new placement gave (runs/route_16.rst). The clock network of release 2.1 draws 0.41 mW less than release 2.0's and the logic 0.56 mW more (runs/route_13.rst). Release 2.0 draws 1.27 mW more than release 1.2, 0.58 mW of it in the clock network and 1.19 mW in the registers, for the self-test's crossing registers and the DOUT capture flops that the comparison keeps, against 0.49 mW less in the logic (runs/route_12.rst). mem_test's own registers are gated off. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out.
+In release 3.3, 27.38 mW is internal power, 9.11 mW switching power and 0.011 mW leakage. With the fill counted as grounded metal the total is 36.99 mW (make fill-timing, route_19), an upper bound, since floating fill adds less; release 3.2 drew 37.70 mW, release 3.1 36.90 mW and release 3.0 41.94 mW on that basis. Release 3.3 draws 0.71 mW less than release 3.2, most of it in the clock network (7.25 mW against 7.82 mW) on the new placement (run record of route_19). Release 3.2 drew 0.80 mW more than release 3.1, 0.53 mW of it in clock trees that the tree builder made larger on the new placement and 0.61 mW in the vote loop's buffer trees, against 0.45 mW less in the placer's repair buffers (run record of route_18). Release 3.1's 78 clock gates on the configuration and status words took 5.04 mW from release 3.0's figure, most of it in the registers' clock pins and the tree leaves that drove them (run record of route_17). A copy draws about 30.8 mA from each rail on average with the fill, and four copies take 148 mW. Release 3.0 drew 0.54 mW more than release 2.3, most of it in the clock trees that its new placement gave (runs/route_16.rst). The clock network of release 2.1 draws 0.41 mW less than release 2.0's and the logic 0.56 mW more (runs/route_13.rst). Release 2.0 draws 1.27 mW more than release 1.2, 0.58 mW of it in the clock network and 1.19 mW in the registers, for the self-test's crossing registers and the DOUT capture flops that the comparison keeps, against 0.49 mW less in the logic (runs/route_12.rst). mem_test's own registers are gated off. The gain over release 1.0 comes from the clock gates of release 1.1 (specification, Scan and clock gating), and runs/route_6.rst splits both by group. The spare cells of release 1.2 draw 0.54 mW, nearly all in their clocked flops and gates (runs/route_7.rst). The activity comes from a simulation without cell delays, so glitch power is left out.
 
-The chip's grid takes each copy's current at every corner. The table gives the power and the mean current of each rail on the workload at the three corners and in a running self-test at the fast corner, where every macro port is enabled in each cycle (cycles 1 to 255 of M1 in the checkerboard run through port A), with the fill counted as grounded metal (``make supply-current``, route_18). The leakage at the slow corner is the leakage at 125 C. The drop is the block's own, from its TopMetal1 straps fed over their whole length to its cells, and stays within the block's 1% at every corner's current.
+The chip's grid takes each copy's current at every corner. The table gives the power and the mean current of each rail on the workload at the three corners and in a running self-test at the fast corner, where every macro port is enabled in each cycle (cycles 1 to 255 of M1 in the checkerboard run through port A), with the fill counted as grounded metal (``make supply-current``, route_19). The leakage at the slow corner is the leakage at 125 C. The drop is the block's own, from its TopMetal1 straps fed over their whole length to its cells, and stays within the block's 1% at every corner's current.
 
 .. list-table::
    :header-rows: 1
@@ -255,34 +261,34 @@ The chip's grid takes each copy's current at every corner. The table gives the p
      - Drop VSS
    * - workload
      - fast, 1.32 V, -40 C
-     - 45.97
+     - 45.16
      - 0.026
-     - 34.83
-     - 0.111% (1.47 mV)
-     - 0.189% (2.49 mV)
+     - 34.21
+     - 0.099% (1.31 mV)
+     - 0.184% (2.43 mV)
    * - workload
      - typical, 1.20 V, 25 C
-     - 37.70
+     - 36.99
      - 0.011
-     - 31.41
-     - 0.111% (1.33 mV)
-     - 0.191% (2.29 mV)
+     - 30.82
+     - 0.100% (1.20 mV)
+     - 0.185% (2.22 mV)
    * - workload
      - slow, 1.08 V, 125 C
-     - 31.44
-     - 0.053
-     - 29.11
-     - 0.113% (1.22 mV)
-     - 0.201% (2.17 mV)
+     - 30.84
+     - 0.054
+     - 28.55
+     - 0.105% (1.13 mV)
+     - 0.193% (2.08 mV)
    * - running self-test
      - fast, 1.32 V, -40 C
-     - 117.57
+     - 116.81
      - 0.026
-     - 89.07
-     - 0.151% (1.99 mV)
-     - 0.211% (2.79 mV)
+     - 88.50
+     - 0.121% (1.60 mV)
+     - 0.225% (2.97 mV)
 
-The fast corner draws the most: 34.83 mA a copy on the workload, and 89.07 mA while a self-test runs. Release 3.1 drew 34.12 mA and 89.10 mA there (route_17), and release 3.0 38.78 mA and 93.11 mA (route_16). The rail currents are the sums over the vias below the supply pins and equal the power over the corner's voltage within 1%. They are means over their windows, without glitches. The drop with the fill on a rail was not measured on that rail: the sign-off command's drop check gives no verdict on a rail that carries the grounded fill, so each rail's drop comes from a copy whose fill hangs on the other rail.
+The fast corner draws the most: 34.21 mA a copy on the workload, and 88.50 mA while a self-test runs. Release 3.2 drew 34.83 mA and 89.07 mA there (route_18), release 3.1 34.12 mA and 89.10 mA (route_17), and release 3.0 38.78 mA and 93.11 mA (route_16). The rail currents are the sums over the vias below the supply pins and equal the power over the corner's voltage within 1%. They are means over their windows, without glitches. The drop with the fill on a rail was not measured on that rail: the sign-off command's drop check gives no verdict on a rail that carries the grounded fill, so each rail's drop comes from a copy whose fill hangs on the other rail.
 
 Fill and density
 ----------------
@@ -375,32 +381,32 @@ Each clock has its own tree from its pin on the south edge. To balance the four 
      - Earliest and latest sink (ns)
    * - clk
      - slow
-     - 1.717
-     - 1.434, 1.860
+     - 1.715
+     - 1.394, 1.911
    * - clk
      - typical
      - not measured
      - not measured
    * - clk
      - fast
-     - 0.729
-     - 0.604, 0.788
+     - 0.726
+     - 0.587, 0.797
    * - hclk
      - slow
-     - 1.045
-     - 0.952, 1.185
+     - 1.183
+     - 1.027, 1.336
    * - hclk
      - typical
      - not measured
      - not measured
    * - hclk
      - fast
-     - 0.421
-     - 0.388, 0.479
+     - 0.477
+     - 0.414, 0.537
 
-The figures come from route_18 with the sign-off parasitics, without fill, and are the same in all three modes (``make final-checks``). With the fill counted as grounded metal the clk means rise to 1.773 ns at slow and 0.750 ns at fast, and hclk's to 1.070 ns and 0.430 ns (``make fill-checks``); the chip should take the range between the two. Release 3.2's mean clk insertion delay at slow is 13 ps earlier than release 3.1's without fill (1.730 ns) and 10 ps earlier with grounded fill (1.783 ns), and hclk's is 34 ps earlier (1.078 ns). Each change is under 50 ps, so a chip balanced to release 3.1's figures needs no change for release 3.2. Release 3.1's means were 128 ps (clk) earlier and 382 ps (hclk) later than release 3.0's. A change of more than 50 ps goes to the chip, which must balance its trees to the figures above.
+The figures come from route_19 with the sign-off parasitics, without fill, and are the same in all three modes (``make final-checks``). With the fill counted as grounded metal the clk means rise to 1.776 ns at slow and 0.749 ns at fast, and hclk's to 1.193 ns and 0.480 ns (``make fill-checks``); the chip should take the range between the two. Release 3.3's mean clk insertion delay at slow is 2 ps earlier than release 3.2's without fill (1.717 ns) and 3 ps later with grounded fill (1.773 ns), and hclk's is 138 ps later (1.045 ns), so a chip balanced to release 3.2's figures must move each copy's hclk sinks. Release 3.2's means were 13 ps (clk) and 34 ps (hclk) earlier than release 3.1's, and release 3.1's 128 ps (clk) earlier and 382 ps (hclk) later than release 3.0's. A change of more than 50 ps goes to the chip, which must balance its trees to the figures above.
 
-The timing views and sign-off read the standard cells at 1.08 V and 125 C (slow), 1.20 V and 25 C (typical) and 1.32 V and -40 C (fast), and the SRAMs at the same conditions but for the fast corner, where the kit's only SRAM model is characterized at -55 C. From release 3.0 every SRAM input keeps at least +0.10 ns of hold at fast beyond the 50 ps uncertainty, +0.146 ns at worst in release 3.2 (u_road_list1's A_DIN[1], route_18, without fill), where release 2.3 kept +73 ps. The kit's SRAM hold times grow toward slower conditions, so at -40 C the requirement is probably a little longer than the -55 C model gives, and the margin stands for that difference (specification, Timing budgets). A chip that signs off its fast corner at -40 C with the same SRAM models inherits this.
+The timing views and sign-off read the standard cells at 1.08 V and 125 C (slow), 1.20 V and 25 C (typical) and 1.32 V and -40 C (fast), and the SRAMs at the same conditions but for the fast corner, where the kit's only SRAM model is characterized at -55 C. From release 3.0 every SRAM input keeps at least +0.10 ns of hold at fast beyond the 50 ps uncertainty, +0.130 ns at worst in release 3.3 (u_hit_mem0's A_DIN[3], route_19, without fill), where release 2.3 kept +73 ps. The kit's SRAM hold times grow toward slower conditions, so at -40 C the requirement is probably a little longer than the -55 C model gives, and the margin stands for that difference (specification, Timing budgets). A chip that signs off its fast corner at -40 C with the same SRAM models inherits this.
 
 Resets
 ------
@@ -499,6 +505,19 @@ A tester or the chip's controller runs the memory self-test over AHB, on the fab
 While the test runs, hit_ready and seed_ready are low. After it every memory word holds 0, which the function reads as empty, so traffic can resume at once and no reset is needed. rst_n during a test ends it and is followed by the usual scrub. hresetn alone leaves it running.
 
 During a test both ports of every macro can be active in each cycle. Over the 255 cycles in which every port is enabled, the block draws 95.9 mW at the typical corner, 55.9 mW of it in the macros, against 40.9 mW on the workload, and the static drop is 0.20% on VDD and 0.15% on VSS with the straps fed over their whole length (route_13, ``make test-power``, without fill). A chip that tests the four copies at once must supply about 390 mW for 0.14 ms.
+
+Release 3.3
+-----------
+
+Release 3.3 lets the fabric side show a compute reset while rst_n is still low, and is placed and routed anew from that RTL (route_19). From the fourth hclk edge after rst_n falls until the first snapshot after its release, STATUS.ready and STATUS[15:8], the counters, TEST_STATUS (busy aside) and TEST_FAIL read 0, TEST_STATUS.busy reads 1 and a self-test start gets ERROR (interface, Resets); release 3.2 kept the last snapshot from before the reset there for as long as rst_n stayed low. Nothing else changes at the ports. The ports, pins and pin order, the outline, the clocks, the modes and the clock gates are release 3.2's.
+
+For the chip:
+
+- The mean hclk insertion delay at slow is 1.183 ns without fill and 1.193 ns with grounded fill, 138 ps later than release 3.2's (1.045 ns), so the chip must balance its hclk tree to the figures of Clocks and timing. The mean clk insertion delay at slow moves by 2 ps (1.715 ns) and needs no change.
+- Power on the workload is 36.99 mW with the fill as grounded metal, 0.71 mW under release 3.2's, and the supply currents fall with it (Supplies and power).
+- Every GDS layer differs. The pin order file and the list of memory captures are byte for byte release 3.2's, and the abstract differs only in its antenna figures.
+- The protocol's chains hold 961 and seven times 960 flops (two synchronizer flops more than release 3.2's 960 and 959), with chain 0's two lockup latches. The order of the cells follows the new placement, so patterns of release 3.2 do not apply.
+- The SDCs keep every delay, limit and clock, with the reference registers and cell lists of the new layout; the new synchronizer's first stage is one of the synchronizer inputs. The six timing models are renewed, and views/gannet_sf.sha256 records the new hand-off files.
 
 Release 3.2
 -----------
@@ -631,7 +650,7 @@ Every target runs from the repository's root and builds into build/. The flow's 
    * - ``make release``
      - the sign-off command's release bars on the build of ``make signoff``, and the hand-off files against views/gannet_sf.sha256
    * - ``make ci``
-     - ``make check-model``, ``make check-function``, ``make ci-flow`` and ``make gate-proof``
+     - ``make check-model``, ``make check-function``, ``make ci-flow``, ``make gate-proof`` and ``make reset-view``
    * - ``make check-model``
      - the model's self-test, and the generated cases against their generator
    * - ``make check-function``
@@ -651,7 +670,9 @@ Every target runs from the repository's root and builds into build/. The flow's 
    * - ``make scan-shift``, ``make reset-x``, ``make capture-sim``
      - the shift simulation through every chain, the four-state reset simulation, and the capture procedures with the routed netlist's delays at both corners
    * - ``make gate-proof``, ``make gate-proof-bad``
-     - the proof that mem_test's clock gate held open changes none of its outputs after a reset, the proofs that ahb_slave, config_cdc and status_cdc with their gates equal their release 3.0 text at every register, and the same proofs on faulty copies, which must fail
+     - the proof that mem_test's clock gate held open changes none of its outputs after a reset, the proofs that ahb_slave, config_cdc and status_cdc with their gates equal their release 3.0 text (status_cdc's with release 3.3's compute reset state) at every register, and the same proofs on faulty copies, which must fail
+   * - ``make reset-view``
+     - status_cdc alone through 64 compute resets: the status copy at the compute side's reset values from the fourth hclk edge after rst_n falls, changing only at hclk edges, and never again the fields from before the reset
    * - ``make fill-timing``, ``make fill-checks``
      - the sign-off command's timing, clock and power checks on a copy with the fill as grounded metal, and the own reports on that copy's parasitics
    * - ``make density``

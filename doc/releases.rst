@@ -3,6 +3,40 @@ Gannet-SF releases
 
 Every release of Gannet-SF is rebuilt from its own commit. The commit is checked out and ``make signoff`` is run from an empty build folder, which builds the release's databases, signs them off and runs the project's own checks at that commit. ``make release`` then runs the release bars on the same build. Each figure below names the run that measured it, and the run records are in runs/. What each release changes for the chip is given in the integration notes.
 
+Release 3.3
+-----------
+
+Commit c87c808, run route_19 (runs/route_19.rst).
+
+Release 3.3 lets the fabric side show a compute reset while rst_n is still low, and is placed and routed anew. The ports, pins and pin order, the outline, the clocks, the three modes, the clock gates and the locked limits are release 3.2's; the locked testbench's reset_compute run holds the new case.
+
+- status_cdc takes holdoff_done, low from rst_n until 16 clk cycles after its release, into hclk through a two-flop synchronizer. While its output is low the status copy takes the compute side's reset values, so from the fourth hclk edge after rst_n falls STATUS.ready and STATUS[15:8], the counters, TEST_STATUS (busy aside) and TEST_FAIL read 0, busy reads 1, a self-test start gets ERROR and a pending start is dropped (interface, Resets). ``make reset-view`` checks every field and the latency on status_cdc alone.
+- The flow repairs setup after the tree and after the first global route to a margin of 0.4 ns, which covers the metal fill's cost on long paths of small cells; each DOUT capture flop's data pin stands at the x of its DOUT pin; and the vote loop's tree builder keeps a port's buffer on a fan-out net.
+
+``make signoff`` ran once from an empty build folder in one clean checkout, and ``make release`` on the same folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_19
+   * - sign-off in func, shift and capture at both corners
+     - SIGNOFF PASS with 30 passed (make exit 0), and SIGNOFF PASS with 31 passed in the release bars (make exit 0)
+   * - power, without and with grounded fill
+     - 36.497 and 36.987 mW
+   * - setup at slow and fast, with grounded fill
+     - +0.767 ns and +2.947 ns
+   * - hold at slow and fast, the worse of with and without fill
+     - +0.272 ns and +0.092 ns
+   * - SRAM inputs' hold at fast, with grounded fill
+     - +0.153 ns from the function, +0.203 ns from the self-test
+   * - vote loop at slow, setup and hold, with grounded fill
+     - +2.227 ns and +0.647 ns
+   * - mean clk and hclk insertion delay at slow, without grounded fill
+     - 1.715 and 1.183 ns
+   * - placed cells, spares apart
+     - 37,724 (38,833 with the 1,109 spare cells and ties)
+
 Release 3.2
 -----------
 

@@ -599,7 +599,7 @@ A later change in the metal layers clears every fill shape of the layers that it
 Power
 -----
 
-The block's power on the testbench's sustained workload at the typical corner, with the fill counted as grounded metal, is held to 42.0 mW by a goal of the sign-off configuration, and release 3.1 aimed at 39.0 mW, which its run record judges. The clock gates of release 1.1 took release 1.0's 47.8 mW to 38.9 mW (without fill, route_6). The spare cells, the memory self-test, the fill and the trees of later placements brought it back to 41.94 mW in release 3.0 (route_16). Release 3.1 gates the configuration and status words, which route_16's register power table showed clocked on every edge while loading in well under 1% of them, and draws 36.90 mW (36.41 mW without fill, route_17). Of that, the SRAMs take 9.38 mW in their accesses, which gating cannot reduce, the clock network 26.6 mW counted with the sinks' clock pins (Scan and clock gating), and the registers 14.49 mW in all. Release 3.2, placed anew with the vote loop's trees, draws 37.70 mW (37.22 mW without fill, route_18): its clock trees take 0.53 mW more than release 3.1's on the new placement, and the loop's trees 0.61 mW, against 0.45 mW less in the placer's repair buffers. The integration notes give the power by part and the supply currents at each corner.
+The block's power on the testbench's sustained workload at the typical corner, with the fill counted as grounded metal, is held to 42.0 mW by a goal of the sign-off configuration, and release 3.1 aimed at 39.0 mW, which its run record judges. The clock gates of release 1.1 took release 1.0's 47.8 mW to 38.9 mW (without fill, route_6). The spare cells, the memory self-test, the fill and the trees of later placements brought it back to 41.94 mW in release 3.0 (route_16). Release 3.1 gates the configuration and status words, which route_16's register power table showed clocked on every edge while loading in well under 1% of them, and draws 36.90 mW (36.41 mW without fill, route_17). Of that, the SRAMs take 9.38 mW in their accesses, which gating cannot reduce, the clock network 26.6 mW counted with the sinks' clock pins (Scan and clock gating), and the registers 14.49 mW in all. Release 3.2, placed anew with the vote loop's trees, draws 37.70 mW (37.22 mW without fill, route_18): its clock trees take 0.53 mW more than release 3.1's on the new placement, and the loop's trees 0.61 mW, against 0.45 mW less in the placer's repair buffers. Release 3.3 draws 36.99 mW (36.50 mW without fill, route_19), 0.71 mW under release 3.2, most of it in the clock network on the new placement. The integration notes give the power by part and the supply currents at each corner.
 
 Size
 ----
@@ -665,5 +665,11 @@ Every release is compared below with the corrected plan and with the requirement
      - 37,412
      - -13%
      - +17%
+   * - 3.3
+     - route_19
+     - 25,561
+     - 37,724
+     - -12%
+     - +18%
 
-Release 1.1 replaces the input muxes of the bins, and those of the other words that load in few cycles, by the 813 clock gates of Scan and clock gating. Release 1.2 drops column 0's five constant best_column bits. Release 2.0 adds the memory self-test, which takes 1,824 cells against a plan of about 1,800 and a limit of 3,600 (scripts/test_cells.tcl). Release 2.1 builds the clock trees from named cells (4,177 tree cells). Release 3.1 replaces the hold muxes of 78 configuration and status words by clock gates. Release 3.2 changes the layout alone, and its table of the cells that the layout adds, by class and cause, is in its run record (runs/route_18.rst). Counted by make buffer-table, of route_17's 37,685 cells 23,454 come from the netlist after scan replacement (the cells of the chain stage that remain after repair, the chains' two lockup latches and six scan-out buffers among them), 4,767 are clock tree cells, 2,261 ties, 2 antenna diodes and 7,201 other cells that the layout added, 124 of them logic cells that setup repair rebuilt. Of route_18's 37,412 cells, 23,549 come from the netlist after scan replacement, 4,899 are clock tree cells, 1,461 the vote loop's trees with their scan buffers, 2,343 ties, 2 antenna diodes and 5,158 other cells that the layout added. The placer's repair buffers fell from 4,433 to 3,302 and the hold cells from 644 to 269, since hold repair may use delay cells (run record of route_18).
+Release 1.1 replaces the input muxes of the bins, and those of the other words that load in few cycles, by the 813 clock gates of Scan and clock gating. Release 1.2 drops column 0's five constant best_column bits. Release 2.0 adds the memory self-test, which takes 1,824 cells against a plan of about 1,800 and a limit of 3,600 (scripts/test_cells.tcl). Release 2.1 builds the clock trees from named cells (4,177 tree cells). Release 3.1 replaces the hold muxes of 78 configuration and status words by clock gates. Release 3.2 changes the layout alone, and its table of the cells that the layout adds, by class and cause, is in its run record (runs/route_18.rst). Counted by make buffer-table, of route_17's 37,685 cells 23,454 come from the netlist after scan replacement (the cells of the chain stage that remain after repair, the chains' two lockup latches and six scan-out buffers among them), 4,767 are clock tree cells, 2,261 ties, 2 antenna diodes and 7,201 other cells that the layout added, 124 of them logic cells that setup repair rebuilt. Of route_18's 37,412 cells, 23,549 come from the netlist after scan replacement, 4,899 are clock tree cells, 1,461 the vote loop's trees with their scan buffers, 2,343 ties, 2 antenna diodes and 5,158 other cells that the layout added. The placer's repair buffers fell from 4,433 to 3,302 and the hold cells from 644 to 269, since hold repair may use delay cells (run record of route_18). Release 3.3 adds the status copy's clear (185 synthesized cells). Of route_19's 37,724 cells, 23,688 come from the netlist after scan replacement, 4,982 are clock tree cells, 1,465 the vote loop's trees with their scan buffers, 2,351 ties and 5,238 other cells that the layout added; no antenna diode was needed.
