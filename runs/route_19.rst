@@ -245,6 +245,14 @@ The fill_timing 'tool:' row was tried again: sign-off's extraction of route_19's
 section (``signoff run ... -D layout_def=final_nofills --only parasitics``) gave equal SPEF files at
 all three corners, the date line aside.
 
+``.ci/run`` on a clean clone of abe8075 (later commits change this record only) with an empty HOME
+passed in 9 min 25 s.
+
+The path trace diagnostic (scripts/path_trace.tcl, outside make signoff) did not run here: the
+installed layout tool has no sta::set_path_divider, and the older OpenROAD cannot read its
+databases. Trial 1's worst path was read from the flow's worst-path report and a timing session of
+each synthesized netlist instead.
+
 Not done: no third layout was made to bring the placed cells under route_17's 37,685 (39 over);
 the columns were not held in guides or regions; scan_en's buffer tree and the clock trees were left
 as built. The scripts of earlier ECOs and metal changes were not touched: release 3.3 is a new
