@@ -427,7 +427,7 @@ Resets
      - synchronously to hclk, within the AHB-Lite budget of 10 ns
      - 1 hclk cycle
 
-Copies that share one rst_n can leave reset one clk cycle apart, because each synchronizes it alone. hresetn must be released synchronously, because the AHB-Lite slave answers the first transfer after it, and the block times its recovery and removal. After rst_n is released, hit_ready rises once both banks of the hit memories have been scrubbed, about 260 clk cycles later. The readout stages have no reset. What each reset clears is given in the Gannet-SF interface document, section Resets. rst_n leaves the AHB-Lite slave serving: from the fourth hclk edge after rst_n falls until the first snapshot after its release, STATUS.ready, STATUS[15:8], the counters, TEST_STATUS (busy aside) and TEST_FAIL read 0, busy reads 1 and a self-test start gets ERROR, so software sees a compute reset by polling STATUS.ready.
+Copies that share one rst_n can leave reset one clk cycle apart, because each synchronizes it alone. hresetn must be released synchronously, because the AHB-Lite slave answers the first transfer after it, and the block times its recovery and removal. After rst_n is released, hit_ready rises once both banks of the hit memories have been scrubbed, about 260 clk cycles later. The readout stages have no reset. What each reset clears is given in the Gannet-SF interface document, section Resets. rst_n leaves the AHB-Lite slave serving, and the fabric side shows a compute reset with STATUS.ready 0, busy 1 and a self-test start refused with ERROR, when and as long as the interface document gives in section Resets; a rst_n that passes while hclk is stopped may not be shown.
 
 Test
 ----
@@ -509,7 +509,7 @@ During a test both ports of every macro can be active in each cycle. Over the 25
 Release 3.3
 -----------
 
-Release 3.3 lets the fabric side show a compute reset while rst_n is still low, and is placed and routed anew from that RTL (route_19). From the fourth hclk edge after rst_n falls until the first snapshot after its release, STATUS.ready and STATUS[15:8], the counters, TEST_STATUS (busy aside) and TEST_FAIL read 0, TEST_STATUS.busy reads 1 and a self-test start gets ERROR (interface, Resets); release 3.2 kept the last snapshot from before the reset there for as long as rst_n stayed low. Nothing else changes at the ports. The ports, pins and pin order, the outline, the clocks, the modes and the clock gates are release 3.2's.
+Release 3.3 lets the fabric side show a compute reset while rst_n is still low, and is placed and routed anew from that RTL (route_19). STATUS, the counters, TEST_STATUS and TEST_FAIL then read the compute side's reset values, when and as long as the interface document gives in section Resets; release 3.2 kept the last snapshot from before the reset there for as long as rst_n stayed low. Nothing else changes at the ports. The ports, pins and pin order, the outline, the clocks, the modes and the clock gates are release 3.2's.
 
 For the chip:
 
@@ -672,7 +672,7 @@ Every target runs from the repository's root and builds into build/. The flow's 
    * - ``make gate-proof``, ``make gate-proof-bad``
      - the proof that mem_test's clock gate held open changes none of its outputs after a reset, the proofs that ahb_slave, config_cdc and status_cdc with their gates equal their release 3.0 text (status_cdc's with release 3.3's compute reset state) at every register, and the same proofs on faulty copies, which must fail
    * - ``make reset-view``
-     - status_cdc alone through 64 compute resets: the status copy at the compute side's reset values from the fourth hclk edge after rst_n falls, changing only at hclk edges, and never again the fields from before the reset
+     - status_cdc alone through 64 compute resets with hclk running: the status copy at the compute side's reset values from the fourth hclk edge after rst_n falls, changing only at hclk edges, and never again the fields from before the reset
    * - ``make fill-timing``, ``make fill-checks``
      - the sign-off command's timing, clock and power checks on a copy with the fill as grounded metal, and the own reports on that copy's parasitics
    * - ``make density``

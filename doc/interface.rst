@@ -357,7 +357,7 @@ Registers are 32 bits wide at word addresses. hsize and haddr[1:0] are ignored, 
 
 The staging registers read back what was written. STATUS.ready is high while the compute side is out of reset and its scrub after rst_n has ended (a bank's wrap scrub leaves it high), and reads 0 while TEST_STATUS.busy reads 1, so that software which waits for ready before it sends an event also waits for a memory self-test, during which hit_ready is low. Since busy is also 1 whenever the compute side is not ready, STATUS.ready reads the complement of TEST_STATUS.busy. The compute side starts, after rst_n, with the reset values of the staging registers and generation 0.
 
-The counters count in the compute domain, wrap at 2^16 and are cleared by rst_n. SEEDS, SEGMENTS, EVENTS and BAD_SEEDS count at the clk edge after the transfer that they count, and OVERFLOWS while the road is copied and voted, before its segment leaves. They and STATUS[15:8] and the compute side's ready reach the fabric side as one snapshot, taken at one clk edge and renewed every few hclk cycles. A read therefore returns a value that was current at most ten hclk cycles before the hclk edge that takes the read's address, and all counters read from one snapshot are consistent with each other. After hresetn these fields read 0 until the first snapshot taken after it arrives. While rst_n is low they read the compute side's reset values, from the fourth hclk edge after rst_n falls (Resets), and after rst_n no snapshot is taken for 16 clk cycles.
+The counters count in the compute domain, wrap at 2^16 and are cleared by rst_n. SEEDS, SEGMENTS, EVENTS and BAD_SEEDS count at the clk edge after the transfer that they count, and OVERFLOWS while the road is copied and voted, before its segment leaves. They and STATUS[15:8] and the compute side's ready reach the fabric side as one snapshot, taken at one clk edge and renewed every few hclk cycles. A read therefore returns a value that was current at most ten hclk cycles before the hclk edge that takes the read's address, and all counters read from one snapshot are consistent with each other. After hresetn these fields read 0 until the first snapshot taken after it arrives. While rst_n is low they read the compute side's reset values as section Resets gives, and after rst_n no snapshot is taken for 16 clk cycles.
 
 AHB-Lite behaviour
 ------------------
@@ -413,7 +413,7 @@ Resets
    * - rst_n (asynchronous assertion, released inside through two clk flops)
      - every compute register: events, seeds, roads and segments in flight, the configuration in force (back to the reset values and generation 0), counters, a memory self-test and its result; then both hit memory banks are scrubbed before hit_ready rises
      - the readout stages, the fabric side's registers (its status copy shows the reset, see below), a pending commit (adopted after release)
-     - 2 clk cycles; the fabric side needs no hclk cycle of it
+     - 2 clk cycles; the fabric side's view of it is given below
    * - hresetn (released synchronously to hclk)
      - the AHB slave, the staging registers, the generation counter, the commit request, the test start request and the fabric side's copy of the test result
      - the compute side, the configuration in force, the holding set's contents, a running memory self-test
@@ -421,7 +421,7 @@ Resets
 
 While rst_n is low, hit_ready, seed_ready and seg_valid are low, and they stay low until the reset has been released through the synchronizer. hit_ready then rises after the scrub, about 260 clk cycles later.
 
-The fabric side shows a compute reset while rst_n is still low. A read whose address is taken at the fourth hclk edge after rst_n falls, or at any later edge while rst_n is low, returns the compute side's reset values: STATUS.ready 0 and STATUS[15:8] 0, every counter 0, TEST_STATUS 0x0000_1000 (busy, run 0 not run, no fail) and TEST_FAIL 0. A write to TEST_CONTROL in such a data phase gets ERROR and changes nothing, and a pending start is dropped. The fabric side takes the compute reset through two hclk flops, so a response already in its data phase keeps its value, and a rst_n of any length reaches it, since the compute side holds the reset state for 16 clk cycles after the release. The reset values stay until the first snapshot after the release, which shows the scrub. While hresetn is low, hreadyout is high and hresp low, and no transfer is taken. The first transfer after hresetn is released is served normally.
+The fabric side shows a compute reset while rst_n is still low, within the limit below. A read whose address is taken at the fourth hclk edge after rst_n falls, or at any later edge while rst_n is low, returns the compute side's reset values: STATUS.ready 0 and STATUS[15:8] 0, every counter 0, TEST_STATUS 0x0000_1000 (busy, run 0 not run, no fail) and TEST_FAIL 0. A write to TEST_CONTROL in such a data phase gets ERROR and changes nothing, and a pending start is dropped at the next hclk edge, the fifth after rst_n falls at the latest. The fabric side takes the compute reset through two hclk flops, so a response already in its data phase keeps its value, and the compute side holds the reset state for 16 clk cycles after the release. A rst_n is shown for certain when hclk has two rising edges before those 16 clk cycles have passed. One that passes while hclk is stopped may not be shown, and reads then follow the snapshot's age alone. The reset values of a rst_n that is shown stay until the first snapshot after the release, which shows the scrub. While hresetn is low, hreadyout is high and hresp low, and no transfer is taken. The first transfer after hresetn is released is served normally.
 
 A commit that is pending when hresetn is asserted either takes full effect on the compute side or none. The holding set is not reset, and it is not loaded again until the compute side has finished its handshake, so the compute side never adopts a mixture of old and new values. A commit refused with ERROR for a pending commit after hresetn can be repeated once STATUS.pending is low.
 
@@ -465,7 +465,7 @@ TEST_STATUS.state:
      - refused
      - the run named found the compute side busy and did not start
 
-Any write to TEST_CONTROL while TEST_STATUS.busy is 1 gets the two-cycle ERROR response and changes nothing. Otherwise a write with bit 0 set starts a run, and a write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number. TEST_STATUS.busy is 1 from the start until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS and the compute side's acknowledge has fallen again. Software therefore waits for busy to fall and then reads the state of the run that it started. busy reads 0 at most four hclk cycles after the first read that shows that state. The request falls at the end of the hclk cycle in which the snapshot arrives, the compute side drops its acknowledge within three clk cycles (two synchronizer stages and the acknowledge register, 24.95 ns, just under one hclk period), and the fall then passes the two synchronizer stages on hclk. That takes three hclk cycles, or four when the fall reaches the first stage too close to an hclk edge to be taken at it. Later snapshots show the same state, so the snapshot period adds nothing. busy is also 1 while the snapshot shows state running, and while the fabric side shows the compute side not ready: from hresetn until the first snapshot after it, while the compute side is in reset (from the fourth hclk edge after rst_n falls, section Resets) and in the scrub that follows rst_n.
+Any write to TEST_CONTROL while TEST_STATUS.busy is 1 gets the two-cycle ERROR response and changes nothing. Otherwise a write with bit 0 set starts a run, and a write with bit 0 clear does nothing. An accepted start gives the run the number after the one in TEST_STATUS.run: numbers run from 1 to 255 and wrap to 1, and 0 names no run. TEST_CONTROL then reads the new number. TEST_STATUS.busy is 1 from the start until a snapshot that shows this run number with state not run, done or refused has reached TEST_STATUS and the compute side's acknowledge has fallen again. Software therefore waits for busy to fall and then reads the state of the run that it started. busy reads 0 at most four hclk cycles after the first read that shows that state. The request falls at the end of the hclk cycle in which the snapshot arrives, the compute side drops its acknowledge within three clk cycles (two synchronizer stages and the acknowledge register, 24.95 ns, just under one hclk period), and the fall then passes the two synchronizer stages on hclk. That takes three hclk cycles, or four when the fall reaches the first stage too close to an hclk edge to be taken at it. Later snapshots show the same state, so the snapshot period adds nothing. busy is also 1 while the snapshot shows state running, and while the fabric side shows the compute side not ready: from hresetn until the first snapshot after it, while the fabric side shows the compute side in reset (section Resets) and in the scrub that follows rst_n.
 
 The compute side takes a start between events. It first holds hit_ready and seed_ready low, and once both have been low for a full clk cycle it checks that it is idle:
 
@@ -484,7 +484,7 @@ TEST_STATUS and TEST_FAIL reach the fabric side in the status snapshot, with the
 Resets and the self-test
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-rst_n during a test ends it at once. The memories are released to the function, both hit memory banks are scrubbed after release as after any rst_n, and the compute side's state reads not run with run number 0. The fabric side drops a pending start at the hclk edge after it shows the compute side in reset (STATUS.ready 0), the fifth hclk edge after rst_n falls at the latest, so a rst_n in any cycle of the start handshake or of the test ends with TEST_STATUS showing run 0 as not run once busy has fallen, which is when STATUS.ready is 1 again. A start request that is nevertheless still high when the compute side leaves reset, at the end of the scrub, which can happen only if hclk stopped meanwhile, is acknowledged as not run with its own run number and never starts a test. The compute side takes starts again from the next request.
+rst_n during a test ends it at once. The memories are released to the function, both hit memory banks are scrubbed after release as after any rst_n, and the compute side's state reads not run with run number 0. The fabric side drops a pending start once it shows the compute side in reset (STATUS.ready 0, section Resets), so a rst_n that it shows, in any cycle of the start handshake or of the test, ends with TEST_STATUS showing run 0 as not run once busy has fallen, which is when STATUS.ready is 1 again. A start request that is nevertheless still high when the compute side leaves reset, at the end of the scrub, which can happen only if hclk stopped meanwhile, is acknowledged as not run with its own run number and never starts a test. The compute side takes starts again from the next request.
 
 hresetn alone leaves a running test running. It clears TEST_CONTROL, the request and the fabric side's copy of TEST_STATUS and TEST_FAIL. The first snapshot after hresetn shows the test, running or ended, with its run number, and busy stays 1 until that snapshot arrives. A start accepted afterwards is taken once the running test has ended.
 

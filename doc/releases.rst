@@ -10,7 +10,7 @@ Commit c87c808, run route_19 (runs/route_19.rst).
 
 Release 3.3 lets the fabric side show a compute reset while rst_n is still low, and is placed and routed anew. The ports, pins and pin order, the outline, the clocks, the three modes, the clock gates and the locked limits are release 3.2's; the locked testbench's reset_compute run holds the new case.
 
-- status_cdc takes holdoff_done, low from rst_n until 16 clk cycles after its release, into hclk through a two-flop synchronizer. While its output is low the status copy takes the compute side's reset values, so from the fourth hclk edge after rst_n falls STATUS.ready and STATUS[15:8], the counters, TEST_STATUS (busy aside) and TEST_FAIL read 0, busy reads 1, a self-test start gets ERROR and a pending start is dropped (interface, Resets). ``make reset-view`` checks every field and the latency on status_cdc alone.
+- status_cdc takes holdoff_done, low from rst_n until 16 clk cycles after its release, into hclk through a two-flop synchronizer. While its output is low the status copy takes the compute side's reset values, so STATUS.ready reads 0, busy 1, a self-test start gets ERROR and a pending start is dropped, when and as long as the interface document gives in section Resets; a rst_n that passes while hclk is stopped may not be shown. ``make reset-view`` checks every field and the latency on status_cdc alone.
 - The flow repairs setup after the tree and after the first global route to a margin of 0.4 ns, which covers the metal fill's cost on long paths of small cells; each DOUT capture flop's data pin stands at the x of its DOUT pin; and the vote loop's tree builder keeps a port's buffer on a fan-out net.
 
 ``make signoff`` ran once from an empty build folder in one clean checkout, and ``make release`` on the same folder.

@@ -28,7 +28,7 @@ The compute clock is three times the 40.079 MHz bunch-crossing clock. clk and hc
 
 rst_n is asserted asynchronously and released through a two-flop synchronizer (reset_sync), which test_mode bypasses. hresetn resets the fabric domain directly, because an AHB-Lite slave must answer the first transfer after reset. The chip releases it synchronously to hclk, so it has an input delay on hclk and its recovery and removal are timed. The readout stages have no reset.
 
-Each reset alone: rst_n clears every compute register with a reset and leaves every fabric register alone, and the fabric side's status copy shows the compute side's reset values from the fourth hclk edge after rst_n falls until the first snapshot after the release (Configuration crossing; interface, Resets). hresetn clears the fabric side and leaves the compute side, a running self-test and the holding set alone; the status copy reads 0, with busy 1, until the first snapshot after it.
+Each reset alone: rst_n clears every compute register with a reset and leaves every fabric register alone, and the fabric side's status copy shows the compute side's reset values as the interface document gives in section Resets, with its limit for a stopped hclk (Configuration crossing). hresetn clears the fabric side and leaves the compute side, a running self-test and the holding set alone; the status copy reads 0, with busy 1, until the first snapshot after it.
 
 Units
 -----
@@ -158,7 +158,7 @@ Register writes go to staging registers in the fabric domain. A commit copies th
 
 The compute side keeps the window, offsets and pitch at coarse_scan, and passes s0, ds, x_layer and the generation on with each road. coarse_scan holds a road's descriptor, set included, until pass_control accepts it as the road's first point enters the head stage. The vote head loads each road's s0, ds and x_layer as that first point reaches the stage that uses them, and segment_out keeps a copy of the segment's fields from the start of pass 3, because the next road's points may already follow in the pipeline.
 
-The status crossing works the same way in the other direction. The fabric side requests a snapshot, the compute side copies the counters and status fields into a held set that has no reset and acknowledges, and the fabric side loads its copy while the synchronized acknowledge is high. rst_n can cut an acknowledge short while the fabric side still loads, so the compute side takes no snapshot for 16 cycles after rst_n. The compute side's reset state crosses beside the snapshot: holdoff_done, which rst_n clears and which rises when those 16 cycles have passed, enters hclk through its own sync_2ff (reset by hresetn). While the synchronized copy is low, the clock gates of the fabric side's copy open and every field takes the value that rst_n gives the compute side (ready 0, generation 0, counters 0, self-test not run with run 0 and no fail), until the first snapshot after the holdoff. A read, busy and the drop of a pending start thus see a compute reset from the third or fourth hclk edge after rst_n falls, through hclk registers alone, and a rst_n of two clk cycles still lasts at least 18 clk cycles there. The fabric-side acknowledge synchronizer of the configuration crossing is not reset by hresetn, because a cleared one would let a new commit meet an acknowledge of the last one and be dropped.
+The status crossing works the same way in the other direction. The fabric side requests a snapshot, the compute side copies the counters and status fields into a held set that has no reset and acknowledges, and the fabric side loads its copy while the synchronized acknowledge is high. rst_n can cut an acknowledge short while the fabric side still loads, so the compute side takes no snapshot for 16 cycles after rst_n. The compute side's reset state crosses beside the snapshot: holdoff_done, which rst_n clears and which rises when those 16 cycles have passed, enters hclk through its own sync_2ff (reset by hresetn). While the synchronized copy is low, the clock gates of the fabric side's copy open and every field takes the value that rst_n gives the compute side (ready 0, generation 0, counters 0, self-test not run with run 0 and no fail), until the first snapshot after the holdoff. A read, busy and the drop of a pending start thus see a compute reset through hclk registers alone, and a rst_n of two clk cycles still lasts at least 18 clk cycles there; when they see it, and when a stopped hclk hides it, the interface document gives in section Resets. The fabric-side acknowledge synchronizer of the configuration crossing is not reset by hresetn, because a cleared one would let a new commit meet an acknowledge of the last one and be dropped.
 
 Every crossing is a sync_2ff on a request, an acknowledge or the compute side's reset state, or held data that is stable for at least two cycles of the receiving clock before it is sampled. The held-data paths are bounded by set_max_delay at one period of the faster clock.
 

@@ -232,7 +232,7 @@ Release 3.3's reset view
 
 Release 3.3 lets the fabric side show a compute reset while rst_n is still low (interface, Resets). The locked testbench's reset_compute run holds rst_n low for 2,000 clk cycles and reads the status registers 40 hclk cycles in (Memory self-test checks). On release 3.2's RTL it fails there with "STATUS 00020002 40 hclk cycles into rst_n, expected ready 0 and generation 0 in force", "TEST_STATUS 00000000 ... expected busy with run 0 not run" and "start accepted 40 hclk cycles into rst_n", and passes on release 3.3's (run record of route_19). No drawn mutant falls on the new lines, so five were run by hand through reset_compute: no clear, the status copy's gates without the clear term, the synchronizer's input tied high and ready left out of the clear fail it, and the seed counter's copy left out of the clear passes it, because the counters already read 0 when that run holds rst_n.
 
-``make reset-view`` (tests/reset_view, in ``make ci`` and ``make signoff``) drives status_cdc alone through 64 compute resets at random points of the hclk cycle, every fourth of them two clk cycles long, with every field of the status copy away from its reset value before each. It requires the reset values from the fourth hclk edge after rst_n falls at the latest and at every later edge while rst_n is low, no change of the copy between hclk rising edges, and after the release only the reset values or the snapshot of the inputs then. It fails on all five faulty copies above. In the simulation the copy is cleared at the third edge, since a zero-delay synchronizer never takes a value late. ``make gate-proof`` holds the gated status copy equal to a reference that clears it through its hold mux, and a faulty copy whose status gates lack the clear term fails it at step 41 (a run by hand with a depth of 60, run record of route_19).
+``make reset-view`` (tests/reset_view, in ``make ci`` and ``make signoff``) drives status_cdc alone through 64 compute resets at random points of the hclk cycle, with hclk running, every fourth of them two clk cycles long, with every field of the status copy away from its reset value before each. It requires the reset values from the fourth hclk edge after rst_n falls at the latest and at every later edge while rst_n is low, no change of the copy between hclk rising edges, and after the release only the reset values or the snapshot of the inputs then. It fails on all five faulty copies above. No run stops hclk during a compute reset, so a rst_n that the fabric side does not show (interface, Resets) is not simulated. In the simulation the copy is cleared at the third edge, since a zero-delay synchronizer never takes a value late. ``make gate-proof`` holds the gated status copy equal to a reference that clears it through its hold mux, and a faulty copy whose status gates lack the clear term fails it at step 41 (a run by hand with a depth of 60, run record of route_19).
 
 Scan test
 ---------
